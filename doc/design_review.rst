@@ -1,0 +1,147 @@
+Design review
+=============
+
+The architecture was reviewed before design work by reviewers who had no part
+in it and who worked from the targets and the architecture alone.
+Each of three reads looked for one class of fault: ordinary operation, limits
+with errors and mode changes, and budgets.
+Every finding was shown with a failing case and fixed in the architecture that
+the Specification describes.
+The last column names the testbench run or sign-off check that covers the
+finding.
+Findings of later reviews and of the protocol models continue the numbering.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 31 9 30 25
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - With the bank chosen by reg[0] alone, both beats of a register share a
+       bank, and ``r2 = r2 + r1`` puts four reads on one bank and two on the
+       other, four cycles per instruction against the limit of three.
+     - serious
+     - The bank is reg[0] XOR beat, so every two-beat access puts one read
+       on each bank.
+     - ``workload`` with accumulate patterns and even destinations, figure
+       at most 300
+   * - R2
+     - Both writeback ports write to different banks in one cycle, two old
+       rows reach the single-port log at once, one is lost, and a later
+       rollback restores a wrong row without notice.
+     - serious
+     - At most one old-row read per slice per cycle, and a log queue whose
+       back-pressure lowers writeback ready.
+     - ``random`` with both ports valid in every cycle, ``inject_data`` for
+       the rollback, assertion that no log entry is dropped
+   * - R3
+     - A checkpoint marker that waits at the issue port for its warp's
+       writes stalls all eight warps for a whole load latency, about 850
+       cycles per 100 instructions.
+     - serious
+     - The marker is accepted at once into a pending bit, and ``ckpt_req``
+       stays high until the checkpoint completes.
+     - ``workload`` with checkpoints and long load latencies, assertion that
+       a marker never lowers issue ready
+   * - R4
+     - The latency was counted as four cycles, but the path has five
+       registers, which is the limit, and a wake from the slice's own valid
+       register would add a sixth cycle.
+     - serious
+     - Latency stated as five cycles, no register added to the path, and the
+       slice woken from the top's north register by ``ctl_wake``.
+     - latency assertion in every run, ``idle`` for the first issue after an
+       idle period
+   * - R5
+     - A predicate write queued behind a general write in the ALU queue is
+       not yet in the flops when a dependent beat leaves, which then carries
+       the old predicate.
+     - serious
+     - Predicate and address registers are written in the cycle the
+       writeback is accepted, and the old value enters the log queue.
+     - ``random`` with a predicate write followed by a predicated
+       instruction of the same warp while the ALU queue is full
+   * - R6
+     - After reset the rows hold random bits, so a partial write leaves lanes
+       that decode as uncorrectable, and fault-free code rolls back and ends
+       as not recoverable.
+     - serious
+     - Reset writes the zero codeword into every row, and issue and
+       writeback ready stay low until that is done.
+     - ``reset_core`` with an access in the first cycle after reset and
+       partial writes, no error records in fault-free runs, four-state reset
+       simulation
+   * - R7
+     - With one-source instructions the log is written in every cycle, and a
+       walk that only uses cycles without a log write never advances.
+     - serious
+     - While a walk is pending, the slice sends at most one log entry every
+       second cycle.
+     - ``inject_data`` with a walk under full write traffic from the other
+       warps, walk progress assertion, watchdog
+   * - R8
+     - A slice asleep behind its root gate takes a writeback whose free valid
+       register captures it while the gated data register does not, and the
+       write is lost. The top's log branch may also be asleep when a log
+       entry arrives.
+     - serious
+     - The gate stays open while writes, checkpoints or rollbacks are
+       pending, writeback ready runs on the free branch and is low while the
+       gate is closed, and the top keeps a slice's log branch open while the
+       slice has writes outstanding.
+     - ``idle`` with writebacks returning after issue stops and a wake on the
+       first issue, every register compared with the model
+   * - R9
+     - A held marker accepted after a poisoned write drains empties the
+       region, so the walk restores nothing. Stale packets held by the
+       scheduler and the top run after the release, ahead of the replay.
+     - serious
+     - A per-warp rollback flag drops every packet of the warp, a one-bit
+       epoch is flipped by ``replay_*``, a rollback cancels a pending
+       checkpoint, and writes count as outstanding from issue.
+     - ``inject_data`` with a marker in flight and packets issued after the
+       error, every register compared after the replay
+   * - R10
+     - A double-bit error injected at a write to a long-lived register is
+       read only after the next checkpoint has emptied the region, so the
+       rollback cannot recover it and the warp ends as not recoverable.
+     - serious
+     - A checkpoint first checks the rows written since the last checkpoint
+       and not read clean since, and the warp's predicate and address
+       parity. An error turns the checkpoint into a rollback.
+     - ``inject_data``, ``inject_pred`` and ``inject_addr`` on a register
+       written, checkpointed and then read, with correct results at the end
+   * - R11
+     - A core reset shorter than two safety clock periods is missed by the
+       safety side, whose stale acknowledge then completes the first record
+       after reset.
+     - moderate
+     - Each reset is held for at least 4 cycles of ``safety_clk``.
+     - ``reset_core`` and ``reset_safety`` at the minimum width in
+       mid-traffic of error records
+   * - R12
+     - A top share of 1.5% of the IR drop is not met over a log row at
+       2.1 W/mm² (about 1.7% with pad feed), while a slice needs only about
+       0.2%.
+     - serious
+     - The drop is split 0.5% to the slice and 2.0% to the top, each rail
+       has bumps at a 50 µm pitch over every log row and bank column, and
+       the analysis feeds the straps under each bump.
+     - sign-off ``ir`` at both levels with the bump points as feed and the
+       slice fed at the via stacks
+   * - R13
+     - A port's valid register on the free branch and its data registers
+       behind the root gate differ by 70 ps to 120 ps, against sign-off's
+       port-register window of 62.5 ps, and the hierarchy has no skew budget
+       by level.
+     - serious
+     - An always-enabled gate of the same cell heads the free branch, the
+       skew is budgeted as 50 ps in the slice, 40 ps at the top and 10 ps of
+       view error, and the slice's views come from the routed slice without
+       ``set_driving_cell``.
+     - sign-off ``clocks`` at both levels, the project's flat skew script at
+       every corner

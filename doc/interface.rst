@@ -1,0 +1,642 @@
+Interface
+=========
+
+``shader_rf`` takes instructions, checkpoint markers and configuration writes
+from the warp schedulers, sends operand beats to the execution lanes and takes
+their results back, and reports errors to the safety monitor.
+Every port except those of the safety report is synchronous to ``clk``, and
+cycle numbers count ``clk`` cycles.
+A port that exists once per slice appears four times at the top, and slice
+s's bits of such a port of slice width W are [W·s + W − 1 : W·s].
+Warp numbers in packets and on per-slice ports are local to the slice (0 to
+7), and the core warp number is 8s + w.
+On every valid/ready port a transfer takes place in a cycle in which valid and
+ready are both high, and valid never depends on ready.
+The pin edges are listed in the Integration notes.
+
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 8 10 60
+
+   * - Port
+     - Dir
+     - Width
+     - Description
+   * - ``clk``
+     - in
+     - 1
+     - core clock
+   * - ``rst_n``
+     - in
+     - 1
+     - core reset, active low, synchronous to ``clk``
+   * - ``safety_clk``
+     - in
+     - 1
+     - safety monitor clock, asynchronous to ``clk``
+   * - ``safety_rst_n``
+     - in
+     - 1
+     - safety reset, active low, synchronous to ``safety_clk``
+   * - ``scan_en``
+     - in
+     - 1
+     - scan shift enable, low in ``func`` mode
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 37
+     - chains [3:0] of the top on ``clk``, [4] of the top on
+       ``safety_clk``, [5 + 8s + 7 : 5 + 8s] of slice s
+   * - ``issue_valid``
+     - in
+     - 4
+     - packet valid, one bit per slice
+   * - ``issue_ready``
+     - out
+     - 4
+     - packet ready, one bit per slice
+   * - ``issue_packet``
+     - in
+     - 256
+     - packet of slice s at [64s + 63 : 64s]
+   * - ``ckpt_req``
+     - out
+     - 32
+     - checkpoint request, bit 8s + w
+   * - ``replay_valid``
+     - out
+     - 1
+     - one-cycle pulse, a rollback has finished
+   * - ``replay_slice``
+     - out
+     - 2
+     - slice of the rolled-back warp
+   * - ``replay_warp``
+     - out
+     - 3
+     - warp within the slice
+   * - ``replay_tag``
+     - out
+     - 8
+     - restart tag of the warp's last completed checkpoint, 0 if none since
+       reset
+   * - ``replay_epoch``
+     - out
+     - 1
+     - the warp's new epoch
+   * - ``replay_fatal``
+     - out
+     - 1
+     - the warp is not recoverable and was not restored
+   * - ``disp_*``
+     - out
+     - 4 × slice width
+     - dispatch port of each slice (`Dispatch`_)
+   * - ``wb_alu_*``, ``wb_ld_*``
+     - in, ready out
+     - 4 × slice width
+     - writeback ports of each slice (`Writeback`_)
+   * - ``safety_valid``
+     - out
+     - 1
+     - record valid, registered on ``safety_clk``
+   * - ``safety_ready``
+     - in
+     - 1
+     - record ready
+   * - ``safety_record``
+     - out
+     - 32
+     - error record (`Safety report`_)
+
+Every output is driven by a register, through buffers only.
+The scan outputs are low until the chains are stitched in the layout.
+
+
+Issue
+-----
+
+A packet is accepted on port s in a cycle in which ``issue_valid[s]`` and
+``issue_ready[s]`` are high.
+This holds for packets of every type.
+``issue_ready[s]`` is low during the core reset and the slice's row
+initialisation, and while slice s has no operand collector free for another
+instruction.
+
+.. list-table:: Fields of every packet
+   :header-rows: 1
+   :widths: 15 85
+
+   * - Bits
+     - Field
+   * - 63:62
+     - type: 0 instruction, 1 checkpoint marker, 2 configuration write,
+       3 reserved
+   * - 61
+     - epoch of the warp, not used by configuration writes
+   * - 60:58
+     - warp
+
+.. list-table:: Instruction (type 0)
+   :header-rows: 1
+   :widths: 15 85
+
+   * - Bits
+     - Field
+   * - 57:56
+     - ``nsrc``, number of source registers, 0 to 3
+   * - 55:52
+     - ``src0``
+   * - 51:48
+     - ``src1``
+   * - 47:44
+     - ``src2``
+   * - 43
+     - ``dest_valid``, the instruction writes a destination in both beats
+   * - 42:41
+     - ``dest_class``: 0 general, 1 predicate, 2 address, 3 reserved
+   * - 40:37
+     - ``dest_reg``
+   * - 36:29
+     - ``tag``, returned on dispatch
+   * - 28:0
+     - reserved
+
+A checkpoint marker (type 1) carries its restart tag in bits 57:50.
+A configuration write (type 2) carries the register address in bits 57:50 and
+the data in bits 31:0.
+Reserved bits are sent as zero and ignored.
+
+Each warp has a one-bit epoch and a rollback flag.
+An instruction or marker of warp w is dropped, that is accepted without
+effect, while w's rollback flag is set or when its epoch bit differs from w's
+epoch.
+Configuration writes are never dropped.
+A packet of type 3 is accepted and discarded.
+
+
+Dispatch
+--------
+
+Each slice sends at most one operand beat per cycle on its dispatch port,
+which has no back-pressure.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 10 68
+
+   * - Slice port
+     - Width
+     - Content
+   * - ``disp_valid``
+     - 1
+     - a beat is on the port in this cycle
+   * - ``disp_data``
+     - 768
+     - word of slot k and lane l at [256k + 32l + 31 : 256k + 32l], slot k
+       holding source k, slots ``nsrc`` and above zero
+   * - ``disp_warp``
+     - 3
+     - warp
+   * - ``disp_beat``
+     - 1
+     - beat
+   * - ``disp_tag``
+     - 8
+     - the instruction's tag
+   * - ``disp_dest_valid``
+     - 1
+     - the instruction's ``dest_valid``
+   * - ``disp_dest_class``
+     - 2
+     - the instruction's ``dest_class``
+   * - ``disp_dest_reg``
+     - 4
+     - the instruction's ``dest_reg``
+   * - ``disp_pred``
+     - 32
+     - predicate bits of lane l's thread at [4l + 3 : 4l]
+   * - ``disp_addr``
+     - 32
+     - the warp's address register
+   * - ``disp_poison``
+     - 1
+     - the beat carries an uncorrectable or parity error, or belongs to a
+       warp in rollback (`Rollback and replay`_)
+
+Operands are delivered corrected.
+For one warp, beat b of an instruction leaves before beat b of every later
+instruction, and beat 0 of an instruction leaves before its beat 1.
+Beats of different warps may interleave in any order.
+
+An instruction accepted at the top in cycle 0 puts its beat 0 on ``disp_*``
+in cycle 5 when its slice is otherwise idle and no two of its sources have
+equal reg[0].
+This also holds for the first instruction after an idle period.
+No beat ever leaves before cycle 5.
+The values that a beat sees when its registers are being written are given in
+`Concurrent requests`_.
+
+
+Writeback
+---------
+
+Each slice has two writeback ports, ``wb_alu_*`` and ``wb_ld_*``, with the
+same fields.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 8 10 60
+
+   * - Slice port
+     - Dir
+     - Width
+     - Content
+   * - ``wb_alu_valid``
+     - in
+     - 1
+     - a writeback is offered
+   * - ``wb_alu_ready``
+     - out
+     - 1
+     - the slice takes it, registered
+   * - ``wb_alu_warp``
+     - in
+     - 3
+     - warp
+   * - ``wb_alu_reg``
+     - in
+     - 4
+     - register, used by class 0
+   * - ``wb_alu_beat``
+     - in
+     - 1
+     - beat
+   * - ``wb_alu_class``
+     - in
+     - 2
+     - 0 general, 1 predicate, 2 address, 3 reserved
+   * - ``wb_alu_mask``
+     - in
+     - 8
+     - lane mask
+   * - ``wb_alu_data``
+     - in
+     - 256
+     - word of lane l at [32l + 31 : 32l]
+
+An accepted writeback of warp w, register r, beat b and mask m has this
+effect:
+
+* Class 0 writes the lanes in m of register r, beat b.
+* Class 1 sets the predicate bits of thread (b, l) to data bits
+  [32l + 3 : 32l] for each lane l in m.
+* Class 2 sets the address register to lane 0's word when b is 0 and m[0] is
+  set, and has no effect otherwise.
+* Class 3 has no effect.
+
+Lanes outside the mask keep their values.
+Each writeback of class 0 or 1, and each of class 2 that takes effect, makes
+one log entry in w's region.
+Every writeback of w, whatever its class, ends one of w's outstanding writes.
+
+``wb_alu_ready`` and ``wb_ld_ready`` are low during the core reset and the
+slice's row initialisation, while the slice's clock is stopped, and while the
+slice's write queues are full.
+The execution lanes return a writeback for both beats of every dispatched
+instruction with ``dest_valid``, poisoned or not, and no other writebacks.
+
+
+Configuration registers
+-----------------------
+
+The registers are written by configuration packets and cannot be read.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 18 58 16
+
+   * - Address
+     - Name
+     - Fields
+     - Reset
+   * - 0x00
+     - ``CKPT_RESERVE``
+     - [5:0] reserve, 0 to 32: a warp requests a checkpoint while fewer of
+       its log entries than this are free
+     - 8
+   * - 0x01
+     - ``INJECT``
+     - [31] arm (0 disarms), [30:29] class (0 data, 1 predicate,
+       2 address), [28:27] slice, [26:24] warp, [23:20] register, [19] beat,
+       [18:16] lane, [15:10] bit_a, [9:4] bit_b, [3] double (1 flips bit_a
+       and bit_b, 0 bit_a alone)
+     - disarmed
+   * - 0x02
+     - ``COUNTER_CLEAR``
+     - any write clears the error counters
+     -
+   * - other
+     -
+     - writes are ignored
+     -
+
+A ``CKPT_RESERVE`` above 32 keeps every bit of ``ckpt_req`` high.
+A configuration write accepted in cycle C governs every event from cycle
+C + 8 on, and an event in cycles C + 1 to C + 7 may see the old or the new
+setting.
+
+
+Checkpoints
+-----------
+
+The log region of a warp holds 32 entries.
+It is empty after reset and after each completed checkpoint or rollback.
+A write that finds the region full overwrites its oldest entry, marks the
+warp not recoverable and produces a record of kind 6.
+
+``ckpt_req[8s + w]`` is high while w has a checkpoint pending, and while
+fewer of w's log entries than ``CKPT_RESERVE`` are free.
+It follows the log's occupancy within 8 cycles.
+The scheduler sends a marker for w when it sees the bit high and has no marker
+of its own pending, and then issues nothing more for w until the bit falls.
+
+A marker of w accepted in cycle A makes w's checkpoint pending with the
+marker's restart tag.
+A second marker while one is pending replaces the tag.
+``ckpt_req[8s + w]`` is high from cycle A + 2 until the checkpoint completes
+or is cancelled.
+The checkpoint is checked once every instruction of w accepted before the
+marker has left on ``disp_*`` and w has no write in flight.
+An instruction with ``dest_valid`` has two writes, one per beat.
+A write is in flight from the acceptance of its instruction until its
+writeback has been taken into the register file and the log.
+The check reads every row of w that was written since the last checkpoint and
+not read clean since, and the parity of w's predicates and address register.
+A single-bit error found by the check is corrected in place and counts as
+clean.
+
+When the check is clean, the checkpoint completes.
+The warp's region is emptied, the restart tag is recorded, the warp's
+not-recoverable mark is cleared and the checkpoint is no longer pending.
+When the check finds an uncorrectable or parity error, the checkpoint is
+dropped and a rollback of w starts.
+
+
+Rollback and replay
+-------------------
+
+A rollback of warp w starts on an uncorrectable error in a read of one of w's
+rows, on a parity error in w's predicates or address register, or on a failed
+checkpoint check of w.
+It produces a record of kind 2 or 3, sets w's rollback flag and cancels w's
+pending checkpoint.
+From then until the replay, every instruction of w of which no beat has left
+is dropped, and every beat of w that still leaves carries ``disp_poison``.
+The beat whose read found the error leaves with ``disp_poison``.
+The writes of the dropped instructions are no longer in flight.
+Further errors in w before its rollback ends are recorded and start no second
+rollback.
+
+Rollbacks are carried out one at a time, in the order in which they start.
+The rollback of w waits until w has no write in flight, restores every logged
+entry of w from the newest to the oldest, empties w's region and then pulses
+``replay_valid`` with w's slice and warp, the restart tag of w's last
+completed checkpoint and w's new epoch, and produces a record of kind 4.
+After the pulse every register of w, general, predicate and address, holds
+its value at w's last completed checkpoint, or its reset value if there was
+none.
+
+The rollback is fatal when w is marked not recoverable once its writes have
+drained, or when a second rollback of w starts after a replay and before a
+writeback of w is accepted.
+A fatal rollback waits for w's writes in the same way and restores nothing.
+A log entry of w that fails its tag parity during the restore also makes the
+rollback fatal, and the restore stops at that entry.
+A fatal rollback empties w's region, pulses ``replay_valid`` with
+``replay_fatal`` high and produces a record of kind 5.
+The scheduler then ends the warp.
+
+``replay_valid`` high in cycle R flips w's epoch and clears its rollback flag
+for packets accepted from cycle R + 1 on.
+Packets of w that still carry the old epoch are dropped, so the scheduler
+restarts w at ``replay_tag`` with ``replay_epoch``.
+A marker of w that the scheduler counted as pending is void after the pulse.
+Epochs are 0 after reset.
+
+
+Error injection
+---------------
+
+A write to ``INJECT`` with the arm bit set arms one fault for the core and
+replaces any armed one, and a write with the arm bit clear disarms it.
+The fault fires at the first eligible writeback to its target, inverts the
+chosen bits in the value as stored and produces a record of kind 7 with the
+slice, warp, register, beat and class written to ``INJECT``.
+A fault fires once.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 38 48
+
+   * - Class
+     - Target and bits
+     - Fires at
+   * - data
+     - lane's 39-bit codeword of (warp, register, beat), bits 0 to 31 data
+       and 32 to 38 check bits
+     - a class 0 writeback to (warp, register, beat) whose mask holds the
+       lane
+   * - predicate
+     - thread (beat, lane) of the warp, bits 0 to 3 predicate and 4 parity
+     - a class 1 writeback to (warp, beat) whose mask holds the lane
+   * - address
+     - the warp's address register, bits 0 to 31 data and 32 parity
+     - a class 2 writeback of the warp that takes effect
+
+A writeback is eligible when it is accepted at least 8 cycles after the
+``INJECT`` write, as given for configuration writes.
+Restores and corrections in place never fire a fault.
+A bit number beyond the target's width flips nothing, and a double fault with
+equal bit numbers flips that bit once.
+In both cases the fault still fires and is recorded.
+
+
+Safety report
+-------------
+
+A record is taken in a ``safety_clk`` cycle in which ``safety_valid`` and
+``safety_ready`` are high.
+Once ``safety_valid`` is high, it stays high with ``safety_record`` unchanged
+until the record is taken or a reset takes it low.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 85
+
+   * - Bits
+     - Field
+   * - 31:29
+     - kind
+   * - 28:27
+     - slice
+   * - 26:24
+     - warp
+   * - 23:20
+     - register
+   * - 19
+     - beat
+   * - 18:17
+     - class
+   * - 16
+     - zero
+   * - 15:0
+     - count, the kind's counter after this event
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 30 62
+
+   * - Kind
+     - Event
+     - Register, beat and class
+   * - 1
+     - corrected error, one per row read with one or more corrected lanes
+     - the row's
+   * - 2
+     - uncorrectable error
+     - the row's
+   * - 3
+     - parity error
+     - class 1 or 2, the beat on which it was found, register 0
+   * - 4
+     - rollback done
+     - zero
+   * - 5
+     - not recoverable
+     - zero
+   * - 6
+     - log overflow
+     - zero
+   * - 7
+     - injection done
+     - as written to ``INJECT``
+
+Each kind has a 16-bit counter that saturates and is cleared by reset and by
+``COUNTER_CLEAR``.
+Records wait in an 8-entry queue in the core domain.
+A record that finds the queue full is lost but still counted.
+A record of kind 1 may also be lost when a slice finds several errors in one
+cycle, and the counter still counts every one.
+Records of kinds 2 to 7 are lost only when the queue is full.
+
+
+Resets
+------
+
+Each reset must be held low for at least 20 ns, which is 16 cycles of
+``clk`` or 4 cycles of ``safety_clk``, with both clocks running.
+Either reset may be applied alone.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Event
+     - Effect
+   * - ``rst_n`` low
+     - Counting the first cycle with ``rst_n`` low as cycle 0, the core is in
+       reset from cycle 2, with ``issue_ready``, ``wb_*_ready``,
+       ``disp_valid``, ``replay_valid`` and ``ckpt_req`` low.
+       Transfers accepted in cycles 0 and 1 are lost with the rest of the
+       core state.
+       The error queue and counters are cleared.
+       ``safety_valid`` falls within 3 cycles of ``safety_clk`` and stays
+       low.
+   * - first cycles after ``rst_n`` rises
+     - Each slice initialises its rows, and ``issue_ready`` and
+       ``wb_*_ready`` stay low for at least 128 cycles.
+       Every register, predicate and address register is then 0 with clean
+       check bits and parity.
+       Regions are empty, epochs, restart tags and counters are 0, no warp is
+       marked not recoverable, the injection is disarmed and
+       ``CKPT_RESERVE`` is 8.
+       A packet or writeback offered in the first cycle waits for ready.
+       The safety side of the record crossing leaves reset within 3 cycles
+       of ``safety_clk``.
+   * - ``safety_rst_n`` low
+     - ``safety_valid`` is low from the next ``safety_clk`` cycle.
+       The core runs on, and records keep queueing.
+   * - first cycles after ``safety_rst_n`` rises
+     - The record that was being transferred when the reset began is sent
+       again, then the queue follows in order.
+       The monitor may thus see a record twice, with the same count.
+       ``safety_ready`` may be high in the first cycle.
+
+
+Concurrent requests
+-------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Requests
+     - Outcome
+   * - A read and a write of one general row
+     - An instruction accepted in cycle I sees every writeback to the row
+       accepted in cycle I − 1 or earlier, and no writeback accepted in or
+       after the cycle in which the beat leaves.
+       Whether it sees a writeback accepted in between is free, and each lane
+       then has one of the values it held.
+   * - A beat and a write of its warp's predicates or address register
+     - A beat on ``disp_*`` in cycle D includes every such writeback accepted
+       in cycle D − 4 or earlier and none accepted in cycle D − 2 or later.
+       A writeback accepted in cycle D − 3 may or may not be included.
+   * - Both writeback ports of a slice on one row or register in one cycle
+     - The ALU writeback takes effect first and the load writeback second, so
+       the load data wins in lanes that both masks hold.
+       Each makes the log entry that its class requires, the ALU's first.
+   * - A correction in place and a writeback of one row
+     - The correction never replaces data written after the read that found
+       the error.
+   * - Configuration writes on several ports in one cycle
+     - They take effect in port order, so the highest port wins on one
+       register.
+   * - A configuration write and the events it governs
+     - Free for events in the 7 cycles after acceptance, as given under
+       configuration registers.
+   * - A checkpoint and a rollback of one warp
+     - A marker accepted while the warp's rollback flag is set is dropped.
+       A rollback cancels a checkpoint that has not completed.
+       The check cannot meet an operand read of the warp, because it waits
+       until every earlier instruction has left.
+   * - A restore and writebacks
+     - The restored warp has no write in flight, so writebacks can only be of
+       other warps and touch other rows.
+       Both take effect, and writebacks may wait for ready while restores are
+       written.
+       An instruction of the warp accepted after the ``replay_valid`` pulse
+       sees the restored values.
+   * - Rollbacks of several warps
+     - They run one at a time in the order in which they start, and the order
+       of rollbacks that start in one cycle is free.
+   * - An injection and a write of its target
+     - The first eligible writeback in acceptance order fires the fault, the
+       ALU's before the load's in one cycle.
+       A later writeback to the same lane replaces the flipped value.
+   * - An ``INJECT`` write while a fault is armed
+     - The new write replaces or disarms the armed fault.
+   * - A log write into a full region
+     - The oldest entry is overwritten and the warp is marked not
+       recoverable, even when a checkpoint of the warp is pending.
+   * - Error events and a full record queue
+     - The new record is lost and counted.
+   * - ``safety_rst_n`` during a record transfer
+     - The record is sent again after the reset.
+   * - ``rst_n`` during any transfer
+     - The transfer and all core state are lost, as given under resets.

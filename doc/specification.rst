@@ -1,0 +1,666 @@
+Specification
+=============
+
+Malchow-RF is the register file of one shader core in an automotive GPU.
+It holds the general, predicate and address registers of 32 warps, protects
+the general registers with a SECDED code and the others with parity, collects
+source operands for the execution lanes, and restores a warp from its last
+checkpoint when an error cannot be corrected.
+The block is built in ASAP7 with the yield-approved cell list and runs at
+800 MHz.
+It consists of four copies of one hardened slice, ``rf_slice``, and the top
+level ``shader_rf``, which holds the checkpoint log and the shared control.
+The ports and configuration registers are specified in the Interface chapter,
+and the notes for chip integration are in the Integration notes.
+
+
+Organisation
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Item
+     - Name and planned size
+   * - Top level
+     - ``shader_rf``, about 15,000 cells of its own and 12 log macros
+   * - Slice
+     - ``rf_slice``, about 26,000 cells and 10 bank macros, placed as the
+       plain instances ``u_slice0`` to ``u_slice3``
+   * - Whole core
+     - about 119,000 cells and 52 macros
+   * - Bank macro
+     - ``fakeregfile_128x64``, 1R1W with a bit write mask and separate read
+       and write clocks
+   * - Log macro
+     - ``fakeram_256x128``, single port
+   * - Clocks
+     - ``clk`` for the core and ``safety_clk`` for the safety monitor,
+       asynchronous to each other
+   * - Resets
+     - ``rst_n`` and ``safety_rst_n``, active low, each synchronous to its
+       own clock
+   * - Modes
+     - ``func`` and ``shift``
+   * - Parameter
+     - ``NUM_COLLECTORS``, operand collectors per slice, 2 by default and
+       legal from 1 to 3, never overridden by the top
+
+Memories, clock gates and synchronizers sit behind wrappers: ``rf_bank`` (one
+bank of five bank macros), ``rf_log_ram`` (one slice's log of three log
+macros), ``rf_clock_gate`` and ``rf_sync`` (two flops).
+
+
+Targets
+-------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Item
+     - Target
+   * - Timing corner
+     - SS, 0.63 V, 100 °C with 5% OCV, hold also at FF
+   * - ``clk``
+     - 1.25 ns (800 MHz), setup uncertainty 35 ps
+   * - ``safety_clk``
+     - 5.0 ns (200 MHz), setup uncertainty 150 ps
+   * - Scan shift
+     - 10 ns on both clocks
+   * - Hold uncertainty
+     - 10 ps
+   * - Core clock skew
+     - 100 ps across the hierarchy
+   * - Slice utilization
+     - 52% at the start of placement
+   * - Channels between slices
+     - at most 12 µm wide
+   * - Idle standard-cell power
+     - at most 15% of full load
+   * - Static IR drop
+     - 2.5% per rail over both levels
+   * - SLVT cells
+     - at most 35% of instances
+   * - Removed cells
+     - none at any level
+
+The port delays are given in `Timing budgets`_.
+
+
+Slice
+-----
+
+A slice serves 8 lanes.
+A warp of 16 threads runs in two beats of 8 threads, and thread 8b + l runs
+in beat b on lane l.
+A slice holds 8 warps of 16 general registers of 32 bits per thread.
+
+Storage and code
+~~~~~~~~~~~~~~~~
+
+A row holds one beat of one register, which is 8 lane codewords of 39 bits or
+312 bits.
+The codeword of lane l occupies row bits 39l + 38 to 39l, and row bits 319 to
+312 are spare and written as zero.
+Each bank consists of five bank macros, and macro m holds row bits 64m + 63 to
+64m.
+The bank of a row is reg[0] XOR beat, and its address inside the bank is
+{warp[2:0], reg[3:0]}, 128 rows.
+The two beats of a register therefore lie in different banks, and every
+two-beat read or write puts exactly one access on each bank, whatever the
+register numbers.
+The lane mask of a write drives the macro write mask over the lane's 39 bits,
+so a partial write leaves the other lanes untouched.
+
+A codeword holds data bits 31 to 0 and check bits 38 to 32 (c[6:0]).
+The code is the (39,32) Hsiao SECDED code.
+The column of data bit i is the i-th 7-bit value of weight three in increasing
+order: 7, 11, 13, 14, 19, 21, 22, 25, 26, 28, 35, 37, 38, 41, 42, 44, 49, 50,
+52, 56, 67, 69, 70, 73, 74, 76, 81, 82, 84, 88, 97 and 98.
+The column of check bit j is 1 << j, and c[j] is the XOR of the data bits
+whose column has bit j set.
+The syndrome is the recomputed check bits XOR the stored ones.
+A zero syndrome is clean, a syndrome equal to a column marks a single error in
+that bit, which is corrected, and any other syndrome is uncorrectable.
+The all-zero word is a codeword.
+After a core reset the slice writes it into all 128 rows of both banks
+together, which takes 128 cycles, so that a row never written decodes clean.
+
+Predicate and address registers
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each thread has 4 predicate bits and each warp one 32-bit address register.
+Both are flops, with one even parity bit per thread's predicate group and one
+per address register.
+They need no bank read, so they are written in the cycle the writeback is
+accepted, and their old value enters the log queue in the same cycle.
+They are read with every dispatched beat, so a beat carries every predicate
+write accepted a few cycles before it leaves, however full the write queues
+are.
+
+Read pipeline
+~~~~~~~~~~~~~
+
+Each bank has one read port, shared by operand reads, the old-row reads of
+writes and the reads of checkpoint checks.
+The bank arbiter grants one read per bank per cycle.
+The macro captures the read address at a clock edge, and within the next cycle
+its data is decoded (syndrome, single-bit correction and double-bit detection
+for each lane) and steered through the bank-to-slot crossbar into an operand
+collector slot.
+This decode and crossbar cycle is the slice's critical stage.
+
+A read of a row that has a write in flight waits for the write or takes the
+bypassed value, so no stale row reaches a collector.
+A lane corrected on a read is written back corrected through the write path
+(correction in place).
+The correction is dropped if a write to the row was accepted after the read,
+and it makes no log entry because the register's value does not change.
+
+Operand collectors
+~~~~~~~~~~~~~~~~~~
+
+Each of the ``NUM_COLLECTORS`` collectors holds one instruction in three
+operand slots of two beats, 1,536 flops.
+A beat leaves on the 768-bit dispatch port once all of its source beats are
+present, with a sideband of warp, beat, tag, destination, the beat's
+predicates, the address register and a poison bit.
+
+Write pipeline
+~~~~~~~~~~~~~~
+
+Each of the two writeback ports (ALU and load) feeds a two-entry queue.
+A general write first reads the old row through the bank's read port.
+The arbiter grants at most one old-row read per slice per cycle, because the
+log takes one entry per cycle.
+The old row goes unchanged, as the raw codeword, through a short log queue to
+the log bus, and the new data is encoded and written with the lane mask.
+A port's ready falls when its queue or the log queue is full.
+While a restore walk of the slice is pending, the slice sends at most one log
+entry every second cycle.
+
+Latency
+~~~~~~~
+
+Counted from the cycle in which an instruction is accepted at the top's issue
+port, the path to the first operand beat passes five registers:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 12 78
+
+   * - Cycle
+     - Level
+     - Stage
+   * - 0
+     - top
+     - north issue register loaded, configuration packets taken out
+   * - 1
+     - slice
+     - slice issue register at the west edge loaded, collector allocated
+   * - 2
+     - slice
+     - bank arbitration, read address captured by the macro
+   * - 3
+     - slice
+     - macro read, SECDED decode, crossbar, collector slot register loaded
+   * - 4
+     - slice
+     - dispatch register loaded
+   * - 5
+     - slice
+     - first operand beat on ``disp_*``
+
+Each register is loaded at the end of its cycle.
+Five cycles is the limit, so no register may be added to this path.
+Back-pressure on issue therefore uses the ready signal without a skid stage,
+and a sleeping slice is woken from the top's north register one cycle ahead
+(see `Clock structure`_).
+Two sources with equal reg[0] share a bank on beat 0 and take one more cycle.
+
+Throughput
+~~~~~~~~~~
+
+A two-source instruction with a destination needs four operand row reads (two
+sources of two beats) and two old-row reads, six reads on the slice's two read
+ports.
+One such instruction every three cycles thus uses every read slot, and the
+target holds only if both banks are busy in every cycle.
+The bank mapping puts three of the six reads on each bank.
+The limit of one old-row read per cycle allows the two that each instruction
+needs in three cycles.
+Checkpoint checks of rows that were written and not read since take read slots
+too, and the measured figure includes them.
+The collectors, the writeback queues and the arbiter must offer each bank a
+read in every cycle, which needs at least two collectors, so
+``NUM_COLLECTORS`` is 2 or 3 in the released design.
+The workload run reports the worst slice's cycles per 100 instructions in
+steady state as the figure ``slice_cycles_per_100_instr``, which must not
+exceed 300.
+
+
+Top
+---
+
+Issue ingress
+~~~~~~~~~~~~~
+
+Each slice has its own issue port on the north edge, a valid/ready port with a
+64-bit packet.
+A packet is an instruction, a checkpoint marker or a configuration write.
+The north register of each port holds the packet for one cycle.
+Configuration writes are decoded there and never reach a slice.
+The same stage keeps each warp's epoch bit and rollback flag and drops the
+packets that fail them.
+Instructions that pass go to their slice, and markers go to the checkpoint
+control.
+
+Checkpoint log
+~~~~~~~~~~~~~~
+
+Each slice's log is three log macros used as one memory of 256 entries of 384
+bits.
+An entry holds a tag (warp, register, beat, class, lane mask and one tag
+parity bit) and the old value: the raw old row of 312 bits as read from the
+bank with its check bits, the beat's eight old predicate groups of 5 bits, or
+the old address register of 33 bits.
+Each warp owns an eighth of the entries as a circular region.
+The memory has a single port, so it takes one log write or one walk read per
+cycle.
+
+A checkpoint marker is accepted at once into a per-warp pending bit together
+with its restart tag, so it never holds the issue port.
+When the warp's earlier instructions have left and its writes have drained,
+the slice checks every row of the warp that was written since the last
+checkpoint and not read clean since (one flag per row), and the parity of the
+warp's predicates and address register.
+If everything is clean, the top empties the warp's region and records the
+restart tag.
+Otherwise the checkpoint is dropped and a rollback starts, so an error written
+before a checkpoint is never locked in.
+The register file never refuses a packet for lack of log space.
+It requests checkpoints through ``ckpt_req`` instead, and a region that still
+overflows overwrites its oldest entry and marks the warp not recoverable.
+
+Rollback sequencer
+~~~~~~~~~~~~~~~~~~
+
+One sequencer serves the core and rolls back one warp at a time from a queue
+of requests.
+A request comes from an uncorrectable or parity error in the warp or from a
+failed checkpoint check.
+The slice poisons the affected beat and drops the warp's undispatched
+instructions, and the top's rollback flag drops the warp's later packets.
+The sequencer waits until the warp has no write in flight, walks its region
+from the newest entry to the oldest and sends each old value on the slice's
+restore bus.
+The slice writes it back with the logged lane mask and class.
+The sequencer then releases the slice, empties the region and sends
+``replay_*`` to the scheduler with a new epoch for the warp.
+A walk read whose tag parity fails ends the rollback as not recoverable,
+because a corrupt tag would restore the wrong register.
+
+Error log and safety report
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The error log collects error details from the slices and events of the top,
+counts each kind in a saturating counter and queues a record for the safety
+monitor.
+A slice reports one error detail per cycle and gives the exact number of
+corrected errors in every cycle, so the counter of corrected errors stays
+exact when details are lost under load.
+Records cross to ``safety_clk`` by a request and acknowledge handshake on held
+data, with ``rf_sync`` on the request and on the acknowledge.
+Each reset is synchronized into the other domain and holds that side of the
+handshake in reset, so neither side sees a false transfer.
+
+Error injection
+~~~~~~~~~~~~~~~
+
+The fault model is that of *Evaluation of Transient Fault Effect in the
+Register Files of Graphics Processing Units*.
+Its fault injector upsets one bit of the data, predicate or address registers
+(section 4.1), and its injection algorithm applies the flip in a cycle in
+which the target is being written, so that the write itself cannot mask it
+(section 4.2).
+The configuration register ``INJECT`` arms one such fault, of one or two bits,
+and the slice applies it at the next write to the target.
+The bits are inverted in the encoded codeword as it is stored, or in the
+predicate or address flops and their parity.
+The injection is one-shot and produces an error record.
+The testbench classifies every injection run as masked, silent or hang in the
+sense of section 5.2 of the same document.
+A run passes only with a masked outcome, with the error corrected in place or
+rolled back and the results correct.
+
+
+Clocks, resets, test and power
+------------------------------
+
+Clock structure
+~~~~~~~~~~~~~~~
+
+The core clock enters at the middle of the top's west edge, and a trunk in the
+top's logic strip carries it to each slice's clock pin on the slice's west
+edge.
+Each slice has one root clock gate at its clock entry.
+The gate is open while any warp of the slice has a write outstanding, a
+checkpoint pending or a rollback pending, and when ``ctl_wake`` is high.
+The slice's own issue valid register would open the gate a cycle late, so the
+top's north issue register drives ``ctl_wake`` one cycle before the slice's
+issue register loads.
+The writeback ready registers and the gate's enable logic run on the free
+branch, and ready is held low while the gate is closed, so a writeback is
+never caught by a free register and missed by a gated one.
+The free branch starts with an always-enabled clock gate of the same cell as
+the root gate, so that the registers of one port see the same insertion delay
+on either branch.
+The top's issue registers run on a free branch.
+The top gates its log, sequencer and configuration logic the same way and
+keeps each slice's log branch open while that slice has writes outstanding.
+Inner enables come from synthesis clock gating.
+The root gates stop each slice's whole tree between kernels, which is how the
+idle power target is met.
+
+``safety_clk`` enters on the west edge and clocks only the safety side of the
+record crossing.
+
+Skew budget
+~~~~~~~~~~~
+
+The 100 ps of skew across the hierarchy is split as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 15 25
+
+   * - Part
+     - Budget
+     - Checked by
+   * - Inside a slice, with every port register, valid and data alike,
+       within 25 ps of the slice's mean arrival
+     - 50 ps
+     - slice clocks check
+   * - Between the slices' clock pins and the top's flops, after the top's
+       tree balances the slices' insertion delay
+     - 40 ps
+     - top clocks check, flat skew script
+   * - Error of the slice's timing views
+     - 10 ps
+     - flat skew script
+
+The slice's timing views are written from the routed slice, one corner per
+session and without ``set_driving_cell``, because a driving cell on the clock
+port would be counted into every arc.
+
+Resets
+~~~~~~
+
+Both resets are synchronous.
+The top registers ``rst_n`` and passes the registered reset to each slice.
+Each reset is carried into the other clock domain through ``rf_sync``.
+The widths and the effect of each reset at the ports are specified in the
+Interface chapter.
+
+Scan
+~~~~
+
+Full scan uses ``SDFHx1`` flops, whose chains invert, and ``ICGx1`` clock
+gates with their test enable on ``scan_en``.
+Each chain stays in one clock domain.
+A slice has 8 chains and the top 5 (4 on ``clk`` and 1 on ``safety_clk``).
+The scan ports are declared in the RTL at both levels, with the outputs tied
+low until the chains are stitched after placement.
+In ``shift`` mode ``scan_en`` is high.
+
+Cell list and threshold voltages
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The yield-approved cell list is made by a script from the installed Liberty
+files at build time.
+It removes every cell below unit drive, every nine-input complex gate and all
+full-adder, half-adder and majority cells.
+Fill, tap and decap cells drive nothing and are kept.
+Hold, clock, tie and ECO buffers come from the approved list.
+Flops, clock gates and clock buffers use LVT cells.
+
+
+Floorplan
+---------
+
+Slice floorplan
+~~~~~~~~~~~~~~~
+
+The planned slice has 26,000 cells, about 5,700 µm² after scan insertion, and
+ten bank macros of 8.36 µm by 33.6 µm, 2,809 µm² together.
+At the starting utilization of 52% the core area is
+(5,700 + 2,809) / 0.52 ≈ 16,400 µm².
+A 2:1 rectangle of that area is 90 µm wide and 182 µm tall (16,380 µm²), with
+its long sides facing east and west.
+
+The two banks stand back to back in the middle of the slice, each a column of
+five macros 168 µm tall, which leaves 7 µm above and below and about 36 µm of
+rows on either side.
+Bank A is placed R0 with its pins facing west, toward its decoder, the log
+capture and restore logic and the west edge.
+Bank B is mirrored (MY), so its pins face east, toward the crossbar, the
+collectors and the port registers.
+The buses that cross the bank columns use M5 and M6 over the macros, where M6
+offers about 2,600 tracks over the 168 µm.
+The slice routes on M1 to M6.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 70 18
+
+   * - Edge
+     - Slice pins
+     - Count
+   * - East
+     - ``disp_*`` (768 data bits and 85 sideband bits), ``wb_alu_*`` and
+       ``wb_ld_*`` (276 each)
+     - 1,405
+   * - West
+     - ``issue_*``, ``ctl_*``, ``ckpt_done_*``, ``warp_busy``, ``err_*``,
+       ``inj_*``, ``log_*``, ``restore_*``, ``scan_*``, ``clk``, ``rst_n``
+     - 822
+
+Pins are placed on M4 and M6 at every third track.
+A 182 µm edge has about 3,790 M4 and 2,840 M6 tracks, which gives about 2,200
+places, or about 2,100 outside the M6 supply straps.
+The east edge is therefore two thirds full and the west edge less than half.
+Every slice output comes from a register, with only a port buffer between
+them.
+
+Top floorplan
+~~~~~~~~~~~~~
+
+The four slices stand in one column against the east edge, ``u_slice0`` at
+the north end, with plain channels of 12 µm between them, so each slice's
+east edge faces the execution lanes.
+West of each slice its three log macros stand side by side, mirrored so that
+their pins face east, and the top's logic strip runs between the log macros
+and the slices.
+A strip along the north edge holds the issue registers and the configuration
+decoder.
+
+The die is about 180 µm by 800 µm.
+The width is the log row (3 × 16.72 µm = 50.2 µm) and the slice (90 µm), with
+about 40 µm left for the logic strip, the port buffers along the east edge
+and the margins.
+The height is four slices and three channels, 4 × 182 µm + 3 × 12 µm =
+764 µm, and 36 µm for the north strip.
+The log macros are 84 µm tall and fit beside their slice.
+The top's own logic of about 15,000 cells, about 3,300 µm² at the slice's cell
+density, fills these strips only sparsely, so the die size is set by the
+slices and the log macros.
+The north edge carries 312 pins, the east edge 4 × 1,405 and the west edge
+113, which leaves the north edge about 2,190 places on M5 and M7 at every
+third track.
+The top routes on M1 to M7 and uses only M7 over the slices.
+M8 and M9 carry power.
+
+Power grid and IR drop
+~~~~~~~~~~~~~~~~~~~~~~
+
+A slice has M1 rails, M2 follow pins and M5 and M6 straps, with its supply
+pins on M6.
+The top has M8 and M9 straps fed from a bump array, with stacked vias through
+M7 to the slices' M6 pins, the log macros and the top's rows.
+Each rail has its own bumps at a 50 µm pitch, with a bump of each rail over
+every log row and every bank column.
+
+The drops of the two levels add, so the 2.5% limit is shared between them.
+The slice gets 0.5% and the top 2.0%.
+The top carries the current of every slice and of the log macros, whose three
+macros of 3 mW over 50.2 µm × 84 µm give about 2.1 W/mm² over each log row.
+A slice fed from via stacks at a 50 µm pitch needs only about 0.2%, while a
+top share of 1.5% would not be met over a log row.
+The IR analysis feeds the top at points on the straps under each bump, and
+the slice's own drop is measured from the points where the top's via stacks
+land on its M6 pins.
+Macro power for the analysis is 1.5 mW per bank macro and 3 mW per log macro
+at full load.
+
+
+Timing budgets
+--------------
+
+Each internal budget is the period less the external delay and the setup
+uncertainty.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 25 35
+
+   * - Path
+     - External
+     - Internal
+   * - ``issue_*`` to the top's north register
+     - 625 ps input delay
+     - 1,250 − 625 − 35 = 590 ps
+   * - ``wb_*`` to the slice's east register
+     - 560 ps input delay
+     - 1,250 − 560 − 35 = 655 ps, about 30 ps of it at the top
+   * - Slice register to ``disp_*``
+     - 500 ps output delay
+     - 1,250 − 500 − 35 = 715 ps, about 30 ps of it at the top
+   * - Core logic to ``safety_*``
+     - 2.0 ns output delay on ``safety_clk``
+     - 5,000 − 2,000 − 150 = 2,850 ps
+   * - Top north register to slice issue register
+     - none
+     - one cycle over up to 650 µm
+   * - Slice ``log_*`` register to the log macro
+     - none
+     - one cycle
+   * - Top north register to a slice's root gate enable (``ctl_wake``)
+     - none
+     - one cycle less the slice's insertion delay, about 850 ps
+
+The other core-domain inputs have the writeback port's 560 ps and the other
+outputs the dispatch port's 500 ps.
+``safety_ready`` has a 2.0 ns input delay.
+In ``shift`` mode every port has 2.0 ns.
+Ports are driven by a ``BUFx4`` cell and loaded with 4 fF.
+Flat timing across both levels is checked by a project script.
+
+Slice port budgets
+~~~~~~~~~~~~~~~~~~
+
+The slice is timed on its own with delays at its pins that leave the top its
+share of each path.
+On the east edge the top's share is a port buffer and a short wire to the die
+edge, planned at 30 ps.
+On the west edge both ends are registers, and the 1,215 ps left after
+uncertainty is split so that the slice keeps 200 ps for its edge register and
+pin wire and the top gets 1,015 ps for wires of up to 650 µm.
+The planned shares below are replaced by the top's measured shares once the
+top is placed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 20 30
+
+   * - Slice ports
+     - Slice share
+     - Delay at the slice pin
+   * - ``wb_alu_*`` and ``wb_ld_*`` inputs
+     - 625 ps
+     - 560 + 30 = 590 ps input
+   * - ``disp_*``, ``wb_alu_ready``, ``wb_ld_ready``
+     - 685 ps
+     - 500 + 30 = 530 ps output
+   * - West inputs (``issue_*``, ``ctl_*`` except ``ctl_wake``, ``inj_*``,
+       ``restore_*``, ``rst_n``)
+     - 200 ps
+     - 1,015 ps input
+   * - West outputs (``issue_ready``, ``log_*``, ``err_*``,
+       ``ckpt_done_*``, ``warp_busy``, ``inj_done``)
+     - 200 ps
+     - 1,015 ps output
+   * - ``ctl_wake``
+     - 100 ps to the gate enable
+     - about 750 ps, one cycle less the insertion delay and the slice's
+       100 ps
+
+``issue_ready`` passes through the top to a north pin with a 500 ps output
+delay, so the top's wire from the slice pin to that pin has 515 ps.
+In ``shift`` mode the slice's ports have 2.0 ns, as at the top.
+
+
+Verification
+------------
+
+A Python reference model gives the expected result of every run.
+Two small Murphi models check the checkpoint, log and rollback protocol and
+the slice's read and write pipeline cycle by cycle before the sequencer's RTL
+is written.
+One self-checking testbench of ``shader_rf`` tests every slice where it
+stands and compares every dispatched beat, every register at the end of a run
+and every safety record with the model.
+Its runs are:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Run
+     - Content
+   * - ``workload``
+     - sustained two-source traffic on all warps with checkpoints, long load
+       latencies, accumulate patterns and even destinations, giving the
+       throughput figure and the activity for power
+   * - ``random``
+     - random traffic with bank conflicts, checkpoints, partial lane masks,
+       both writeback ports valid in every cycle and predicates used right
+       after they are written
+   * - ``idle``
+     - idle periods with the clock running, writebacks returning after issue
+       stops and the first issue after an idle period, giving idle power
+   * - ``inject_data``
+     - single-bit and double-bit faults in general registers, among them a
+       register written, checkpointed and then read, a fault with a marker in
+       flight and packets issued after the error, and a walk under full write
+       traffic from the other warps
+   * - ``inject_pred``
+     - the same for predicate bits and their parity
+   * - ``inject_addr``
+     - the same for the address register
+   * - ``reset_core``
+     - ``rst_n`` alone in mid-traffic at the minimum width, with an access in
+       the first cycle after it ends, and partial writes to fresh rows
+   * - ``reset_safety``
+     - ``safety_rst_n`` alone in mid-traffic of error records at the minimum
+       width, with an access in the first cycle after it ends
+   * - ``overflow``
+     - a warp that is not checkpointed until its log region overflows, then
+       an error in that warp
+
+Project scripts cover a scan shift simulation through every chain, a
+four-state simulation in which no control output is unknown after reset, flat
+timing and flat skew across both levels, the threshold-voltage mix and
+removed-cell count of every routed netlist, and the idle power ratio.
+Sign-off runs at both levels as configured in ``signoff/``.

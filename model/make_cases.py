@@ -1,0 +1,1034 @@
+import argparse
+import os
+import random
+import sys
+
+import rf_model as model
+
+OP_INSTRUCTION = 0
+OP_MARKER = 1
+OP_CONFIG = 2
+OP_DELAY = 3
+OP_DRAIN = 4
+OP_SYNC = 5
+OP_RAW = 6
+OP_END = 7
+OP_WAIT_REPLAY = 8
+OP_EXPECT_CKPT_REQ = 9
+OP_DRAIN_ALL = 10
+OP_IDLE_BEGIN = 11
+OP_IDLE_END = 12
+OP_SIGNAL = 13
+OP_WAIT_SIGNAL = 14
+
+PORT_ALU = 0
+PORT_LOAD = 1
+
+HEADER_ENTRIES = 65
+MAGIC = 0x5246
+
+RESET_NONE = 0
+RESET_CORE = 1
+RESET_SAFETY = 2
+
+WARP_IGNORE_CKPT_REQ = 1
+WARP_EXPECT_FATAL = 2
+WARP_STALE_AFTER_REPLAY = 4
+
+RANGE_EXACT = 0
+RANGE_LIGHT = 1
+RANGE_LOADED = 2
+RANGE_MAYBE = 3
+
+COMMAND = "python3 model/make_cases.py"
+
+
+class Op:
+    def __init__(self, kind, **fields):
+        self.kind = kind
+        self.nsrc = fields.get("nsrc", 0)
+        self.sources = fields.get("sources", [0, 0, 0])
+        self.dest_valid = fields.get("dest_valid", 0)
+        self.dest_class = fields.get("dest_class", 0)
+        self.dest_reg = fields.get("dest_reg", 0)
+        self.tag = fields.get("tag", 0)
+        self.port = fields.get("port", PORT_ALU)
+        self.latency = fields.get("latency", 2)
+        self.masks = fields.get("masks", (0xFF, 0xFF))
+        self.argument8 = fields.get("argument8", 0)
+        self.argument20 = fields.get("argument20", 0)
+        self.packet = fields.get("packet", 0)
+        self.exact = fields.get("exact", False)
+        self.explicit = fields.get("explicit", False)
+        self.batched = fields.get("batched", False)
+        self.event = fields.get("event", 0)
+        self.digests = None
+        self.exact_values = None
+
+    def instruction_packet(self, warp):
+        sources = list(self.sources) + [0, 0, 0]
+        return ((0 << 62) | (warp << 58) | (self.nsrc << 56) | (sources[0] << 52)
+                | (sources[1] << 48) | (sources[2] << 44) | (self.dest_valid << 43)
+                | (self.dest_class << 41) | (self.dest_reg << 37) | (self.tag << 29))
+
+
+class WarpProgram:
+    def __init__(self, slice_index, warp, seed):
+        self.slice_index = slice_index
+        self.warp = warp
+        self.ops = []
+        self.tag = 0
+        self.flags = 0
+        self.random = random.Random(seed * 1000 + slice_index * 8 + warp)
+
+    def next_tag(self):
+        self.tag = (self.tag + 1) & 0xFF
+        return self.tag
+
+    def instruction(self, sources, dest_class=None, dest_reg=0, port=PORT_ALU, latency=2,
+                    masks=(0xFF, 0xFF), exact=False):
+        op = Op(OP_INSTRUCTION, nsrc=len(sources), sources=list(sources),
+                dest_valid=0 if dest_class is None else 1,
+                dest_class=0 if dest_class is None else dest_class, dest_reg=dest_reg,
+                tag=self.next_tag(), port=port, latency=latency, masks=masks, exact=exact)
+        self.ops.append(op)
+        return op
+
+    def marker(self):
+        self.ops.append(Op(OP_MARKER))
+
+    def config(self, address, data, group=0, event=0):
+        packet = (2 << 62) | (address << 50) | (data & model.MASK32)
+        self.ops.append(Op(OP_CONFIG, packet=packet, argument8=group, event=event))
+
+    def inject(self, event, register_class, register=0, beat=0, lane=0, bit_a=0, bit_b=0,
+               double=False):
+        """The core has one injection register, so events run one after another by signal."""
+        self.wait_signal(event - 1)
+        word = ((1 << 31) | (register_class << 29) | (self.slice_index << 27)
+                | (self.warp << 24) | (register << 20) | (beat << 19) | (lane << 16)
+                | (bit_a << 10) | (bit_b << 4) | (int(double) << 3))
+        self.config(model.CONFIG_INJECT, word, event=event)
+
+    def delay(self, cycles):
+        self.ops.append(Op(OP_DELAY, argument20=cycles))
+
+    def drain(self):
+        self.ops.append(Op(OP_DRAIN))
+
+    def drain_all(self):
+        self.ops.append(Op(OP_DRAIN_ALL))
+
+    def sync(self):
+        self.ops.append(Op(OP_SYNC))
+
+    def raw(self, packet, wrong_epoch):
+        self.ops.append(Op(OP_RAW, packet=packet, argument8=int(wrong_epoch)))
+
+    def wait_replay(self, count=None):
+        self.ops.append(Op(OP_WAIT_REPLAY, argument8=count or 0, explicit=count is not None))
+
+    def expect_ckpt_req(self, value):
+        self.ops.append(Op(OP_EXPECT_CKPT_REQ, argument8=value))
+
+    def signal(self, value):
+        self.ops.append(Op(OP_SIGNAL, argument20=value))
+
+    def wait_signal(self, value):
+        self.ops.append(Op(OP_WAIT_SIGNAL, argument20=value))
+
+    def idle_begin(self):
+        self.ops.append(Op(OP_IDLE_BEGIN))
+
+    def idle_end(self):
+        self.ops.append(Op(OP_IDLE_END))
+
+    def end(self):
+        self.ops.append(Op(OP_END))
+
+    def readback(self):
+        self.drain()
+        for first in range(0, 16, 3):
+            registers = [(first + index) % 16 for index in range(3)]
+            self.instruction(registers, exact=True)
+        self.end()
+
+
+class Phase:
+    def __init__(self, seed):
+        self.warps = [[WarpProgram(s, w, seed) for w in range(model.WARPS)]
+                      for s in range(model.SLICES)]
+        for slice_programs in self.warps:
+            slice_programs[7].delay(16)
+
+    def all_warps(self):
+        return [program for slice_programs in self.warps for program in slice_programs]
+
+
+class WarpRun:
+    def __init__(self, program):
+        self.program = program
+        self.pc = 0
+        self.checkpoint_pc = {0: 0}
+        self.next_checkpoint = 0
+        self.done = False
+        self.once_done = set()
+
+
+class Executor:
+    """Runs the programs in program order per warp, one operation at a time."""
+
+    def __init__(self, phase, register_file):
+        self.phase = phase
+        self.model = register_file
+        self.runs = [WarpRun(program) for program in phase.all_warps()]
+        self.signal = 0
+
+    def run(self, step_limit=2_000_000):
+        steps = 0
+        while not all(run.done for run in self.runs):
+            for run in self.runs:
+                if not run.done:
+                    self.step(run)
+            steps += 1
+            if steps > step_limit:
+                raise RuntimeError("executor does not finish")
+
+    def take_checkpoint(self, run):
+        program = run.program
+        run.next_checkpoint += 1
+        result = self.model.checkpoint(program.slice_index, program.warp, run.next_checkpoint)
+        if result is None:
+            run.checkpoint_pc[run.next_checkpoint] = run.pc
+            return True
+        self.replay(run, result)
+        return False
+
+    def replay(self, run, result):
+        if result.fatal:
+            if not run.program.flags & WARP_EXPECT_FATAL:
+                raise RuntimeError(f"unexpected fatal replay in slice {result.slice_index} warp {result.warp}")
+            run.done = True
+            return
+        run.pc = run.checkpoint_pc[result.tag]
+
+    def step(self, run):
+        program = run.program
+        op = program.ops[run.pc]
+        slice_index = program.slice_index
+        warp = program.warp
+        if op.kind == OP_INSTRUCTION:
+            if (self.model.checkpoint_requested(slice_index, warp)
+                    and not program.flags & WARP_IGNORE_CKPT_REQ):
+                if not self.take_checkpoint(run):
+                    return
+            self.execute(run, op)
+        elif op.kind == OP_MARKER:
+            run.pc += 1
+            self.take_checkpoint(run)
+        elif op.kind in (OP_CONFIG, OP_RAW):
+            if run.pc not in run.once_done:
+                run.once_done.add(run.pc)
+                if op.kind == OP_CONFIG:
+                    if op.event:
+                        self.model.event = op.event
+                    self.model.configure((op.packet >> 50) & 0xFF, op.packet & model.MASK32)
+            run.pc += 1
+        elif op.kind == OP_WAIT_REPLAY:
+            if not op.explicit:
+                op.argument8 = self.model.slices[slice_index].warps[warp].replays
+            run.pc += 1
+        elif op.kind == OP_SIGNAL:
+            self.signal = max(self.signal, op.argument20)
+            run.pc += 1
+        elif op.kind == OP_WAIT_SIGNAL:
+            if self.signal >= op.argument20:
+                run.pc += 1
+        elif op.kind == OP_EXPECT_CKPT_REQ:
+            run.pc += 1
+        elif op.kind == OP_END:
+            run.done = True
+        else:
+            run.pc += 1
+
+    def poisoned(self, run, op, slots):
+        """The lanes still return both beats of a poisoned instruction, so they reach the log."""
+        slice_index = run.program.slice_index
+        warp = run.program.warp
+        if op.dest_valid:
+            for beat in range(2):
+                results = [model.lane_result(op.tag, beat, lane, slots[0][lane], slots[1][lane],
+                                             slots[2][lane]) for lane in range(model.LANES)]
+                self.model.writeback(slice_index, warp, op.dest_class, op.dest_reg, beat,
+                                     op.masks[beat], results)
+        self.replay(run, self.model.rollback(slice_index, warp))
+
+    def execute(self, run, op):
+        slice_index = run.program.slice_index
+        warp = run.program.warp
+        digests = []
+        beats = []
+        for beat in range(2):
+            slots = [[0] * model.LANES for _ in range(3)]
+            for index in range(op.nsrc):
+                words, uncorrectable = self.model.read_row(slice_index, warp, op.sources[index], beat)
+                slots[index] = words
+                if uncorrectable:
+                    self.poisoned(run, op, slots)
+                    return
+            predicates, predicate_error = self.model.beat_predicates(slice_index, warp, beat)
+            address, address_error = self.model.address(slice_index, warp)
+            if predicate_error or address_error:
+                if predicate_error:
+                    self.model.record(model.KIND_PARITY, slice_index, warp, 0, beat,
+                                      model.CLASS_PREDICATE)
+                if address_error:
+                    self.model.record(model.KIND_PARITY, slice_index, warp, 0, beat,
+                                      model.CLASS_ADDRESS)
+                self.poisoned(run, op, slots)
+                return
+            digests.append(model.beat_digest(slots, predicates, address))
+            beats.append((slots, predicates, address))
+        if op.digests is not None and op.digests != digests:
+            raise RuntimeError(f"slice {slice_index} warp {warp} op {run.pc}: operands differ on re-execution")
+        op.digests = digests
+        if op.exact:
+            op.exact_values = beats
+        if op.dest_valid:
+            for beat in range(2):
+                slots = beats[beat][0]
+                results = [model.lane_result(op.tag, beat, lane, slots[0][lane], slots[1][lane],
+                                             slots[2][lane]) for lane in range(model.LANES)]
+                self.model.writeback(slice_index, warp, op.dest_class, op.dest_reg, beat,
+                                     op.masks[beat], results)
+        run.pc += 1
+
+
+class Case:
+    def __init__(self, name, seed):
+        self.name = name
+        self.seed = seed
+        self.phases = [Phase(seed)]
+        self.reset_kind = RESET_NONE
+        self.reset_cycle = 0
+        self.safety_ready_mode = 1
+        self.range_mode = RANGE_LIGHT
+        self.event_modes = {}
+        self.records = []
+        self.marker_limit = 20
+
+    def add_phase(self):
+        self.phases.append(Phase(self.seed + 77))
+        return self.phases[-1]
+
+    def build(self):
+        for phase in self.phases:
+            for program in phase.all_warps():
+                insert_markers(program, self.marker_limit)
+        for index, phase in enumerate(self.phases):
+            register_file = model.RegisterFileModel()
+            Executor(phase, register_file).run()
+            for record in register_file.records:
+                self.records.append((index, record))
+
+
+# record expectations
+
+def record_key(record):
+    reg_matters = record.kind in (model.KIND_CORRECTED, model.KIND_UNCORRECTABLE) or (
+        record.kind == model.KIND_PARITY and record.register_class == model.CLASS_GENERAL)
+    beat_matters = reg_matters or (record.kind == model.KIND_PARITY
+                                   and record.register_class == model.CLASS_PREDICATE)
+    class_matters = record.kind in (model.KIND_CORRECTED, model.KIND_UNCORRECTABLE,
+                                    model.KIND_PARITY)
+    return (record.event, record.kind, record.slice_index, record.warp,
+            record.register if reg_matters else 0, record.beat if beat_matters else 0,
+            record.register_class if class_matters else 0,
+            int(reg_matters), int(beat_matters), int(class_matters))
+
+
+def record_ranges(case):
+    nominal = {}
+    for phase, record in case.records:
+        key = (phase,) + record_key(record)
+        nominal[key] = nominal.get(key, 0) + 1
+    entries = []
+    for key, count in sorted(nominal.items()):
+        phase, event, kind = key[0], key[1], key[2]
+        mode = case.event_modes.get(event, case.range_mode)
+        if case.reset_kind == RESET_CORE and phase == 0:
+            low, high = 0, count + 3
+        elif kind == model.KIND_CORRECTED and mode == RANGE_LIGHT:
+            low, high = count, count
+        elif kind == model.KIND_CORRECTED:
+            low, high = 0, count + 3
+        elif kind in (model.KIND_UNCORRECTABLE, model.KIND_PARITY):
+            low, high = (0, count + 3) if mode == RANGE_MAYBE else (1, count + 3)
+        elif kind == model.KIND_ROLLBACK_DONE and mode == RANGE_MAYBE:
+            low, high = 0, count
+        else:
+            low, high = count, count
+        entries.append(key + (low, high))
+    return entries
+
+
+def maybe_entries(case):
+    """Detection on an old-row read is left open, so a masked double error may still roll back."""
+    extra = []
+    for event, mode in case.event_modes.items():
+        if mode != RANGE_MAYBE:
+            continue
+        slice_index, warp, register, beat = case.maybe_targets[event]
+        for kind in (model.KIND_UNCORRECTABLE, model.KIND_ROLLBACK_DONE):
+            reg_matters = int(kind == model.KIND_UNCORRECTABLE)
+            key = (0, event, kind, slice_index, warp, register if reg_matters else 0,
+                   beat if reg_matters else 0, 0, reg_matters, reg_matters, reg_matters)
+            extra.append(key + (0, 1))
+    return extra
+
+
+# file writers
+
+def hex_width(value, bits):
+    return f"{value:0{bits // 4}x}"
+
+
+def program_word(op, warp):
+    control = ((op.port << 31) | ((op.latency & 0x1FF) << 22) | (op.masks[0] << 14)
+               | (op.masks[1] << 6) | (int(op.exact) << 5) | (int(op.batched) << 4))
+    digests = op.digests or [0, 0]
+    packet = op.packet
+    if op.kind == OP_INSTRUCTION:
+        packet = op.instruction_packet(warp)
+    elif op.kind == OP_MARKER:
+        packet = (1 << 62) | (warp << 58)
+    return ((op.kind << 188) | ((op.argument8 & 0xFF) << 180) | ((op.argument20 & 0xFFFFF) << 160)
+            | (digests[1] << 128) | (digests[0] << 96) | (control << 64) | packet)
+
+
+def write_case(case, directory):
+    program_lines = []
+    operand_lines = []
+    body = []
+    directories = []
+    for phase in case.phases:
+        table = []
+        for program in phase.all_warps():
+            start = HEADER_ENTRIES + len(body)
+            for op in program.ops:
+                if op.kind == OP_INSTRUCTION and op.exact:
+                    if op.exact_values is None:
+                        raise RuntimeError(f"{case.name}: readback of slice {program.slice_index} warp {program.warp} never ran")
+                    op.argument20 = len(operand_lines) // 8
+                    for beat in range(2):
+                        for slot in range(3):
+                            words = op.exact_values[beat][0][slot]
+                            operand_lines.append(sum(word << (32 * lane) for lane, word in enumerate(words)))
+                    predicates0, address0 = op.exact_values[0][1], op.exact_values[0][2]
+                    predicates1, address1 = op.exact_values[1][1], op.exact_values[1][2]
+                    operand_lines.append((predicates0 << 96) | (address0 << 64) | (predicates1 << 32) | address1)
+                    operand_lines.append(0)
+                body.append(program_word(op, program.warp))
+            table.append((start, len(program.ops), program.flags))
+        directories.append(table)
+    while len(directories) < 2:
+        directories.append([(0, 0, 0)] * 32)
+
+    ranges = record_ranges(case) + maybe_entries(case)
+    record_lines = []
+    for (phase, event, kind, slice_index, warp, register, beat, register_class,
+         reg_matters, beat_matters, class_matters, low, high) in ranges:
+        record_lines.append((event << 56) | (phase << 52) | (kind << 49) | (slice_index << 47)
+                            | (warp << 44) | (register << 40) | (beat << 39)
+                            | (register_class << 37) | (reg_matters << 36) | (beat_matters << 35)
+                            | (class_matters << 34) | (low << 24) | (high << 16))
+
+    if len(record_lines) > 255:
+        raise RuntimeError(f"{case.name}: too many record expectations")
+    program_lines.append((MAGIC << 176) | (len(case.phases) << 172) | len(body))
+    record_lines.insert(0, (MAGIC << 48) | (case.reset_kind << 44) | (case.safety_ready_mode << 40)
+                        | (len(record_lines) << 32) | case.reset_cycle)
+    for table in directories:
+        for start, length, flags in table:
+            program_lines.append((flags << 64) | (start << 32) | length)
+    program_lines.extend(body)
+
+    command = f"// generated by {COMMAND} --case {case.name}"
+    files = {
+        "program": (program_lines, 192),
+        "operands": (operand_lines or [0], 256),
+        "records": (record_lines, 64),
+    }
+    for suffix, (lines, bits) in files.items():
+        path = os.path.join(directory, f"{case.name}_{suffix}.hex")
+        with open(path, "w") as handle:
+            handle.write(command + "\n")
+            for value in lines:
+                handle.write(hex_width(value, bits) + "\n")
+
+
+# programs
+
+def general_sources(program, count):
+    return [program.random.randrange(16) for _ in range(count)]
+
+
+def random_mask(program):
+    choice = program.random.random()
+    if choice < 0.6:
+        return 0xFF
+    mask = program.random.randrange(1, 256)
+    return mask
+
+
+def random_instruction(program, classes=True, load_latency=(6, 24), alu_latency=(1, 4)):
+    generator = program.random
+    nsrc = generator.choice([0, 1, 2, 2, 2, 3])
+    sources = general_sources(program, nsrc)
+    pick = generator.random()
+    if not classes or pick < 0.80:
+        dest_class, dest_reg = model.CLASS_GENERAL, generator.randrange(16)
+    elif pick < 0.88:
+        dest_class, dest_reg = model.CLASS_PREDICATE, 0
+    elif pick < 0.95:
+        dest_class, dest_reg = model.CLASS_ADDRESS, 0
+    else:
+        dest_class, dest_reg = None, 0
+    port = PORT_LOAD if generator.random() < 0.4 else PORT_ALU
+    latency = generator.randint(*(load_latency if port == PORT_LOAD else alu_latency))
+    masks = (random_mask(program), random_mask(program))
+    if dest_class == model.CLASS_ADDRESS:
+        masks = (masks[0] | 1, masks[1])
+    return program.instruction(sources, dest_class, dest_reg, port, latency, masks)
+
+
+def seed_registers(program, latency=2):
+    for register in range(16):
+        program.instruction([], model.CLASS_GENERAL, register, PORT_ALU, latency)
+        if register % 8 == 7:
+            program.marker()
+    program.instruction([], model.CLASS_PREDICATE, 0, PORT_ALU, latency)
+    program.instruction([], model.CLASS_ADDRESS, 0, PORT_ALU, latency)
+    program.marker()
+
+
+def logged_entries(op):
+    if op.kind != OP_INSTRUCTION or not op.dest_valid:
+        return 0
+    if op.dest_class in (model.CLASS_GENERAL, model.CLASS_PREDICATE):
+        return 2
+    if op.dest_class == model.CLASS_ADDRESS:
+        return 1
+    return 0
+
+
+def insert_markers(program, limit=20):
+    """Keeps each warp's log well below its reserve, since reserve markers follow the log with a lag."""
+    if program.flags & WARP_IGNORE_CKPT_REQ:
+        return
+    ops = []
+    used = 0
+    for op in program.ops:
+        if op.kind == OP_MARKER:
+            used = 0
+        elif op.kind == OP_INSTRUCTION and used + logged_entries(op) > limit:
+            ops.append(Op(OP_MARKER))
+            used = 0
+        used += logged_entries(op)
+        ops.append(op)
+    program.ops = ops
+
+
+def workload_case():
+    """Each result is read by a later instruction, as in real code, so checkpoints find few unread rows."""
+    case = Case("workload", 11)
+    case.range_mode = RANGE_EXACT
+    case.marker_limit = 24
+    accumulators = [0, 2, 4, 6]
+    constants = [1, 3, 5, 7, 9, 11, 13, 15]
+    for program in case.phases[0].all_warps():
+        generator = program.random
+        seed_registers(program)
+        previous = 8
+        for group in range(40):
+            first = accumulators[group % 4]
+            second = accumulators[(group + 1) % 4]
+            product = 8 + 2 * generator.randrange(4)
+            loaded = 10 + 2 * generator.randrange(3)
+            total = 8 + 2 * generator.randrange(4)
+            program.instruction([first, previous], model.CLASS_GENERAL, first, PORT_ALU, 2)
+            program.instruction([previous, generator.choice(constants)], model.CLASS_GENERAL, product,
+                                PORT_ALU, generator.randint(2, 4))
+            program.instruction([product, generator.choice(constants)], model.CLASS_GENERAL, loaded,
+                                PORT_LOAD, generator.randint(30, 60))
+            program.instruction([second, product], model.CLASS_GENERAL, second, PORT_ALU, 2)
+            program.instruction([second, generator.choice(constants)], model.CLASS_GENERAL, total,
+                                PORT_ALU, 3)
+            previous = 8 + 2 * generator.randrange(4)
+            program.instruction([loaded, total], model.CLASS_GENERAL, previous, PORT_ALU, 3,
+                                (random_mask(program), 0xFF))
+        program.readback()
+    return case
+
+
+def random_case():
+    """Writebacks of some instructions are held to a common cycle, so both ports stay valid for a while."""
+    case = Case("random", 23)
+    case.range_mode = RANGE_LOADED
+    rollbacks = {(1, 5): 1, (3, 2): 2}
+    for program in case.phases[0].all_warps():
+        generator = program.random
+        if program.warp == 0:
+            program.config(model.CONFIG_CKPT_RESERVE, 20)
+        seed_registers(program, latency=1)
+        for index in range(90):
+            op = random_instruction(program, alu_latency=(1, 3), load_latency=(1, 12))
+            op.batched = generator.random() < 0.5
+            if generator.random() < 0.12:
+                pair_register = generator.randrange(16)
+                program.instruction(general_sources(program, 1), model.CLASS_GENERAL,
+                                    pair_register, PORT_ALU, 4, (0xFF, 0x0F)).batched = True
+                program.instruction([], model.CLASS_GENERAL, pair_register, PORT_LOAD, 1,
+                                    (0x3C, 0xF0)).batched = True
+            if generator.random() < 0.03:
+                program.marker()
+            event = rollbacks.get((program.slice_index, program.warp))
+            if event and index == 45:
+                program.drain()
+                program.marker()
+                for _ in range(6):
+                    random_instruction(program, classes=False)
+                program.drain()
+                program.inject(event, model.CLASS_GENERAL, register=9, beat=1, lane=6, bit_a=3,
+                               bit_b=17, double=True)
+                program.delay(10)
+                program.instruction([2, 3], model.CLASS_GENERAL, 9, PORT_ALU, 2)
+                program.instruction([9, 1], model.CLASS_GENERAL, 10, PORT_LOAD, 8)
+                program.drain()
+                program.wait_replay()
+                program.signal(event)
+                case.event_modes[event] = RANGE_LIGHT
+        program.readback()
+    return case
+
+
+def idle_case():
+    case = Case("idle", 31)
+    case.range_mode = RANGE_EXACT
+    for program in case.phases[0].all_warps():
+        generator = program.random
+        seed_registers(program)
+        for index in range(40):
+            random_instruction(program, load_latency=(10, 40))
+        program.instruction(general_sources(program, 2), model.CLASS_GENERAL, 3, PORT_LOAD, 300)
+        program.instruction(general_sources(program, 2), model.CLASS_GENERAL, 12, PORT_LOAD, 280,
+                            (0x5A, 0xFF))
+        program.marker()
+        program.sync()
+        if program.slice_index == 0 and program.warp == 0:
+            program.drain_all()
+            program.idle_begin()
+            program.delay(3000)
+            program.idle_end()
+        program.sync()
+        if program.warp == 0:
+            program.instruction([4, 7], model.CLASS_GENERAL, 5, PORT_ALU, 2)
+        program.sync()
+        program.readback()
+    return case
+
+
+def injection_block(program, event, register_class, register, beat, lane, bit_a, bit_b, double,
+                    reader, checkpoint_first=False):
+    program.drain()
+    program.marker()
+    program.inject(event, register_class, register, beat, lane, bit_a, bit_b, double)
+    program.delay(10)
+    masks = (0xFF, 0xFF)
+    if register_class == model.CLASS_GENERAL:
+        masks = (0xFF if beat == 0 else 0x0F | (1 << lane), 0xFF if beat == 1 else 0x0F | (1 << lane))
+        program.instruction([1, 2], model.CLASS_GENERAL, register, PORT_ALU, 2, masks)
+    elif register_class == model.CLASS_PREDICATE:
+        program.instruction([3], model.CLASS_PREDICATE, 0, PORT_ALU, 2)
+    else:
+        program.instruction([3, 4], model.CLASS_ADDRESS, 0, PORT_LOAD, 5)
+    if checkpoint_first:
+        program.drain()
+        program.marker()
+    for instruction in reader:
+        program.instruction(*instruction)
+    program.drain()
+    program.marker()
+    program.wait_replay()
+    program.signal(event)
+
+
+def injection_case(name, seed, register_class):
+    case = Case(name, seed)
+    case.range_mode = RANGE_LIGHT
+    event = 0
+    for program in case.phases[0].all_warps():
+        seed_registers(program)
+        for _ in range(6):
+            random_instruction(program, classes=False)
+    targets = [(0, 1), (1, 4), (2, 6), (3, 2)]
+    case.maybe_targets = {}
+    for slice_index, warp in targets:
+        program = case.phases[0].warps[slice_index][warp]
+        if register_class == model.CLASS_GENERAL:
+            plans = [
+                ("single data bit", 5, 0, 2, 7, 0, False, [([5, 6], 0, 11, PORT_ALU, 2)], False),
+                ("single check bit", 6, 1, 5, 35, 0, False, [([7, 6], 0, 12, PORT_LOAD, 6)], False),
+                ("double read", 7, 0, 3, 1, 30, True, [([7, 2], 0, 13, PORT_ALU, 2)], False),
+                ("double at checkpoint", 8, 1, 6, 12, 38, True, [([8, 1], 0, 14, PORT_ALU, 2)], True),
+                ("double overwritten", 9, 0, 1, 20, 21, True,
+                 [([3], 0, 9, PORT_ALU, 2, (0xFF, 0xFF)), ([9, 4], 0, 15, PORT_ALU, 2)], False),
+                ("second bit beyond the codeword", 10, 1, 4, 9, 50, True, [([10, 3], 0, 12, PORT_ALU, 2)], False),
+            ]
+        elif register_class == model.CLASS_PREDICATE:
+            plans = [
+                ("parity data bit", 0, 0, 3, 2, 0, False, [([5, 6], 0, 11, PORT_ALU, 2)], False),
+                ("parity check bit", 0, 1, 6, 4, 0, False, [([7, 6], 0, 12, PORT_LOAD, 6)], False),
+                ("parity at checkpoint", 0, 1, 1, 0, 0, False, [([8], 0, 13, PORT_ALU, 2)], True),
+                ("double silent", 0, 0, 5, 1, 3, True,
+                 [([5], 0, 14, PORT_ALU, 2), ([6], 1, 0, PORT_ALU, 2)], False),
+            ]
+        else:
+            plans = [
+                ("parity data bit", 0, 0, 0, 13, 0, False, [([5, 6], 0, 11, PORT_ALU, 2)], False),
+                ("parity check bit", 0, 0, 0, 32, 0, False, [([7, 6], 0, 12, PORT_LOAD, 6)], False),
+                ("parity at checkpoint", 0, 0, 0, 31, 0, False, [([8], 0, 13, PORT_ALU, 2)], True),
+                ("double silent", 0, 0, 0, 0, 32, True,
+                 [([5], 0, 14, PORT_ALU, 2), ([6], 2, 0, PORT_LOAD, 4)], False),
+                ("second bit beyond the register", 0, 0, 0, 7, 40, True, [([9], 0, 13, PORT_ALU, 2)], False),
+            ]
+        for (label, register, beat, lane, bit_a, bit_b, double, reader, checkpoint_first) in plans:
+            event += 1
+            if label == "double overwritten":
+                case.event_modes[event] = RANGE_MAYBE
+                case.maybe_targets[event] = (slice_index, warp, register, beat)
+            injection_block(program, event, register_class, register, beat, lane, bit_a, bit_b,
+                            double, reader, checkpoint_first)
+            for _ in range(3):
+                random_instruction(program, classes=False)
+    for program in case.phases[0].all_warps():
+        program.readback()
+    return case
+
+
+def reset_core_case():
+    case = Case("reset_core", 41)
+    case.reset_kind = RESET_CORE
+    case.reset_cycle = 900
+    case.range_mode = RANGE_LOADED
+    event = 0
+    for program in case.phases[0].all_warps():
+        seed_registers(program)
+        for index in range(120):
+            random_instruction(program)
+            if program.warp == 2 and index % 10 == 5:
+                event += 1
+                program.drain()
+                program.inject(event, model.CLASS_GENERAL, register=4, beat=index & 1,
+                               lane=index % 8, bit_a=(index * 7) % 39)
+                program.delay(10)
+                program.instruction([1], model.CLASS_GENERAL, 4, PORT_ALU, 2)
+                program.instruction([4, 5], model.CLASS_GENERAL, 6, PORT_ALU, 2)
+                program.drain()
+                program.signal(event)
+        program.readback()
+    second = case.add_phase()
+    for program in second.all_warps():
+        for index in range(24):
+            register = program.random.randrange(16)
+            program.instruction([register], model.CLASS_GENERAL, (register + 5) % 16, PORT_ALU, 2,
+                                (0x0F, 0xF0) if index % 2 else (0x81, 0x3C))
+        program.instruction([], model.CLASS_PREDICATE, 0, PORT_ALU, 2, (0x33, 0xCC))
+        program.instruction([1, 2], model.CLASS_ADDRESS, 0, PORT_ALU, 2, (0x01, 0x00))
+        if program.warp == 3:
+            program.drain()
+            program.inject(1 + program.slice_index, model.CLASS_GENERAL, register=2, beat=0,
+                           lane=program.slice_index, bit_a=9)
+            program.delay(10)
+            program.instruction([0], model.CLASS_GENERAL, 2, PORT_ALU, 2)
+            program.instruction([2, 3], model.CLASS_GENERAL, 1, PORT_ALU, 2)
+            program.drain()
+            program.signal(1 + program.slice_index)
+        program.readback()
+    for event in range(1, 5):
+        case.event_modes[event] = RANGE_LIGHT
+    return case
+
+
+def reset_safety_case():
+    case = Case("reset_safety", 53)
+    case.reset_kind = RESET_SAFETY
+    case.reset_cycle = 700
+    case.range_mode = RANGE_LIGHT
+    event = 0
+    for program in case.phases[0].all_warps():
+        seed_registers(program)
+        for index in range(60):
+            random_instruction(program, classes=False)
+            if program.warp == 1 and index % 15 == 7:
+                event += 1
+                program.drain()
+                program.inject(event, model.CLASS_GENERAL, register=7, beat=1,
+                               lane=(index // 15) % 8, bit_a=(index * 5) % 32)
+                program.delay(10)
+                program.instruction([2], model.CLASS_GENERAL, 7, PORT_ALU, 2)
+                program.instruction([7, 3], model.CLASS_GENERAL, 8, PORT_ALU, 2)
+                program.drain()
+                program.signal(event)
+                program.delay(20)
+        program.readback()
+    return case
+
+
+def overflow_case():
+    case = Case("overflow", 61)
+    case.range_mode = RANGE_LIGHT
+    for program in case.phases[0].all_warps():
+        seed_registers(program)
+        program.marker()
+        for _ in range(10):
+            random_instruction(program, classes=False)
+    fatal = case.phases[0].warps[0][3]
+    fatal.flags |= WARP_IGNORE_CKPT_REQ | WARP_EXPECT_FATAL
+    fatal.drain()
+    fatal.marker()
+    fatal.wait_signal(1)
+    for index in range(21):
+        fatal.instruction([index % 16], model.CLASS_GENERAL, (index * 3) % 16, PORT_ALU, 2)
+        fatal.drain()
+        fatal.delay(120)
+    fatal.expect_ckpt_req(1)
+    fatal.inject(2, model.CLASS_GENERAL, register=5, beat=0, lane=2, bit_a=4, bit_b=9, double=True)
+    fatal.delay(10)
+    fatal.instruction([1], model.CLASS_GENERAL, 5, PORT_ALU, 2)
+    fatal.instruction([5, 6], model.CLASS_GENERAL, 7, PORT_ALU, 2)
+    fatal.drain()
+    fatal.wait_replay(1)
+    fatal.end()
+
+    recovered = case.phases[0].warps[2][4]
+    recovered.flags |= WARP_IGNORE_CKPT_REQ
+    recovered.drain()
+    recovered.marker()
+    for index in range(20):
+        recovered.instruction([index % 16], model.CLASS_GENERAL, (index * 5) % 16, PORT_ALU, 2)
+        recovered.drain()
+        recovered.delay(120)
+    recovered.marker()
+    recovered.inject(1, model.CLASS_GENERAL, register=6, beat=1, lane=5, bit_a=0, bit_b=38, double=True)
+    recovered.delay(10)
+    recovered.instruction([1], model.CLASS_GENERAL, 6, PORT_ALU, 2)
+    recovered.instruction([6, 2], model.CLASS_GENERAL, 8, PORT_ALU, 2)
+    recovered.drain()
+    recovered.marker()
+    recovered.wait_replay()
+    recovered.signal(1)
+
+    for program in case.phases[0].all_warps():
+        if not program.flags & WARP_EXPECT_FATAL:
+            program.readback()
+    return case
+
+
+def hazards_case():
+    case = Case("hazards", 71)
+    case.range_mode = RANGE_LIGHT
+    phase = case.phases[0]
+    for program in phase.all_warps():
+        if program.warp == 0:
+            program.instruction([2, 5], model.CLASS_GENERAL, 4, PORT_ALU, 2)
+            program.drain()
+        seed_registers(program)
+        program.sync()
+
+    flood = phase.warps[0]
+    for warp in range(1, 8):
+        for index in range(60):
+            flood[warp].instruction([], model.CLASS_GENERAL, index % 16,
+                                    PORT_ALU if index % 3 else PORT_LOAD, 1,
+                                    (0xFF, 0xFF) if index % 2 else (0x0F, 0xF3))
+    setp = flood[0]
+    for index in range(12):
+        setp.instruction([index % 16], model.CLASS_PREDICATE, 0, PORT_ALU, 1,
+                         (0xFF, 0xFF) if index % 3 else (0x5A, 0xA5))
+        setp.instruction([(index + 3) % 16, (index + 6) % 16], model.CLASS_GENERAL,
+                         (index + 1) % 16, PORT_ALU, 1)
+        setp.instruction([(index + 5) % 16], model.CLASS_ADDRESS, 0, PORT_ALU, 1, (0x01, 0xFF))
+        setp.instruction([(index + 7) % 16, 1], model.CLASS_GENERAL, (index + 2) % 16, PORT_LOAD, 3)
+
+    markers = phase.warps[1]
+    for warp in range(8):
+        markers[warp].drain()
+    for warp in range(8):
+        markers[warp].marker()
+        markers[warp].marker()
+    markers[0].instruction([2, 5], model.CLASS_GENERAL, 4, PORT_ALU, 2)
+
+    special = phase.warps[2][3]
+    special.raw((3 << 62) | (3 << 58) | 0x123456789, False)
+    special.raw((0 << 62) | (3 << 58) | (2 << 56) | (1 << 52) | (2 << 48) | (1 << 43) | (4 << 37), True)
+    special.raw((1 << 62) | (3 << 58) | (0x55 << 50), True)
+    special.instruction([0, 1, 2], model.CLASS_GENERAL, 4, PORT_ALU, 2, (0x81, 0x18))
+    special.instruction([4, 4, 4], None)
+    special.instruction([], model.CLASS_NONE, 5, PORT_ALU, 2)
+
+    for program in phase.all_warps():
+        program.drain()
+        program.sync()
+        program.delay(8)
+    for slice_index in range(4):
+        program = phase.warps[slice_index][0]
+        program.config(model.CONFIG_CKPT_RESERVE, 8 if slice_index == 3 else 40, group=1)
+        program.delay(6)
+        program.expect_ckpt_req(0)
+    for program in phase.all_warps():
+        program.sync()
+    for slice_index in range(4):
+        program = phase.warps[slice_index][0]
+        program.config(model.CONFIG_CKPT_RESERVE, 40 if slice_index == 3 else 8, group=2)
+        program.delay(6)
+        program.expect_ckpt_req(1)
+    for program in phase.all_warps():
+        program.sync()
+    phase.warps[0][0].config(model.CONFIG_CKPT_RESERVE, 8)
+    for program in phase.all_warps():
+        program.sync()
+        program.delay(6)
+        program.expect_ckpt_req(0)
+
+    counted = phase.warps[3][6]
+    counted.inject(1, model.CLASS_GENERAL, register=3, beat=0, lane=1, bit_a=8)
+    counted.delay(10)
+    counted.instruction([2], model.CLASS_GENERAL, 3, PORT_ALU, 2)
+    counted.instruction([3], model.CLASS_GENERAL, 9, PORT_ALU, 2)
+    counted.drain()
+    counted.signal(1)
+    counted.delay(300)
+    counted.config(model.CONFIG_COUNTER_CLEAR, 0)
+    counted.delay(10)
+    counted.inject(2, model.CLASS_GENERAL, register=3, beat=1, lane=2, bit_a=36)
+    counted.delay(10)
+    counted.instruction([2], model.CLASS_GENERAL, 3, PORT_ALU, 2)
+    counted.instruction([3], model.CLASS_GENERAL, 9, PORT_ALU, 2)
+    counted.drain()
+    counted.signal(2)
+    counted.inject(3, model.CLASS_GENERAL, register=11, beat=0, lane=0, bit_a=1)
+    counted.config(model.CONFIG_INJECT, 0)
+    counted.delay(10)
+    counted.instruction([2], model.CLASS_GENERAL, 11, PORT_ALU, 2)
+    counted.instruction([11], model.CLASS_GENERAL, 10, PORT_ALU, 2)
+
+    for program in phase.all_warps():
+        program.readback()
+    return case
+
+
+def rollback_case():
+    case = Case("rollback", 83)
+    case.range_mode = RANGE_LIGHT
+    phase = case.phases[0]
+    for program in phase.all_warps():
+        seed_registers(program)
+        program.marker()
+        program.sync()
+    busy = phase.warps[2]
+    for warp in range(1, 8):
+        for index in range(220):
+            busy[warp].instruction([index % 16], model.CLASS_GENERAL, (index * 7 + warp) % 16,
+                                   PORT_ALU if index % 2 else PORT_LOAD, 1 + index % 3,
+                                   (0xFF, 0xFF) if index % 4 else (0x3F, 0xFC))
+    walker = busy[0]
+    walker.drain()
+    walker.marker()
+    for index in range(7):
+        walker.instruction([index, 15 - index], model.CLASS_GENERAL, (index * 3) % 16, PORT_ALU, 2)
+    walker.instruction([4], model.CLASS_PREDICATE, 0, PORT_ALU, 2)
+    walker.instruction([5], model.CLASS_ADDRESS, 0, PORT_ALU, 2)
+    walker.drain()
+    walker.inject(1, model.CLASS_GENERAL, register=13, beat=0, lane=3, bit_a=2, bit_b=33, double=True)
+    walker.delay(10)
+    walker.instruction([6, 7], model.CLASS_GENERAL, 13, PORT_ALU, 2)
+    walker.instruction([13, 1], model.CLASS_GENERAL, 14, PORT_ALU, 2)
+    walker.drain()
+    walker.wait_replay()
+    walker.signal(1)
+
+    held = phase.warps[3][0]
+    held.flags |= WARP_STALE_AFTER_REPLAY
+    held.drain()
+    held.marker()
+    for index in range(5):
+        held.instruction([index + 1, index + 8], model.CLASS_GENERAL, index + 2, PORT_LOAD, 12)
+    held.drain()
+    held.inject(2, model.CLASS_GENERAL, register=10, beat=1, lane=7, bit_a=30, bit_b=31, double=True)
+    held.delay(10)
+    held.instruction([3, 4], model.CLASS_GENERAL, 10, PORT_LOAD, 20)
+    held.instruction([10, 2], model.CLASS_GENERAL, 11, PORT_ALU, 2)
+    held.marker()
+    for index in range(6):
+        held.instruction([index, 11], model.CLASS_GENERAL, (index + 12) % 16, PORT_ALU, 1)
+    held.instruction([2], model.CLASS_PREDICATE, 0, PORT_ALU, 1)
+    held.drain()
+    held.wait_replay()
+    held.signal(2)
+
+    second = phase.warps[1][2]
+    second.drain()
+    second.marker()
+    second.inject(3, model.CLASS_GENERAL, register=0, beat=0, lane=0, bit_a=0, bit_b=1, double=True)
+    second.delay(10)
+    second.instruction([1], model.CLASS_GENERAL, 0, PORT_ALU, 2)
+    second.instruction([0], model.CLASS_GENERAL, 1, PORT_ALU, 2)
+    second.drain()
+    second.wait_replay()
+    second.signal(3)
+    second.marker()
+
+    for program in phase.all_warps():
+        program.readback()
+    return case
+
+
+CASES = {
+    "workload": workload_case,
+    "random": random_case,
+    "idle": idle_case,
+    "inject_data": lambda: injection_case("inject_data", 101, model.CLASS_GENERAL),
+    "inject_pred": lambda: injection_case("inject_pred", 103, model.CLASS_PREDICATE),
+    "inject_addr": lambda: injection_case("inject_addr", 107, model.CLASS_ADDRESS),
+    "reset_core": reset_core_case,
+    "reset_safety": reset_safety_case,
+    "overflow": overflow_case,
+    "hazards": hazards_case,
+    "rollback": rollback_case,
+}
+
+
+def main():
+    parser = argparse.ArgumentParser(description="write the testbench cases")
+    parser.add_argument("--case", action="append", choices=sorted(CASES))
+    parser.add_argument("--directory", default=os.path.join(os.path.dirname(os.path.abspath(__file__)),
+                                                            "..", "tests", "cases"))
+    parser.add_argument("--summary", action="store_true")
+    arguments = parser.parse_args()
+    os.makedirs(arguments.directory, exist_ok=True)
+    for name in arguments.case or sorted(CASES):
+        case = CASES[name]()
+        case.build()
+        write_case(case, arguments.directory)
+        if arguments.summary:
+            kinds = {}
+            for _, record in case.records:
+                kinds[record.kind] = kinds.get(record.kind, 0) + 1
+            operations = sum(len(program.ops) for phase in case.phases for program in phase.all_warps())
+            print(f"{name}: {operations} operations, records by kind {dict(sorted(kinds.items()))}")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

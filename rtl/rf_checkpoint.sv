@@ -1,0 +1,188 @@
+module rf_checkpoint (
+  input  logic            clk,
+  input  logic            reset,
+
+  input  logic            ctl_ckpt_valid,
+  input  logic [2:0]      ctl_ckpt_warp,
+  input  logic [7:0]      dropped,
+  input  logic [7:0]      writes_in_flight,
+
+  input  logic [1:0]      flag_set,
+  input  logic [1:0][6:0] write_row,
+  input  logic [1:0]      read_decoded,
+  input  logic [1:0][6:0] read_row,
+  input  logic [1:0]      stage_decoded,
+  input  logic [1:0]      stage_check,
+  input  logic [1:0][6:0] stage_row,
+  input  logic [1:0]      stage_uncorrectable,
+  input  logic [1:0]      stage_corrected,
+  input  logic [1:0]      correction_captured,
+  input  logic [1:0]      check_grant,
+  input  logic            correction_valid,
+  input  logic            correction_bank,
+  input  logic [6:0]      correction_row,
+  input  logic [7:0][1:0] pred_parity_error,
+  input  logic [7:0]      addr_parity_error,
+
+  output logic [1:0]      check_request,
+  output logic [1:0][3:0] check_reg,
+  output logic [2:0]      check_warp,
+  output logic            check_urgent,
+  output logic [7:0]      check_busy,
+
+  output logic            ckpt_done_valid,
+  output logic [2:0]      ckpt_done_warp,
+  output logic            ckpt_done_ok,
+
+  output logic            parity_event_valid,
+  output logic [2:0]      parity_event_warp,
+  output logic            parity_event_beat,
+  output logic [1:0]      parity_event_class,
+  output logic            active
+);
+
+  // rows written since the last checkpoint and not read clean since
+  logic [1:0][127:0] dirty;
+  logic [1:0]        stage_bad;
+
+  assign stage_bad = stage_decoded & (stage_uncorrectable | (stage_corrected & ~correction_captured));
+
+  for (genvar bank = 0; bank < 2; bank++) begin : g_dirty
+    always_ff @(posedge clk) begin
+      if (reset) begin
+        dirty[bank] <= '0;
+      end else begin
+        logic [127:0] flags;
+        flags = dirty[bank];
+        for (int row = 0; row < 128; row++) begin
+          if ((flag_set[bank] && write_row[bank] == 7'(row)) || (stage_bad[bank] && stage_row[bank] == 7'(row))) begin
+            flags[row] = 1'b1;
+          end else if (read_decoded[bank] && read_row[bank] == 7'(row)) begin
+            flags[row] = 1'b0;
+          end
+        end
+        dirty[bank] <= flags;
+      end
+    end
+  end
+
+  // check of one warp at a time
+  logic [7:0]      pending;
+  logic            check_active;
+  logic [1:0][15:0] warp_rows;
+  logic [1:0]      wait_count;
+  logic            check_uncorrectable;
+  logic            check_finished;
+  logic            check_failed;
+  logic            check_abort;
+  logic            check_done;
+  logic            parity_bad;
+  logic [1:0]      warp_pred_error;
+  logic            start;
+  logic [2:0]      start_warp;
+
+  for (genvar bank = 0; bank < 2; bank++) begin : g_check_read
+    logic [127:0] flags;
+    logic         found;
+    logic         hazard;
+
+    assign flags = dirty[bank];
+
+    always_comb begin
+      warp_rows[bank] = flags[16*check_warp +: 16];
+      check_reg[bank] = '0;
+      found = 1'b0;
+      for (int r = 15; r >= 0; r--) begin
+        if (warp_rows[bank][r]) begin
+          check_reg[bank] = 4'(r);
+          found = 1'b1;
+        end
+      end
+    end
+
+    assign hazard = correction_valid && correction_bank == bank && correction_row == {check_warp, check_reg[bank]};
+    assign check_request[bank] = check_active && found && !hazard && !dropped[check_warp];
+  end
+
+  assign check_urgent        = wait_count == 2'd3;
+  assign check_uncorrectable = |(stage_check & stage_uncorrectable);
+  assign check_abort         = check_active && dropped[check_warp];
+  assign check_finished      = check_active && !(|warp_rows) && !(|stage_check) && !(|check_grant);
+  assign check_failed        = check_active && check_uncorrectable;
+  assign check_done          = !check_abort && (check_failed || check_finished);
+  assign warp_pred_error     = pred_parity_error[check_warp];
+  assign parity_bad          = |warp_pred_error || addr_parity_error[check_warp];
+
+  always_comb begin
+    start      = 1'b0;
+    start_warp = '0;
+    for (int w = 7; w >= 0; w--) begin
+      if (pending[w] && !dropped[w] && !writes_in_flight[w]) begin
+        start      = 1'b1;
+        start_warp = 3'(w);
+      end
+    end
+    start = start && !check_active;
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      pending      <= '0;
+      check_active <= 1'b0;
+      check_warp   <= '0;
+      wait_count   <= '0;
+    end else begin
+      for (int w = 0; w < 8; w++) begin
+        if (dropped[w]) begin
+          pending[w] <= 1'b0;
+        end else if (ctl_ckpt_valid && ctl_ckpt_warp == 3'(w)) begin
+          pending[w] <= 1'b1;
+        end else if (check_done && check_warp == 3'(w)) begin
+          pending[w] <= 1'b0;
+        end
+      end
+      if (start) begin
+        check_active <= 1'b1;
+        check_warp   <= start_warp;
+      end else if (check_done || check_abort) begin
+        check_active <= 1'b0;
+      end
+      if (|check_grant || !(|check_request)) begin
+        wait_count <= '0;
+      end else if (!check_urgent) begin
+        wait_count <= wait_count + 2'd1;
+      end
+    end
+  end
+
+  always_comb begin
+    check_busy = '0;
+    check_busy[check_warp] = check_active;
+  end
+
+  // result
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      ckpt_done_valid    <= 1'b0;
+      ckpt_done_warp     <= '0;
+      ckpt_done_ok       <= 1'b0;
+      parity_event_valid <= 1'b0;
+      parity_event_warp  <= '0;
+      parity_event_beat  <= 1'b0;
+      parity_event_class <= '0;
+    end else begin
+      ckpt_done_valid    <= check_done;
+      parity_event_valid <= check_done && !check_failed && parity_bad;
+      if (check_done) begin
+        ckpt_done_warp     <= check_warp;
+        ckpt_done_ok       <= !check_failed && !parity_bad;
+        parity_event_warp  <= check_warp;
+        parity_event_beat  <= !warp_pred_error[0] && warp_pred_error[1];
+        parity_event_class <= (|warp_pred_error) ? 2'd1 : 2'd2;
+      end
+    end
+  end
+
+  assign active = check_active || |pending || ckpt_done_valid || parity_event_valid;
+
+endmodule

@@ -1,0 +1,31 @@
+include = "signoff/shader_rf.limits.toml"
+design = "design.json"
+patience = 4
+
+[files]
+synth = "build/shader_rf/results/asap7/shader_rf/base/1_2_yosys.v"
+odb = "build/shader_rf/results/asap7/shader_rf/base/6_final.odb"
+gds = "build/shader_rf/results/asap7/shader_rf/base/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/shader_rf.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shader_rf.shift.sdc"]
+
+[[macro]]
+name = "fakeram_256x128"
+lef = "$FLOW_HOME/platforms/asap7/lef/fakeram_256x128.lef"
+lib = { typical = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeram_256x128.lib" }
+model = ["rtl/macros/fakeram_256x128.sv"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+lef = "$FLOW_HOME/platforms/asap7/lef/fakeregfile_128x64.lef"
+lib = { typical = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeregfile_128x64.lib" }
+model = ["rtl/macros/fakeregfile_128x64.sv"]
+
+[power]
+workload = "test=workload"
