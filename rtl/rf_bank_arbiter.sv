@@ -26,7 +26,6 @@ module rf_bank_arbiter #(
 
   output logic [1:0]                                    read_enable,
   output logic [1:0][6:0]                               read_row,
-  output logic [1:0]                                    read_decoded,
 
   output logic [1:0]                                    stage_operand,
   output logic [1:0]                                    stage_check,
@@ -36,7 +35,8 @@ module rf_bank_arbiter #(
   output logic [1:0][6:0]                               stage_row
 );
 
-  // per bank: old row first, then an urgent check, then the oldest requester
+  // Old-row reads go first, then a check read that has waited, then the
+  // oldest requester.
   logic [1:0]                     operand_grant;
   logic [1:0][2:0]                operand_slots;
   logic [1:0]                     operand_beat;
@@ -102,7 +102,6 @@ module rf_bank_arbiter #(
     assign check_grant[bank]   = !old_here && check_request[bank] && (check_urgent || !any_operand);
     assign operand_grant[bank] = !old_here && !check_grant[bank] && any_operand;
     assign read_enable[bank]   = old_here || check_grant[bank] || operand_grant[bank];
-    assign read_decoded[bank]  = check_grant[bank] || operand_grant[bank];
     assign read_row[bank]      = ({7{old_here}} & old_grant_row)
                                | ({7{check_grant[bank]}} & {check_warp, check_reg[bank]})
                                | ({7{operand_grant[bank]}} & operand_row[bank]);

@@ -9,8 +9,6 @@ module rf_checkpoint (
 
   input  logic [1:0]      flag_set,
   input  logic [1:0][6:0] write_row,
-  input  logic [1:0]      read_decoded,
-  input  logic [1:0][6:0] read_row,
   input  logic [1:0]      stage_decoded,
   input  logic [1:0]      stage_check,
   input  logic [1:0][6:0] stage_row,
@@ -18,9 +16,8 @@ module rf_checkpoint (
   input  logic [1:0]      stage_corrected,
   input  logic [1:0]      correction_captured,
   input  logic [1:0]      check_grant,
-  input  logic            correction_valid,
-  input  logic            correction_bank,
-  input  logic [6:0]      correction_row,
+  input  logic [1:0]      correction_valid,
+  input  logic [1:0][6:0] correction_row,
   input  logic [7:0][1:0] pred_parity_error,
   input  logic [7:0]      addr_parity_error,
 
@@ -41,11 +38,31 @@ module rf_checkpoint (
   output logic            active
 );
 
-  // rows written since the last checkpoint and not read clean since
+  // A row flag is set by general and restore writes, and the read stage
+  // clears it when the row decoded clean or its correction was taken.
   logic [1:0][127:0] dirty;
   logic [1:0]        stage_bad;
 
-  assign stage_bad = stage_decoded & (stage_uncorrectable | (stage_corrected & ~correction_captured));
+  logic [1:0]        written;
+  logic [1:0][6:0]   written_row;
+
+  assign stage_bad = stage_uncorrectable | (stage_corrected & ~correction_captured);
+
+  // Writes set their flag one cycle late. A check cannot start in between,
+  // because the write is still in the log stage.
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      written <= '0;
+    end else begin
+      written <= flag_set;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (|flag_set) begin
+      written_row <= write_row;
+    end
+  end
 
   for (genvar bank = 0; bank < 2; bank++) begin : g_dirty
     always_ff @(posedge clk) begin
@@ -55,10 +72,10 @@ module rf_checkpoint (
         logic [127:0] flags;
         flags = dirty[bank];
         for (int row = 0; row < 128; row++) begin
-          if ((flag_set[bank] && write_row[bank] == 7'(row)) || (stage_bad[bank] && stage_row[bank] == 7'(row))) begin
+          if (written[bank] && written_row[bank] == 7'(row)) begin
             flags[row] = 1'b1;
-          end else if (read_decoded[bank] && read_row[bank] == 7'(row)) begin
-            flags[row] = 1'b0;
+          end else if (stage_decoded[bank] && stage_row[bank] == 7'(row)) begin
+            flags[row] = stage_bad[bank];
           end
         end
         dirty[bank] <= flags;
@@ -66,9 +83,10 @@ module rf_checkpoint (
     end
   end
 
-  // check of one warp at a time
+  // one warp at a time
   logic [7:0]      pending;
   logic            check_active;
+  logic [1:0][15:0] warp_flags;
   logic [1:0][15:0] warp_rows;
   logic [1:0]      wait_count;
   logic            check_uncorrectable;
@@ -88,8 +106,14 @@ module rf_checkpoint (
 
     assign flags = dirty[bank];
 
+    assign warp_flags[bank] = flags[16*check_warp +: 16];
+
+    // a row in the read stage is not picked again
     always_comb begin
-      warp_rows[bank] = flags[16*check_warp +: 16];
+      warp_rows[bank] = warp_flags[bank];
+      if (stage_decoded[bank] && stage_row[bank][6:4] == check_warp) begin
+        warp_rows[bank][stage_row[bank][3:0]] = 1'b0;
+      end
       check_reg[bank] = '0;
       found = 1'b0;
       for (int r = 15; r >= 0; r--) begin
@@ -100,14 +124,14 @@ module rf_checkpoint (
       end
     end
 
-    assign hazard = correction_valid && correction_bank == bank && correction_row == {check_warp, check_reg[bank]};
+    assign hazard = correction_valid[bank] && correction_row[bank] == {check_warp, check_reg[bank]};
     assign check_request[bank] = check_active && found && !hazard && !dropped[check_warp];
   end
 
   assign check_urgent        = wait_count == 2'd3;
   assign check_uncorrectable = |(stage_check & stage_uncorrectable);
   assign check_abort         = check_active && dropped[check_warp];
-  assign check_finished      = check_active && !(|warp_rows) && !(|stage_check) && !(|check_grant);
+  assign check_finished      = check_active && !(|warp_flags) && !(|stage_check) && !(|check_grant);
   assign check_failed        = check_active && check_uncorrectable;
   assign check_done          = !check_abort && (check_failed || check_finished);
   assign warp_pred_error     = pred_parity_error[check_warp];

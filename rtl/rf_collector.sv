@@ -127,7 +127,8 @@ module rf_collector #(
     end
   end
 
-  // a beat never leaves earlier than the second cycle after allocation
+  // Hold beat 0 until the second cycle after allocation, so that an
+  // instruction without sources still takes five cycles from issue.
   always_comb begin
     if (beat0_done) begin
       beat_ready = valid && present[0][1] && present[1][1] && present[2][1];

@@ -21,7 +21,9 @@ module rf_dispatch #(
   output logic [2:0]                                    pred_read_warp,
   output logic                                          pred_read_beat,
   input  logic [39:0]                                   pred_read_groups,
-  input  logic [32:0]                                   addr_read_value,
+  input  logic [31:0]                                   addr_read_value,
+  input  logic [7:0][1:0]                               pred_parity_error,
+  input  logic [7:0]                                    addr_parity_error,
 
   output logic [NUM_COLLECTORS-1:0]                     dispatch,
 
@@ -57,7 +59,8 @@ module rf_dispatch #(
     end
   end
 
-  // per-warp issue order, second beats first
+  // Second beats go first, which lets the issue credit count a collector
+  // one cycle before it frees.
   always_comb begin
     for (int c = 0; c < NUM_COLLECTORS; c++) begin
       logic blocked;
@@ -142,23 +145,21 @@ module rf_dispatch #(
     end
   end
 
-  // predicates and address register with parity
-  logic pred_parity_error;
-  logic addr_parity_error;
+  // predicates and address register, parity from the predicate file
+  logic [1:0]  warp_pred_error;
+  logic        parity_error;
   logic [31:0] pred_bits;
 
-  assign pred_read_warp = warp;
-  assign pred_read_beat = beat;
+  assign pred_read_warp  = warp;
+  assign pred_read_beat  = beat;
+  assign warp_pred_error = pred_parity_error[warp];
+  assign parity_error    = warp_pred_error[beat] || addr_parity_error[warp];
 
   always_comb begin
-    pred_parity_error = 1'b0;
     for (int lane = 0; lane < 8; lane++) begin
-      pred_parity_error |= ^pred_read_groups[5*lane +: 5];
       pred_bits[4*lane +: 4] = pred_read_groups[5*lane +: 4];
     end
   end
-
-  assign addr_parity_error = ^addr_read_value;
 
   // dispatch register
   always_ff @(posedge clk) begin
@@ -177,7 +178,7 @@ module rf_dispatch #(
       parity_event_class <= '0;
     end else begin
       disp_valid         <= any_select;
-      parity_event_valid <= any_select && (pred_parity_error || addr_parity_error);
+      parity_event_valid <= any_select && parity_error;
       if (any_select) begin
         disp_warp          <= warp;
         disp_beat          <= beat;
@@ -185,10 +186,10 @@ module rf_dispatch #(
         disp_dest_valid    <= dest_valid;
         disp_dest_class    <= dest_class;
         disp_dest_reg      <= dest_reg;
-        disp_poison        <= slot_poison || halted[warp] || pred_parity_error || addr_parity_error;
+        disp_poison        <= slot_poison || halted[warp] || parity_error;
         parity_event_warp  <= warp;
         parity_event_beat  <= beat;
-        parity_event_class <= pred_parity_error ? 2'd1 : 2'd2;
+        parity_event_class <= warp_pred_error[beat] ? 2'd1 : 2'd2;
       end
     end
   end
@@ -197,7 +198,7 @@ module rf_dispatch #(
     if (any_select) begin
       disp_data <= data;
       disp_pred <= pred_bits;
-      disp_addr <= addr_read_value[31:0];
+      disp_addr <= addr_read_value;
     end
   end
 

@@ -65,7 +65,7 @@ module rf_error_report (
     end
   end
 
-  // error events, the first one of a warp starts its rollback
+  // Only the first error of a warp is reported until the top releases it.
   logic [3:0]          event_valid;
   logic [3:0][2:0]     event_warp;
   detail_t [3:0]       event_detail;
@@ -97,7 +97,7 @@ module rf_error_report (
     end
   end
 
-  // one detail per warp waits for the report port
+  // pending details
   logic [7:0]    detail_pending;
   detail_t [7:0] detail;
   logic          detail_select_valid;

@@ -41,7 +41,7 @@ module rf_issue_stage #(
   logic [2:0][3:0] source;
   logic [2:0][1:0] unused_slots;
 
-  // issue register, moved into the lowest free collector
+  // issue register
   assign source[0] = instruction[26:23];
   assign source[1] = instruction[22:19];
   assign source[2] = instruction[18:15];
@@ -78,7 +78,7 @@ module rf_issue_stage #(
     end
   end
 
-  // reads of the cycle in which the instruction moves
+  // reads in the move cycle
   always_comb begin
     for (int k = 0; k < 3; k++) begin
       unused_slots[k] = {2{k >= int'(instruction[28:27])}};
@@ -129,10 +129,10 @@ module rf_issue_stage #(
     end
   end
 
-  // A packet accepted by the top while issue_ready is high arrives one cycle
-  // later, so count the places free after this edge plus a collector that
-  // leaves with its second beat in the next cycle, less the packet that the
-  // top may have accepted in this cycle.
+  // A packet that the top accepts while issue_ready is high loads at the end
+  // of the following cycle. Count the places free after this edge and a
+  // collector that surely frees in the next cycle, less the packet the top
+  // may accept now.
   always_comb begin
     int free_count;
     free_count = int'(!held_next) + int'(|collector_beat1_ready_next);

@@ -50,7 +50,7 @@ module rf_log_queue (
     logic [7:0]  mask;
   } side_entry_t;
 
-  // old row of a general write, read at the grant edge
+  // old-row tag
   logic       slot_general;
   logic       slot_side;
   logic       side_turn;
@@ -70,7 +70,7 @@ module rf_log_queue (
     end
   end
 
-  // queue of predicate and address entries
+  // predicate and address entries
   side_entry_t [SIDE_DEPTH-1:0] side;
   logic [2:0]                   side_count;
   logic [2:0]                   count_after_pop;

@@ -39,7 +39,7 @@ module rf_pred_file (
   input  logic [2:0]   read_warp,
   input  logic         read_beat,
   output logic [39:0]  read_groups,
-  output logic [32:0]  read_addr,
+  output logic [31:0]  read_addr,
 
   output logic [7:0][1:0] pred_parity_error,
   output logic [7:0]      addr_parity_error
@@ -79,7 +79,7 @@ module rf_pred_file (
   assign restore_pred_write = restore_valid && restore_class == CLASS_PRED;
   assign restore_addr_write = restore_valid && restore_class == CLASS_ADDR && !restore_beat && restore_mask[0];
 
-  // injection, first write of the cycle wins
+  // injection on the first write
   assign alu_pred_fire = inj_armed && inj_class == CLASS_PRED && alu_pred_write
                       && alu_warp == inj_warp && alu_beat == inj_beat && alu_mask[inj_lane];
   assign alu_addr_fire = inj_armed && inj_class == CLASS_ADDR && alu_addr_write && alu_warp == inj_warp;
@@ -98,7 +98,7 @@ module rf_pred_file (
     end
   end
 
-  // alu first, load on top of it
+  // alu write, then load write
   always_comb begin
     alu_old_groups = pred[{alu_warp, alu_beat}];
     alu_new_groups = alu_old_groups;
@@ -186,8 +186,11 @@ module rf_pred_file (
   assign ld_log_data   = ld_pred_write ? ld_old_groups : {7'd0, ld_old_addr};
 
   // dispatch read
+  logic [32:0] read_word;
+
   assign read_groups = pred[{read_warp, read_beat}];
-  assign read_addr   = addr[read_warp];
+  assign read_word   = addr[read_warp];
+  assign read_addr   = read_word[31:0];
 
   always_comb begin
     logic [15:0] group_error;

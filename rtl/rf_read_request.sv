@@ -32,7 +32,7 @@ module rf_read_request #(
     end
   end
 
-  // one read per bank, beat 0 first, equal sources share the read
+  // Beat 0 goes first, and slots with equal sources share one read.
   logic [2:0] source_low;
 
   for (genvar k = 0; k < 3; k++) begin : g_source_low

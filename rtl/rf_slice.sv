@@ -90,7 +90,7 @@ module rf_slice #(
   input  logic [255:0] wb_ld_data
 );
 
-  localparam int NUM_PENDING = 8;
+  localparam int NUM_PENDING = 9;
 
   // clock entry and local reset
   logic free_clk;
@@ -147,7 +147,6 @@ module rf_slice #(
   // banks and read stage
   logic [1:0]                      read_enable;
   logic [1:0][6:0]                 read_row;
-  logic [1:0]                      read_decoded;
   logic [1:0][319:0]               read_data;
   logic [1:0]                      write_enable;
   logic [1:0][6:0]                 write_row;
@@ -192,9 +191,8 @@ module rf_slice #(
   logic                            side_claim;
   logic [2:0]                      side_count_next;
   logic [1:0]                      correction_captured;
-  logic                            correction_valid;
-  logic                            correction_bank;
-  logic [6:0]                      correction_row;
+  logic [1:0]                      correction_valid;
+  logic [1:0][6:0]                 correction_row;
   logic                            old_grant;
   logic                            old_grant_bank;
   logic [2:0]                      old_grant_warp;
@@ -220,7 +218,7 @@ module rf_slice #(
   logic [2:0]                      pred_read_warp;
   logic                            pred_read_beat;
   logic [39:0]                     pred_read_groups;
-  logic [32:0]                     addr_read_value;
+  logic [31:0]                     addr_read_value;
   logic [7:0][1:0]                 pred_parity_error;
   logic [7:0]                      addr_parity_error;
   logic                            inj_armed;
@@ -345,7 +343,7 @@ module rf_slice #(
     );
   end
 
-  // bank read arbitration, the issue register is the youngest requester
+  // bank read arbitration
   localparam int NUM_REQUESTERS = NUM_COLLECTORS + 1;
 
   logic [NUM_REQUESTERS-1:0][1:0]                requester_request;
@@ -408,7 +406,6 @@ module rf_slice #(
     .check_grant       (check_grant),
     .read_enable       (read_enable),
     .read_row          (read_row),
-    .read_decoded      (read_decoded),
     .stage_operand     (stage_operand),
     .stage_check       (stage_check),
     .stage_collector   (stage_collector),
@@ -417,7 +414,7 @@ module rf_slice #(
     .stage_row         (stage_row)
   );
 
-  // banks, bank A holds reg[0] == beat
+  // banks
   rf_bank u_bank_a (
     .clk          (gated_clk),
     .read_enable  (read_enable[0]),
@@ -479,6 +476,8 @@ module rf_slice #(
     .pred_read_beat       (pred_read_beat),
     .pred_read_groups     (pred_read_groups),
     .addr_read_value      (addr_read_value),
+    .pred_parity_error    (pred_parity_error),
+    .addr_parity_error    (addr_parity_error),
     .dispatch             (dispatch),
     .disp_valid           (disp_valid),
     .disp_data            (disp_data),
@@ -552,7 +551,6 @@ module rf_slice #(
     .stage_lane_uncorrectable (lane_uncorrectable),
     .correction_captured      (correction_captured),
     .correction_valid         (correction_valid),
-    .correction_bank          (correction_bank),
     .correction_row           (correction_row),
     .inj_armed                (inj_armed),
     .inj_class                (inj_armed_class),
@@ -694,8 +692,6 @@ module rf_slice #(
     .writes_in_flight    (writes_in_flight),
     .flag_set            (flag_set),
     .write_row           (write_row),
-    .read_decoded        (read_decoded),
-    .read_row            (read_row),
     .stage_decoded       (stage_decoded),
     .stage_check         (stage_check),
     .stage_row           (stage_row),
@@ -704,7 +700,6 @@ module rf_slice #(
     .correction_captured (correction_captured),
     .check_grant         (check_grant),
     .correction_valid    (correction_valid),
-    .correction_bank     (correction_bank),
     .correction_row      (correction_row),
     .pred_parity_error   (pred_parity_error),
     .addr_parity_error   (addr_parity_error),
@@ -779,16 +774,17 @@ module rf_slice #(
     .active               (status_active)
   );
 
-  // Root gate enable. Control inputs open the gate for the edge that takes
-  // them, and the writeback ready registers keep it open while they are high.
+  // Root gate enable. Control inputs and a waiting writeback open the gate for
+  // the edge that takes them, and a high writeback ready keeps it open.
   logic busy;
   logic alu_queue_credit;
   logic ld_queue_credit;
   logic side_credit;
   logic [2:0] side_push_accepted;
 
-  assign busy = issue_held || |collector_valid || |stage_operand || |stage_check || disp_valid || dispatch_parity_valid
-             || inj_done || write_active || log_active || checkpoint_active || error_active || status_active;
+  assign busy = issue_held || |collector_valid || |stage_operand || |stage_check
+             || disp_valid || dispatch_parity_valid || inj_done || write_active
+             || log_active || checkpoint_active || error_active || status_active;
 
   assign awake = reset || busy || ctl_wake || ctl_ckpt_valid || ctl_release_valid || inj_arm || inj_disarm
               || restore_valid || wb_alu_valid || wb_ld_valid;

@@ -28,7 +28,7 @@ module rf_warp_status #(
   output logic                           active
 );
 
-  // writebacks still owed per warp, two per instruction with a destination
+  // outstanding writebacks
   logic [7:0][7:0] outstanding;
 
   always_ff @(posedge clk) begin

@@ -53,9 +53,8 @@ module rf_write_path (
   input  logic [1:0][7:0]      stage_lane_corrected,
   input  logic [1:0][7:0]      stage_lane_uncorrectable,
   output logic [1:0]           correction_captured,
-  output logic                 correction_valid,
-  output logic                 correction_bank,
-  output logic [6:0]           correction_row,
+  output logic [1:0]           correction_valid,
+  output logic [1:0][6:0]      correction_row,
 
   input  logic                 inj_armed,
   input  logic [1:0]           inj_class,
@@ -80,8 +79,8 @@ module rf_write_path (
   output logic [1:0]           flag_set,
   output logic                 init_active,
 
-  output logic [7:0]           pending_valid,
-  output logic [7:0][7:0]      pending_row,
+  output logic [8:0]           pending_valid,
+  output logic [8:0][7:0]      pending_row,
   output logic [1:0]           alu_count_next,
   output logic [1:0]           ld_count_next,
   output logic [7:0]           warp_in_flight,
@@ -159,7 +158,7 @@ module rf_write_path (
     .count_next  (ld_count_next)
   );
 
-  // acceptance order of queued writes, one port bit per entry
+  // acceptance order of queued writes
   logic [3:0] order_valid;
   logic [3:0] order_port;
 
@@ -243,23 +242,22 @@ module rf_write_path (
     end
   end
 
-  // write port owners: init, restore, correction, then general writes
+  // write port priority
   logic [1:0]   restore_write;
   logic [1:0]   correction_write;
   logic [1:0]   general_write;
-  logic [1:0]   bank_free;
-  logic [7:0]   correction_mask;
-  logic [311:0] correction_data;
+  logic [1:0]        bank_free;
+  logic [1:0][7:0]   correction_mask;
+  logic [1:0][311:0] correction_data;
 
-  always_comb begin
-    for (int bank = 0; bank < 2; bank++) begin
-      restore_write[bank]    = restore_q_valid && restore_q_class == 2'd0 && restore_bank == bank[0] && !init_active;
-      correction_write[bank] = correction_valid && correction_bank == bank[0] && !restore_write[bank] && !init_active;
-      bank_free[bank]        = !restore_write[bank] && !(correction_valid && correction_bank == bank[0]);
-    end
+  for (genvar bank = 0; bank < 2; bank++) begin : g_owner
+    assign restore_write[bank]    = restore_q_valid && restore_q_class == 2'd0 && restore_bank == bank && !init_active;
+    assign correction_write[bank] = correction_valid[bank] && !restore_write[bank] && !init_active;
+    assign bank_free[bank]        = !restore_write[bank] && !correction_valid[bank];
   end
 
-  // old-row grant, at most one per cycle, same-row writes in acceptance order
+  // One old-row read per cycle. A younger head waits while the other queue
+  // holds a write to the same row.
   logic [1:0] head_bank;
   logic [1:0] eligible;
   logic [1:0] conflict;
@@ -295,7 +293,7 @@ module rf_write_path (
   assign old_grant_beat = pop[LD] ? entry_beat[LD][0] : entry_beat[ALU][0];
   assign old_grant_mask = pop[LD] ? entry_mask[LD][0] : entry_mask[ALU][0];
 
-  // encode both heads so that the grant only steers the result
+  // Both heads are encoded, so that the late grant only steers the result.
   logic [1:0][311:0] head_codeword;
   logic [1:0]        inj_match;
   logic [311:0]      inj_pattern;
@@ -345,78 +343,62 @@ module rf_write_path (
         write_mask[bank] = '1;
       end else begin
         write_row[bank]  = ({7{restore_write[bank]}} & {restore_q_warp, restore_q_reg})
-                         | ({7{correction_write[bank]}} & correction_row)
+                         | ({7{correction_write[bank]}} & correction_row[bank])
                          | ({7{general_write[bank]}} & {old_grant_warp, old_grant_reg});
         write_data[bank] = {8'd0, ({312{restore_write[bank]}} & restore_q_data)
-                                | ({312{correction_write[bank]}} & correction_data)
+                                | ({312{correction_write[bank]}} & correction_data[bank])
                                 | ({312{general_write[bank]}} & general_codeword)};
         write_mask[bank] = {8'd0, lane_bits(({8{restore_write[bank]}} & restore_q_mask)
-                                          | ({8{correction_write[bank]}} & correction_mask)
+                                          | ({8{correction_write[bank]}} & correction_mask[bank])
                                           | ({8{general_write[bank]}} & old_grant_mask))};
       end
     end
   end
 
-  // Correction in place. Lanes that a newer write covers before the
-  // correction reaches the bank are taken out of its mask.
-  logic [1:0] correction_candidate;
-  logic       correction_free;
+  // Correction in place, one register per bank. Lanes that a newer write
+  // covers before the correction reaches the bank are taken out of its mask.
+  for (genvar bank = 0; bank < 2; bank++) begin : g_correction
+    logic [7:0] captured_lanes;
+    logic [7:0] held_lanes;
 
-  function automatic logic [7:0] lanes_written(input logic [1:0] general, input logic [1:0] restore,
-                                               input logic bank, input logic [6:0] row,
-                                               input logic [6:0] general_row, input logic [7:0] general_mask,
-                                               input logic [6:0] restore_row, input logic [7:0] restore_mask_in);
-    logic [7:0] lanes;
-    lanes = '0;
-    if (general[bank] && general_row == row) begin
-      lanes |= general_mask;
-    end
-    if (restore[bank] && restore_row == row) begin
-      lanes |= restore_mask_in;
-    end
-    return lanes;
-  endfunction
+    assign correction_captured[bank] = stage_decoded[bank] && |stage_lane_corrected[bank]
+                                    && !(|stage_lane_uncorrectable[bank])
+                                    && (!correction_valid[bank] || correction_write[bank]);
 
-  always_comb begin
-    for (int bank = 0; bank < 2; bank++) begin
-      correction_candidate[bank] = stage_decoded[bank] && |stage_lane_corrected[bank] && !(|stage_lane_uncorrectable[bank]);
-    end
-    correction_free        = !correction_valid || |correction_write;
-    correction_captured[0] = correction_free && correction_candidate[0];
-    correction_captured[1] = correction_free && !correction_candidate[0] && correction_candidate[1];
-  end
-
-  always_ff @(posedge clk) begin
-    if (reset) begin
-      correction_valid <= 1'b0;
-      correction_bank  <= 1'b0;
-      correction_row   <= '0;
-      correction_mask  <= '0;
-    end else begin
-      if (|correction_captured) begin
-        logic bank;
-        bank = correction_captured[1];
-        correction_valid <= 1'b1;
-        correction_bank  <= bank;
-        correction_row   <= stage_row[bank];
-        correction_mask  <= stage_lane_corrected[bank]
-                          & ~lanes_written(general_write, restore_write, bank, stage_row[bank],
-                                           {old_grant_warp, old_grant_reg}, old_grant_mask,
-                                           {restore_q_warp, restore_q_reg}, restore_q_mask);
-      end else if (|correction_write) begin
-        correction_valid <= 1'b0;
-      end else if (correction_valid) begin
-        correction_mask <= correction_mask
-                         & ~lanes_written(general_write, restore_write, correction_bank, correction_row,
-                                          {old_grant_warp, old_grant_reg}, old_grant_mask,
-                                          {restore_q_warp, restore_q_reg}, restore_q_mask);
+    always_comb begin
+      captured_lanes = stage_lane_corrected[bank];
+      held_lanes     = correction_mask[bank];
+      if (general_write[bank] && {old_grant_warp, old_grant_reg} == stage_row[bank]) begin
+        captured_lanes &= ~old_grant_mask;
+      end
+      if (restore_write[bank] && {restore_q_warp, restore_q_reg} == stage_row[bank]) begin
+        captured_lanes &= ~restore_q_mask;
+      end
+      if (restore_write[bank] && {restore_q_warp, restore_q_reg} == correction_row[bank]) begin
+        held_lanes &= ~restore_q_mask;
       end
     end
-  end
 
-  always_ff @(posedge clk) begin
-    if (|correction_captured) begin
-      correction_data <= correction_captured[1] ? stage_corrected_codeword[1] : stage_corrected_codeword[0];
+    always_ff @(posedge clk) begin
+      if (reset) begin
+        correction_valid[bank] <= 1'b0;
+        correction_row[bank]   <= '0;
+        correction_mask[bank]  <= '0;
+      end else if (correction_captured[bank]) begin
+        correction_valid[bank] <= 1'b1;
+        correction_row[bank]   <= stage_row[bank];
+        correction_mask[bank]  <= captured_lanes;
+      end else if (correction_write[bank]) begin
+        correction_valid[bank] <= 1'b0;
+      end else if (correction_valid[bank]) begin
+        correction_mask[bank] <= held_lanes;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (correction_captured[bank]) begin
+        correction_data[bank] <= stage_corrected_codeword[bank];
+      end
     end
   end
 
@@ -427,8 +409,10 @@ module rf_write_path (
   assign pending_row[1]   = {ld_port_warp, ld_port_reg, ld_port_beat};
   assign pending_valid[6] = restore_q_valid && restore_q_class == 2'd0;
   assign pending_row[6]   = {restore_q_warp, restore_q_reg, restore_q_beat};
-  assign pending_valid[7] = correction_valid;
-  assign pending_row[7]   = {correction_row, correction_bank ^ correction_row[0]};
+  assign pending_valid[7] = correction_valid[0];
+  assign pending_row[7]   = {correction_row[0], correction_row[0][0]};
+  assign pending_valid[8] = correction_valid[1];
+  assign pending_row[8]   = {correction_row[1], !correction_row[1][0]};
 
   for (genvar p = 0; p < 2; p++) begin : g_pending_port
     for (genvar e = 0; e < 2; e++) begin : g_pending_entry
@@ -463,6 +447,6 @@ module rf_write_path (
   end
 
   assign active = alu_port_valid || ld_port_valid || |entry_valid || restore_q_valid
-               || correction_valid || init_active;
+               || |correction_valid || init_active;
 
 endmodule

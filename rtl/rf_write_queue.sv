@@ -51,7 +51,7 @@ module rf_write_queue (
     end
   end
 
-  // two-entry queue of general writes, entry 0 is the head
+  // general write queue
   logic head_valid_after_pop;
   logic load_head;
   logic load_head_from_port;
