@@ -9,7 +9,8 @@ Every finding was shown with a failing case and fixed in the architecture that
 the Specification describes.
 The last column names the testbench run or sign-off check that covers the
 finding.
-Findings of later reviews and of the protocol models continue the numbering.
+Findings made later, in reviews, by the protocol models or during design,
+continue the numbering.
 
 .. list-table::
    :header-rows: 1
@@ -61,8 +62,9 @@ Findings of later reviews and of the protocol models continue the numbering.
        not yet in the flops when a dependent beat leaves, which then carries
        the old predicate.
      - serious
-     - Predicate and address registers are written in the cycle the
-       writeback is accepted, and the old value enters the log queue.
+     - Predicate and address registers are written from the writeback port
+       register, ahead of the general write queue, and the old value enters
+       the log queue.
      - ``random`` with a predicate write followed by a predicated
        instruction of the same warp while the ALU queue is full
    * - R6
@@ -145,3 +147,19 @@ Findings of later reviews and of the protocol models continue the numbering.
        ``set_driving_cell``.
      - sign-off ``clocks`` at both levels, the project's flat skew script at
        every corner
+   * - R14
+     - An instruction without a destination that was issued before a
+       checkpoint marker is still in a collector when the checkpoint
+       completes. An uncorrectable error in its operand then rolls the warp
+       back to a restart point after the instruction, which is lost.
+     - serious
+     - The checkpoint check waits until every earlier instruction of the
+       warp has dispatched, and ``warp_busy`` includes undispatched
+       instructions.
+     - ``rollback`` and ``hazards``
+
+A double-bit fault injected into a predicate group or an address register is
+not detected by its single parity bit, so it is silent by construction.
+The injection runs therefore show detection and rollback in those classes
+with single flips, and their double flips are checked only against the
+values that the model predicts.

@@ -70,7 +70,8 @@ The ports below are on its west edge and connect to the top only.
    * - ``scan_in``, ``scan_out``
      - in, out
      - 8
-     - the slice's chains
+     - the slice's chains, wired to bits [5 + 8s + 7 : 5 + 8s] of the top's
+       scan ports
    * - ``issue_valid``
      - in
      - 1
@@ -84,8 +85,8 @@ The ports below are on its west edge and connect to the top only.
      - out
      - 1
      - high in cycle t when the top may accept an instruction at its port in
-       cycle t, the slice then having a collector for it at the end of cycle
-       t + 1
+       cycle t, the slice then having room for it in its issue register or a
+       collector at the end of cycle t + 1
    * - ``ctl_wake``
      - in
      - 1
@@ -94,50 +95,63 @@ The ports below are on its west edge and connect to the top only.
    * - ``ctl_ckpt_valid``, ``ctl_ckpt_warp``
      - in
      - 1, 3
-     - pulse, a checkpoint marker of the warp was accepted
+     - pulse, a checkpoint marker of the warp was accepted, ignored while
+       the slice drops the warp's instructions
    * - ``ckpt_done_valid``, ``ckpt_done_warp``, ``ckpt_done_ok``
      - out
      - 1, 3, 1
-     - pulse, the warp's checkpoint check has finished, clean or not
+     - pulse, the warp's checkpoint check has run to its end.
+       ``ckpt_done_ok`` is 0 when it found an uncorrectable row or a parity
+       error, and ``err_ue`` of the warp follows in the next cycle.
    * - ``ctl_release_valid``, ``ctl_release_warp``
      - in
      - 1, 3
-     - pulse, the warp's rollback has finished in the top after its last
-       restore beat, and the slice stops dropping its instructions
+     - pulse, the restore walk of the warp has ended, and from the next
+       cycle the slice takes the warp's instructions and reports its errors
+       again
    * - ``ctl_walk``
      - in
      - 1
-     - a restore walk of this slice's log is pending, and the slice sends at
-       most one log entry every second cycle
+     - high while a restore walk of this slice's log runs.
+       When it is high in cycle t, ``log_valid`` is low in cycle t + 1 or
+       t + 2.
    * - ``warp_busy``
      - out
      - 8
-     - per warp, a write in flight or a checkpoint check running
+     - registered, per warp, high while the warp has writebacks outstanding,
+       a write in a port register, write queue, log stage, side queue or log
+       register, an instruction that has not fully dispatched, or a running
+       checkpoint check.
+       An instruction on ``issue_valid`` in cycle t shows from cycle t + 2.
    * - ``err_ue``
      - out
      - 8
-     - per warp, pulse on an uncorrectable error, a parity error or a failed
-       checkpoint check, which starts a rollback
+     - per warp, pulse on the warp's first uncorrectable or parity error,
+       which starts a rollback.
+       Later errors of the warp are not reported until
+       ``ctl_release_valid``.
    * - ``err_valid``, ``err_kind``, ``err_warp``, ``err_reg``, ``err_beat``,
        ``err_class``
      - out
      - 1, 2, 3, 4, 1, 2
      - one error detail per cycle, kind 1 corrected, 2 uncorrectable,
-       3 parity. Corrected details may be lost, the others never.
+       3 parity.
+       Details of kinds 2 and 3 are held one per warp and never lost.
+       A corrected detail is sent only in a cycle without them.
    * - ``err_ce_count``
      - out
      - 2
-     - number of corrected errors found in this cycle
+     - number of kind 1 events in this cycle, 0 to 2
    * - ``inj_arm``, ``inj_class``, ``inj_warp``, ``inj_reg``, ``inj_beat``,
        ``inj_lane``, ``inj_bit_a``, ``inj_bit_b``, ``inj_double``
      - in
      - 1, 2, 3, 4, 1, 3, 6, 6, 1
-     - pulse that arms the slice's one-shot fault with these fields and
-       replaces an armed one
+     - pulse that arms the slice's one-shot fault with these fields from the
+       next cycle on and replaces an armed one
    * - ``inj_disarm``
      - in
      - 1
-     - pulse that disarms the fault
+     - pulse that disarms the fault from the next cycle on
    * - ``inj_done``
      - out
      - 1
@@ -150,11 +164,14 @@ The ports below are on its west edge and connect to the top only.
      - out
      - 312
      - raw old row, or the old predicate groups with lane l's 4 bits and
-       parity at [5l + 4 : 5l], or the old address register at [32:0]
+       parity at [5l + 4 : 5l], or the old address register at [32:0], and
+       zero in the higher bits.
+       It holds its value while ``log_valid`` is low.
    * - ``log_warp``, ``log_reg``, ``log_beat``, ``log_class``, ``log_mask``
      - out
      - 3, 4, 1, 2, 8
-     - the entry's tag
+     - the entry's tag, with the register, beat, class and mask of the
+       writeback, and register 0 for predicate and address entries
    * - ``restore_valid``
      - in
      - 1
@@ -165,8 +182,15 @@ The ports below are on its west edge and connect to the top only.
      - as ``log_*``
      - the logged entry to write back
 
-The top sends ``inj_arm`` only to the slice that the fault targets, and
-``inj_disarm`` to every other slice.
+Counting the cycle in which the top accepts a packet as cycle 0, an
+instruction reaches the slice on ``issue_valid``, ``issue_packet`` and
+``ctl_wake`` in cycle 1, and a marker on ``ctl_ckpt_*`` in cycle 1.
+A write to ``INJECT`` pulses ``inj_arm`` at the slice that it names and
+``inj_disarm`` at the other three in cycle 2, or ``inj_disarm`` at all four
+when its arm bit is clear.
+``ctl_ckpt_valid`` for a warp must come no earlier than the ``issue_valid``
+cycle of the warp's last instruction before the marker, which the top's single
+north register per port ensures.
 
 
 Clocks and resets
@@ -229,8 +253,8 @@ Safety monitor
 
 * The monitor takes records on ``safety_valid`` and ``safety_ready`` in the
   ``safety_clk`` domain.
-* After its own reset it may receive the last record again, with the same
-  count.
+* It accepts a record that is sent twice around its own reset, as given
+  under resets in the Interface chapter.
 
 Timing and power
 ~~~~~~~~~~~~~~~~

@@ -114,7 +114,9 @@ Ports
      - error record (`Safety report`_)
 
 Every output is driven by a register, through buffers only.
-The scan outputs are low until the chains are stitched in the layout.
+Bits [5 + 8s + 7 : 5 + 8s] of ``scan_in`` and ``scan_out`` are wired to the
+chains of slice s, and ``scan_out[4:0]`` is low until the top's chains are
+stitched in the layout.
 
 
 Issue
@@ -124,8 +126,14 @@ A packet is accepted on port s in a cycle in which ``issue_valid[s]`` and
 ``issue_ready[s]`` are high.
 This holds for packets of every type.
 ``issue_ready[s]`` is low during the core reset and the slice's row
-initialisation, and while slice s has no operand collector free for another
-instruction.
+initialisation, and while slice s has no room for another instruction in its
+issue register or its operand collectors.
+It is also low while a warp of the slice has 248 or more writebacks
+outstanding, and it follows the count three cycles after the acceptance of
+the instruction or writeback that changes it.
+A warp's outstanding writebacks are two for each of its accepted instructions
+with ``dest_valid``, less one for each of its writebacks of any class and two
+for each such instruction that the slice drops, and never fall below zero.
 
 .. list-table:: Fields of every packet
    :header-rows: 1
@@ -175,6 +183,8 @@ Each warp has a one-bit epoch and a rollback flag.
 An instruction or marker of warp w is dropped, that is accepted without
 effect, while w's rollback flag is set or when its epoch bit differs from w's
 epoch.
+The flag is set at the end of the cycle in which a rollback of w starts and
+cleared at its replay, and a packet accepted in that cycle is dropped as well.
 Configuration writes are never dropped.
 A packet of type 3 is accepted and discarded.
 
@@ -229,9 +239,11 @@ which has no back-pressure.
        warp in rollback (`Rollback and replay`_)
 
 Operands are delivered corrected.
-For one warp, beat b of an instruction leaves before beat b of every later
-instruction, and beat 0 of an instruction leaves before its beat 1.
+For one warp, both beats of an instruction leave before any beat of a later
+instruction, beat 0 first.
 Beats of different warps may interleave in any order.
+While ``disp_valid`` is low, ``disp_data``, ``disp_pred`` and ``disp_addr``
+hold the values of the last beat.
 
 An instruction accepted at the top in cycle 0 puts its beat 0 on ``disp_*``
 in cycle 5 when its slice is otherwise idle and no two of its sources have
@@ -300,13 +312,16 @@ effect:
 * Class 3 has no effect.
 
 Lanes outside the mask keep their values.
-Each writeback of class 0 or 1, and each of class 2 that takes effect, makes
-one log entry in w's region.
+Each writeback of class 0, even with an empty mask, each of class 1, and each
+of class 2 that takes effect makes one log entry in w's region.
 Every writeback of w, whatever its class, ends one of w's outstanding writes.
 
-``wb_alu_ready`` and ``wb_ld_ready`` are low during the core reset and the
-slice's row initialisation, while the slice's clock is stopped, and while the
-slice's write queues are full.
+``wb_alu_ready`` and ``wb_ld_ready`` are registered.
+They are low during the core reset and the slice's row initialisation, while
+the slice's clock is stopped, and while the slice's write queues or log queue
+lack room.
+A writeback offered while the slice's clock is stopped wakes the slice, and
+ready rises in the next cycle.
 The execution lanes return a writeback for both beats of every dispatched
 instruction with ``dest_valid``, poisoned or not, and no other writebacks.
 
@@ -346,9 +361,29 @@ The registers are written by configuration packets and cannot be read.
      -
 
 A ``CKPT_RESERVE`` above 32 keeps every bit of ``ckpt_req`` high.
-A configuration write accepted in cycle C governs every event from cycle
-C + 8 on, and an event in cycles C + 1 to C + 7 may see the old or the new
-setting.
+Counting the cycle in which a configuration write is accepted as cycle 0, it
+takes effect as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Register
+     - Effect
+   * - ``CKPT_RESERVE``
+     - The new value is used from cycle 2, so ``ckpt_req`` follows it from
+       cycle 3.
+   * - ``INJECT``
+     - The fault is armed or disarmed from cycle 3.
+       A predicate or address writeback sees the new setting when it is
+       accepted in cycle 2 or later, and the old one otherwise.
+       A general writeback accepted in cycle 1 or later sees the new
+       setting, and whether one accepted earlier that still waits in a write
+       queue sees the old or the new setting is free.
+   * - ``COUNTER_CLEAR``
+     - The counters are cleared at the end of cycle 2, and events of cycle 2
+       and later count from zero.
+       A replay is an event of the cycle of its ``replay_valid`` pulse.
 
 
 Checkpoints
@@ -359,17 +394,19 @@ It is empty after reset and after each completed checkpoint or rollback.
 A write that finds the region full overwrites its oldest entry, marks the
 warp not recoverable and produces a record of kind 6.
 
-``ckpt_req[8s + w]`` is high while w has a checkpoint pending, and while
-fewer of w's log entries than ``CKPT_RESERVE`` are free.
-It follows the log's occupancy within 8 cycles.
+``ckpt_req`` is a registered output.
+Bit 8s + w is high in cycle t + 1 when w's checkpoint is pending at the end
+of cycle t, or when in cycle t fewer than ``CKPT_RESERVE`` of w's 32 entries
+are free.
+An entry counts from the cycle after the slice writes it to the log, so it
+shows on ``ckpt_req`` two cycles after that write.
 The scheduler sends a marker for w when it sees the bit high and has no marker
 of its own pending, and then issues nothing more for w until the bit falls.
 
-A marker of w accepted in cycle A makes w's checkpoint pending with the
-marker's restart tag.
+A marker of w accepted in cycle A makes w's checkpoint pending from the end of
+cycle A with the marker's restart tag, so ``ckpt_req[8s + w]`` is high from
+cycle A + 1.
 A second marker while one is pending replaces the tag.
-``ckpt_req[8s + w]`` is high from cycle A + 2 until the checkpoint completes
-or is cancelled.
 The checkpoint is checked once every instruction of w accepted before the
 marker has left on ``disp_*`` and w has no write in flight.
 An instruction with ``dest_valid`` has two writes, one per beat.
@@ -383,6 +420,8 @@ clean.
 When the check is clean, the checkpoint completes.
 The warp's region is emptied, the restart tag is recorded, the warp's
 not-recoverable mark is cleared and the checkpoint is no longer pending.
+``ckpt_req[8s + w]`` then falls one cycle later, or two cycles later when the
+region was also short of free entries.
 When the check finds an uncorrectable or parity error, the checkpoint is
 dropped and a rollback of w starts.
 
@@ -390,19 +429,22 @@ dropped and a rollback of w starts.
 Rollback and replay
 -------------------
 
-A rollback of warp w starts on an uncorrectable error in a read of one of w's
-rows, on a parity error in w's predicates or address register, or on a failed
-checkpoint check of w.
+A rollback of warp w starts when an operand read or a checkpoint check finds
+an uncorrectable error in one of w's rows, or when a dispatched beat or a
+check finds a parity error in w's predicates or address register.
 It produces a record of kind 2 or 3, sets w's rollback flag and cancels w's
 pending checkpoint.
-From then until the replay, every instruction of w of which no beat has left
-is dropped, and every beat of w that still leaves carries ``disp_poison``.
-The beat whose read found the error leaves with ``disp_poison``.
+The beat that carries the error leaves with ``disp_poison``.
+From then until the replay, every beat of w that leaves carries
+``disp_poison``, every instruction of w of which no beat has left is dropped,
+and further uncorrectable or parity errors of w produce no record and no
+second rollback.
 The writes of the dropped instructions are no longer in flight.
-Further errors in w before its rollback ends are recorded and start no second
-rollback.
 
-Rollbacks are carried out one at a time, in the order in which they start.
+Rollbacks are carried out one at a time, in the order in which they enter
+the sequencer's queue.
+One request enters per cycle, the one of the lowest core warp number among
+those waiting.
 The rollback of w waits until w has no write in flight, restores every logged
 entry of w from the newest to the oldest, empties w's region and then pulses
 ``replay_valid`` with w's slice and warp, the restart tag of w's last
@@ -411,20 +453,22 @@ After the pulse every register of w, general, predicate and address, holds
 its value at w's last completed checkpoint, or its reset value if there was
 none.
 
+A non-fatal replay marks w as replayed, and the first log entry of w after it
+clears the mark.
 The rollback is fatal when w is marked not recoverable once its writes have
-drained, or when a second rollback of w starts after a replay and before a
-writeback of w is accepted.
-A fatal rollback waits for w's writes in the same way and restores nothing.
+drained, or when it started while w was marked as replayed.
+Such a rollback restores nothing.
 A log entry of w that fails its tag parity during the restore also makes the
-rollback fatal, and the restore stops at that entry.
+rollback fatal, and neither that entry nor any older one is restored.
 A fatal rollback empties w's region, pulses ``replay_valid`` with
 ``replay_fatal`` high and produces a record of kind 5.
-The scheduler then ends the warp.
+The warp then stays marked not recoverable until its next completed
+checkpoint, and the scheduler ends it.
 
-``replay_valid`` high in cycle R flips w's epoch and clears its rollback flag
-for packets accepted from cycle R + 1 on.
-Packets of w that still carry the old epoch are dropped, so the scheduler
-restarts w at ``replay_tag`` with ``replay_epoch``.
+The edge that raises ``replay_valid`` flips w's epoch and clears its rollback
+flag, so from the cycle of the pulse on, packets of w with the new epoch are
+accepted and packets with the old epoch are dropped.
+The scheduler restarts w at ``replay_tag`` with ``replay_epoch``.
 A marker of w that the scheduler counted as pending is void after the pulse.
 Epochs are 0 after reset.
 
@@ -434,9 +478,9 @@ Error injection
 
 A write to ``INJECT`` with the arm bit set arms one fault for the core and
 replaces any armed one, and a write with the arm bit clear disarms it.
-The fault fires at the first eligible writeback to its target, inverts the
-chosen bits in the value as stored and produces a record of kind 7 with the
-slice, warp, register, beat and class written to ``INJECT``.
+The fault fires at the first writeback to its target that sees it armed,
+inverts the chosen bits in the value as stored and produces a record of
+kind 7 with the slice, warp, register, beat and class written to ``INJECT``.
 A fault fires once.
 
 .. list-table::
@@ -458,8 +502,8 @@ A fault fires once.
      - the warp's address register, bits 0 to 31 data and 32 parity
      - a class 2 writeback of the warp that takes effect
 
-A writeback is eligible when it is accepted at least 8 cycles after the
-``INJECT`` write, as given for configuration writes.
+Which writebacks see a new ``INJECT`` setting is given under configuration
+registers.
 Restores and corrections in place never fire a fault.
 A bit number beyond the target's width flips nothing, and a double fault with
 equal bit numbers flips that bit once.
@@ -505,14 +549,19 @@ until the record is taken or a reset takes it low.
      - Event
      - Register, beat and class
    * - 1
-     - corrected error, one per row read with one or more corrected lanes
-     - the row's
+     - corrected error, one per operand or check read with one or more
+       corrected lanes and no uncorrectable lane
+     - the row's, class 0
    * - 2
      - uncorrectable error
-     - the row's
+     - the row's, class 0
    * - 3
      - parity error
-     - class 1 or 2, the beat on which it was found, register 0
+     - register 0.
+       Found on a dispatched beat, that beat, with class 1 when its
+       predicate group fails and 2 otherwise.
+       Found by a checkpoint check, class 1 when either predicate group fails
+       and 2 otherwise, with beat 1 only when the group of beat 1 alone fails.
    * - 4
      - rollback done
      - zero
@@ -521,18 +570,30 @@ until the record is taken or a reset takes it low.
      - zero
    * - 6
      - log overflow
-     - zero
+     - the overflowing entry's, register 0 for predicate and address entries
    * - 7
      - injection done
      - as written to ``INJECT``
 
 Each kind has a 16-bit counter that saturates and is cleared by reset and by
 ``COUNTER_CLEAR``.
-Records wait in an 8-entry queue in the core domain.
-A record that finds the queue full is lost but still counted.
-A record of kind 1 may also be lost when a slice finds several errors in one
-cycle, and the counter still counts every one.
-Records of kinds 2 to 7 are lost only when the queue is full.
+The records of one cycle's events are ordered as follows: the sequencer's
+record of kind 4 or 5, the error details of slices 0 to 3, the overflow
+records of slices 0 to 3, and the injection records of slices 0 to 3.
+A record's count is the kind's counter before that cycle plus the events of
+that kind in this order up to and including the record's own.
+Kind 1 counts every corrected read, also those whose record is not sent.
+
+A slice sends one error detail per cycle, and uncorrectable and parity
+details go first and are never lost in the slice.
+A kind 1 record is therefore lost when another detail of its slice is sent in
+its cycle, and when a slice corrects two reads in one cycle.
+Each record source has a holding register for one record, and the holding
+registers are drained round robin into an 8-entry queue in the core domain,
+one record per cycle.
+A record is lost when its holding register still holds a record that is not
+drained in the same cycle, or when the queue is full at its turn.
+A lost record is still counted.
 
 
 Resets
@@ -549,13 +610,14 @@ Either reset may be applied alone.
    * - Event
      - Effect
    * - ``rst_n`` low
-     - Counting the first cycle with ``rst_n`` low as cycle 0, the core is in
-       reset from cycle 2, with ``issue_ready``, ``wb_*_ready``,
-       ``disp_valid``, ``replay_valid`` and ``ckpt_req`` low.
-       Transfers accepted in cycles 0 and 1 are lost with the rest of the
-       core state.
+     - Counting the first cycle with ``rst_n`` low as cycle 0,
+       ``replay_valid`` and ``ckpt_req`` are low from cycle 2, and
+       ``issue_ready``, ``wb_*_ready`` and ``disp_valid`` from cycle 3.
+       Packets and writebacks accepted in cycles 0 to 2 are lost with the
+       rest of the core state.
        The error queue and counters are cleared.
-       ``safety_valid`` falls within 3 cycles of ``safety_clk`` and stays
+       ``safety_valid`` may stay high for up to about 3 cycles of
+       ``safety_clk``, the latency of the reset synchronizer, and then stays
        low.
    * - first cycles after ``rst_n`` rises
      - Each slice initialises its rows, and ``issue_ready`` and
@@ -569,12 +631,14 @@ Either reset may be applied alone.
        The safety side of the record crossing leaves reset within 3 cycles
        of ``safety_clk``.
    * - ``safety_rst_n`` low
-     - ``safety_valid`` is low from the next ``safety_clk`` cycle.
+     - Counting the first ``safety_clk`` cycle with ``safety_rst_n`` low as
+       cycle 0, ``safety_valid`` is low from cycle 2.
        The core runs on, and records keep queueing.
    * - first cycles after ``safety_rst_n`` rises
      - The record that was being transferred when the reset began is sent
        again, then the queue follows in order.
-       The monitor may thus see a record twice, with the same count.
+       A record that the monitor took just before the reset may thus be seen
+       twice, with the same count.
        ``safety_ready`` may be high in the first cycle.
 
 
@@ -595,12 +659,11 @@ Concurrent requests
        then has one of the values it held.
    * - A beat and a write of its warp's predicates or address register
      - A beat on ``disp_*`` in cycle D includes every such writeback accepted
-       in cycle D − 4 or earlier and none accepted in cycle D − 2 or later.
-       A writeback accepted in cycle D − 3 may or may not be included.
-   * - Both writeback ports of a slice on one row or register in one cycle
-     - The ALU writeback takes effect first and the load writeback second, so
-       the load data wins in lanes that both masks hold.
-       Each makes the log entry that its class requires, the ALU's first.
+       in cycle D − 3 or earlier and none accepted later.
+   * - Two writebacks to one row or register
+     - They take effect in the order of acceptance, and in one cycle the ALU
+       writeback first, so the load data wins in lanes that both masks hold.
+       Each makes the log entry that its class requires, in the same order.
    * - A correction in place and a writeback of one row
      - The correction never replaces data written after the read that found
        the error.
@@ -608,8 +671,7 @@ Concurrent requests
      - They take effect in port order, so the highest port wins on one
        register.
    * - A configuration write and the events it governs
-     - Free for events in the 7 cycles after acceptance, as given under
-       configuration registers.
+     - As given under configuration registers.
    * - A checkpoint and a rollback of one warp
      - A marker accepted while the warp's rollback flag is set is dropped.
        A rollback cancels a checkpoint that has not completed.
@@ -620,21 +682,21 @@ Concurrent requests
        other warps and touch other rows.
        Both take effect, and writebacks may wait for ready while restores are
        written.
-       An instruction of the warp accepted after the ``replay_valid`` pulse
-       sees the restored values.
+       An instruction of the warp accepted in or after the cycle of the
+       ``replay_valid`` pulse sees the restored values.
    * - Rollbacks of several warps
-     - They run one at a time in the order in which they start, and the order
-       of rollbacks that start in one cycle is free.
+     - They run one at a time in the order of the sequencer's queue, as given
+       under rollback and replay.
    * - An injection and a write of its target
-     - The first eligible writeback in acceptance order fires the fault, the
-       ALU's before the load's in one cycle.
+     - The first writeback in acceptance order that sees the fault armed
+       fires it, the ALU's before the load's in one cycle.
        A later writeback to the same lane replaces the flipped value.
    * - An ``INJECT`` write while a fault is armed
      - The new write replaces or disarms the armed fault.
    * - A log write into a full region
      - The oldest entry is overwritten and the warp is marked not
        recoverable, even when a checkpoint of the warp is pending.
-   * - Error events and a full record queue
+   * - Error events and a full record queue or holding register
      - The new record is lost and counted.
    * - ``safety_rst_n`` during a record transfer
      - The record is sent again after the reset.

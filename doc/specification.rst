@@ -134,52 +134,96 @@ Predicate and address registers
 Each thread has 4 predicate bits and each warp one 32-bit address register.
 Both are flops, with one even parity bit per thread's predicate group and one
 per address register.
-They need no bank read, so they are written in the cycle the writeback is
-accepted, and their old value enters the log queue in the same cycle.
-They are read with every dispatched beat, so a beat carries every predicate
-write accepted a few cycles before it leaves, however full the write queues
-are.
+They need no bank read, so a predicate or address writeback is written from
+its port register at the end of the cycle after its acceptance, ahead of any
+queued general write, and its old value enters the side log queue in the same
+cycle.
+When both ports write one predicate group or one address register in the
+same cycle, the load's log entry holds the value after the ALU write, so that
+a restore from the newest entry to the oldest returns the old value.
+The registers are read when a beat is chosen for dispatch, so the value on a
+beat does not depend on the write queues.
 
 Read pipeline
 ~~~~~~~~~~~~~
 
 Each bank has one read port, shared by operand reads, the old-row reads of
 writes and the reads of checkpoint checks.
-The bank arbiter grants one read per bank per cycle.
+In every cycle the arbiter grants one read per bank, in this order: the
+old-row read of a write, a check read that has waited three cycles, the
+operand read of the oldest collector or else of the issue register, and any
+other check read.
 The macro captures the read address at a clock edge, and within the next cycle
 its data is decoded (syndrome, single-bit correction and double-bit detection
 for each lane) and steered through the bank-to-slot crossbar into an operand
 collector slot.
 This decode and crossbar cycle is the slice's critical stage.
 
-A read of a row that has a write in flight waits for the write or takes the
-bypassed value, so no stale row reaches a collector.
-A lane corrected on a read is written back corrected through the write path
-(correction in place).
-The correction is dropped if a write to the row was accepted after the read,
-and it makes no log entry because the register's value does not change.
+There is no bypass.
+A read waits while its row has a write in a port register, a write queue, the
+restore register or a correction register, so no stale row reaches a
+collector.
+A read with corrected lanes and no uncorrectable lane loads the bank's
+correction register, which writes the corrected lanes back in the next cycle
+in which no restore takes the bank's write port.
+General writes to that bank wait for it.
+Lanes that a general write or a restore covers between the read and the write
+are left out, and a correction makes no log entry because the register's
+value does not change.
+A corrected read that finds the correction register still busy is not written
+back, and its row stays flagged for the next checkpoint check.
 
 Operand collectors
 ~~~~~~~~~~~~~~~~~~
 
+An instruction waits in the slice issue register until a collector is free,
+and it requests its first reads from there in the cycle in which it moves.
 Each of the ``NUM_COLLECTORS`` collectors holds one instruction in three
 operand slots of two beats, 1,536 flops.
 A beat leaves on the 768-bit dispatch port once all of its source beats are
 present, with a sideband of warp, beat, tag, destination, the beat's
 predicates, the address register and a poison bit.
+A collector does not dispatch while an older collector holds an instruction
+of the same warp.
+Among the ready beats a second beat goes first, and otherwise the beat of the
+oldest instruction.
 
 Write pipeline
 ~~~~~~~~~~~~~~
 
-Each of the two writeback ports (ALU and load) feeds a two-entry queue.
-A general write first reads the old row through the bank's read port.
+Each writeback port has a port register at the east edge.
+A general writeback moves from there into the port's two-entry queue, and a
+predicate or address writeback is written into the flops from there.
 The arbiter grants at most one old-row read per slice per cycle, because the
 log takes one entry per cycle.
-The old row goes unchanged, as the raw codeword, through a short log queue to
-the log bus, and the new data is encoded and written with the lane mask.
-A port's ready falls when its queue or the log queue is full.
-While a restore walk of the slice is pending, the slice sends at most one log
-entry every second cycle.
+The oldest queue head goes first, and a younger head may go first only when
+the other queue holds no write to the same row.
+A grant also needs the bank's write port, which takes a restore first and a
+correction second, and a free slot on the log bus.
+The old row is read and the new codeword written with the lane mask at the
+same clock edge, and the macro returns the old data.
+The old row goes unchanged, as the raw codeword, through the log register to
+``log_*``, four cycles after the writeback's acceptance at the earliest.
+Predicate and address entries wait in a four-entry side queue, and when a
+general entry and a side entry both wait, they take turns on the log bus.
+The rule that leaves the log macro free for a restore walk is given with
+``ctl_walk`` in the Integration notes.
+
+Each port's ready is a register on the free branch.
+It is high in cycle t + 1 only when the port's queue occupancy after cycle t,
+plus one for a general writeback accepted in cycle t, is at most 1, when the
+side queue's occupancy after cycle t, plus the predicate and address entries
+of the writebacks accepted in cycle t, is at most 2, when the root gate was
+open in cycle t and when the rows are initialised.
+
+Each warp has an 8-bit count of outstanding writebacks.
+It rises by 2 when an instruction with ``dest_valid`` loads into the issue
+register, falls by 1 when a writeback of any class leaves its port register,
+and falls by 2 when an instruction with ``dest_valid`` is dropped.
+``issue_ready`` falls at a count of 248, so that the instructions already on
+their way cannot overflow the counter.
+``warp_busy`` is registered from this count and the slice's write, log, issue
+and collector state.
 
 Latency
 ~~~~~~~
@@ -199,10 +243,11 @@ port, the path to the first operand beat passes five registers:
      - north issue register loaded, configuration packets taken out
    * - 1
      - slice
-     - slice issue register at the west edge loaded, collector allocated
+     - slice issue register at the west edge loaded
    * - 2
      - slice
-     - bank arbitration, read address captured by the macro
+     - instruction moved to a collector, bank arbitration, read address
+       captured by the macro
    * - 3
      - slice
      - macro read, SECDED decode, crossbar, collector slot register loaded
@@ -252,8 +297,10 @@ Each slice has its own issue port on the north edge, a valid/ready port with a
 A packet is an instruction, a checkpoint marker or a configuration write.
 The north register of each port holds the packet for one cycle.
 Configuration writes are decoded there and never reach a slice.
-The same stage keeps each warp's epoch bit and rollback flag and drops the
-packets that fail them.
+The same stage keeps each warp's epoch bit and rollback flag.
+A packet of type 0 or 1 is dropped when, in the cycle of its acceptance, its
+warp's flag is set, its epoch differs, or the slice's ``err_ue`` bit of the
+warp is high.
 Instructions that pass go to their slice, and markers go to the checkpoint
 control.
 
@@ -262,24 +309,66 @@ Checkpoint log
 
 Each slice's log is three log macros used as one memory of 256 entries of 384
 bits.
-An entry holds a tag (warp, register, beat, class, lane mask and one tag
-parity bit) and the old value: the raw old row of 312 bits as read from the
-bank with its check bits, the beat's eight old predicate groups of 5 bits, or
-the old address register of 33 bits.
-Each warp owns an eighth of the entries as a circular region.
-The memory has a single port, so it takes one log write or one walk read per
-cycle.
+Each warp owns an eighth of the entries as a circular region, kept as a head
+pointer and a count of used entries.
+The memory has a single port.
+A log write from the slice always takes it, and a walk reads in the cycles
+without a log write.
 
-A checkpoint marker is accepted at once into a per-warp pending bit together
-with its restart tag, so it never holds the issue port.
-When the warp's earlier instructions have left and its writes have drained,
-the slice checks every row of the warp that was written since the last
-checkpoint and not read clean since (one flag per row), and the parity of the
-warp's predicates and address register.
-If everything is clean, the top empties the warp's region and records the
-restart tag.
-Otherwise the checkpoint is dropped and a rollback starts, so an error written
-before a checkpoint is never locked in.
+.. list-table:: Log entry
+   :header-rows: 1
+   :widths: 15 85
+
+   * - Bits
+     - Content
+   * - 311:0
+     - old value, as on ``log_data``
+   * - 314:312
+     - warp
+   * - 318:315
+     - register
+   * - 319
+     - beat
+   * - 321:320
+     - class
+   * - 329:322
+     - lane mask
+   * - 330
+     - even parity of bits 329:312
+   * - 383:331
+     - zero
+
+A checkpoint marker is accepted at once into a per-warp pending bit, so it
+never holds the issue port.
+It reaches the slice and the log control on ``ctl_ckpt_*`` in the next cycle,
+where it arms the warp's commit with its restart tag.
+A second marker pulses ``ctl_ckpt_*`` again with its own tag.
+In the slice the marker sets the warp's pending check, unless the warp's
+instructions are being dropped.
+The check starts when nothing of the warp counts in ``warp_busy``, which
+includes every instruction of the warp that has not fully dispatched, so a
+later replay cannot lose an instruction without a destination.
+The slice checks one warp at a time, the lowest pending warp first.
+The check reads every row of the warp that was written since the last
+checkpoint and not read clean since, with one flag per row that general
+writes and restores set, and it checks the parity of the warp's predicates
+and address register.
+A pending or running check of a warp that another error drops ends without
+``ckpt_done``.
+
+The top commits the checkpoint when ``ckpt_done_ok`` is high, the marker is
+armed and the warp's ``err_ue`` is low in the same cycle.
+The commit sets the used count to 0 and keeps the head, records the restart
+tag and clears the not-recoverable mark.
+A log write of the warp in the commit cycle stays in the region.
+A done report clears the pending bit, except in a cycle in which a newer
+marker of the warp sits in the north register, because the report then
+belongs to the older marker.
+A report with ``ckpt_done_ok`` low only clears the pending bit, and the
+rollback starts from ``err_ue``, which clears the pending bit and disarms the
+marker, also a marker that sits in the north register in that cycle.
+An error written before a checkpoint thus turns it into a rollback and is
+never locked in.
 The register file never refuses a packet for lack of log space.
 It requests checkpoints through ``ckpt_req`` instead, and a region that still
 overflows overwrites its oldest entry and marks the warp not recoverable.
@@ -287,34 +376,70 @@ overflows overwrites its oldest entry and marks the warp not recoverable.
 Rollback sequencer
 ~~~~~~~~~~~~~~~~~~
 
-One sequencer serves the core and rolls back one warp at a time from a queue
-of requests.
-A request comes from an uncorrectable or parity error in the warp or from a
-failed checkpoint check.
+One sequencer serves the core and rolls back one warp at a time.
+An ``err_ue`` of a warp whose flag is clear sets the flag and raises a
+request, and an ``err_ue`` of a warp whose flag is already set is ignored.
+Requests wait in a 32-bit vector and enter a queue one per cycle, the lowest
+core warp number first, so that errors of several slices in one cycle are
+served in that order too.
 The slice poisons the affected beat and drops the warp's undispatched
-instructions, and the top's rollback flag drops the warp's later packets.
-The sequencer waits until the warp has no write in flight, walks its region
-from the newest entry to the oldest and sends each old value on the slice's
-restore bus.
-The slice writes it back with the logged lane mask and class.
-The sequencer then releases the slice, empties the region and sends
-``replay_*`` to the scheduler with a new epoch for the warp.
-A walk read whose tag parity fails ends the rollback as not recoverable,
-because a corrupt tag would restore the wrong register.
+instructions, and the flag drops the warp's later packets.
+The sequencer waits until the warp's ``warp_busy`` bit is low, walks its
+region from the newest entry to the oldest and sends each old value on the
+slice's restore bus.
+It then releases the slice, empties the region and sends ``replay_*`` with a
+new epoch for the warp.
+Counting the cycle of ``err_ue`` as cycle e and the first cycle in which the
+sequencer finds ``warp_busy`` low as cycle B, a rollback proceeds as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Cycle
+     - Event
+   * - e
+     - ``err_ue``, the flag is set at the end of the cycle
+   * - e + 3
+     - ``warp_busy`` sampled for the first time, when the sequencer is idle
+   * - B + 1
+     - walk start
+   * - B + 2
+     - first log read at the earliest, in a cycle without ``log_valid``
+   * - r + 2
+     - restore beat on ``restore_*`` for a log read in cycle r
+   * - last beat + 1
+     - ``ctl_release``, or B + 3 when the region is empty or the rollback is
+       fatal at its start
+   * - ``ctl_release`` + 1
+     - ``replay_valid``, whose rising edge flips the epoch and clears the flag
+
+The log control keeps a not-recoverable mark and a replayed mark per warp and
+decides at the walk start whether the rollback is fatal.
+A walk read whose tag parity fails makes the rollback fatal and suppresses
+its beat and every later one, because a corrupt tag would restore the wrong
+register.
+The slice writes a general entry raw under its lane mask, sets the lanes in
+the mask of a predicate entry to the logged groups with their logged parity,
+and writes an address entry only when its beat is 0 and mask[0] is set.
+Restores make no log entry, set the row's flag for the next check, and take
+the bank's write port ahead of corrections and writes.
 
 Error log and safety report
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The error log collects error details from the slices and events of the top,
-counts each kind in a saturating counter and queues a record for the safety
-monitor.
+counts each kind in a saturating counter and queues records for the safety
+monitor in the order and with the losses given in the Interface chapter.
 A slice reports one error detail per cycle and gives the exact number of
-corrected errors in every cycle, so the counter of corrected errors stays
+corrected reads in every cycle, so the counter of corrected errors stays
 exact when details are lost under load.
 Records cross to ``safety_clk`` by a request and acknowledge handshake on held
 data, with ``rf_sync`` on the request and on the acknowledge.
 Each reset is synchronized into the other domain and holds that side of the
 handshake in reset, so neither side sees a false transfer.
+While the safety side is in reset, the sender withdraws its request and keeps
+the record, so a record taken just before a safety reset is sent again.
 
 Error injection
 ~~~~~~~~~~~~~~~
@@ -325,10 +450,12 @@ Its fault injector upsets one bit of the data, predicate or address registers
 (section 4.1), and its injection algorithm applies the flip in a cycle in
 which the target is being written, so that the write itself cannot mask it
 (section 4.2).
-The configuration register ``INJECT`` arms one such fault, of one or two bits,
-and the slice applies it at the next write to the target.
-The bits are inverted in the encoded codeword as it is stored, or in the
-predicate or address flops and their parity.
+The configuration register ``INJECT`` arms one such fault, of one or two bits.
+A data fault is applied to the new codeword at the old-row read of the first
+matching general write, so the bits are inverted as the codeword is stored.
+A predicate or address fault is applied to the flops and their parity as they
+are written from the port register, and when both ports hit the target in one
+cycle, the ALU's write takes the fault.
 The injection is one-shot and produces an error record.
 The testbench classifies every injection run as masked, silent or hang in the
 sense of section 5.2 of the same document.
@@ -346,20 +473,31 @@ The core clock enters at the middle of the top's west edge, and a trunk in the
 top's logic strip carries it to each slice's clock pin on the slice's west
 edge.
 Each slice has one root clock gate at its clock entry.
-The gate is open while any warp of the slice has a write outstanding, a
-checkpoint pending or a rollback pending, and when ``ctl_wake`` is high.
+The gate is open while the slice holds any work (an instruction, a read, a
+beat, a write, a log entry, a check, an error report or an outstanding
+writeback), while ``ctl_wake``, ``ctl_ckpt_valid``, ``ctl_release_valid``,
+``inj_arm``, ``inj_disarm``, ``restore_valid`` or a writeback valid is high,
+and while a writeback ready is high.
 The slice's own issue valid register would open the gate a cycle late, so the
 top's north issue register drives ``ctl_wake`` one cycle before the slice's
 issue register loads.
 The writeback ready registers and the gate's enable logic run on the free
-branch, and ready is held low while the gate is closed, so a writeback is
-never caught by a free register and missed by a gated one.
+branch, and the ready rule under `Write pipeline`_ keeps ready low unless the
+gate was open in the cycle before, so a writeback is never caught by a free
+register and missed by a gated one.
 The free branch starts with an always-enabled clock gate of the same cell as
 the root gate, so that the registers of one port see the same insertion delay
 on either branch.
-The top's issue registers run on a free branch.
-The top gates its log, sequencer and configuration logic the same way and
-keeps each slice's log branch open while that slice has writes outstanding.
+
+The top is built the same way.
+Its free branch starts with an always-enabled gate and clocks the issue
+ports, the ``ckpt_req`` registers and the core reset register.
+Its gated branches clock the configuration logic, the rollback sequencer, the
+error log with the record sender, and the log control of each slice, and each
+of them is open during the core reset.
+A slice's log branch is open while that slice has a busy warp, a log entry, a
+marker, a done report or an ``err_ue`` bit high, and while a walk of its log
+starts or runs.
 Inner enables come from synthesis clock gating.
 The root gates stop each slice's whole tree between kernels, which is how the
 idle power target is met.
@@ -398,8 +536,10 @@ port would be counted into every arc.
 Resets
 ~~~~~~
 
-Both resets are synchronous.
-The top registers ``rst_n`` and passes the registered reset to each slice.
+Both resets are synchronous, and the top registers each of them once on its
+own clock.
+The registered ``rst_n`` resets the top's core domain and drives the
+``rst_n`` of every slice, which registers it once more at its clock entry.
 Each reset is carried into the other clock domain through ``rf_sync``.
 The widths and the effect of each reset at the ports are specified in the
 Interface chapter.
@@ -411,8 +551,10 @@ Full scan uses ``SDFHx1`` flops, whose chains invert, and ``ICGx1`` clock
 gates with their test enable on ``scan_en``.
 Each chain stays in one clock domain.
 A slice has 8 chains and the top 5 (4 on ``clk`` and 1 on ``safety_clk``).
-The scan ports are declared in the RTL at both levels, with the outputs tied
-low until the chains are stitched after placement.
+The scan ports are declared in the RTL at both levels.
+The top wires bits [5 + 8s + 7 : 5 + 8s] of its scan ports to the chains of
+slice s, and every scan output is tied low in the RTL until the chains are
+stitched after placement.
 In ``shift`` mode ``scan_en`` is high.
 
 Cell list and threshold voltages
@@ -658,6 +800,16 @@ Its runs are:
    * - ``overflow``
      - a warp that is not checkpointed until its log region overflows, then
        an error in that warp
+   * - ``hazards``
+     - reads right after writes of the same rows, predicate and address
+       writes followed at once by instructions that use them, repeated
+       markers, reserved packets, instructions without a destination,
+       changes of ``CKPT_RESERVE`` checked on ``ckpt_req``, and counted
+       corrections around ``COUNTER_CLEAR`` and a disarm
+   * - ``rollback``
+     - rollbacks of warps with predicate and address entries under write
+       traffic from the other warps, with a marker and stale packets in
+       flight, and an error right after a checkpoint
 
 Project scripts cover a scan shift simulation through every chain, a
 four-state simulation in which no control output is unknown after reset, flat

@@ -1,0 +1,136 @@
+set block [ord::get_db_block]
+set db [ord::get_db]
+
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return NULL
+}
+
+proc is_buffer {inst} {
+  string match BUF* [[$inst getMaster] getName]
+}
+
+# clock domain of a register: the port that its clock reaches through
+# clock gates, buffers and inverters
+proc clock_port {iterm} {
+  set net [$iterm getNet]
+  for {set depth 0} {$depth < 64} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      return [$bterm getName]
+    }
+    set driver [driver_of $net]
+    if {$driver eq "NULL"} {
+      return ""
+    }
+    set inst [$driver getInst]
+    set input [$inst findITerm CLK]
+    if {$input eq "NULL"} {
+      set input [$inst findITerm A]
+    }
+    if {$input eq "NULL" || [$input getNet] eq "NULL"} {
+      return ""
+    }
+    set net [$input getNet]
+  }
+  return ""
+}
+
+# chains wanted, as clock:count in port order
+set chain_counts [dict create]
+set first_port [dict create]
+set port 0
+foreach spec $::env(SCAN_CHAINS) {
+  lassign [split $spec :] clock count
+  dict set chain_counts $clock $count
+  dict set first_port $clock $port
+  incr port $count
+}
+
+# scan flops by clock domain
+set domains [dict create]
+foreach inst [$block getInsts] {
+  if {![string match SDFH* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set clock [clock_port [$inst findITerm CLK]]
+  if {![dict exists $chain_counts $clock]} {
+    utl::error FLW 931 "scan stitch: [$inst getName] is clocked from '$clock', which has no chains"
+  }
+  lassign [$inst getLocation] x y
+  dict lappend domains $clock [list $x $y $inst]
+}
+
+dict for {clock count} $chain_counts {
+  if {![dict exists $domains $clock] || [llength [dict get $domains $clock]] < 2 * $count} {
+    utl::error FLW 934 "scan stitch: too few scan flops on $clock for $count chains"
+  }
+}
+
+# chains by location
+# Each domain is cut into bands of equal count from the bottom up. A chain
+# runs east along the lower half of its band and back west along the upper
+# half, so it starts and ends near its scan ports on the west edge.
+set chains {}
+dict for {clock flops} $domains {
+  set count [dict get $chain_counts $clock]
+  set flops [lsort -integer -index 1 $flops]
+  set total [llength $flops]
+  for {set chain 0} {$chain < $count} {incr chain} {
+    set band [lrange $flops [expr {$chain * $total / $count}] [expr {($chain + 1) * $total / $count - 1}]]
+    set half [expr {[llength $band] / 2}]
+    set outward [lsort -integer -index 0 [lrange $band 0 [expr {$half - 1}]]]
+    set inward [lsort -integer -decreasing -index 0 [lrange $band $half end]]
+    lappend chains [list [expr {[dict get $first_port $clock] + $chain}] $clock [concat $outward $inward]]
+  }
+}
+
+foreach chain $chains {
+  lassign $chain port clock flops
+
+  # scan input, past an input buffer if there is one
+  set previous [[$block findBTerm "scan_in\[$port\]"] getNet]
+  set loads [lmap iterm [$previous getITerms] {$iterm getInst}]
+  if {[llength $loads] == 1 && [is_buffer [lindex $loads 0]]} {
+    set previous [[[lindex $loads 0] findITerm Y] getNet]
+  }
+
+  foreach flop $flops {
+    set inst [lindex $flop 2]
+    set scan_input [$inst findITerm SI]
+    $scan_input disconnect
+    $scan_input connect $previous
+    set previous [[$inst findITerm QN] getNet]
+  }
+
+  # scan output: the tie cell from the RTL gives way to a buffer from the last flop
+  set output [[$block findBTerm "scan_out\[$port\]"] getNet]
+  set driver [driver_of $output]
+  if {$driver ne "NULL" && [is_buffer [$driver getInst]]} {
+    set output [[[$driver getInst] findITerm A] getNet]
+    set driver [driver_of $output]
+  }
+  if {$driver ne "NULL"} {
+    set tie [$driver getInst]
+    if {![string match TIELO* [[$tie getMaster] getName]]} {
+      utl::error FLW 932 "scan stitch: scan_out\[$port\] is driven by [$tie getName], not by a tie cell"
+    }
+    if {[llength [$output getITerms]] + [llength [$output getBTerms]] != 2} {
+      utl::error FLW 935 "scan stitch: the tie cell of scan_out\[$port\] drives other loads too"
+    }
+    odb::dbInst_destroy $tie
+  }
+  set last [lindex $flops end 2]
+  regexp {_ASAP7_75t_(\w+)$} [[$last getMaster] getName] -> vt
+  set buffer [odb::dbInst_create $block [$db findMaster BUFx2_ASAP7_75t_$vt] "scan_out_buffer_$port"]
+  [$buffer findITerm A] connect $previous
+  [$buffer findITerm Y] connect $output
+  $buffer setLocation {*}[$last getLocation]
+  $buffer setPlacementStatus PLACED
+
+  utl::info FLW 933 "scan stitch: chain $port on $clock, [llength $flops] flops"
+}
+global_connect

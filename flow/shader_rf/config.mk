@@ -1,0 +1,62 @@
+export DESIGN_NAME = shader_rf
+
+top_dir     := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+project_dir := $(abspath $(top_dir)/../..)
+scripts_dir := $(project_dir)/flow/scripts
+
+include $(project_dir)/flow/common/settings.mk
+
+export WORK_HOME ?= $(project_dir)/build/shader_rf
+
+# slice abstract
+# The views come from the slice build, and make builds them there when missing or
+# older than the slice's results.
+SLICE_VARIANT  ?= base
+SLICE_RESULTS  ?= $(project_dir)/build/rf_slice/results/asap7/rf_slice/$(SLICE_VARIANT)
+export SLICE_LEF      ?= $(SLICE_RESULTS)/rf_slice.lef
+export SLICE_LIB      ?= $(SLICE_RESULTS)/rf_slice_slow.lib
+export SLICE_FAST_LIB ?= $(SLICE_RESULTS)/rf_slice_fast.lib
+
+$(sort $(SLICE_LEF) $(SLICE_LIB) $(SLICE_FAST_LIB)) &:
+	$(UNSET_AND_MAKE) DESIGN_CONFIG=$(project_dir)/flow/rf_slice/config.mk \
+	  WORK_HOME=$(project_dir)/build/rf_slice FLOW_VARIANT=$(SLICE_VARIANT) generate_abstract
+
+# synthesis
+# rf_slice comes from its Liberty cell. Its RTL and its bank wrapper stay out, because
+# the bank macro is unknown at this level and would stop elaboration.
+export VERILOG_FILES ?= $(filter-out %/rf_slice.sv %/rf_bank.sv,$(wildcard $(project_dir)/rtl/*.sv))
+export SDC_FILE      ?= $(project_dir)/constraints/shader_rf.func.sdc
+
+# macros
+LOG_LEF = $(PLATFORM_DIR)/lef/fakeram_256x128.lef
+LOG_LIB = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib
+export ADDITIONAL_LEFS      = $(SLICE_LEF) $(LOG_LEF)
+export ADDITIONAL_LIBS      = $(SLICE_LIB) $(LOG_LIB)
+export ADDITIONAL_SLOW_LIBS = $(SLICE_LIB) $(LOG_LIB)
+export ADDITIONAL_FAST_LIBS = $(SLICE_FAST_LIB) $(LOG_LIB)
+export GDS_ALLOW_EMPTY      = fake.*
+
+# floorplan
+# The die is derived from the slice's size and these widths, in micrometres.
+export TOP_LOG_GAP         = 5.76
+export TOP_LOGIC_STRIP     = 24.768
+export TOP_CHANNEL         = 8.64
+export TOP_NORTH_STRIP     = 34.56
+export PRE_FLOORPLAN_TCL   = $(scripts_dir)/top_die_size.tcl
+export MACRO_PLACEMENT_TCL = $(scripts_dir)/top_floorplan.tcl
+export MACRO_ROWS_HALO_X   = 1.08
+export MACRO_ROWS_HALO_Y   = 1.08
+export PDN_TCL             = $(scripts_dir)/top_pdn.tcl
+
+# placement
+export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(scripts_dir)/top_north_strip.tcl
+export PRE_IO_PLACEMENT_TCL         = $(scripts_dir)/top_io.tcl
+export POST_GLOBAL_PLACE_TCL        = $(scripts_dir)/top_global_place.tcl
+export PLACE_DENSITY                = 0.55
+
+# routing
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+
+# final report
+export PRE_FINAL_REPORT_TCL = $(scripts_dir)/top_layer_rc.tcl
