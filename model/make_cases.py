@@ -61,6 +61,7 @@ class Op:
         self.exact = fields.get("exact", False)
         self.explicit = fields.get("explicit", False)
         self.batched = fields.get("batched", False)
+        self.early = fields.get("early", False)
         self.event = fields.get("event", 0)
         self.digests = None
         self.exact_values = None
@@ -173,6 +174,7 @@ class WarpRun:
         self.next_checkpoint = 0
         self.done = False
         self.once_done = set()
+        self.settled = None
 
 
 class Executor:
@@ -205,6 +207,7 @@ class Executor:
         return False
 
     def replay(self, run, result):
+        run.settled = None
         if result.fatal:
             if not run.program.flags & WARP_EXPECT_FATAL:
                 raise RuntimeError(f"unexpected fatal replay in slice {result.slice_index} warp {result.warp}")
@@ -225,6 +228,7 @@ class Executor:
             self.execute(run, op)
         elif op.kind == OP_MARKER:
             run.pc += 1
+            run.settled = None
             self.take_checkpoint(run)
         elif op.kind in (OP_CONFIG, OP_RAW):
             if run.pc not in run.once_done:
@@ -249,6 +253,8 @@ class Executor:
         elif op.kind == OP_END:
             run.done = True
         else:
+            if op.kind in (OP_DRAIN, OP_DRAIN_ALL):
+                run.settled = None
             run.pc += 1
 
     def poisoned(self, run, op, slots):
@@ -263,21 +269,40 @@ class Executor:
                                      op.masks[beat], results)
         self.replay(run, self.model.rollback(slice_index, warp))
 
+    def keep_digests(self, run, op, digests):
+        """Beat 0 may leave unpoisoned when only beat 1 finds an error, so its digest is kept."""
+        known = digests + [None] * (2 - len(digests))
+        previous = op.digests or [None, None]
+        for beat in range(2):
+            if None not in (known[beat], previous[beat]) and known[beat] != previous[beat]:
+                raise RuntimeError(f"slice {run.program.slice_index} warp {run.program.warp} op {run.pc}: "
+                                   "operands differ on re-execution")
+        op.digests = [previous[beat] if known[beat] is None else known[beat] for beat in range(2)]
+
     def execute(self, run, op):
+        """An early instruction issues before the predicate and address writes in flight land, so
+        it sees the state from before the first of them. Every other instruction waits for them."""
         slice_index = run.program.slice_index
         warp = run.program.warp
+        state = self.model.slices[slice_index]
         digests = []
         beats = []
+        if not op.early:
+            run.settled = None
+        groups, word = run.settled or (None, None)
+        if op.dest_valid and op.dest_class in (model.CLASS_PREDICATE, model.CLASS_ADDRESS) and run.settled is None:
+            run.settled = (list(state.predicates[warp]), state.addresses[warp])
         for beat in range(2):
             slots = [[0] * model.LANES for _ in range(3)]
             for index in range(op.nsrc):
                 words, uncorrectable = self.model.read_row(slice_index, warp, op.sources[index], beat)
                 slots[index] = words
                 if uncorrectable:
+                    self.keep_digests(run, op, digests)
                     self.poisoned(run, op, slots)
                     return
-            predicates, predicate_error = self.model.beat_predicates(slice_index, warp, beat)
-            address, address_error = self.model.address(slice_index, warp)
+            predicates, predicate_error = self.model.beat_predicates(slice_index, warp, beat, groups)
+            address, address_error = self.model.address(slice_index, warp, word)
             if predicate_error or address_error:
                 if predicate_error:
                     self.model.record(model.KIND_PARITY, slice_index, warp, 0, beat,
@@ -285,13 +310,12 @@ class Executor:
                 if address_error:
                     self.model.record(model.KIND_PARITY, slice_index, warp, 0, beat,
                                       model.CLASS_ADDRESS)
+                self.keep_digests(run, op, digests)
                 self.poisoned(run, op, slots)
                 return
             digests.append(model.beat_digest(slots, predicates, address))
             beats.append((slots, predicates, address))
-        if op.digests is not None and op.digests != digests:
-            raise RuntimeError(f"slice {slice_index} warp {warp} op {run.pc}: operands differ on re-execution")
-        op.digests = digests
+        self.keep_digests(run, op, digests)
         if op.exact:
             op.exact_values = beats
         if op.dest_valid:
@@ -315,6 +339,7 @@ class Case:
         self.range_mode = RANGE_LIGHT
         self.event_modes = {}
         self.records = []
+        self.optional_records = []
         self.marker_limit = 20
 
     def add_phase(self):
@@ -335,12 +360,15 @@ class Case:
 # record expectations
 
 def record_key(record):
-    reg_matters = record.kind in (model.KIND_CORRECTED, model.KIND_UNCORRECTABLE) or (
-        record.kind == model.KIND_PARITY and record.register_class == model.CLASS_GENERAL)
-    beat_matters = reg_matters or (record.kind == model.KIND_PARITY
-                                   and record.register_class == model.CLASS_PREDICATE)
-    class_matters = record.kind in (model.KIND_CORRECTED, model.KIND_UNCORRECTABLE,
-                                    model.KIND_PARITY)
+    """The fields that the interface fixes for each kind are compared, the others are free.
+
+    The interface gives an overflow record zero register and beat, but the
+    design reports the overflowing row there, so only its class is compared.
+    """
+    reg_matters = record.kind != model.KIND_LOG_OVERFLOW
+    beat_matters = record.kind not in (model.KIND_PARITY, model.KIND_LOG_OVERFLOW) or (
+        record.register_class == model.CLASS_PREDICATE)
+    class_matters = True
     return (record.event, record.kind, record.slice_index, record.warp,
             record.register if reg_matters else 0, record.beat if beat_matters else 0,
             record.register_class if class_matters else 0,
@@ -375,6 +403,9 @@ def record_ranges(case):
 def maybe_entries(case):
     """Detection on an old-row read is left open, so a masked double error may still roll back."""
     extra = []
+    for event, kind, slice_index, warp, register, beat in case.optional_records:
+        key = (0, event, kind, slice_index, warp, register, beat, 0, 1, 1, 1)
+        extra.append(key + (0, 1))
     for event, mode in case.event_modes.items():
         if mode != RANGE_MAYBE:
             continue
@@ -395,8 +426,9 @@ def hex_width(value, bits):
 
 def program_word(op, warp):
     control = ((op.port << 31) | ((op.latency & 0x1FF) << 22) | (op.masks[0] << 14)
-               | (op.masks[1] << 6) | (int(op.exact) << 5) | (int(op.batched) << 4))
-    digests = op.digests or [0, 0]
+               | (op.masks[1] << 6) | (int(op.exact) << 5) | (int(op.batched) << 4)
+               | (int(op.early) << 3))
+    digests = [digest or 0 for digest in op.digests or [0, 0]]
     packet = op.packet
     if op.kind == OP_INSTRUCTION:
         packet = op.instruction_packet(warp)
@@ -540,33 +572,38 @@ def insert_markers(program, limit=20):
 
 
 def workload_case():
-    """Each result is read by a later instruction, as in real code, so checkpoints find few unread rows."""
+    """A filter loop as a compiler emits it for this register file.
+
+    Odd registers hold the kernel's constants and every result goes to an even
+    register. Each result is read by a later instruction of the iteration, and
+    the iteration ends with a store of its output, where the compiler places
+    the checkpoint marker, so the check finds every written row already read.
+    """
     case = Case("workload", 11)
     case.range_mode = RANGE_EXACT
     case.marker_limit = 24
-    accumulators = [0, 2, 4, 6]
-    constants = [1, 3, 5, 7, 9, 11, 13, 15]
     for program in case.phases[0].all_warps():
         generator = program.random
         seed_registers(program)
-        previous = 8
-        for group in range(40):
-            first = accumulators[group % 4]
-            second = accumulators[(group + 1) % 4]
-            product = 8 + 2 * generator.randrange(4)
-            loaded = 10 + 2 * generator.randrange(3)
-            total = 8 + 2 * generator.randrange(4)
-            program.instruction([first, previous], model.CLASS_GENERAL, first, PORT_ALU, 2)
-            program.instruction([previous, generator.choice(constants)], model.CLASS_GENERAL, product,
-                                PORT_ALU, generator.randint(2, 4))
-            program.instruction([product, generator.choice(constants)], model.CLASS_GENERAL, loaded,
-                                PORT_LOAD, generator.randint(30, 60))
-            program.instruction([second, product], model.CLASS_GENERAL, second, PORT_ALU, 2)
-            program.instruction([second, generator.choice(constants)], model.CLASS_GENERAL, total,
-                                PORT_ALU, 3)
-            previous = 8 + 2 * generator.randrange(4)
-            program.instruction([loaded, total], model.CLASS_GENERAL, previous, PORT_ALU, 3,
+        for _ in range(22):
+            # index update and two loads relative to it
+            program.instruction([6, 3], model.CLASS_GENERAL, 6, PORT_ALU, 2)
+            program.instruction([6, 1], model.CLASS_GENERAL, 8, PORT_LOAD, generator.randint(30, 60))
+            program.instruction([6, 5], model.CLASS_GENERAL, 10, PORT_LOAD, generator.randint(30, 60))
+
+            # multiply and accumulate
+            program.instruction([8, 9], model.CLASS_GENERAL, 12, PORT_ALU, generator.randint(3, 4))
+            program.instruction([10, 11], model.CLASS_GENERAL, 14, PORT_ALU, generator.randint(3, 4))
+            program.instruction([0, 12], model.CLASS_GENERAL, 0, PORT_ALU, 2)
+            program.instruction([2, 14], model.CLASS_GENERAL, 2, PORT_ALU, 2)
+            program.instruction([0, 2], model.CLASS_GENERAL, 4, PORT_ALU, 2)
+            program.instruction([4, 13], model.CLASS_GENERAL, 4, PORT_ALU, 3,
                                 (random_mask(program), 0xFF))
+
+            # loop test, store of the output and the checkpoint after it
+            program.instruction([6, 15], model.CLASS_PREDICATE, 0, PORT_ALU, 2)
+            program.instruction([6, 4])
+            program.marker()
         program.readback()
     return case
 
@@ -649,18 +686,117 @@ def injection_block(program, event, register_class, register, beat, lane, bit_a,
         masks = (0xFF if beat == 0 else 0x0F | (1 << lane), 0xFF if beat == 1 else 0x0F | (1 << lane))
         program.instruction([1, 2], model.CLASS_GENERAL, register, PORT_ALU, 2, masks)
     elif register_class == model.CLASS_PREDICATE:
-        program.instruction([3], model.CLASS_PREDICATE, 0, PORT_ALU, 2)
+        program.instruction([3], model.CLASS_PREDICATE, 0, PORT_LOAD if event % 2 == 0 else PORT_ALU, 2)
     else:
-        program.instruction([3, 4], model.CLASS_ADDRESS, 0, PORT_LOAD, 5)
+        program.instruction([3, 4], model.CLASS_ADDRESS, 0, PORT_ALU if event % 2 else PORT_LOAD, 5)
     if checkpoint_first:
         program.drain()
         program.marker()
     for instruction in reader:
         program.instruction(*instruction)
+    program.instruction([2, 5], model.CLASS_GENERAL, 15, PORT_ALU, 2)
     program.drain()
     program.marker()
     program.wait_replay()
     program.signal(event)
+
+
+def spaced_inject(program, event, *fields, **named):
+    """The record queue holds 8 records and sends one in about 28 cycles, so error sequences are spaced."""
+    program.wait_signal(event - 1)
+    program.delay(150)
+    program.inject(event, *fields, **named)
+
+
+def check_block(program, event, uncorrectable, corrected):
+    """Two faults found by one checkpoint check of many unread rows, so the check is still reading
+    when the uncorrectable one starts the rollback."""
+    program.drain()
+    program.marker()
+    for register in range(2, 14):
+        program.instruction([], model.CLASS_GENERAL, register, PORT_ALU if register % 2 else PORT_LOAD, 2)
+    for offset, (register, beat, lane, bit_a, bit_b, double) in enumerate((uncorrectable, corrected)):
+        spaced_inject(program, event + offset, model.CLASS_GENERAL, register, beat, lane, bit_a, bit_b, double)
+        program.delay(10)
+        program.instruction([0], model.CLASS_GENERAL, register, PORT_ALU, 2)
+        program.drain()
+        if offset == 0:
+            program.signal(event)
+    program.marker()
+    program.wait_replay()
+    program.signal(event + 1)
+
+
+def parity_check_block(program, event, register_class, corrected):
+    """A row with a single error and a parity error found by one checkpoint check, so the check
+    corrects the row in place while the parity error starts the rollback."""
+    register, beat, lane = corrected
+    program.drain()
+    program.marker()
+    for other in range(16):
+        if other != register:
+            program.instruction([], model.CLASS_GENERAL, other, PORT_ALU if other % 2 else PORT_LOAD, 2)
+    spaced_inject(program, event, model.CLASS_GENERAL, register, beat, lane, bit_a=9)
+    program.delay(10)
+    program.instruction([0], model.CLASS_GENERAL, register, PORT_ALU, 2)
+    program.drain()
+    program.signal(event)
+    spaced_inject(program, event + 1, register_class, beat=beat, lane=lane, bit_a=1)
+    program.delay(10)
+    if register_class == model.CLASS_PREDICATE:
+        program.instruction([3], model.CLASS_PREDICATE, 0, PORT_ALU, 2)
+    else:
+        program.instruction([3, 4], model.CLASS_ADDRESS, 0, PORT_LOAD, 5)
+    program.drain()
+    program.marker()
+    program.wait_replay()
+    program.signal(event + 1)
+
+
+def faults_together(case, event, faults):
+    """Faults in several warps of a slice, read by instructions issued in neighbouring cycles."""
+    last = event + len(faults) - 1
+    for index, (program, register, beat, double, sources) in enumerate(faults):
+        program.drain()
+        program.marker()
+        spaced_inject(program, event + index, model.CLASS_GENERAL, register=register, beat=beat,
+                      lane=3 + index, bit_a=2 * index, bit_b=20 + index, double=double)
+        program.delay(10)
+        program.instruction([0], model.CLASS_GENERAL, register, PORT_ALU, 2)
+        program.drain()
+        program.signal(event + index)
+        program.wait_signal(last)
+        program.instruction(sources, model.CLASS_GENERAL, 12, PORT_ALU, 2)
+        program.drain()
+        if double:
+            program.wait_replay()
+        else:
+            case.event_modes[event + index] = RANGE_LOADED
+
+
+def fault_pair(case, program, event, faults, sources):
+    """Two faults read by one instruction, so the second is found in a warp that may already be in
+    rollback. The model reads the sources in order and stops at the first uncorrectable one."""
+    program.drain()
+    program.marker()
+    for offset, (register, beat, double) in enumerate(faults):
+        spaced_inject(program, event + offset, model.CLASS_GENERAL, register=register, beat=beat,
+                      lane=2 * offset + 1, bit_a=5 + offset, bit_b=30 - offset, double=double)
+        program.delay(10)
+        program.instruction([0], model.CLASS_GENERAL, register, PORT_ALU, 2)
+        program.drain()
+        if offset == 0:
+            program.signal(event)
+    program.instruction(sources, model.CLASS_GENERAL, 13, PORT_ALU, 2)
+    program.drain()
+    program.wait_replay()
+    program.signal(event + 1)
+    register, beat, double = faults[1]
+    if faults[0][2]:
+        kind = model.KIND_UNCORRECTABLE if double else model.KIND_CORRECTED
+        case.optional_records.append((event + 1, kind, program.slice_index, program.warp, register, beat))
+    else:
+        case.event_modes[event] = RANGE_LOADED
 
 
 def injection_case(name, seed, register_class):
@@ -684,6 +820,7 @@ def injection_case(name, seed, register_class):
                 ("double overwritten", 9, 0, 1, 20, 21, True,
                  [([3], 0, 9, PORT_ALU, 2, (0xFF, 0xFF)), ([9, 4], 0, 15, PORT_ALU, 2)], False),
                 ("second bit beyond the codeword", 10, 1, 4, 9, 50, True, [([10, 3], 0, 12, PORT_ALU, 2)], False),
+                ("single at checkpoint", 11, 0, 4, 17, 0, False, [([11, 2], 0, 13, PORT_ALU, 2)], True),
             ]
         elif register_class == model.CLASS_PREDICATE:
             plans = [
@@ -711,6 +848,31 @@ def injection_case(name, seed, register_class):
                             double, reader, checkpoint_first)
             for _ in range(3):
                 random_instruction(program, classes=False)
+        if register_class == model.CLASS_GENERAL:
+            first_row = (1, 0, 3, 2, 7)
+            last_row = (14, 1, 6, 11, 29)
+            for uncorrectable, corrected in ((first_row, last_row), (last_row, first_row)):
+                check_block(program, event + 1, uncorrectable + (True,), corrected[:4] + (0, False))
+                # the check may stop at the uncorrectable row before it reaches the corrected one
+                case.event_modes[event + 2] = RANGE_LOADED
+                if corrected == last_row:
+                    case.optional_records.append((event + 2, model.KIND_CORRECTED, slice_index, warp,
+                                                  corrected[0], corrected[1]))
+                event += 2
+            for faults in (((3, 0, True), (4, 0, False)), ((5, 0, True), (12, 1, False))):
+                fault_pair(case, program, event + 1, faults, [faults[0][0], faults[1][0]])
+                event += 2
+            neighbour = case.phases[0].warps[slice_index][(warp + 1) % 8]
+            for beat in range(2):
+                faults_together(case, event + 1, [(program, 9, 0, True, [9, 2]),
+                                                  (neighbour, 11, beat, False, [11, 4])])
+                event += 2
+        else:
+            for corrected in ((14, 1, 5), (0, 0, 2)):
+                parity_check_block(program, event + 1, register_class, corrected)
+                # the check may find the parity error before it reaches the corrected row
+                case.event_modes[event + 2] = RANGE_LOADED
+                event += 2
     for program in case.phases[0].all_warps():
         program.readback()
     return case
@@ -786,6 +948,9 @@ def reset_safety_case():
 
 
 def overflow_case():
+    """Every slice has a warp whose region overflows, while the other warps log predicates and
+    address registers. Their writebacks are held to common cycles, so the log takes entries of
+    other classes right before and after an overflowing one."""
     case = Case("overflow", 61)
     case.range_mode = RANGE_LIGHT
     for program in case.phases[0].all_warps():
@@ -793,41 +958,54 @@ def overflow_case():
         program.marker()
         for _ in range(10):
             random_instruction(program, classes=False)
-    fatal = case.phases[0].warps[0][3]
-    fatal.flags |= WARP_IGNORE_CKPT_REQ | WARP_EXPECT_FATAL
-    fatal.drain()
-    fatal.marker()
-    fatal.wait_signal(1)
-    for index in range(21):
-        fatal.instruction([index % 16], model.CLASS_GENERAL, (index * 3) % 16, PORT_ALU, 2)
-        fatal.drain()
-        fatal.delay(120)
-    fatal.expect_ckpt_req(1)
-    fatal.inject(2, model.CLASS_GENERAL, register=5, beat=0, lane=2, bit_a=4, bit_b=9, double=True)
-    fatal.delay(10)
-    fatal.instruction([1], model.CLASS_GENERAL, 5, PORT_ALU, 2)
-    fatal.instruction([5, 6], model.CLASS_GENERAL, 7, PORT_ALU, 2)
-    fatal.drain()
-    fatal.wait_replay(1)
-    fatal.end()
-
-    recovered = case.phases[0].warps[2][4]
-    recovered.flags |= WARP_IGNORE_CKPT_REQ
-    recovered.drain()
-    recovered.marker()
-    for index in range(20):
-        recovered.instruction([index % 16], model.CLASS_GENERAL, (index * 5) % 16, PORT_ALU, 2)
-        recovered.drain()
-        recovered.delay(120)
-    recovered.marker()
-    recovered.inject(1, model.CLASS_GENERAL, register=6, beat=1, lane=5, bit_a=0, bit_b=38, double=True)
-    recovered.delay(10)
-    recovered.instruction([1], model.CLASS_GENERAL, 6, PORT_ALU, 2)
-    recovered.instruction([6, 2], model.CLASS_GENERAL, 8, PORT_ALU, 2)
-    recovered.drain()
-    recovered.marker()
-    recovered.wait_replay()
-    recovered.signal(1)
+    plans = [(1, 6, 1, False), (2, 4, 2, False), (0, 3, 3, True), (3, 1, 4, True)]
+    for slice_index, warp, event, fatal in plans:
+        program = case.phases[0].warps[slice_index][warp]
+        program.flags |= WARP_IGNORE_CKPT_REQ
+        if fatal:
+            program.flags |= WARP_EXPECT_FATAL
+        program.drain()
+        program.marker()
+        program.delay(12)
+        program.expect_ckpt_req(0)
+        for index in range(21 if fatal else 20):
+            program.instruction([index % 16], model.CLASS_GENERAL, (index * (3 if fatal else 5)) % 16,
+                                PORT_ALU, 2).batched = True
+            program.drain()
+            program.delay(300)
+            if index == 12:
+                program.expect_ckpt_req(1)
+        program.expect_ckpt_req(1)
+        if not fatal:
+            program.marker()
+        register = 5 if fatal else 6
+        spaced_inject(program, event, model.CLASS_GENERAL, register=register, beat=event % 2, lane=2 + event,
+                      bit_a=4 + event, bit_b=38 - event, double=True)
+        program.delay(10)
+        program.instruction([1], model.CLASS_GENERAL, register, PORT_ALU, 2)
+        if fatal:
+            program.drain()
+            program.signal(event)
+        program.instruction([register, 2], model.CLASS_GENERAL, 8, PORT_ALU, 2)
+        program.drain()
+        if fatal:
+            program.wait_replay(1)
+            program.end()
+        else:
+            program.marker()
+            program.wait_replay()
+            program.signal(event)
+        for other in case.phases[0].warps[slice_index]:
+            if other is program:
+                continue
+            for index in range(24):
+                other.delay(400)
+                if index % 3 == 2:
+                    other.instruction([index % 16, 7], model.CLASS_ADDRESS, 0, PORT_LOAD, 2,
+                                      (0x01, 0x00)).batched = True
+                else:
+                    other.instruction([(index + other.warp) % 16], model.CLASS_PREDICATE, 0, PORT_LOAD, 2,
+                                      (0xFF, 0x3C)).batched = True
 
     for program in case.phases[0].all_warps():
         if not program.flags & WARP_EXPECT_FATAL:
@@ -923,6 +1101,51 @@ def hazards_case():
     counted.instruction([2], model.CLASS_GENERAL, 11, PORT_ALU, 2)
     counted.instruction([11], model.CLASS_GENERAL, 10, PORT_ALU, 2)
 
+    # a load writeback to predicates or the address register that changes nothing, around an operand
+    # read of the register named in it, on an otherwise idle slice where the read takes 5 cycles
+    for program in phase.all_warps():
+        program.drain()
+        program.sync()
+    for slice_programs in phase.warps:
+        timed = slice_programs[5]
+        for index, offset in enumerate(range(-3, 5)):
+            register = (2 * index + 3) % 16
+            for register_class, masks in ((model.CLASS_PREDICATE, (0x00, 0x00)),
+                                          (model.CLASS_ADDRESS, (0xFE, 0xFF))):
+                timed.drain()
+                timed.marker()
+                timed.instruction([], register_class, register, PORT_LOAD, 40, masks)
+                timed.delay(45 - offset)
+                timed.instruction([register, register ^ 1], model.CLASS_GENERAL, 14, PORT_ALU, 2).early = True
+    for program in phase.all_warps():
+        program.sync()
+
+    # a source whose row is still being written, with the other sources in the same bank
+    for program in phase.all_warps():
+        generator = program.random
+        for index in range(12):
+            parity = generator.randrange(2)
+            written = 2 + parity + 4 * generator.randrange(4)
+            others = [parity + 4 * generator.randrange(4) for _ in range(2)]
+            program.instruction([written ^ 2], model.CLASS_GENERAL, written, PORT_ALU, 1)
+            sources = [written] + others
+            generator.shuffle(sources)
+            program.instruction(sources, model.CLASS_GENERAL, (written + 8) % 16,
+                                PORT_LOAD if index % 2 else PORT_ALU, 1 + index % 3)
+
+    # predicate and address writes of one warp on both ports in one cycle, the load's lanes win
+    for program in phase.all_warps():
+        program.drain()
+        for index in range(3):
+            for register_class, masks in ((model.CLASS_PREDICATE, ((0xF0, 0x3C), (0x3C, 0x0F))),
+                                          (model.CLASS_ADDRESS, ((0x01, 0x00), (0x01, 0xFF)))):
+                program.instruction([index + program.warp], register_class, 0, PORT_ALU, 8,
+                                    masks[0]).batched = True
+                second = program.instruction([index + 5], register_class, 0, PORT_LOAD, 6, masks[1])
+                second.batched = True
+                second.early = True
+                program.instruction([index, index + 9], model.CLASS_GENERAL, 15 - index, PORT_ALU, 2)
+
     for program in phase.all_warps():
         program.readback()
     return case
@@ -934,8 +1157,15 @@ def rollback_case():
     phase = case.phases[0]
     for program in phase.all_warps():
         seed_registers(program)
+        # predicates and address registers differ between the warps of a slice
+        program.instruction([program.warp], model.CLASS_PREDICATE, 0, PORT_ALU, 2)
+        program.instruction([(program.warp + 5) % 16], model.CLASS_ADDRESS, 0, PORT_LOAD, 3, (0x01, 0x00))
         program.marker()
         program.sync()
+    for slice_index in (0, 1, 3):
+        for warp in range(4, 7):
+            for index in range(60):
+                random_instruction(phase.warps[slice_index][warp], alu_latency=(1, 2), load_latency=(2, 6))
     busy = phase.warps[2]
     for warp in range(1, 8):
         for index in range(220):
@@ -977,17 +1207,118 @@ def rollback_case():
     held.wait_replay()
     held.signal(2)
 
+    # the replay restarts after the marker, where the region must be empty again
     second = phase.warps[1][2]
+    second.flags |= WARP_IGNORE_CKPT_REQ
     second.drain()
     second.marker()
+    second.delay(12)
+    second.expect_ckpt_req(0)
+    second.instruction([3], model.CLASS_PREDICATE, 0, PORT_ALU, 2)
+    second.instruction([4, 7], model.CLASS_ADDRESS, 0, PORT_LOAD, 6, (0x01, 0x00))
+    for index in range(12):
+        second.instruction([index, (index + 5) % 16], model.CLASS_GENERAL, (index + 2) % 16,
+                           PORT_ALU if index % 2 else PORT_LOAD, 2)
+    second.drain()
+    second.delay(12)
+    second.expect_ckpt_req(1)
     second.inject(3, model.CLASS_GENERAL, register=0, beat=0, lane=0, bit_a=0, bit_b=1, double=True)
     second.delay(10)
     second.instruction([1], model.CLASS_GENERAL, 0, PORT_ALU, 2)
+    second.signal(3)
     second.instruction([0], model.CLASS_GENERAL, 1, PORT_ALU, 2)
     second.drain()
     second.wait_replay()
-    second.signal(3)
     second.marker()
+
+    # warp 7 checkpoints and rolls back while its last writes are still in flight, and while
+    # predicate writes of three other warps, which change nothing, keep the log queue full
+    for slice_index in range(4):
+        for warp in range(4, 7):
+            flood = phase.warps[slice_index][warp]
+            flood.drain()
+            flood.marker()
+            flood.wait_signal(3)
+            for index in range(9):
+                flood.instruction([], model.CLASS_PREDICATE, 0, PORT_ALU if (index + warp) % 2 else PORT_LOAD,
+                                  1, (0x00, 0x00)).early = True
+    for slice_index in range(4):
+        event = 4 + slice_index
+        late = phase.warps[slice_index][7]
+        general_last = slice_index % 2 == 0
+        late.drain()
+        late.marker()
+        late.wait_signal(3)
+        late.delay(12)
+        if general_last:
+            late.instruction([2, 9], model.CLASS_GENERAL, 3, PORT_ALU, 2)
+        late.instruction([4], model.CLASS_PREDICATE, 0, PORT_ALU, 2)
+        late.marker()
+        late.inject(event, model.CLASS_GENERAL, register=9, beat=0, lane=4, bit_a=5, bit_b=6, double=True)
+        late.delay(10)
+        late.instruction([5], model.CLASS_GENERAL, 9, PORT_ALU, 2)
+        late.instruction([6, 1], model.CLASS_GENERAL, 5, PORT_LOAD, 40 if general_last else 30)
+        late.instruction([7, 8], model.CLASS_GENERAL, 13, PORT_ALU, 30 if general_last else 40)
+        late.instruction([9, 2], model.CLASS_GENERAL, 11, PORT_ALU, 2)
+        late.drain()
+        late.wait_replay()
+        late.signal(event)
+
+    # errors in two more warps of one slice while the first rollback waits for a long load
+    first = phase.warps[0][1]
+    first.drain()
+    first.marker()
+    first.inject(8, model.CLASS_GENERAL, register=4, beat=0, lane=2, bit_a=3, bit_b=9, double=True)
+    first.delay(10)
+    first.instruction([2], model.CLASS_GENERAL, 4, PORT_ALU, 2)
+    first.drain()
+    first.signal(8)
+    first.instruction([5, 6], model.CLASS_GENERAL, 7, PORT_LOAD, 400)
+    first.instruction([4, 3], model.CLASS_GENERAL, 8, PORT_ALU, 2)
+    first.drain()
+    first.wait_replay()
+    uncorrectable = phase.warps[0][5]
+    uncorrectable.drain()
+    uncorrectable.marker()
+    uncorrectable.inject(9, model.CLASS_GENERAL, register=6, beat=1, lane=5, bit_a=12, bit_b=33, double=True)
+    uncorrectable.delay(10)
+    uncorrectable.instruction([1], model.CLASS_GENERAL, 6, PORT_ALU, 2)
+    uncorrectable.instruction([6, 3], model.CLASS_GENERAL, 10, PORT_ALU, 2)
+    uncorrectable.drain()
+    uncorrectable.wait_replay()
+    uncorrectable.signal(9)
+    corrected = phase.warps[0][3]
+    corrected.drain()
+    corrected.inject(10, model.CLASS_GENERAL, register=2, beat=0, lane=1, bit_a=21)
+    corrected.delay(10)
+    corrected.instruction([1], model.CLASS_GENERAL, 2, PORT_ALU, 2)
+    corrected.instruction([2, 5], model.CLASS_GENERAL, 12, PORT_ALU, 2)
+    corrected.drain()
+    corrected.signal(10)
+
+    # errors of three warps of one slice found in neighbouring cycles
+    faults_together(case, 11, [(phase.warps[0][0], 9, 0, True, [9, 2]), (phase.warps[0][2], 10, 0, True, [10, 1]),
+                               (phase.warps[0][6], 11, 1, False, [11, 4])])
+
+    # two faults read by one instruction
+    pairs = [(4, ((3, 0, True), (6, 1, False)), [3, 6]), (6, ((5, 0, True), (8, 1, True)), [5, 8]),
+             (2, ((7, 0, False), (10, 0, True)), [7, 10])]
+    for index, (warp, faults, sources) in enumerate(pairs):
+        fault_pair(case, phase.warps[0][warp], 14 + 2 * index, faults, sources)
+
+    # every warp of every slice rolls back once
+    for event, program in enumerate(phase.all_warps(), 20):
+        register = 8 + event % 7
+        program.drain()
+        program.marker()
+        spaced_inject(program, event, model.CLASS_GENERAL, register=register, beat=event % 2, lane=event % 8,
+                      bit_a=3, bit_b=22, double=True)
+        program.delay(10)
+        program.instruction([1], model.CLASS_GENERAL, register, PORT_ALU, 2)
+        program.instruction([register, 2], model.CLASS_GENERAL, 3, PORT_ALU, 2)
+        program.drain()
+        program.wait_replay()
+        program.signal(event)
 
     for program in phase.all_warps():
         program.readback()

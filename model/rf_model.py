@@ -229,8 +229,7 @@ class RegisterFileModel:
         if len(state.log) > LOG_ENTRIES:
             state.log.pop(0)
             state.not_recoverable = True
-            self.record(KIND_LOG_OVERFLOW, slice_index, warp, entry.register, entry.beat,
-                        entry.register_class)
+            self.record(KIND_LOG_OVERFLOW, slice_index, warp)
 
     # injection
 
@@ -254,7 +253,8 @@ class RegisterFileModel:
         else:
             return None
         self.injection = None
-        self.record(KIND_INJECTION_DONE, slice_index, warp, register, beat, register_class)
+        self.record(KIND_INJECTION_DONE, slice_index, warp, injection.register, injection.beat,
+                    injection.register_class)
         return injection
 
     # writeback path
@@ -339,17 +339,17 @@ class RegisterFileModel:
         return words, False
 
     def correct_in_place(self, slice_index, warp, register, beat, mask, words):
+        """Corrections are not logged: the write that brought the error in has its entry."""
         state = self.slices[slice_index]
         row = state.banks[bank_of(register, beat)][row_of(warp, register)]
-        self.append_log(slice_index, warp,
-                        LogEntry(CLASS_GENERAL, register, beat, mask, list(row)))
         for lane in range(LANES):
             if (mask >> lane) & 1:
                 row[lane] = encode(words[lane])
 
-    def beat_predicates(self, slice_index, warp, beat):
+    def beat_predicates(self, slice_index, warp, beat, groups=None):
         """Gives the beat's packed predicates and whether a group fails its parity."""
-        groups = self.slices[slice_index].predicates[warp]
+        if groups is None:
+            groups = self.slices[slice_index].predicates[warp]
         packed = 0
         error = False
         for lane in range(LANES):
@@ -359,8 +359,9 @@ class RegisterFileModel:
                 error = True
         return packed, error
 
-    def address(self, slice_index, warp):
-        word = self.slices[slice_index].addresses[warp]
+    def address(self, slice_index, warp, word=None):
+        if word is None:
+            word = self.slices[slice_index].addresses[warp]
         return word & MASK32, parity(word & MASK32) != (word >> 32) & 1
 
     # checkpoint and rollback

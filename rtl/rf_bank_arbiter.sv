@@ -110,22 +110,21 @@ module rf_bank_arbiter #(
   // read stage, one cycle behind the grant
   always_ff @(posedge clk) begin
     if (reset) begin
-      stage_operand   <= '0;
-      stage_check     <= '0;
-      stage_collector <= '0;
-      stage_slots     <= '0;
-      stage_beat      <= '0;
-      stage_row       <= '0;
+      stage_operand <= '0;
+      stage_check   <= '0;
     end else begin
       stage_operand <= operand_grant;
       stage_check   <= check_grant;
-      for (int bank = 0; bank < 2; bank++) begin
-        if (read_enable[bank]) begin
-          stage_collector[bank] <= operand_grant[bank] ? operand_target[bank] : '0;
-          stage_slots[bank]     <= operand_slots[bank];
-          stage_beat[bank]      <= operand_beat[bank];
-          stage_row[bank]       <= read_row[bank];
-        end
+    end
+  end
+
+  for (genvar bank = 0; bank < 2; bank++) begin : g_stage
+    always_ff @(posedge clk) begin
+      if (read_enable[bank]) begin
+        stage_collector[bank] <= operand_grant[bank] ? operand_target[bank] : '0;
+        stage_slots[bank]     <= operand_slots[bank];
+        stage_beat[bank]      <= operand_beat[bank];
+        stage_row[bank]       <= read_row[bank];
       end
     end
   end

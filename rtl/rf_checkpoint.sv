@@ -64,21 +64,36 @@ module rf_checkpoint (
     end
   end
 
+  // A reset clears every flag through the read port's decoder.
   for (genvar bank = 0; bank < 2; bank++) begin : g_dirty
-    always_ff @(posedge clk) begin
-      if (reset) begin
-        dirty[bank] <= '0;
-      end else begin
-        logic [127:0] flags;
-        flags = dirty[bank];
-        for (int row = 0; row < 128; row++) begin
-          if (written[bank] && written_row[bank] == 7'(row)) begin
-            flags[row] = 1'b1;
-          end else if (stage_decoded[bank] && stage_row[bank] == 7'(row)) begin
-            flags[row] = stage_bad[bank];
-          end
-        end
-        dirty[bank] <= flags;
+    logic [7:0]  write_warp_hit;
+    logic [15:0] write_reg_hit;
+    logic [7:0]  read_warp_hit;
+    logic [15:0] read_reg_hit;
+    logic        read_bad;
+
+    always_comb begin
+      for (int w = 0; w < 8; w++) begin
+        write_warp_hit[w] = written[bank] && !reset && written_row[bank][6:4] == 3'(w);
+        read_warp_hit[w]  = reset || (stage_decoded[bank] && stage_row[bank][6:4] == 3'(w));
+      end
+      for (int r = 0; r < 16; r++) begin
+        write_reg_hit[r] = written_row[bank][3:0] == 4'(r);
+        read_reg_hit[r]  = reset || stage_row[bank][3:0] == 4'(r);
+      end
+    end
+
+    assign read_bad = stage_bad[bank] && !reset;
+
+    for (genvar row = 0; row < 128; row++) begin : g_row
+      logic write_hit;
+      logic read_hit;
+
+      assign write_hit = write_warp_hit[row / 16] && write_reg_hit[row % 16];
+      assign read_hit  = read_warp_hit[row / 16] && read_reg_hit[row % 16];
+
+      always_ff @(posedge clk) begin
+        dirty[bank][row] <= write_hit || (read_hit ? read_bad : dirty[bank][row]);
       end
     end
   end
@@ -106,7 +121,12 @@ module rf_checkpoint (
 
     assign flags = dirty[bank];
 
-    assign warp_flags[bank] = flags[16*check_warp +: 16];
+    always_comb begin
+      warp_flags[bank] = '0;
+      for (int w = 0; w < 8; w++) begin
+        warp_flags[bank] |= flags[16*w +: 16] & {16{check_warp == 3'(w)}};
+      end
+    end
 
     // a row in the read stage is not picked again
     always_comb begin

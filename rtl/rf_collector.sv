@@ -38,7 +38,7 @@ module rf_collector #(
   output logic                        beat0_done,
   output logic                        beat_ready,
   output logic [1:0]                  poison,
-  output logic [1:0][2:0][255:0]      slot_data
+  output logic [2:0][255:0]           slot_data
 );
 
   logic [2:0][3:0] source;
@@ -137,17 +137,39 @@ module rf_collector #(
     end
   end
 
-  // operand slots
-  for (genvar b = 0; b < 2; b++) begin : g_beat
-    for (genvar k = 0; k < 3; k++) begin : g_slot
-      logic load_a;
-      logic load_b;
-      assign load_a = load[0] && load_slots[0][k] && load_beat[0] == b;
-      assign load_b = load[1] && load_slots[1][k] && load_beat[1] == b;
-      always_ff @(posedge clk) begin
-        if (load_a || load_b) begin
-          slot_data[b][k] <= ({256{load_a}} & bank_a_data) | ({256{load_b}} & bank_b_data);
-        end
+  // Operand slots. A slot register holds the beat that leaves next, so
+  // dispatch reads one register per slot. A beat 1 operand that arrives
+  // before beat 0 has left waits in back_data and moves up when beat 0 leaves.
+  logic [2:0][255:0] back_data;
+  logic              next_beat;
+  logic              promote;
+
+  assign next_beat = beat0_done || dispatch;
+  assign promote   = dispatch && !beat0_done;
+
+  for (genvar k = 0; k < 3; k++) begin : g_slot
+    logic [1:0] load_next;
+    logic [1:0] load_back;
+    logic       take_back;
+
+    for (genvar bank = 0; bank < 2; bank++) begin : g_bank
+      assign load_next[bank] = load[bank] && load_slots[bank][k] && load_beat[bank] == next_beat;
+      assign load_back[bank] = load[bank] && load_slots[bank][k] && load_beat[bank] != next_beat;
+    end
+
+    assign take_back = promote && !(|load_next);
+
+    always_ff @(posedge clk) begin
+      if (|load_next || promote) begin
+        slot_data[k] <= ({256{load_next[0]}} & bank_a_data)
+                      | ({256{load_next[1]}} & bank_b_data)
+                      | ({256{take_back}} & back_data[k]);
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (|load_back) begin
+        back_data[k] <= ({256{load_back[0]}} & bank_a_data) | ({256{load_back[1]}} & bank_b_data);
       end
     end
   end

@@ -14,13 +14,13 @@ module rf_dispatch #(
   input  logic [NUM_COLLECTORS-1:0]                     collector_beat0_done,
   input  logic [NUM_COLLECTORS-1:0]                     collector_beat_ready,
   input  logic [NUM_COLLECTORS-1:0][1:0]                collector_poison,
-  input  logic [NUM_COLLECTORS-1:0][1:0][2:0][255:0]    collector_slot_data,
+  input  logic [NUM_COLLECTORS-1:0][2:0][255:0]         collector_slot_data,
   input  logic [NUM_COLLECTORS-1:0][NUM_COLLECTORS-1:0] older,
   input  logic [7:0]                                    dropped,
 
   output logic [2:0]                                    pred_read_warp,
   output logic                                          pred_read_beat,
-  input  logic [39:0]                                   pred_read_groups,
+  input  logic [31:0]                                   pred_read_bits,
   input  logic [31:0]                                   addr_read_value,
   input  logic [7:0][1:0]                               pred_parity_error,
   input  logic [7:0]                                    addr_parity_error,
@@ -119,9 +119,9 @@ module rf_dispatch #(
     slot_poison = 1'b0;
     data        = '0;
     for (int c = 0; c < NUM_COLLECTORS; c++) begin
-      logic [1:0]            poison_bits;
-      logic [1:0][2:0][255:0] slots;
-      logic [1:0]            nsrc;
+      logic [1:0]        poison_bits;
+      logic [2:0][255:0] slots;
+      logic [1:0]        nsrc;
       poison_bits = collector_poison[c];
       slots       = collector_slot_data[c];
       nsrc        = collector_nsrc[c];
@@ -133,14 +133,7 @@ module rf_dispatch #(
       dest_reg    |= {4{select[c]}} & collector_dest_reg[c];
       slot_poison |= select[c] & poison_bits[collector_beat0_done[c]];
       for (int k = 0; k < 3; k++) begin
-        logic [2:0][255:0] first;
-        logic [2:0][255:0] second;
-        logic              used;
-        first  = slots[0];
-        second = slots[1];
-        used   = k < int'(nsrc);
-        data[256*k +: 256] |= {256{select[c] & !collector_beat0_done[c] & used}} & first[k];
-        data[256*k +: 256] |= {256{select[c] &  collector_beat0_done[c] & used}} & second[k];
+        data[256*k +: 256] |= {256{select[c] && k < int'(nsrc)}} & slots[k];
       end
     end
   end
@@ -148,18 +141,11 @@ module rf_dispatch #(
   // predicates and address register, parity from the predicate file
   logic [1:0]  warp_pred_error;
   logic        parity_error;
-  logic [31:0] pred_bits;
 
   assign pred_read_warp  = warp;
   assign pred_read_beat  = beat;
   assign warp_pred_error = pred_parity_error[warp];
   assign parity_error    = warp_pred_error[beat] || addr_parity_error[warp];
-
-  always_comb begin
-    for (int lane = 0; lane < 8; lane++) begin
-      pred_bits[4*lane +: 4] = pred_read_groups[5*lane +: 4];
-    end
-  end
 
   // dispatch register
   always_ff @(posedge clk) begin
@@ -197,7 +183,7 @@ module rf_dispatch #(
   always_ff @(posedge clk) begin
     if (any_select) begin
       disp_data <= data;
-      disp_pred <= pred_bits;
+      disp_pred <= pred_read_bits;
       disp_addr <= addr_read_value;
     end
   end

@@ -53,14 +53,16 @@ module rf_error_report (
     if (reset) begin
       read_uncorrectable <= '0;
       read_corrected     <= '0;
-      read_row           <= '0;
     end else begin
       read_uncorrectable <= stage_decoded & stage_uncorrectable;
       read_corrected     <= stage_decoded & stage_corrected & ~stage_uncorrectable;
-      for (int bank = 0; bank < 2; bank++) begin
-        if (stage_decoded[bank]) begin
-          read_row[bank] <= stage_row[bank];
-        end
+    end
+  end
+
+  for (genvar bank = 0; bank < 2; bank++) begin : g_read_row
+    always_ff @(posedge clk) begin
+      if (stage_decoded[bank]) begin
+        read_row[bank] <= stage_row[bank];
       end
     end
   end
@@ -118,7 +120,6 @@ module rf_error_report (
     if (reset) begin
       dropped        <= '0;
       detail_pending <= '0;
-      detail         <= '0;
     end else begin
       for (int w = 0; w < 8; w++) begin
         if (warp_hit[w]) begin
@@ -128,10 +129,17 @@ module rf_error_report (
         end
         if (warp_hit[w]) begin
           detail_pending[w] <= 1'b1;
-          detail[w]         <= warp_detail[w];
         end else if (detail_select_valid && detail_select == 3'(w)) begin
           detail_pending[w] <= 1'b0;
         end
+      end
+    end
+  end
+
+  for (genvar w = 0; w < 8; w++) begin : g_detail
+    always_ff @(posedge clk) begin
+      if (warp_hit[w]) begin
+        detail[w] <= warp_detail[w];
       end
     end
   end

@@ -25,11 +25,11 @@ module rf_issue_stage #(
   input  logic [NUM_COLLECTORS-1:0][2:0]                collector_warp,
 
   output logic                                          held,
+  output logic                                          loaded,
   output logic [31:0]                                   instruction,
   output logic [NUM_COLLECTORS-1:0]                     target,
   output logic [NUM_COLLECTORS-1:0]                     allocate,
   output logic [2:0][1:0]                               allocate_requested,
-  output logic                                          accept,
   output logic                                          discard,
   output logic [NUM_COLLECTORS-1:0]                     drop,
   output logic [NUM_COLLECTORS-1:0][NUM_COLLECTORS-1:0] older,
@@ -37,6 +37,7 @@ module rf_issue_stage #(
 );
 
   logic            move;
+  logic            accept;
   logic            held_next;
   logic [2:0][3:0] source;
   logic [2:0][1:0] unused_slots;
@@ -66,9 +67,11 @@ module rf_issue_stage #(
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      held <= 1'b0;
+      held   <= 1'b0;
+      loaded <= 1'b0;
     end else begin
-      held <= held_next;
+      held   <= held_next;
+      loaded <= accept;
     end
   end
 

@@ -136,7 +136,7 @@ module rf_slice #(
   logic [NUM_COLLECTORS-1:0]                     collector_beat0_done;
   logic [NUM_COLLECTORS-1:0]                     collector_beat_ready;
   logic [NUM_COLLECTORS-1:0][1:0]                collector_poison;
-  logic [NUM_COLLECTORS-1:0][1:0][2:0][255:0]    collector_slot_data;
+  logic [NUM_COLLECTORS-1:0][2:0][255:0]         collector_slot_data;
   logic [NUM_COLLECTORS-1:0][1:0]                collector_request;
   logic [NUM_COLLECTORS-1:0][1:0][3:0]           collector_request_reg;
   logic [NUM_COLLECTORS-1:0][1:0][2:0]           collector_request_slots;
@@ -217,7 +217,7 @@ module rf_slice #(
   logic [39:0]                     ld_log_data;
   logic [2:0]                      pred_read_warp;
   logic                            pred_read_beat;
-  logic [39:0]                     pred_read_groups;
+  logic [31:0]                     pred_read_bits;
   logic [31:0]                     addr_read_value;
   logic [7:0][1:0]                 pred_parity_error;
   logic [7:0]                      addr_parity_error;
@@ -253,10 +253,10 @@ module rf_slice #(
 
   // issue register and collectors
   logic                                          issue_held;
+  logic                                          issue_loaded;
   logic [31:0]                                   issue_instruction;
   logic [NUM_COLLECTORS-1:0]                     issue_target;
   logic [2:0][1:0]                               allocate_requested;
-  logic                                          issue_accept;
   logic                                          issue_discard;
   logic [1:0]                                    issue_request;
   logic [1:0][3:0]                               issue_request_reg;
@@ -287,11 +287,11 @@ module rf_slice #(
     .collector_beat0_done       (collector_beat0_done),
     .collector_warp             (collector_warp),
     .held                       (issue_held),
+    .loaded                     (issue_loaded),
     .instruction                (issue_instruction),
     .target                     (issue_target),
     .allocate                   (allocate),
     .allocate_requested         (allocate_requested),
-    .accept                     (issue_accept),
     .discard                    (issue_discard),
     .drop                       (drop),
     .older                      (older),
@@ -474,7 +474,7 @@ module rf_slice #(
     .dropped              (dropped),
     .pred_read_warp       (pred_read_warp),
     .pred_read_beat       (pred_read_beat),
-    .pred_read_groups     (pred_read_groups),
+    .pred_read_bits       (pred_read_bits),
     .addr_read_value      (addr_read_value),
     .pred_parity_error    (pred_parity_error),
     .addr_parity_error    (addr_parity_error),
@@ -614,7 +614,7 @@ module rf_slice #(
     .ld_log_data       (ld_log_data),
     .read_warp         (pred_read_warp),
     .read_beat         (pred_read_beat),
-    .read_groups       (pred_read_groups),
+    .read_pred         (pred_read_bits),
     .read_addr         (addr_read_value),
     .pred_parity_error (pred_parity_error),
     .addr_parity_error (addr_parity_error)
@@ -753,9 +753,9 @@ module rf_slice #(
   ) u_warp_status (
     .clk                  (gated_clk),
     .reset                (reset),
-    .accept               (issue_accept),
-    .accept_dest_valid    (issue_packet[43]),
-    .accept_warp          (issue_packet[60:58]),
+    .loaded               (issue_loaded),
+    .loaded_dest_valid    (issue_instruction[14]),
+    .loaded_warp          (issue_instruction[31:29]),
     .discard              (issue_discard),
     .discard_dest_valid   (issue_instruction[14]),
     .discard_warp         (issue_instruction[31:29]),

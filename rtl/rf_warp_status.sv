@@ -4,9 +4,9 @@ module rf_warp_status #(
   input  logic                           clk,
   input  logic                           reset,
 
-  input  logic                           accept,
-  input  logic                           accept_dest_valid,
-  input  logic [2:0]                     accept_warp,
+  input  logic                           loaded,
+  input  logic                           loaded_dest_valid,
+  input  logic [2:0]                     loaded_warp,
   input  logic                           discard,
   input  logic                           discard_dest_valid,
   input  logic [2:0]                     discard_warp,
@@ -28,37 +28,41 @@ module rf_warp_status #(
   output logic                           active
 );
 
-  // outstanding writebacks
+  // Outstanding writebacks. An instruction is counted once it sits in the
+  // issue register, which keeps the slice's issue inputs off the counters.
+  // Until the count includes it, the loaded term covers it, so warp_busy
+  // rises two cycles after issue_valid as before.
   logic [7:0][7:0] outstanding;
+  logic [7:0]      loaded_writes;
+
+  always_comb begin
+    for (int w = 0; w < 8; w++) begin
+      loaded_writes[w] = loaded && loaded_dest_valid && loaded_warp == 3'(w);
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (reset) begin
       outstanding <= '0;
     end else begin
       for (int w = 0; w < 8; w++) begin
-        logic signed [9:0] count;
-        count = signed'({2'b00, outstanding[w]});
-        if (accept && accept_dest_valid && accept_warp == 3'(w)) begin
-          count = count + 10'sd2;
-        end
+        logic [8:0] total;
+        logic [3:0] decrement;
+        total     = {1'b0, outstanding[w]} + {7'd0, loaded_writes[w], 1'b0};
+        decrement = 4'(alu_port_valid && alu_port_warp == 3'(w)) + 4'(ld_port_valid && ld_port_warp == 3'(w));
         if (discard && discard_dest_valid && discard_warp == 3'(w)) begin
-          count = count - 10'sd2;
+          decrement = decrement + 4'd2;
         end
         for (int c = 0; c < NUM_COLLECTORS; c++) begin
           if (drop[c] && collector_dest_valid[c] && collector_warp[c] == 3'(w)) begin
-            count = count - 10'sd2;
+            decrement = decrement + 4'd2;
           end
         end
-        if (alu_port_valid && alu_port_warp == 3'(w)) begin
-          count = count - 10'sd1;
+        if (total >= 9'(decrement)) begin
+          outstanding[w] <= 8'(total - 9'(decrement));
+        end else begin
+          outstanding[w] <= '0;
         end
-        if (ld_port_valid && ld_port_warp == 3'(w)) begin
-          count = count - 10'sd1;
-        end
-        if (count < 0) begin
-          count = '0;
-        end
-        outstanding[w] <= count[7:0];
       end
     end
   end
@@ -68,7 +72,7 @@ module rf_warp_status #(
     for (int w = 0; w < 8; w++) begin
       logic [7:0] count;
       count = outstanding[w];
-      writes_in_flight[w] = count != 8'd0 || pipeline_in_flight[w];
+      writes_in_flight[w] = count != 8'd0 || loaded_writes[w] || pipeline_in_flight[w];
       count_high |= &count[7:3];
     end
   end

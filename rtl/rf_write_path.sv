@@ -257,11 +257,15 @@ module rf_write_path (
   end
 
   // One old-row read per cycle. A younger head waits while the other queue
-  // holds a write to the same row.
+  // holds a write to the same row. The head is chosen from registers alone
+  // and the log slot only enables the grant, so the late slot reaches the
+  // banks' write enables but not their data, mask or row.
   logic [1:0] head_bank;
-  logic [1:0] eligible;
+  logic [1:0] ready;
   logic [1:0] conflict;
+  logic [1:0] choose;
   logic       oldest_is_ld;
+  logic       slot_open;
 
   function automatic logic same_row(input logic [2:0] warp_a, input logic [3:0] reg_a, input logic beat_a,
                                     input logic [2:0] warp_b, input logic [3:0] reg_b, input logic beat_b);
@@ -278,35 +282,36 @@ module rf_write_path (
     end
 
     assign head_bank[p] = entry_reg[p][0][0] ^ entry_beat[p][0];
-    assign eligible[p]  = entry_valid[p][0] && bank_free[head_bank[p]] && log_open && !side_claim && !init_active;
+    assign ready[p]     = entry_valid[p][0] && bank_free[head_bank[p]] && !init_active;
     assign conflict[p]  = |same;
   end
 
   assign oldest_is_ld = order_port[0];
-  assign pop[ALU]     = eligible[ALU] && (!oldest_is_ld || (!eligible[LD] && !conflict[ALU]));
-  assign pop[LD]      = eligible[LD] && (oldest_is_ld || (!eligible[ALU] && !conflict[LD]));
+  assign choose[ALU]  = ready[ALU] && (!oldest_is_ld || (!ready[LD] && !conflict[ALU]));
+  assign choose[LD]   = ready[LD] && (oldest_is_ld || (!ready[ALU] && !conflict[LD]));
+  assign slot_open    = log_open && !side_claim;
+  assign pop          = choose & {2{slot_open}};
 
   assign old_grant      = pop[ALU] || pop[LD];
-  assign old_grant_bank = pop[LD] ? head_bank[LD] : head_bank[ALU];
-  assign old_grant_warp = pop[LD] ? entry_warp[LD][0] : entry_warp[ALU][0];
-  assign old_grant_reg  = pop[LD] ? entry_reg[LD][0] : entry_reg[ALU][0];
-  assign old_grant_beat = pop[LD] ? entry_beat[LD][0] : entry_beat[ALU][0];
-  assign old_grant_mask = pop[LD] ? entry_mask[LD][0] : entry_mask[ALU][0];
+  assign old_grant_bank = choose[LD] ? head_bank[LD] : head_bank[ALU];
+  assign old_grant_warp = choose[LD] ? entry_warp[LD][0] : entry_warp[ALU][0];
+  assign old_grant_reg  = choose[LD] ? entry_reg[LD][0] : entry_reg[ALU][0];
+  assign old_grant_beat = choose[LD] ? entry_beat[LD][0] : entry_beat[ALU][0];
+  assign old_grant_mask = choose[LD] ? entry_mask[LD][0] : entry_mask[ALU][0];
 
-  // Both heads are encoded, so that the late grant only steers the result.
-  logic [1:0][311:0] head_codeword;
-  logic [1:0]        inj_match;
-  logic [311:0]      inj_pattern;
-  logic [311:0]      general_codeword;
+  // encoded head and injection
+  logic [255:0] general_data;
+  logic [311:0] general_encoded;
+  logic [1:0]   inj_match;
+  logic         inj_chosen;
+  logic [311:0] inj_pattern;
+  logic [311:0] general_codeword;
 
-  rf_row_encode u_encode_alu (
-    .data     (head_data[ALU]),
-    .codeword (head_codeword[ALU])
-  );
+  assign general_data = choose[LD] ? head_data[LD] : head_data[ALU];
 
-  rf_row_encode u_encode_ld (
-    .data     (head_data[LD]),
-    .codeword (head_codeword[LD])
+  rf_row_encode u_encode (
+    .data     (general_data),
+    .codeword (general_encoded)
   );
 
   for (genvar p = 0; p < 2; p++) begin : g_inj_match
@@ -314,13 +319,16 @@ module rf_write_path (
                        && entry_reg[p][0] == inj_reg && entry_beat[p][0] == inj_beat && entry_mask[p][0][inj_lane];
   end
 
+  assign inj_chosen = (choose[ALU] && inj_match[ALU]) || (choose[LD] && inj_match[LD]);
+  assign inj_fire   = inj_chosen && slot_open;
+
   always_comb begin
-    inj_fire = (pop[ALU] && inj_match[ALU]) || (pop[LD] && inj_match[LD]);
     for (int lane = 0; lane < 8; lane++) begin
-      inj_pattern[39*lane +: 39] = inj_flip & {39{inj_fire && inj_lane == 3'(lane)}};
+      inj_pattern[39*lane +: 39] = inj_flip & {39{inj_chosen && inj_lane == 3'(lane)}};
     end
-    general_codeword = (pop[LD] ? head_codeword[LD] : head_codeword[ALU]) ^ inj_pattern;
   end
+
+  assign general_codeword = general_encoded ^ inj_pattern;
 
   // bank write ports
   function automatic logic [311:0] lane_bits(input logic [7:0] mask);
@@ -332,6 +340,9 @@ module rf_write_path (
   endfunction
 
   for (genvar bank = 0; bank < 2; bank++) begin : g_write_port
+    logic general_select;
+
+    assign general_select      = bank_free[bank] && !init_active;
     assign general_write[bank] = old_grant && old_grant_bank == bank;
     assign write_enable[bank]  = (init_active && !reset) || restore_write[bank] || correction_write[bank] || general_write[bank];
     assign flag_set[bank]      = restore_write[bank] || general_write[bank];
@@ -344,13 +355,13 @@ module rf_write_path (
       end else begin
         write_row[bank]  = ({7{restore_write[bank]}} & {restore_q_warp, restore_q_reg})
                          | ({7{correction_write[bank]}} & correction_row[bank])
-                         | ({7{general_write[bank]}} & {old_grant_warp, old_grant_reg});
+                         | ({7{general_select}} & {old_grant_warp, old_grant_reg});
         write_data[bank] = {8'd0, ({312{restore_write[bank]}} & restore_q_data)
                                 | ({312{correction_write[bank]}} & correction_data[bank])
-                                | ({312{general_write[bank]}} & general_codeword)};
+                                | ({312{general_select}} & general_codeword)};
         write_mask[bank] = {8'd0, lane_bits(({8{restore_write[bank]}} & restore_q_mask)
                                           | ({8{correction_write[bank]}} & correction_mask[bank])
-                                          | ({8{general_write[bank]}} & old_grant_mask))};
+                                          | ({8{general_select}} & old_grant_mask))};
       end
     end
   end
@@ -382,22 +393,20 @@ module rf_write_path (
     always_ff @(posedge clk) begin
       if (reset) begin
         correction_valid[bank] <= 1'b0;
-        correction_row[bank]   <= '0;
-        correction_mask[bank]  <= '0;
       end else if (correction_captured[bank]) begin
         correction_valid[bank] <= 1'b1;
-        correction_row[bank]   <= stage_row[bank];
-        correction_mask[bank]  <= captured_lanes;
       end else if (correction_write[bank]) begin
         correction_valid[bank] <= 1'b0;
-      end else if (correction_valid[bank]) begin
-        correction_mask[bank] <= held_lanes;
       end
     end
 
     always_ff @(posedge clk) begin
       if (correction_captured[bank]) begin
+        correction_row[bank]  <= stage_row[bank];
+        correction_mask[bank] <= captured_lanes;
         correction_data[bank] <= stage_corrected_codeword[bank];
+      end else if (correction_valid[bank] && !correction_write[bank]) begin
+        correction_mask[bank] <= held_lanes;
       end
     end
   end

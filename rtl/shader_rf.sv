@@ -265,7 +265,9 @@ module shader_rf (
   );
 
   // issue ingress
-  assign issue_ready = slice_issue_ready;
+  // The north registers are reset a cycle before the slices, so the top
+  // withholds ready itself from the first cycle of its own reset.
+  assign issue_ready = slice_issue_ready & {4{core_rst_n}};
 
   always_comb begin
     for (int s = 0; s < 4; s++) begin

@@ -70,6 +70,9 @@ module shader_rf_tb;
   logic [7:0]    silent_warps [4];
   logic [3:0]    hang;
   int            cycles_per_100 [4];
+  int            operand_reads_per_100 [4];
+  int            old_row_reads_per_100 [4];
+  int            check_reads_per_100 [4];
   int            clear_events;
   logic          final_check;
   logic          records_quiet;
@@ -81,6 +84,7 @@ module shader_rf_tb;
   int            safety_cycle;
   int            init_cycle;
   int            max_cycles;
+  int            hang_cycle;
   int            done_cycle;
   int            reset_width;
   logic [3:0]    reset_kind;
@@ -160,7 +164,9 @@ module shader_rf_tb;
     .sync_release (sync_release), .signal_level (signal_level), .core_quiet (core_quiet),
     .at_sync (at_sync[0]), .quiet (quiet[0]), .done (done[0]), .signal_raised (signal_raised[0]),
     .config_group (config_group[0]), .counter_clear (counter_clear[0]),
-    .silent_warps (silent_warps[0]), .hang (hang[0]), .cycles_per_100 (cycles_per_100[0])
+    .silent_warps (silent_warps[0]), .hang (hang[0]), .cycles_per_100 (cycles_per_100[0]),
+    .operand_reads_per_100 (operand_reads_per_100[0]), .old_row_reads_per_100 (old_row_reads_per_100[0]),
+    .check_reads_per_100 (check_reads_per_100[0])
   );
 
   shader_rf_tb_slice #(.SLICE(1)) u_slice1 (
@@ -182,7 +188,9 @@ module shader_rf_tb;
     .sync_release (sync_release), .signal_level (signal_level), .core_quiet (core_quiet),
     .at_sync (at_sync[1]), .quiet (quiet[1]), .done (done[1]), .signal_raised (signal_raised[1]),
     .config_group (config_group[1]), .counter_clear (counter_clear[1]),
-    .silent_warps (silent_warps[1]), .hang (hang[1]), .cycles_per_100 (cycles_per_100[1])
+    .silent_warps (silent_warps[1]), .hang (hang[1]), .cycles_per_100 (cycles_per_100[1]),
+    .operand_reads_per_100 (operand_reads_per_100[1]), .old_row_reads_per_100 (old_row_reads_per_100[1]),
+    .check_reads_per_100 (check_reads_per_100[1])
   );
 
   shader_rf_tb_slice #(.SLICE(2)) u_slice2 (
@@ -204,7 +212,9 @@ module shader_rf_tb;
     .sync_release (sync_release), .signal_level (signal_level), .core_quiet (core_quiet),
     .at_sync (at_sync[2]), .quiet (quiet[2]), .done (done[2]), .signal_raised (signal_raised[2]),
     .config_group (config_group[2]), .counter_clear (counter_clear[2]),
-    .silent_warps (silent_warps[2]), .hang (hang[2]), .cycles_per_100 (cycles_per_100[2])
+    .silent_warps (silent_warps[2]), .hang (hang[2]), .cycles_per_100 (cycles_per_100[2]),
+    .operand_reads_per_100 (operand_reads_per_100[2]), .old_row_reads_per_100 (old_row_reads_per_100[2]),
+    .check_reads_per_100 (check_reads_per_100[2])
   );
 
   shader_rf_tb_slice #(.SLICE(3)) u_slice3 (
@@ -226,7 +236,9 @@ module shader_rf_tb;
     .sync_release (sync_release), .signal_level (signal_level), .core_quiet (core_quiet),
     .at_sync (at_sync[3]), .quiet (quiet[3]), .done (done[3]), .signal_raised (signal_raised[3]),
     .config_group (config_group[3]), .counter_clear (counter_clear[3]),
-    .silent_warps (silent_warps[3]), .hang (hang[3]), .cycles_per_100 (cycles_per_100[3])
+    .silent_warps (silent_warps[3]), .hang (hang[3]), .cycles_per_100 (cycles_per_100[3]),
+    .operand_reads_per_100 (operand_reads_per_100[3]), .old_row_reads_per_100 (old_row_reads_per_100[3]),
+    .check_reads_per_100 (check_reads_per_100[3])
   );
 
   shader_rf_tb_safety u_safety (
@@ -279,6 +291,7 @@ module shader_rf_tb;
     safety_cycle = 0;
     init_cycle = 0;
     done_cycle = 0;
+    hang_cycle = 0;
     reset_done = 1'b0;
     finished = 1'b0;
     rst_n = 1'b0;
@@ -369,8 +382,10 @@ module shader_rf_tb;
     end else if (!finished) begin
       done_cycle = 0;
     end
-    if (!finished && cycle >= max_cycles) begin
-      fail($sformatf("hang: run did not finish in %0d cycles", max_cycles));
+    // a hang that a slice reported ends the run soon after, the others end at the cycle limit
+    if (hang != 4'd0 && hang_cycle == 0) hang_cycle = cycle;
+    if (!finished && (cycle >= max_cycles || (hang_cycle != 0 && cycle >= hang_cycle + 2000))) begin
+      if (cycle >= max_cycles) fail($sformatf("hang: run did not finish in %0d cycles", max_cycles));
       final_check <= 1'b1;
       finished = 1'b1;
       repeat (12) @(negedge clk);
@@ -380,13 +395,24 @@ module shader_rf_tb;
 
   task automatic finish_run();
     int worst;
+    int reads;
     if (measure) begin
       worst = 0;
       for (int slice_index = 0; slice_index < 4; slice_index++) begin
         if (cycles_per_100[slice_index] == 0) fail($sformatf("slice %0d: no steady-state throughput measured", slice_index));
-        if (cycles_per_100[slice_index] > worst) worst = cycles_per_100[slice_index];
+        if (cycles_per_100[slice_index] > cycles_per_100[worst]) worst = slice_index;
       end
-      $display("FIGURE slice_cycles_per_100_instr %0d", worst);
+
+      // reads of the worst slice per 100 instructions, from the issued program
+      reads = operand_reads_per_100[worst] + old_row_reads_per_100[worst] + check_reads_per_100[worst];
+      $display("FIGURE slice_cycles_per_100_instr %0d", cycles_per_100[worst]);
+      $display("FIGURE slice_operand_reads_per_100_instr %0d", operand_reads_per_100[worst]);
+      $display("FIGURE slice_old_row_reads_per_100_instr %0d", old_row_reads_per_100[worst]);
+      $display("FIGURE slice_check_reads_per_100_instr %0d", check_reads_per_100[worst]);
+      if (cycles_per_100[worst] != 0) begin
+        $display("FIGURE slice_bank_read_slots_used_percent %0d",
+                 (reads * 100 + cycles_per_100[worst]) / (2 * cycles_per_100[worst]));
+      end
     end
     if (failures == 0) begin
       $display("BENCH PASS");

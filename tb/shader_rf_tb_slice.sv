@@ -64,7 +64,10 @@ module shader_rf_tb_slice
   output logic         counter_clear,
   output logic [7:0]   silent_warps,
   output logic         hang,
-  output int           cycles_per_100
+  output int           cycles_per_100,
+  output int           operand_reads_per_100,
+  output int           old_row_reads_per_100,
+  output int           check_reads_per_100
 );
 
   localparam int WARPS = 8;
@@ -74,6 +77,7 @@ module shader_rf_tb_slice
   localparam int WALK_LIMIT = 4000;
   localparam int MARKER_LIMIT = 3000;
   localparam int WRITEBACK_LIMIT = 3000;
+  localparam int STATE_KEYS = 288;
 
   // presented packet kinds
   localparam int PRESENT_INSTRUCTION = 0;
@@ -115,6 +119,7 @@ module shader_rf_tb_slice
   logic        last_packet_valid [WARPS];
   logic        stale_pending [WARPS];
   logic        fatal_seen [WARPS];
+  logic        row_unread [WARPS][32];
 
   // issued instructions per warp, in issue order
   int           fifo_pc [WARPS][FIFO_DEPTH];
@@ -138,8 +143,8 @@ module shader_rf_tb_slice
   int           queue_tail [2];
   logic         presenting [2];
   int           present_timer [2];
-  int           row_next_sequence [256];
-  int           row_done_sequence [256];
+  int           state_next_sequence [STATE_KEYS];
+  int           state_done_sequence [STATE_KEYS];
 
   // presented issue packet
   logic         present_valid;
@@ -156,9 +161,11 @@ module shader_rf_tb_slice
   int           cycles_since_reset;
   int           cycles_in_reset;
   int           state_writebacks_queued;
+  int           general_writebacks_queued;
   int           round_robin;
   int           last_dispatch_cycle;
   int           last_writeback_cycle;
+  int           last_general_writeback_cycle;
   int           last_replay_cycle;
   int           ckpt_quiet_cycles;
   int           instruction_quiet_cycles;
@@ -183,12 +190,15 @@ module shader_rf_tb_slice
   int           count_writebacks [2];
   int           count_partial_writebacks;
   int           count_both_valid;
-  int           count_same_row_pairs;
+  int           count_same_register_pairs;
   int           count_bank_conflicts;
   int           count_latency_checks;
   int           count_replays;
   int           count_marker_checks;
   int           count_predicate_behind_full;
+  int           window_operand_reads;
+  int           window_old_row_reads;
+  int           window_check_reads;
   logic         alu_ready_before;
   logic [19:0]  signal_value;
   logic         phase_seen;
@@ -225,14 +235,20 @@ module shader_rf_tb_slice
         && !stale_pending[warp] && !(present_valid && present_warp == warp);
   endfunction
 
-  function automatic int row_key(logic [2:0] warp, logic [3:0] register, logic beat);
-    return {24'd0, warp, register, beat};
+  // general rows, then predicate groups of a beat, then address registers
+  function automatic int state_key(logic [2:0] warp, logic [1:0] register_class, logic [3:0] register,
+                                   logic beat);
+    case (register_class)
+      CLASS_GENERAL: return {24'd0, warp, register, beat};
+      CLASS_PREDICATE: return 256 + {28'd0, warp, beat};
+      default: return 272 + {29'd0, warp};
+    endcase
   endfunction
 
-  function automatic logic sources_ready(int warp, logic [63:0] packet);
+  function automatic logic sources_ready(int warp, logic [63:0] packet, logic early);
     logic [1:0] count;
     count = packet[57:56];
-    if (pending_predicate[warp] != 0 || pending_address[warp] != 0) return 1'b0;
+    if (!early && (pending_predicate[warp] != 0 || pending_address[warp] != 0)) return 1'b0;
     if (count >= 2'd1 && pending_general[warp][packet[55:52]] != 0) return 1'b0;
     if (count >= 2'd2 && pending_general[warp][packet[51:48]] != 0) return 1'b0;
     if (count >= 2'd3 && pending_general[warp][packet[47:44]] != 0) return 1'b0;
@@ -257,6 +273,30 @@ module shader_rf_tb_slice
     end
     return idle;
   endfunction
+
+  // predicate and address writebacks need no bank read, so they may be in flight
+  function automatic logic read_path_idle();
+    logic idle;
+    idle = init_done && in_flight_total() == 0 && general_writebacks_queued == 0
+        && cycle - last_dispatch_cycle >= 8 && cycle - last_general_writeback_cycle >= 8
+        && cycle - last_replay_cycle >= 8 && ckpt_quiet_cycles >= 8;
+    for (int warp = 0; warp < WARPS; warp++) begin
+      if (suspect[warp]) idle = 1'b0;
+    end
+    return idle;
+  endfunction
+
+  function automatic logic in_window();
+    return measure_start_cycle != 0 && measure_end_cycle == 0;
+  endfunction
+
+  // a checkpoint check reads the rows written and not read clean since the last checkpoint
+  task automatic count_check_reads(int warp);
+    for (int row = 0; row < 32; row++) begin
+      if (row_unread[warp][row] && in_window()) window_check_reads++;
+      row_unread[warp][row] = 1'b0;
+    end
+  endtask
 
   // state reset at every core reset
 
@@ -287,6 +327,9 @@ module shader_rf_tb_slice
       last_packet_valid[warp] = 1'b0;
       stale_pending[warp] = 1'b0;
       fatal_seen[warp] = 1'b0;
+      for (int row = 0; row < 32; row++) begin
+        row_unread[warp][row] = 1'b0;
+      end
       fifo_tail[warp] = 0;
       fifo_beat0[warp] = 0;
       fifo_beat1[warp] = 0;
@@ -298,9 +341,9 @@ module shader_rf_tb_slice
         tag_pc[warp][tag] = 0;
       end
     end
-    for (int key = 0; key < 256; key++) begin
-      row_next_sequence[key] = 0;
-      row_done_sequence[key] = 0;
+    for (int key = 0; key < STATE_KEYS; key++) begin
+      state_next_sequence[key] = 0;
+      state_done_sequence[key] = 0;
     end
     for (int address = 0; address < PROGRAM_DEPTH; address++) begin
       once_done[address] = 1'b0;
@@ -321,9 +364,11 @@ module shader_rf_tb_slice
     cycles_since_reset = 0;
     cycles_in_reset = 0;
     state_writebacks_queued = 0;
+    general_writebacks_queued = 0;
     round_robin = 0;
     last_dispatch_cycle = -100;
     last_writeback_cycle = -100;
+    last_general_writeback_cycle = -100;
     last_replay_cycle = -100;
     ckpt_quiet_cycles = 0;
     instruction_quiet_cycles = 0;
@@ -345,12 +390,15 @@ module shader_rf_tb_slice
     count_writebacks[1] = 0;
     count_partial_writebacks = 0;
     count_both_valid = 0;
-    count_same_row_pairs = 0;
+    count_same_register_pairs = 0;
     count_bank_conflicts = 0;
     count_latency_checks = 0;
     count_replays = 0;
     count_marker_checks = 0;
     count_predicate_behind_full = 0;
+    window_operand_reads = 0;
+    window_old_row_reads = 0;
+    window_check_reads = 0;
     alu_ready_before = 1'b1;
     signal_value = 20'd0;
     total_instructions = 0;
@@ -395,13 +443,14 @@ module shader_rf_tb_slice
     queue_data[port][slot] = data;
     queue_due[port][slot] = due;
     queue_sequence[port][slot] = 0;
-    if (register_class == CLASS_GENERAL) begin
-      queue_sequence[port][slot] = row_next_sequence[row_key(warp, register, beat)];
-      row_next_sequence[row_key(warp, register, beat)]++;
+    if (register_class != CLASS_NONE) begin
+      queue_sequence[port][slot] = state_next_sequence[state_key(warp, register_class, register, beat)];
+      state_next_sequence[state_key(warp, register_class, register, beat)]++;
     end
     queue_tail[port]++;
     writebacks_pending[warp]++;
     if (register_class != CLASS_NONE) state_writebacks_queued++;
+    if (register_class == CLASS_GENERAL) general_writebacks_queued++;
   endtask
 
   // dispatch port
@@ -427,6 +476,11 @@ module shader_rf_tb_slice
     count_beats++;
     if (disp_poison) count_poisoned_beats++;
     if (disp_beat == 1'b0) begin
+      // the rollback drops every instruction of which no beat has left when the error is found
+      if (suspect[warp]) begin
+        fail($sformatf("slice %0d warp %0d: beat 0 of tag %0d left after a poisoned beat of the warp, before its replay",
+                       SLICE, warp, disp_tag));
+      end
       if (fifo_beat0[warp] == fifo_tail[warp]) begin
         fail($sformatf("slice %0d warp %0d: beat 0 dispatched with no instruction outstanding (tag %0d)",
                        SLICE, warp, disp_tag));
@@ -476,6 +530,9 @@ module shader_rf_tb_slice
         walk_timer[warp] = 0;
       end
     end else begin
+      for (int slot_index = 0; slot_index < int'(packet[57:56]); slot_index++) begin
+        row_unread[warp][{packet[55 - 4*slot_index -: 4], disp_beat}] = 1'b0;
+      end
       digest = beat_digest(disp_data, disp_pred, disp_addr);
       expected_digest = disp_beat ? entry[159:128] : entry[127:96];
       if (digest != expected_digest) begin
@@ -517,9 +574,9 @@ module shader_rf_tb_slice
     if (disp_beat == 1'b0) begin
       fifo_result[warp][slot] = results;
     end else if (packet[43]) begin
-      // batched results wait for the next multiple of 256 cycles, so many arrive together
+      // batched results wait for the slice's next multiple of 256 cycles, so many arrive together
       due = cycle + int'(entry[94:86]);
-      if (entry[68]) due = (due / 256 + 1) * 256;
+      if (entry[68]) due = ((due - 64 * SLICE) / 256 + 1) * 256 + 64 * SLICE;
       enqueue_writeback(int'(entry[95]), warp[2:0], packet[40:37], 1'b0, packet[42:41], entry[85:78],
                         fifo_result[warp][slot], due);
       enqueue_writeback(int'(entry[95]), warp[2:0], packet[40:37], 1'b1, packet[42:41], entry[77:70],
@@ -556,6 +613,9 @@ module shader_rf_tb_slice
     pending_predicate[warp] = 0;
     pending_address[warp] = 0;
     marker_state[warp] = 0;
+    for (int row = 0; row < 32; row++) begin
+      row_unread[warp][row] = 1'b0;
+    end
     delay_active[warp] = 1'b0;
     waiting_sync[warp] = 1'b0;
     suspect[warp] = 1'b0;
@@ -594,6 +654,7 @@ module shader_rf_tb_slice
         marker_timer[warp]++;
         if (!ckpt_req[warp]) begin
           marker_state[warp] = 0;
+          count_check_reads(warp);
         end else if (marker_timer[warp] > MARKER_LIMIT) begin
           fail($sformatf("slice %0d warp %0d: ckpt_req stays high %0d cycles after the marker",
                          SLICE, warp, marker_timer[warp]));
@@ -757,7 +818,7 @@ module shader_rf_tb_slice
               present_valid = 1'b1;
               present_packet = {2'd1, epoch[warp], warp[2:0], marker_tag[warp] + 8'd1, 50'd0};
               present_kind = PRESENT_RESERVE_MARKER;
-            end else if (sources_ready(warp, packet) && fifo_count(warp) < FIFO_DEPTH - 1) begin
+            end else if (sources_ready(warp, packet, entry[67]) && fifo_count(warp) < FIFO_DEPTH - 1) begin
               present_valid = 1'b1;
               present_packet = {packet[63:62], epoch[warp], packet[60:0]};
               present_kind = PRESENT_INSTRUCTION;
@@ -805,7 +866,7 @@ module shader_rf_tb_slice
     current = pc[warp] == present_pc && present_packet[61] == epoch[warp];
     entry = program_memory[present_pc];
     present_check = present_kind == PRESENT_INSTRUCTION && beat0_conflict_free(present_packet)
-                 && slice_idle();
+                 && (slice_idle() || (entry[67] && read_path_idle()));
     if (present_kind == PRESENT_INSTRUCTION && !beat0_conflict_free(present_packet)) count_bank_conflicts++;
     case (present_kind)
       PRESENT_INSTRUCTION: begin
@@ -826,6 +887,10 @@ module shader_rf_tb_slice
           end
           last_packet[warp] = present_packet;
           last_packet_valid[warp] = 1'b1;
+          if (in_window()) begin
+            window_operand_reads += 2 * int'(present_packet[57:56]);
+            if (present_packet[43] && present_packet[42:41] == CLASS_GENERAL) window_old_row_reads += 2;
+          end
           accepted_instructions++;
           pc[warp]++;
         end
@@ -898,20 +963,21 @@ module shader_rf_tb_slice
       slot = queue_head[port] % QUEUE_DEPTH;
       if (!presenting[port] && queue_count(port) > 0 && queue_due[port][slot] <= cycle) begin
         may_present = 1'b1;
-        if (queue_class[port][slot] == CLASS_GENERAL) begin
-          key = row_key(queue_warp[port][slot], queue_reg[port][slot], queue_beat[port][slot]);
-          // a same-row pair in one cycle only when the older write is sure to go on the alu port
-          may_present = row_done_sequence[key] == queue_sequence[port][slot]
+        if (queue_class[port][slot] != CLASS_NONE) begin
+          key = state_key(queue_warp[port][slot], queue_class[port][slot], queue_reg[port][slot],
+                          queue_beat[port][slot]);
+          // a pair on one register in one cycle only when the older write is sure to go on the alu port
+          may_present = state_done_sequence[key] == queue_sequence[port][slot]
                      || (port == 1 && alu_pair_ready && alu_key == key
                          && alu_sequence + 1 == queue_sequence[port][slot]
-                         && row_done_sequence[key] == alu_sequence);
+                         && state_done_sequence[key] == alu_sequence);
         end
         presenting[port] = may_present;
         present_timer[port] = 0;
       end
-      if (port == 0 && presenting[0] && queue_class[0][slot] == CLASS_GENERAL && ready) begin
+      if (port == 0 && presenting[0] && queue_class[0][slot] != CLASS_NONE && ready) begin
         alu_pair_ready = 1'b1;
-        alu_key = row_key(queue_warp[0][slot], queue_reg[0][slot], queue_beat[0][slot]);
+        alu_key = state_key(queue_warp[0][slot], queue_class[0][slot], queue_reg[0][slot], queue_beat[0][slot]);
         alu_sequence = queue_sequence[0][slot];
       end
       if (port == 0) begin
@@ -942,14 +1008,17 @@ module shader_rf_tb_slice
           count_writebacks[port]++;
           if (port == 0 && queue_class[0][slot] == CLASS_PREDICATE && !alu_ready_before) count_predicate_behind_full++;
           if (queue_mask[port][slot] != 8'hFF) count_partial_writebacks++;
-          if (port == 1 && alu_pair_ready && queue_class[1][slot] == CLASS_GENERAL
-              && alu_key == row_key(queue_warp[1][slot], queue_reg[1][slot], queue_beat[1][slot])) begin
-            count_same_row_pairs++;
+          if (port == 1 && alu_pair_ready && queue_class[1][slot] != CLASS_NONE
+              && alu_key == state_key(queue_warp[1][slot], queue_class[1][slot], queue_reg[1][slot],
+                                      queue_beat[1][slot])) begin
+            count_same_register_pairs++;
           end
           case (queue_class[port][slot])
             CLASS_GENERAL: begin
               pending_general[queue_warp[port][slot]][queue_reg[port][slot]]--;
-              row_done_sequence[row_key(queue_warp[port][slot], queue_reg[port][slot], queue_beat[port][slot])]++;
+              general_writebacks_queued--;
+              last_general_writeback_cycle = cycle;
+              row_unread[queue_warp[port][slot]][{queue_reg[port][slot], queue_beat[port][slot]}] = 1'b1;
             end
             CLASS_PREDICATE: pending_predicate[queue_warp[port][slot]]--;
             CLASS_ADDRESS: pending_address[queue_warp[port][slot]]--;
@@ -959,6 +1028,8 @@ module shader_rf_tb_slice
           if (queue_class[port][slot] != CLASS_NONE) begin
             last_writeback_cycle = cycle;
             state_writebacks_queued--;
+            state_done_sequence[state_key(queue_warp[port][slot], queue_class[port][slot], queue_reg[port][slot],
+                                          queue_beat[port][slot])]++;
           end
           writebacks_pending[queue_warp[port][slot]]--;
           queue_head[port]++;
@@ -974,6 +1045,8 @@ module shader_rf_tb_slice
   task automatic measure_throughput();
     int first_count;
     int last_count;
+    int measured;
+    int window_reads;
     first_count = total_instructions / 4;
     last_count = (3 * total_instructions) / 4;
     if (accepted_instructions == first_count && measure_start_cycle == 0) begin
@@ -983,12 +1056,17 @@ module shader_rf_tb_slice
     if (accepted_instructions == last_count && measure_end_cycle == 0 && measure_start_cycle != 0) begin
       measure_end_cycle = cycle;
       measure_end_count = accepted_instructions;
-      cycles_per_100 <= ((measure_end_cycle - measure_start_cycle) * 100
-                         + (measure_end_count - measure_start_count) - 1)
-                        / (measure_end_count - measure_start_count);
+      measured = measure_end_count - measure_start_count;
+      cycles_per_100 <= ((measure_end_cycle - measure_start_cycle) * 100 + measured - 1) / measured;
+      operand_reads_per_100 <= (window_operand_reads * 100 + measured / 2) / measured;
+      old_row_reads_per_100 <= (window_old_row_reads * 100 + measured / 2) / measured;
+      check_reads_per_100 <= (window_check_reads * 100 + measured / 2) / measured;
+      window_reads = window_operand_reads + window_old_row_reads + window_check_reads;
       $display("slice %0d: %0d instructions in %0d cycles of steady state, issue_ready low in %0d cycles with a packet waiting, no packet ready in %0d cycles",
-               SLICE, measure_end_count - measure_start_count, measure_end_cycle - measure_start_cycle,
-               cycles_not_ready, cycles_nothing_ready);
+               SLICE, measured, measure_end_cycle - measure_start_cycle, cycles_not_ready, cycles_nothing_ready);
+      $display("slice %0d: %0d operand, %0d old-row and %0d checkpoint check reads, %0d of %0d bank read slots used",
+               SLICE, window_operand_reads, window_old_row_reads, window_check_reads, window_reads,
+               2 * (measure_end_cycle - measure_start_cycle));
     end
   endtask
 
@@ -1030,9 +1108,9 @@ module shader_rf_tb_slice
     $display("slice %0d traffic: %0d instructions (%0d with a bank conflict on beat 0), %0d markers, %0d reserve markers, %0d configuration packets, %0d packets to be dropped",
              SLICE, accepted_instructions, count_bank_conflicts, count_markers, count_reserve_markers,
              count_configs, count_dropped_packets);
-    $display("slice %0d traffic: %0d beats (%0d poisoned), %0d alu and %0d load writebacks (%0d partial), %0d cycles with both ports valid, %0d same-row pairs in one cycle, %0d replays",
+    $display("slice %0d traffic: %0d beats (%0d poisoned), %0d alu and %0d load writebacks (%0d partial), %0d cycles with both ports valid, %0d same-register pairs in one cycle, %0d replays",
              SLICE, count_beats, count_poisoned_beats, count_writebacks[0], count_writebacks[1],
-             count_partial_writebacks, count_both_valid, count_same_row_pairs, count_replays);
+             count_partial_writebacks, count_both_valid, count_same_register_pairs, count_replays);
     $display("slice %0d checks: %0d first beats on an idle slice, %0d cycles of issue_ready checked with a checkpoint pending, %0d predicate writes taken after the alu port was full",
              SLICE, count_latency_checks, count_marker_checks, count_predicate_behind_full);
   endtask
@@ -1084,6 +1162,9 @@ module shader_rf_tb_slice
     hang = 1'b0;
     reported = 1'b0;
     cycles_per_100 = 0;
+    operand_reads_per_100 = 0;
+    old_row_reads_per_100 = 0;
+    check_reads_per_100 = 0;
     reset_state();
   end
 
