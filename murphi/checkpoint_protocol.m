@@ -35,6 +35,7 @@ type
     warp: Warp;
     epoch: Bit;
     dest: Reg;
+    -- checker only
     snapshot: Values;
     stale: boolean;
   end;
@@ -78,10 +79,11 @@ type
   SchedulerWarp: record
     epoch: Bit;
     marker: MarkerState;
-    program: Values;
     replay_valid: boolean;
     replay_epoch: Bit;
     replay_fatal: boolean;
+    -- checker only
+    program: Values;
   end;
 
   TopWarp: record
@@ -91,6 +93,7 @@ type
     unrecoverable: boolean;
     used: 0..LOG_ENTRIES;
     log: array [0..LOG_ENTRIES-1] of LogEntry;
+    -- checker only
     marker_snapshot: Values;
     checkpoint: Values;
   end;
@@ -388,6 +391,7 @@ begin
     if sequencer_state = SEQUENCER_WALK & sequencer_warp = w then
       error "log entry of a warp under walk";
     end;
+    -- a full region loses its oldest entry and with it the restore point
     if top[w].used = LOG_ENTRIES then
       for i: 0..LOG_ENTRIES-1 do
         if i + 1 < LOG_ENTRIES then
@@ -534,6 +538,8 @@ begin
     if slice[w].check then
       error "second checkpoint check of a warp";
     end;
+
+    -- a marker the top took before the warp's error report reached it
     if !slice[w].drop then
       slice[w].check := true;
     end;
