@@ -22,10 +22,10 @@ mutants:
 # placement
 place: place-rf_slice place-shader_rf
 
-place-rf_slice: cells
+place-rf_slice: cell-list
 	$(RF_SLICE_ORFS) place
 
-place-shader_rf: cells
+place-shader_rf: cell-list
 	$(RF_TOP_ORFS) place
 
 # constraints and taps before routing

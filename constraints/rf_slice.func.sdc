@@ -11,6 +11,11 @@ if {![info exists ::env(RF_FLOW_TIMING)]} {
   # Sign-off holds scan_en low and times shift in its own mode. The flow
   # (RF_FLOW_TIMING) leaves it free, so that hold repair covers the shift paths.
   set_case_analysis 0 [get_ports scan_en]
+} else {
+  # scan_en changes only while shifting at 10 ns, so the flow checks its
+  # setup over eight core cycles and keeps the shift paths' hold checks.
+  set_multicycle_path -setup 8 -from [get_ports scan_en]
+  set_multicycle_path -hold 7 -from [get_ports scan_en]
 }
 
 # clock gates in the flow

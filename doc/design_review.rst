@@ -156,7 +156,9 @@ continue the numbering.
      - The checkpoint check waits until every earlier instruction of the
        warp has dispatched, and ``warp_busy`` includes undispatched
        instructions.
-     - ``rollback`` and ``hazards``
+     - No directed case yet. The ``rollback`` and ``hazards`` runs pass
+       with the fix, but no run places a store ahead of a marker with a
+       fault in its operand.
 
 A double-bit fault injected into a predicate group or an address register is
 not detected by its single parity bit, so it is silent by construction.

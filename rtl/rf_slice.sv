@@ -682,6 +682,23 @@ module rf_slice #(
     .inj_done    (inj_done)
   );
 
+  // warps with an instruction not fully dispatched
+  // A checkpoint must not pass an earlier instruction without destination,
+  // which a later rollback would otherwise skip.
+  logic [7:0] undispatched;
+
+  always_comb begin
+    undispatched = '0;
+    if (issue_held) begin
+      undispatched[issue_instruction[31:29]] = 1'b1;
+    end
+    for (int c = 0; c < NUM_COLLECTORS; c++) begin
+      if (collector_valid[c]) begin
+        undispatched[collector_warp[c]] = 1'b1;
+      end
+    end
+  end
+
   // checkpoint check
   rf_checkpoint u_checkpoint (
     .clk                 (gated_clk),
@@ -768,6 +785,7 @@ module rf_slice #(
     .ld_port_warp         (ld_port_warp),
     .pipeline_in_flight   (write_warp_in_flight | log_warp_in_flight),
     .check_busy           (check_busy),
+    .undispatched         (undispatched),
     .writes_in_flight     (writes_in_flight),
     .count_high           (count_high),
     .warp_busy            (warp_busy),
@@ -802,8 +820,10 @@ module rf_slice #(
   assign alu_queue_credit   = 2'(alu_count_next) + 2'(alu_accept && wb_alu_class == 2'd0) <= 2'd1;
   assign ld_queue_credit    = 2'(ld_count_next) + 2'(ld_accept && wb_ld_class == 2'd0) <= 2'd1;
 
+  // The ready registers take rst_n directly, so that ready is low in every
+  // cycle in which the registered reset holds the slice.
   always_ff @(posedge free_clk) begin
-    if (reset) begin
+    if (reset || !rst_n) begin
       issue_ready  <= 1'b0;
       wb_alu_ready <= 1'b0;
       wb_ld_ready  <= 1'b0;

@@ -21,6 +21,7 @@ module rf_warp_status #(
 
   input  logic [7:0]                     pipeline_in_flight,
   input  logic [7:0]                     check_busy,
+  input  logic [7:0]                     undispatched,
 
   output logic [7:0]                     writes_in_flight,
   output logic                           count_high,
@@ -72,7 +73,7 @@ module rf_warp_status #(
     for (int w = 0; w < 8; w++) begin
       logic [7:0] count;
       count = outstanding[w];
-      writes_in_flight[w] = count != 8'd0 || loaded_writes[w] || pipeline_in_flight[w];
+      writes_in_flight[w] = count != 8'd0 || loaded_writes[w] || pipeline_in_flight[w] || undispatched[w];
       count_high |= &count[7:3];
     end
   end
