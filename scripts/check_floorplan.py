@@ -40,6 +40,8 @@ def flow_settings(config, names):
     removed = ROOT / "build/cells/removed.txt"
     if not removed.is_file():
         raise RuntimeError(f"{removed} is missing; run scripts/approved_cells.py first")
+    if "FLOW_HOME" not in os.environ:
+        raise RuntimeError("FLOW_HOME is not set")
     command = ["make", "-s", "-C", os.environ["FLOW_HOME"], f"DESIGN_CONFIG={config}",
                f"DONT_USE_CELLS={' '.join(removed.read_text().split())}"]
     command += [f"print-{name}" for name in names]
@@ -122,6 +124,21 @@ def check_halos(block, halo_x, halo_y):
                 intruding.append(row.getName())
     record("floorplan/keep_out", not intruding,
            f"{len(intruding)} rows inside a macro's halo {intruding[:3]}")
+
+    if macros:
+        column = (min(inst.getBBox().xMin() for inst in macros), min(inst.getBBox().yMin() for inst in macros),
+                  max(inst.getBBox().xMax() for inst in macros), max(inst.getBBox().yMax() for inst in macros))
+        covered = {"below": False, "above": False}
+        for blockage in block.getBlockages():
+            box = blockage.getBBox()
+            if box.xMin() > column[0] or box.xMax() < column[2]:
+                continue
+            if box.yMax() <= column[1]:
+                covered["below"] = True
+            if box.yMin() >= column[3]:
+                covered["above"] = True
+        record("floorplan/channels", all(covered.values()),
+               f"placement blockages across the column's channels: {covered}")
 
     rows = block.getRows()
     short_rows = [row.getName() for row in rows if um(block, row.getBBox().dx()) < MIN_ROW_UM]

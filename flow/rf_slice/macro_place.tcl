@@ -62,3 +62,13 @@ foreach inst [$block getInsts] {
     odb::dbBox_create $inst $halo_x_dbu $halo_y_dbu $halo_x_dbu $halo_y_dbu
   }
 }
+
+# channels above and below the column
+# Nets between the two sides of the column cross here on M2 and M4. Logic
+# packed into them made global routing overflow at the column's corners, so
+# global placement keeps out and legalization may still use them.
+set column_xmin [expr {$bank_a_x - $::env(MACRO_ROWS_HALO_X)}]
+set column_xmax [expr {$bank_b_x + $macro_width + $::env(MACRO_ROWS_HALO_X)}]
+set column_top [expr {$column_y + $column_height}]
+create_blockage -region [list $column_xmin $core_ymin $column_xmax $column_y] -soft
+create_blockage -region [list $column_xmin $column_top $column_xmax [expr {$core_ymin + $core_height}]] -soft

@@ -1,4 +1,4 @@
-# rows stop a halo short of the macros, and short rows go
+# rows stop a halo short of the macros, and rows under 14 um are dropped
 tapcell \
   -distance 25 \
   -tapcell_master $::env(TAP_CELL_NAME) \
