@@ -1,0 +1,102 @@
+Runs
+====
+
+Each row is one run that decided something. Slack is at the slow corner
+(SS, 0.63 V, 100 C) with ideal clocks and placement parasitics unless the
+record says otherwise, in picoseconds. Hold, overflow and DRC stay empty
+until a run reaches the stage that measures them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - Stage reached
+     - RTL commit
+     - WNS
+     - TNS
+     - Hold
+     - Overflow
+     - DRC
+     - Cells
+     - Area (um2)
+   * - trial synthesis, two collectors
+     - ``rf_slice``
+     - synthesis
+     - 95342f7
+     - 128 (no wires)
+     -
+     -
+     -
+     -
+     - 48,658
+     - 6,589
+   * - trial synthesis, three collectors
+     - ``rf_slice``
+     - synthesis
+     - 95342f7
+     - -120 (no wires)
+     -
+     -
+     -
+     -
+     - 53,964
+     - 7,532
+   * - trial synthesis
+     - ``shader_rf``
+     - synthesis
+     - 95342f7
+     - 173 (no wires)
+     -
+     -
+     -
+     -
+     - 19,270
+     - 2,487
+   * - area pass
+     - ``rf_slice``
+     - synthesis
+     - 3da3945
+     -
+     -
+     -
+     -
+     -
+     - 41,466
+     - 6,085
+   * - first placement
+     - ``rf_slice``
+     - global placement
+     - a136378
+     - -101
+     -
+     -
+     -
+     -
+     -
+     -
+   * - second placement, flow constraints
+     - ``rf_slice``
+     - detailed placement
+     - 3da3945
+     - -62
+     - -113,994
+     - -2,300 (fast, before the tree)
+     - 0 (own global route)
+     -
+     - 45,657
+     - 6,916
+   * - second placement, functional mode
+     - ``rf_slice``
+     - detailed placement
+     - 3da3945
+     - 72
+     - 0
+     -
+     -
+     -
+     - 45,657
+     - 6,916
+
+The records beside this table are Trial synthesis, Slice placement and
+Workload throughput.
