@@ -758,8 +758,20 @@ Verification
 
 A Python reference model gives the expected result of every run.
 Two small Murphi models check the checkpoint, log and rollback protocol and
-the slice's read and write pipeline cycle by cycle before the sequencer's RTL
-is written.
+the slice's read and write pipeline cycle by cycle.
+The protocol model has two warps, a log region of two entries with overflow
+and one-entry buffers on every link, and checks unexpected messages, stale
+packets, the register values after a replay and that every checkpoint and
+rollback completes.
+It leaves out beats, lane masks, predicates, the address register, faults at
+rest and several slices.
+The pipeline model has two rows, one-bit data, both writeback ports with
+their queues, two collectors, the log queue, restore beats and corrections.
+It follows the pipeline of the first plan, which writes a row one cycle after
+its old-row read and has one shared log queue, and not the implemented
+pipeline with its same-edge write and separate side queue.
+A model of the implemented pipeline passed 18 million states without
+finishing in five minutes, so that pipeline rests on the testbench alone.
 One self-checking testbench of ``shader_rf`` tests every slice where it
 stands and compares every dispatched beat, every register at the end of a run
 and every safety record with the model.
