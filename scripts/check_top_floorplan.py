@@ -24,6 +24,7 @@ EAST_MARGIN_UM = 3.0
 CLOCK_TOLERANCE_UM = 5.0
 SIGNAL_TOP_LAYER = "M7"
 POWER_LAYERS = ("M8", "M9")
+MESSAGES_PER_KIND = 5
 EDGES = {
     "north": ("issue_*", "replay_*", "ckpt_req*"),
     "east": ("disp_*", "wb_alu_*", "wb_ld_*"),
@@ -233,8 +234,15 @@ def main():
 
     die = block.getDieArea()
     print(f"die: {die.dx() / dbu:.3f} x {die.dy() / dbu:.3f} um")
+    shown = {}
     for message in failures:
-        print(f"FAIL: {message}")
+        kind = message.split(":")[0]
+        shown[kind] = shown.get(kind, 0) + 1
+        if shown[kind] <= MESSAGES_PER_KIND:
+            print(f"FAIL: {message}")
+    for kind, count in shown.items():
+        if count > MESSAGES_PER_KIND:
+            print(f"FAIL: {kind}: {count - MESSAGES_PER_KIND} more")
     if failures:
         print(f"check_top_floorplan: {len(failures)} failures")
         return 1

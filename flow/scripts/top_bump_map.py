@@ -14,10 +14,9 @@ except ImportError:
         sys.exit("error: openroad not found")
     os.execv(openroad, [openroad, "-python", "-no_splash", os.path.abspath(__file__), *sys.argv[1:]])
 
-# Each rail has its own bumps at a 50 um pitch. Columns stand 50 um apart from the
-# slices' centre line, bumps 25 um apart along a column, and the rails alternate along
-# both the columns and the rows.
-BUMP_PITCH = 50.0
+# The power grid records its bump columns, 50 um apart, on the block. Along a column the
+# rails alternate every 25 um, so that each rail has its own bumps at a 50 um pitch, and
+# neighbouring columns start with opposite rails.
 BUMP_STEP = 25.0
 PAD = 16.0
 FEED_OFFSETS = (-6.0, 0.0, 6.0)
@@ -37,29 +36,27 @@ def overlaps(box, x, y, half):
 
 
 def bump_sites(block, dbu):
-    die = block.getDieArea()
-    width = microns(die.xMax(), dbu)
-    height = microns(die.yMax(), dbu)
-    centres = [microns((inst.getBBox().xMin() + inst.getBBox().xMax()) / 2, dbu)
-               for inst in block.getInsts() if inst.getMaster().getName() == SLICE]
-    if not centres:
-        raise SystemExit("error: no rf_slice instance to anchor the bump columns")
-    anchor = sum(centres) / len(centres)
-    columns = []
-    column = 0
-    while anchor - column * BUMP_PITCH - PAD / 2 >= 0:
-        x = anchor - column * BUMP_PITCH
-        if x + PAD / 2 <= width:
-            columns.append((column, x))
-        column += 1
+    height = microns(block.getDieArea().yMax(), dbu)
+    recorded = odb.dbStringProperty.find(block, "bump_columns")
+    if recorded is None:
+        raise SystemExit("error: the block records no bump columns, run the power grid first")
+    columns = [float(value) for value in recorded.getValue().split()]
     rows = int((height - PAD) // BUMP_STEP) + 1
     first_y = (height - (rows - 1) * BUMP_STEP) / 2
     sites = []
-    for column, x in columns:
+    for column, x in enumerate(columns):
         for row in range(rows):
             rail = RAILS[(column + row) % 2]
             sites.append((rail, round(x, 3), round(first_y + row * BUMP_STEP, 3)))
-    return anchor, sites
+    return sites
+
+
+def bank_centre(block, dbu):
+    centres = [microns((inst.getBBox().xMin() + inst.getBBox().xMax()) / 2, dbu)
+               for inst in block.getInsts() if inst.getMaster().getName() == SLICE]
+    if not centres:
+        raise SystemExit("error: no rf_slice instance")
+    return sum(centres) / len(centres)
 
 
 def m9_straps(block, dbu, rail):
@@ -86,7 +83,7 @@ def feed_points(straps, x, y):
     return points
 
 
-def coverage(block, dbu, sites, anchor):
+def coverage(block, dbu, sites, centre):
     # every log row and every slice's bank columns need a bump of each rail over them
     areas = {}
     for inst in block.getInsts():
@@ -99,8 +96,8 @@ def coverage(block, dbu, sites, anchor):
             else:
                 areas[key] = bounds
         elif inst.getMaster().getName() == SLICE:
-            areas[f"bank columns of {inst.getName()}"] = [anchor - BANK_PAIR_WIDTH / 2, bounds[1],
-                                                          anchor + BANK_PAIR_WIDTH / 2, bounds[3]]
+            areas[f"bank columns of {inst.getName()}"] = [centre - BANK_PAIR_WIDTH / 2, bounds[1],
+                                                          centre + BANK_PAIR_WIDTH / 2, bounds[3]]
     missing = []
     for name, box in sorted(areas.items()):
         for rail in RAILS:
@@ -122,8 +119,8 @@ def main():
     block = db.getChip().getBlock()
     dbu = block.getDbUnitsPerMicron()
 
-    anchor, sites = bump_sites(block, dbu)
-    areas, missing = coverage(block, dbu, sites, anchor)
+    sites = bump_sites(block, dbu)
+    areas, missing = coverage(block, dbu, sites, bank_centre(block, dbu))
     for message in missing:
         print(f"error: {message}", file=sys.stderr)
 

@@ -59,7 +59,7 @@ set slice_master [$db findMaster rf_slice]
 set slice_width [microns [$slice_master getWidth]]
 set slice_height [microns [$slice_master getHeight]]
 set channel $::env(TOP_CHANNEL)
-set column_halo 1.08
+set column_halo $::env(MACRO_ROWS_HALO_X)
 
 set slice_x [snap_down [expr {$core_ux - $slice_width}] $grid_x]
 set slice_y [snap_up $core_ly $grid_y]
@@ -67,7 +67,8 @@ set gap_ly $core_ly
 foreach name $slices {
   place_macro -macro_name $name -location [list $slice_x $slice_y] -orientation R0 -exact
 
-  # no top cells beside the slice or in the channel below it
+  # No top cells beside the slice or in the channel below it. The slice itself gets no
+  # blockage, which the macro placer would count twice against the free area.
   create_blockage -region [list [expr {$slice_x - $column_halo}] $gap_ly $slice_x [expr {$slice_y + $slice_height}]]
   if {$slice_y > $gap_ly} {
     create_blockage -region [list $slice_x $gap_ly $core_ux $slice_y]
@@ -81,8 +82,7 @@ if {$column_top > $core_uy} {
 }
 create_blockage -region [list [expr {$slice_x - $column_halo}] $gap_ly $core_ux $column_top]
 
-# Rows end at the slice column, so that no tap or endcap lands in a channel. The
-# blockages above also keep the macro placer from counting the slices twice.
+# Rows end at the slice column, so that no tap or endcap lands in a channel.
 set column_lx [expr {round(($slice_x - $column_halo) * $dbu)}]
 set column_uy [expr {round($column_top * $dbu)}]
 foreach row [$block getRows] {
@@ -152,10 +152,6 @@ set log_width [microns [$log_master getWidth]]
 set log_height [microns [$log_master getHeight]]
 set log_gap $::env(TOP_LOG_GAP)
 set log_x [snap_up $core_lx $grid_x]
-
-# core clock at the middle of the west edge, on an M4 track
-set clock_y [expr {[snap_down [expr {$die_uy / 2 - 0.012}] 0.048] + 0.012}]
-
 foreach slice $slices {
   if {![dict exists $log_rows $slice] || [llength [dict get $log_rows $slice]] != 3} {
     utl::error FLW 904 "slice $slice does not own three log macros"
@@ -181,11 +177,6 @@ foreach slice $slices {
   foreach name [lsort -dictionary [dict get $log_rows $slice]] {
     place_macro -macro_name $name -location [list $x $row_y] -orientation MY -exact
     set x [snap_up [expr {$x + $log_width + $log_gap}] $grid_x]
-  }
-
-  # the clock enters the core between log rows
-  if {$clock_y > $row_y - 2.0 && $clock_y < $row_y + $log_height + 2.0} {
-    utl::error FLW 908 [format "the clock pin at %.3f um meets the log row of %s" $clock_y $slice]
   }
 }
 
@@ -213,5 +204,12 @@ foreach slice $slices {
   }
 }
 
-# core clock pin
+# core clock at the middle of the west edge, on an M4 track between log rows
+set clock_y [expr {[snap_down [expr {$die_uy / 2 - 0.012}] 0.048] + 0.012}]
+foreach name [instances_of fakeram_256x128] {
+  set box [[$block findInst $name] getBBox]
+  if {$clock_y > [microns [$box yMin]] - 2.0 && $clock_y < [microns [$box yMax]] + 2.0} {
+    utl::error FLW 908 [format "the clock pin at %.3f um meets the log macro %s" $clock_y $name]
+  }
+}
 place_pin -pin_name clk -layer M4 -location [list 0 $clock_y] -pin_size {0.24 0.024} -force_to_die_boundary

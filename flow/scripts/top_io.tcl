@@ -21,13 +21,18 @@ proc unplaced_ports {patterns} {
 set north [unplaced_ports {issue_* replay_* ckpt_req*}]
 set_io_pin_constraint -pin_names $north -region top:*
 
-# west edge: resets, safety report and scan
-set west [unplaced_ports {rst_n safety_* scan_*}]
+# west edge: resets, safety report and scan chains
+set west [unplaced_ports {rst_n safety_* scan_in* scan_out*}]
 set_io_pin_constraint -pin_names $west -region left:*
+
+# Scan enable reaches all four slices, so it enters beside the clock at the middle.
+set middle [expr {double([[$block getDieArea] yMax]) / $dbu / 2}]
+set scan_enable [unplaced_ports scan_en]
+set_io_pin_constraint -pin_names $scan_enable -region [format "left:%.3f-%.3f" [expr {$middle - 10.0}] [expr {$middle + 10.0}]]
 
 # the floorplan places the east pins and the clock, and no port is left without an edge
 foreach name [unplaced_ports *] {
-  if {$name ni $north && $name ni $west} {
+  if {$name ni [concat $north $west $scan_enable]} {
     utl::error FLW 911 "port $name has no edge"
   }
 }

@@ -7,10 +7,13 @@ add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
-# The bump columns stand at a 50 um pitch from the slices' centre line, where the two
-# bank columns stand back to back. Each column carries both rails, and M9 straps of
-# each rail run 2.5 um either side of it, so that every bump has two straps of its own
-# rail under its pad.
+# bump columns
+# Each rail has its own bumps at a 50 um pitch. The columns stand 50 um apart and carry
+# both rails, which alternate every 25 um along them. One column stands over the bank
+# columns, which meet at the slices' centre line, and is shifted from it as far as its
+# 16 um pad still covers both, so that the most columns fit on the die.
+set bump_pitch 50.0
+set bump_pad 16.0
 set centre_sum 0
 set slice_count 0
 foreach inst [$block getInsts] {
@@ -20,10 +23,32 @@ foreach inst [$block getInsts] {
     incr slice_count
   }
 }
-set bump_anchor [expr {double($centre_sum) / $slice_count / $dbu}]
+set bank_centre [expr {double($centre_sum) / $slice_count / $dbu}]
+set die_width [expr {double([[$block getDieArea] xMax]) / $dbu}]
+set best_count 0
+set best_shift 0.0
+for {set step -14} {$step <= 14} {incr step} {
+  set shift [expr {0.5 * $step}]
+  set x [expr {$bank_centre + $shift}]
+  set x [expr {$x - $bump_pitch * floor(($x - $bump_pad / 2) / $bump_pitch)}]
+  set columns {}
+  while {$x + $bump_pad / 2 <= $die_width} {
+    lappend columns [format %.3f $x]
+    set x [expr {$x + $bump_pitch}]
+  }
+  if {[llength $columns] > $best_count || ([llength $columns] == $best_count && abs($shift) < abs($best_shift))} {
+    set best_count [llength $columns]
+    set best_shift $shift
+    set bump_columns $columns
+  }
+}
+odb::dbStringProperty_create $block bump_columns [join $bump_columns]
+
+# M9 straps of each rail stand 2.5 um either side of every column, so that each bump
+# has straps of its own rail under its pad.
 set core_lx [expr {double([[$block getCoreArea] xMin]) / $dbu}]
 set m9_pitch 10.0
-set m9_offset [expr {fmod($bump_anchor - 2.5 - $core_lx, $m9_pitch)}]
+set m9_offset [expr {fmod([lindex $bump_columns 0] - 2.5 - $core_lx, $m9_pitch)}]
 
 # rows, logic straps and the mesh up to M9
 define_pdn_grid -name top -voltage_domains CORE

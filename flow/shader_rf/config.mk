@@ -9,13 +9,14 @@ include $(project_dir)/flow/common/settings.mk
 export WORK_HOME ?= $(project_dir)/build/shader_rf
 
 # slice abstract
-# The views come from the slice build, and make builds them there when missing or
-# older than the slice's results.
+# The views come from the slice build, and make builds them there when they are missing.
+# A single view given for SLICE_LIB on the command line, such as the synthesized one,
+# serves both corners.
 SLICE_VARIANT  ?= base
 SLICE_RESULTS  ?= $(project_dir)/build/rf_slice/results/asap7/rf_slice/$(SLICE_VARIANT)
 export SLICE_LEF      ?= $(SLICE_RESULTS)/rf_slice.lef
 export SLICE_LIB      ?= $(SLICE_RESULTS)/rf_slice_slow.lib
-export SLICE_FAST_LIB ?= $(SLICE_RESULTS)/rf_slice_fast.lib
+export SLICE_FAST_LIB ?= $(if $(filter command line,$(origin SLICE_LIB)),$(SLICE_LIB),$(SLICE_RESULTS)/rf_slice_fast.lib)
 
 $(sort $(SLICE_LEF) $(SLICE_LIB) $(SLICE_FAST_LIB)) &:
 	$(UNSET_AND_MAKE) DESIGN_CONFIG=$(project_dir)/flow/rf_slice/config.mk \
@@ -52,7 +53,16 @@ export PDN_TCL             = $(scripts_dir)/top_pdn.tcl
 export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(scripts_dir)/top_north_strip.tcl
 export PRE_IO_PLACEMENT_TCL         = $(scripts_dir)/top_io.tcl
 export POST_GLOBAL_PLACE_TCL        = $(scripts_dir)/top_global_place.tcl
+export POST_DETAIL_PLACE_TCL        = $(scripts_dir)/top_global_connect.tcl
 export PLACE_DENSITY                = 0.55
+
+# Global routing of the placed top shows no overflow, while the placer's own estimate
+# ran fifteen minutes of routability passes without effect.
+export GPL_ROUTABILITY_DRIVEN = 0
+
+# The stock metrics' search from every input to every register takes eight minutes a
+# stage here.
+export SKIP_REPORT_METRICS = 1
 
 # routing
 export MIN_ROUTING_LAYER = M2

@@ -1,0 +1,3 @@
+# Port and repair buffers arrive without supply connections, and the flow connects
+# them only in its final report.
+global_connect
