@@ -97,6 +97,17 @@ until a run reaches the stage that measures them.
      -
      - 45,657
      - 6,916
+   * - first placement
+     - ``shader_rf``
+     - detailed placement
+     - be1ca61
+     - 22
+     - 0
+     - -6.5 (fast, before the tree)
+     - 0 (own global route)
+     -
+     - 20,574 (own logic)
+     - 2,689
 
-The records beside this table are Trial synthesis, Slice placement and
-Workload throughput.
+The records beside this table are Trial synthesis, Slice placement, Top
+placement and Workload throughput.

@@ -9,7 +9,7 @@ yield-approved cell list for 800 MHz, as four copies of one hardened slice
 (`rf_slice`, 10 bank macros each) and a top level (`shader_rf`) with the
 checkpoint log (12 log macros) and the shared control.
 
-![placed rf_slice](runs/rf_slice_place.png)
+![placed rf_slice](runs/rf_slice_place.png) ![placed shader_rf](runs/shader_rf_place.png)
 
 The design is **not signed off**. It has reached global placement of both
 levels; routing, the clock trees and the full `signoff run` are the next
@@ -26,16 +26,16 @@ placement parasitics.
 | Slice sustained rate | at most 300 cycles per 100 instructions | 297 | bench workload, be1ca61 |
 | Issue to first operand beat | at most 5 cycles | 5 (bench assertion in every run) | bench, be1ca61 |
 | Core clock, slice | 1.25 ns | WNS +72 ps, TNS 0 (functional mode) | slice placement, 3da3945 |
-| Core clock, top | 1.25 ns | see Open items | top placement |
+| Core clock, top | 1.25 ns | WNS +22 ps, TNS 0, on early views of the placed slice | top placement, be1ca61 |
 | Slice size | about 26,000 cells | 41,466 synthesized, 45,657 placed | trial synthesis, 3da3945 |
-| Top size | about 15,000 cells | 19,270 synthesized | trial synthesis, 95342f7 |
+| Top size | about 15,000 cells | 19,278 synthesized, 20,574 placed (own logic) | top placement, be1ca61 |
 | Macros | 52 | 40 `fakeregfile_128x64`, 12 `fakeram_256x128` | RTL |
 | Slice starting utilization | 52% | 51.82% (core 101.1 x 182.0 um) | slice placement, 3da3945 |
 | SLVT share | at most 35% | slice 18.4%, top 10.4% (synthesized) | trial synthesis, 95342f7 |
 | Removed cells | 0 | 0 in both synthesized netlists | trial synthesis, 95342f7 |
 | Mutants caught | 85% of 30, 70% of 20 | 28 of 30, 19 of 20 | `signoff --only mutants`, 3da3945 |
 | Protocol models | no error | no error, 5.6 M and 4.2 M states | `make model`, 4597cc1 |
-| Top channels | at most 12 um | not measured yet | |
+| Top channels | at most 12 um | 8.82 um (die 194.1 x 800.0 um) | top placement, be1ca61 |
 | Core skew | 100 ps | not measured (no clock tree yet) | |
 | Idle standard-cell power | at most 15% of full load | not measured | |
 | Static IR drop | 2.5% (0.5% slice, 2.0% top) | not measured | |
