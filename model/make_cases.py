@@ -676,13 +676,14 @@ def idle_case():
 
 
 def injection_block(program, event, register_class, register, beat, lane, bit_a, bit_b, double,
-                    reader, checkpoint_first=False):
+                    reader, checkpoint_first=False, masks=None):
     program.drain()
     program.marker()
     program.inject(event, register_class, register, beat, lane, bit_a, bit_b, double)
     program.delay(10)
-    masks = (0xFF, 0xFF)
-    if register_class == model.CLASS_GENERAL:
+    if masks is not None:
+        program.instruction([1, 2], model.CLASS_GENERAL, register, PORT_ALU, 2, masks)
+    elif register_class == model.CLASS_GENERAL:
         masks = (0xFF if beat == 0 else 0x0F | (1 << lane), 0xFF if beat == 1 else 0x0F | (1 << lane))
         program.instruction([1, 2], model.CLASS_GENERAL, register, PORT_ALU, 2, masks)
     elif register_class == model.CLASS_PREDICATE:
@@ -811,6 +812,11 @@ def injection_case(name, seed, register_class):
     case.maybe_targets = {}
     for slice_index, warp in targets:
         program = case.phases[0].warps[slice_index][warp]
+        # the second bit differs from the first in bit 1 of its position
+        pair_bit = (2, 3, 6, 7)[slice_index]
+        # odd lanes, where the first write takes either the lane or the even lane below it
+        skipped_lane = (1, 3, 5, 7)[slice_index]
+        partial = 0xFF & ~(1 << (skipped_lane - 1)) if slice_index % 2 else 1 << (skipped_lane - 1)
         if register_class == model.CLASS_GENERAL:
             plans = [
                 ("single data bit", 5, 0, 2, 7, 0, False, [([5, 6], 0, 11, PORT_ALU, 2)], False),
@@ -821,6 +827,12 @@ def injection_case(name, seed, register_class):
                  [([3], 0, 9, PORT_ALU, 2, (0xFF, 0xFF)), ([9, 4], 0, 15, PORT_ALU, 2)], False),
                 ("second bit beyond the codeword", 10, 1, 4, 9, 50, True, [([10, 3], 0, 12, PORT_ALU, 2)], False),
                 ("single at checkpoint", 11, 0, 4, 17, 0, False, [([11, 2], 0, 13, PORT_ALU, 2)], True),
+                ("double two positions apart", 12, slice_index % 2, 7 - slice_index, pair_bit ^ 2, pair_bit,
+                 True, [([12, 3], 0, 14, PORT_ALU, 2)], False),
+                ("second bit in the last check bits", 13, 1, slice_index, 20 + slice_index, 37, True,
+                 [([13, 2], 0, 11, PORT_ALU, 2)], False),
+                ("single in a lane of a partial write", 14, slice_index % 2, skipped_lane, 6, 0, False,
+                 [([5], 0, 14, PORT_ALU, 2), ([14, 1], 0, 12, PORT_ALU, 2)], False),
             ]
         elif register_class == model.CLASS_PREDICATE:
             plans = [
@@ -844,8 +856,11 @@ def injection_case(name, seed, register_class):
             if label == "double overwritten":
                 case.event_modes[event] = RANGE_MAYBE
                 case.maybe_targets[event] = (slice_index, warp, register, beat)
+            masks = None
+            if label == "single in a lane of a partial write":
+                masks = (partial, 0xFF) if beat == 0 else (0xFF, partial)
             injection_block(program, event, register_class, register, beat, lane, bit_a, bit_b,
-                            double, reader, checkpoint_first)
+                            double, reader, checkpoint_first, masks)
             for _ in range(3):
                 random_instruction(program, classes=False)
         if register_class == model.CLASS_GENERAL:
@@ -1133,6 +1148,15 @@ def hazards_case():
             program.instruction(sources, model.CLASS_GENERAL, (written + 8) % 16,
                                 PORT_LOAD if index % 2 else PORT_ALU, 1 + index % 3)
 
+    # a source with a write to one beat only, with a partial mask
+    for program in phase.all_warps():
+        for index in range(12):
+            written = (3 * index + program.warp) % 16
+            partial = 0x3C << (index % 3)
+            program.instruction([written ^ 4], model.CLASS_GENERAL, written, PORT_ALU if index % 2 else PORT_LOAD,
+                                1 + index % 2, (0x00, partial) if index % 4 < 2 else (partial, 0x00))
+            program.instruction([written, written ^ 1], model.CLASS_GENERAL, (written + 8) % 16, PORT_ALU, 1)
+
     # predicate and address writes of one warp on both ports in one cycle, the load's lanes win
     for program in phase.all_warps():
         program.drain()
@@ -1311,6 +1335,8 @@ def rollback_case():
         register = 8 + event % 7
         program.drain()
         program.marker()
+        # both predicate groups of the warp change in the region, so the replay reads restored ones
+        program.instruction([event % 16], model.CLASS_PREDICATE, 0, PORT_ALU, 2)
         spaced_inject(program, event, model.CLASS_GENERAL, register=register, beat=event % 2, lane=event % 8,
                       bit_a=3, bit_b=22, double=True)
         program.delay(10)
@@ -1319,6 +1345,51 @@ def rollback_case():
         program.drain()
         program.wait_replay()
         program.signal(event)
+
+    # address writes of warps w and w + 4 on both ports in one cycle, then a rollback of the load's warp
+    for program in phase.all_warps():
+        program.drain()
+        program.sync()
+    for slice_index in range(4):
+        event = 52 + slice_index
+        writer = phase.warps[slice_index][slice_index]
+        loader = phase.warps[slice_index][slice_index + 4]
+        # the writer waits out the marker, so both writes join the same batch
+        loader.marker()
+        writer.delay(4)
+        writer.instruction([6, 9], model.CLASS_ADDRESS, 0, PORT_ALU, 2, (0x01, 0x00)).batched = True
+        loader.instruction([7, 10], model.CLASS_ADDRESS, 0, PORT_LOAD, 2, (0x01, 0x00)).batched = True
+        writer.drain()
+        loader.drain()
+        spaced_inject(loader, event, model.CLASS_GENERAL, register=12, beat=0, lane=slice_index + 2,
+                      bit_a=4, bit_b=25, double=True)
+        loader.delay(10)
+        loader.instruction([3], model.CLASS_GENERAL, 12, PORT_ALU, 2)
+        loader.instruction([12, 1], model.CLASS_GENERAL, 2, PORT_ALU, 2)
+        loader.drain()
+        loader.wait_replay()
+        loader.signal(event)
+
+    # warp 7 rolls back to its marker after a long quiet time in the region
+    for slice_index in range(4):
+        event = 56 + slice_index
+        quiet = phase.warps[slice_index][7]
+        quiet.wait_signal(event - 1)
+        quiet.drain()
+        quiet.marker()
+        for register in (2, 3):
+            quiet.instruction([register], model.CLASS_GENERAL, register, PORT_ALU, 2)
+        quiet.instruction([4], model.CLASS_PREDICATE, 0, PORT_LOAD, 3)
+        quiet.drain()
+        quiet.delay(200)
+        quiet.inject(event, model.CLASS_GENERAL, register=9, beat=1, lane=slice_index, bit_a=11, bit_b=27,
+                     double=True)
+        quiet.delay(10)
+        quiet.instruction([5], model.CLASS_GENERAL, 9, PORT_ALU, 2)
+        quiet.instruction([9, 1], model.CLASS_GENERAL, 6, PORT_ALU, 2)
+        quiet.drain()
+        quiet.wait_replay()
+        quiet.signal(event)
 
     for program in phase.all_warps():
         program.readback()
