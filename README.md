@@ -33,7 +33,7 @@ placement parasitics.
 | Slice starting utilization | 52% | 51.82% (core 101.1 x 182.0 um) | slice placement, 3da3945 |
 | SLVT share | at most 35% | slice 18.4%, top 10.4% (synthesized) | trial synthesis, 95342f7 |
 | Removed cells | 0 | 0 in both synthesized netlists | trial synthesis, 95342f7 |
-| Mutants caught | 85% of 30, 70% of 20 | 28 of 30, 19 of 20 | `signoff --only mutants`, 3da3945 |
+| Mutants caught | 85% of 30, 70% of 20 | top draw 28 of 30 and 19 of 20 (3da3945), slice draw 27 of 30 and 17 of 20 (7fbdfc6) | `signoff --only mutants` |
 | Protocol models | no error | no error, 5.6 M and 4.2 M states | `make model`, 4597cc1 |
 | Top channels | at most 12 um | 8.82 um (die 194.1 x 800.0 um) | top placement, be1ca61 |
 | Core skew | 100 ps | not measured (no clock tree yet) | |
@@ -111,3 +111,6 @@ checkout.
 | `runs/` | run table and records |
 
 Figures in this file are from commit be1ca61 unless a row names another.
+The placement figures come from RTL commit 3da3945 (slice) and be1ca61 (top).
+The RTL changes after 3da3945 (the R14 fix and the ready registers'
+reset) have not been placed yet.
