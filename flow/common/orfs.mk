@@ -30,7 +30,7 @@ RF_TOP_REPORTS = $(RF_BUILD)/shader_rf/reports/asap7/shader_rf/base
 RF_SLICE_ABSTRACT = $(RF_BUILD)/rf_slice/results/asap7/rf_slice/base/rf_slice_slow.lib
 RF_SLICE_SYNTH_VIEW = $(RF_BUILD)/rf_slice/results/asap7/rf_slice/base/rf_slice_synth.lib
 RF_TOP_ORFS = $(RF_ORFS) DESIGN_CONFIG=$(RF_TOP_CONFIG) WORK_HOME=$(RF_BUILD)/shader_rf \
-	$(if $(wildcard $(RF_SLICE_ABSTRACT)),,SLICE_LIB=$(RF_SLICE_SYNTH_VIEW))
+	$(if $(wildcard $(RF_SLICE_ABSTRACT)),,SLICE_LIB=$(RF_SLICE_SYNTH_VIEW) SLICE_FAST_LIB=$(RF_SLICE_SYNTH_VIEW))
 
 .PHONY: cell-list synth-rf_slice synth-shader_rf
 

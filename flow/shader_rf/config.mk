@@ -9,18 +9,13 @@ include $(project_dir)/flow/common/settings.mk
 export WORK_HOME ?= $(project_dir)/build/shader_rf
 
 # slice abstract
-# The views come from the slice build, and make builds them there when they are missing.
-# A single view given for SLICE_LIB on the command line, such as the synthesized one,
+# The views come from the slice build's generate_abstract step. A single view given for SLICE_LIB on the command line, such as the synthesized one,
 # serves both corners.
 SLICE_VARIANT  ?= base
 SLICE_RESULTS  ?= $(project_dir)/build/rf_slice/results/asap7/rf_slice/$(SLICE_VARIANT)
 export SLICE_LEF      ?= $(SLICE_RESULTS)/rf_slice.lef
 export SLICE_LIB      ?= $(SLICE_RESULTS)/rf_slice_slow.lib
 export SLICE_FAST_LIB ?= $(if $(filter command line,$(origin SLICE_LIB)),$(SLICE_LIB),$(SLICE_RESULTS)/rf_slice_fast.lib)
-
-$(sort $(SLICE_LEF) $(SLICE_LIB) $(SLICE_FAST_LIB)) &:
-	$(UNSET_AND_MAKE) DESIGN_CONFIG=$(project_dir)/flow/rf_slice/config.mk \
-	  WORK_HOME=$(project_dir)/build/rf_slice FLOW_VARIANT=$(SLICE_VARIANT) generate_abstract
 
 # synthesis
 # rf_slice comes from its Liberty cell. Its RTL and its bank wrapper stay out, because
