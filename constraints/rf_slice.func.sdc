@@ -41,6 +41,12 @@ set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeregfile_128x64]
 set_max_fanout 32 [current_design]
 set_load 4 [all_outputs]
 
+# The slice's timing views are written with RF_NO_DRIVER set, because a
+# driving cell on the clock port would be counted into every arc of the view.
+if {![info exists ::env(RF_NO_DRIVER)]} {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+}
+
 # port budgets from the mean register clock arrival
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]

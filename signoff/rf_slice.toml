@@ -26,3 +26,72 @@ model = ["rtl/macros/fakeram_256x128.sv"]
 
 [power]
 workload = "test=workload"
+
+# port budgets of the slice, derived from the top's timing budget table
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.0, 0.400]
+output_ns = [0.0, 0.530]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4
+
+[[timing.port]]
+name = "wb_*"
+modes = ["func"]
+input_ns = [0.0, 0.590]
+
+[[timing.port]]
+name = "issue_*"
+modes = ["func"]
+input_ns = [0.0, 0.750]
+
+[[timing.port]]
+name = "ctl_wake"
+modes = ["func"]
+input_ns = [0.0, 0.750]
+
+[[timing.port]]
+name = "ctl_ckpt_*"
+modes = ["func"]
+input_ns = [0.0, 0.750]
+
+[[timing.port]]
+name = "inj_*"
+modes = ["func"]
+input_ns = [0.0, 0.750]
+output_ns = [0.0, 0.900]
+
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.860]
+output_ns = [0.0, 0.900]
+
+[[timing.port]]
+name = "log_*"
+modes = ["func"]
+output_ns = [0.0, 0.900]
+
+[[timing.port]]
+name = "err_*"
+modes = ["func"]
+output_ns = [0.0, 0.900]
+
+[[timing.port]]
+name = "ckpt_done_*"
+modes = ["func"]
+output_ns = [0.0, 0.900]
+
+[[timing.port]]
+name = "warp_busy*"
+modes = ["func"]
+output_ns = [0.0, 0.900]
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 2.5]
+output_ns = [0.0, 2.5]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4
