@@ -29,3 +29,9 @@ model = ["rtl/macros/fakeregfile_128x64.sv"]
 
 [power]
 workload = "test=workload"
+
+[[macro]]
+name = "rf_slice"
+lef = "build/rf_slice/results/asap7/rf_slice/base/rf_slice.lef"
+gds = "build/rf_slice/results/asap7/rf_slice/base/6_final.gds"
+lib = { slow = "build/rf_slice/results/asap7/rf_slice/base/rf_slice_slow.lib", fast = "build/rf_slice/results/asap7/rf_slice/base/rf_slice_fast.lib" }
