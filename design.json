@@ -90,7 +90,8 @@
   "model": "model/rf_model.py",
   "macros": [
     "fakeregfile_128x64",
-    "fakeram_256x128"
+    "fakeram_256x128",
+    "rf_slice"
   ],
   "platform": "asap7",
   "flow": {
