@@ -65,11 +65,18 @@ set_output_delay {*}$outside -min 0 $east_outputs
 
 # west edge, issue and control from the top's north strip
 # The top keeps 750 ps for its register and up to 650 um of wire. The slice
-# registers these at its west edge, and ctl_wake reaches the root clock gate
-# there, in the 465 ps left.
-set north_inputs [get_ports -filter "direction == input" {issue_valid issue_packet* ctl_wake ctl_ckpt_* inj_*}]
+# registers these at its west edge in the 465 ps left.
+set gate_inputs [get_ports {ctl_wake ctl_ckpt_valid inj_arm inj_disarm}]
+set north_inputs [get_ports {issue_valid issue_packet* ctl_ckpt_warp* inj_class* inj_warp* inj_reg* inj_beat inj_lane* inj_bit_* inj_double}]
 set_input_delay {*}$outside -max 750 $north_inputs
 set_input_delay {*}$outside -min 0 $north_inputs
+
+# west edge, root clock gate enable from the top's north strip
+# The gate sits at the root of the slice's tree, so its clock arrives about
+# 450 ps before the mean register clock. Of the cycle less that and the gate's
+# setup, the top keeps 600 ps and the slice 100 ps for the enable's OR.
+set_input_delay {*}$outside -max 600 $gate_inputs
+set_input_delay {*}$outside -min 0 $gate_inputs
 
 # west edge, restore, release, walk and reset from registers in the top's strip beside the slice
 # The top needs its clock to output and a few tens of um, and keeps 400 ps

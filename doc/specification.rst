@@ -213,8 +213,9 @@ Each port's ready is a register on the free branch.
 It is high in cycle t + 1 only when the port's queue occupancy after cycle t,
 plus one for a general writeback accepted in cycle t, is at most 1, when the
 side queue's occupancy after cycle t, plus the predicate and address entries
-of the writebacks accepted in cycle t, is at most 2, when the root gate was
-open in cycle t and when the rows are initialised.
+of the writebacks accepted in cycle t, is at most 2, when the slice's work
+condition of the clock gate (see `Clock structure`_) held in cycle t and when
+the rows are initialised.
 
 Each warp has an 8-bit count of outstanding writebacks.
 It rises by 2 when an instruction with ``dest_valid`` loads into the issue
@@ -473,17 +474,24 @@ The core clock enters at the middle of the top's west edge, and a trunk in the
 top's logic strip carries it to each slice's clock pin on the slice's west
 edge.
 Each slice has one root clock gate at its clock entry.
-The gate is open while the slice holds any work (an instruction, a read, a
-beat, a write, a log entry, a check, an error report or an outstanding
-writeback), while ``ctl_wake``, ``ctl_ckpt_valid``, ``ctl_release_valid``,
-``inj_arm``, ``inj_disarm``, ``restore_valid`` or a writeback valid is high,
-and while a writeback ready is high.
+The gate is open in a cycle in which ``ctl_wake``, ``ctl_ckpt_valid``,
+``ctl_release_valid``, ``inj_arm``, ``inj_disarm``, ``restore_valid`` or a
+writeback ready is high, during the core reset, and in the cycle after one in
+which the slice held any work (an instruction, a read, a beat, a write, a log
+entry, a check, an error report or an outstanding writeback), a control input
+above was high or a writeback valid was high.
+The work condition reaches the enable through a register on the free branch,
+because the gate sits at the root of the tree and its enable has the whole
+insertion delay less than a cycle.
+The gate thus closes one cycle after the slice's work ends, and a writeback
+that waits while the gate is closed opens it in the next cycle.
 The slice's own issue valid register would open the gate a cycle late, so the
 top's north issue register drives ``ctl_wake`` one cycle before the slice's
 issue register loads.
-The writeback ready registers and the gate's enable logic run on the free
-branch, and the ready rule under `Write pipeline`_ keeps ready low unless the
-gate was open in the cycle before, so a writeback is never caught by a free
+The writeback ready registers and the gate's enable register run on the
+free branch.
+A high ready holds the gate open, so the edge that accepts a writeback always
+reaches the gated registers, and a writeback is never caught by a free
 register and missed by a gated one.
 The free branch starts with an always-enabled clock gate of the same cell as
 the root gate, so that the registers of one port see the same insertion delay
@@ -714,13 +722,14 @@ Slice port budgets
 
 The slice is timed on its own with delays at its pins that leave the top its
 share of each path.
+Every delay counts from the mean clock arrival at the slice's registers.
 On the east edge the top's share is a port buffer and a short wire to the die
 edge, planned at 30 ps.
-On the west edge both ends are registers, and the 1,215 ps left after
-uncertainty is split so that the slice keeps 200 ps for its edge register and
-pin wire and the top gets 1,015 ps for wires of up to 650 µm.
-The planned shares below are replaced by the top's measured shares once the
-top is placed.
+On the west edge the launching or capturing register sits in the top's north
+strip, up to 650 µm away, or in the logic strip beside the slice.
+The root clock gate is the exception, because its clock arrives at the root
+of the tree, about 450 ps before the mean register clock in the first placed
+tree, so the inputs that open it have less time.
 
 .. list-table::
    :header-rows: 1
@@ -735,18 +744,24 @@ top is placed.
    * - ``disp_*``, ``wb_alu_ready``, ``wb_ld_ready``
      - 685 ps
      - 500 + 30 = 530 ps output
-   * - West inputs (``issue_*``, ``ctl_*`` except ``ctl_wake``, ``inj_*``,
-       ``restore_*``, ``rst_n``)
-     - 200 ps
-     - 1,015 ps input
+   * - ``issue_*``, ``ctl_ckpt_warp``, ``inj_*`` data from the north strip
+     - 465 ps
+     - 750 ps input
+   * - ``ctl_wake``, ``ctl_ckpt_valid``, ``inj_arm``, ``inj_disarm`` to the
+       root gate
+     - about 120 ps
+     - 600 ps input
+   * - ``restore_*``, ``ctl_release_*``, ``ctl_walk``, ``rst_n`` from the
+       logic strip
+     - 815 ps
+     - 400 ps input
+   * - ``scan_en``, ``scan_in``
+     - 355 ps
+     - 860 ps input
    * - West outputs (``issue_ready``, ``log_*``, ``err_*``,
-       ``ckpt_done_*``, ``warp_busy``, ``inj_done``)
-     - 200 ps
-     - 1,015 ps output
-   * - ``ctl_wake``
-     - 100 ps to the gate enable
-     - about 750 ps, one cycle less the insertion delay and the slice's
-       100 ps
+       ``ckpt_done_*``, ``warp_busy``, ``inj_done``, ``scan_out``)
+     - 315 ps
+     - 900 ps output
 
 ``issue_ready`` passes through the top to a north pin with a 500 ps output
 delay, so the top's wire from the slice pin to that pin has 515 ps.

@@ -792,9 +792,14 @@ module rf_slice #(
     .active               (status_active)
   );
 
-  // Root gate enable. Control inputs and a waiting writeback open the gate for
-  // the edge that takes them, and a high writeback ready keeps it open.
+  // Root gate enable. Control inputs that a gated register takes at the next
+  // edge open the gate at once, and a high writeback ready keeps it open. The
+  // slice's own work and a waiting writeback reach the enable through a
+  // register on the free branch, which keeps the wide OR of the slice's state
+  // off the gate's short clock path. The gate so closes one cycle after the
+  // work ends.
   logic busy;
+  logic work_held;
   logic alu_queue_credit;
   logic ld_queue_credit;
   logic side_credit;
@@ -807,7 +812,16 @@ module rf_slice #(
   assign awake = reset || busy || ctl_wake || ctl_ckpt_valid || ctl_release_valid || inj_arm || inj_disarm
               || restore_valid || wb_alu_valid || wb_ld_valid;
 
-  assign gate_enable = awake || wb_alu_ready || wb_ld_ready;
+  always_ff @(posedge free_clk) begin
+    if (!rst_n) begin
+      work_held <= 1'b1;
+    end else begin
+      work_held <= awake;
+    end
+  end
+
+  assign gate_enable = reset || work_held || ctl_wake || ctl_ckpt_valid || ctl_release_valid || inj_arm || inj_disarm
+                    || restore_valid || wb_alu_ready || wb_ld_ready;
 
   // ready registers on the free branch
   function automatic logic side_entry(input logic [1:0] class_code, input logic beat, input logic lane0);

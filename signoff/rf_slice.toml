@@ -49,7 +49,22 @@ input_ns = [0.0, 0.750]
 [[timing.port]]
 name = "ctl_wake"
 modes = ["func"]
-input_ns = [0.0, 0.750]
+input_ns = [0.0, 0.600]
+
+[[timing.port]]
+name = "ctl_ckpt_valid"
+modes = ["func"]
+input_ns = [0.0, 0.600]
+
+[[timing.port]]
+name = "inj_arm"
+modes = ["func"]
+input_ns = [0.0, 0.600]
+
+[[timing.port]]
+name = "inj_disarm"
+modes = ["func"]
+input_ns = [0.0, 0.600]
 
 [[timing.port]]
 name = "ctl_ckpt_*"
