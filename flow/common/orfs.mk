@@ -11,7 +11,7 @@ RF_TOP_CONFIG ?= $(RF_ROOT)/flow/shader_rf/config.mk
 # removed cells and DFFHQx4, which has no scan twin
 # The platform's config overwrites DONT_USE_CELLS, so it goes on the command line.
 RF_DONT_USE_CELLS = $$(xargs < $(RF_CELLS)/removed.txt) DFFHQx4_ASAP7_75t_L DFFHQx4_ASAP7_75t_R DFFHQx4_ASAP7_75t_SL
-RF_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) -f $(FLOW_HOME)/Makefile NUM_CORES=4 DONT_USE_CELLS="$(RF_DONT_USE_CELLS)"
+RF_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) -f $(FLOW_HOME)/Makefile NUM_CORES=8 DONT_USE_CELLS="$(RF_DONT_USE_CELLS)"
 
 # slice size
 # Another collector count builds beside the planned one, in its own variant.
@@ -65,3 +65,23 @@ synth-shader_rf: cell-list
 	RF_SDC=$(RF_ROOT)/constraints/shader_rf.func.sdc \
 	$(RF_STA) -no_splash -exit $(RF_ROOT)/flow/common/synth_timing.tcl | tee $(RF_TOP_REPORTS)/synth_timing.rpt
 	$(RF_PYTHON) $(RF_ROOT)/scripts/vt_mix.py --cells $(RF_CELLS)/removed.txt $(RF_TOP_RESULTS)/1_2_yosys.v | tee $(RF_TOP_REPORTS)/synth_vt_mix.rpt
+
+.PHONY: final-rf_slice views-rf_slice final-shader_rf
+
+# routed slice and its GDS
+final-rf_slice: cell-list
+	$(RF_SLICE_ORFS) finish
+
+# hand-off views of the slice, one corner a session
+views-rf_slice: final-rf_slice
+	for corner in slow fast; do \
+	  RF_VIEW_CORNER=$$corner \
+	  RF_VIEW_RESULTS=$(RF_SLICE_RESULTS) \
+	  RF_VIEW_SDC=$(RF_ROOT)/constraints/rf_slice.func.sdc \
+	  RF_VIEW_LIBS="$$($(RF_SLICE_ORFS) print-$$(echo $$corner | tr a-z A-Z)_LIB_FILES | sed -n 's/^[A-Z]*_LIB_FILES: //p')" \
+	  openroad -no_splash -exit -threads 8 $(RF_ROOT)/flow/rf_slice/views.tcl > $(RF_SLICE_REPORTS)/views_$$corner.rpt || exit 1; \
+	done
+
+# routed top and its GDS
+final-shader_rf: cell-list
+	$(RF_TOP_ORFS) finish

@@ -32,6 +32,9 @@ export POST_PDN_TCL        = $(slice_dir)/pins.tcl
 export POST_GLOBAL_PLACE_TCL = $(project_dir)/flow/scripts/scan_stitch.tcl
 export SCAN_CHAINS           = clk:8
 
+# The stock metrics' reports search every path at each stage, for minutes.
+export SKIP_REPORT_METRICS = 1
+
 # routing
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M6
