@@ -88,8 +88,21 @@ dict for {clock flops} $domains {
   }
 }
 
+# A chain that ends on a synchronizer's first stage would carry that stage to
+# a scan output, so such a flop moves one place up its chain.
+proc is_first_stage {inst} {
+  string match *stage1* [$inst getName]
+}
+
 foreach chain $chains {
   lassign $chain port clock flops
+  set last [expr {[llength $flops] - 1}]
+  if {[is_first_stage [lindex $flops $last 2]]} {
+    set flops [lreplace $flops $last-1 $last [lindex $flops $last] [lindex $flops $last-1]]
+  }
+  if {[is_first_stage [lindex $flops end 2]]} {
+    utl::error FLW 936 "scan stitch: chain $port ends on two synchronizer first stages"
+  }
 
   # scan input, past an input buffer if there is one
   set previous [[$block findBTerm "scan_in\[$port\]"] getNet]

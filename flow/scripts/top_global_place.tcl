@@ -5,3 +5,6 @@ foreach inst [[ord::get_db_block] getInsts] {
     $inst setPlacementStatus PLACED
   }
 }
+
+# scan chains by location
+source [file join [file dirname [info script]] scan_stitch.tcl]

@@ -40,6 +40,7 @@ export TOP_LOGIC_STRIP     = 24.768
 export TOP_CHANNEL         = 8.64
 export TOP_NORTH_STRIP     = 34.56
 export PRE_FLOORPLAN_TCL   = $(scripts_dir)/top_die_size.tcl
+export POST_FLOORPLAN_TCL  = $(scripts_dir)/scan_replace.tcl
 export MACRO_PLACEMENT_TCL = $(scripts_dir)/top_floorplan.tcl
 export MACRO_ROWS_HALO_X   = 1.08
 export MACRO_ROWS_HALO_Y   = 1.08
@@ -49,6 +50,7 @@ export PDN_TCL             = $(scripts_dir)/top_pdn.tcl
 export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(scripts_dir)/top_north_strip.tcl
 export PRE_IO_PLACEMENT_TCL         = $(scripts_dir)/top_io.tcl
 export POST_GLOBAL_PLACE_TCL        = $(scripts_dir)/top_global_place.tcl
+export SCAN_CHAINS                  = clk:4 safety_clk:1
 export POST_DETAIL_PLACE_TCL        = $(scripts_dir)/top_global_connect.tcl
 export PLACE_DENSITY                = 0.55
 
