@@ -4,6 +4,9 @@ module rf_checkpoint (
 
   input  logic            ctl_ckpt_valid,
   input  logic [2:0]      ctl_ckpt_warp,
+  input  logic            ctl_release_valid,
+  input  logic [2:0]      ctl_release_warp,
+  input  logic            ctl_release_fatal,
   input  logic [7:0]      dropped,
   input  logic [7:0]      writes_in_flight,
 
@@ -39,7 +42,10 @@ module rf_checkpoint (
 );
 
   // A row flag is set by general and restore writes, and the read stage
-  // clears it when the row decoded clean or its correction was taken.
+  // clears it when the row decoded clean or its correction was taken. A
+  // fatal release clears its warp's flags, because the next warp in the slot
+  // writes its registers before it reads them and must not be checked
+  // against the rows that ended the last one.
   logic [1:0][127:0] dirty;
   logic [1:0]        stage_bad;
 
@@ -67,6 +73,7 @@ module rf_checkpoint (
   // A reset clears every flag through the read port's decoder.
   for (genvar bank = 0; bank < 2; bank++) begin : g_dirty
     logic [7:0]  write_warp_hit;
+    logic [7:0]  abandon_warp_hit;
     logic [15:0] write_reg_hit;
     logic [7:0]  read_warp_hit;
     logic [15:0] read_reg_hit;
@@ -76,6 +83,7 @@ module rf_checkpoint (
       for (int w = 0; w < 8; w++) begin
         write_warp_hit[w] = written[bank] && !reset && written_row[bank][6:4] == 3'(w);
         read_warp_hit[w]  = reset || (stage_decoded[bank] && stage_row[bank][6:4] == 3'(w));
+        abandon_warp_hit[w] = ctl_release_valid && ctl_release_fatal && ctl_release_warp == 3'(w);
       end
       for (int r = 0; r < 16; r++) begin
         write_reg_hit[r] = written_row[bank][3:0] == 4'(r);
@@ -93,7 +101,13 @@ module rf_checkpoint (
       assign read_hit  = read_warp_hit[row / 16] && read_reg_hit[row % 16];
 
       always_ff @(posedge clk) begin
-        dirty[bank][row] <= write_hit || (read_hit ? read_bad : dirty[bank][row]);
+        if (write_hit) begin
+          dirty[bank][row] <= 1'b1;
+        end else if (abandon_warp_hit[row / 16]) begin
+          dirty[bank][row] <= 1'b0;
+        end else if (read_hit) begin
+          dirty[bank][row] <= read_bad;
+        end
       end
     end
   end

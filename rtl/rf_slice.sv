@@ -19,6 +19,7 @@ module rf_slice #(
   output logic         ckpt_done_ok,
   input  logic         ctl_release_valid,
   input  logic [2:0]   ctl_release_warp,
+  input  logic         ctl_release_fatal,
   input  logic         ctl_walk,
   output logic [7:0]   warp_busy,
 
@@ -705,6 +706,9 @@ module rf_slice #(
     .reset               (reset),
     .ctl_ckpt_valid      (ctl_ckpt_valid),
     .ctl_ckpt_warp       (ctl_ckpt_warp),
+    .ctl_release_valid   (ctl_release_valid),
+    .ctl_release_warp    (ctl_release_warp),
+    .ctl_release_fatal   (ctl_release_fatal),
     .dropped             (dropped),
     .writes_in_flight    (writes_in_flight),
     .flag_set            (flag_set),
