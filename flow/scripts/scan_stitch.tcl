@@ -104,11 +104,24 @@ foreach chain $chains {
     utl::error FLW 936 "scan stitch: chain $port ends on two synchronizer first stages"
   }
 
-  # scan input, past an input buffer if there is one
-  set previous [[$block findBTerm "scan_in\[$port\]"] getNet]
-  set loads [lmap iterm [$previous getITerms] {$iterm getInst}]
+  # scan input, past its input buffer
+  # The port had no load when the flow buffered the ports, so it gets its
+  # buffer here, where hold repair can add delay after it.
+  set port_net [[$block findBTerm "scan_in\[$port\]"] getNet]
+  set loads [lmap iterm [$port_net getITerms] {$iterm getInst}]
   if {[llength $loads] == 1 && [is_buffer [lindex $loads 0]]} {
     set previous [[[lindex $loads 0] findITerm Y] getNet]
+  } elseif {[llength $loads] == 0} {
+    set first [lindex $flops 0 2]
+    regexp {_ASAP7_75t_(\w+)$} [[$first getMaster] getName] -> vt
+    set buffer [odb::dbInst_create $block [$db findMaster BUFx2_ASAP7_75t_$vt] "scan_in_buffer_$port"]
+    set previous [odb::dbNet_create $block "scan_in_buffered_$port"]
+    [$buffer findITerm A] connect $port_net
+    [$buffer findITerm Y] connect $previous
+    $buffer setLocation {*}[$first getLocation]
+    $buffer setPlacementStatus PLACED
+  } else {
+    utl::error FLW 937 "scan stitch: scan_in\[$port\] already drives [llength $loads] cells"
   }
 
   foreach flop $flops {
