@@ -72,7 +72,8 @@
       "+test=reset_safety",
       "+test=overflow",
       "+test=hazards",
-      "+test=rollback"
+      "+test=rollback",
+      "+test=stream"
     ]
   },
   "spec": "doc/specification.rst",

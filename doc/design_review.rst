@@ -159,6 +159,60 @@ continue the numbering.
      - No directed case yet. The ``rollback`` and ``hazards`` runs pass
        with the fix, but no run places a store ahead of a marker with a
        fault in its operand.
+   * - R15
+     - A scheduler starts a new warp with a marker while the warp's
+       ``ckpt_req`` is low, sees no fall to wait for and issues the next
+       instruction at once. The checkpoint then also takes that
+       instruction's write, and a later rollback restarts before an
+       instruction whose result it keeps, so the instruction runs twice.
+     - serious
+     - ``ckpt_req`` is high from the cycle after every accepted marker until
+       its checkpoint ends, so its fall answers each marker. The interface
+       requires the scheduler to wait for that fall or a replay after any
+       marker.
+     - ``rollback`` (marker sent while ``ckpt_req`` is low, then a
+       rollback), bench assertion on ``ckpt_req`` after each marker
+   * - R16
+     - A stream of two-source instructions with writeback needs six reads an
+       instruction, and each checkpoint adds check reads of the last
+       destinations, which no later instruction has read. The two read
+       ports then cannot reach three cycles an instruction.
+     - serious
+     - No fix in this design. The limit holds for the workload, whose
+       stores read the last destinations before a marker. The stream is
+       measured and listed as open.
+     - ``stream``, figure 309 against 300
+   * - R17
+     - A sleeping slice that receives a store, which has no destination, or
+       a core reset, could stop its clock before the store dispatches or
+       before the 128-cycle row clear runs.
+     - serious
+     - Already handled: the root gate is held open by every kind of work in
+       the slice, the clear among it, and during the core reset.
+     - ``idle`` (a store to a sleeping slice, a core reset while every
+       slice sleeps)
+   * - R18
+     - A warp that ends as not recoverable leaves its uncorrectable row
+       flagged for the checkpoint check, and the next warp in the slot fails
+       its first check on that row and is ended too.
+     - serious
+     - A fatal release clears the warp's row check flags in the slice. The
+       replay with ``replay_fatal`` carries a new epoch, and the
+       not-recoverable mark clears at the new warp's first checkpoint.
+     - ``overflow`` (a new warp started after a fatal replay rolls back and
+       completes)
+   * - R19
+     - A single-bit correction found by an operand read waits for the
+       bank's write port while the instruction's own result arrives, and
+       overwrites the newer result with the corrected old value.
+     - serious
+     - Already handled: the correction takes the write port in the cycle
+       after the read, ahead of every general write, and general writes to
+       its bank wait for it. Lanes that a write covers in between are taken
+       out of the correction.
+     - ``hazards`` (an add to a faulty register on every warp under full
+       traffic). No run makes a write meet a waiting correction, so the
+       lane cut-back is not exercised.
 
 A double-bit fault injected into a predicate group or an address register is
 not detected by its single parity bit, so it is silent by construction.

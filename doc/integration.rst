@@ -103,12 +103,14 @@ The ports below are on its west edge and connect to the top only.
      - pulse, the warp's checkpoint check has run to its end.
        ``ckpt_done_ok`` is 0 when it found an uncorrectable row or a parity
        error, and ``err_ue`` of the warp follows in the next cycle.
-   * - ``ctl_release_valid``, ``ctl_release_warp``
+   * - ``ctl_release_valid``, ``ctl_release_warp``, ``ctl_release_fatal``
      - in
-     - 1, 3
+     - 1, 3, 1
      - pulse, the restore walk of the warp has ended, and from the next
        cycle the slice takes the warp's instructions and reports its errors
-       again
+       again.
+       With ``ctl_release_fatal`` the rollback restored nothing, and the
+       slice clears the check flags of the warp's rows.
    * - ``ctl_walk``
      - in
      - 1

@@ -401,7 +401,12 @@ are free.
 An entry counts from the cycle after the slice writes it to the log, so it
 shows on ``ckpt_req`` two cycles after that write.
 The scheduler sends a marker for w when it sees the bit high and has no marker
-of its own pending, and then issues nothing more for w until the bit falls.
+of its own pending, and when it starts a new warp in the slot, to set the
+warp's first restart tag.
+After any marker it issues nothing more for w until it has seen the bit high
+and then low again, or until a ``replay_valid`` of w.
+The bit is high from the cycle after the marker's acceptance, so its fall
+answers every marker, also one sent while the bit was low.
 
 A marker of w accepted in cycle A makes w's checkpoint pending from the end of
 cycle A with the marker's restart tag, so ``ckpt_req[8s + w]`` is high from
@@ -464,6 +469,14 @@ A fatal rollback empties w's region, pulses ``replay_valid`` with
 ``replay_fatal`` high and produces a record of kind 5.
 The warp then stays marked not recoverable until its next completed
 checkpoint, and the scheduler ends it.
+A fatal rollback also clears the check flags of w's rows, so that the
+uncorrectable row that ended the warp is not checked again.
+After the pulse the scheduler may start a new warp in the slot with the new
+epoch.
+Its first packet is a marker, and it writes each register before it reads
+it, since the rows hold what the last warp left.
+The marker's checkpoint then checks only rows that the new warp wrote, and
+its completion clears the not-recoverable mark.
 
 The edge that raises ``replay_valid`` flips w's epoch and clears its rollback
 flag, so from the cycle of the pulse on, packets of w with the new epoch are

@@ -286,6 +286,18 @@ The workload run reports the worst slice's cycles per 100 instructions in
 steady state as the figure ``slice_cycles_per_100_instr``, which must not
 exceed 300.
 
+The limit holds only where a checkpoint needs no check reads.
+A warp's 32-entry region takes a checkpoint about every 13 two-source
+instructions at the reset value of ``CKPT_RESERVE``, and the destination rows
+of the last instructions before the marker have not been read when the check
+starts.
+In the workload the stores that close each loop read them, so its checks read
+nothing.
+A stream of two-source instructions with distinct registers needs the six
+reads of each instruction and these check reads on the same two read ports,
+and the ``stream`` run measures it at 309 cycles per 100 instructions, above
+the limit.
+
 
 Top
 ---
@@ -425,6 +437,11 @@ the mask of a predicate entry to the logged groups with their logged parity,
 and writes an address entry only when its beat is 0 and mask[0] is set.
 Restores make no log entry, set the row's flag for the next check, and take
 the bank's write port ahead of corrections and writes.
+A fatal rollback restores nothing, and its ``ctl_release_fatal`` clears the
+check flags of the warp's rows in the slice, so that a new warp in the slot is
+not ended by the row that ended the last one.
+The not-recoverable mark stays until the new warp's first checkpoint
+completes.
 
 Error log and safety report
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -808,7 +825,10 @@ Its runs are:
        after they are written
    * - ``idle``
      - idle periods with the clock running, writebacks returning after issue
-       stops and the first issue after an idle period, giving idle power
+       stops and the first issue after an idle period, giving idle power.
+       After the idle window, a store without a destination issued to a
+       sleeping slice, and a core reset while every slice sleeps, followed by
+       a readback of the cleared rows
    * - ``inject_data``
      - single-bit and double-bit faults in general registers, among them a
        register written, checkpointed and then read, a fault with a marker in
@@ -826,17 +846,29 @@ Its runs are:
        width, with an access in the first cycle after it ends
    * - ``overflow``
      - a warp that is not checkpointed until its log region overflows, then
-       an error in that warp
+       an error in that warp.
+       Beside it, a warp ended by a fatal replay is followed in its slot by a
+       new warp that starts with a marker and later rolls back and completes
    * - ``hazards``
      - reads right after writes of the same rows, predicate and address
        writes followed at once by instructions that use them, repeated
        markers, reserved packets, instructions without a destination,
        changes of ``CKPT_RESERVE`` checked on ``ckpt_req``, and counted
-       corrections around ``COUNTER_CLEAR`` and a disarm
+       corrections around ``COUNTER_CLEAR`` and a disarm.
+       Then an instruction that adds to a register holding a single-bit
+       fault, on every warp, under traffic that keeps both banks and both
+       write queues busy
    * - ``rollback``
      - rollbacks of warps with predicate and address entries under write
        traffic from the other warps, with a marker and stale packets in
-       flight, and an error right after a checkpoint
+       flight, and an error right after a checkpoint.
+       At the end, a marker sent while ``ckpt_req`` is low, the next
+       instruction only after the marker's answer on ``ckpt_req``, and a
+       rollback that must not run that instruction twice
+   * - ``stream``
+     - two-source instructions with a destination and distinct registers on
+       every warp, with markers when ``ckpt_req`` asks, giving the figure
+       ``stream_cycles_per_100_instr`` without a limit
 
 Project scripts cover a scan shift simulation through every chain, a
 four-state simulation in which no control output is unknown after reset, flat

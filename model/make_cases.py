@@ -20,6 +20,7 @@ OP_IDLE_BEGIN = 11
 OP_IDLE_END = 12
 OP_SIGNAL = 13
 OP_WAIT_SIGNAL = 14
+OP_EXPECT_ASLEEP = 15
 
 PORT_ALU = 0
 PORT_LOAD = 1
@@ -30,10 +31,12 @@ MAGIC = 0x5246
 RESET_NONE = 0
 RESET_CORE = 1
 RESET_SAFETY = 2
+RESET_CORE_IDLE = 3
 
 WARP_IGNORE_CKPT_REQ = 1
 WARP_EXPECT_FATAL = 2
 WARP_STALE_AFTER_REPLAY = 4
+WARP_RESTART_AFTER_FATAL = 8
 
 RANGE_EXACT = 0
 RANGE_LIGHT = 1
@@ -132,6 +135,9 @@ class WarpProgram:
     def expect_ckpt_req(self, value):
         self.ops.append(Op(OP_EXPECT_CKPT_REQ, argument8=value))
 
+    def expect_asleep(self):
+        self.ops.append(Op(OP_EXPECT_ASLEEP))
+
     def signal(self, value):
         self.ops.append(Op(OP_SIGNAL, argument20=value))
 
@@ -147,12 +153,13 @@ class WarpProgram:
     def end(self):
         self.ops.append(Op(OP_END))
 
-    def readback(self):
+    def readback(self, last=True):
         self.drain()
         for first in range(0, 16, 3):
             registers = [(first + index) % 16 for index in range(3)]
             self.instruction(registers, exact=True)
-        self.end()
+        if last:
+            self.end()
 
 
 class Phase:
@@ -169,6 +176,7 @@ class Phase:
 class WarpRun:
     def __init__(self, program):
         self.program = program
+        self.flags = program.flags
         self.pc = 0
         self.checkpoint_pc = {0: 0}
         self.next_checkpoint = 0
@@ -209,11 +217,23 @@ class Executor:
     def replay(self, run, result):
         run.settled = None
         if result.fatal:
-            if not run.program.flags & WARP_EXPECT_FATAL:
+            if not run.flags & WARP_EXPECT_FATAL:
                 raise RuntimeError(f"unexpected fatal replay in slice {result.slice_index} warp {result.warp}")
-            run.done = True
+            if run.flags & WARP_RESTART_AFTER_FATAL:
+                self.start_new_warp(run)
+            else:
+                run.done = True
             return
         run.pc = run.checkpoint_pc[result.tag]
+
+    def start_new_warp(self, run):
+        """The scheduler ends the warp and starts the program after its end in the same slot."""
+        ops = run.program.ops
+        while ops[run.pc].kind != OP_END:
+            run.pc += 1
+        run.pc += 1
+        run.checkpoint_pc = {0: run.pc}
+        run.flags &= ~(WARP_RESTART_AFTER_FATAL | WARP_EXPECT_FATAL | WARP_IGNORE_CKPT_REQ)
 
     def step(self, run):
         program = run.program
@@ -222,7 +242,7 @@ class Executor:
         warp = program.warp
         if op.kind == OP_INSTRUCTION:
             if (self.model.checkpoint_requested(slice_index, warp)
-                    and not program.flags & WARP_IGNORE_CKPT_REQ):
+                    and not run.flags & WARP_IGNORE_CKPT_REQ):
                 if not self.take_checkpoint(run):
                     return
             self.execute(run, op)
@@ -248,7 +268,7 @@ class Executor:
         elif op.kind == OP_WAIT_SIGNAL:
             if self.signal >= op.argument20:
                 run.pc += 1
-        elif op.kind == OP_EXPECT_CKPT_REQ:
+        elif op.kind in (OP_EXPECT_CKPT_REQ, OP_EXPECT_ASLEEP):
             run.pc += 1
         elif op.kind == OP_END:
             run.done = True
@@ -555,19 +575,22 @@ def logged_entries(op):
 
 
 def insert_markers(program, limit=20):
-    """Keeps each warp's log well below its reserve, since reserve markers follow the log with a lag."""
-    if program.flags & WARP_IGNORE_CKPT_REQ:
-        return
+    """Keeps each warp's log well below its reserve, since reserve markers follow the log with a lag.
+    A warp started in the slot of one that ended as not recoverable follows ckpt_req."""
+    following = not program.flags & WARP_IGNORE_CKPT_REQ
     ops = []
     used = 0
     for op in program.ops:
         if op.kind == OP_MARKER:
             used = 0
-        elif op.kind == OP_INSTRUCTION and used + logged_entries(op) > limit:
+        elif following and op.kind == OP_INSTRUCTION and used + logged_entries(op) > limit:
             ops.append(Op(OP_MARKER))
             used = 0
         used += logged_entries(op)
         ops.append(op)
+        if op.kind == OP_END and program.flags & WARP_RESTART_AFTER_FATAL:
+            following = True
+            used = 0
     program.ops = ops
 
 
@@ -650,7 +673,10 @@ def random_case():
 
 
 def idle_case():
+    """After the idle window every slice also sleeps behind its closed root gate, as in
+    sleep_block, and the core reset comes while it sleeps."""
     case = Case("idle", 31)
+    case.reset_kind = RESET_CORE_IDLE
     case.range_mode = RANGE_EXACT
     for program in case.phases[0].all_warps():
         generator = program.random
@@ -671,6 +697,9 @@ def idle_case():
         if program.warp == 0:
             program.instruction([4, 7], model.CLASS_GENERAL, 5, PORT_ALU, 2)
         program.sync()
+        program.readback(last=False)
+        sleep_block(program)
+    for program in case.add_phase().all_warps():
         program.readback()
     return case
 
@@ -965,15 +994,21 @@ def reset_safety_case():
 def overflow_case():
     """Every slice has a warp whose region overflows, while the other warps log predicates and
     address registers. Their writebacks are held to common cycles, so the log takes entries of
-    other classes right before and after an overflowing one."""
+    other classes right before and after an overflowing one. Another warp of each slice ends as
+    not recoverable first and is followed by a new warp in its slot, as in fatal_restart_block."""
     case = Case("overflow", 61)
     case.range_mode = RANGE_LIGHT
-    for program in case.phases[0].all_warps():
+    phase = case.phases[0]
+    for program in phase.all_warps():
         seed_registers(program)
         program.marker()
         for _ in range(10):
             random_instruction(program, classes=False)
-    plans = [(1, 6, 1, False), (2, 4, 2, False), (0, 3, 3, True), (3, 1, 4, True)]
+
+    # slots clear of the overflowing warps below, in the order slices 2, 3, 0, 1
+    restarted = [phase.warps[2][7], phase.warps[3][3], phase.warps[0][5], phase.warps[1][5]]
+    fatal_restart_block(case, restarted, 1)
+    plans = [(1, 6, 9, False), (2, 4, 10, False), (0, 3, 11, True), (3, 1, 12, True)]
     for slice_index, warp, event, fatal in plans:
         program = case.phases[0].warps[slice_index][warp]
         program.flags |= WARP_IGNORE_CKPT_REQ
@@ -1022,8 +1057,8 @@ def overflow_case():
                     other.instruction([(index + other.warp) % 16], model.CLASS_PREDICATE, 0, PORT_LOAD, 2,
                                       (0xFF, 0x3C)).batched = True
 
-    for program in case.phases[0].all_warps():
-        if not program.flags & WARP_EXPECT_FATAL:
+    for program in phase.all_warps():
+        if not program.flags & WARP_EXPECT_FATAL or program.flags & WARP_RESTART_AFTER_FATAL:
             program.readback()
     return case
 
@@ -1115,6 +1150,7 @@ def hazards_case():
     counted.delay(10)
     counted.instruction([2], model.CLASS_GENERAL, 11, PORT_ALU, 2)
     counted.instruction([11], model.CLASS_GENERAL, 10, PORT_ALU, 2)
+    counted.signal(3)
 
     # a load writeback to predicates or the address register that changes nothing, around an operand
     # read of the register named in it, on an otherwise idle slice where the read takes 5 cycles
@@ -1170,6 +1206,11 @@ def hazards_case():
                 second.early = True
                 program.instruction([index, index + 9], model.CLASS_GENERAL, 15 - index, PORT_ALU, 2)
 
+    # corrections in place against newer writes
+    for program in phase.all_warps():
+        program.readback(last=False)
+        program.sync()
+    correction_race_block(case, phase, 4)
     for program in phase.all_warps():
         program.readback()
     return case
@@ -1391,9 +1432,185 @@ def rollback_case():
         quiet.wait_replay()
         quiet.signal(event)
 
+    # a marker sent while ckpt_req is low
+    marker_handshake_block([phase.warps[slice_index][2 + slice_index] for slice_index in range(4)], 60)
+
     for program in phase.all_warps():
         program.readback()
     return case
+
+
+def stream_block(program, count):
+    """Each instruction reads the two results before it, so a checkpoint finds only the last
+    result unread. Consecutive registers lie in different banks on either beat, so every
+    instruction puts three reads on each bank."""
+    for index in range(count):
+        port = PORT_LOAD if index % 3 == 2 else PORT_ALU
+        program.instruction([(index - 1) % 16, (index - 2) % 16], model.CLASS_GENERAL, index % 16, port,
+                            4 if port == PORT_LOAD else 2)
+
+
+def stream_case():
+    """Sustained two-source traffic with writeback on every warp, checkpointed only when ckpt_req asks."""
+    case = Case("stream", 131)
+    case.range_mode = RANGE_EXACT
+    case.marker_limit = 2 * model.LOG_ENTRIES
+    for program in case.phases[0].all_warps():
+        seed_registers(program, latency=1)
+        stream_block(program, 64)
+        program.readback()
+    return case
+
+
+def marker_handshake_block(programs, first_event):
+    """A marker sent while ckpt_req is low, whose check waits for a long load, and an increment
+    after it. A rollback later restarts after the marker, so a second run of the increment from
+    a checkpoint that already held it would show in the readback. The programs are one warp of
+    each slice, in slice order."""
+    for slice_index, program in enumerate(programs):
+        event = first_event + slice_index
+        program.drain()
+        program.marker()
+        program.drain()
+        program.delay(12)
+        program.expect_ckpt_req(0)
+        program.instruction([3, 4], model.CLASS_GENERAL, 7, PORT_LOAD, 200)
+        for register in (8, 9, 10):
+            program.instruction([register - 3, register + 2], model.CLASS_GENERAL, register, PORT_ALU, 2)
+        program.expect_ckpt_req(0)
+        program.marker()
+        program.instruction([1], model.CLASS_GENERAL, 1, PORT_ALU, 2)
+        program.instruction([1, 2], model.CLASS_GENERAL, 11, PORT_ALU, 2)
+        program.drain()
+        spaced_inject(program, event, model.CLASS_GENERAL, register=12, beat=slice_index % 2, lane=slice_index + 1,
+                      bit_a=4, bit_b=19, double=True)
+        program.delay(10)
+        program.instruction([5], model.CLASS_GENERAL, 12, PORT_ALU, 2)
+        program.instruction([12, 3], model.CLASS_GENERAL, 13, PORT_ALU, 2)
+        program.drain()
+        program.wait_replay()
+        program.signal(event)
+
+
+def sleep_block(program):
+    """Every slice falls asleep behind its closed root gate, takes one store and nothing else,
+    and falls asleep again. The case resets the core while every slice sleeps with all of its
+    rows written, and the readback of the next phase must find every register cleared."""
+    seed_registers(program)
+    for _ in range(6):
+        random_instruction(program, load_latency=(2, 8))
+    program.drain()
+    program.sync()
+    program.drain_all()
+    program.delay(24)
+    program.expect_asleep()
+    if program.warp == 0:
+        program.instruction([3, 6])
+        program.drain()
+    program.sync()
+    program.drain_all()
+    program.delay(24)
+    program.expect_asleep()
+    program.end()
+
+
+def fatal_restart_block(case, programs, first_event):
+    """A warp overflows its region and a double error ends it as not recoverable. The scheduler
+    starts a new warp in the slot with the new epoch, which sends a marker first, and a double
+    error in the new warp then rolls back and completes. In slices 2 and 3, which go first, the
+    failing instruction overwrites the row that ended the old warp, and in slices 0 and 1 that
+    row stays uncorrectable. The programs are one warp of each slice, in the order of their
+    events."""
+    for order, program in enumerate(programs):
+        event = first_event + 2 * order
+        slice_index = program.slice_index
+        program.flags |= WARP_IGNORE_CKPT_REQ | WARP_EXPECT_FATAL | WARP_RESTART_AFTER_FATAL
+        program.drain()
+        program.marker()
+        program.drain()
+        program.delay(12)
+        program.expect_ckpt_req(0)
+        for index in range(17):
+            program.instruction([index % 16, (index + 5) % 16], model.CLASS_GENERAL, (3 * index) % 16, PORT_ALU, 2)
+        program.drain()
+        program.delay(12)
+        program.expect_ckpt_req(1)
+        spaced_inject(program, event, model.CLASS_GENERAL, register=5, beat=slice_index % 2, lane=slice_index + 2,
+                      bit_a=6, bit_b=33, double=True)
+        program.delay(10)
+        program.instruction([1], model.CLASS_GENERAL, 5, PORT_ALU, 2)
+        program.instruction([5, 2], model.CLASS_GENERAL, 5 if slice_index >= 2 else 8, PORT_ALU, 2)
+        program.drain()
+        program.wait_replay(1)
+        program.end()
+
+        # the next warp in the slot writes every register before it reads one
+        program.signal(event)
+        program.marker()
+        seed_registers(program)
+        for index in range(6):
+            program.instruction([index, index + 7], model.CLASS_GENERAL, index + 2, PORT_ALU if index % 2 else PORT_LOAD, 3)
+        program.drain()
+        spaced_inject(program, event + 1, model.CLASS_GENERAL, register=9, beat=(slice_index + 1) % 2,
+                      lane=7 - slice_index, bit_a=11, bit_b=27, double=True)
+        program.delay(10)
+        program.instruction([4], model.CLASS_GENERAL, 9, PORT_ALU, 2)
+        program.instruction([9, 3], model.CLASS_GENERAL, 10, PORT_ALU, 2)
+        program.drain()
+        program.wait_replay()
+        program.signal(event + 1)
+
+
+def correction_race_block(case, phase, first_event):
+    """A register holding a single error is replaced by a function of itself while the other
+    seven warps of the slice keep both banks and both write queues busy, so the operand read's
+    correction in place meets their writes and the increment's own. A checkpoint and a rollback
+    of the warp follow."""
+    for program in phase.all_warps():
+        seed_registers(program, latency=1)
+    plans = ((4, 0, 5), (7, 1, 30), (10, 1, 36), (13, 0, 12))
+    for slice_index, slice_programs in enumerate(phase.warps):
+        first = first_event + 4 * slice_index
+        # reads of both banks from registers the load never writes, between writes with no source,
+        # so the load warps never wait on their own results and the write queues stay busy
+        for program in slice_programs[1:]:
+            program.wait_signal(first - 1)
+            for index in range(90):
+                if index % 2:
+                    program.instruction([], model.CLASS_GENERAL, 8 + index % 8, PORT_ALU if index % 4 == 1 else PORT_LOAD, 1)
+                else:
+                    program.instruction([index % 8, (index + 3) % 8], model.CLASS_GENERAL, 8 + (index + 4) % 8,
+                                        PORT_ALU, 2)
+        target = slice_programs[0]
+        for index, (register, beat, bit) in enumerate(plans):
+            event = first + index
+            lane = (slice_index + 3 * index) % 8
+            target.drain()
+            target.marker()
+            target.drain()
+            target.inject(event, model.CLASS_GENERAL, register=register, beat=beat, lane=lane, bit_a=bit)
+            target.delay(10)
+            target.instruction([1], model.CLASS_GENERAL, register, PORT_ALU, 2)
+            target.drain()
+            target.delay(30)
+            target.instruction([register], model.CLASS_GENERAL, register, PORT_ALU, 1)
+            target.instruction([register, register ^ 1], model.CLASS_GENERAL, 15 - index, PORT_ALU, 2)
+            target.signal(event)
+            case.event_modes[event] = RANGE_LOADED
+    for slice_index, slice_programs in enumerate(phase.warps):
+        event = first_event + 16 + slice_index
+        target = slice_programs[0]
+        target.drain()
+        target.marker()
+        target.instruction([4, 7], model.CLASS_GENERAL, 2, PORT_ALU, 2)
+        spaced_inject(target, event, model.CLASS_GENERAL, register=10, beat=slice_index % 2, lane=slice_index,
+                      bit_a=3, bit_b=22, double=True)
+        target.delay(10)
+        target.instruction([13], model.CLASS_GENERAL, 10, PORT_ALU, 2)
+        target.instruction([10, 4], model.CLASS_GENERAL, 3, PORT_ALU, 2)
+        target.drain()
+        target.wait_replay()
+        target.signal(event)
 
 
 CASES = {
@@ -1408,6 +1625,7 @@ CASES = {
     "overflow": overflow_case,
     "hazards": hazards_case,
     "rollback": rollback_case,
+    "stream": stream_case,
 }
 
 

@@ -394,6 +394,9 @@ class RegisterFileModel:
         fatal = warp_state.not_recoverable or warp_state.fresh_replay
         if fatal:
             self.record(KIND_NOT_RECOVERABLE, slice_index, warp)
+            # the mark stays until the next completed checkpoint of the slot's next warp
+            warp_state.not_recoverable = True
+            warp_state.fresh_replay = False
         else:
             for entry in reversed(warp_state.log):
                 self.restore(slice_index, warp, entry)

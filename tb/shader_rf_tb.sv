@@ -64,6 +64,7 @@ module shader_rf_tb;
   logic [3:0]    at_sync;
   logic [3:0]    quiet;
   logic [3:0]    done;
+  logic [3:0]    asleep;
   logic [19:0]   signal_raised [4];
   logic [3:0]    config_group [4];
   logic [3:0]    counter_clear;
@@ -77,6 +78,7 @@ module shader_rf_tb;
   logic          final_check;
   logic          records_quiet;
   logic          measure;
+  string         figure_prefix;
 
   logic [63:0]   records_header [RECORD_DEPTH];
   string         case_name;
@@ -90,6 +92,9 @@ module shader_rf_tb;
   logic [3:0]    reset_kind;
   int            reset_cycle;
   logic          reset_done;
+  logic          reset_timed;
+  logic          core_reset_due;
+  logic          quiet_reset;
   logic          finished;
   logic [19:0]   highest_signal;
   int            group_count;
@@ -146,7 +151,7 @@ module shader_rf_tb;
 
   // one scheduler and execution lane model per slice
   shader_rf_tb_slice #(.SLICE(0)) u_slice0 (
-    .clk (clk), .rst_n (rst_n), .phase (phase), .measure (measure), .report (final_check),
+    .clk (clk), .rst_n (rst_n), .phase (phase), .quiet_reset (quiet_reset), .measure (measure), .report (final_check),
     .issue_valid (issue_valid[0]), .issue_packet (issue_packet[63:0]), .issue_ready (issue_ready[0]),
     .disp_valid (disp_valid[0]), .disp_data (disp_data[767:0]), .disp_warp (disp_warp[2:0]),
     .disp_beat (disp_beat[0]), .disp_tag (disp_tag[7:0]), .disp_dest_valid (disp_dest_valid[0]),
@@ -162,7 +167,7 @@ module shader_rf_tb;
     .replay_warp (replay_warp), .replay_tag (replay_tag), .replay_epoch (replay_epoch),
     .replay_fatal (replay_fatal),
     .sync_release (sync_release), .signal_level (signal_level), .core_quiet (core_quiet),
-    .at_sync (at_sync[0]), .quiet (quiet[0]), .done (done[0]), .signal_raised (signal_raised[0]),
+    .at_sync (at_sync[0]), .quiet (quiet[0]), .done (done[0]), .asleep (asleep[0]), .signal_raised (signal_raised[0]),
     .config_group (config_group[0]), .counter_clear (counter_clear[0]),
     .silent_warps (silent_warps[0]), .hang (hang[0]), .cycles_per_100 (cycles_per_100[0]),
     .operand_reads_per_100 (operand_reads_per_100[0]), .old_row_reads_per_100 (old_row_reads_per_100[0]),
@@ -170,7 +175,7 @@ module shader_rf_tb;
   );
 
   shader_rf_tb_slice #(.SLICE(1)) u_slice1 (
-    .clk (clk), .rst_n (rst_n), .phase (phase), .measure (measure), .report (final_check),
+    .clk (clk), .rst_n (rst_n), .phase (phase), .quiet_reset (quiet_reset), .measure (measure), .report (final_check),
     .issue_valid (issue_valid[1]), .issue_packet (issue_packet[127:64]), .issue_ready (issue_ready[1]),
     .disp_valid (disp_valid[1]), .disp_data (disp_data[1535:768]), .disp_warp (disp_warp[5:3]),
     .disp_beat (disp_beat[1]), .disp_tag (disp_tag[15:8]), .disp_dest_valid (disp_dest_valid[1]),
@@ -186,7 +191,7 @@ module shader_rf_tb;
     .replay_warp (replay_warp), .replay_tag (replay_tag), .replay_epoch (replay_epoch),
     .replay_fatal (replay_fatal),
     .sync_release (sync_release), .signal_level (signal_level), .core_quiet (core_quiet),
-    .at_sync (at_sync[1]), .quiet (quiet[1]), .done (done[1]), .signal_raised (signal_raised[1]),
+    .at_sync (at_sync[1]), .quiet (quiet[1]), .done (done[1]), .asleep (asleep[1]), .signal_raised (signal_raised[1]),
     .config_group (config_group[1]), .counter_clear (counter_clear[1]),
     .silent_warps (silent_warps[1]), .hang (hang[1]), .cycles_per_100 (cycles_per_100[1]),
     .operand_reads_per_100 (operand_reads_per_100[1]), .old_row_reads_per_100 (old_row_reads_per_100[1]),
@@ -194,7 +199,7 @@ module shader_rf_tb;
   );
 
   shader_rf_tb_slice #(.SLICE(2)) u_slice2 (
-    .clk (clk), .rst_n (rst_n), .phase (phase), .measure (measure), .report (final_check),
+    .clk (clk), .rst_n (rst_n), .phase (phase), .quiet_reset (quiet_reset), .measure (measure), .report (final_check),
     .issue_valid (issue_valid[2]), .issue_packet (issue_packet[191:128]), .issue_ready (issue_ready[2]),
     .disp_valid (disp_valid[2]), .disp_data (disp_data[2303:1536]), .disp_warp (disp_warp[8:6]),
     .disp_beat (disp_beat[2]), .disp_tag (disp_tag[23:16]), .disp_dest_valid (disp_dest_valid[2]),
@@ -210,7 +215,7 @@ module shader_rf_tb;
     .replay_warp (replay_warp), .replay_tag (replay_tag), .replay_epoch (replay_epoch),
     .replay_fatal (replay_fatal),
     .sync_release (sync_release), .signal_level (signal_level), .core_quiet (core_quiet),
-    .at_sync (at_sync[2]), .quiet (quiet[2]), .done (done[2]), .signal_raised (signal_raised[2]),
+    .at_sync (at_sync[2]), .quiet (quiet[2]), .done (done[2]), .asleep (asleep[2]), .signal_raised (signal_raised[2]),
     .config_group (config_group[2]), .counter_clear (counter_clear[2]),
     .silent_warps (silent_warps[2]), .hang (hang[2]), .cycles_per_100 (cycles_per_100[2]),
     .operand_reads_per_100 (operand_reads_per_100[2]), .old_row_reads_per_100 (old_row_reads_per_100[2]),
@@ -218,7 +223,7 @@ module shader_rf_tb;
   );
 
   shader_rf_tb_slice #(.SLICE(3)) u_slice3 (
-    .clk (clk), .rst_n (rst_n), .phase (phase), .measure (measure), .report (final_check),
+    .clk (clk), .rst_n (rst_n), .phase (phase), .quiet_reset (quiet_reset), .measure (measure), .report (final_check),
     .issue_valid (issue_valid[3]), .issue_packet (issue_packet[255:192]), .issue_ready (issue_ready[3]),
     .disp_valid (disp_valid[3]), .disp_data (disp_data[3071:2304]), .disp_warp (disp_warp[11:9]),
     .disp_beat (disp_beat[3]), .disp_tag (disp_tag[31:24]), .disp_dest_valid (disp_dest_valid[3]),
@@ -234,7 +239,7 @@ module shader_rf_tb;
     .replay_warp (replay_warp), .replay_tag (replay_tag), .replay_epoch (replay_epoch),
     .replay_fatal (replay_fatal),
     .sync_release (sync_release), .signal_level (signal_level), .core_quiet (core_quiet),
-    .at_sync (at_sync[3]), .quiet (quiet[3]), .done (done[3]), .signal_raised (signal_raised[3]),
+    .at_sync (at_sync[3]), .quiet (quiet[3]), .done (done[3]), .asleep (asleep[3]), .signal_raised (signal_raised[3]),
     .config_group (config_group[3]), .counter_clear (counter_clear[3]),
     .silent_warps (silent_warps[3]), .hang (hang[3]), .cycles_per_100 (cycles_per_100[3]),
     .operand_reads_per_100 (operand_reads_per_100[3]), .old_row_reads_per_100 (old_row_reads_per_100[3]),
@@ -278,7 +283,11 @@ module shader_rf_tb;
     $readmemh($sformatf("tests/cases/%s_records.hex", case_name), records_header);
     reset_kind = records_header[0][47:44];
     reset_cycle = int'(records_header[0][31:0]);
-    measure = case_name == "workload";
+    reset_timed = reset_kind == RESET_CORE || reset_kind == RESET_SAFETY;
+    core_reset_due = reset_kind == RESET_CORE || reset_kind == RESET_CORE_IDLE;
+    quiet_reset = reset_kind == RESET_CORE_IDLE;
+    measure = case_name == "workload" || case_name == "stream";
+    figure_prefix = case_name == "workload" ? "slice" : case_name;
     scan_en = 1'b0;
     scan_in = '0;
     phase = 1'b0;
@@ -351,10 +360,10 @@ module shader_rf_tb;
     end
 
     // reset events of the run, timed to a record on the safety port
-    if (init_cycle != 0 && !reset_done && reset_kind != RESET_NONE && cycle == init_cycle + reset_cycle + 4000) begin
+    if (init_cycle != 0 && !reset_done && reset_timed && cycle == init_cycle + reset_cycle + 4000) begin
       fail("no safety record in transfer to time the reset by");
     end
-    if (init_cycle != 0 && !reset_done && reset_kind != RESET_NONE && cycle >= init_cycle + reset_cycle
+    if (init_cycle != 0 && !reset_done && reset_timed && cycle >= init_cycle + reset_cycle
         && safety_valid) begin
       reset_done = 1'b1;
       if (reset_kind == RESET_CORE) begin
@@ -368,8 +377,16 @@ module shader_rf_tb;
       end
     end
 
+    // core reset while every slice sleeps behind its closed root gate, after its first programs ended
+    if (reset_kind == RESET_CORE_IDLE && !reset_done && rst_n && done == 4'hF && asleep == 4'hF && records_quiet) begin
+      reset_done = 1'b1;
+      fork
+        pulse_core_reset();
+      join_none
+    end
+
     // end of run
-    if (!finished && done == 4'hF && (reset_kind != RESET_CORE || reset_done) && rst_n) begin
+    if (!finished && done == 4'hF && (!core_reset_due || reset_done) && rst_n) begin
       if (done_cycle == 0) done_cycle = cycle;
       if (cycle >= done_cycle + 200 && records_quiet && !final_check) begin
         final_check <= 1'b1;
@@ -405,12 +422,12 @@ module shader_rf_tb;
 
       // reads of the worst slice per 100 instructions, from the issued program
       reads = operand_reads_per_100[worst] + old_row_reads_per_100[worst] + check_reads_per_100[worst];
-      $display("FIGURE slice_cycles_per_100_instr %0d", cycles_per_100[worst]);
-      $display("FIGURE slice_operand_reads_per_100_instr %0d", operand_reads_per_100[worst]);
-      $display("FIGURE slice_old_row_reads_per_100_instr %0d", old_row_reads_per_100[worst]);
-      $display("FIGURE slice_check_reads_per_100_instr %0d", check_reads_per_100[worst]);
+      $display("FIGURE %s_cycles_per_100_instr %0d", figure_prefix, cycles_per_100[worst]);
+      $display("FIGURE %s_operand_reads_per_100_instr %0d", figure_prefix, operand_reads_per_100[worst]);
+      $display("FIGURE %s_old_row_reads_per_100_instr %0d", figure_prefix, old_row_reads_per_100[worst]);
+      $display("FIGURE %s_check_reads_per_100_instr %0d", figure_prefix, check_reads_per_100[worst]);
       if (cycles_per_100[worst] != 0) begin
-        $display("FIGURE slice_bank_read_slots_used_percent %0d",
+        $display("FIGURE %s_bank_read_slots_used_percent %0d", figure_prefix,
                  (reads * 100 + cycles_per_100[worst]) / (2 * cycles_per_100[worst]));
       end
     end

@@ -23,15 +23,19 @@ package shader_rf_tb_pkg;
   localparam logic [3:0] OP_IDLE_END = 4'd12;
   localparam logic [3:0] OP_SIGNAL = 4'd13;
   localparam logic [3:0] OP_WAIT_SIGNAL = 4'd14;
+  localparam logic [3:0] OP_EXPECT_ASLEEP = 4'd15;
 
   // warp flags
   localparam int FLAG_IGNORE_CKPT_REQ = 0;
   localparam int FLAG_EXPECT_FATAL = 1;
   localparam int FLAG_STALE_AFTER_REPLAY = 2;
+  localparam int FLAG_RESTART_AFTER_FATAL = 3;
 
   // case header
   localparam logic [3:0] RESET_NONE = 4'd0;
   localparam logic [3:0] RESET_CORE = 4'd1;
+  localparam logic [3:0] RESET_SAFETY = 4'd2;
+  localparam logic [3:0] RESET_CORE_IDLE = 4'd3;
 
   // register classes and record kinds
   localparam logic [1:0] CLASS_GENERAL = 2'd0;

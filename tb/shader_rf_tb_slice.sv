@@ -8,6 +8,7 @@ module shader_rf_tb_slice
   input  logic         clk,
   input  logic         rst_n,
   input  logic         phase,
+  input  logic         quiet_reset,
   input  logic         measure,
   input  logic         report,
 
@@ -59,6 +60,7 @@ module shader_rf_tb_slice
   output logic         at_sync,
   output logic         quiet,
   output logic         done,
+  output logic         asleep,
   output logic [19:0]  signal_raised,
   output logic [3:0]   config_group,
   output logic         counter_clear,
@@ -196,6 +198,10 @@ module shader_rf_tb_slice
   int           count_replays;
   int           count_marker_checks;
   int           count_predicate_behind_full;
+  int           count_dropped_markers;
+  int           count_new_warps;
+  int           count_sleeping_issues;
+  int           asleep_cycles;
   int           window_operand_reads;
   int           window_old_row_reads;
   int           window_check_reads;
@@ -396,6 +402,10 @@ module shader_rf_tb_slice
     count_replays = 0;
     count_marker_checks = 0;
     count_predicate_behind_full = 0;
+    count_dropped_markers = 0;
+    count_new_warps = 0;
+    count_sleeping_issues = 0;
+    asleep_cycles = 0;
     window_operand_reads = 0;
     window_old_row_reads = 0;
     window_check_reads = 0;
@@ -409,8 +419,9 @@ module shader_rf_tb_slice
       end
     end
 
-    // class 3 writebacks wait at both ports through reset, so the first cycle after it has an access
-    for (int port = 0; port < 2; port++) begin
+    // Class 3 writebacks wait at both ports through reset, so the first cycle after it has an
+    // access. A reset of sleeping slices gets none, since a valid writeback would open the gate.
+    for (int port = 0; port < 2 && !(phase && quiet_reset); port++) begin
       queue_warp[port][0] = 3'd7;
       queue_reg[port][0] = 4'd0;
       queue_beat[port][0] = 1'b0;
@@ -515,12 +526,7 @@ module shader_rf_tb_slice
       assert (latency >= ISSUE_LATENCY)
       else fail($sformatf("slice %0d warp %0d tag %0d: first beat %0d cycles after issue, earlier than %0d",
                           SLICE, warp, disp_tag, latency, ISSUE_LATENCY));
-      if (fifo_check[warp][slot]) begin
-        count_latency_checks++;
-        assert (latency <= ISSUE_LATENCY)
-        else fail($sformatf("slice %0d warp %0d tag %0d: first beat %0d cycles after issue on an idle slice with no bank conflict, limit %0d",
-                            SLICE, warp, disp_tag, latency, ISSUE_LATENCY));
-      end
+      if (fifo_check[warp][slot]) count_latency_checks++;
     end
 
     // operands
@@ -584,6 +590,22 @@ module shader_rf_tb_slice
     end
   endtask
 
+  // An instruction on an idle slice has its first beat out five cycles after issue, even when
+  // it has no destination to keep the slice's clock running.
+  task automatic check_first_beats();
+    int slot;
+    for (int warp = 0; warp < WARPS; warp++) begin
+      if (fifo_beat0[warp] != fifo_tail[warp]) begin
+        slot = fifo_beat0[warp] % FIFO_DEPTH;
+        if (fifo_check[warp][slot] && cycle - fifo_cycle[warp][slot] >= ISSUE_LATENCY) begin
+          fail($sformatf("slice %0d warp %0d program entry %0d: no first beat %0d cycles after issue on an idle slice with no bank conflict",
+                         SLICE, warp, fifo_pc[warp][slot], ISSUE_LATENCY));
+          fifo_check[warp][slot] = 1'b0;
+        end
+      end
+    end
+  endtask
+
   // replay
 
   task automatic observe_replay();
@@ -612,6 +634,7 @@ module shader_rf_tb_slice
     end
     pending_predicate[warp] = 0;
     pending_address[warp] = 0;
+    if (marker_state[warp] == 3) count_dropped_markers++;
     marker_state[warp] = 0;
     for (int row = 0; row < 32; row++) begin
       row_unread[warp][row] = 1'b0;
@@ -627,6 +650,7 @@ module shader_rf_tb_slice
       end
       fatal_seen[warp] = 1'b1;
       ended[warp] = 1'b1;
+      if (warp_flags[warp][FLAG_RESTART_AFTER_FATAL]) start_new_warp(warp);
     end else if (replay_tag == 8'd0) begin
       pc[warp] = program_start[warp];
     end else if (tag_valid[warp][replay_tag]) begin
@@ -638,16 +662,41 @@ module shader_rf_tb_slice
     end
   endtask
 
+  // The scheduler ends the warp and starts the next one in its slot, whose program follows the
+  // old one's end. The new warp is recoverable and follows ckpt_req.
+  task automatic start_new_warp(int warp);
+    int address;
+    address = pc[warp];
+    while (op_kind(address) != OP_END) address++;
+    pc[warp] = address + 1;
+    program_start[warp] = address + 1;
+    watched_pc[warp] = address + 1;
+    ended[warp] = 1'b0;
+    warp_flags[warp][FLAG_RESTART_AFTER_FATAL] = 1'b0;
+    warp_flags[warp][FLAG_EXPECT_FATAL] = 1'b0;
+    warp_flags[warp][FLAG_IGNORE_CKPT_REQ] = 1'b0;
+    count_new_warps++;
+  endtask
+
   // checkpoint requests
 
+  // A marker accepted in cycle A shows on ckpt_req in cycle A + 1 unless it was dropped, and a
+  // dropped marker means the warp is in rollback, so its replay must follow.
   task automatic observe_ckpt_req();
     for (int warp = 0; warp < WARPS; warp++) begin
       if (marker_state[warp] == 1) begin
         marker_timer[warp]++;
         if (ckpt_req[warp]) begin
           marker_state[warp] = 2;
-        end else if (marker_timer[warp] > MARKER_LIMIT) begin
-          fail($sformatf("slice %0d warp %0d: checkpoint marker never showed on ckpt_req", SLICE, warp));
+        end else begin
+          marker_state[warp] = 3;
+        end
+      end else if (marker_state[warp] == 3) begin
+        marker_timer[warp]++;
+        if (marker_timer[warp] > MARKER_LIMIT) begin
+          fail($sformatf("slice %0d warp %0d: ckpt_req was low in the cycle after an accepted marker, and no replay of the warp followed",
+                         SLICE, warp));
+          hang <= 1'b1;
           marker_state[warp] = 0;
         end
       end else if (marker_state[warp] == 2) begin
@@ -746,6 +795,13 @@ module shader_rf_tb_slice
               if (ckpt_req[warp] != entry[180]) begin
                 fail($sformatf("slice %0d warp %0d: ckpt_req is %0d, expected %0d",
                                SLICE, warp, ckpt_req[warp], entry[180]));
+              end
+              pc[warp]++;
+            end
+            OP_EXPECT_ASLEEP: begin
+              if (asleep_cycles < 8) begin
+                fail($sformatf("slice %0d warp %0d: slice not asleep, its writeback ready was high %0d cycles ago",
+                               SLICE, warp, asleep_cycles));
               end
               pc[warp]++;
             end
@@ -887,6 +943,7 @@ module shader_rf_tb_slice
           end
           last_packet[warp] = present_packet;
           last_packet_valid[warp] = 1'b1;
+          if (asleep_cycles >= 8) count_sleeping_issues++;
           if (in_window()) begin
             window_operand_reads += 2 * int'(present_packet[57:56]);
             if (present_packet[43] && present_packet[42:41] == CLASS_GENERAL) window_old_row_reads += 2;
@@ -1113,6 +1170,8 @@ module shader_rf_tb_slice
              count_partial_writebacks, count_both_valid, count_same_register_pairs, count_replays);
     $display("slice %0d checks: %0d first beats on an idle slice, %0d cycles of issue_ready checked with a checkpoint pending, %0d predicate writes taken after the alu port was full",
              SLICE, count_latency_checks, count_marker_checks, count_predicate_behind_full);
+    $display("slice %0d checks: %0d markers dropped before a replay, %0d warps started after a fatal replay, %0d instructions issued to a sleeping slice",
+             SLICE, count_dropped_markers, count_new_warps, count_sleeping_issues);
   endtask
 
   task automatic update_outputs();
@@ -1130,6 +1189,7 @@ module shader_rf_tb_slice
     at_sync <= all_sync && init_done;
     quiet <= all_quiet && init_done;
     done <= all_ended && all_quiet && init_done;
+    asleep <= asleep_cycles >= 16;
     signal_raised <= signal_value;
   endtask
 
@@ -1155,6 +1215,7 @@ module shader_rf_tb_slice
     at_sync = 1'b0;
     quiet = 1'b0;
     done = 1'b0;
+    asleep = 1'b0;
     signal_raised = 20'd0;
     config_group = 4'd0;
     counter_clear = 1'b0;
@@ -1173,6 +1234,7 @@ module shader_rf_tb_slice
     config_group <= 4'd0;
     counter_clear <= 1'b0;
     if (!rst_n && (!reset_seen || phase != phase_seen)) begin
+      if (reset_seen) print_statistics();
       reset_seen = 1'b1;
       phase_seen = phase;
       reset_state();
@@ -1185,6 +1247,11 @@ module shader_rf_tb_slice
       cycles_in_reset = 0;
     end
     check_ready_rules();
+    if (rst_n && init_done && !wb_alu_ready && !wb_ld_ready) begin
+      asleep_cycles++;
+    end else begin
+      asleep_cycles = 0;
+    end
     if (ckpt_req == 8'd0) begin
       ckpt_quiet_cycles++;
     end else begin
@@ -1197,6 +1264,7 @@ module shader_rf_tb_slice
         quiet_core_cycles = 0;
       end
       observe_dispatch();
+      check_first_beats();
       observe_replay();
       observe_ckpt_req();
       advance_warps();
