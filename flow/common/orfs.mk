@@ -84,4 +84,5 @@ views-rf_slice: final-rf_slice
 
 # routed top and its GDS
 final-shader_rf: cell-list
+	test -f $(RF_SLICE_ABSTRACT) || { echo "the routed slice's views are missing, run make views-rf_slice"; exit 1; }
 	$(RF_TOP_ORFS) finish

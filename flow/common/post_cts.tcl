@@ -4,6 +4,8 @@
 set ::clock_tree_built 1
 source $::env(RF_SDC_FILE)
 
-repair_timing_helper
+# Hold repair after the first tree needed about 9,700 buffers, more than the
+# default cap of a fifth of the instances.
+repair_timing_helper -max_buffer_percent 35
 detailed_placement
 check_placement -verbose

@@ -73,7 +73,11 @@ dict for {clock count} $chain_counts {
 # chains by location
 # Each domain is cut into bands of equal count from the bottom up. A chain
 # runs east along the lower half of its band and back west along the upper
-# half, so it starts and ends near its scan ports on the west edge.
+# half, so it starts and ends near its scan ports on the west edge. Along
+# that path the flops of one clock net, that is of one clock gate, stay
+# together, ordered by where the group lies on the path. Neighbours in a
+# chain then mostly share a branch of the tree, and the shift paths need
+# few hold buffers.
 set chains {}
 dict for {clock flops} $domains {
   set count [dict get $chain_counts $clock]
@@ -82,9 +86,37 @@ dict for {clock flops} $domains {
   for {set chain 0} {$chain < $count} {incr chain} {
     set band [lrange $flops [expr {$chain * $total / $count}] [expr {($chain + 1) * $total / $count - 1}]]
     set half [expr {[llength $band] / 2}]
-    set outward [lsort -integer -index 0 [lrange $band 0 [expr {$half - 1}]]]
-    set inward [lsort -integer -decreasing -index 0 [lrange $band $half end]]
-    lappend chains [list [expr {[dict get $first_port $clock] + $chain}] $clock [concat $outward $inward]]
+    set turn [expr {2 * [lindex [lsort -integer -decreasing -index 0 $band] 0 0]}]
+
+    # position along the path
+    set placed {}
+    set index 0
+    foreach flop $band {
+      lassign $flop x y inst
+      set position [expr {$index < $half ? $x : $turn - $x}]
+      lappend placed [list $position [[[$inst findITerm CLK] getNet] getName] $flop]
+      incr index
+    }
+
+    # groups by clock net, at their mean position
+    set sums [dict create]
+    set counts [dict create]
+    foreach entry $placed {
+      lassign $entry position net
+      dict incr sums $net $position
+      dict incr counts $net
+    }
+    set keyed {}
+    foreach entry $placed {
+      lassign $entry position net flop
+      set group [expr {double([dict get $sums $net]) / [dict get $counts $net]}]
+      lappend keyed [list $group $net $position $flop]
+    }
+    # lsort is stable, so each sort keeps the order of the one before
+    set ordered [lsort -real -index 2 $keyed]
+    set ordered [lsort -index 1 $ordered]
+    set ordered [lsort -real -index 0 $ordered]
+    lappend chains [list [expr {[dict get $first_port $clock] + $chain}] $clock [lmap entry $ordered {lindex $entry 3}]]
   }
 }
 
