@@ -862,6 +862,9 @@ Its runs are:
      - rollbacks of warps with predicate and address entries under write
        traffic from the other warps, with a marker and stale packets in
        flight, and an error right after a checkpoint.
+       Then corrections that wait while another warp's restores take the
+       bank's write port, and instructions dropped in a collector and in the
+       issue register.
        At the end, a marker sent while ``ckpt_req`` is low, the next
        instruction only after the marker's answer on ``ckpt_req``, and a
        rollback that must not run that instruction twice

@@ -1435,9 +1435,63 @@ def rollback_case():
     # a marker sent while ckpt_req is low
     marker_handshake_block([phase.warps[slice_index][2 + slice_index] for slice_index in range(4)], 60)
 
+    # corrections waiting for another warp's restores
+    for program in phase.all_warps():
+        program.drain()
+        program.sync()
+    restore_wait_block(case, phase, 64)
+
     for program in phase.all_warps():
         program.readback()
     return case
+
+
+def restore_wait_block(case, phase, first_event):
+    """Warp 5 of each slice reads three rows with a single error each, all in bank 0 on beat 0,
+    while warp 1 restores a region that alternates between the banks, so a correction finds the
+    bank's write port taken by a restore. The rows of one warp cannot meet, because a walk starts
+    only when its warp has no read left. Warp 1's error is found while its next two instructions
+    wait in a collector and in the slice's issue register, so both are dropped there."""
+    for slice_index, slice_programs in enumerate(phase.warps):
+        base = first_event + 5 * slice_index
+        walker = slice_programs[1]
+        reader = slice_programs[5]
+        for offset, register in enumerate((2, 4, 6)):
+            spaced_inject(reader, base + offset, model.CLASS_GENERAL, register=register, beat=0,
+                          lane=(slice_index + 3 * offset) % 8, bit_a=5 + 9 * offset)
+            reader.delay(10)
+            reader.instruction([1], model.CLASS_GENERAL, register, PORT_ALU, 2)
+            reader.drain()
+            reader.signal(base + offset)
+
+        # region of seven rows, then the error
+        walker.drain()
+        walker.marker()
+        for index in range(7):
+            walker.instruction([], model.CLASS_GENERAL, 8 + index, PORT_ALU if index % 2 else PORT_LOAD, 1)
+        walker.drain()
+        spaced_inject(walker, base + 3, model.CLASS_GENERAL, register=3, beat=0, lane=7 - slice_index,
+                      bit_a=6, bit_b=29, double=True)
+        walker.delay(10)
+        walker.instruction([1], model.CLASS_GENERAL, 3, PORT_ALU, 2)
+        walker.drain()
+        walker.instruction([3], model.CLASS_GENERAL, 14, PORT_ALU, 2)
+        walker.signal(base + 3)
+        walker.instruction([5, 7, 9], None)
+        walker.instruction([4], model.CLASS_GENERAL, 15, PORT_ALU, 2)
+        walker.drain()
+        walker.wait_replay()
+        walker.signal(base + 4)
+
+        # reads at a different point of the walk in each slice
+        reader.wait_signal(base + 3)
+        reader.delay(16 + 4 * slice_index)
+        reader.instruction([2, 4, 6], None)
+        reader.drain()
+        reader.wait_signal(base + 4)
+        # A correction that finds the register still waiting is not written back, so a later read
+        # may correct the same row again.
+        case.event_modes[base + 3] = RANGE_LOADED
 
 
 def stream_block(program, count):
