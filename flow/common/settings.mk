@@ -59,3 +59,6 @@ export POST_CTS_TCL ?= $(RF_COMMON_DIR)/post_cts.tcl
 
 # repair
 export HOLD_SLACK_MARGIN ?= 10
+
+# global routing
+export FASTROUTE_TCL = $(RF_COMMON_DIR)/fastroute.tcl

@@ -17,6 +17,7 @@ SLICE_RESULTS  ?= $(project_dir)/build/rf_slice/results/asap7/rf_slice/$(SLICE_V
 export SLICE_LEF      ?= $(SLICE_RESULTS)/rf_slice.lef
 export SLICE_LIB      ?= $(SLICE_RESULTS)/rf_slice_slow.lib
 export SLICE_FAST_LIB ?= $(if $(filter command line,$(origin SLICE_LIB)),$(SLICE_LIB),$(SLICE_RESULTS)/rf_slice_fast.lib)
+export SLICE_GDS      ?= $(SLICE_RESULTS)/6_final.gds
 
 # synthesis
 # rf_slice comes from its Liberty cell. Its RTL and its bank wrapper stay out, because
@@ -31,6 +32,7 @@ export ADDITIONAL_LEFS      = $(SLICE_LEF) $(LOG_LEF)
 export ADDITIONAL_LIBS      = $(SLICE_LIB) $(LOG_LIB)
 export ADDITIONAL_SLOW_LIBS = $(SLICE_LIB) $(LOG_LIB)
 export ADDITIONAL_FAST_LIBS = $(SLICE_FAST_LIB) $(LOG_LIB)
+export ADDITIONAL_GDS       = $(SLICE_GDS)
 export GDS_ALLOW_EMPTY      = fake.*
 
 # floorplan
