@@ -61,4 +61,6 @@ export POST_CTS_TCL ?= $(RF_COMMON_DIR)/post_cts.tcl
 export HOLD_SLACK_MARGIN ?= 10
 
 # global routing
-export FASTROUTE_TCL = $(RF_COMMON_DIR)/fastroute.tcl
+# The adjustments are set just before global routing, so that the placer
+# does not inflate cells for them.
+export PRE_GLOBAL_ROUTE_TCL = $(RF_COMMON_DIR)/global_route.tcl

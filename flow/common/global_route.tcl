@@ -1,7 +1,3 @@
-# routing layers
-set_routing_layers -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
-set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
-
 # layer adjustments
 # M2 and M3 keep the platform's quarter for pin access. Above them the
 # macros' own straps already take their share, and with the platform's
