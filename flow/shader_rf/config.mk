@@ -64,6 +64,10 @@ export GPL_ROUTABILITY_DRIVEN = 0
 # stage here.
 export SKIP_REPORT_METRICS = 1
 
+# clock tree
+export RF_COMMON_POST_CTS_TCL = $(project_dir)/flow/common/post_cts.tcl
+export POST_CTS_TCL           = $(scripts_dir)/top_post_cts.tcl
+
 # routing
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
