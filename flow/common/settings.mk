@@ -47,10 +47,8 @@ export CLOCK_GATE_MIN_REGISTERS = 4
 export RF_FLOW_TIMING = 1
 
 # clock tree
-# Levels are balanced across the clock gates from synthesis, under the
-# root gate of each level.
 export PRE_CTS_TCL ?= $(RF_COMMON_DIR)/clock_tree.tcl
-export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -balance_levels -buf_list BUFx12_ASAP7_75t_L
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list BUFx12_ASAP7_75t_L
 # Port budgets count from the built tree, so the SDC is read again before
 # timing repair. RF_SDC_FILE survives the flow's clean-up of SDC_FILE.
 export RF_SDC_FILE = $(SDC_FILE)

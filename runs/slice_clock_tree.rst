@@ -1,0 +1,74 @@
+Slice clock tree
+================
+
+The slice's first trees were built on its placed database at the slow
+corner with placement parasitics, four times, before the tree of the routed
+run was accepted.
+Latencies below are clock arrivals at the register clock pins measured with
+``report_clock_latency`` or per pin, in picoseconds.
+
+Stock tree
+----------
+
+The first tree used the flow's defaults (``BUFx24``, the platform's clock
+wire estimate of 51 ohm/um).
+It put the root gate at 78 ps and the registers between 254 ps and 656 ps.
+The root gate's enable then missed by 483 ps, because ``ctl_wake`` is timed
+from the mean register clock and the enable's OR of the slice's state took
+eight levels of logic::
+
+    u_root_gate.u_icg/ENA (ICGx1_ASAP7_75t_L) 1245.87 1728.58 -482.71 (VIOLATED)
+    _71362_/ENA (ICGx1_ASAP7_75t_L)      1493.45 1715.95 -222.50 (VIOLATED)
+
+Hold repair after it ran 1,910 iterations, added 3,899 buffers and still
+had -111 ns of hold TNS when it was stopped.
+
+Fixes
+-----
+
+* RTL (a936c8c): the slice's own work reaches the root gate through a
+  register on the free branch, and only the control inputs that a gated
+  register takes at the next edge stay on the direct path. The gate-enable
+  inputs get a budget of 600 ps from the mean register clock.
+* The tree is built for M5 clock wires (``set_wire_rc -clock -layer M5``)
+  with ``BUFx12`` buffers. On the same placement, registers moved to
+  450-600 ps.
+* Scan chains keep the registers of one clock gate together (4faf22f). On
+  the placement before that change, 2,306 hold misses were on shift paths
+  between neighbours on different gate branches (TNS -28 ns), beside 1,430
+  on functional paths and 604 at macro pins.
+* Hold repair may add buffers up to 35% of the instances, since the run
+  before the scan change stopped at the default cap (RSZ-0060) with 9,710
+  buffers and -0.59 ns left.
+
+Result
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Tree
+     - Root gate enable slack
+     - Hold endpoints after the tree
+     - Hold buffers
+     - Hold left
+   * - stock settings, RTL before a936c8c
+     - -483 ps
+     - not counted
+     - 3,899 (stopped)
+     - -111 ns TNS
+   * - M5 estimate, gate register, chains by location
+     - -3.8 ps during repair
+     - not counted
+     - 9,710 (cap reached)
+     - -0.59 ns TNS
+   * - M5 estimate, gate register, chains by clock gate
+     - met after repair
+     - 3,796
+     - 1,028
+     - -37.4 ps WNS, -0.26 ns TNS (``issue_ready`` SI)
+
+The ``-balance_levels`` flag that the settings pass is reported obsolete by
+this OpenROAD (CTS-0132) and does nothing.
+The spread of register clocks inside the slice (about 150 ps at the slow
+corner) stays above the 50 ps budget, and the skew check is open.
