@@ -5,10 +5,10 @@ SIGNOFF ?= signoff
 SIGNOFF_JOBS ?= 4
 LEVELS = rf_slice shader_rf
 
-.PHONY: ci bench mutants place place-rf_slice place-shader_rf early check-floorplan signoff signoff-checks handoff
+.PHONY: ci bench mutants coverage place place-rf_slice place-shader_rf early check-floorplan signoff signoff-checks handoff
 
 # continuous integration
-ci: bench mutants place-rf_slice synth-shader_rf early check-floorplan
+ci: bench mutants coverage place-rf_slice synth-shader_rf early check-floorplan
 
 # function at both levels
 bench:
@@ -18,6 +18,10 @@ bench:
 mutants:
 	$(SIGNOFF) run signoff/shader_rf.toml --only mutants --out build/signoff/shader_rf.mutants -j $(SIGNOFF_JOBS)
 	$(SIGNOFF) run signoff/rf_slice.toml --only mutants --out build/signoff/rf_slice.mutants -j $(SIGNOFF_JOBS)
+
+coverage:
+	$(SIGNOFF) run signoff/shader_rf.toml --only coverage --out build/signoff/shader_rf.coverage -j $(SIGNOFF_JOBS)
+	$(SIGNOFF) run signoff/rf_slice.toml --only coverage --out build/signoff/rf_slice.coverage -j $(SIGNOFF_JOBS)
 
 # placement
 place: place-rf_slice place-shader_rf

@@ -47,7 +47,10 @@ proc rise_arrival {inst_name pin_name} {
   get_property [get_pins "$inst_name/$pin_name"] arrival_max_rise
 }
 
-set_propagated_clock [all_clocks]
+# Arrivals come from the flow's constraints with the tree built, which also
+# clock the always-enabled gates' branches (see the functional SDC).
+set ::clock_tree_built 1
+source $::env(RF_SDC_FILE)
 estimate_parasitics -placement
 
 # slices' mean register clock
