@@ -1,4 +1,4 @@
-include = "signoff/shader_rf.limits.toml"
+include = ["signoff/shader_rf.limits.toml", "signoff/shader_rf.bumps.toml"]
 design = "design.json"
 patience = 4
 
@@ -35,3 +35,19 @@ name = "rf_slice"
 lef = "build/rf_slice/results/asap7/rf_slice/base/rf_slice.lef"
 gds = "build/rf_slice/results/asap7/rf_slice/base/6_final.gds"
 lib = { slow = "build/rf_slice/results/asap7/rf_slice/base/rf_slice_slow.lib", fast = "build/rf_slice/results/asap7/rf_slice/base/rf_slice_fast.lib" }
+
+# coverage exclusions, each unreachable through the ports
+[[coverage.exclude]]
+module = "rf_rollback"
+text = ["default: begin"]
+reason = "the state register only takes its three coded states, from reset or from the other arms"
+
+[[coverage.exclude]]
+module = "rf_log_control"
+text = ["if (read_issued && !tag_ok) begin"]
+reason = "a log entry's tag parity is written with the entry, and no port can change a log macro bit; the branch guards against a fault in the log macro"
+
+[[coverage.exclude]]
+module = "rf_log_control"
+text = ["used[w] <= write_hit[w] ? 6'd1 : 6'd0;"]
+reason = "a warp has no write in flight when its checkpoint commits or its walk ends, since the scheduler issues nothing after a marker until ckpt_req falls and a walk waits for the warp to drain"
