@@ -1171,6 +1171,19 @@ def hazards_case():
     for program in phase.all_warps():
         program.sync()
 
+    # first reads from the issue register, where the bank 1 read of beat 0 is for the second source
+    for program in phase.all_warps():
+        program.drain()
+        program.sync()
+    for slice_programs in phase.warps:
+        first = slice_programs[6]
+        for register in (2, 6, 10, 14):
+            first.drain()
+            first.delay(16)
+            first.instruction([register, register ^ 3], model.CLASS_GENERAL, 12, PORT_ALU, 2)
+    for program in phase.all_warps():
+        program.sync()
+
     # a source whose row is still being written, with the other sources in the same bank
     for program in phase.all_warps():
         generator = program.random
@@ -1440,6 +1453,25 @@ def rollback_case():
         program.drain()
         program.sync()
     restore_wait_block(case, phase, 64)
+
+    # a double error written after the marker and never read, so that only the next check finds it
+    for program in phase.all_warps():
+        program.drain()
+        program.sync()
+    for slice_index, slice_programs in enumerate(phase.warps):
+        event = 84 + slice_index
+        unread = slice_programs[5]
+        unread.drain()
+        unread.marker()
+        unread.drain()
+        spaced_inject(unread, event, model.CLASS_GENERAL, register=7, beat=0, lane=slice_index + 1,
+                      bit_a=8, bit_b=27, double=True)
+        unread.delay(10)
+        unread.instruction([2, 4], model.CLASS_GENERAL, 7, PORT_ALU, 2)
+        unread.drain()
+        unread.marker()
+        unread.wait_replay()
+        unread.signal(event)
 
     for program in phase.all_warps():
         program.readback()
