@@ -558,6 +558,15 @@ The slice's timing views are written from the routed slice, one corner per
 session and without ``set_driving_cell``, because a driving cell on the clock
 port would be counted into every arc.
 
+The top's tree is built by the flow's tree builder with the slices' insertion
+delay taken from the views.
+The builder balances the top's gates, not the registers behind them, against
+that delay, so a script then bypasses delay buffers above the top's gates
+until each gate's registers sit at the slices' mean register clock.
+That mean is each slice's clock pin arrival plus the middle of the view's
+shortest and longest clock tree paths.
+Buffers above a slice's clock pin are kept.
+
 Resets
 ~~~~~~
 

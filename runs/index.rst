@@ -108,6 +108,51 @@ until a run reaches the stage that measures them.
      -
      - 20,574 (own logic)
      - 2,689
+   * - first tree, stock settings
+     - ``rf_slice``
+     - clock tree (stopped in hold repair)
+     - be1ca61
+     - -483 (root gate enable)
+     -
+     - -111,000 TNS when stopped
+     -
+     -
+     - 43,886
+     -
+   * - first pass, global route
+     - ``rf_slice``
+     - global route (detailed route not finished)
+     - 85b835a
+     -
+     -
+     - 10 margin met in the flow
+     - 0
+     -
+     - 55,502 and 3,336 taps
+     -
+   * - first pass, global route, own balance script
+     - ``shader_rf``
+     - global route (detailed route out of memory)
+     - 85b835a
+     -
+     -
+     -
+     - 0
+     -
+     - 22,183 and 13,811 taps
+     -
+   * - first pass, flat timing on both global routes
+     - both
+     - global route, estimated parasitics
+     - 85b835a
+     - -474
+     - -25,504
+     - -156 (slow), -103 (fast)
+     -
+     -
+     - 244,191 standard cells
+     -
 
 The records beside this table are Trial synthesis, Slice placement, Top
-placement and Workload throughput.
+placement, Workload throughput, Slice clock tree, Top clock tree and First
+full pass.

@@ -11,90 +11,116 @@ checkpoint log (12 log macros) and the shared control.
 
 ![placed rf_slice](runs/rf_slice_place.png) ![placed shader_rf](runs/shader_rf_place.png)
 
-The design is **not signed off**. It has reached global placement of both
-levels; routing, the clock trees and the full `signoff run` are the next
-work. RTL freeze has not been declared.
+The design is **not signed off**. Both levels have their clock trees and a
+global route without overflow. Detailed routing, GDS, the slice's routed
+views and the full `signoff run` at both levels are still open (see
+`signoff/pending`). The pictures show the placements of the first pass
+(placement runs of commit be1ca61 and earlier).
+
+**RTL freeze** is declared at commit 85b835a. Later RTL changes need a
+reason from a report, a review or a failing test. The outlines that the
+52% starting utilization and the floorplan give are 105.408 x 184.140 um for
+the slice (core 102.816 x 181.980 um) and 195.804 x 800.010 um for the top.
 
 ## Targets and measured results
 
-Figures come from the runs named in `runs/` (see Runs in `runs/index.rst`)
-and the commits given. Slack is at the slow corner with ideal clocks and
-placement parasitics.
+Figures come from the runs recorded in `runs/` and the commits given. The
+timing, skew and power figures of the first pass rest on the global-routed
+netlists of both levels with estimated parasitics (commit a1424a1 for the
+flow, 85b835a for the RTL), so they are estimates, and the macros have a
+typical view only.
 
 | Target | Limit | Measured | Run, commit |
 | --- | --- | --- | --- |
-| Slice sustained rate | at most 300 cycles per 100 instructions | 297 | bench workload, be1ca61 |
-| Issue to first operand beat | at most 5 cycles | 5 (bench assertion in every run) | bench, be1ca61 |
-| Core clock, slice | 1.25 ns | WNS +72 ps, TNS 0 (functional mode) | slice placement, 3da3945 |
-| Core clock, top | 1.25 ns | WNS +22 ps, TNS 0, on early views of the placed slice | top placement, be1ca61 |
-| Slice size | about 26,000 cells | 41,466 synthesized, 45,657 placed | trial synthesis, 3da3945 |
-| Top size | about 15,000 cells | 19,278 synthesized, 20,574 placed (own logic) | top placement, be1ca61 |
+| Slice sustained rate, workload | at most 300 cycles per 100 instructions | 297 | bench workload, 4d5d430 |
+| Slice sustained rate, two-source stream | at most 300 | 309 (open) | bench stream, 4d5d430 |
+| Issue to first operand beat | at most 5 cycles | 5 (bench assertion in every run) | bench, 4d5d430 |
+| Flat setup, slow corner | slack 0 | -474 ps, TNS -25.5 ns (open) | `scripts/flat_timing.py`, global route |
+| Flat hold, slow / fast | slack 0 | -156 ps / -103 ps (open) | `scripts/flat_timing.py`, global route |
+| Core skew across the hierarchy | 100 ps | 231.6 ps slow, 176.6 ps fast (open) | `scripts/flat_timing.py`, global route |
+| Skew inside a slice | 50 ps | 152 ps slow, 100 ps fast (open) | `scripts/flat_timing.py`, global route |
+| Idle standard-cell power | at most 15% of full load | 2.8% (2.32 of 82.5 mW, typical corner) | `scripts/idle_power.py`, global route |
+| Static IR drop | 2.5% (0.5% slice, 2.0% top) | not measured (no routed database) | |
+| Slice size | about 26,000 cells | 44,158 synthesized; 55,502 cells and 3,336 taps after global route | slice flow, 85b835a |
+| Top size | about 15,000 cells | 19,384 synthesized; 22,183 cells and 13,811 taps after global route | top flow, 85b835a |
 | Macros | 52 | 40 `fakeregfile_128x64`, 12 `fakeram_256x128` | RTL |
-| Slice starting utilization | 52% | 51.82% (core 101.1 x 182.0 um) | slice placement, 3da3945 |
-| SLVT share | at most 35% | slice 18.4%, top 10.4% (synthesized) | trial synthesis, 95342f7 |
-| Removed cells | 0 | 0 in both synthesized netlists | trial synthesis, 95342f7 |
-| Mutants caught | 85% of 30, 70% of 20 | top draw 28 of 30 and 19 of 20 (3da3945), slice draw 27 of 30 and 17 of 20 (7fbdfc6) | `signoff --only mutants` |
+| Slice starting utilization | 52% | 51.85% (core 102.8 x 182.0 um) | slice floorplan, 85b835a |
+| Top channels | at most 12 um | 8.82 um | top floorplan, 85b835a |
+| SLVT share | at most 35% | slice 11.7%, top 6.2% | `scripts/vt_mix.py`, global route |
+| Removed cells | 0 | 0 at both levels | `scripts/vt_mix.py`, global route |
+| Scan chains | 8 a slice, 4 + 1 at the top | all 37 top ports flush: 4 chains of 978 and 1 of 39 at the top, 8 of 1,092 to 1,093 in each slice | `scripts/scan_flush.py`, global route |
+| Reset, four-state | no control output unknown | none unknown | `scripts/reset_check.py`, 85b835a |
+| Coverage | 90% of lines and branches | top 100% and 99.8% (three points excluded with reasons), slice 99.5% and 99.2% | `signoff --only coverage`, 667d8d8 and 933eead |
+| Mutants caught | 26 of 30, 14 of 20 | top 30 of 30 and 19 of 20, slice 27 of 30 (3 by hang) and 19 of 20 (1 by hang), after equivalent ones are replaced | `signoff --only mutants`, 4d5d430 |
 | Protocol models | no error | no error, 5.6 M and 4.2 M states | `make model`, 4597cc1 |
-| Top channels | at most 12 um | 8.82 um (die 194.1 x 800.0 um) | top placement, be1ca61 |
-| Core skew | 100 ps | not measured (no clock tree yet) | |
-| Idle standard-cell power | at most 15% of full load | not measured | |
-| Static IR drop | 2.5% (0.5% slice, 2.0% top) | not measured | |
 
 ## Closed and open
 
-Closed: the specification (`doc/`), the full-size RTL of both levels, the
-self-checking testbench with its Python reference model (eleven runs, all
-passing on the RTL at both levels under `signoff run --only
-lock,design,bench`), coverage (`signoff --only coverage` passed), the two
-Murphi models, the cell list and Vt-mix scripts, the constraints of both
-modes at both levels, synthesis of both levels, and the slice's floorplan
-and placement.
+Closed: the specification (`doc/`), the full-size RTL of both levels (frozen
+at 85b835a), the self-checking testbench with its Python reference model
+(twelve runs, all passing under `signoff run --only lock,design,bench`),
+coverage and mutants at both levels, the two Murphi models, the cell list,
+the constraints of both modes at both levels, synthesis, floorplan, scan,
+placement, clock tree and global route of both levels, and the project's own
+checks (scan flush, four-state reset, flat timing and skew, idle power, Vt
+mix, floorplan).
 
 Open, each with its row in `signoff/pending`:
 
-- Sizes are above the plan (slice 41,466 against 26,000 cells, top 19,270
-  against 15,000) with `NUM_COLLECTORS` at its minimum of 2. About 11% of the
-  slice is inverters after flops, since the approved flops have only an
-  inverting output, and the slice's outputs are driven by a flop through one
-  inverter.
-- The slice's root clock gate enable collects every control input that
-  must wake the slice, and will lose the slice's insertion delay once the
-  clock tree is built.
+- Detailed routing, GDS, the slice's routed views and every sign-off check
+  that needs a routed database, at both levels. The top's detailed route ran
+  out of memory beside the slice's (27 GB and 21 GB on a 47 GB machine).
+- Timing across the hierarchy misses setup by 474 ps and hold by 156 ps on
+  the global-routed estimates. The slices' own register clocks spread over
+  152 ps, the slices' clock pins lie 80 ps apart, and the top's registers
+  spread over 138 ps, so the 100 ps skew budget is missed.
+- The two-source stream needs 309 cycles per 100 instructions, since its
+  checkpoint checks compete for the two read ports (design review R16). The
+  workload, whose stores read the last destinations before each marker,
+  meets the limit.
+- Sizes are above the plan with `NUM_COLLECTORS` at its minimum of 2, and the
+  slice's outputs are driven by a flop through one inverter, since the
+  approved flops have only an inverting output.
 - A double-bit fault in a predicate group or an address register is not
   detected by its parity bit (silent by construction).
 - Finding R14 (a checkpoint passing an undispatched store) is fixed in the
-  RTL but has no directed test yet.
-- The throughput limit is met for the compiled filter kernel of the
-  workload run (5.63 reads per instruction), not for a pure stream of
-  two-source instructions with writeback, which needs 6.0 reads per
-  instruction and measures over 300 at the 95% bank use the slice reaches.
-- Clock trees, routing, GDS, the hand-off views and every sign-off check
-  that needs them.
+  RTL but has no directed test.
+- No run makes a newer write meet a waiting correction, so the correction's
+  lane cut-back for general writes is not exercised (R19). Four slice
+  mutants survive: three change only write and log timing or a corrected-read
+  count, which no bench check follows cycle by cycle, and one merges an ALU
+  and a load address write of one warp in one cycle, which no run reaches.
+  One top mutant survives that changes a predicate group only in the first
+  cycle of a reset.
 
 ## Tools
 
 The project needs these installed tools: `signoff` (the sign-off command;
 only SIGNOFF PASS is signed off), OpenROAD-flow-scripts with the ASAP7
-platform (`FLOW_HOME`), OpenROAD, Yosys with `read_slang`, Verilator, Python
-3.11 and GNU make. `make model` needs Debian's `rumur`, which it installs
-when missing.
+platform (`FLOW_HOME`), OpenROAD and OpenSTA, Yosys with `read_slang`,
+Verilator, Icarus Verilog, KLayout's Python module (`$PYTHON_EXE`) for the
+layout pictures, Python 3.11 and GNU make. `make model` needs Debian's
+`rumur`, which it installs when missing.
 
 ## Use
 
 | Command | What it does |
 | --- | --- |
-| `make ci` | the test command: bench and mutants at both levels, the slice through global placement, the top's synthesis, `signoff --early` at both levels, the floorplan and scan check |
-| `make bench` | `signoff run --only lock,design,bench` at both levels |
-| `make mutants` | `signoff run --only mutants` at both levels |
+| `make ci` | the test command: bench, mutants and coverage at both levels, the slice through global placement, the top's synthesis, `signoff --early` at both levels, the floorplan and scan check |
+| `make signoff` | both levels from a clean checkout to GDS, then `signoff run` at both levels and the project's checks |
+| `make handoff` | GDS, LEF, Liberty, netlists, SPEF and SDC of both levels in `build/handoff/` |
+| `make bench`, `make mutants`, `make coverage` | those sign-off groups at both levels |
 | `make cell-list` | the yield-approved cell list from the installed Liberty files |
 | `make synth-rf_slice`, `make synth-shader_rf` | synthesis with slow-corner timing and the Vt mix |
 | `make place-rf_slice`, `make place-shader_rf` | the flow through placement |
+| `make final-rf_slice`, `make views-rf_slice`, `make final-shader_rf` | the slice to GDS, its views one corner a session, the top to GDS |
 | `make early` | `signoff run --early` on the placed slice and the top's netlist |
 | `make check-floorplan` | the slice's floorplan and scan targets |
 | `make model` | the Murphi models (outside CI) |
 
 Build results go to `build/`, which should be a link to a folder outside the
-checkout.
+checkout. The flow runs with eight threads; the top's detailed route needs
+about 27 GB of memory.
 
 ## Repository
 
@@ -104,13 +130,10 @@ checkout.
 | `tb/`, `model/`, `tests/cases/` | testbench, reference model and case generator, generated cases |
 | `murphi/` | protocol models |
 | `constraints/` | SDC by level and mode |
-| `flow/` | ORFS settings and hooks by level |
-| `scripts/` | cell list, Vt mix and floorplan checks |
-| `signoff/`, `design.json`, `designs/` | sign-off configuration |
+| `flow/` | ORFS settings and hooks by level, clock tree and clock balance scripts |
+| `scripts/` | cell list, Vt mix, floorplan checks, scan flush, reset check, flat timing, idle power |
+| `signoff/`, `design.json`, `designs/` | sign-off configuration; `signoff/shader_rf.bumps.toml` is written by `flow/scripts/top_bump_map.py` |
 | `doc/` | specification, interface, integration notes, design review |
 | `runs/` | run table and records |
 
-Figures in this file are from commit be1ca61 unless a row names another.
-The placement figures come from RTL commit 3da3945 (slice) and be1ca61 (top).
-The RTL changes after 3da3945 (the R14 fix and the ready registers'
-reset) have not been placed yet.
+Figures in this file are from the commits named in the table.
