@@ -734,7 +734,8 @@ uncertainty.
      - one cycle
    * - Top north register to a slice's root gate enable (``ctl_wake``)
      - none
-     - one cycle less the slice's insertion delay, about 850 ps
+     - one cycle less the slice's insertion delay below the gate (about
+       450 ps in the first placed tree) and the gate's setup, about 700 ps
 
 The other core-domain inputs have the writeback port's 560 ps and the other
 outputs the dispatch port's 500 ps.
