@@ -50,7 +50,7 @@ typical view only.
 | Removed cells | 0 | 0 at both levels | `scripts/vt_mix.py`, global route |
 | Scan chains | 8 a slice, 4 + 1 at the top | all 37 top ports flush: 4 chains of 978 and 1 of 39 at the top, 8 of 1,092 to 1,093 in each slice | `scripts/scan_flush.py`, global route |
 | Reset, four-state | no control output unknown | none unknown | `scripts/reset_check.py`, 85b835a |
-| Coverage | 90% of lines and branches | top 100% and 99.8% (three points excluded with reasons), slice 99.5% and 99.2% | `signoff --only coverage`, 667d8d8 and 933eead |
+| Coverage | 90% of lines and branches | top 100% and 99.8% (three points excluded with reasons), slice 100% and 100% | `signoff --only coverage`, 4d5d430 |
 | Mutants caught | 26 of 30, 14 of 20 | top 30 of 30 and 19 of 20, slice 27 of 30 (3 by hang) and 19 of 20 (1 by hang), after equivalent ones are replaced | `signoff --only mutants`, 4d5d430 |
 | Protocol models | no error | no error, 5.6 M and 4.2 M states | `make model`, 4597cc1 |
 
