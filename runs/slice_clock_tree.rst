@@ -72,3 +72,12 @@ The ``-balance_levels`` flag that the settings pass is reported obsolete by
 this OpenROAD (CTS-0132) and does nothing.
 The spread of register clocks inside the slice (about 150 ps at the slow
 corner) stays above the 50 ps budget, and the skew check is open.
+
+The balance script that the top uses was then applied to this tree on a
+copy of the database, against the slice's own mean register clock of 467 ps.
+It bypassed 10 of the 106 delay buffers that the tree builder had added and
+brought the latest registers from about 575 ps to 513 ps, while the earliest
+stayed at 421 ps, so branches of different depth remain the larger part of
+the spread.
+The flow now runs it in every level's step after the tree; the routed run
+of this pass was built before that change.

@@ -39,7 +39,7 @@ slices, with 6,937 endpoints failing after repair.
 Balance script
 --------------
 
-``flow/scripts/top_clock_balance.tcl`` runs after the tree and before
+``flow/common/clock_balance.tcl`` (then ``flow/scripts/top_clock_balance.tcl``) runs after the tree and before
 repair.
 It measures the mean register clock behind each of the top's gates against
 the slices' and bypasses delay buffers that feed only late gates, nearest the

@@ -1,9 +1,12 @@
-# The tree builder balances the top's clock gates against the slices'
-# insertion delay with chains of delay buffers. It brings the gates, not the
-# registers behind them, to that delay, and a gate that it clones can come
-# out far later than the rest. Each gate's branch is therefore brought back
-# to the slices' mean register clock by taking delay buffers out of the part
-# of the chain that feeds that gate alone.
+# The tree builder balances clock gates against each other and, at the top,
+# against the slices' insertion delay with chains of delay buffers. It brings
+# the gates, not the registers behind them, to the common delay, and a gate
+# that it clones can come out far later than the rest. Each gate's branch is
+# therefore brought back towards the target register clock by taking delay
+# buffers out of the chains above late gates. At the top the target is the
+# mean register clock of the slices and the gates are the top's own
+# (RF_BALANCE_GATES); in a slice the target is its own mean and every clock
+# gate counts.
 set block [ord::get_db_block]
 
 proc driver_of {net} {
@@ -15,8 +18,13 @@ proc driver_of {net} {
   return NULL
 }
 
-proc is_top_gate {inst} {
-  string match *u_gate_*.u_icg [$inst getName]
+set ::balance_gates "*"
+if {[info exists ::env(RF_BALANCE_GATES)]} {
+  set ::balance_gates $::env(RF_BALANCE_GATES)
+}
+
+proc is_gate {inst} {
+  expr {[string match ICG* [[$inst getMaster] getName]] && [string match $::balance_gates [$inst getName]]}
 }
 
 # top gate that clocks a register, through buffers and inner gates
@@ -28,7 +36,7 @@ proc gate_of {iterm} {
       return ""
     }
     set inst [$driver getInst]
-    if {[is_top_gate $inst]} {
+    if {[is_gate $inst]} {
       return $inst
     }
     set input [$inst findITerm CLK]
@@ -53,34 +61,48 @@ set ::clock_tree_built 1
 source $::env(RF_SDC_FILE)
 estimate_parasitics -placement
 
-# slices' mean register clock
-# The view gives the slice's shortest and longest clock tree paths, and the
-# mean register lies near their middle.
-set view [open $::env(SLICE_LIB)]
-set text [read $view]
-close $view
-set paths [regexp -all -inline {timing_type : (?:min|max)_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\("([0-9.eE+-]+)"\)} $text]
-if {[llength $paths] != 4} {
-  utl::error FLW 941 "clock balance: the slice view has no min and max clock tree path"
-}
-set insertion [expr {([lindex $paths 1] + [lindex $paths 3]) / 2.0}]
-set slice_sum 0.0
-set slice_count 0
+# target register clock
+# A slice view gives the slice's shortest and longest clock tree paths, and
+# the slice's mean register lies near their middle.
+set slices {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] eq "rf_slice"} {
-    set slice_sum [expr {$slice_sum + [rise_arrival [$inst getName] clk] + $insertion}]
-    incr slice_count
+    lappend slices $inst
   }
 }
-set target [expr {$slice_sum / $slice_count}]
-utl::info FLW 942 [format "clock balance: slice registers at %.1f ps (insertion %.1f ps)" $target $insertion]
+set target_sum 0.0
+set target_count 0
+if {[llength $slices] > 0} {
+  set view [open $::env(SLICE_LIB)]
+  set text [read $view]
+  close $view
+  set paths [regexp -all -inline {timing_type : (?:min|max)_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\("([0-9.eE+-]+)"\)} $text]
+  if {[llength $paths] != 4} {
+    utl::error FLW 941 "clock balance: the slice view has no min and max clock tree path"
+  }
+  set insertion [expr {([lindex $paths 1] + [lindex $paths 3]) / 2.0}]
+  foreach inst $slices {
+    set target_sum [expr {$target_sum + [rise_arrival [$inst getName] clk] + $insertion}]
+    incr target_count
+  }
+} else {
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isSequential] && ![string match ICG* [$master getName]] && [$inst findITerm CLK] ne "NULL"} {
+      set target_sum [expr {$target_sum + [rise_arrival [$inst getName] CLK]}]
+      incr target_count
+    }
+  }
+}
+set target [expr {$target_sum / $target_count}]
+utl::info FLW 942 [format "clock balance: target register clock %.1f ps" $target]
 
-# mean register clock behind each top gate
+# mean register clock behind each gate
 set sums [dict create]
 set counts [dict create]
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
-  if {![$master isSequential] && ![$master isBlock]} {
+  if {(![$master isSequential] && ![$master isBlock]) || [string match ICG* [$master getName]]} {
     continue
   }
   set clock [$inst findITerm CLK]
@@ -190,7 +212,7 @@ dict for {name sum} $sums {
   set count 0
   foreach inst [$block getInsts] {
     set clock [$inst findITerm CLK]
-    if {$clock eq "NULL" || ![[$inst getMaster] isSequential]} {
+    if {$clock eq "NULL" || ![[$inst getMaster] isSequential] || [string match ICG* [[$inst getMaster] getName]]} {
       continue
     }
     if {[gate_of $clock] ne "" && [[gate_of $clock] getName] eq $name} {

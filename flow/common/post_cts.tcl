@@ -1,3 +1,6 @@
+# gate branches to the target register clock
+source [file join [file dirname [info script]] clock_balance.tcl]
+
 # port budgets from the built tree
 # The SDC is read again now that the tree is built, so that each port delay
 # counts from a register at the mean clock arrival, then timing is repaired.

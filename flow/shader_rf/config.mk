@@ -65,8 +65,8 @@ export GPL_ROUTABILITY_DRIVEN = 0
 export SKIP_REPORT_METRICS = 1
 
 # clock tree
-export RF_COMMON_POST_CTS_TCL = $(project_dir)/flow/common/post_cts.tcl
-export POST_CTS_TCL           = $(scripts_dir)/top_post_cts.tcl
+# Only the top's own gates are balanced against the slices.
+export RF_BALANCE_GATES = *u_gate_*.u_icg
 
 # routing
 export MIN_ROUTING_LAYER = M2
