@@ -566,8 +566,9 @@ until each gate's registers sit at the slices' mean register clock.
 That mean is each slice's clock pin arrival plus the middle of the view's
 shortest and longest clock tree paths.
 Buffers above a slice's clock pin are kept.
-The slice's tree gets the same treatment against the slice's own mean
-register clock, with every clock gate counted.
+The slice's tree is kept as built for now; the same treatment of its gate
+branches takes 60 ps off its latest registers, and its cost in hold buffers
+is still to be judged.
 
 Resets
 ~~~~~~

@@ -79,5 +79,10 @@ It bypassed 10 of the 106 delay buffers that the tree builder had added and
 brought the latest registers from about 575 ps to 513 ps, while the earliest
 stayed at 421 ps, so branches of different depth remain the larger part of
 the spread.
-The flow now runs it in every level's step after the tree; the routed run
-of this pass was built before that change.
+A flow run with it in the slice's step after the tree found 3,804 hold
+endpoints, as many as without it, and its hold repair was still running
+after 6,142 buffers with -27 ps left when it was stopped.
+That is not comparable with the run without it, whose repair gave up after
+1,028 buffers with -37 ps left (RSZ-0064).
+Until a complete run judges it, the slice keeps its tree as built, and only
+the top runs the script.

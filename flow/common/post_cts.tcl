@@ -1,5 +1,10 @@
 # gate branches to the target register clock
-source [file join [file dirname [info script]] clock_balance.tcl]
+# Only where RF_BALANCE_GATES names the gates, which the top does. In the
+# slice it takes 60 ps off the latest registers, and its effect on hold
+# repair has not been judged yet.
+if {[info exists ::env(RF_BALANCE_GATES)]} {
+  source [file join [file dirname [info script]] clock_balance.tcl]
+}
 
 # port budgets from the built tree
 # The SDC is read again now that the tree is built, so that each port delay

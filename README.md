@@ -28,8 +28,7 @@ Figures come from the runs recorded in `runs/` and the commits given. The
 timing, skew and power figures of the first pass rest on the global-routed
 netlists of both levels with estimated parasitics (commit a1424a1 for the
 flow, 85b835a for the RTL), so they are estimates, and the macros have a
-typical view only. The later flow commits add the clock balance to the
-slice's step after the tree and have not been run through yet.
+typical view only.
 
 | Target | Limit | Measured | Run, commit |
 | --- | --- | --- | --- |
