@@ -73,13 +73,18 @@ final-rf_slice: cell-list
 	$(RF_SLICE_ORFS) finish
 
 # hand-off views of the slice, one corner a session
-views-rf_slice: final-rf_slice
+# RF_VIEW_STAGE=4_cts writes early views of the built tree beside the database,
+# in 4_cts_views, with wires estimated from placement.
+RF_VIEW_STAGE ?= 6_final
+views-rf_slice: $(if $(filter 6_final,$(RF_VIEW_STAGE)),final-rf_slice)
 	for corner in slow fast; do \
+	  RF_VIEW_STAGE=$(RF_VIEW_STAGE) \
+	  PLATFORM_DIR=$$($(RF_SLICE_ORFS) print-PLATFORM_DIR | sed -n 's/^PLATFORM_DIR: //p') \
 	  RF_VIEW_CORNER=$$corner \
 	  RF_VIEW_RESULTS=$(RF_SLICE_RESULTS) \
 	  RF_VIEW_SDC=$(RF_ROOT)/constraints/rf_slice.func.sdc \
 	  RF_VIEW_LIBS="$$($(RF_SLICE_ORFS) print-$$(echo $$corner | tr a-z A-Z)_LIB_FILES | sed -n 's/^[A-Z]*_LIB_FILES: //p')" \
-	  openroad -no_splash -exit -threads 8 $(RF_ROOT)/flow/rf_slice/views.tcl > $(RF_SLICE_REPORTS)/views_$$corner.rpt || exit 1; \
+	  openroad -no_splash -exit -threads 8 $(RF_ROOT)/flow/rf_slice/views.tcl > $(RF_SLICE_REPORTS)/views_$(RF_VIEW_STAGE)_$$corner.rpt || exit 1; \
 	done
 
 # routed top and its GDS

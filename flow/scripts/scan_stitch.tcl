@@ -1,74 +1,8 @@
 set block [ord::get_db_block]
 set db [ord::get_db]
 
-proc driver_of {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return $iterm
-    }
-  }
-  return NULL
-}
-
-proc is_buffer {inst} {
-  string match BUF* [[$inst getMaster] getName]
-}
-
-# clock domain of a register: the port that its clock reaches through
-# clock gates, buffers and inverters
-proc clock_port {iterm} {
-  set net [$iterm getNet]
-  for {set depth 0} {$depth < 64} {incr depth} {
-    foreach bterm [$net getBTerms] {
-      return [$bterm getName]
-    }
-    set driver [driver_of $net]
-    if {$driver eq "NULL"} {
-      return ""
-    }
-    set inst [$driver getInst]
-    set input [$inst findITerm CLK]
-    if {$input eq "NULL"} {
-      set input [$inst findITerm A]
-    }
-    if {$input eq "NULL" || [$input getNet] eq "NULL"} {
-      return ""
-    }
-    set net [$input getNet]
-  }
-  return ""
-}
-
-# chains wanted, as clock:count in port order
-set chain_counts [dict create]
-set first_port [dict create]
-set port 0
-foreach spec $::env(SCAN_CHAINS) {
-  lassign [split $spec :] clock count
-  dict set chain_counts $clock $count
-  dict set first_port $clock $port
-  incr port $count
-}
-
-# scan flops by clock domain
-set domains [dict create]
-foreach inst [$block getInsts] {
-  if {![string match SDFH* [[$inst getMaster] getName]]} {
-    continue
-  }
-  set clock [clock_port [$inst findITerm CLK]]
-  if {![dict exists $chain_counts $clock]} {
-    utl::error FLW 931 "scan stitch: [$inst getName] is clocked from '$clock', which has no chains"
-  }
-  lassign [$inst getLocation] x y
-  dict lappend domains $clock [list $x $y $inst]
-}
-
-dict for {clock count} $chain_counts {
-  if {![dict exists $domains $clock] || [llength [dict get $domains $clock]] < 2 * $count} {
-    utl::error FLW 934 "scan stitch: too few scan flops on $clock for $count chains"
-  }
-}
+source [file join [file dirname [info script]] scan_domains.tcl]
+set specs [scan_chain_specs]
 
 # chains by location
 # Each domain is cut into bands of equal count from the bottom up. A chain
@@ -79,45 +13,40 @@ dict for {clock count} $chain_counts {
 # chain then mostly share a branch of the tree, and the shift paths need
 # few hold buffers.
 set chains {}
-dict for {clock flops} $domains {
-  set count [dict get $chain_counts $clock]
-  set flops [lsort -integer -index 1 $flops]
-  set total [llength $flops]
-  for {set chain 0} {$chain < $count} {incr chain} {
-    set band [lrange $flops [expr {$chain * $total / $count}] [expr {($chain + 1) * $total / $count - 1}]]
-    set half [expr {[llength $band] / 2}]
-    set turn [expr {2 * [lindex [lsort -integer -decreasing -index 0 $band] 0 0]}]
+foreach band [scan_bands $specs [scan_flops_by_domain $specs]] {
+  lassign $band port clock band
+  set half [expr {[llength $band] / 2}]
+  set turn [expr {2 * [lindex [lsort -integer -decreasing -index 0 $band] 0 0]}]
 
-    # position along the path
-    set placed {}
-    set index 0
-    foreach flop $band {
-      lassign $flop x y inst
-      set position [expr {$index < $half ? $x : $turn - $x}]
-      lappend placed [list $position [[[$inst findITerm CLK] getNet] getName] $flop]
-      incr index
-    }
-
-    # groups by clock net, at their mean position
-    set sums [dict create]
-    set counts [dict create]
-    foreach entry $placed {
-      lassign $entry position net
-      dict incr sums $net $position
-      dict incr counts $net
-    }
-    set keyed {}
-    foreach entry $placed {
-      lassign $entry position net flop
-      set group [expr {double([dict get $sums $net]) / [dict get $counts $net]}]
-      lappend keyed [list $group $net $position $flop]
-    }
-    # lsort is stable, so each sort keeps the order of the one before
-    set ordered [lsort -real -index 2 $keyed]
-    set ordered [lsort -index 1 $ordered]
-    set ordered [lsort -real -index 0 $ordered]
-    lappend chains [list [expr {[dict get $first_port $clock] + $chain}] $clock [lmap entry $ordered {lindex $entry 3}]]
+  # position along the path
+  set placed {}
+  set index 0
+  foreach flop $band {
+    lassign $flop x y inst
+    set position [expr {$index < $half ? $x : $turn - $x}]
+    lappend placed [list $position [[[$inst findITerm CLK] getNet] getName] $flop]
+    incr index
   }
+
+  # groups by clock net, at their mean position
+  set sums [dict create]
+  set counts [dict create]
+  foreach entry $placed {
+    lassign $entry position net
+    dict incr sums $net $position
+    dict incr counts $net
+  }
+  set keyed {}
+  foreach entry $placed {
+    lassign $entry position net flop
+    set group [expr {double([dict get $sums $net]) / [dict get $counts $net]}]
+    lappend keyed [list $group $net $position $flop]
+  }
+  # lsort is stable, so each sort keeps the order of the one before
+  set ordered [lsort -real -index 2 $keyed]
+  set ordered [lsort -index 1 $ordered]
+  set ordered [lsort -real -index 0 $ordered]
+  lappend chains [list $port $clock [lmap entry $ordered {lindex $entry 3}]]
 }
 
 # A chain that ends on a synchronizer's first stage would carry that stage to
