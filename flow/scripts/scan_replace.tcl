@@ -84,3 +84,13 @@ if {[llength $unscannable] > 0} {
   utl::error FLW 902 "scan replace: no scan twin for [llength $unscannable] flops, first [lrange $unscannable 0 9]"
 }
 utl::info FLW 903 "scan replace: $replaced flops now SDFHx1, $kept excluded, $gates clock gates joined to scan_en"
+
+# constraints on rebuilt flops
+# An exception that named a rebuilt flop's pins loses that end, and left with
+# only its start clock it would cover every path of that clock. Such exceptions
+# are removed and the constraints are read again.
+foreach clock [all_clocks] {
+  unset_path_exceptions -from $clock
+  unset_path_exceptions -hold -from $clock
+}
+source $::env(RF_SDC_FILE)
