@@ -156,9 +156,12 @@ continue the numbering.
      - The checkpoint check waits until every earlier instruction of the
        warp has dispatched, and ``warp_busy`` includes undispatched
        instructions.
-     - No directed case yet. The ``rollback`` and ``hazards`` runs pass
-       with the fix, but no run places a store ahead of a marker with a
-       fault in its operand.
+     - ``rollback`` (two stores, each with three sources in one bank,
+       right before a marker, then the same after a write with a double
+       error that the second store reads, so the replay restarts before
+       the stores), bench assertions that no beat of an earlier
+       instruction leaves without poison after ``ckpt_req`` falls and that
+       each store leaves once without poison
    * - R15
      - A scheduler starts a new warp with a marker while the warp's
        ``ckpt_req`` is low, sees no fall to wait for and issues the next
@@ -211,8 +214,15 @@ continue the numbering.
        its bank wait for it. Lanes that a write covers in between are taken
        out of the correction.
      - ``hazards`` (an add to a faulty register on every warp under full
-       traffic). No run makes a write meet a waiting correction, so the
-       lane cut-back is not exercised.
+       traffic). No run can reach the lane cut-back. A correction waits
+       only while a restore holds its bank's write port, which holds
+       general writes too, and a read waits while a write of its row is in
+       a port register or a queue, so no general write of the row reaches
+       the bank between the read and the correction. No run exercises the
+       order of the write port either. The bench returns both beats of an
+       instruction on one port in turn, which gives a bank at most four
+       general writes in a row, and a write of a corrected row reaches the
+       bank at least six cycles after the read.
 
 A double-bit fault injected into a predicate group or an address register is
 not detected by its single parity bit, so it is silent by construction.

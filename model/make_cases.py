@@ -65,6 +65,7 @@ class Op:
         self.explicit = fields.get("explicit", False)
         self.batched = fields.get("batched", False)
         self.early = fields.get("early", False)
+        self.kept = fields.get("kept", False)
         self.event = fields.get("event", 0)
         self.digests = None
         self.exact_values = None
@@ -90,11 +91,11 @@ class WarpProgram:
         return self.tag
 
     def instruction(self, sources, dest_class=None, dest_reg=0, port=PORT_ALU, latency=2,
-                    masks=(0xFF, 0xFF), exact=False):
+                    masks=(0xFF, 0xFF), exact=False, kept=False):
         op = Op(OP_INSTRUCTION, nsrc=len(sources), sources=list(sources),
                 dest_valid=0 if dest_class is None else 1,
                 dest_class=0 if dest_class is None else dest_class, dest_reg=dest_reg,
-                tag=self.next_tag(), port=port, latency=latency, masks=masks, exact=exact)
+                tag=self.next_tag(), port=port, latency=latency, masks=masks, exact=exact, kept=kept)
         self.ops.append(op)
         return op
 
@@ -447,7 +448,7 @@ def hex_width(value, bits):
 def program_word(op, warp):
     control = ((op.port << 31) | ((op.latency & 0x1FF) << 22) | (op.masks[0] << 14)
                | (op.masks[1] << 6) | (int(op.exact) << 5) | (int(op.batched) << 4)
-               | (int(op.early) << 3))
+               | (int(op.early) << 3) | (int(op.kept) << 2))
     digests = [digest or 0 for digest in op.digests or [0, 0]]
     packet = op.packet
     if op.kind == OP_INSTRUCTION:
@@ -1473,6 +1474,14 @@ def rollback_case():
         unread.wait_replay()
         unread.signal(event)
 
+    # stores ahead of a marker
+    for program in phase.all_warps():
+        program.drain()
+        program.sync()
+    store_marker_block(phase, 88)
+    for program in phase.all_warps():
+        program.sync()
+
     for program in phase.all_warps():
         program.readback()
     return case
@@ -1524,6 +1533,30 @@ def restore_wait_block(case, phase, first_event):
         # A correction that finds the register still waiting is not written back, so a later read
         # may correct the same row again.
         case.event_modes[base + 3] = RANGE_LOADED
+
+
+def store_marker_block(phase, first_event):
+    """Warp 6 of each slice sends a marker right after two stores, each with three sources in one
+    bank, so the stores still wait for their reads when a check that did not wait for them would
+    already pass. The same follows a write with a double error that the second store reads, so
+    the rollback restarts at the marker before that write and runs both stores again."""
+    for slice_index, slice_programs in enumerate(phase.warps):
+        event = first_event + slice_index
+        program = slice_programs[6]
+        program.drain()
+        program.marker()
+        program.instruction([10, 12, 14], kept=True)
+        program.instruction([2, 4, 6], kept=True)
+        program.marker()
+        spaced_inject(program, event, model.CLASS_GENERAL, register=8, beat=1, lane=slice_index + 2,
+                      bit_a=5, bit_b=20, double=True)
+        program.delay(10)
+        program.instruction([], model.CLASS_GENERAL, 8, PORT_ALU, 2)
+        program.instruction([10, 12, 14], kept=True)
+        program.instruction([8, 2, 4], kept=True)
+        program.marker()
+        program.wait_replay()
+        program.signal(event)
 
 
 def stream_block(program, count):

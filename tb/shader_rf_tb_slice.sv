@@ -93,6 +93,7 @@ module shader_rf_tb_slice
   logic [191:0] program_memory [PROGRAM_DEPTH];
   logic [255:0] operand_memory [OPERAND_DEPTH];
   logic         once_done [PROGRAM_DEPTH];
+  logic [1:0]   left_clean [PROGRAM_DEPTH];
 
   // warp state
   int          pc [WARPS];
@@ -122,6 +123,8 @@ module shader_rf_tb_slice
   logic        stale_pending [WARPS];
   logic        fatal_seen [WARPS];
   logic        row_unread [WARPS][32];
+  logic        fence_active [WARPS];
+  int          fence_tail [WARPS];
 
   // issued instructions per warp, in issue order
   int           fifo_pc [WARPS][FIFO_DEPTH];
@@ -333,6 +336,8 @@ module shader_rf_tb_slice
       last_packet_valid[warp] = 1'b0;
       stale_pending[warp] = 1'b0;
       fatal_seen[warp] = 1'b0;
+      fence_active[warp] = 1'b0;
+      fence_tail[warp] = 0;
       for (int row = 0; row < 32; row++) begin
         row_unread[warp][row] = 1'b0;
       end
@@ -353,6 +358,7 @@ module shader_rf_tb_slice
     end
     for (int address = 0; address < PROGRAM_DEPTH; address++) begin
       once_done[address] = 1'b0;
+      left_clean[address] = 2'b00;
     end
     for (int port = 0; port < 2; port++) begin
       queue_head[port] = 0;
@@ -469,6 +475,7 @@ module shader_rf_tb_slice
   task automatic observe_dispatch();
     int warp;
     int slot;
+    int position;
     int address;
     int latency;
     int due;
@@ -497,7 +504,8 @@ module shader_rf_tb_slice
                        SLICE, warp, disp_tag));
         return;
       end
-      slot = fifo_beat0[warp] % FIFO_DEPTH;
+      position = fifo_beat0[warp];
+      slot = position % FIFO_DEPTH;
       fifo_beat0[warp]++;
     end else begin
       if (fifo_beat1[warp] == fifo_beat0[warp]) begin
@@ -505,12 +513,22 @@ module shader_rf_tb_slice
                        SLICE, warp, disp_tag));
         return;
       end
-      slot = fifo_beat1[warp] % FIFO_DEPTH;
+      position = fifo_beat1[warp];
+      slot = position % FIFO_DEPTH;
       fifo_beat1[warp]++;
     end
     address = fifo_pc[warp][slot];
     entry = program_memory[address];
     packet = entry[63:0];
+
+    // A checkpoint ends only after every earlier instruction of its warp has left, and a
+    // rollback that cancels it poisons every later beat of the warp.
+    if (fence_active[warp] && position < fence_tail[warp] && !disp_poison) begin
+      fail($sformatf("slice %0d warp %0d beat %0d tag %0d (program entry %0d): left after ckpt_req fell for a later marker",
+                     SLICE, warp, disp_beat, disp_tag, address));
+    end
+    if (fifo_beat1[warp] >= fence_tail[warp]) fence_active[warp] = 1'b0;
+    if (!disp_poison) left_clean[address][disp_beat] = 1'b1;
 
     // sideband
     if (disp_tag != packet[36:29] || disp_dest_valid != packet[43]
@@ -636,6 +654,7 @@ module shader_rf_tb_slice
     pending_address[warp] = 0;
     if (marker_state[warp] == 3) count_dropped_markers++;
     marker_state[warp] = 0;
+    fence_active[warp] = 1'b0;
     for (int row = 0; row < 32; row++) begin
       row_unread[warp][row] = 1'b0;
     end
@@ -704,6 +723,10 @@ module shader_rf_tb_slice
         if (!ckpt_req[warp]) begin
           marker_state[warp] = 0;
           count_check_reads(warp);
+          if (fifo_count(warp) != 0) begin
+            fence_active[warp] = 1'b1;
+            fence_tail[warp] = fifo_tail[warp];
+          end
         end else if (marker_timer[warp] > MARKER_LIMIT) begin
           fail($sformatf("slice %0d warp %0d: ckpt_req stays high %0d cycles after the marker",
                          SLICE, warp, marker_timer[warp]));
@@ -1161,6 +1184,21 @@ module shader_rf_tb_slice
                         SLICE, instruction_quiet_cycles));
   endtask
 
+  // An instruction that its case marks must leave whole and without poison, so that no rollback
+  // restarts after it while it is still waiting.
+  task automatic check_kept_instructions();
+    logic [191:0] entry;
+    for (int warp = 0; warp < WARPS; warp++) begin
+      entry = program_memory[1 + 32 * (phase ? 1 : 0) + 8 * SLICE + warp];
+      for (int address = entry[63:32]; address < entry[63:32] + entry[31:0]; address++) begin
+        if (op_kind(address) == OP_INSTRUCTION && program_memory[address][66] && left_clean[address] != 2'b11) begin
+          fail($sformatf("slice %0d warp %0d program entry %0d: instruction never left whole without poison",
+                         SLICE, warp, address));
+        end
+      end
+    end
+  endtask
+
   task automatic print_statistics();
     $display("slice %0d traffic: %0d instructions (%0d with a bank conflict on beat 0), %0d markers, %0d reserve markers, %0d configuration packets, %0d packets to be dropped",
              SLICE, accepted_instructions, count_bank_conflicts, count_markers, count_reserve_markers,
@@ -1277,6 +1315,7 @@ module shader_rf_tb_slice
     if (report && !reported) begin
       reported = 1'b1;
       print_statistics();
+      check_kept_instructions();
     end
     update_outputs();
   end
