@@ -22,6 +22,10 @@ if {![info exists ::env(RF_FLOW_TIMING)]} {
   # setup over eight core cycles and keeps the shift paths' hold checks.
   set_multicycle_path -setup 8 -from [get_ports scan_en]
   set_multicycle_path -hold 7 -from [get_ports scan_en]
+  # The port's delays count from clk, which is asynchronous to safety_clk, and
+  # the multicycle scaled by the safety period asked 20 ns of hold on the safety
+  # registers' scan enables. Sign-off holds scan_en constant in both modes.
+  set_false_path -from [get_ports scan_en] -to [get_clocks safety_clk]
 }
 
 # clock gates in the flow
