@@ -14,6 +14,12 @@ sdc = ["constraints/rf_slice.func.sdc"]
 name = "shift"
 sdc = ["constraints/rf_slice.shift.sdc"]
 
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the flops are swapped for their scan twins at the floorplan and the chains are stitched after placement"
+
 [[macro]]
 name = "fakeregfile_128x64"
 lef = "$FLOW_HOME/platforms/asap7/lef/fakeregfile_128x64.lef"
@@ -28,6 +34,11 @@ model = ["rtl/macros/fakeram_256x128.sv"]
 workload = "test=workload"
 
 # port budgets of the slice, derived from the top's timing budget table
+[[allow]]
+what = "unread_input"
+names = ["issue_packet[0]", "issue_packet[1]", "issue_packet[2]", "issue_packet[3]", "issue_packet[4]", "issue_packet[5]", "issue_packet[6]", "issue_packet[7]", "issue_packet[8]", "issue_packet[9]", "issue_packet[10]", "issue_packet[11]", "issue_packet[12]", "issue_packet[13]", "issue_packet[14]", "issue_packet[15]", "issue_packet[16]", "issue_packet[17]", "issue_packet[18]", "issue_packet[19]", "issue_packet[20]", "issue_packet[21]", "issue_packet[22]", "issue_packet[23]", "issue_packet[24]", "issue_packet[25]", "issue_packet[26]", "issue_packet[27]", "issue_packet[28]", "issue_packet[61]", "issue_packet[62]", "issue_packet[63]"]
+reason = "the slice takes only instruction packets, whose type and epoch the top's issue port has already checked, and bits 28 to 0 of an instruction are reserved"
+
 [[timing.port]]
 name = "*"
 modes = ["func"]

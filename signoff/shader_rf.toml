@@ -15,6 +15,12 @@ sdc = ["constraints/shader_rf.func.sdc"]
 name = "shift"
 sdc = ["constraints/shader_rf.shift.sdc"]
 
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the flops are swapped for their scan twins at the floorplan and the chains are stitched after placement"
+
 [[macro]]
 name = "fakeram_256x128"
 lef = "$FLOW_HOME/platforms/asap7/lef/fakeram_256x128.lef"

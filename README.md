@@ -83,10 +83,13 @@ Open, each with its row in `signoff/pending`:
   approved flops have only an inverting output.
 - A double-bit fault in a predicate group or an address register is not
   detected by its parity bit (silent by construction).
-- Finding R14 (a checkpoint passing an undispatched store) is fixed in the
-  RTL but has no directed test.
+- Finding R14 (a checkpoint passing an undispatched store) has a directed
+  case in the rollback run, which fails on an RTL copy without the fix.
 - No run makes a newer write meet a waiting correction, so the correction's
-  lane cut-back for general writes is not exercised (R19). Four slice
+  lane cut-back for general writes is not exercised (R19). With the bench's
+  traffic no general write of a row can reach its bank between the read and
+  the correction (design review R19), and an RTL copy without the cut-back,
+  or with the correction behind general writes, passes every run. Four slice
   mutants survive: three change only write and log timing or a corrected-read
   count, which no bench check follows cycle by cycle, and one merges an ALU
   and a load address write of one warp in one cycle, which no run reaches.
