@@ -77,6 +77,7 @@ proc free_stretch {low high spans} {
 
 source [file join [file dirname [info script]] scan_domains.tcl]
 set specs [scan_chain_specs]
+set banded {}
 foreach band [scan_bands $specs [scan_flops_by_domain $specs]] {
   lassign $band port clock flops
   set low [expr {double([lindex $flops 0 1]) / $dbu}]
@@ -93,6 +94,16 @@ foreach band [scan_bands $specs [scan_flops_by_domain $specs]] {
     }
     set_io_pin_constraint -pin_names [list $name] -region [format "left:%.3f-%.3f" {*}$stretch]
     utl::info FLW 913 [format "%s on the west edge from %.1f to %.1f um" $name {*}$stretch]
+    lappend banded $name
   }
 }
+
+# the slices' chains pass straight through
+set through {}
+foreach name $west {
+  if {[string match scan_* $name] && $name ni $banded} {
+    lappend through $name
+  }
+}
+set_io_pin_constraint -pin_names $through -region left:*
 set ::env(PLACE_PINS_ARGS) [concat [env_var_or_empty PLACE_PINS_ARGS] $excludes]
