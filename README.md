@@ -11,11 +11,13 @@ checkpoint log (12 log macros) and the shared control.
 
 ![placed rf_slice](runs/rf_slice_place.png) ![placed shader_rf](runs/shader_rf_place.png)
 
-The design is **not signed off**. Both levels have their clock trees and a
-global route without overflow. Detailed routing, GDS, the slice's routed
-views and the full `signoff run` at both levels are still open (see
-`signoff/pending`). The pictures show the placements of the first pass
-(placement runs of commit be1ca61 and earlier).
+The design is **not signed off**. The slice is routed to GDS with no
+violation left by the router, its hand-off views are written, and its first
+full `signoff run` misses setup by 36 ps, hold by 12 ps and the slew limit on
+142 pins (see `signoff/pending`). The top is placed and has its tree and
+global route, and its detailed route, GDS and `signoff run` are still open.
+The pictures show the placed slice and top of the first pass and the routed
+slice (`runs/rf_slice_routed.png`).
 
 **RTL freeze** is declared at commit 85b835a. Later RTL changes need a
 reason from a report, a review or a failing test. The outlines that the
@@ -25,30 +27,30 @@ the slice (core 102.816 x 181.980 um) and 195.804 x 800.010 um for the top.
 ## Targets and measured results
 
 Figures come from the runs recorded in `runs/` and the commits given. The
-timing, skew and power figures of the first pass rest on the global-routed
-netlists of both levels with estimated parasitics (commit a1424a1 for the
-flow, 85b835a for the RTL), so they are estimates, and the macros have a
-typical view only.
+flat timing and skew figures rest on the top's global route with estimated
+parasitics and the routed slice with extracted ones (RTL 85b835a, flow
+0ddd768), so the top's part is an estimate, and the macros have a typical
+view only.
 
 | Target | Limit | Measured | Run, commit |
 | --- | --- | --- | --- |
 | Slice sustained rate, workload | at most 300 cycles per 100 instructions | 297 | bench workload, 4d5d430 |
 | Slice sustained rate, two-source stream | at most 300 | 309 (open) | bench stream, 4d5d430 |
 | Issue to first operand beat | at most 5 cycles | 5 (bench assertion in every run) | bench, 4d5d430 |
-| Flat setup, slow corner | slack 0 | -474 ps, TNS -25.5 ns (open) | `scripts/flat_timing.py`, global route |
-| Flat hold, slow / fast | slack 0 | -156 ps / -103 ps (open) | `scripts/flat_timing.py`, global route |
-| Core skew across the hierarchy | 100 ps | 231.6 ps slow, 176.6 ps fast (open) | `scripts/flat_timing.py`, global route |
-| Skew inside a slice | 50 ps | 152 ps slow, 100 ps fast (open) | `scripts/flat_timing.py`, global route |
-| Idle standard-cell power | at most 15% of full load | 2.8% (2.32 of 82.5 mW, typical corner) | `scripts/idle_power.py`, global route |
-| Static IR drop | 2.5% (0.5% slice, 2.0% top) | not measured (no routed database) | |
-| Slice size | about 26,000 cells | 44,158 synthesized; 55,502 cells and 3,336 taps after global route | slice flow, 85b835a |
+| Flat setup, slow corner | slack 0 | -89 ps, TNS -3.5 ns (open) | `scripts/flat_timing.py`, top's global route (tree on the slice's early views) with the routed slice, flow 0ddd768 |
+| Flat hold, slow / fast | slack 0 | -22 ps / -31 ps (open) | the same run |
+| Core skew across the hierarchy | 100 ps | 210.9 ps slow, 137.9 ps fast (open) | the same run |
+| Skew inside a slice | 50 ps | 164 ps slow, 103 ps fast (open) | the same run, routed slice |
+| Idle standard-cell power | at most 15% of full load | 2.8% (2.32 of 82.5 mW, typical corner) | `scripts/idle_power.py`, first pass's global routes |
+| Static IR drop | 2.5% (0.5% slice, 2.0% top) | slice within its 0.5% (sign-off `ir` passes); top not measured | `signoff run`, routed slice 0ddd768 |
+| Slice size | about 26,000 cells | 44,148 synthesized; 55,502 cells and 3,336 taps routed | slice flow, 0ddd768 |
 | Top size | about 15,000 cells | 19,384 synthesized; 22,183 cells and 13,811 taps after global route | top flow, 85b835a |
 | Macros | 52 | 40 `fakeregfile_128x64`, 12 `fakeram_256x128` | RTL |
 | Slice starting utilization | 52% | 51.85% (core 102.8 x 182.0 um) | slice floorplan, 85b835a |
 | Top channels | at most 12 um | 8.82 um | top floorplan, 85b835a |
-| SLVT share | at most 35% | slice 11.7%, top 6.2% | `scripts/vt_mix.py`, global route |
-| Removed cells | 0 | 0 at both levels | `scripts/vt_mix.py`, global route |
-| Scan chains | 8 a slice, 4 + 1 at the top | all 37 top ports flush: 4 chains of 978 and 1 of 39 at the top, 8 of 1,092 to 1,093 in each slice | `scripts/scan_flush.py`, global route |
+| SLVT share | at most 35% | slice 11.7% routed, top 5.8% at global route | `scripts/vt_mix.py`, 0ddd768 |
+| Removed cells | 0 | 0 at both levels | `scripts/vt_mix.py`, the same netlists |
+| Scan chains | 8 a slice, 4 + 1 at the top | the routed slice's 8 chains of 1,092 to 1,093 flush; at the top all 37 ports flushed on the first pass's global route | `scripts/scan_flush.py`, routed slice 0ddd768 |
 | Reset, four-state | no control output unknown | none unknown | `scripts/reset_check.py`, 85b835a |
 | Coverage | 90% of lines and branches | top 100% and 99.8% (three points excluded with reasons), slice 100% and 100% | `signoff --only coverage`, 4d5d430 |
 | Mutants caught | 26 of 30, 14 of 20 | top 30 of 30 and 19 of 20, slice 27 of 30 (3 by hang) and 19 of 20 (1 by hang), after equivalent ones are replaced | `signoff --only mutants`, 4d5d430 |
