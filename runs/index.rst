@@ -152,7 +152,40 @@ until a run reaches the stage that measures them.
      -
      - 244,191 standard cells
      -
+   * - routed pass, slice to GDS
+     - ``rf_slice``
+     - GDS, sign-off
+     - 85b835a
+     - -36 (extracted)
+     - -624
+     - -12 (fast)
+     - 0
+     - 0 (router), drc passes
+     - 55,502 and 3,336 taps
+     -
+   * - routed pass, top again on the routed slice's views
+     - ``shader_rf``
+     - global route
+     - 85b835a
+     - -90
+     - -54
+     -
+     - 0
+     -
+     - 26,670 and 13,811 taps
+     -
+   * - routed pass, flat timing, top global route and routed slice
+     - both
+     - global route and routed slice
+     - 85b835a
+     - -186
+     - -9,604
+     - -18 (slow), -26 (fast)
+     -
+     -
+     -
+     -
 
 The records beside this table are Trial synthesis, Slice placement, Top
-placement, Workload throughput, Slice clock tree, Top clock tree and First
-full pass.
+placement, Workload throughput, Slice clock tree, Top clock tree, First
+full pass and Routed pass.

@@ -27,30 +27,30 @@ the slice (core 102.816 x 181.980 um) and 195.804 x 800.010 um for the top.
 ## Targets and measured results
 
 Figures come from the runs recorded in `runs/` and the commits given. The
-flat timing and skew figures rest on the top's global route with estimated
-parasitics and the routed slice with extracted ones (RTL 85b835a, flow
-0ddd768), so the top's part is an estimate, and the macros have a typical
-view only.
+flat timing, skew, power and scan figures rest on the top's global route
+with estimated parasitics and the routed slice with extracted ones (RTL
+85b835a, flow 99cf573, record `runs/routed_pass.rst`), so the top's part is
+an estimate, and the macros have a typical view only.
 
 | Target | Limit | Measured | Run, commit |
 | --- | --- | --- | --- |
 | Slice sustained rate, workload | at most 300 cycles per 100 instructions | 297 | bench workload, 4d5d430 |
 | Slice sustained rate, two-source stream | at most 300 | 309 (open) | bench stream, 4d5d430 |
 | Issue to first operand beat | at most 5 cycles | 5 (bench assertion in every run) | bench, 4d5d430 |
-| Flat setup, slow corner | slack 0 | -89 ps, TNS -3.5 ns (open) | `scripts/flat_timing.py`, top's global route (tree on the slice's early views) with the routed slice, flow 0ddd768 |
-| Flat hold, slow / fast | slack 0 | -22 ps / -31 ps (open) | the same run |
-| Core skew across the hierarchy | 100 ps | 210.9 ps slow, 137.9 ps fast (open) | the same run |
+| Flat setup, slow corner | slack 0 | -186 ps, TNS -9.6 ns (open) | `scripts/flat_timing.py`, top's global route (tree on the routed slice's views) with the routed slice, flow 99cf573 |
+| Flat hold, slow / fast | slack 0 | -18 ps / -26 ps (open) | the same run |
+| Core skew across the hierarchy | 100 ps | 190.8 ps slow, 128.7 ps fast (open) | the same run |
 | Skew inside a slice | 50 ps | 164 ps slow, 103 ps fast (open) | the same run, routed slice |
-| Idle standard-cell power | at most 15% of full load | 2.8% (2.32 of 82.5 mW, typical corner) | `scripts/idle_power.py`, first pass's global routes |
+| Idle standard-cell power | at most 15% of full load | 3.0% (2.56 of 84.5 mW, typical corner) | `scripts/idle_power.py`, the same netlists |
 | Static IR drop | 2.5% (0.5% slice, 2.0% top) | slice within its 0.5% (sign-off `ir` passes); top not measured | `signoff run`, routed slice 0ddd768 |
 | Slice size | about 26,000 cells | 44,148 synthesized; 55,502 cells and 3,336 taps routed | slice flow, 0ddd768 |
-| Top size | about 15,000 cells | 19,384 synthesized; 22,183 cells and 13,811 taps after global route | top flow, 85b835a |
+| Top size | about 15,000 cells | 19,384 synthesized; 26,670 cells and 13,811 taps after global route (1,318 hold buffers) | top flow, the same run |
 | Macros | 52 | 40 `fakeregfile_128x64`, 12 `fakeram_256x128` | RTL |
 | Slice starting utilization | 52% | 51.85% (core 102.8 x 182.0 um) | slice floorplan, 85b835a |
 | Top channels | at most 12 um | 8.82 um | top floorplan, 85b835a |
-| SLVT share | at most 35% | slice 11.7% routed, top 5.8% at global route | `scripts/vt_mix.py`, 0ddd768 |
+| SLVT share | at most 35% | slice 11.7% routed, top 6.3% at global route | `scripts/vt_mix.py`, the same netlists |
 | Removed cells | 0 | 0 at both levels | `scripts/vt_mix.py`, the same netlists |
-| Scan chains | 8 a slice, 4 + 1 at the top | the routed slice's 8 chains of 1,092 to 1,093 flush; at the top all 37 ports flushed on the first pass's global route | `scripts/scan_flush.py`, routed slice 0ddd768 |
+| Scan chains | 8 a slice, 4 + 1 at the top | all 37 top ports flush: 4 chains of 978 and 1 of 39 at the top, 8 of 1,092 to 1,093 in each slice | `scripts/scan_flush.py`, the same netlists |
 | Reset, four-state | no control output unknown | none unknown | `scripts/reset_check.py`, 85b835a |
 | Coverage | 90% of lines and branches | top 100% and 99.8% (three points excluded with reasons), slice 100% and 100% | `signoff --only coverage`, 4d5d430 |
 | Mutants caught | 26 of 30, 14 of 20 | top 30 of 30 and 19 of 20, slice 27 of 30 (3 by hang) and 19 of 20 (1 by hang), after equivalent ones are replaced | `signoff --only mutants`, 4d5d430 |
