@@ -40,7 +40,7 @@ workload = "test=workload"
 name = "rf_slice"
 lef = "build/rf_slice/results/asap7/rf_slice/base/rf_slice.lef"
 gds = "build/rf_slice/results/asap7/rf_slice/base/6_final.gds"
-lib = { slow = "build/rf_slice/results/asap7/rf_slice/base/rf_slice_slow.lib", fast = "build/rf_slice/results/asap7/rf_slice/base/rf_slice_fast.lib" }
+lib = { slow = "build/rf_slice/results/asap7/rf_slice/base/rf_slice_slow.lib", fast = "build/rf_slice/results/asap7/rf_slice/base/rf_slice_fast.lib", typical = "build/rf_slice/results/asap7/rf_slice/base/rf_slice_typical.lib" }
 
 # coverage exclusions, each unreachable through the ports
 [[coverage.exclude]]

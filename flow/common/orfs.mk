@@ -77,7 +77,7 @@ final-rf_slice: cell-list
 # in 4_cts_views, with wires estimated from placement.
 RF_VIEW_STAGE ?= 6_final
 views-rf_slice: $(if $(filter 6_final,$(RF_VIEW_STAGE)),final-rf_slice)
-	for corner in slow fast; do \
+	for corner in slow fast typical; do \
 	  RF_VIEW_STAGE=$(RF_VIEW_STAGE) \
 	  PLATFORM_DIR=$$($(RF_SLICE_ORFS) print-PLATFORM_DIR | sed -n 's/^PLATFORM_DIR: //p') \
 	  RF_VIEW_CORNER=$$corner \

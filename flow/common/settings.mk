@@ -15,6 +15,10 @@ export CORNERS = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(or $(ADDITIONAL_SLOW_LIBS),$(ADDITIONAL_LIBS))
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(or $(ADDITIONAL_FAST_LIBS),$(ADDITIONAL_LIBS))
 
+# The typical corner serves only the slice's hand-off view, which the top's
+# sign-off reads for power and its constraint checks.
+export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
 # cell list
 # The platform's config overwrites DONT_USE_CELLS, so flow/common/orfs.mk
 # passes it on make's command line. A stage without every removed cell in it
