@@ -73,7 +73,7 @@ RF_HANDOFF = build/handoff
 handoff:
 	mkdir -p $(RF_HANDOFF)
 	cp $(RF_SLICE_RESULTS)/6_final.gds $(RF_HANDOFF)/rf_slice.gds
-	cp $(RF_SLICE_RESULTS)/rf_slice.lef $(RF_SLICE_RESULTS)/rf_slice_slow.lib $(RF_SLICE_RESULTS)/rf_slice_fast.lib $(RF_HANDOFF)/
+	cp $(RF_SLICE_RESULTS)/rf_slice.lef $(RF_SLICE_RESULTS)/rf_slice_slow.lib $(RF_SLICE_RESULTS)/rf_slice_fast.lib $(RF_SLICE_RESULTS)/rf_slice_typical.lib $(RF_HANDOFF)/
 	cp $(RF_SLICE_RESULTS)/6_final.v $(RF_HANDOFF)/rf_slice.v
 	cp $(RF_SLICE_RESULTS)/6_final.spef $(RF_HANDOFF)/rf_slice.spef
 	cp constraints/rf_slice.func.sdc constraints/rf_slice.shift.sdc $(RF_HANDOFF)/
