@@ -137,9 +137,19 @@ scan enable net lost its wires, and the router stopped at once::
 
     [ERROR DRT-1231] Pin u_pred_file.pred\[282\]$_DFF_P_/SE does not have access point
 
-The script now keeps flops at their size, locks every existing cell during
-legalization, keeps the wires of cells that only change threshold voltage,
-and routes again a net whose pin has no access point.
+The committed script keeps flops at their size (their masters are barred
+during the repair), locks every cell that kept its footprint during
+legalization, and routes again a net whose pin has no access point.
+On the same database it repaired setup to +6.3 ps and hold to +5.0 ps with
+215 hold buffers, legalization then changed 257 cells, and 535 nets lost
+their wires.
+The router logged DRT-1231 on the same scan enable pin and went on, but its
+first pass still walked the whole slice: 10% in 9 minutes at six threads,
+so the pass alone would have taken about 90 minutes.
+It was stopped, and no ECO database exists.
+The next attempt should route only around the changed nets, and the stage
+belongs in the flow's fill step, where the routed database is already
+loaded, so that ``make`` repeats it.
 
 Top
 ---
