@@ -63,19 +63,29 @@ at 85b835a), the self-checking testbench with its Python reference model
 (twelve runs, all passing under `signoff run --only lock,design,bench`),
 coverage and mutants at both levels, the two Murphi models, the cell list,
 the constraints of both modes at both levels, synthesis, floorplan, scan,
-placement, clock tree and global route of both levels, and the project's own
-checks (scan flush, four-state reset, flat timing and skew, idle power, Vt
-mix, floorplan).
+placement, clock tree and global route of both levels, the slice's detailed
+route, GDS and hand-off views (slow, fast and typical, each in a session of
+its own), the slice's drc, lvs, antenna, grid, IR drop, power, routing,
+parasitics, corners, crossings, structure, equivalence and gate-level
+simulation under `signoff run`, and the project's own checks (scan flush,
+four-state reset, flat timing and skew, idle power, Vt mix, floorplan).
 
 Open, each with its row in `signoff/pending`:
 
-- Detailed routing, GDS, the slice's routed views and every sign-off check
-  that needs a routed database, at both levels. The top's detailed route ran
-  out of memory beside the slice's (27 GB and 21 GB on a 47 GB machine).
-- Timing across the hierarchy misses setup by 474 ps and hold by 156 ps on
-  the global-routed estimates. The slices' own register clocks spread over
-  152 ps, the slices' clock pins lie 80 ps apart, and the top's registers
-  spread over 138 ps, so the 100 ps skew budget is missed.
+- The top's detailed route, GDS and every sign-off check that needs the
+  routed top. Its first detailed route, on early views and beside the
+  slice's, was stopped in its second pass when the top's floorplan check
+  found eight scan ports on the wrong edge; the top is now placed again and
+  global-routed on the routed slice's views.
+- The slice misses setup by 36 ps and hold by 12 ps, the slew limit on 142
+  pins, and the 62.5 ps port register skew (115 ps, from the five registers
+  behind the always-enabled gate). A timing ECO script exists
+  (`flow/rf_slice/eco.tcl`), but its router pass was stopped and it is not
+  in the flow yet. The check `rtl` leaves 75 bank macro inputs undecided,
+  and `record` waits for a run with `--record`.
+- Timing across the hierarchy misses setup by 186 ps and hold by 26 ps on
+  the top's global route with the routed slice. The slices' own register
+  clocks spread over 164 ps, so the 100 ps skew budget is missed (190.8 ps).
 - The two-source stream needs 309 cycles per 100 instructions, since its
   checkpoint checks compete for the two read ports (design review R16). The
   workload, whose stores read the last destinations before each marker,
