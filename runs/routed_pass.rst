@@ -195,6 +195,20 @@ addresses and clock gate enables::
     u_slice0/u_bank_b.u_macro0/raddr_in[5] (fakeregfile_128x64) 1822.0 2007.6 -185.6 (VIOLATED)
     u_slice0/_75420_/ENA (ICGx1_ASAP7_75t_L) 1681.2 1855.1 -173.8 (VIOLATED)
 
+The log gate's enable, the worst path of the top's own timing at global
+route (-85 ps with global-route parasitics), starts at a slice output and
+crosses the top through five buffers to a gate at the root of the tree::
+
+    285.03 ^ u_slice0/clk (rf_slice)
+    960.26 v u_slice0/err_ue[1] (rf_slice)
+    1264.18 v place9684/Y (BUFx3_ASAP7_75t_SL)
+    1566.61 v u_gate_log0.u_icg/ENA (ICGx1_ASAP7_75t_SL)
+    1535.24 ^ u_gate_log0.u_icg/CLK (ICGx1_ASAP7_75t_SL), next edge
+
+The gate's clock arrives near the root, about 470 ps before the registers
+it feeds, so the enable has less than the slice's 0.9 ns output budget
+allows once the wire from the slice's pins is added.
+
 The top's floorplan check passes on the new global route, with 113 pins on
 the west edge.
 On the same netlists all 37 top scan ports flush (``scripts/scan_flush.py``,
