@@ -78,7 +78,7 @@ Slice sign-off
 The first full ``signoff run`` on the routed slice (sign-off 1.6d) took
 58 minutes at four jobs.
 DRC, LVS (metal and vias traced to the cells' pins, since the kit has no
-LVS deck), antennas, placement, grid, macros, routing, parasitics, corners,
+LVS deck), placement, grid, macros, routing, parasitics, corners,
 power, IR drop, crossings, gate-level simulation, bench, coverage and
 mutants passed; their rows left ``signoff/pending``.
 Structure and equivalence failed only on configuration: 32 unread packet
@@ -120,9 +120,18 @@ The port skew comes from the five registers behind the always-enabled
 gate (``work_held`` and the ready registers), which are clocked 115 ps after
 the mean at the slow corner. At global route they already sat at 590 ps,
 against 536 ps for the latest registers behind the root gate.
-The check ``rtl`` left 75 of 1,460 bank macro inputs undecided, and
-``record`` wants a row in ``runs/signoff.csv`` from a run with
-``--record``, which waits for the closed slice.
+The check ``rtl`` left 75 of 1,460 bank macro inputs undecided in that
+run; ``record`` wants a row in ``runs/signoff.csv`` from a run with
+``--record``, which waits for the closed slice. Antenna is not applicable,
+since the kit has no antenna rules.
+
+A second full run with the new configuration (58 minutes) ended
+``SIGNOFF FAIL`` only because the pending list still held ``rtl``, which
+now passes with scan held off (11 of 28,932 compare points rest on 20,000
+random cycles); every other miss is on the list, so the run would read
+``SIGNOFF OPEN``::
+
+    SIGNOFF FAIL rf_slice (not signed off): 23 passed; failed: rtl; open: slack, clocks, electrical, record; not applicable: frozen, antenna, rebuilt, levels, goals, faults
 
 Timing ECO on the routed slice
 ------------------------------

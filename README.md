@@ -65,9 +65,10 @@ coverage and mutants at both levels, the two Murphi models, the cell list,
 the constraints of both modes at both levels, synthesis, floorplan, scan,
 placement, clock tree and global route of both levels, the slice's detailed
 route, GDS and hand-off views (slow, fast and typical, each in a session of
-its own), the slice's drc, lvs, antenna, grid, IR drop, power, routing,
-parasitics, corners, crossings, structure, equivalence and gate-level
-simulation under `signoff run`, and the project's own checks (scan flush,
+its own), the slice's drc, lvs, grid, IR drop, power, routing, parasitics,
+corners, crossings, structure, equivalence against the synthesized netlist
+and the RTL, and gate-level simulation under `signoff run` (antenna is not
+applicable, since the kit has no antenna rules), and the project's own checks (scan flush,
 four-state reset, flat timing and skew, idle power, Vt mix, floorplan).
 
 Open, each with its row in `signoff/pending`:
@@ -81,8 +82,7 @@ Open, each with its row in `signoff/pending`:
   pins, and the 62.5 ps port register skew (115 ps, from the five registers
   behind the always-enabled gate). A timing ECO script exists
   (`flow/rf_slice/eco.tcl`), but its router pass was stopped and it is not
-  in the flow yet. The check `rtl` leaves 75 bank macro inputs undecided,
-  and `record` waits for a run with `--record`.
+  in the flow yet. The check `record` waits for a run with `--record`.
 - Timing across the hierarchy misses setup by 186 ps and hold by 26 ps on
   the top's global route with the routed slice. The slices' own register
   clocks spread over 164 ps, so the 100 ps skew budget is missed (190.8 ps).
