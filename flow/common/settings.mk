@@ -66,3 +66,9 @@ export HOLD_SLACK_MARGIN ?= 10
 # The adjustments are set just before global routing, so that the placer
 # does not inflate cells for them.
 export PRE_GLOBAL_ROUTE_TCL = $(RF_COMMON_DIR)/global_route.tcl
+
+# threshold-voltage ECO on the routed database
+# After the fill step, cells on failing paths and drivers of slow edges step
+# between flavours of one layout, against the extracted wires; no wire
+# changes. See the script's head.
+export POST_DENSITY_FILL_TCL ?= $(RF_COMMON_DIR)/vt_eco.tcl
