@@ -27,6 +27,7 @@ set ::vt_eco_hold_margin [expr {[info exists ::env(RF_VT_ECO_HOLD_MARGIN)] ? $::
 set ::vt_eco_rounds 40
 
 set ::vt_eco_block [ord::get_db_block]
+set ::vt_eco_masters [dict create]
 set ::vt_eco_dont_use {}
 if {[info exists ::env(DONT_USE_CELLS)]} {
   set ::vt_eco_dont_use $::env(DONT_USE_CELLS)
@@ -130,6 +131,7 @@ proc vt_eco_swap {inst name guard margin} {
     replace_cell [$inst getName] $old
     return 0
   }
+  dict set ::vt_eco_masters [$inst getName] $name
   return 1
 }
 
@@ -279,10 +281,6 @@ proc vt_eco_slew_pass {} {
   return $swaps
 }
 
-if {[info exists ::vt_eco_procs_only]} {
-  return
-}
-
 vt_eco_report before
 set total 0
 for {set round 0} {$round < $::vt_eco_rounds} {incr round} {
@@ -298,4 +296,29 @@ for {set round 0} {$round < $::vt_eco_rounds} {incr round} {
 utl::info FLW 963 "vt eco: $total swaps"
 vt_eco_report after
 
-orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
+# Extraction reorders the routed wires of the session's database: written
+# after it, one slice lost half its wire length and most of its route in
+# the DEF. So the swaps go into a fresh copy of the stage's input, read and
+# written by the database alone.
+set input $::env(RESULTS_DIR)/5_route.odb
+if {[info exists ::env(RF_VT_ECO_INPUT)]} {
+  set input $::env(RF_VT_ECO_INPUT)
+}
+set copy [odb::dbDatabase_create]
+odb::read_db $copy $input
+set copy_block [[$copy getChip] getBlock]
+set changed 0
+dict for {inst_name master_name} $::vt_eco_masters {
+  set inst [$copy_block findInst $inst_name]
+  set master [$copy findMaster $master_name]
+  if {$inst eq "NULL" || $master eq "NULL"} {
+    utl::error FLW 965 "vt eco: $inst_name or $master_name is missing from $input"
+  }
+  if {[[$inst getMaster] getName] ne $master_name} {
+    $inst swapMaster $master
+    incr changed
+  }
+}
+utl::info FLW 966 "vt eco: $changed cells change flavour in the written database"
+odb::write_db $copy $::env(RESULTS_DIR)/6_1_fill.odb
+odb::dbDatabase_destroy $copy
