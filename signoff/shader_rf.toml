@@ -42,6 +42,24 @@ lef = "build/rf_slice/results/asap7/rf_slice/base/rf_slice.lef"
 gds = "build/rf_slice/results/asap7/rf_slice/base/6_final.gds"
 lib = { slow = "build/rf_slice/results/asap7/rf_slice/base/rf_slice_slow.lib", fast = "build/rf_slice/results/asap7/rf_slice/base/rf_slice_fast.lib", typical = "build/rf_slice/results/asap7/rf_slice/base/rf_slice_typical.lib" }
 
+# clock-domain crossings between clk and safety_clk (specification, "Error log
+# and safety report" and "Resets")
+[[crossing]]
+scheme = "synchroniser"
+from = ["report_request", "report_acknowledge"]
+reason = "the record handshake's request and acknowledge, each through rf_sync (two flops) on the receiving clock"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["core_rst_n", "safety_side_rst_n"]
+reason = "each registered reset enters the other domain as data through rf_sync, and holds that side of the handshake in reset"
+
+[[crossing]]
+scheme = "qualified"
+from = ["held_record"]
+to = ["safety_record"]
+reason = "the record is held by the sender while its request is high, and the receiver takes it only on the synchronized request"
+
 # coverage exclusions, each unreachable through the ports
 [[coverage.exclude]]
 module = "rf_rollback"

@@ -12,6 +12,8 @@ def main():
     parser.add_argument("gds", type=Path)
     parser.add_argument("png", type=Path)
     parser.add_argument("--height", type=int, default=600, help="picture height in pixels")
+    parser.add_argument("--layers", nargs="+", metavar="LAYER/DATATYPE",
+                        help="show only these GDS layers, for instance the routing metals")
     args = parser.parse_args()
     if not args.gds.is_file():
         print(f"error: {args.gds} not found", file=sys.stderr)
@@ -20,6 +22,22 @@ def main():
     view = klayout.lay.LayoutView()
     view.load_layout(str(args.gds), True)
     view.max_hier()
+    if args.layers:
+        wanted = set()
+        for text in args.layers:
+            layer, _, datatype = text.partition("/")
+            wanted.add((int(layer), int(datatype or 0)))
+        shown = 0
+        it = view.begin_layers()
+        while not it.at_end():
+            node = it.current()
+            visible = (node.source_layer, node.source_datatype) in wanted
+            node.visible = visible
+            shown += visible
+            it.next()
+        if shown == 0:
+            print(f"error: none of {' '.join(args.layers)} is in {args.gds}", file=sys.stderr)
+            return 1
     view.zoom_fit()
 
     # width follows the layout's aspect ratio
