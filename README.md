@@ -9,15 +9,19 @@ yield-approved cell list for 800 MHz, as four copies of one hardened slice
 (`rf_slice`, 10 bank macros each) and a top level (`shader_rf`) with the
 checkpoint log (12 log macros) and the shared control.
 
-![placed rf_slice](runs/rf_slice_place.png) ![placed shader_rf](runs/shader_rf_place.png)
+![routed rf_slice](runs/rf_slice_routed.png) ![routed shader_rf](runs/shader_rf_routed.png)
 
-The design is **not signed off**. The slice is routed to GDS with no
-violation left by the router, its hand-off views are written, and its first
-full `signoff run` misses setup by 36 ps, hold by 12 ps and the slew limit on
-142 pins (see `signoff/pending`). The top is placed and has its tree and
-global route, and its detailed route, GDS and `signoff run` are still open.
-The pictures show the placed slice and top of the first pass and the routed
-slice (`runs/rf_slice_routed.png`).
+The design is **not signed off**. Both levels are routed to GDS with no
+violation left by the router, and `signoff run` has run in full on each
+(record `runs/top_route.rst`). The slice reads `SIGNOFF OPEN`: timing
+passes after the flow's threshold-voltage ECO (setup +10.9 ps, hold
++0.4 ps), and its port register skew (114.9 ps against 62.5) and three pins
+just over the slew limit stay open. The top misses setup by 174 ps on its
+log gates' enables, hold by 20 ps, the slew limit on 36 pins and its port
+buffers, and the synthesized netlist fails one gate-level seed (see
+`signoff/pending`). The pictures show the routing metals of the routed slice
+and top; `runs/rf_slice_place.png` and `runs/shader_rf_place.png` show the
+first pass's placement.
 
 **RTL freeze** is declared at commit 85b835a. Later RTL changes need a
 reason from a report, a review or a failing test. The outlines that the
@@ -27,31 +31,30 @@ the slice (core 102.816 x 181.980 um) and 195.804 x 800.010 um for the top.
 ## Targets and measured results
 
 Figures come from the runs recorded in `runs/` and the commits given. The
-flat timing, skew, power and scan figures rest on the top's global route
-with estimated parasitics and the routed slice with extracted ones (RTL
-85b835a, flow 99cf573, record `runs/routed_pass.rst`), so the top's part is
-an estimate, and the macros have a typical view only.
+flat timing, skew, power, scan and Vt figures are from the routed top and
+the routed slices with extracted parasitics (RTL 85b835a, flow fcde062,
+record `runs/top_route.rst`); the macros have a typical view only.
 
 | Target | Limit | Measured | Run, commit |
 | --- | --- | --- | --- |
 | Slice sustained rate, workload | at most 300 cycles per 100 instructions | 297 | bench workload, 4d5d430 |
 | Slice sustained rate, two-source stream | at most 300 | 309 (open) | bench stream, 4d5d430 |
 | Issue to first operand beat | at most 5 cycles | 5 (bench assertion in every run) | bench, 4d5d430 |
-| Flat setup, slow corner | slack 0 | -186 ps, TNS -9.6 ns (open) | `scripts/flat_timing.py`, top's global route (tree on the routed slice's views) with the routed slice, flow 99cf573 |
-| Flat hold, slow / fast | slack 0 | -18 ps / -26 ps (open) | the same run |
-| Core skew across the hierarchy | 100 ps | 190.8 ps slow, 128.7 ps fast (open) | the same run |
-| Skew inside a slice | 50 ps | 164 ps slow, 103 ps fast (open) | the same run, routed slice |
-| Idle standard-cell power | at most 15% of full load | 3.0% (2.56 of 84.5 mW, typical corner) | `scripts/idle_power.py`, the same netlists |
-| Static IR drop | 2.5% (0.5% slice, 2.0% top) | slice within its 0.5% (sign-off `ir` passes); top not measured | `signoff run`, routed slice 0ddd768 |
-| Slice size | about 26,000 cells | 44,148 synthesized; 55,502 cells and 3,336 taps routed | slice flow, 0ddd768 |
-| Top size | about 15,000 cells | 19,384 synthesized; 26,670 cells and 13,811 taps after global route (1,318 hold buffers) | top flow, the same run |
+| Flat setup, slow corner | slack 0 | -193.7 ps, TNS -1.69 ns (open) | `scripts/flat_timing.py`, routed top and slices, flow fcde062 |
+| Flat hold, slow / fast | slack 0 | -18 ps / -20 ps, TNS -0.08 / -4.78 ns (open) | the same run |
+| Core skew across the hierarchy | 100 ps | 186.8 ps slow, 140.3 ps fast (open) | the same run |
+| Skew inside a slice | 50 ps | 164.3 ps slow, 103.2 ps fast (open) | the same run |
+| Idle standard-cell power | at most 15% of full load | 3.0% (2.54 of 84.1 mW, typical corner) | `scripts/idle_power.py`, the same netlists |
+| Static IR drop | 2.5% (0.5% slice, 2.0% top) | slice 0.43% VDD, 0.37% VSS; top IR (see the top's record) | `signoff run` at each level, flow fcde062 |
+| Slice size | about 26,000 cells | 44,148 synthesized; 55,502 cells and 3,336 taps routed | slice flow, fcde062 |
+| Top size | about 15,000 cells | 19,384 synthesized; 26,670 cells routed (1,318 hold buffers) | top flow, the same run |
 | Macros | 52 | 40 `fakeregfile_128x64`, 12 `fakeram_256x128` | RTL |
 | Slice starting utilization | 52% | 51.85% (core 102.8 x 182.0 um) | slice floorplan, 85b835a |
 | Top channels | at most 12 um | 8.82 um | top floorplan, 85b835a |
-| SLVT share | at most 35% | slice 11.7% routed, top 6.3% at global route | `scripts/vt_mix.py`, the same netlists |
+| SLVT share | at most 35% | slice 11.6%, top 6.7%, routed | `scripts/vt_mix.py`, routed netlists, flow fcde062 |
 | Removed cells | 0 | 0 at both levels | `scripts/vt_mix.py`, the same netlists |
-| Scan chains | 8 a slice, 4 + 1 at the top | all 37 top ports flush: 4 chains of 978 and 1 of 39 at the top, 8 of 1,092 to 1,093 in each slice | `scripts/scan_flush.py`, the same netlists |
-| Reset, four-state | no control output unknown | none unknown | `scripts/reset_check.py`, 85b835a |
+| Scan chains | 8 a slice, 4 + 1 at the top | all 37 top ports flush: 4 chains of 978 and 1 of 39 at the top, 8 of 1,092 to 1,093 in each slice | `scripts/scan_flush.py`, routed netlists, flow fcde062 |
+| Reset, four-state | no control output unknown | none unknown | `scripts/reset_check.py`, RTL 85b835a, run at fcde062 |
 | Coverage | 90% of lines and branches | top 100% and 99.8% (three points excluded with reasons), slice 100% and 100% | `signoff --only coverage`, 4d5d430 |
 | Mutants caught | 26 of 30, 14 of 20 | top 30 of 30 and 19 of 20, slice 27 of 30 (3 by hang) and 19 of 20 (1 by hang), after equivalent ones are replaced | `signoff --only mutants`, 4d5d430 |
 | Protocol models | no error | no error, 5.6 M and 4.2 M states | `make model`, 4597cc1 |
@@ -60,32 +63,43 @@ an estimate, and the macros have a typical view only.
 
 Closed: the specification (`doc/`), the full-size RTL of both levels (frozen
 at 85b835a), the self-checking testbench with its Python reference model
-(twelve runs, all passing under `signoff run --only lock,design,bench`),
-coverage and mutants at both levels, the two Murphi models, the cell list,
-the constraints of both modes at both levels, synthesis, floorplan, scan,
-placement, clock tree and global route of both levels, the slice's detailed
-route, GDS and hand-off views (slow, fast and typical, each in a session of
-its own), the slice's drc, lvs, grid, IR drop, power, routing, parasitics,
+(twelve runs, all passing under `signoff run`), coverage and mutants at both
+levels, the two Murphi models, the cell list, the constraints of both modes
+at both levels, synthesis, floorplan, scan, placement, clock tree, global
+and detailed route, fill and GDS of both levels, the slice's hand-off views
+(slow, fast and typical, each in a session of its own), and at both levels
+under `signoff run`: drc, lvs, grid, IR drop, power, routing, parasitics,
 corners, crossings, structure, equivalence against the synthesized netlist
-and the RTL, and gate-level simulation under `signoff run` (antenna is not
-applicable, since the kit has no antenna rules), and the project's own checks (scan flush,
-four-state reset, flat timing and skew, idle power, Vt mix, floorplan).
+and the RTL, bench, coverage and mutants (antenna is not applicable, since
+the kit has no antenna rules); at the slice also slack and gate-level
+simulation. The project's own checks ran on the routed netlists: scan flush,
+four-state reset, flat timing and skew, idle power, Vt mix and removed
+cells, the floorplans and the top's bump map.
 
 Open, each with its row in `signoff/pending`:
 
-- The top's detailed route, GDS and every sign-off check that needs the
-  routed top. Its first detailed route, on early views and beside the
-  slice's, was stopped in its second pass when the top's floorplan check
-  found eight scan ports on the wrong edge; the top is now placed again and
-  global-routed on the routed slice's views.
-- The slice misses setup by 36 ps and hold by 12 ps, the slew limit on 142
-  pins, and the 62.5 ps port register skew (115 ps, from the five registers
-  behind the always-enabled gate). A timing ECO script exists
-  (`flow/rf_slice/eco.tcl`), but its router pass was stopped and it is not
-  in the flow yet. The check `record` waits for a run with `--record`.
-- Timing across the hierarchy misses setup by 186 ps and hold by 26 ps on
-  the top's global route with the routed slice. The slices' own register
-  clocks spread over 164 ps, so the 100 ps skew budget is missed (190.8 ps).
+- The slice's port register skew: 114.9 ps against 62.5 ps. The five
+  registers behind the always-enabled gate (`work_held` and the ready
+  registers) sit behind ten delay buffers that the tree builder put on the
+  free branch, and are clocked 115 ps after the mean. Trimming the chain
+  needs a routed ECO or a new tree.
+- Three slice pins exceed the 0.32 ns slew limit by at most 1.6 ps (two scan
+  inputs, one D pin behind an SLVT OR4).
+- The top misses setup by 174 ps at the log gates' enables: each enable is
+  an OR of its slice's outputs and crosses the die to a gate clocked near
+  the root of the tree, and the tree builder splits each log gate into a
+  macro gate and a register gate placed by its registers, so seating the
+  gate beside the slice's pins did not help (trial in `runs/top_route.rst`).
+  `issue_ready[0]` misses its output budget by 50 ps, hold misses by 20 ps
+  (scan and writeback inputs into the slices), 36 pins exceed the slew
+  limit, and the 5,620 slice-facing ports have no port buffer.
+- The synthesized top netlist fails the bench's safety reset check from one
+  of three random power-up states; the routed netlist passes all of them.
+- Timing across the hierarchy misses setup by 194 ps and hold by 20 ps, and
+  the slices' own register clocks spread over 164 ps, so the 100 ps skew
+  budget is missed (186.8 ps).
+- The top's `levels` check follows the slice's OPEN verdict, and `record`
+  waits for a closed top.
 - The two-source stream needs 309 cycles per 100 instructions, since its
   checkpoint checks compete for the two read ports (design review R16). The
   workload, whose stores read the last destinations before each marker,
@@ -134,8 +148,8 @@ layout pictures, Python 3.11 and GNU make. `make model` needs Debian's
 | `make model` | the Murphi models (outside CI) |
 
 Build results go to `build/`, which should be a link to a folder outside the
-checkout. The flow runs with eight threads; the top's detailed route needs
-about 27 GB of memory.
+checkout. The flow runs with eight threads; the top's detailed route took 2 h and a
+peak of 29 GB of memory, the slice's 4 h and 22 GB.
 
 ## Repository
 
@@ -145,7 +159,7 @@ about 27 GB of memory.
 | `tb/`, `model/`, `tests/cases/` | testbench, reference model and case generator, generated cases |
 | `murphi/` | protocol models |
 | `constraints/` | SDC by level and mode |
-| `flow/` | ORFS settings and hooks by level, clock tree and clock balance scripts |
+| `flow/` | ORFS settings and hooks by level, clock tree and clock balance scripts, the threshold-voltage ECO after the fill step (`flow/common/vt_eco.tcl`); `flow/rf_slice/eco.tcl` is a routed timing ECO that is not in the flow, since its router pass did not finish |
 | `scripts/` | cell list, Vt mix, floorplan checks, scan flush, reset check, flat timing, idle power |
 | `signoff/`, `design.json`, `designs/` | sign-off configuration; `signoff/shader_rf.bumps.toml` is written by `flow/scripts/top_bump_map.py` |
 | `doc/` | specification, interface, integration notes, design review |
