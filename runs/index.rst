@@ -186,6 +186,51 @@ until a run reaches the stage that measures them.
      -
      -
 
+   * - top route, slice after the threshold-voltage ECO
+     - ``rf_slice``
+     - GDS, sign-off
+     - 85b835a
+     - +10.9 (extracted)
+     - 0
+     - +0.4 (fast)
+     - 0
+     - 0 (router), drc passes
+     - 55,502 and 3,336 taps
+     -
+   * - top route, top to GDS
+     - ``shader_rf``
+     - GDS, sign-off
+     - 85b835a
+     - -174 (extracted)
+     - -674
+     - -20 (slow), -13 (fast)
+     - 0
+     - 0 (router), drc passes
+     - 26,670
+     -
+   * - top route, flat timing, routed top and slices
+     - both
+     - GDS
+     - 85b835a
+     - -194
+     - -1,688
+     - -18 (slow), -20 (fast)
+     -
+     -
+     -
+     -
+   * - top route, trial seat for the log gates
+     - ``shader_rf``
+     - global route
+     - 85b835a
+     - -98
+     -
+     -
+     -
+     -
+     -
+     -
+
 The records beside this table are Trial synthesis, Slice placement, Top
 placement, Workload throughput, Slice clock tree, Top clock tree, First
-full pass and Routed pass.
+full pass, Routed pass and Routed top.

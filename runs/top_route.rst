@@ -112,7 +112,7 @@ Slice sign-off
 A run of the timing groups alone on the rebuilt slice first showed slack
 passing (its pending row then failed the run, "remove the row"), three
 pins over the slew limit, and the port skew unchanged.
-The third full ``signoff run`` of the slice, with ``--record`` (its figures
+The third full ``signoff run`` of the slice (45 min at four jobs), with ``--record`` (its figures
 are now in ``runs/signoff.csv``), ended::
 
     SIGNOFF OPEN rf_slice (not signed off): 25 passed; open: clocks, electrical; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
@@ -155,3 +155,79 @@ The three pins over the slew limit are two scan inputs driven by LVT flops
 ``u_write_path.u_ld_queue.slot_data[19]$_DFF_P_/SI`` from
 ``u_log_queue.side[53]``), which the ECO left unchanged, and a D pin behind
 an SLVT ``OR4x1``.
+
+Top sign-off
+------------
+
+The first full ``signoff run`` of the routed top (six jobs, 1 h 42 min,
+most of it in drc, which ran on 324 of the die's 1,620 windows) ended::
+
+    SIGNOFF FAIL shader_rf (not signed off): 23 passed; failed: gatesim, crossings; open: slack, clocks, electrical, levels, record; not applicable: frozen, antenna, rebuilt, faults
+
+Passed: lock, size, structure, design, parasitics, corners, placement,
+grid, equiv, lvs (metal and vias traced to the pins, no LVS deck in the
+kit), bench, power (68.9 mW at TT on the workload), macros, routing,
+coverage (lines 100%, branches 99.8%), sdc, constrained, exceptions, ir
+(0.94% VDD, 0.70% VSS, against 2.0%), rtl, mutants (30 of 30, 19 of 20),
+drc and goals.
+
+``crossings`` failed because the configuration listed none of the five
+crossings between ``clk`` and ``safety_clk`` (36 nets): the handshake's
+request and acknowledge, the two registered resets, each through
+``rf_sync``, and the held record.
+They are now listed (synchronisers and a qualified bus), and a run of
+``crossings`` alone passes::
+
+    PASS  crossings    5 of 5 items passed, 68 s
+
+``gatesim`` failed on the synthesized netlist only, from one of three
+random power-up states, in all twelve tests::
+
+    BENCH CHECK FAILED at 7 ns in run idle: safety_valid high while a reset is active
+
+The routed netlist passes all four states; the cause is not found.
+The open items, with their figures, are in ``signoff/pending``: setup
+-174.3 ps at SS (24 endpoints), output setup -50.0 ps at ``issue_ready[0]``,
+hold -19.7 ps at SS and -12.7 ps at FF, 36 pins over the slew limit and
+5,620 ports without a port buffer, one clock pin at 64.1 ps of slew at TT;
+``levels`` found no slice run for the slice's GDS, since the top's run
+began while the slice's was under way.
+The full run was not repeated after the configuration was mended.
+
+Project checks on the routed netlists
+-------------------------------------
+
+Run on the databases and netlists of this record (logs under
+``/var/cache/malchow-rf/logs/checks`` on the build machine, not kept):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - ``scripts/vt_mix.py``, slice / top
+     - SLVT 11.6% / 6.7%, removed cells 0 / 0: pass
+   * - ``scripts/check_floorplan.py``
+     - 23 passed, 0 failed
+   * - ``scripts/check_top_floorplan.py``, routed top
+     - pass; channels 8.820 um, pins 5,620 east, 312 north, 113 west
+   * - ``flow/scripts/top_bump_map.py`` against ``signoff/shader_rf.bumps.toml``
+     - no difference
+   * - ``scripts/reset_check.py``
+     - pass
+   * - ``scripts/scan_flush.py``, slice / top
+     - 8 chains (117 s) / all 37 ports (583 s): pass
+   * - ``scripts/flat_timing.py``
+     - fail: setup -193.7 ps (TNS -1.69 ns), hold -18 ps at slow; hold
+       -20 ps (TNS -4.78 ns) at fast; core skew 186.8 / 140.3 ps; each
+       slice's register clocks spread 164.3 ps at slow
+   * - ``scripts/idle_power.py``
+     - pass: 3.0% (2.535 of 84.148 mW, typical corner)
+
+Not run
+-------
+
+A second full top run with the mended configuration; a routed ECO for the
+slice's free-branch delay chain and its last three slew pins; any fix of
+the top's log gate enables, hold and port buffers; the cause of the
+synthesized top's gate-level failure.

@@ -19,7 +19,10 @@ passes after the flow's threshold-voltage ECO (setup +10.9 ps, hold
 just over the slew limit stay open. The top misses setup by 174 ps on its
 log gates' enables, hold by 20 ps, the slew limit on 36 pins and its port
 buffers, and the synthesized netlist fails one gate-level seed (see
-`signoff/pending`). The pictures show the routing metals of the routed slice
+`signoff/pending`). The top's first full run ended `SIGNOFF FAIL`, since
+`gatesim` had no pending row yet and `crossings` had no entries for the
+five clock-domain crossings; both are mended in the configuration, and
+`crossings` passes alone, but the full run has not been repeated. The pictures show the routing metals of the routed slice
 and top; `runs/rf_slice_place.png` and `runs/shader_rf_place.png` show the
 first pass's placement.
 
@@ -45,7 +48,7 @@ record `runs/top_route.rst`); the macros have a typical view only.
 | Core skew across the hierarchy | 100 ps | 186.8 ps slow, 140.3 ps fast (open) | the same run |
 | Skew inside a slice | 50 ps | 164.3 ps slow, 103.2 ps fast (open) | the same run |
 | Idle standard-cell power | at most 15% of full load | 3.0% (2.54 of 84.1 mW, typical corner) | `scripts/idle_power.py`, the same netlists |
-| Static IR drop | 2.5% (0.5% slice, 2.0% top) | slice 0.43% VDD, 0.37% VSS; top IR (see the top's record) | `signoff run` at each level, flow fcde062 |
+| Static IR drop | 2.5% (0.5% slice, 2.0% top) | slice 0.43% VDD, 0.37% VSS; top 0.94% VDD, 0.70% VSS (both levels pass) | `signoff run` at each level, flow fcde062 |
 | Slice size | about 26,000 cells | 44,148 synthesized; 55,502 cells and 3,336 taps routed | slice flow, fcde062 |
 | Top size | about 15,000 cells | 19,384 synthesized; 26,670 cells routed (1,318 hold buffers) | top flow, the same run |
 | Macros | 52 | 40 `fakeregfile_128x64`, 12 `fakeram_256x128` | RTL |
@@ -55,8 +58,8 @@ record `runs/top_route.rst`); the macros have a typical view only.
 | Removed cells | 0 | 0 at both levels | `scripts/vt_mix.py`, the same netlists |
 | Scan chains | 8 a slice, 4 + 1 at the top | all 37 top ports flush: 4 chains of 978 and 1 of 39 at the top, 8 of 1,092 to 1,093 in each slice | `scripts/scan_flush.py`, routed netlists, flow fcde062 |
 | Reset, four-state | no control output unknown | none unknown | `scripts/reset_check.py`, RTL 85b835a, run at fcde062 |
-| Coverage | 90% of lines and branches | top 100% and 99.8% (three points excluded with reasons), slice 100% and 100% | `signoff --only coverage`, 4d5d430 |
-| Mutants caught | 26 of 30, 14 of 20 | top 30 of 30 and 19 of 20, slice 27 of 30 (3 by hang) and 19 of 20 (1 by hang), after equivalent ones are replaced | `signoff --only mutants`, 4d5d430 |
+| Coverage | 90% of lines and branches | top 100% and 99.8% (five points excluded with reasons), slice 100% and 100% | full `signoff run` at each level, fcde062 |
+| Mutants caught | 26 of 30, 14 of 20 | top 30 of 30 and 19 of 20, slice 27 of 30 and 19 of 20, after equivalent ones are replaced | full `signoff run` at each level, fcde062 |
 | Protocol models | no error | no error, 5.6 M and 4.2 M states | `make model`, 4597cc1 |
 
 ## Closed and open
