@@ -224,10 +224,32 @@ Run on the databases and netlists of this record (logs under
    * - ``scripts/idle_power.py``
      - pass: 3.0% (2.535 of 84.148 mW, typical corner)
 
+Second top run
+--------------
+
+A second full run (``--out build/signoff/shader_rf.run2``, six jobs)
+started after the configuration was mended and after the slice's own run
+had ended.
+With the slice's run in place, the top counts each slice with that run's
+power, and IR drop now fails::
+
+    FAIL  ir           1 of 2 items passed, 1997 s
+            fail drop/VDD: 2.1303 % (at most 2), 14.9 mV at u_slice0 (141.984, 92.229)
+            note: each rf_slice counts with the 71.98 mW of its own run (power check)
+
+Crossings passed, gatesim was open under its new row, and the other checks
+that had ended (lock, size, structure, design, placement, parasitics,
+corners, grid, equiv, power, bench, coverage, lvs, macros, exceptions,
+constrained, sdc, routing, rtl) passed; slack, electrical and clocks were
+open as in the first run.
+Its drc had done 26 of 324 windows when the work was landed, and the run
+was stopped with it, so it has no verdict; ``ir`` is now on the pending
+list.
+
 Not run
 -------
 
-A second full top run with the mended configuration; a routed ECO for the
+A full top run that reads ``SIGNOFF OPEN`` (the second was stopped in drc); a routed ECO for the
 slice's free-branch delay chain and its last three slew pins; any fix of
 the top's log gate enables, hold and port buffers; the cause of the
 synthesized top's gate-level failure.

@@ -21,8 +21,11 @@ log gates' enables, hold by 20 ps, the slew limit on 36 pins and its port
 buffers, and the synthesized netlist fails one gate-level seed (see
 `signoff/pending`). The top's first full run ended `SIGNOFF FAIL`, since
 `gatesim` had no pending row yet and `crossings` had no entries for the
-five clock-domain crossings; both are mended in the configuration, and
-`crossings` passes alone, but the full run has not been repeated. The pictures show the routing metals of the routed slice
+five clock-domain crossings. Both are now on the pending list or in the
+configuration, and `crossings` passes; a second full run then found the
+top's IR drop over its share (2.13%) once the slices counted with their
+own run's power, and was stopped in drc, so no top run has read `SIGNOFF
+OPEN` yet. The pictures show the routing metals of the routed slice
 and top; `runs/rf_slice_place.png` and `runs/shader_rf_place.png` show the
 first pass's placement.
 
@@ -48,7 +51,7 @@ record `runs/top_route.rst`); the macros have a typical view only.
 | Core skew across the hierarchy | 100 ps | 186.8 ps slow, 140.3 ps fast (open) | the same run |
 | Skew inside a slice | 50 ps | 164.3 ps slow, 103.2 ps fast (open) | the same run |
 | Idle standard-cell power | at most 15% of full load | 3.0% (2.54 of 84.1 mW, typical corner) | `scripts/idle_power.py`, the same netlists |
-| Static IR drop | 2.5% (0.5% slice, 2.0% top) | slice 0.43% VDD, 0.37% VSS; top 0.94% VDD, 0.70% VSS (both levels pass) | `signoff run` at each level, flow fcde062 |
+| Static IR drop | 2.5% (0.5% slice, 2.0% top) | slice 0.43% VDD, 0.37% VSS; top 2.13% VDD with each slice at its own run's 72.0 mW (open; 0.94% in the first run, which counted the slices only by their Liberty view) | `signoff run` at each level, flow fcde062 |
 | Slice size | about 26,000 cells | 44,148 synthesized; 55,502 cells and 3,336 taps routed | slice flow, fcde062 |
 | Top size | about 15,000 cells | 19,384 synthesized; 26,670 cells routed (1,318 hold buffers) | top flow, the same run |
 | Macros | 52 | 40 `fakeregfile_128x64`, 12 `fakeram_256x128` | RTL |
@@ -71,10 +74,10 @@ levels, the two Murphi models, the cell list, the constraints of both modes
 at both levels, synthesis, floorplan, scan, placement, clock tree, global
 and detailed route, fill and GDS of both levels, the slice's hand-off views
 (slow, fast and typical, each in a session of its own), and at both levels
-under `signoff run`: drc, lvs, grid, IR drop, power, routing, parasitics,
-corners, crossings, structure, equivalence against the synthesized netlist
-and the RTL, bench, coverage and mutants (antenna is not applicable, since
-the kit has no antenna rules); at the slice also slack and gate-level
+under `signoff run`: drc, lvs, grid, power, routing, parasitics, corners,
+crossings, structure, equivalence against the synthesized netlist and the
+RTL, bench, coverage and mutants (antenna is not applicable, since the kit
+has no antenna rules); at the slice also IR drop, slack and gate-level
 simulation. The project's own checks ran on the routed netlists: scan flush,
 four-state reset, flat timing and skew, idle power, Vt mix and removed
 cells, the floorplans and the top's bump map.
@@ -96,6 +99,8 @@ Open, each with its row in `signoff/pending`:
   `issue_ready[0]` misses its output budget by 50 ps, hold misses by 20 ps
   (scan and writeback inputs into the slices), 36 pins exceed the slew
   limit, and the 5,620 slice-facing ports have no port buffer.
+- The top's static drop on VDD is 2.13% against its 2.0% share once each
+  slice counts with its own run's power, worst inside `u_slice0`.
 - The synthesized top netlist fails the bench's safety reset check from one
   of three random power-up states; the routed netlist passes all of them.
 - Timing across the hierarchy misses setup by 194 ps and hold by 20 ps, and
