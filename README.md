@@ -171,6 +171,6 @@ peak of 29 GB of memory, the slice's 4 h and 22 GB.
 | `scripts/` | cell list, Vt mix, floorplan checks, scan flush, reset check, flat timing, idle power |
 | `signoff/`, `design.json`, `designs/` | sign-off configuration; `signoff/shader_rf.bumps.toml` is written by `flow/scripts/top_bump_map.py` |
 | `doc/` | specification, interface, integration notes, design review |
-| `runs/` | run table and records |
+| `runs/` | run table and records; `runs/signoff.csv` is written by `signoff run --record` (the slice's third full run) |
 
 Figures in this file are from the commits named in the table.
