@@ -26,3 +26,7 @@ uncertainty_ns = [0.010, 0.035]
 
 [power]
 macro_mw = { fakeregfile_128x64 = 1.5 }
+
+[[goal]]
+figure = "die_area_um2"
+max = 19410                    # outline at RTL freeze: 105.408 x 184.140 um, 52% starting utilization

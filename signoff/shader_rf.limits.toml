@@ -63,3 +63,11 @@ macro_mw = { fakeram_256x128 = 3.0 }
 [[goal]]
 figure = "bench_slice_cycles_per_100_instr"
 max = 300
+
+[[goal]]
+figure = "bench_stream_cycles_per_100_instr"
+max = 300                      # two-source instructions with writeback only, one every three cycles
+
+[[goal]]
+figure = "die_area_um2"
+max = 156646                   # outline at RTL freeze: 195.804 x 800.010 um
