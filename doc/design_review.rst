@@ -182,9 +182,13 @@ continue the numbering.
        ports then cannot reach three cycles an instruction.
      - serious
      - No fix in this design. The limit holds for the workload, whose
-       stores read the last destinations before a marker. The stream is
-       measured and listed as open.
-     - ``stream``, figure 309 against 300
+       stores read the last destinations before a marker. Completing the
+       check by the warp's own later reads leaves six reads an instruction
+       (302 measured without any check read), and one log entry per row
+       helps only with intervals longer than the 16 registers, which needs
+       a log that cannot overflow. The stream is measured and listed as
+       open.
+     - ``stream``, figure 309 against 300, record Stream throughput
    * - R17
      - A sleeping slice that receives a store, which has no destination, or
        a core reset, could stop its clock before the store dispatches or

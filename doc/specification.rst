@@ -297,6 +297,11 @@ A stream of two-source instructions with distinct registers needs the six
 reads of each instruction and these check reads on the same two read ports,
 and the ``stream`` run measures it at 309 cycles per 100 instructions, above
 the limit.
+Without its check reads the stream would still need six reads an
+instruction, which is the limit at full use of both read ports.
+Fewer reads need a log that keeps one entry per row and checkpoint
+interval, and the stream gains from it only with intervals longer than its
+16 registers, which the region's overflow and reserve rules do not allow.
 
 
 Top
@@ -884,7 +889,7 @@ Its runs are:
    * - ``stream``
      - two-source instructions with a destination and distinct registers on
        every warp, with markers when ``ckpt_req`` asks, giving the figure
-       ``stream_cycles_per_100_instr`` without a limit
+       ``stream_cycles_per_100_instr``, whose goal is at most 300
 
 Project scripts cover a scan shift simulation through every chain, a
 four-state simulation in which no control output is unknown after reset, flat

@@ -232,5 +232,5 @@ until a run reaches the stage that measures them.
      -
 
 The records beside this table are Trial synthesis, Slice placement, Top
-placement, Workload throughput, Slice clock tree, Top clock tree, First
-full pass, Routed pass and Routed top.
+placement, Workload throughput, Stream throughput, Slice clock tree, Top
+clock tree, First full pass, Routed pass and Routed top.

@@ -111,7 +111,10 @@ Open, each with its row in `signoff/pending`:
 - The two-source stream needs 309 cycles per 100 instructions, since its
   checkpoint checks compete for the two read ports (design review R16). The
   workload, whose stores read the last destinations before each marker,
-  meets the limit.
+  meets the limit. Three attempts on the stream missed the goal (record
+  Stream throughput): without any check read it still needs six
+  reads an instruction, 302 measured, and only a log that cannot overflow
+  lets it skip old-row reads (267), which changes the architecture.
 - Sizes are above the plan with `NUM_COLLECTORS` at its minimum of 2, and the
   slice's outputs are driven by a flop through one inverter, since the
   approved flops have only an inverting output.
