@@ -20,7 +20,8 @@ LOG_MACRO = "fakeram_256x128"
 SLICE_COUNT = 4
 LOGS_PER_SLICE = 3
 MAX_CHANNEL_UM = 12.0
-EAST_MARGIN_UM = 3.0
+PORT_BUFFER = "BUFx2_ASAP7_75t_"
+PORT_BUFFER_REACH_UM = 1.5
 CLOCK_TOLERANCE_UM = 5.0
 SIGNAL_TOP_LAYER = "M7"
 POWER_LAYERS = ("M8", "M9")
@@ -80,7 +81,7 @@ def flow_setting(config, name):
     return match.group(1) if match else None
 
 
-def check_slices(block, dbu):
+def check_slices(block, dbu, east_margin):
     die = block.getDieArea()
     slices = sorted((inst for inst in block.getInsts() if inst.getMaster().getName() == SLICE),
                     key=lambda inst: inst.getBBox().yMin())
@@ -92,7 +93,7 @@ def check_slices(block, dbu):
         check(inst.getOrient() == "R0", f"slices: {inst.getName()} has orientation {inst.getOrient()}, its east pins must face east")
         check(box.xMin() == slices[0].getBBox().xMin(), f"slices: {inst.getName()} is out of the column")
         margin = (die.xMax() - box.xMax()) / dbu
-        check(0 <= margin <= EAST_MARGIN_UM, f"slices: {inst.getName()} stands {margin:.3f} um from the east edge")
+        check(0 <= margin <= east_margin, f"slices: {inst.getName()} stands {margin:.3f} um from the east edge, limit {east_margin:.3f} um")
     for lower, upper in zip(slices, slices[1:]):
         channel = (upper.getBBox().yMin() - lower.getBBox().yMax()) / dbu
         check(0 < channel <= MAX_CHANNEL_UM,
@@ -127,13 +128,16 @@ def check_column_keepout(block, slices):
     if not slices:
         return
     column_lx = min(inst.getBBox().xMin() for inst in slices)
+    column_ux = max(inst.getBBox().xMax() for inst in slices)
     column_uy = max(inst.getBBox().yMax() for inst in slices)
     intruders = [inst.getName() for inst in block.getInsts()
                  if not inst.getMaster().isBlock() and inst.isPlaced()
-                 and inst.getBBox().xMax() > column_lx and inst.getBBox().yMin() < column_uy]
+                 and inst.getBBox().xMax() > column_lx and inst.getBBox().xMin() < column_ux
+                 and inst.getBBox().yMin() < column_uy]
     check(not intruders, f"keep-out: {len(intruders)} top cells in the slice column, first {intruders[:3]}")
     rows = [row.getName() for row in block.getRows()
-            if row.getBBox().xMax() > column_lx and row.getBBox().yMin() < column_uy]
+            if row.getBBox().xMax() > column_lx and row.getBBox().xMin() < column_ux
+            and row.getBBox().yMin() < column_uy]
     check(not rows, f"keep-out: {len(rows)} rows reach into the slice column, first {rows[:3]}")
 
 
@@ -158,18 +162,34 @@ def check_pins(block, dbu):
         check(layer is not None and layer.getRoutingLevel() <= block.getTech().findLayer(SIGNAL_TOP_LAYER).getRoutingLevel(),
               f"pins: {name} is above {SIGNAL_TOP_LAYER}")
         if expected == "east":
-            slice_iterms = [iterm for iterm in bterm.getNet().getITerms()
-                            if iterm.getInst().getMaster().getName() == SLICE]
-            if check(len(slice_iterms) == 1, f"pins: {name} reaches {len(slice_iterms)} slice pins, expected 1"):
-                target = slice_iterms[0]
-                pin_y = box.yMin() + box.yMax()
-                slice_y = target.getBBox().yMin() + target.getBBox().yMax()
-                check(pin_y == slice_y and layer == iterm_layer(target),
-                      f"pins: {name} is not aligned with {target.getInst().getName()}/{target.getMTerm().getName()}")
+            check_east_pin(name, bterm, box, layer, dbu)
         if name == "clk":
             offset = abs((box.yMin() + box.yMax()) / 2 - (die.yMin() + die.yMax()) / 2) / dbu
             check(offset <= CLOCK_TOLERANCE_UM, f"pins: clk is {offset:.3f} um from the middle of the west edge")
     print("pins: " + ", ".join(f"{count} {edge}" for edge, count in sorted(counts.items(), key=lambda item: str(item[0]))))
+
+
+def check_east_pin(name, bterm, box, layer, dbu):
+    # port, its buffer beside the pin, then one slice pin on the same track
+    port_iterms = list(bterm.getNet().getITerms())
+    if not check(len(port_iterms) == 1 and port_iterms[0].getInst().getMaster().getName().startswith(PORT_BUFFER),
+                 f"pins: {name} does not reach exactly one port buffer"):
+        return
+    buffer = port_iterms[0].getInst()
+    pin_y = (box.yMin() + box.yMax()) / 2
+    buffer_box = buffer.getBBox()
+    reach = max(0, buffer_box.yMin() - pin_y, pin_y - buffer_box.yMax()) / dbu
+    check(buffer.isPlaced() and reach <= PORT_BUFFER_REACH_UM,
+          f"pins: the buffer of {name} stands {reach:.3f} um from the pin's height, limit {PORT_BUFFER_REACH_UM} um")
+    other = [iterm for iterm in buffer.getITerms()
+             if iterm.getSigType() == "SIGNAL" and iterm.getNet() is not None and iterm.getNet() != bterm.getNet()]
+    slice_iterms = [iterm for iterm in (other[0].getNet().getITerms() if len(other) == 1 else [])
+                    if iterm.getInst().getMaster().getName() == SLICE]
+    if check(len(slice_iterms) == 1, f"pins: {name} reaches {len(slice_iterms)} slice pins through its buffer, expected 1"):
+        target = slice_iterms[0]
+        slice_y = (target.getBBox().yMin() + target.getBBox().yMax()) / 2
+        check(pin_y == slice_y and layer == iterm_layer(target),
+              f"pins: {name} is not aligned with {target.getInst().getName()}/{target.getMTerm().getName()}")
 
 
 def check_layers(block, config):
@@ -226,11 +246,18 @@ def main():
         return 1
     dbu = block.getDbUnitsPerMicron()
 
-    slices = check_slices(block, dbu)
+    config = args.config.read_text()
+    strip = flow_setting(config, "TOP_PORT_STRIP")
+    if strip is None:
+        print(f"FAIL: TOP_PORT_STRIP not found in {args.config}")
+        return 1
+    # the port strip, the core margin and the column's grid
+    east_margin = float(strip) + 1.08 + 0.576
+    slices = check_slices(block, dbu, east_margin)
     check_log_macros(block, slices)
     check_column_keepout(block, slices)
     check_pins(block, dbu)
-    check_layers(block, args.config.read_text())
+    check_layers(block, config)
 
     die = block.getDieArea()
     print(f"die: {die.dx() / dbu:.3f} x {die.dy() / dbu:.3f} um")

@@ -2,8 +2,9 @@
 # against the slices' insertion delay with chains of delay buffers. It brings
 # the gates, not the registers behind them, to the common delay, and a gate
 # that it clones can come out far later than the rest. Each gate's branch is
-# therefore brought back towards the target register clock by taking delay
-# buffers out of the chains above late gates. At the top the target is the
+# therefore brought to the target register clock on the mean clock arrival of
+# its own registers: delay buffers above a late branch are bypassed, and an
+# early branch gets buffers in front of its gate. At the top the target is the
 # mean register clock of the slices and the gates are the top's own
 # (RF_BALANCE_GATES); in a slice the target is its own mean and every clock
 # gate counts.
@@ -97,31 +98,34 @@ if {[llength $slices] > 0} {
 set target [expr {$target_sum / $target_count}]
 utl::info FLW 942 [format "clock balance: target register clock %.1f ps" $target]
 
-# mean register clock behind each gate
-set sums [dict create]
-set counts [dict create]
+# registers and macro clock pins behind each gate
+set members [dict create]
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {(![$master isSequential] && ![$master isBlock]) || [string match ICG* [$master getName]]} {
     continue
   }
-  set clock [$inst findITerm CLK]
-  if {$clock eq "NULL"} {
-    set clock [$inst findITerm clk]
-  }
-  if {$clock eq "NULL" || [$master getName] eq "rf_slice"} {
+  if {[$master getName] eq "rf_slice"} {
     continue
   }
-  set gate [gate_of $clock]
-  if {$gate eq ""} {
-    continue
+  foreach pin_name {CLK clk} {
+    set clock [$inst findITerm $pin_name]
+    if {$clock eq "NULL"} {
+      continue
+    }
+    set gate [gate_of $clock]
+    if {$gate ne ""} {
+      dict lappend members [$gate getName] [list [$inst getName] $pin_name]
+    }
   }
-  set name [$gate getName]
-  if {![dict exists $sums $name]} {
-    dict set sums $name 0.0
+}
+
+proc group_mean {gate_name} {
+  set total 0.0
+  foreach member [dict get $::members $gate_name] {
+    set total [expr {$total + [rise_arrival {*}$member]}]
   }
-  dict set sums $name [expr {[dict get $sums $name] + [rise_arrival [$inst getName] [[$clock getMTerm] getName]]}]
-  dict incr counts $name
+  return [expr {$total / [llength [dict get $::members $gate_name]]}]
 }
 
 # upstream delay buffers of a clock pin, up to the clock port
@@ -134,7 +138,7 @@ proc delay_buffers_above {iterm} {
       break
     }
     set inst [$driver getInst]
-    if {[string match delaybuf_* [$inst getName]]} {
+    if {[string match delaybuf_* [$inst getName]] || [string match clock_balance_* [$inst getName]]} {
       lappend found [$inst getName]
     }
     set input [$inst findITerm A]
@@ -157,39 +161,8 @@ foreach inst [$block getInsts] {
   }
 }
 
-# gates below each delay buffer, and each gate's lateness
-set below [dict create]
-set excess [dict create]
-dict for {name sum} $sums {
-  dict set excess $name [expr {$sum / [dict get $counts $name] - $target}]
-  foreach buffer [delay_buffers_above [[$block findInst $name] findITerm CLK]] {
-    if {![dict exists $kept $buffer]} {
-      dict lappend below $buffer $name
-    }
-  }
-}
-
-# A delay buffer is bypassed while every gate below it stays at least as
-# late as the target without it. Buffers nearest the root go first, since
-# they serve the most gates.
-set candidates {}
-dict for {buffer gates} $below {
-  set step [expr {[rise_arrival $buffer Y] - [rise_arrival $buffer A]}]
-  lappend candidates [list $buffer [llength $gates] $step]
-}
-set removed 0
-foreach candidate [lsort -integer -decreasing -index 1 $candidates] {
-  lassign $candidate buffer gate_count step
-  set gates [dict get $below $buffer]
-  set fits 1
-  foreach gate $gates {
-    if {[dict get $excess $gate] < $step} {
-      set fits 0
-    }
-  }
-  if {!$fits} {
-    continue
-  }
+proc bypass {buffer} {
+  set block [ord::get_db_block]
   set inst [$block findInst $buffer]
   set input [[$inst findITerm A] getNet]
   set output [[$inst findITerm Y] getNet]
@@ -199,26 +172,113 @@ foreach candidate [lsort -integer -decreasing -index 1 $candidates] {
     $iterm connect $input
   }
   odb::dbNet_destroy $output
-  foreach gate $gates {
-    dict set excess $gate [expr {[dict get $excess $gate] - $step}]
-  }
-  incr removed
 }
-utl::info FLW 943 "clock balance: $removed delay buffers bypassed"
 
-estimate_parasitics -placement
-dict for {name sum} $sums {
-  set total 0.0
-  set count 0
-  foreach inst [$block getInsts] {
-    set clock [$inst findITerm CLK]
-    if {$clock eq "NULL" || ![[$inst getMaster] isSequential] || [string match ICG* [[$inst getMaster] getName]]} {
+# one buffer in front of a gate's clock pin, seated on the gate
+set delay_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
+set inserted 0
+proc delay_gate {gate} {
+  set block [ord::get_db_block]
+  set clock [$gate findITerm CLK]
+  set upper [$clock getNet]
+  set name clock_balance_$::inserted
+  incr ::inserted
+  set lower [odb::dbNet_create $block ${name}_net]
+  $lower setSigType CLOCK
+  set buffer [odb::dbInst_create $block $::delay_master $name]
+  [$buffer findITerm A] connect $upper
+  [$buffer findITerm Y] connect $lower
+  [$buffer findITerm VDD] connect [$block findNet VDD]
+  [$buffer findITerm VSS] connect [$block findNet VSS]
+  $clock disconnect
+  $clock connect $lower
+  $buffer setLocation {*}[$gate getLocation]
+  $buffer setPlacementStatus PLACED
+}
+
+# Late branches lose delay buffers, nearest the root first, since those serve
+# the most gates; a buffer goes only while every gate below it is late by more
+# than 0.6 of its step. Early branches then get one buffer in front of their
+# gate a round, while they are early by more than 0.6 of a step. Each round
+# reads the arrivals again, and a buffer put in by an earlier round can go again.
+set removed 0
+for {set round 0} {$round < 6} {incr round} {
+  estimate_parasitics -placement
+  set excess [dict create]
+  dict for {name group} $members {
+    dict set excess $name [expr {[group_mean $name] - $target}]
+  }
+  set below [dict create]
+  dict for {name group} $members {
+    foreach buffer [delay_buffers_above [[$block findInst $name] findITerm CLK]] {
+      if {![dict exists $kept $buffer]} {
+        dict lappend below $buffer $name
+      }
+    }
+  }
+  set candidates {}
+  dict for {buffer gates} $below {
+    set step [expr {[rise_arrival $buffer Y] - [rise_arrival $buffer A]}]
+    lappend candidates [list $buffer [llength $gates] $step]
+  }
+  set changes 0
+  foreach candidate [lsort -integer -decreasing -index 1 $candidates] {
+    lassign $candidate buffer gate_count step
+    set gates [dict get $below $buffer]
+    set fits 1
+    foreach gate $gates {
+      if {[dict get $excess $gate] < 0.6 * $step} {
+        set fits 0
+      }
+    }
+    if {!$fits} {
       continue
     }
-    if {[gate_of $clock] ne "" && [[gate_of $clock] getName] eq $name} {
-      set total [expr {$total + [rise_arrival [$inst getName] CLK]}]
-      incr count
+    bypass $buffer
+    foreach gate $gates {
+      dict set excess $gate [expr {[dict get $excess $gate] - $step}]
+    }
+    incr removed
+    incr changes
+  }
+  # In a slice, branches that stay late after the bypass set the target for
+  # the rest, since a branch can gain delay but not lose more than its delay
+  # buffers. The top keeps the slices' arrival.
+  if {$round == 0 && ![llength $slices]} {
+    set latest [expr {$target + max(0.0, [tcl::mathfunc::max {*}[dict values $excess]])}]
+    if {$latest > $target} {
+      dict for {name late} $excess {
+        dict set excess $name [expr {$late - ($latest - $target)}]
+      }
+      set target $latest
+      utl::info FLW 947 [format "clock balance: target raised to %.1f ps by the latest branch" $target]
     }
   }
-  utl::info FLW 944 [format "clock balance: %s registers at %.1f ps, target %.1f ps" $name [expr {$total / max(1, $count)}] $target]
+  set step_estimate 12.0
+  dict for {name late} $excess {
+    if {$late < -0.6 * $step_estimate} {
+      delay_gate [$block findInst $name]
+      incr changes
+    }
+  }
+  utl::info FLW 943 "clock balance: round $round, $changes changes"
+  if {!$changes} {
+    break
+  }
 }
+utl::info FLW 945 "clock balance: $removed delay buffers bypassed, $inserted buffers inserted"
+
+estimate_parasitics -placement
+set low 1e9
+set high -1e9
+dict for {name group} $members {
+  foreach member $group {
+    set arrival [rise_arrival {*}$member]
+    set low [expr {min($low, $arrival)}]
+    set high [expr {max($high, $arrival)}]
+  }
+  set arrivals [lmap member $group {rise_arrival {*}$member}]
+  utl::info FLW 944 [format "clock balance: %s, %d sinks at %.1f ps (%.1f to %.1f), target %.1f ps" $name [llength $group] \
+    [group_mean $name] [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals] $target]
+}
+utl::info FLW 946 [format "clock balance: sinks from %.1f to %.1f ps" $low $high]

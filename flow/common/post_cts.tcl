@@ -1,7 +1,6 @@
 # gate branches to the target register clock
-# Only where RF_BALANCE_GATES names the gates, which the top does. In the
-# slice it takes 60 ps off the latest registers, and its effect on hold
-# repair has not been judged yet.
+# In the slice every gate counts (RF_BALANCE_GATES = *); at the top only the
+# top's own gates, against the slices' insertion delay.
 if {[info exists ::env(RF_BALANCE_GATES)]} {
   source [file join [file dirname [info script]] clock_balance.tcl]
 }

@@ -18,8 +18,10 @@ export GDS_ALLOW_EMPTY = fake.*
 
 # floorplan
 # The core is sized in a hook from the synthesized cells, with each flop
-# counted as its scan twin, at 52% starting utilization (core_size.tcl).
+# counted as its scan twin, at 52% starting utilization (core_size.tcl). Its
+# width is frozen at the RTL freeze's 102.816 um.
 export PRE_FLOORPLAN_TCL   = $(slice_dir)/core_size.tcl
+export RF_SLICE_CORE_WIDTH = 102.816
 export POST_FLOORPLAN_TCL  = $(project_dir)/flow/scripts/scan_replace.tcl
 export MACRO_PLACEMENT_TCL = $(slice_dir)/macro_place.tcl
 export MACRO_ROWS_HALO_X   = 1.08
@@ -34,6 +36,11 @@ export SCAN_CHAINS           = clk:8
 
 # The stock metrics' reports search every path at each stage, for minutes.
 export SKIP_REPORT_METRICS = 1
+
+# clock tree
+# Every gate's branch is balanced on its registers' clock arrival after the
+# tree builder (flow/common/clock_balance.tcl).
+export RF_BALANCE_GATES = *
 
 # routing
 export MIN_ROUTING_LAYER = M2

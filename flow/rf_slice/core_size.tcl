@@ -30,10 +30,16 @@ set column_height [expr {$macro_count / 2 * $macro_height}]
 set core_height [expr {round(($column_height + 2 * $channel) / $row_height) * $row_height}]
 
 # width: starting utilization, rounded up to the common grid of sites and M5 tracks
+# The outline is frozen with the RTL (RF_SLICE_CORE_WIDTH), and later netlists
+# are held to it; the log below then tells their starting utilization.
 set utilization 0.52
 set width_grid 0.432
 set core_width [expr {($cell_area + $macro_area) / $utilization / $core_height}]
 set core_width [expr {ceil($core_width / $width_grid - 1e-6) * $width_grid}]
+if {[info exists ::env(RF_SLICE_CORE_WIDTH)]} {
+  puts [format "core size: %.3f um wide at 52%%, held to the frozen %.3f um" $core_width $::env(RF_SLICE_CORE_WIDTH)]
+  set core_width $::env(RF_SLICE_CORE_WIDTH)
+}
 
 # margin for pin escapes between the die edge and the rows
 set margin_x 1.296

@@ -61,7 +61,9 @@ set slice_height [microns [$slice_master getHeight]]
 set channel $::env(TOP_CHANNEL)
 set column_halo $::env(MACRO_ROWS_HALO_X)
 
-set slice_x [snap_down [expr {$core_ux - $slice_width}] $grid_x]
+# The port strip east of the column holds the east ports' buffers.
+set slice_x [snap_down [expr {$core_ux - $::env(TOP_PORT_STRIP) - $slice_width}] $grid_x]
+set slice_ux [expr {$slice_x + $slice_width}]
 set slice_y [snap_up $core_ly $grid_y]
 set gap_ly $core_ly
 foreach name $slices {
@@ -71,7 +73,7 @@ foreach name $slices {
   # blockage, which the macro placer would count twice against the free area.
   create_blockage -region [list [expr {$slice_x - $column_halo}] $gap_ly $slice_x [expr {$slice_y + $slice_height}]]
   if {$slice_y > $gap_ly} {
-    create_blockage -region [list $slice_x $gap_ly $core_ux $slice_y]
+    create_blockage -region [list $slice_x $gap_ly $slice_ux $slice_y]
   }
   set gap_ly [expr {$slice_y + $slice_height}]
   set slice_y [snap_up [expr {$gap_ly + $channel}] $grid_y]
@@ -80,10 +82,12 @@ set column_top [expr {$gap_ly + $column_halo}]
 if {$column_top > $core_uy} {
   utl::error FLW 902 [format "slice column ends at %.3f um, above the core (%.3f um)" $gap_ly $core_uy]
 }
-create_blockage -region [list [expr {$slice_x - $column_halo}] $gap_ly $core_ux $column_top]
+create_blockage -region [list [expr {$slice_x - $column_halo}] $gap_ly [expr {$slice_ux + $column_halo}] $column_top]
 
-# Rows end at the slice column, so that no tap or endcap lands in a channel.
+# Rows stop at the slice column and go on east of it in the port strip, so that no tap
+# or endcap lands in a channel.
 set column_lx [expr {round(($slice_x - $column_halo) * $dbu)}]
+set column_ux [expr {round(($slice_ux + $column_halo) * $dbu)}]
 set column_uy [expr {round($column_top * $dbu)}]
 foreach row [$block getRows] {
   set box [$row getBBox]
@@ -91,12 +95,18 @@ foreach row [$block getRows] {
     continue
   }
   set site [$row getSite]
-  set site_count [expr {($column_lx - [$box xMin]) / [$site getWidth]}]
+  set site_width [$site getWidth]
+  set west_count [expr {($column_lx - [$box xMin]) / $site_width}]
+  set east_x [expr {[$box xMin] + int(ceil(double($column_ux - [$box xMin]) / $site_width)) * $site_width}]
+  set east_count [expr {([$box xMax] - $east_x) / $site_width}]
   set name [$row getName]
   set orient [$row getOrient]
   odb::dbRow_destroy $row
-  if {$site_count > 0} {
-    odb::dbRow_create $block $name $site [$box xMin] [$box yMin] $orient HORIZONTAL $site_count [$site getWidth]
+  if {$west_count > 0} {
+    odb::dbRow_create $block $name $site [$box xMin] [$box yMin] $orient HORIZONTAL $west_count $site_width
+  }
+  if {$east_count > 0} {
+    odb::dbRow_create $block ${name}_east $site $east_x [$box yMin] $orient HORIZONTAL $east_count $site_width
   }
 }
 
@@ -180,8 +190,8 @@ foreach slice $slices {
   }
 }
 
-# East pins sit on the track and layer of the slice pin that they feed, and their nets
-# stay a straight wire: no port buffer or repair buffer fits between them.
+# East pins sit on the track and layer of the slice pin that they feed. Each gets its
+# buffer in the port strip at the same height (top_port_buffers.tcl, after the taps).
 set pin_length 0.24
 foreach slice $slices {
   set inst [$block findInst $slice]
@@ -200,7 +210,6 @@ foreach slice $slices {
     set pin_y [microns [expr {([$box yMin] + [$box yMax]) / 2}]]
     place_pin -pin_name [[lindex [$net getBTerms] 0] getName] -layer [$layer getName] \
       -location [list $die_ux $pin_y] -pin_size [list $pin_length $pin_width] -force_to_die_boundary
-    $net setDoNotTouch 1
   }
 }
 

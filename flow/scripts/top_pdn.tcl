@@ -44,10 +44,13 @@ for {set step -14} {$step <= 14} {incr step} {
 }
 odb::dbStringProperty_create $block bump_columns [join $bump_columns]
 
-# M9 straps of each rail stand 2.5 um either side of every column, so that each bump
-# has straps of its own rail under its pad.
+# M8 and M9 carry nothing but power, so their straps are as dense as the wide-metal
+# spacing allows: 1.4 um of each rail every 5 um. The slices' current spreads from
+# the bumps through this mesh, and the first grid (1.6 um every 10 um) dropped 2.13%
+# there. The M9 straps stand so that every bump has three straps of its own rail under
+# its pad.
 set core_lx [expr {double([[$block getCoreArea] xMin]) / $dbu}]
-set m9_pitch 10.0
+set m9_pitch 5.0
 set m9_offset [expr {fmod([lindex $bump_columns 0] - 2.5 - $core_lx, $m9_pitch)}]
 
 # rows, logic straps and the mesh up to M9
@@ -57,8 +60,8 @@ add_pdn_stripe -grid top -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 4.856 -pitch 10.8 -offset 2.0 -snap_to_grid
-add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 3.4 -pitch 10.0 -offset 2.0
-add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 3.4 -pitch $m9_pitch -offset $m9_offset \
+add_pdn_stripe -grid top -layer M8 -width 1.4 -spacing 1.1 -pitch 5.0 -offset 2.0
+add_pdn_stripe -grid top -layer M9 -width 1.4 -spacing 1.1 -pitch $m9_pitch -offset $m9_offset \
   -starts_with GROUND
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}

@@ -38,7 +38,8 @@ export GDS_ALLOW_EMPTY      = fake.*
 # floorplan
 # The die is derived from the slice's size and these widths, in micrometres.
 export TOP_LOG_GAP         = 5.76
-export TOP_LOGIC_STRIP     = 24.768
+export TOP_LOGIC_STRIP     = 19.008
+export TOP_PORT_STRIP      = 5.76
 export TOP_CHANNEL         = 8.64
 export TOP_NORTH_STRIP     = 34.56
 export PRE_FLOORPLAN_TCL   = $(scripts_dir)/top_die_size.tcl
@@ -49,7 +50,7 @@ export MACRO_ROWS_HALO_Y   = 1.08
 export PDN_TCL             = $(scripts_dir)/top_pdn.tcl
 
 # placement
-export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(scripts_dir)/top_north_strip.tcl
+export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(scripts_dir)/top_seats.tcl
 export PRE_IO_PLACEMENT_TCL         = $(scripts_dir)/top_io.tcl
 export POST_GLOBAL_PLACE_TCL        = $(scripts_dir)/top_global_place.tcl
 export SCAN_CHAINS                  = clk:4 safety_clk:1
