@@ -98,8 +98,10 @@ if {[llength $slices] > 0} {
 set target [expr {$target_sum / $target_count}]
 utl::info FLW 942 [format "clock balance: target register clock %.1f ps" $target]
 
-# registers and macro clock pins behind each gate
+# registers behind each gate, and each macro clock pin on its own
+# A branch is entered at its gate's clock pin, or at the macro's own pin.
 set members [dict create]
+set entries [dict create]
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {(![$master isSequential] && ![$master isBlock]) || [string match ICG* [$master getName]]} {
@@ -108,16 +110,29 @@ foreach inst [$block getInsts] {
   if {[$master getName] eq "rf_slice"} {
     continue
   }
-  foreach pin_name {CLK clk} {
+  foreach pin_name {CLK clk rclk wclk} {
     set clock [$inst findITerm $pin_name]
-    if {$clock eq "NULL"} {
+    if {$clock eq "NULL" || [$clock getNet] eq "NULL"} {
       continue
     }
     set gate [gate_of $clock]
-    if {$gate ne ""} {
-      dict lappend members [$gate getName] [list [$inst getName] $pin_name]
+    if {$gate eq ""} {
+      continue
     }
+    if {[$master isBlock]} {
+      set key [$inst getName]/$pin_name
+      dict set entries $key [list [$inst getName] $pin_name]
+    } else {
+      set key [$gate getName]
+      dict set entries $key [list [$gate getName] CLK]
+    }
+    dict lappend members $key [list [$inst getName] $pin_name]
   }
+}
+
+proc entry_pin {key} {
+  lassign [dict get $::entries $key] inst_name pin_name
+  return [[[ord::get_db_block] findInst $inst_name] findITerm $pin_name]
 }
 
 proc group_mean {gate_name} {
@@ -174,12 +189,12 @@ proc bypass {buffer} {
   odb::dbNet_destroy $output
 }
 
-# one buffer in front of a gate's clock pin, seated on the gate
+# one buffer in front of a branch's entry pin, seated on its cell
 set delay_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
 set inserted 0
-proc delay_gate {gate} {
+proc delay_branch {key} {
   set block [ord::get_db_block]
-  set clock [$gate findITerm CLK]
+  set clock [entry_pin $key]
   set upper [$clock getNet]
   set name clock_balance_$::inserted
   incr ::inserted
@@ -192,7 +207,8 @@ proc delay_gate {gate} {
   [$buffer findITerm VSS] connect [$block findNet VSS]
   $clock disconnect
   $clock connect $lower
-  $buffer setLocation {*}[$gate getLocation]
+  set pin_box [$clock getBBox]
+  $buffer setLocation [$pin_box xMin] [$pin_box yMin]
   $buffer setPlacementStatus PLACED
 }
 
@@ -210,7 +226,7 @@ for {set round 0} {$round < 6} {incr round} {
   }
   set below [dict create]
   dict for {name group} $members {
-    foreach buffer [delay_buffers_above [[$block findInst $name] findITerm CLK]] {
+    foreach buffer [delay_buffers_above [entry_pin $name]] {
       if {![dict exists $kept $buffer]} {
         dict lappend below $buffer $name
       }
@@ -257,7 +273,7 @@ for {set round 0} {$round < 6} {incr round} {
   set step_estimate 12.0
   dict for {name late} $excess {
     if {$late < -0.6 * $step_estimate} {
-      delay_gate [$block findInst $name]
+      delay_branch $name
       incr changes
     }
   }
