@@ -24,12 +24,13 @@ Organisation
    * - Item
      - Name and planned size
    * - Top level
-     - ``shader_rf``, about 15,000 cells of its own and 12 log macros
+     - ``shader_rf``, about 19,400 synthesized cells of its own and 12 log
+       macros
    * - Slice
-     - ``rf_slice``, about 26,000 cells and 10 bank macros, placed as the
-       plain instances ``u_slice0`` to ``u_slice3``
+     - ``rf_slice``, about 44,000 synthesized cells and 10 bank macros,
+       placed as the plain instances ``u_slice0`` to ``u_slice3``
    * - Whole core
-     - about 119,000 cells and 52 macros
+     - about 195,000 synthesized cells and 52 macros
    * - Bank macro
      - ``fakeregfile_128x64``, 1R1W with a bit write mask and separate read
        and write clocks
@@ -46,6 +47,16 @@ Organisation
    * - Parameter
      - ``NUM_COLLECTORS``, operand collectors per slice, 2 by default and
        legal from 1 to 3, never overridden by the top
+
+The first plan counted 26,000 cells a slice and 15,000 at the top.
+Trial synthesis at full size with ``NUM_COLLECTORS`` at 2, the lowest setting
+that sustains the throughput, gave about 44,000 cells a slice and 19,400 at
+the top (record Trial synthesis), and the plan above is corrected to it.
+The flop counts (8,742 in the slice, 3,951 at the top) match the first
+plan's registers, and the difference lies in the logic around them: the
+SECDED decoders of 16 lanes on two banks, the bank-to-slot crossbar, and
+about 4,500 inverters after flops, because the approved flops have only an
+inverting output.
 
 Memories, clock gates and synchronizers sit behind wrappers: ``rf_bank`` (one
 bank of five bank macros), ``rf_log_ram`` (one slice's log of three log
@@ -528,9 +539,18 @@ of them is open during the core reset.
 A slice's log branch is open while that slice has a busy warp, a log entry, a
 marker, a done report or an ``err_ue`` bit high, and while a walk of its log
 starts or runs.
-Inner enables come from synthesis clock gating.
+Inner enables come from synthesis clock gating of every register group of
+at least four flops with one enable.
 The root gates stop each slice's whole tree between kernels, which is how the
-idle power target is met.
+idle power target is met: the idle run draws 3.0% of the full-load standard
+cell power (2.54 of 84.1 mW, routed netlists of RTL 85b835a), against 15%.
+The inner gates therefore serve active power alone, and they are kept as
+synthesis draws them (185 in a slice), since fewer gates would not move the
+idle figure and each ungated register would need a hold multiplexer in a
+slice whose outline is frozen.
+Every register of a slice sits below the root gate or the free gate and
+below at most one inner gate, and the tree is balanced on the registers
+behind each gate, not on the gates (see `Skew budget`_).
 
 ``safety_clk`` enters on the west edge and clocks only the safety side of the
 record crossing.
@@ -563,17 +583,23 @@ The slice's timing views are written from the routed slice, one corner per
 session and without ``set_driving_cell``, because a driving cell on the clock
 port would be counted into every arc.
 
-The top's tree is built by the flow's tree builder with the slices' insertion
-delay taken from the views.
-The builder balances the top's gates, not the registers behind them, against
-that delay, so a script then bypasses delay buffers above the top's gates
-until each gate's registers sit at the slices' mean register clock.
-That mean is each slice's clock pin arrival plus the middle of the view's
-shortest and longest clock tree paths.
+Both trees are built by the flow's tree builder, which balances clock gates
+against each other with chains of delay buffers and so brings the gates, not
+the registers behind them, to a common delay.
+A script then balances each gate's branch on the mean clock arrival of its
+own registers, in rounds that read the arrivals again: delay buffers above a
+late branch are bypassed, and an early branch gets a ``BUFx2`` in front of
+its gate.
+In a slice the target is the latest branch left after the bypass, since a
+branch can gain delay without limit but lose no more than its delay buffers.
+At the top the target is the slices' mean register clock, which is each
+slice's clock pin arrival plus the middle of the view's shortest and longest
+clock tree paths, and the top balances only its own gates.
 Buffers above a slice's clock pin are kept.
-The slice's tree is kept as built for now; the same treatment of its gate
-branches takes 60 ps off its latest registers, and its cost in hold buffers
-is still to be judged.
+On the placed slice of RTL 85b835a the builder's tree spread the registers
+from 424.7 ps to 580.1 ps at the slow corner, and the balanced tree from
+486.9 ps to 535.3 ps (48.4 ps), with 17 delay buffers bypassed and 328
+inserted (placement parasitics, record Slice clock tree).
 
 Resets
 ~~~~~~
@@ -617,15 +643,18 @@ Floorplan
 Slice floorplan
 ~~~~~~~~~~~~~~~
 
-The planned slice has 26,000 cells, about 5,700 µm² after scan insertion, and
-ten bank macros of 8.36 µm by 33.6 µm, 2,809 µm² together.
-At the starting utilization of 52% the core area is
-(5,700 + 2,809) / 0.52 ≈ 16,400 µm².
-A 2:1 rectangle of that area is 90 µm wide and 182 µm tall (16,380 µm²), with
-its long sides facing east and west.
+The slice's 44,000 synthesized cells take 6,892 µm² with each flop counted
+as its scan twin, and its ten bank macros of 8.36 µm by 33.6 µm take 2,809 µm².
+The core is one bank column tall with a 7 µm channel above and below, 182 µm,
+and at the starting utilization of 52% it is
+(6,892 + 2,809) / 0.52 / 182 ≈ 102.8 µm wide, rounded up to the common grid of
+sites and M5 tracks (102.816 µm, 51.85%).
+The outline, 105.408 µm by 184.140 µm with the pin margins, was frozen with
+the RTL, and the flow holds later netlists to it.
+The long sides face east and west.
 
 The two banks stand back to back in the middle of the slice, each a column of
-five macros 168 µm tall, which leaves 7 µm above and below and about 36 µm of
+five macros 168 µm tall, which leaves 7 µm above and below and about 42 µm of
 rows on either side.
 Bank A is placed R0 with its pins facing west, toward its decoder, the log
 capture and restore logic and the west edge.
@@ -670,15 +699,18 @@ and the slices.
 A strip along the north edge holds the issue registers and the configuration
 decoder.
 
-The die is about 180 µm by 800 µm.
-The width is the log row (3 × 16.72 µm = 50.2 µm) and the slice (90 µm), with
-about 40 µm left for the logic strip, the port buffers along the east edge
-and the margins.
+The die is 195.804 µm by 800.010 µm, frozen with the RTL.
+From west to east the width is the log row (3 × 16.72 µm with two 5.76 µm
+gaps, 62.8 µm), the logic strip (19.6 µm), the slice (105.4 µm), a port strip
+of 5.8 µm and the core margins.
+The port strip holds one ``BUFx2`` for each of the 5,620 east ports, seated
+by script in the row at its pin's height, so that no slice pin is driven by
+or drives a die port directly.
 The height is four slices and three channels, 4 × 182 µm + 3 × 12 µm =
 764 µm, and 36 µm for the north strip.
 The log macros are 84 µm tall and fit beside their slice.
-The top's own logic of about 15,000 cells, about 3,300 µm² at the slice's cell
-density, fills these strips only sparsely, so the die size is set by the
+The top's own logic of about 19,400 cells, about 2,500 µm², fills these
+strips only sparsely, so the die size is set by the
 slices and the log macros.
 The north edge carries 312 pins, the east edge 4 × 1,405 and the west edge
 113, which leaves the north edge about 2,190 places on M5 and M7 at every
@@ -695,6 +727,12 @@ The top has M8 and M9 straps fed from a bump array, with stacked vias through
 M7 to the slices' M6 pins, the log macros and the top's rows.
 Each rail has its own bumps at a 50 µm pitch, with a bump of each rail over
 every log row and every bank column.
+M8 and M9 carry nothing else, so their straps are as dense as the wide-metal
+spacing allows: 1.4 µm of each rail every 5 µm, with three straps of a
+bump's rail under each 16 µm pad.
+The first grid (1.6 µm every 10 µm) dropped 2.13% at the top with each slice
+at its own sign-off power of 72.0 mW, and the drop lay in the spreading of a
+slice's current from the bumps through this mesh.
 
 The drops of the two levels add, so the 2.5% limit is shared between them.
 The slice gets 0.5% and the top 2.0%.

@@ -86,3 +86,67 @@ That is not comparable with the run without it, whose repair gave up after
 1,028 buffers with -37 ps left (RSZ-0064).
 Until a complete run judges it, the slice keeps its tree as built, and only
 the top runs the script.
+
+Balance on register arrival
+---------------------------
+
+The tree builder brings the clock gates to a common delay, not the
+registers behind them.
+On the placed slice of RTL 85b835a its tree left the gate branches' means
+between 427 ps and 518 ps, the free branch at 572 ps behind ten delay
+buffers, and single branches (one gate of 319 registers) spread over 108 ps.
+``flow/common/clock_balance.tcl`` was therefore rewritten to balance every
+branch, a gate's registers or one macro clock pin, on its own mean arrival,
+in rounds: delay buffers above a late branch are bypassed, and an early
+branch gets a buffer in front of its gate.
+Four trials were run on the same placement with the flow's tree settings
+(CTS stage, placement parasitics, slow corner, script
+``cts_exp.tcl`` outside the repository, which runs the tree builder, the
+balance and legalization and reports the clock arrival at every register
+clock pin)::
+
+    SPREAD builder: 8752 sinks min 424.7 p1 437.4 p50 467.8 p99 515.8 max 580.1
+    [INFO FLW-0947] clock balance: target raised to 512.2 ps by the latest branch
+    [INFO FLW-0945] clock balance: 29 delay buffers bypassed, 354 buffers inserted
+    [INFO FLW-0946] clock balance: sinks from 486.7 to 535.2 ps
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trial
+     - Target
+     - Balanced sinks
+     - Bypassed / inserted
+   * - tree builder alone
+     - none
+     - 424.7 to 580.1 ps (155.4 ps)
+     - 0 / 0
+   * - 1: mean target, ``BUFx4`` in front of early gates
+     - 470.5 ps
+     - 447.3 to 515.8 ps (68.5 ps), registers only
+     - 16 / 93
+   * - 2: target raised to the latest branch left after the bypass
+     - 512.2 ps
+     - 479.2 to 545.7 ps (66.5 ps), registers only
+     - 16 / 337
+   * - 3: ``BUFx2`` steps, a late branch may lose an inserted buffer again
+     - 512.2 ps
+     - 486.9 to 535.3 ps (48.4 ps), registers only
+     - 17 / 328
+   * - 4: as 3, each bank macro clock pin a branch of its own
+     - 512.2 ps
+     - 486.7 to 535.2 ps (48.5 ps), every sink
+     - 29 / 354
+
+In trial 1 the 129 gates of five predicate registers stayed late (499 ps to
+518 ps): no delay buffer serves them alone, and a gate's own delay cannot be
+taken away, so trial 2 raised the target to them.
+Trial 2's ``BUFx4`` steps of about 20 ps overshot, which trial 3's smaller
+steps and the removal of an overshooting buffer corrected.
+After trial 3 the spread inside single branches is the larger part: the gate
+of 832 registers spans 45 ps and two gates of 274 and 319 registers 25 ps
+to 33 ps.
+Trial 4 was taken into the flow for the slice (``RF_BALANCE_GATES = *``),
+and its cost in hold repair and the spread on routed wires are measured by
+the next routed run.
+The 48.5 ps rests on placement parasitics and is not yet a sign-off figure.

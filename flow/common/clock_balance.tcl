@@ -1,13 +1,15 @@
 # The tree builder balances clock gates against each other and, at the top,
 # against the slices' insertion delay with chains of delay buffers. It brings
 # the gates, not the registers behind them, to the common delay, and a gate
-# that it clones can come out far later than the rest. Each gate's branch is
-# therefore brought to the target register clock on the mean clock arrival of
-# its own registers: delay buffers above a late branch are bypassed, and an
-# early branch gets buffers in front of its gate. At the top the target is the
-# mean register clock of the slices and the gates are the top's own
-# (RF_BALANCE_GATES); in a slice the target is its own mean and every clock
-# gate counts.
+# that it clones can come out far later than the rest. Each branch is
+# therefore brought to the target on the mean clock arrival of its own
+# registers: delay buffers above a late branch are bypassed, and an early
+# branch gets buffers in front of its gate. A branch is a gate's registers, one
+# macro clock pin, or at the top one slice, whose registers sit the view's
+# insertion delay after its clock pin. The target starts at the mean register
+# clock (of the slices, at the top) and is raised to the latest branch left
+# after the bypass. In a slice every clock gate counts; at the top only the
+# top's own (RF_BALANCE_GATES).
 set block [ord::get_db_block]
 
 proc driver_of {net} {
@@ -100,8 +102,8 @@ utl::info FLW 942 [format "clock balance: target register clock %.1f ps" $target
 
 # registers behind each gate, and each macro clock pin on its own
 # A branch is entered at its gate's clock pin, or at the macro's own pin.
-set members [dict create]
-set entries [dict create]
+set ::members [dict create]
+set ::entries [dict create]
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {(![$master isSequential] && ![$master isBlock]) || [string match ICG* [$master getName]]} {
@@ -121,13 +123,29 @@ foreach inst [$block getInsts] {
     }
     if {[$master isBlock]} {
       set key [$inst getName]/$pin_name
-      dict set entries $key [list [$inst getName] $pin_name]
+      dict set ::entries $key [list [$inst getName] $pin_name]
     } else {
       set key [$gate getName]
-      dict set entries $key [list [$gate getName] CLK]
+      dict set ::entries $key [list [$gate getName] CLK]
     }
-    dict lappend members $key [list [$inst getName] $pin_name]
+    dict lappend ::members $key [list [$inst getName] $pin_name]
   }
+}
+
+# Each slice is a branch entered at its clock pin, whose registers sit the
+# view's insertion delay after the pin.
+foreach inst $slices {
+  set key [$inst getName]/clk
+  dict set ::entries $key [list [$inst getName] clk]
+  dict lappend ::members $key [list [$inst getName] clk $insertion]
+}
+
+proc member_arrival {member} {
+  lassign $member inst_name pin_name offset
+  if {$offset eq ""} {
+    set offset 0.0
+  }
+  return [expr {[rise_arrival $inst_name $pin_name] + $offset}]
 }
 
 proc entry_pin {key} {
@@ -138,7 +156,7 @@ proc entry_pin {key} {
 proc group_mean {gate_name} {
   set total 0.0
   foreach member [dict get $::members $gate_name] {
-    set total [expr {$total + [rise_arrival {*}$member]}]
+    set total [expr {$total + [member_arrival $member]}]
   }
   return [expr {$total / [llength [dict get $::members $gate_name]]}]
 }
@@ -165,17 +183,6 @@ proc delay_buffers_above {iterm} {
   return $found
 }
 
-# Delay buffers above a slice's clock pin stay, so that the slices keep
-# their arrival and the target holds.
-set kept [dict create]
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] eq "rf_slice"} {
-    foreach name [delay_buffers_above [$inst findITerm clk]] {
-      dict set kept $name 1
-    }
-  }
-}
-
 proc bypass {buffer} {
   set block [ord::get_db_block]
   set inst [$block findInst $buffer]
@@ -190,8 +197,8 @@ proc bypass {buffer} {
 }
 
 # one buffer in front of a branch's entry pin, seated on its cell
-set delay_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
-set inserted 0
+set ::delay_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
+set ::inserted 0
 proc delay_branch {key} {
   set block [ord::get_db_block]
   set clock [entry_pin $key]
@@ -221,15 +228,13 @@ set removed 0
 for {set round 0} {$round < 6} {incr round} {
   estimate_parasitics -placement
   set excess [dict create]
-  dict for {name group} $members {
+  dict for {name group} $::members {
     dict set excess $name [expr {[group_mean $name] - $target}]
   }
   set below [dict create]
-  dict for {name group} $members {
+  dict for {name group} $::members {
     foreach buffer [delay_buffers_above [entry_pin $name]] {
-      if {![dict exists $kept $buffer]} {
-        dict lappend below $buffer $name
-      }
+      dict lappend below $buffer $name
     }
   }
   set candidates {}
@@ -257,10 +262,9 @@ for {set round 0} {$round < 6} {incr round} {
     incr removed
     incr changes
   }
-  # In a slice, branches that stay late after the bypass set the target for
-  # the rest, since a branch can gain delay but not lose more than its delay
-  # buffers. The top keeps the slices' arrival.
-  if {$round == 0 && ![llength $slices]} {
+  # Branches that stay late after the bypass set the target for the rest,
+  # since a branch can gain delay but not lose more than its delay buffers.
+  if {$round == 0} {
     set latest [expr {$target + max(0.0, [tcl::mathfunc::max {*}[dict values $excess]])}]
     if {$latest > $target} {
       dict for {name late} $excess {
@@ -282,18 +286,18 @@ for {set round 0} {$round < 6} {incr round} {
     break
   }
 }
-utl::info FLW 945 "clock balance: $removed delay buffers bypassed, $inserted buffers inserted"
+utl::info FLW 945 "clock balance: $removed delay buffers bypassed, $::inserted buffers inserted"
 
 estimate_parasitics -placement
 set low 1e9
 set high -1e9
-dict for {name group} $members {
+dict for {name group} $::members {
   foreach member $group {
-    set arrival [rise_arrival {*}$member]
+    set arrival [member_arrival $member]
     set low [expr {min($low, $arrival)}]
     set high [expr {max($high, $arrival)}]
   }
-  set arrivals [lmap member $group {rise_arrival {*}$member}]
+  set arrivals [lmap member $group {member_arrival $member}]
   utl::info FLW 944 [format "clock balance: %s, %d sinks at %.1f ps (%.1f to %.1f), target %.1f ps" $name [llength $group] \
     [group_mean $name] [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals] $target]
 }
