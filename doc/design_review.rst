@@ -223,6 +223,19 @@ continue the numbering.
        instruction on one port in turn, which gives a bank at most four
        general writes in a row, and a write of a corrected row reaches the
        bank at least six cycles after the read.
+   * - R20
+     - Each log gate's enable was an OR of its slice's outputs. A slice
+       output leaves a slice's insertion delay after the clock pin and
+       crosses from the slice's west edge to a gate clocked near the root,
+       and the first routed top missed setup by 174.3 ps there
+       (``u_slice0/err_ue[5]`` to ``u_gate_log0.u_icg/ENA``).
+     - serious
+     - The enable is the register ``log_wake`` on the free branch, whose
+       terms (busy warp, pending checkpoint, rollback flag, marker at the
+       port, core reset) each lead the log events that they cover by at
+       least a cycle.
+     - ``log_wake``, with every log event first after an idle period, and an
+       assertion in every run that each log event finds ``log_wake`` high
 
 A double-bit fault injected into a predicate group or an address register is
 not detected by its single parity bit, so it is silent by construction.

@@ -516,19 +516,106 @@ on either branch.
 
 The top is built the same way.
 Its free branch starts with an always-enabled gate and clocks the issue
-ports, the ``ckpt_req`` registers and the core reset register.
+ports, the ``ckpt_req`` registers, the log enable registers and the core
+reset register.
 Its gated branches clock the configuration logic, the rollback sequencer, the
 error log with the record sender, and the log control of each slice, and each
-of them is open during the core reset.
-A slice's log branch is open while that slice has a busy warp, a log entry, a
-marker, a done report or an ``err_ue`` bit high, and while a walk of its log
-starts or runs.
+of them is open during the core reset, a log branch from the second cycle of
+the reset on.
+The enable of a slice's log branch is a register, given in
+`Log branch enable`_.
 Inner enables come from synthesis clock gating.
 The root gates stop each slice's whole tree between kernels, which is how the
 idle power target is met.
 
 ``safety_clk`` enters on the west edge and clocks only the safety side of the
 record crossing.
+
+Log branch enable
+~~~~~~~~~~~~~~~~~
+
+Each log gate takes its enable straight from the register ``log_wake`` of
+its slice, which runs on the free branch.
+The register is high in cycle t + 1 when in cycle t the core reset is
+applied, a ``warp_busy`` bit of the slice is high, a warp of the slice has a
+checkpoint pending at the top or its rollback flag set, or the slice's issue
+port offers a marker (``issue_valid`` high with packet type 1, whether or not
+it is accepted).
+The branch thus closes one cycle after the last of these falls.
+
+The enable was first an OR, in the same cycle, of the core reset, the
+slice's ``warp_busy``, log, done and error outputs, the marker and the walk's
+state.
+The first full sign-off run of the routed top (RTL 85b835a, flow fcde062)
+failed setup by 174.3 ps at the slow corner at ``u_gate_log0.u_icg/ENA``,
+from ``u_slice0/err_ue[5]``.
+A slice output leaves a slice's insertion delay after the slice's clock pin,
+while the log gate is clocked near the root of the top's tree, and the wire
+runs from the slice's west edge to the log macros, so the OR had less than
+half a cycle.
+Seating the gate beside the slice did not help, because the clock tree
+builder clones the gate next to its registers.
+The register gives the slice's outputs a whole cycle and the issue port its
+usual budget, and its output drives only the gate.
+
+Every event that changes the state of the log control in cycle t has a term
+of the register high in cycle t − 1:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 20 52
+
+   * - Event in cycle t
+     - Term in cycle t − 1
+     - Reason
+   * - ``log_valid``, a log write, and the overflow record in the cycle
+       after it
+     - ``warp_busy`` of the entry's warp
+     - A general entry leaves the write queue at its old-row grant two
+       cycles before ``log_valid``, and a predicate or address entry is in
+       the side queue two cycles before.
+       Both count among the writes in flight that ``warp_busy`` registers,
+       so the bit is high in cycles t − 1 and t, which also covers the
+       overflow record.
+       An instruction raises ``warp_busy`` two cycles after its acceptance,
+       and its first log entry comes at least four cycles after its
+       writeback's acceptance.
+   * - ``err_ue``
+     - ``warp_busy`` of the warp
+     - The error comes from a read decoded two cycles before, for an
+       instruction in a collector or for a running check, or from a beat or
+       a check that ended one cycle before.
+       In cycle t − 2 the instruction has not fully dispatched or the check
+       is running, which ``warp_busy`` registers for cycle t − 1.
+       A warp whose instructions are being dropped reports no error.
+   * - ``ctl_ckpt_valid``, a marker
+     - the marker at the port
+     - The marker is accepted in cycle t − 1.
+   * - ``ckpt_done_valid`` of a warp whose marker is armed, a commit or a
+       disarm
+     - the warp's pending checkpoint
+     - The pending bit is set at the end of the marker's acceptance, a cycle
+       before the log control arms the marker, and both are cleared by the
+       same ``err_ue`` or done report.
+       A done report of a warp whose marker is not armed changes nothing.
+   * - walk start, walk reads, restore beats, walk end and the release
+     - the warp's rollback flag
+     - The flag is set at the end of the ``err_ue`` cycle e, the walk starts
+       at B + 1, at least e + 4, and the flag is cleared at the edge that
+       ends the cycle of the release.
+   * - core reset
+     - ``core_rst_n`` low
+     - The log control is reset from the second cycle of the core reset on.
+
+An assertion in ``shader_rf`` checks in every bench run that ``log_wake`` is
+high in every cycle with one of these events.
+The ``log_wake`` run of the testbench puts each of them first after an idle
+period, while the slice sleeps and its log branch is closed.
+
+The issue port reaches the register through logic, so the floorplan seats it
+in the north strip with the issue registers.
+Its output then crosses to the log gate as ``ctl_wake`` crosses to a slice's
+root gate, with the budget given in `Timing budgets`_.
 
 Skew budget
 ~~~~~~~~~~~
@@ -739,6 +826,16 @@ uncertainty.
      - none
      - one cycle less the slice's insertion delay below the gate (about
        450 ps in the first placed tree) and the gate's setup, about 700 ps
+   * - ``issue_*`` and slice outputs to the top's log enable register
+     - 625 ps input delay at ``issue_*``
+     - 590 ps from ``issue_*``, as for the north register, and one cycle over
+       up to 650 µm from a slice
+   * - Top log enable register to a log gate's enable (``log_wake``)
+     - none
+     - one cycle less the gate's setup and the delay from the gate's clock to
+       the top's registers, about 700 ps, since the gate is clocked with the
+       slices' clock pins in the first routed top and the tree puts the
+       registers a slice's insertion delay later
 
 The other core-domain inputs have the writeback port's 560 ps and the other
 outputs the dispatch port's 500 ps.
@@ -885,6 +982,18 @@ Its runs are:
      - two-source instructions with a destination and distinct registers on
        every warp, with markers when ``ckpt_req`` asks, giving the figure
        ``stream_cycles_per_100_instr`` without a limit
+   * - ``log_wake``
+     - slice by slice, each log event first after an idle period with the
+       slice asleep and its log branch closed: a marker whose check reads
+       rows, a marker right after 24 log entries whose rows were all read,
+       so that its check completes at once and ``ckpt_req`` after the next
+       write shows whether the region was emptied, a general, a predicate and
+       an address write, the write that takes a double error and the store
+       that finds it, whose walk runs while the slice has nothing else to do
+
+Sign-off's bench check takes at most twelve runs, so the sign-off
+configuration gives ``log_wake`` as a further bench of the same top, which
+its coverage and mutant checks run.
 
 Project scripts cover a scan shift simulation through every chain, a
 four-state simulation in which no control output is unknown after reset, flat

@@ -1581,6 +1581,69 @@ def stream_case():
     return case
 
 
+def wake_after_idle(program):
+    """Waits until the whole core is quiet and the slice sleeps, which closes its log branch too."""
+    program.drain()
+    program.drain_all()
+    program.delay(24)
+    program.expect_asleep()
+
+
+def log_wake_case():
+    """Each log event comes first after an idle period, while the slice sleeps and its log branch
+    is closed: a marker whose check reads two rows, a marker whose check reads nothing, a general,
+    a predicate and an address write, the write that takes a double error and the store that
+    finds it, whose rollback walks the region while the slice has nothing else to do. The slices
+    take their turns one after another, and the readback compares every register.
+
+    Before the second marker the warp logs 24 entries and reads every row it wrote, so the
+    marker's check finds nothing to read and completes at once. Had the log control missed that
+    marker or its completion, the region would keep those entries, and ckpt_req would rise with
+    the next write."""
+    case = Case("log_wake", 71)
+    case.range_mode = RANGE_LIGHT
+    case.marker_limit = model.LOG_ENTRIES
+    for program in case.phases[0].all_warps():
+        seed_registers(program)
+        program.sync()
+    for slice_index, slice_programs in enumerate(case.phases[0].warps):
+        event = slice_index + 1
+        program = slice_programs[(3 * slice_index + 1) % model.WARPS]
+        program.wait_signal(event - 1)
+        program.instruction([2, 3], model.CLASS_GENERAL, 11, PORT_ALU, 1)
+        wake_after_idle(program)
+        program.marker()
+        for register in range(12):
+            program.instruction([(register + 13) % 16], model.CLASS_GENERAL, register, PORT_ALU, 1)
+        for register in range(0, 12, 2):
+            program.instruction([register, register + 1])
+        wake_after_idle(program)
+        program.marker()
+        wake_after_idle(program)
+        program.instruction([1, 2], model.CLASS_GENERAL, 5, PORT_ALU, 1)
+        program.drain()
+        program.delay(4)
+        program.expect_ckpt_req(0)
+        wake_after_idle(program)
+        program.instruction([3], model.CLASS_PREDICATE, 0, PORT_LOAD, 1)
+        wake_after_idle(program)
+        program.instruction([4, 6], model.CLASS_ADDRESS, 0, PORT_ALU, 1, (0x01, 0x00))
+        wake_after_idle(program)
+        program.inject(event, model.CLASS_GENERAL, register=9, beat=slice_index % 2, lane=7 - slice_index,
+                       bit_a=4 + slice_index, bit_b=24, double=True)
+        program.delay(10)
+        program.instruction([7], model.CLASS_GENERAL, 9, PORT_ALU, 1)
+        wake_after_idle(program)
+        program.instruction([9, 8])
+        program.drain()
+        program.wait_replay()
+        program.signal(event)
+    for program in case.phases[0].all_warps():
+        program.sync()
+        program.readback()
+    return case
+
+
 def marker_handshake_block(programs, first_event):
     """A marker sent while ckpt_req is low, whose check waits for a long load, and an increment
     after it. A rollback later restarts after the marker, so a second run of the increment from
@@ -1745,6 +1808,7 @@ CASES = {
     "hazards": hazards_case,
     "rollback": rollback_case,
     "stream": stream_case,
+    "log_wake": log_wake_case,
 }
 
 

@@ -23,6 +23,7 @@ module rf_issue_port (
   output logic [7:0]  config_address,
   output logic [31:0] config_data,
   output logic [7:0]  ckpt_req,
+  output logic [7:0]  ckpt_pending,
   output logic [7:0]  rollback_flag,
   output logic [7:0]  epoch
 );
@@ -126,7 +127,8 @@ module rf_issue_port (
     end
   end
 
-  assign ckpt_req = ckpt_req_q;
+  assign ckpt_req     = ckpt_req_q;
+  assign ckpt_pending = pending;
 
   // rollback flag and epoch
   always_ff @(posedge clk) begin

@@ -18,6 +18,7 @@ module rf_log_control (
   input  logic         ckpt_done_ok,
   input  logic [7:0]   err_ue,
   input  logic [5:0]   ckpt_reserve,
+  output logic [7:0]   marker_armed,
 
   input  logic         walk_start,
   input  logic [2:0]   walk_warp,
@@ -124,6 +125,8 @@ module rf_log_control (
   end
 
   assign commit = check_hit & {8{ckpt_done_ok}} & armed & ~err_ue;
+
+  assign marker_armed = armed;
 
   // per-warp regions
   always_ff @(posedge clk) begin

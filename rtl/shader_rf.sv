@@ -121,6 +121,8 @@ module shader_rf (
   logic          config_busy;
 
   logic [31:0]   low_space;
+  logic [31:0]   ckpt_pending;
+  logic [31:0]   marker_armed;
   logic [31:0]   rollback_flag;
   logic [31:0]   epoch;
   logic [3:0]    walk_start;
@@ -165,7 +167,8 @@ module shader_rf (
   logic          rollback_clk;
   logic          report_clk;
   logic [3:0]    log_clk;
-  logic [3:0]    log_enable;
+  logic [3:0]    marker_offered;
+  logic [3:0]    log_wake;
 
   // free branch
   // The free branch starts with an always-enabled gate of the same cell as the
@@ -228,41 +231,60 @@ module shader_rf (
     .gated_clk (report_clk)
   );
 
-  // a log branch stays open while its slice has writes outstanding
+  // log branch enables
+  // Each log gate takes its enable straight from a free-branch register, since the
+  // gate sits near the root and leaves no time for logic on the slice's outputs.
+  // Every term rises at least a cycle before the log events that it covers.
   always_comb begin
     for (int s = 0; s < 4; s++) begin
-      log_enable[s] = ~core_rst_n | (|warp_busy[8*s +: 8]) | log_valid[s] | ckpt_valid[s] | ckpt_done_valid[s]
-                    | (|err_ue[8*s +: 8]) | walk_start[s] | log_busy[s];
+      marker_offered[s] = issue_valid[s] & (issue_packet[64*s+62 +: 2] == 2'd1);
+    end
+  end
+
+  always_ff @(posedge free_clk) begin
+    for (int s = 0; s < 4; s++) begin
+      log_wake[s] <= ~core_rst_n | (|warp_busy[8*s +: 8]) | (|ckpt_pending[8*s +: 8]) | (|rollback_flag[8*s +: 8])
+                   | marker_offered[s];
     end
   end
 
   rf_clock_gate u_gate_log0 (
     .clk       (clk),
-    .enable    (log_enable[0]),
+    .enable    (log_wake[0]),
     .scan_en   (scan_en),
     .gated_clk (log_clk[0])
   );
 
   rf_clock_gate u_gate_log1 (
     .clk       (clk),
-    .enable    (log_enable[1]),
+    .enable    (log_wake[1]),
     .scan_en   (scan_en),
     .gated_clk (log_clk[1])
   );
 
   rf_clock_gate u_gate_log2 (
     .clk       (clk),
-    .enable    (log_enable[2]),
+    .enable    (log_wake[2]),
     .scan_en   (scan_en),
     .gated_clk (log_clk[2])
   );
 
   rf_clock_gate u_gate_log3 (
     .clk       (clk),
-    .enable    (log_enable[3]),
+    .enable    (log_wake[3]),
     .scan_en   (scan_en),
     .gated_clk (log_clk[3])
   );
+
+  // every event of the log control finds its branch open
+  always_ff @(posedge clk) begin
+    for (int s = 0; s < 4; s++) begin
+      if (rst_n && core_rst_n) begin
+        assert (!(log_valid[s] | ckpt_valid[s] | walk_start[s] | log_busy[s] | (|err_ue[8*s +: 8])
+                  | (ckpt_done_valid[s] & marker_armed[8*s + ckpt_done_warp[3*s +: 3]])) | log_wake[s]);
+      end
+    end
+  end
 
   // issue ingress
   // The north registers are reset a cycle before the slices, so the top
@@ -297,6 +319,7 @@ module shader_rf (
     .config_address     (config_address[7:0]),
     .config_data        (config_data[31:0]),
     .ckpt_req           (ckpt_req[7:0]),
+    .ckpt_pending       (ckpt_pending[7:0]),
     .rollback_flag      (rollback_flag[7:0]),
     .epoch              (epoch[7:0])
   );
@@ -323,6 +346,7 @@ module shader_rf (
     .config_address     (config_address[15:8]),
     .config_data        (config_data[63:32]),
     .ckpt_req           (ckpt_req[15:8]),
+    .ckpt_pending       (ckpt_pending[15:8]),
     .rollback_flag      (rollback_flag[15:8]),
     .epoch              (epoch[15:8])
   );
@@ -349,6 +373,7 @@ module shader_rf (
     .config_address     (config_address[23:16]),
     .config_data        (config_data[95:64]),
     .ckpt_req           (ckpt_req[23:16]),
+    .ckpt_pending       (ckpt_pending[23:16]),
     .rollback_flag      (rollback_flag[23:16]),
     .epoch              (epoch[23:16])
   );
@@ -375,6 +400,7 @@ module shader_rf (
     .config_address     (config_address[31:24]),
     .config_data        (config_data[127:96]),
     .ckpt_req           (ckpt_req[31:24]),
+    .ckpt_pending       (ckpt_pending[31:24]),
     .rollback_flag      (rollback_flag[31:24]),
     .epoch              (epoch[31:24])
   );
@@ -430,6 +456,7 @@ module shader_rf (
     .ckpt_done_ok      (ckpt_done_ok[0]),
     .err_ue            (err_ue[7:0]),
     .ckpt_reserve      (ckpt_reserve),
+    .marker_armed      (marker_armed[7:0]),
     .walk_start        (walk_start[0]),
     .walk_warp         (walk_warp),
     .walk_done         (walk_done[0]),
@@ -472,6 +499,7 @@ module shader_rf (
     .ckpt_done_ok      (ckpt_done_ok[1]),
     .err_ue            (err_ue[15:8]),
     .ckpt_reserve      (ckpt_reserve),
+    .marker_armed      (marker_armed[15:8]),
     .walk_start        (walk_start[1]),
     .walk_warp         (walk_warp),
     .walk_done         (walk_done[1]),
@@ -514,6 +542,7 @@ module shader_rf (
     .ckpt_done_ok      (ckpt_done_ok[2]),
     .err_ue            (err_ue[23:16]),
     .ckpt_reserve      (ckpt_reserve),
+    .marker_armed      (marker_armed[23:16]),
     .walk_start        (walk_start[2]),
     .walk_warp         (walk_warp),
     .walk_done         (walk_done[2]),
@@ -556,6 +585,7 @@ module shader_rf (
     .ckpt_done_ok      (ckpt_done_ok[3]),
     .err_ue            (err_ue[31:24]),
     .ckpt_reserve      (ckpt_reserve),
+    .marker_armed      (marker_armed[31:24]),
     .walk_start        (walk_start[3]),
     .walk_warp         (walk_warp),
     .walk_done         (walk_done[3]),

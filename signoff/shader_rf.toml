@@ -60,6 +60,15 @@ from = ["held_record"]
 to = ["safety_record"]
 reason = "the record is held by the sender while its request is high, and the receiver takes it only on the synchronized request"
 
+# The bench takes at most twelve runs, so the run that puts every log event
+# first after an idle period (specification, "Log branch enable") is a further
+# bench of the same top.
+[[extra_bench]]
+top = "shader_rf_tb"
+files = ["tb/shader_rf_tb_pkg.sv", "tb/shader_rf_tb_slice.sv", "tb/shader_rf_tb_safety.sv", "tb/shader_rf_tb.sv"]
+timescale = "1ns/1ps"
+plusargs = ["+test=log_wake"]
+
 # coverage exclusions, each unreachable through the ports
 [[coverage.exclude]]
 module = "rf_rollback"
