@@ -236,6 +236,16 @@ continue the numbering.
        least a cycle.
      - ``log_wake``, with every log event first after an idle period, and an
        assertion in every run that each log event finds ``log_wake`` high
+   * - R21
+     - The registered safety reset and the synchronized core reset can
+       power up released with the request synchronizer high. The safety
+       side then takes a record at the first ``safety_clk`` edge of the
+       power-up reset and raises ``safety_valid`` for one cycle, which the
+       synthesized top's gate-level simulation showed from power-up seed 1.
+     - moderate
+     - The safety side is also held by the ``safety_rst_n`` pin itself.
+     - sign-off gate-level simulation from three random power-up states and
+       from all ones, ``reset_safety``
 
 A double-bit fault injected into a predicate group or an address register is
 not detected by its single parity bit, so it is silent by construction.

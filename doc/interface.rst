@@ -645,7 +645,8 @@ Either reset may be applied alone.
        of ``safety_clk``.
    * - ``safety_rst_n`` low
      - Counting the first ``safety_clk`` cycle with ``safety_rst_n`` low as
-       cycle 0, ``safety_valid`` is low from cycle 2.
+       cycle 0, ``safety_valid`` is low from cycle 1, also after power-up,
+       whatever state the registers start in.
        The core runs on, and records keep queueing.
    * - first cycles after ``safety_rst_n`` rises
      - The record that was being transferred when the reset began is sent

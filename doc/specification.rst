@@ -665,6 +665,18 @@ own clock.
 The registered ``rst_n`` resets the top's core domain and drives the
 ``rst_n`` of every slice, which registers it once more at its clock entry.
 Each reset is carried into the other clock domain through ``rf_sync``.
+
+The safety side of the record crossing is also held by the ``safety_rst_n``
+pin itself, so ``safety_valid`` is low from the first ``safety_clk`` edge of
+a safety reset.
+Registers power up in any state.
+When the registered safety reset and the synchronized core reset powered up
+released and the request synchronizer powered up high, the receiver took a
+record at the first edge of the power-up reset and raised ``safety_valid``
+for one cycle.
+The gate-level simulation of the synthesized top in the first full sign-off
+run (RTL 85b835a) failed so in all twelve runs from power-up seed 1, with
+``safety_valid`` high at 7 ns while both resets were applied.
 The widths and the effect of each reset at the ports are specified in the
 Interface chapter.
 

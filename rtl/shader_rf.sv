@@ -204,7 +204,10 @@ module shader_rf (
     .sync_out (safety_rst_n_core)
   );
 
-  assign receiver_rst_n = safety_side_rst_n & core_rst_n_safety;
+  // The receiver also takes the reset pin itself. Its registered resets can
+  // power up released, and a request synchronizer that powers up high would
+  // then raise safety_valid at the first safety_clk edge of the reset.
+  assign receiver_rst_n = safety_rst_n & safety_side_rst_n & core_rst_n_safety;
 
   // scan chains are stitched after placement
   assign scan_out[4:0] = '0;
