@@ -230,7 +230,18 @@ until a run reaches the stage that measures them.
      -
      -
      -
+   * - registered log enables and the safety reset pin
+     - ``shader_rf``
+     - synthesis
+     - 867c61d
+     - +202 (no wires)
+     -
+     -
+     -
+     -
+     - 19,104 with the 16 macros
+     -
 
 The records beside this table are Trial synthesis, Slice placement, Top
 placement, Workload throughput, Slice clock tree, Top clock tree, First
-full pass, Routed pass and Routed top.
+full pass, Routed pass, Routed top and Registered log enables.

@@ -30,7 +30,10 @@ and top; `runs/rf_slice_place.png` and `runs/shader_rf_place.png` show the
 first pass's placement.
 
 **RTL freeze** is declared at commit 85b835a. Later RTL changes need a
-reason from a report, a review or a failing test. The outlines that the
+reason from a report, a review or a failing test. Since then the log gates
+take registered enables and the safety side of the record crossing also
+takes its reset pin (design review R20 and R21, `runs/log_wake.rst`); the
+top has not been placed or routed with them. The outlines that the
 52% starting utilization and the floorplan give are 105.408 x 184.140 um for
 the slice (core 102.816 x 181.980 um) and 195.804 x 800.010 um for the top.
 
@@ -60,16 +63,17 @@ record `runs/top_route.rst`); the macros have a typical view only.
 | SLVT share | at most 35% | slice 11.6%, top 6.7%, routed | `scripts/vt_mix.py`, routed netlists, flow fcde062 |
 | Removed cells | 0 | 0 at both levels | `scripts/vt_mix.py`, the same netlists |
 | Scan chains | 8 a slice, 4 + 1 at the top | all 37 top ports flush: 4 chains of 978 and 1 of 39 at the top, 8 of 1,092 to 1,093 in each slice | `scripts/scan_flush.py`, routed netlists, flow fcde062 |
-| Reset, four-state | no control output unknown | none unknown | `scripts/reset_check.py`, RTL 85b835a, run at fcde062 |
+| Reset, four-state | no control output unknown | none unknown | `scripts/reset_check.py`, RTL 867c61d |
 | Coverage | 90% of lines and branches | top 100% and 99.8% (five points excluded with reasons), slice 100% and 100% | full `signoff run` at each level, fcde062 |
-| Mutants caught | 26 of 30, 14 of 20 | top 30 of 30 and 19 of 20, slice 27 of 30 and 19 of 20, after equivalent ones are replaced | full `signoff run` at each level, fcde062 |
+| Mutants caught | 26 of 30, 14 of 20 | top 29 of 30 and 19 of 20 (867c61d, `--only mutants`; 30 of 30 at fcde062), slice 27 of 30 and 19 of 20, after equivalent ones are replaced | `signoff run` at each level |
 | Protocol models | no error | no error, 5.6 M and 4.2 M states | `make model`, 4597cc1 |
 
 ## Closed and open
 
 Closed: the specification (`doc/`), the full-size RTL of both levels (frozen
 at 85b835a), the self-checking testbench with its Python reference model
-(twelve runs, all passing under `signoff run`), coverage and mutants at both
+(twelve runs and `log_wake`, which sign-off runs as a further bench, all
+passing under `signoff run`), coverage and mutants at both
 levels, the two Murphi models, the cell list, the constraints of both modes
 at both levels, synthesis, floorplan, scan, placement, clock tree, global
 and detailed route, fill and GDS of both levels, the slice's hand-off views
@@ -91,18 +95,22 @@ Open, each with its row in `signoff/pending`:
   needs a routed ECO or a new tree.
 - Three slice pins exceed the 0.32 ns slew limit by at most 1.6 ps (two scan
   inputs, one D pin behind an SLVT OR4).
-- The top misses setup by 174 ps at the log gates' enables: each enable is
-  an OR of its slice's outputs and crosses the die to a gate clocked near
-  the root of the tree, and the tree builder splits each log gate into a
-  macro gate and a register gate placed by its registers, so seating the
-  gate beside the slice's pins did not help (trial in `runs/top_route.rst`).
+- The routed top misses setup by 174 ps at the log gates' enables: each
+  enable was an OR of its slice's outputs and crosses the die to a gate
+  clocked near the root of the tree, and the tree builder splits each log
+  gate into a macro gate and a register gate placed by its registers, so
+  seating the gate beside the slice's pins did not help (trial in
+  `runs/top_route.rst`). The RTL now drives each log gate from a register
+  a cycle ahead (R20); its timing waits for the next route of the top.
   `issue_ready[0]` misses its output budget by 50 ps, hold misses by 20 ps
   (scan and writeback inputs into the slices), 36 pins exceed the slew
   limit, and the 5,620 slice-facing ports have no port buffer.
 - The top's static drop on VDD is 2.13% against its 2.0% share once each
   slice counts with its own run's power, worst inside `u_slice0`.
-- The synthesized top netlist fails the bench's safety reset check from one
-  of three random power-up states; the routed netlist passes all of them.
+- The synthesized top netlist of 85b835a failed the bench's safety reset
+  check from one of three random power-up states. With the safety side held
+  by its reset pin (R21), the new synthesized netlist passes every run from
+  all four starts; a routed netlist of this RTL does not exist yet.
 - Timing across the hierarchy misses setup by 194 ps and hold by 20 ps, and
   the slices' own register clocks spread over 164 ps, so the 100 ps skew
   budget is missed (186.8 ps).
