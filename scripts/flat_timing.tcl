@@ -130,9 +130,12 @@ if {[llength $falling]} {
   exit 1
 }
 
+# Skew counts the registers. The macros' clock pins are planned ahead of the
+# registers by their hold time (the flow's RF_MACRO_CLOCK_LEAD) and are shown
+# on their own.
 set latency [dict create]
 set unclocked 0
-foreach pin [concat $sinks $macro_clocks] {
+foreach pin $sinks {
   set late [get_property $pin arrival_max_rise]
   set early [get_property $pin arrival_min_rise]
   if {![string is double -strict $late] || ![string is double -strict $early] || abs($late) > 1e6 || abs($early) > 1e6} {
@@ -140,6 +143,20 @@ foreach pin [concat $sinks $macro_clocks] {
     continue
   }
   dict set latency [get_full_name $pin] [expr {($late + $early) / 2.0}]
+}
+set macro_times {}
+foreach pin $macro_clocks {
+  set late [get_property $pin arrival_max_rise]
+  set early [get_property $pin arrival_min_rise]
+  if {![string is double -strict $late] || ![string is double -strict $early] || abs($late) > 1e6 || abs($early) > 1e6} {
+    incr unclocked
+    continue
+  }
+  lappend macro_times [expr {($late + $early) / 2.0}]
+}
+if {[llength $macro_times]} {
+  puts [format "macro clock pins: %d, from %.1f to %.1f ps" [llength $macro_times] \
+    [tcl::mathfunc::min {*}$macro_times] [tcl::mathfunc::max {*}$macro_times]]
 }
 if {$unclocked || ![dict size $latency]} {
   puts "ERROR $unclocked clk sinks without a clock arrival, [dict size $latency] with one"

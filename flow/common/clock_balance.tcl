@@ -101,9 +101,13 @@ set target [expr {$target_sum / $target_count}]
 utl::info FLW 942 [format "clock balance: target register clock %.1f ps" $target]
 
 # registers behind each gate, and each macro clock pin on its own
-# A branch is entered at its gate's clock pin, or at the macro's own pin.
+# A branch is entered at its gate's clock pin, or at the macro's own pin. A
+# macro's clock is planned RF_MACRO_CLOCK_LEAD ahead of the registers, its
+# Liberty hold time, so that its inputs need no more hold delay than a flop's
+# and its read data leaves earlier.
 set ::members [dict create]
 set ::entries [dict create]
+set ::macro_branches [dict create]
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {(![$master isSequential] && ![$master isBlock]) || [string match ICG* [$master getName]]} {
@@ -124,11 +128,13 @@ foreach inst [$block getInsts] {
     if {[$master isBlock]} {
       set key [$inst getName]/$pin_name
       dict set ::entries $key [list [$inst getName] $pin_name]
+      dict lappend ::members $key [list [$inst getName] $pin_name $::env(RF_MACRO_CLOCK_LEAD)]
+      dict set ::macro_branches $key 1
     } else {
       set key [$gate getName]
       dict set ::entries $key [list [$gate getName] CLK]
+      dict lappend ::members $key [list [$inst getName] $pin_name]
     }
-    dict lappend ::members $key [list [$inst getName] $pin_name]
   }
 }
 
@@ -221,9 +227,10 @@ proc delay_branch {key} {
 
 # Late branches lose delay buffers, nearest the root first, since those serve
 # the most gates; a buffer goes only while every gate below it is late by more
-# than 0.6 of its step. Early branches then get one buffer in front of their
-# gate a round, while they are early by more than 0.6 of a step. Each round
-# reads the arrivals again, and a buffer put in by an earlier round can go again.
+# than 0.6 of its step. Early branches then get buffers in front of their
+# gate, half their lack a round, while they are early by more than 0.6 of a
+# step. Each round reads the arrivals again, and a buffer put in by an earlier
+# round can go again.
 set removed 0
 for {set round 0} {$round < 6} {incr round} {
   estimate_parasitics -placement
@@ -264,8 +271,16 @@ for {set round 0} {$round < 6} {incr round} {
   }
   # Branches that stay late after the bypass set the target for the rest,
   # since a branch can gain delay but not lose more than its delay buffers.
+  # A macro that keeps less than its planned lead does not raise it: its pin
+  # then only lies nearer the registers.
   if {$round == 0} {
-    set latest [expr {$target + max(0.0, [tcl::mathfunc::max {*}[dict values $excess]])}]
+    set register_excess {}
+    dict for {name late} $excess {
+      if {![dict exists $::macro_branches $name]} {
+        lappend register_excess $late
+      }
+    }
+    set latest [expr {$target + max(0.0, [tcl::mathfunc::max {*}$register_excess])}]
     if {$latest > $target} {
       dict for {name late} $excess {
         dict set excess $name [expr {$late - ($latest - $target)}]
@@ -277,7 +292,9 @@ for {set round 0} {$round < 6} {incr round} {
   set step_estimate 12.0
   dict for {name late} $excess {
     if {$late < -0.6 * $step_estimate} {
-      delay_branch $name
+      for {set count 0} {$count < max(1, round(-$late / $step_estimate / 2))} {incr count} {
+        delay_branch $name
+      }
       incr changes
     }
   }

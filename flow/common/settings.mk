@@ -58,6 +58,9 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list BUFx12_AS
 export RF_SDC_FILE = $(SDC_FILE)
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL ?= $(RF_COMMON_DIR)/post_cts.tcl
+# The bank and log macros hold their inputs 50 ps after the clock (their
+# Liberty views), and the balance plans their clock pins that much early.
+export RF_MACRO_CLOCK_LEAD = 50
 
 # repair
 export HOLD_SLACK_MARGIN ?= 10
