@@ -677,16 +677,32 @@ A script then balances each gate's branch on the mean clock arrival of its
 own registers, in rounds that read the arrivals again: delay buffers above a
 late branch are bypassed, and an early branch gets a ``BUFx2`` in front of
 its gate.
-In a slice the target is the latest branch left after the bypass, since a
-branch can gain delay without limit but lose no more than its delay buffers.
-At the top the target is the slices' mean register clock, which is each
-slice's clock pin arrival plus the middle of the view's shortest and longest
-clock tree paths, and the top balances only its own gates.
-Buffers above a slice's clock pin are kept.
+A branch is the registers behind one gate, one macro clock pin, or at the
+top one slice, whose registers sit the middle of its view's shortest and
+longest clock tree paths after its clock pin.
+The target starts at the mean register clock (the slices' at the top) and is
+raised to the latest register branch left after the bypass, since a branch
+can gain delay without limit but lose no more than its delay buffers.
+The top balances only its own gates and the slices.
+A macro's clock pin is planned 50 ps ahead of the target, the hold time of
+both macros' Liberty views, so that the macros' inputs need no more hold
+delay than a flop's and the bank's read data leaves earlier for the decode
+stage.
+With every sink at the register target, the slice's first routed trial put
+9,161 hold buffers in and still missed setup by 91 ps at the bank write data;
+with the lead it put 8,321 in.
+A macro whose pin shares all its buffers with registers keeps less lead; the
+slice's bank B macros 3 and 4 kept 16 ps, and the top's log macros, which
+sit behind their log gates with 616 registers each, none.
+The skew targets count registers; the macros' clock pins are reported apart.
 On the placed slice of RTL 85b835a the builder's tree spread the registers
 from 424.7 ps to 580.1 ps at the slow corner, and the balanced tree from
 486.9 ps to 535.3 ps (48.4 ps), with 17 delay buffers bypassed and 328
 inserted (placement parasitics, record Slice clock tree).
+Hold repair after the tree inserts about 8,300 buffers in a slice. Its worst
+endpoints are registers behind inputs whose minimum delay budget is zero
+from the mean register clock (``restore_*``, 85 ps short before repair) and
+scan inputs.
 
 Resets
 ~~~~~~
