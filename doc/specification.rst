@@ -926,8 +926,12 @@ edge, planned at 30 ps.
 On the west edge the launching or capturing register sits in the top's north
 strip, up to 650 µm away, or in the logic strip beside the slice.
 The root clock gate is the exception, because its clock arrives at the root
-of the tree, about 450 ps before the mean register clock in the first placed
+of the tree, about 435 ps before the mean register clock of the balanced
 tree, so the inputs that open it have less time.
+The balance raises the mean register clock by about 40 ps over the tree
+builder's, which the gate's enable loses, so the top's share of it is 550 ps
+and not the 600 ps of the first tree; the top's north register met 600 ps
+with 67 ps or more to spare in the first routed top.
 
 .. list-table::
    :header-rows: 1
@@ -947,8 +951,8 @@ tree, so the inputs that open it have less time.
      - 750 ps input
    * - ``ctl_wake``, ``ctl_ckpt_valid``, ``inj_arm``, ``inj_disarm`` to the
        root gate
-     - about 120 ps
-     - 600 ps input
+     - about 170 ps
+     - 550 ps input
    * - ``restore_*``, ``ctl_release_*``, ``ctl_walk``, ``rst_n`` from the
        logic strip
      - 815 ps
