@@ -5,7 +5,7 @@ SIGNOFF ?= signoff
 SIGNOFF_JOBS ?= 4
 LEVELS = rf_slice shader_rf
 
-.PHONY: ci bench mutants coverage place place-rf_slice place-shader_rf early check-floorplan signoff signoff-checks handoff
+.PHONY: ci bench mutants coverage campaign place place-rf_slice place-shader_rf early check-floorplan signoff signoff-checks handoff
 
 # continuous integration
 ci: bench mutants coverage place-rf_slice synth-shader_rf early check-floorplan
@@ -22,6 +22,12 @@ mutants:
 coverage:
 	$(SIGNOFF) run signoff/shader_rf.toml --only coverage --out build/signoff/shader_rf.coverage -j $(SIGNOFF_JOBS)
 	$(SIGNOFF) run signoff/rf_slice.toml --only coverage --out build/signoff/rf_slice.coverage -j $(SIGNOFF_JOBS)
+
+# longer error-injection campaign, outside CI: one bench run per seed
+CAMPAIGN_SEEDS ?= 20
+CAMPAIGN_JOBS ?= 3
+campaign:
+	$(RF_PYTHON) scripts/campaign.py --seeds $(CAMPAIGN_SEEDS) --jobs $(CAMPAIGN_JOBS) --out build/campaign
 
 # placement
 place: place-rf_slice place-shader_rf

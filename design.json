@@ -77,14 +77,14 @@
       "+test=random",
       "+test=idle",
       "+test=inject_data",
-      "+test=inject_pred",
-      "+test=inject_addr",
+      "+test=inject_parity",
       "+test=reset_core",
       "+test=reset_safety",
       "+test=overflow",
       "+test=hazards",
       "+test=rollback",
-      "+test=stream"
+      "+test=stream",
+      "+test=inject_campaign"
     ]
   },
   "spec": "doc/specification.rst",

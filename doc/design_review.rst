@@ -214,15 +214,13 @@ continue the numbering.
        its bank wait for it. Lanes that a write covers in between are taken
        out of the correction.
      - ``hazards`` (an add to a faulty register on every warp under full
-       traffic). No run can reach the lane cut-back. A correction waits
-       only while a restore holds its bank's write port, which holds
-       general writes too, and a read waits while a write of its row is in
-       a port register or a queue, so no general write of the row reaches
-       the bank between the read and the correction. No run exercises the
-       order of the write port either. The bench returns both beats of an
-       instruction on one port in turn, which gives a bank at most four
-       general writes in a row, and a write of a corrected row reaches the
-       bank at least six cycles after the read.
+       traffic, and in each slice two reads of a row with a single error
+       while a walk restores eight rows of that bank in a row, each followed
+       by the read's own result, which must end in the register). The
+       walking warp's results return beat 1 on the other port after every
+       beat 0, which the interface allows, so its log holds runs of one
+       bank. No legal traffic reaches the lane cut-back, as the
+       specification shows under the read pipeline.
 
 A double-bit fault injected into a predicate group or an address register is
 not detected by its single parity bit, so it is silent by construction.

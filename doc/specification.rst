@@ -173,6 +173,18 @@ value does not change.
 A corrected read that finds the correction register still busy is not written
 back, and its row stays flagged for the next checkpoint check.
 
+No legal traffic reaches the removal of lanes from a correction.
+A general write of the row would have to reach the bank in the cycle in which
+the read's data is decoded, so it would already sit in a port register or a
+queue when the read is requested, and the read waits for it.
+A restore belongs to a warp in rollback, whose walk starts only when the warp
+has no read left, so it never covers the row of a read or of a waiting
+correction.
+Legal traffic does bring a newer write of the row to a waiting correction.
+While a walk restores a run of rows of one bank, the correction waits, the
+reading instruction's own result reaches the queue behind it, and the
+correction is written first.
+
 Operand collectors
 ~~~~~~~~~~~~~~~~~~
 
@@ -477,8 +489,104 @@ cycle, the ALU's write takes the fault.
 The injection is one-shot and produces an error record.
 The testbench classifies every injection run as masked, silent or hang in the
 sense of section 5.2 of the same document.
-A run passes only with a masked outcome, with the error corrected in place or
-rolled back and the results correct.
+A directed run passes only with a masked outcome, with the error corrected in
+place or rolled back and the results correct.
+
+Two flipped bits in one predicate group or in the address register leave its
+parity unchanged, so such a fault is silent when its value is used.
+This is the only silent case of the design.
+Two flipped bits in a data codeword are always found, since the code detects
+every double error.
+
+Error injection results
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The ``inject_campaign`` run first places directed injections:
+
+* two single errors in data rows, one in a data bit and one in a check bit,
+  each corrected by its first read, which writes the row back, so that two
+  more reads and the next checkpoint find the row clean and no second
+  corrected record follows,
+* a double error, a predicate parity error and an address parity error, each
+  written just before a checkpoint marker, so that the marker's check finds it
+  and rolls the warp back,
+* a double error in one warp while another warp's rollback waits for a long
+  load, and a double error that a load's writeback fires while its own warp
+  waits to roll back, which the walk then erases,
+* double errors in two warps that have overflowed their regions.
+  One is checkpointed after the overflow and rolls back.
+  The other is not, ends as not recoverable, and the scheduler runs its work
+  again as a new warp in the slot.
+
+It then places 36 injections chosen by seed 211 over register class (half of
+them data, a quarter each predicate and address), slice, warp, register, beat,
+lane and bit positions.
+Four in ten flip two bits, and a few bit numbers lie beyond the target.
+Each is armed at a point of its warp's traffic chosen by the seed, and the
+target is then written and either read, overwritten, left to further traffic
+or left to the next checkpoint's check.
+
+The case generator classifies every injection with the reference model, by
+the records that it produces: corrected (kind 1 only), rolled back (kind 2 or
+3, then kind 4), not recoverable (kind 5), and otherwise masked or silent.
+An injection without an error record is silent when, armed alone, it changes a
+dispatched operand or a final register value against a model run with every
+injection disarmed, and masked otherwise.
+The generator stops when any injection other than the known case comes out
+silent.
+The testbench compares every dispatched beat and every final register with
+the model, and fails when an injection's outcome differs from the model's or
+when any watchdog finds a hang.
+
+.. list-table:: Outcomes of ``inject_campaign`` (sign-off run, all 47 injections)
+   :header-rows: 1
+   :widths: 16 12 12 12 10 12 14 12
+
+   * - Class
+     - Injections
+     - Corrected
+     - Rolled back
+     - Masked
+     - Silent
+     - Not recoverable
+     - Hang
+   * - data
+     - 30
+     - 11
+     - 9
+     - 9
+     - 0
+     - 1
+     - 0
+   * - predicate
+     - 13
+     - 0
+     - 8
+     - 3
+     - 2
+     - 0
+     - 0
+   * - address
+     - 4
+     - 0
+     - 2
+     - 0
+     - 2
+     - 0
+     - 0
+
+The masked injections are faults whose bit numbers lie beyond the target, data
+faults overwritten before they are read, and the fault that the walk erases.
+The not recoverable one is the directed injection into the warp that overflowed
+its region without a checkpoint.
+The four silent injections are the known case: two bits of the predicate group
+of slice 0, warp 1, beat 0, lane 2 (bits 1 and 3) and of slice 1, warp 0,
+beat 0, lane 7 (bits 2 and 3), and two bits of the address register of slice
+2, warp 3 (bits 21 and 12) and of slice 1, warp 3 (bits 21 and 17).
+
+``make campaign`` runs a longer campaign outside CI, with the seeded part
+alone for each of ``CAMPAIGN_SEEDS`` seeds (20 by default) as a bench run of
+its own, and adds up the outcomes.
 
 
 Clocks, resets, test and power
@@ -847,13 +955,15 @@ Its runs are:
        register written, checkpointed and then read, a fault with a marker in
        flight and packets issued after the error, and a walk under full write
        traffic from the other warps
-   * - ``inject_pred``
-     - the same for predicate bits and their parity
-   * - ``inject_addr``
-     - the same for the address register
+   * - ``inject_parity``
+     - the same for predicate bits and their parity, and for the address
+       register
    * - ``reset_core``
      - ``rst_n`` alone in mid-traffic at the minimum width, with an access in
-       the first cycle after it ends, and partial writes to fresh rows
+       the first cycle after it ends, and partial writes to fresh rows.
+       The lanes hold back new writebacks for four cycles before the reset,
+       and predicate writebacks taken in its first cycles must be lost,
+       which the readback after it checks
    * - ``reset_safety``
      - ``safety_rst_n`` alone in mid-traffic of error records at the minimum
        width, with an access in the first cycle after it ends
@@ -870,7 +980,11 @@ Its runs are:
        corrections around ``COUNTER_CLEAR`` and a disarm.
        Then an instruction that adds to a register holding a single-bit
        fault, on every warp, under traffic that keeps both banks and both
-       write queues busy
+       write queues busy.
+       Address writes of one warp that meet on both ports in one cycle, reads
+       of beat 1 while its write waits in a queue, and corrections that wait
+       for a walk restoring a run of rows of their bank while the reading
+       instruction's own result arrives
    * - ``rollback``
      - rollbacks of warps with predicate and address entries under write
        traffic from the other warps, with a marker and stale packets in
@@ -885,9 +999,18 @@ Its runs are:
      - two-source instructions with a destination and distinct registers on
        every warp, with markers when ``ckpt_req`` asks, giving the figure
        ``stream_cycles_per_100_instr`` without a limit
+   * - ``inject_campaign``
+     - directed injections and a campaign of injections chosen by seed, each
+       classified against the reference model (see `Error injection
+       results`_)
 
 Project scripts cover a scan shift simulation through every chain, a
 four-state simulation in which no control output is unknown after reset, flat
 timing and flat skew across both levels, the threshold-voltage mix and
 removed-cell count of every routed netlist, and the idle power ratio.
 Sign-off runs at both levels as configured in ``signoff/``.
+Its gate-level check runs every testbench run, ``inject_campaign`` among them,
+on the synthesized and the final netlist.
+The runs read their case files from ``tests/cases``, which
+``model/make_cases.py`` writes, and the plusarg ``+cases`` names another
+directory, as ``make campaign`` does for its seeds.

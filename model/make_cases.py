@@ -66,6 +66,8 @@ class Op:
         self.batched = fields.get("batched", False)
         self.early = fields.get("early", False)
         self.kept = fields.get("kept", False)
+        self.split = fields.get("split", False)
+        self.unmarked = fields.get("unmarked", False)
         self.event = fields.get("event", 0)
         self.digests = None
         self.exact_values = None
@@ -85,6 +87,7 @@ class WarpProgram:
         self.tag = 0
         self.flags = 0
         self.random = random.Random(seed * 1000 + slice_index * 8 + warp)
+        self.disabled_events = set()
 
     def next_tag(self):
         self.tag = (self.tag + 1) & 0xFF
@@ -110,7 +113,8 @@ class WarpProgram:
                double=False):
         """The core has one injection register, so events run one after another by signal."""
         self.wait_signal(event - 1)
-        word = ((1 << 31) | (register_class << 29) | (self.slice_index << 27)
+        armed = event not in self.disabled_events
+        word = ((int(armed) << 31) | (register_class << 29) | (self.slice_index << 27)
                 | (self.warp << 24) | (register << 20) | (beat << 19) | (lane << 16)
                 | (bit_a << 10) | (bit_b << 4) | (int(double) << 3))
         self.config(model.CONFIG_INJECT, word, event=event)
@@ -362,12 +366,15 @@ class Case:
         self.records = []
         self.optional_records = []
         self.marker_limit = 20
+        self.outcomes = {}
+        self.built = False
 
     def add_phase(self):
         self.phases.append(Phase(self.seed + 77))
         return self.phases[-1]
 
     def build(self):
+        self.built = True
         for phase in self.phases:
             for program in phase.all_warps():
                 insert_markers(program, self.marker_limit)
@@ -448,7 +455,7 @@ def hex_width(value, bits):
 def program_word(op, warp):
     control = ((op.port << 31) | ((op.latency & 0x1FF) << 22) | (op.masks[0] << 14)
                | (op.masks[1] << 6) | (int(op.exact) << 5) | (int(op.batched) << 4)
-               | (int(op.early) << 3) | (int(op.kept) << 2))
+               | (int(op.early) << 3) | (int(op.kept) << 2) | (int(op.split) << 1))
     digests = [digest or 0 for digest in op.digests or [0, 0]]
     packet = op.packet
     if op.kind == OP_INSTRUCTION:
@@ -491,10 +498,11 @@ def write_case(case, directory):
     record_lines = []
     for (phase, event, kind, slice_index, warp, register, beat, register_class,
          reg_matters, beat_matters, class_matters, low, high) in ranges:
+        outcome = case.outcomes.get(event, 0) if kind == model.KIND_INJECTION_DONE and phase == 0 else 0
         record_lines.append((event << 56) | (phase << 52) | (kind << 49) | (slice_index << 47)
                             | (warp << 44) | (register << 40) | (beat << 39)
                             | (register_class << 37) | (reg_matters << 36) | (beat_matters << 35)
-                            | (class_matters << 34) | (low << 24) | (high << 16))
+                            | (class_matters << 34) | (low << 24) | (high << 16) | outcome)
 
     if len(record_lines) > 255:
         raise RuntimeError(f"{case.name}: too many record expectations")
@@ -584,7 +592,7 @@ def insert_markers(program, limit=20):
     for op in program.ops:
         if op.kind == OP_MARKER:
             used = 0
-        elif following and op.kind == OP_INSTRUCTION and used + logged_entries(op) > limit:
+        elif following and op.kind == OP_INSTRUCTION and used + logged_entries(op) > limit and not op.unmarked:
             ops.append(Op(OP_MARKER))
             used = 0
         used += logged_entries(op)
@@ -830,7 +838,11 @@ def fault_pair(case, program, event, faults, sources):
         case.event_modes[event] = RANGE_LOADED
 
 
-def injection_case(name, seed, register_class):
+DATA_TARGETS = [(0, 1), (1, 4), (2, 6), (3, 2)]
+ADDRESS_TARGETS = [(0, 5), (1, 0), (2, 2), (3, 6)]
+
+
+def injection_case(name, seed, classes):
     case = Case(name, seed)
     case.range_mode = RANGE_LIGHT
     event = 0
@@ -838,86 +850,86 @@ def injection_case(name, seed, register_class):
         seed_registers(program)
         for _ in range(6):
             random_instruction(program, classes=False)
-    targets = [(0, 1), (1, 4), (2, 6), (3, 2)]
     case.maybe_targets = {}
-    for slice_index, warp in targets:
-        program = case.phases[0].warps[slice_index][warp]
-        # the second bit differs from the first in bit 1 of its position
-        pair_bit = (2, 3, 6, 7)[slice_index]
-        # odd lanes, where the first write takes either the lane or the even lane below it
-        skipped_lane = (1, 3, 5, 7)[slice_index]
-        partial = 0xFF & ~(1 << (skipped_lane - 1)) if slice_index % 2 else 1 << (skipped_lane - 1)
-        if register_class == model.CLASS_GENERAL:
-            plans = [
-                ("single data bit", 5, 0, 2, 7, 0, False, [([5, 6], 0, 11, PORT_ALU, 2)], False),
-                ("single check bit", 6, 1, 5, 35, 0, False, [([7, 6], 0, 12, PORT_LOAD, 6)], False),
-                ("double read", 7, 0, 3, 1, 30, True, [([7, 2], 0, 13, PORT_ALU, 2)], False),
-                ("double at checkpoint", 8, 1, 6, 12, 38, True, [([8, 1], 0, 14, PORT_ALU, 2)], True),
-                ("double overwritten", 9, 0, 1, 20, 21, True,
-                 [([3], 0, 9, PORT_ALU, 2, (0xFF, 0xFF)), ([9, 4], 0, 15, PORT_ALU, 2)], False),
-                ("second bit beyond the codeword", 10, 1, 4, 9, 50, True, [([10, 3], 0, 12, PORT_ALU, 2)], False),
-                ("single at checkpoint", 11, 0, 4, 17, 0, False, [([11, 2], 0, 13, PORT_ALU, 2)], True),
-                ("double two positions apart", 12, slice_index % 2, 7 - slice_index, pair_bit ^ 2, pair_bit,
-                 True, [([12, 3], 0, 14, PORT_ALU, 2)], False),
-                ("second bit in the last check bits", 13, 1, slice_index, 20 + slice_index, 37, True,
-                 [([13, 2], 0, 11, PORT_ALU, 2)], False),
-                ("single in a lane of a partial write", 14, slice_index % 2, skipped_lane, 6, 0, False,
-                 [([5], 0, 14, PORT_ALU, 2), ([14, 1], 0, 12, PORT_ALU, 2)], False),
-            ]
-        elif register_class == model.CLASS_PREDICATE:
-            plans = [
-                ("parity data bit", 0, 0, 3, 2, 0, False, [([5, 6], 0, 11, PORT_ALU, 2)], False),
-                ("parity check bit", 0, 1, 6, 4, 0, False, [([7, 6], 0, 12, PORT_LOAD, 6)], False),
-                ("parity at checkpoint", 0, 1, 1, 0, 0, False, [([8], 0, 13, PORT_ALU, 2)], True),
-                ("double silent", 0, 0, 5, 1, 3, True,
-                 [([5], 0, 14, PORT_ALU, 2), ([6], 1, 0, PORT_ALU, 2)], False),
-            ]
-        else:
-            plans = [
-                ("parity data bit", 0, 0, 0, 13, 0, False, [([5, 6], 0, 11, PORT_ALU, 2)], False),
-                ("parity check bit", 0, 0, 0, 32, 0, False, [([7, 6], 0, 12, PORT_LOAD, 6)], False),
-                ("parity at checkpoint", 0, 0, 0, 31, 0, False, [([8], 0, 13, PORT_ALU, 2)], True),
-                ("double silent", 0, 0, 0, 0, 32, True,
-                 [([5], 0, 14, PORT_ALU, 2), ([6], 2, 0, PORT_LOAD, 4)], False),
-                ("second bit beyond the register", 0, 0, 0, 7, 40, True, [([9], 0, 13, PORT_ALU, 2)], False),
-            ]
-        for (label, register, beat, lane, bit_a, bit_b, double, reader, checkpoint_first) in plans:
-            event += 1
-            if label == "double overwritten":
-                case.event_modes[event] = RANGE_MAYBE
-                case.maybe_targets[event] = (slice_index, warp, register, beat)
-            masks = None
-            if label == "single in a lane of a partial write":
-                masks = (partial, 0xFF) if beat == 0 else (0xFF, partial)
-            injection_block(program, event, register_class, register, beat, lane, bit_a, bit_b,
-                            double, reader, checkpoint_first, masks)
-            for _ in range(3):
-                random_instruction(program, classes=False)
-        if register_class == model.CLASS_GENERAL:
-            first_row = (1, 0, 3, 2, 7)
-            last_row = (14, 1, 6, 11, 29)
-            for uncorrectable, corrected in ((first_row, last_row), (last_row, first_row)):
-                check_block(program, event + 1, uncorrectable + (True,), corrected[:4] + (0, False))
-                # the check may stop at the uncorrectable row before it reaches the corrected one
-                case.event_modes[event + 2] = RANGE_LOADED
-                if corrected == last_row:
-                    case.optional_records.append((event + 2, model.KIND_CORRECTED, slice_index, warp,
-                                                  corrected[0], corrected[1]))
-                event += 2
-            for faults in (((3, 0, True), (4, 0, False)), ((5, 0, True), (12, 1, False))):
-                fault_pair(case, program, event + 1, faults, [faults[0][0], faults[1][0]])
-                event += 2
-            neighbour = case.phases[0].warps[slice_index][(warp + 1) % 8]
-            for beat in range(2):
-                faults_together(case, event + 1, [(program, 9, 0, True, [9, 2]),
-                                                  (neighbour, 11, beat, False, [11, 4])])
-                event += 2
-        else:
-            for corrected in ((14, 1, 5), (0, 0, 2)):
-                parity_check_block(program, event + 1, register_class, corrected)
-                # the check may find the parity error before it reaches the corrected row
-                case.event_modes[event + 2] = RANGE_LOADED
-                event += 2
+    for register_class, targets in classes:
+        for slice_index, warp in targets:
+            program = case.phases[0].warps[slice_index][warp]
+            # the second bit differs from the first in bit 1 of its position
+            pair_bit = (2, 3, 6, 7)[slice_index]
+            # odd lanes, where the first write takes either the lane or the even lane below it
+            skipped_lane = (1, 3, 5, 7)[slice_index]
+            partial = 0xFF & ~(1 << (skipped_lane - 1)) if slice_index % 2 else 1 << (skipped_lane - 1)
+            if register_class == model.CLASS_GENERAL:
+                plans = [
+                    ("single data bit", 5, 0, 2, 7, 0, False, [([5, 6], 0, 11, PORT_ALU, 2)], False),
+                    ("single check bit", 6, 1, 5, 35, 0, False, [([7, 6], 0, 12, PORT_LOAD, 6)], False),
+                    ("double read", 7, 0, 3, 1, 30, True, [([7, 2], 0, 13, PORT_ALU, 2)], False),
+                    ("double at checkpoint", 8, 1, 6, 12, 38, True, [([8, 1], 0, 14, PORT_ALU, 2)], True),
+                    ("double overwritten", 9, 0, 1, 20, 21, True,
+                     [([3], 0, 9, PORT_ALU, 2, (0xFF, 0xFF)), ([9, 4], 0, 15, PORT_ALU, 2)], False),
+                    ("second bit beyond the codeword", 10, 1, 4, 9, 50, True, [([10, 3], 0, 12, PORT_ALU, 2)], False),
+                    ("single at checkpoint", 11, 0, 4, 17, 0, False, [([11, 2], 0, 13, PORT_ALU, 2)], True),
+                    ("double two positions apart", 12, slice_index % 2, 7 - slice_index, pair_bit ^ 2, pair_bit,
+                     True, [([12, 3], 0, 14, PORT_ALU, 2)], False),
+                    ("second bit in the last check bits", 13, 1, slice_index, 20 + slice_index, 37, True,
+                     [([13, 2], 0, 11, PORT_ALU, 2)], False),
+                    ("single in a lane of a partial write", 14, slice_index % 2, skipped_lane, 6, 0, False,
+                     [([5], 0, 14, PORT_ALU, 2), ([14, 1], 0, 12, PORT_ALU, 2)], False),
+                ]
+            elif register_class == model.CLASS_PREDICATE:
+                plans = [
+                    ("parity data bit", 0, 0, 3, 2, 0, False, [([5, 6], 0, 11, PORT_ALU, 2)], False),
+                    ("parity check bit", 0, 1, 6, 4, 0, False, [([7, 6], 0, 12, PORT_LOAD, 6)], False),
+                    ("parity at checkpoint", 0, 1, 1, 0, 0, False, [([8], 0, 13, PORT_ALU, 2)], True),
+                    ("double silent", 0, 0, 5, 1, 3, True,
+                     [([5], 0, 14, PORT_ALU, 2), ([6], 1, 0, PORT_ALU, 2)], False),
+                ]
+            else:
+                plans = [
+                    ("parity data bit", 0, 0, 0, 13, 0, False, [([5, 6], 0, 11, PORT_ALU, 2)], False),
+                    ("parity check bit", 0, 0, 0, 32, 0, False, [([7, 6], 0, 12, PORT_LOAD, 6)], False),
+                    ("parity at checkpoint", 0, 0, 0, 31, 0, False, [([8], 0, 13, PORT_ALU, 2)], True),
+                    ("double silent", 0, 0, 0, 0, 32, True,
+                     [([5], 0, 14, PORT_ALU, 2), ([6], 2, 0, PORT_LOAD, 4)], False),
+                    ("second bit beyond the register", 0, 0, 0, 7, 40, True, [([9], 0, 13, PORT_ALU, 2)], False),
+                ]
+            for (label, register, beat, lane, bit_a, bit_b, double, reader, checkpoint_first) in plans:
+                event += 1
+                if label == "double overwritten":
+                    case.event_modes[event] = RANGE_MAYBE
+                    case.maybe_targets[event] = (slice_index, warp, register, beat)
+                masks = None
+                if label == "single in a lane of a partial write":
+                    masks = (partial, 0xFF) if beat == 0 else (0xFF, partial)
+                injection_block(program, event, register_class, register, beat, lane, bit_a, bit_b,
+                                double, reader, checkpoint_first, masks)
+                for _ in range(3):
+                    random_instruction(program, classes=False)
+            if register_class == model.CLASS_GENERAL:
+                first_row = (1, 0, 3, 2, 7)
+                last_row = (14, 1, 6, 11, 29)
+                for uncorrectable, corrected in ((first_row, last_row), (last_row, first_row)):
+                    check_block(program, event + 1, uncorrectable + (True,), corrected[:4] + (0, False))
+                    # the check may stop at the uncorrectable row before it reaches the corrected one
+                    case.event_modes[event + 2] = RANGE_LOADED
+                    if corrected == last_row:
+                        case.optional_records.append((event + 2, model.KIND_CORRECTED, slice_index, warp,
+                                                      corrected[0], corrected[1]))
+                    event += 2
+                for faults in (((3, 0, True), (4, 0, False)), ((5, 0, True), (12, 1, False))):
+                    fault_pair(case, program, event + 1, faults, [faults[0][0], faults[1][0]])
+                    event += 2
+                neighbour = case.phases[0].warps[slice_index][(warp + 1) % 8]
+                for beat in range(2):
+                    faults_together(case, event + 1, [(program, 9, 0, True, [9, 2]),
+                                                      (neighbour, 11, beat, False, [11, 4])])
+                    event += 2
+            else:
+                for corrected in ((14, 1, 5), (0, 0, 2)):
+                    parity_check_block(program, event + 1, register_class, corrected)
+                    # the check may find the parity error before it reaches the corrected row
+                    case.event_modes[event + 2] = RANGE_LOADED
+                    event += 2
     for program in case.phases[0].all_warps():
         program.readback()
     return case
@@ -1225,9 +1237,42 @@ def hazards_case():
         program.readback(last=False)
         program.sync()
     correction_race_block(case, phase, 4)
+
+    # reads of beat 1 while the row's write still waits in a queue
+    for program in phase.all_warps():
+        program.drain()
+        program.sync()
+    late_beat_block(phase)
+
+    # corrections that wait for a walk while the reading instruction's own result arrives
+    for program in phase.all_warps():
+        program.drain()
+        program.sync()
+    correction_order_block(case, phase, 24)
+    for program in phase.all_warps():
+        program.sync()
     for program in phase.all_warps():
         program.readback()
     return case
+
+
+def late_beat_block(phase):
+    """Warps 4 to 7 of each slice send writebacks that arrive together, two thirds of them on the
+    load port. Warps 0 to 3 then each write a register on the alu port, at the end of the same
+    batch, and read it with one source, which reads both beats in one cycle. The read of beat 1
+    comes while the load port's older writes still hold that write in the alu queue."""
+    for slice_programs in phase.warps:
+        for program in slice_programs[4:]:
+            for index in range(8):
+                program.instruction([], model.CLASS_GENERAL, 8 + (index + program.warp) % 8,
+                                    PORT_ALU if index % 3 == 0 else PORT_LOAD, 1).batched = True
+        for program in slice_programs[:4]:
+            register = (2, 5, 7, 12)[program.warp]
+            program.delay(4 + 2 * program.warp)
+            program.instruction([], model.CLASS_GENERAL, register, PORT_ALU, 1,
+                                (0xFF, 0x3C if program.warp % 2 else 0xFF)).batched = True
+            program.instruction([register], model.CLASS_GENERAL, (register + 1) % 16, PORT_ALU, 2)
+            program.instruction([register, (register + 1) % 16], None)
 
 
 def rollback_case():
@@ -1535,6 +1580,74 @@ def restore_wait_block(case, phase, first_event):
         case.event_modes[base + 3] = RANGE_LOADED
 
 
+def correction_order_block(case, phase, first_event):
+    """Review finding R19. Warp 1 of each slice fills its whole region with writes of even
+    registers whose beat 1 returns on the other port well after every beat 0, so the log holds a
+    run of sixteen bank 1 rows and then fifteen bank 0 rows, and the walk restores each run into
+    one bank in consecutive cycles. The warp sets CKPT_RESERVE to 0 meanwhile, so no checkpoint
+    request splits the region. Warps 5 and 6 each hold a single error in a bank 1 row, read it
+    while the walk restores bank 1 and write the result back to that register. The correction
+    waits for the walk, the result arrives behind it, and the register must end with the
+    result."""
+    for slice_index, slice_programs in enumerate(phase.warps):
+        base = first_event + 4 * slice_index
+        walker = slice_programs[1]
+        readers = (slice_programs[5], slice_programs[6])
+        rows = ((3, 0), (6, 1))
+        for offset, (reader, (register, beat)) in enumerate(zip(readers, rows)):
+            reader.drain()
+            reader.marker()
+            spaced_inject(reader, base + offset, model.CLASS_GENERAL, register=register, beat=beat,
+                          lane=(slice_index + 5 * offset) % 8, bit_a=7 + 11 * offset)
+            reader.delay(10)
+            reader.instruction([2], model.CLASS_GENERAL, register, PORT_ALU, 2)
+            reader.drain()
+            reader.signal(base + offset)
+            case.event_modes[base + offset] = RANGE_LOADED
+
+        walker.drain()
+        walker.wait_signal(base - 1)
+        walker.config(model.CONFIG_CKPT_RESERVE, 0)
+        walker.delay(4)
+        walker.marker()
+        for index in range(15):
+            op = walker.instruction([], model.CLASS_GENERAL, 2 * (index % 8), PORT_ALU, 1)
+            op.split = True
+            op.unmarked = True
+        walker.drain()
+        spaced_inject(walker, base + 2, model.CLASS_GENERAL, register=9, beat=1, lane=slice_index,
+                      bit_a=2, bit_b=30, double=True)
+        walker.delay(10)
+        walker.instruction([3], model.CLASS_GENERAL, 9, PORT_ALU, 2).unmarked = True
+        walker.drain()
+        walker.instruction([9, 1], None)
+        walker.signal(base + 2)
+        walker.drain()
+        walker.wait_replay()
+        walker.config(model.CONFIG_CKPT_RESERVE, 8)
+        walker.delay(4)
+        walker.signal(base + 3)
+
+        # the bank 1 run starts about fourteen cycles after the signal and lasts sixteen
+        for offset, (reader, (register, beat)) in enumerate(zip(readers, rows)):
+            reader.wait_signal(base + 2)
+            reader.delay(4 + offset)
+            reader.instruction([register], model.CLASS_GENERAL, register, PORT_ALU, 1)
+            reader.drain()
+            reader.wait_signal(base + 3)
+
+        # Warp 7 writes a register whose beat 1 lies in bank 1, on the load port, which the
+        # corrected registers' results do not hold up, and reads it with one source, so beat 1 is
+        # read while its write waits behind the bank 1 run.
+        late = slice_programs[7]
+        late.wait_signal(base + 2)
+        late.delay(2)
+        late.instruction([], model.CLASS_GENERAL, 4, PORT_LOAD, 1)
+        late.instruction([4], model.CLASS_GENERAL, 13, PORT_ALU, 2)
+        late.drain()
+        late.wait_signal(base + 3)
+
+
 def store_marker_block(phase, first_event):
     """Warp 6 of each slice sends a marker right after two stores, each with three sources in one
     bank, so the stores still wait for their reads when a check that did not wait for them would
@@ -1732,13 +1845,416 @@ def correction_race_block(case, phase, first_event):
         target.signal(event)
 
 
+# error-injection campaign
+
+OUTCOME_CORRECTED = 1
+OUTCOME_ROLLED_BACK = 2
+OUTCOME_MASKED = 3
+OUTCOME_SILENT = 4
+OUTCOME_NOT_RECOVERABLE = 5
+
+OUTCOME_NAMES = {
+    OUTCOME_CORRECTED: "corrected",
+    OUTCOME_ROLLED_BACK: "rolled back",
+    OUTCOME_MASKED: "masked",
+    OUTCOME_SILENT: "silent",
+    OUTCOME_NOT_RECOVERABLE: "not recoverable",
+}
+
+CLASS_NAMES = {model.CLASS_GENERAL: "data", model.CLASS_PREDICATE: "predicate",
+               model.CLASS_ADDRESS: "address"}
+
+CAMPAIGN_INJECTIONS = 36
+CAMPAIGN_SEED = 211
+
+# warps of the directed part that the seeded part leaves alone
+CAMPAIGN_RESERVED = {(2, 5), (3, 1)}
+
+# The record queue sends one record in about 28 cycles, and an injection makes up to four.
+CAMPAIGN_SPACING = 100
+
+
+class Fault:
+    def __init__(self, event, program, register_class, register, beat, lane, bit_a, bit_b, double,
+                 exposure):
+        self.event = event
+        self.program = program
+        self.register_class = register_class
+        self.register = register
+        self.beat = beat
+        self.lane = lane
+        self.bit_a = bit_a
+        self.bit_b = bit_b
+        self.double = double
+        self.exposure = exposure
+
+    def width(self):
+        return {model.CLASS_GENERAL: 39, model.CLASS_PREDICATE: 5, model.CLASS_ADDRESS: 33}[self.register_class]
+
+    def known_silent(self):
+        """Two flips in one parity group or address register keep its parity."""
+        return (self.register_class != model.CLASS_GENERAL and self.double and self.bit_a != self.bit_b
+                and self.bit_a < self.width() and self.bit_b < self.width())
+
+
+def random_fault(event, program, generator):
+    pick = generator.random()
+    register_class = (model.CLASS_GENERAL if pick < 0.5 else
+                      model.CLASS_PREDICATE if pick < 0.75 else model.CLASS_ADDRESS)
+    double = generator.random() < 0.4
+    width = {model.CLASS_GENERAL: 39, model.CLASS_PREDICATE: 5, model.CLASS_ADDRESS: 33}[register_class]
+    # a few bit numbers lie beyond the target, where the interface flips nothing
+    bit_a = generator.randrange(width + 2)
+    bit_b = generator.randrange(width + 2) if double else 0
+    register = generator.randrange(16) if register_class == model.CLASS_GENERAL else 0
+    beat = generator.randrange(2) if register_class != model.CLASS_ADDRESS else 0
+    lane = generator.randrange(8) if register_class != model.CLASS_ADDRESS else 0
+    if register_class == model.CLASS_GENERAL:
+        exposure = generator.choice(["read", "read", "overwrite", "check", "traffic"])
+    else:
+        exposure = generator.choice(["read", "check", "traffic"])
+    return Fault(event, program, register_class, register, beat, lane, bit_a, bit_b, double, exposure)
+
+
+def fault_block(fault, generator):
+    """One injection at a point of the warp's traffic chosen by the seed. The block starts at a
+    checkpoint, so a rollback replays only the block, and ends at one, whose check finds any
+    fault left unread."""
+    program = fault.program
+    program.drain()
+    program.marker()
+    for _ in range(generator.randrange(5)):
+        random_instruction(program, load_latency=(4, 16))
+    program.wait_signal(fault.event - 1)
+    program.delay(CAMPAIGN_SPACING)
+    program.inject(fault.event, fault.register_class, fault.register, fault.beat, fault.lane,
+                   fault.bit_a, fault.bit_b, fault.double)
+    program.delay(10)
+    port = generator.choice([PORT_ALU, PORT_LOAD])
+    sources = general_sources(program, generator.randrange(3))
+    if fault.register_class == model.CLASS_GENERAL:
+        masks = [random_mask(program), random_mask(program)]
+        masks[fault.beat] |= 1 << fault.lane
+        program.instruction(sources, model.CLASS_GENERAL, fault.register, port, 2, tuple(masks))
+    elif fault.register_class == model.CLASS_PREDICATE:
+        masks = [random_mask(program), random_mask(program)]
+        masks[fault.beat] |= 1 << fault.lane
+        program.instruction(sources, model.CLASS_PREDICATE, 0, port, 2, tuple(masks))
+    else:
+        program.instruction(sources, model.CLASS_ADDRESS, 0, port, 3, (random_mask(program) | 1, 0xFF))
+    other = (fault.register + 1 + generator.randrange(15)) % 16
+    if fault.exposure == "read":
+        program.instruction([fault.register, other], model.CLASS_GENERAL, (other + 3) % 16, PORT_ALU, 2)
+    elif fault.exposure == "overwrite":
+        program.instruction([other], model.CLASS_GENERAL, fault.register, PORT_ALU, 2)
+        program.instruction([fault.register], model.CLASS_GENERAL, other, PORT_ALU, 2)
+    elif fault.exposure == "traffic":
+        for _ in range(1 + generator.randrange(4)):
+            random_instruction(program, load_latency=(4, 16))
+    program.drain()
+    program.marker()
+    program.wait_replay()
+    program.signal(fault.event)
+
+
+def directed_faults(case, phase):
+    """The injections that the campaign shows by name, events 1 to 13."""
+    # a single error corrected by its first read, which writes the row back, so the second read
+    # and the checkpoint find it clean
+    program = phase.warps[0][0]
+    for event, (register, beat, lane, bit) in ((1, (5, 1, 3, 12)), (2, (10, 0, 6, 35))):
+        program.drain()
+        program.marker()
+        spaced_inject(program, event, model.CLASS_GENERAL, register=register, beat=beat, lane=lane, bit_a=bit)
+        program.delay(10)
+        program.instruction([1], model.CLASS_GENERAL, register, PORT_ALU, 2)
+        program.drain()
+        program.instruction([register, 2], model.CLASS_GENERAL, 11, PORT_ALU, 2)
+        program.drain()
+        program.instruction([register, 3], model.CLASS_GENERAL, 12, PORT_LOAD, 4)
+        program.drain()
+        program.marker()
+        program.signal(event)
+
+    # a fault written just before a marker, found by the marker's check
+    before_marker = ((3, phase.warps[1][2], model.CLASS_GENERAL, 9, 0, 5, 4, 21, True),
+                     (4, phase.warps[2][3], model.CLASS_PREDICATE, 0, 1, 2, 4, 0, False),
+                     (5, phase.warps[3][6], model.CLASS_ADDRESS, 0, 0, 0, 31, 0, False))
+    for event, program, register_class, register, beat, lane, bit_a, bit_b, double in before_marker:
+        program.drain()
+        program.marker()
+        spaced_inject(program, event, register_class, register=register, beat=beat, lane=lane,
+                      bit_a=bit_a, bit_b=bit_b, double=double)
+        program.delay(10)
+        if register_class == model.CLASS_GENERAL:
+            program.instruction([1, 2], register_class, register, PORT_ALU, 2)
+        elif register_class == model.CLASS_PREDICATE:
+            program.instruction([4], register_class, 0, PORT_LOAD, 3)
+        else:
+            program.instruction([6, 7], register_class, 0, PORT_ALU, 2, (0x01, 0x00))
+        program.marker()
+        program.wait_replay()
+        program.signal(event)
+
+    # A fault in a warp while another warp's rollback waits for a long load, and a fault that the
+    # load's own writeback fires while its warp waits to roll back, which the walk then erases.
+    first = phase.warps[0][4]
+    second = phase.warps[0][6]
+    first.drain()
+    first.marker()
+    spaced_inject(first, 6, model.CLASS_GENERAL, register=3, beat=0, lane=1, bit_a=8, bit_b=29, double=True)
+    first.delay(10)
+    first.instruction([1], model.CLASS_GENERAL, 3, PORT_ALU, 2)
+    first.drain()
+    first.signal(6)
+    first.instruction([2, 5], model.CLASS_GENERAL, 11, PORT_LOAD, 300)
+    first.instruction([3, 4], None)
+    first.drain()
+    first.wait_replay()
+    first.signal(7)
+    second.drain()
+    second.marker()
+    second.wait_signal(6)
+    second.delay(60)
+    second.inject(7, model.CLASS_GENERAL, register=7, beat=1, lane=4, bit_a=0, bit_b=38, double=True)
+    second.delay(10)
+    second.instruction([2], model.CLASS_GENERAL, 7, PORT_ALU, 2)
+    second.instruction([7, 1], model.CLASS_GENERAL, 9, PORT_ALU, 2)
+    second.drain()
+    second.wait_replay()
+    second.wait_signal(7)
+    second.signal(8)
+    third = phase.warps[1][4]
+    third.drain()
+    third.marker()
+    spaced_inject(third, 9, model.CLASS_GENERAL, register=3, beat=1, lane=6, bit_a=14, bit_b=2, double=True)
+    third.delay(10)
+    third.instruction([1], model.CLASS_GENERAL, 3, PORT_ALU, 2)
+    third.drain()
+    third.signal(9)
+    third.inject(10, model.CLASS_GENERAL, register=11, beat=0, lane=2, bit_a=20, bit_b=33, double=True)
+    third.delay(10)
+    third.instruction([2, 5], model.CLASS_GENERAL, 11, PORT_LOAD, 200)
+    third.instruction([3, 4], None)
+    third.drain()
+    third.wait_replay()
+    third.signal(10)
+
+    # A warp that overflows its region. The first is checkpointed after the overflow and rolls
+    # back, the second is not and ends as not recoverable, and the scheduler runs its work again
+    # as a new warp in the slot.
+    for event, program, fatal in ((11, phase.warps[3][1], False), (12, phase.warps[2][5], True)):
+        program.flags |= WARP_IGNORE_CKPT_REQ
+        if fatal:
+            program.flags |= WARP_EXPECT_FATAL | WARP_RESTART_AFTER_FATAL
+        program.drain()
+        program.marker()
+        program.drain()
+        for index in range(17):
+            program.instruction([index % 16, (index + 5) % 16], model.CLASS_GENERAL, (3 * index + 1) % 16,
+                                PORT_ALU, 2)
+        program.drain()
+        if not fatal:
+            program.marker()
+        spaced_inject(program, event, model.CLASS_GENERAL, register=5, beat=event % 2, lane=event % 8,
+                      bit_a=6, bit_b=33, double=True)
+        program.delay(10)
+        program.instruction([1], model.CLASS_GENERAL, 5, PORT_ALU, 2)
+        program.instruction([5, 2], model.CLASS_GENERAL, 8, PORT_ALU, 2)
+        program.drain()
+        if fatal:
+            program.wait_replay(1)
+            # reached only when the injection is disarmed for the classification
+            program.signal(event)
+            program.end()
+            program.signal(event)
+            program.marker()
+            seed_registers(program)
+            for index in range(17):
+                program.instruction([index % 16, (index + 5) % 16], model.CLASS_GENERAL, (3 * index + 1) % 16,
+                                    PORT_ALU, 2)
+            program.drain()
+        else:
+            program.wait_replay()
+            program.signal(event)
+    return 12
+
+
+def campaign_case(name=None, seed=CAMPAIGN_SEED, count=CAMPAIGN_INJECTIONS, disabled=None, directed=True):
+    """Directed injections, then injections spread by the seed over class, warp, register, beat,
+    lane and bit. A fault in a warp that another warp's wait holds back also holds back that
+    warp's traffic, while the other warps keep theirs."""
+    case = Case(name or "inject_campaign", seed)
+    case.range_mode = RANGE_LIGHT
+    case.faults = []
+    phase = case.phases[0]
+    generator = random.Random(seed)
+    for program in phase.all_warps():
+        program.disabled_events = set(disabled or ())
+        seed_registers(program)
+        for _ in range(3):
+            random_instruction(program)
+    event = directed_faults(case, phase) if directed else 0
+    targets = [(slice_index, warp) for slice_index in range(model.SLICES) for warp in range(model.WARPS)
+               if (slice_index, warp) not in CAMPAIGN_RESERVED]
+    used_rows = set()
+    for _ in range(count):
+        event += 1
+        while True:
+            slice_index, warp = generator.choice(targets)
+            fault = random_fault(event, phase.warps[slice_index][warp], generator)
+            row = (slice_index, warp, fault.register_class, fault.register, fault.beat)
+            if row not in used_rows:
+                break
+        used_rows.add(row)
+        case.faults.append(fault)
+        fault_block(fault, generator)
+        # kind 1 records of one row may come twice when two reads meet the correction
+        case.event_modes[event] = RANGE_LOADED
+    last = event
+    for program in phase.all_warps():
+        program.wait_signal(last)
+        if not program.flags & WARP_EXPECT_FATAL or program.flags & WARP_RESTART_AFTER_FATAL:
+            program.readback()
+    case.last_event = last
+    case.directed = directed
+    return case
+
+
+def attribute_records(records):
+    """Gives each record the injection whose fault it reports: an error detail the fault in its
+    row or register, a rollback the error that started it. The model otherwise counts a record
+    to the last injection written, which a fault fired by a write in flight may follow."""
+    fired = []
+    last_error = {}
+    for phase, record in records:
+        place = (record.slice_index, record.warp)
+        if record.kind == model.KIND_INJECTION_DONE:
+            fired.append(record)
+            continue
+        owner = None
+        if record.kind in (model.KIND_CORRECTED, model.KIND_UNCORRECTABLE):
+            for injection in reversed(fired):
+                if ((injection.slice_index, injection.warp) == place and injection.register_class == model.CLASS_GENERAL
+                        and injection.register == record.register and injection.beat == record.beat):
+                    owner = injection.event
+                    break
+        elif record.kind == model.KIND_PARITY:
+            for injection in reversed(fired):
+                if ((injection.slice_index, injection.warp) == place
+                        and injection.register_class != model.CLASS_GENERAL):
+                    owner = injection.event
+                    break
+        elif record.kind in (model.KIND_ROLLBACK_DONE, model.KIND_NOT_RECOVERABLE):
+            owner = last_error.get(place)
+        if owner is not None:
+            record.event = owner
+        if record.kind in (model.KIND_UNCORRECTABLE, model.KIND_PARITY):
+            last_error[place] = record.event
+
+
+def warp_results(case):
+    results = {}
+    for program in case.phases[0].all_warps():
+        for index, op in enumerate(program.ops):
+            if op.kind == OP_INSTRUCTION:
+                results[(program.slice_index, program.warp, index)] = (op.digests, op.exact_values)
+    return results
+
+
+def differing_warps(first, second):
+    """Warps whose operands or final values differ where both runs have them."""
+    warps = set()
+    for key, (digests, values) in first.items():
+        other_digests, other_values = second.get(key, (None, None))
+        for beat in range(2):
+            if digests and other_digests and None not in (digests[beat], other_digests[beat]):
+                if digests[beat] != other_digests[beat]:
+                    warps.add(key[:2])
+        if values is not None and other_values is not None and values != other_values:
+            warps.add(key[:2])
+    return warps
+
+
+def classify_campaign(case, seed, count):
+    """Classifies every injection against the reference model. An injection with no error record
+    is silent when the run's operands or final values differ from the run with that injection
+    alone disarmed, and masked otherwise. Only two flips in one parity group or address register
+    may be silent, so any other silent outcome stops the generator."""
+    events = sorted({op.event for program in case.phases[0].all_warps() for op in program.ops
+                     if op.kind == OP_CONFIG and op.event})
+    golden = campaign_case(case.name, seed, count, disabled=events, directed=case.directed)
+    golden.build()
+    golden_results = warp_results(golden)
+    faulty_results = warp_results(case)
+    kinds = {event: set() for event in events}
+    targets = {}
+    for phase, record in case.records:
+        if record.event in kinds:
+            kinds[record.event].add(record.kind)
+        if record.kind == model.KIND_INJECTION_DONE:
+            targets[record.event] = (record.slice_index, record.warp, record.register_class)
+    candidates = {fault.event: fault for fault in case.faults if fault.known_silent()}
+    case.outcomes = {}
+    silent_warps = set()
+    for event in events:
+        found = kinds[event]
+        if event not in targets:
+            raise RuntimeError(f"{case.name}: injection {event} never fired")
+        if model.KIND_NOT_RECOVERABLE in found:
+            outcome = OUTCOME_NOT_RECOVERABLE
+        elif found & {model.KIND_UNCORRECTABLE, model.KIND_PARITY}:
+            if model.KIND_ROLLBACK_DONE not in found:
+                raise RuntimeError(f"{case.name}: injection {event} was found but not rolled back")
+            outcome = OUTCOME_ROLLED_BACK
+        elif model.KIND_CORRECTED in found:
+            outcome = OUTCOME_CORRECTED
+        elif event in candidates:
+            alone = campaign_case(case.name, seed, count, disabled=[other for other in events if other != event],
+                                  directed=case.directed)
+            alone.build()
+            differing = differing_warps(warp_results(alone), golden_results)
+            outcome = OUTCOME_SILENT if differing else OUTCOME_MASKED
+            silent_warps |= differing
+        else:
+            outcome = OUTCOME_MASKED
+        case.outcomes[event] = outcome
+    unexplained = differing_warps(faulty_results, golden_results) - silent_warps
+    if unexplained:
+        raise RuntimeError(f"{case.name}: silent outcome outside the known cases in warps {sorted(unexplained)}")
+    return case
+
+
+def campaign_table(case):
+    counts = {}
+    for event, outcome in case.outcomes.items():
+        register_class = next((record.register_class for _, record in case.records
+                               if record.kind == model.KIND_INJECTION_DONE and record.event == event), None)
+        counts.setdefault(register_class, {}).setdefault(outcome, 0)
+        counts[register_class][outcome] += 1
+    lines = []
+    for register_class in sorted(counts):
+        row = counts[register_class]
+        cells = ", ".join(f"{OUTCOME_NAMES[outcome]} {row.get(outcome, 0)}" for outcome in sorted(OUTCOME_NAMES))
+        lines.append(f"{CLASS_NAMES[register_class]}: {sum(row.values())} injections, {cells}")
+    return lines
+
+
+def build_campaign(name=None, seed=CAMPAIGN_SEED, count=CAMPAIGN_INJECTIONS, directed=True):
+    case = campaign_case(name, seed, count, directed=directed)
+    case.build()
+    attribute_records(case.records)
+    return classify_campaign(case, seed, count)
+
+
 CASES = {
     "workload": workload_case,
     "random": random_case,
     "idle": idle_case,
-    "inject_data": lambda: injection_case("inject_data", 101, model.CLASS_GENERAL),
-    "inject_pred": lambda: injection_case("inject_pred", 103, model.CLASS_PREDICATE),
-    "inject_addr": lambda: injection_case("inject_addr", 107, model.CLASS_ADDRESS),
+    "inject_data": lambda: injection_case("inject_data", 101, [(model.CLASS_GENERAL, DATA_TARGETS)]),
+    "inject_parity": lambda: injection_case("inject_parity", 103, [(model.CLASS_PREDICATE, DATA_TARGETS),
+                                                                   (model.CLASS_ADDRESS, ADDRESS_TARGETS)]),
+    "inject_campaign": build_campaign,
     "reset_core": reset_core_case,
     "reset_safety": reset_safety_case,
     "overflow": overflow_case,
@@ -1758,7 +2274,8 @@ def main():
     os.makedirs(arguments.directory, exist_ok=True)
     for name in arguments.case or sorted(CASES):
         case = CASES[name]()
-        case.build()
+        if not case.built:
+            case.build()
         write_case(case, arguments.directory)
         if arguments.summary:
             kinds = {}
@@ -1766,6 +2283,8 @@ def main():
                 kinds[record.kind] = kinds.get(record.kind, 0) + 1
             operations = sum(len(program.ops) for phase in case.phases for program in phase.all_warps())
             print(f"{name}: {operations} operations, records by kind {dict(sorted(kinds.items()))}")
+            for line in campaign_table(case) if case.outcomes else []:
+                print(f"  {line}")
     return 0
 
 

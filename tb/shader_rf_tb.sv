@@ -95,6 +95,7 @@ module shader_rf_tb;
   logic          reset_timed;
   logic          core_reset_due;
   logic          quiet_reset;
+  logic          hold_writebacks;
   logic          finished;
   logic [19:0]   highest_signal;
   int            group_count;
@@ -151,7 +152,7 @@ module shader_rf_tb;
 
   // one scheduler and execution lane model per slice
   shader_rf_tb_slice #(.SLICE(0)) u_slice0 (
-    .clk (clk), .rst_n (rst_n), .phase (phase), .quiet_reset (quiet_reset), .measure (measure), .report (final_check),
+    .clk (clk), .rst_n (rst_n), .phase (phase), .quiet_reset (quiet_reset), .hold_writebacks (hold_writebacks), .measure (measure), .report (final_check),
     .issue_valid (issue_valid[0]), .issue_packet (issue_packet[63:0]), .issue_ready (issue_ready[0]),
     .disp_valid (disp_valid[0]), .disp_data (disp_data[767:0]), .disp_warp (disp_warp[2:0]),
     .disp_beat (disp_beat[0]), .disp_tag (disp_tag[7:0]), .disp_dest_valid (disp_dest_valid[0]),
@@ -175,7 +176,7 @@ module shader_rf_tb;
   );
 
   shader_rf_tb_slice #(.SLICE(1)) u_slice1 (
-    .clk (clk), .rst_n (rst_n), .phase (phase), .quiet_reset (quiet_reset), .measure (measure), .report (final_check),
+    .clk (clk), .rst_n (rst_n), .phase (phase), .quiet_reset (quiet_reset), .hold_writebacks (hold_writebacks), .measure (measure), .report (final_check),
     .issue_valid (issue_valid[1]), .issue_packet (issue_packet[127:64]), .issue_ready (issue_ready[1]),
     .disp_valid (disp_valid[1]), .disp_data (disp_data[1535:768]), .disp_warp (disp_warp[5:3]),
     .disp_beat (disp_beat[1]), .disp_tag (disp_tag[15:8]), .disp_dest_valid (disp_dest_valid[1]),
@@ -199,7 +200,7 @@ module shader_rf_tb;
   );
 
   shader_rf_tb_slice #(.SLICE(2)) u_slice2 (
-    .clk (clk), .rst_n (rst_n), .phase (phase), .quiet_reset (quiet_reset), .measure (measure), .report (final_check),
+    .clk (clk), .rst_n (rst_n), .phase (phase), .quiet_reset (quiet_reset), .hold_writebacks (hold_writebacks), .measure (measure), .report (final_check),
     .issue_valid (issue_valid[2]), .issue_packet (issue_packet[191:128]), .issue_ready (issue_ready[2]),
     .disp_valid (disp_valid[2]), .disp_data (disp_data[2303:1536]), .disp_warp (disp_warp[8:6]),
     .disp_beat (disp_beat[2]), .disp_tag (disp_tag[23:16]), .disp_dest_valid (disp_dest_valid[2]),
@@ -223,7 +224,7 @@ module shader_rf_tb;
   );
 
   shader_rf_tb_slice #(.SLICE(3)) u_slice3 (
-    .clk (clk), .rst_n (rst_n), .phase (phase), .quiet_reset (quiet_reset), .measure (measure), .report (final_check),
+    .clk (clk), .rst_n (rst_n), .phase (phase), .quiet_reset (quiet_reset), .hold_writebacks (hold_writebacks), .measure (measure), .report (final_check),
     .issue_valid (issue_valid[3]), .issue_packet (issue_packet[255:192]), .issue_ready (issue_ready[3]),
     .disp_valid (disp_valid[3]), .disp_data (disp_data[3071:2304]), .disp_warp (disp_warp[11:9]),
     .disp_beat (disp_beat[3]), .disp_tag (disp_tag[31:24]), .disp_dest_valid (disp_dest_valid[3]),
@@ -280,7 +281,7 @@ module shader_rf_tb;
     if (!$value$plusargs("test=%s", case_name)) case_name = "workload";
     if (!$value$plusargs("max_cycles=%d", max_cycles)) max_cycles = 150000;
     run_name = case_name;
-    $readmemh($sformatf("tests/cases/%s_records.hex", case_name), records_header);
+    $readmemh(case_path(case_name, "records"), records_header);
     reset_kind = records_header[0][47:44];
     reset_cycle = int'(records_header[0][31:0]);
     reset_timed = reset_kind == RESET_CORE || reset_kind == RESET_SAFETY;
@@ -291,6 +292,7 @@ module shader_rf_tb;
     scan_en = 1'b0;
     scan_in = '0;
     phase = 1'b0;
+    hold_writebacks = 1'b0;
     sync_release = 1'b0;
     signal_level = 20'd0;
     core_quiet = 1'b0;
@@ -322,6 +324,15 @@ module shader_rf_tb;
     phase <= 1'b1;
     repeat (reset_width) @(negedge clk);
     rst_n <= 1'b1;
+  endtask
+
+  // The lanes offer no new writeback for a few cycles before the reset, so that both writeback
+  // ports are ready in its first cycles, where the slices offer writebacks that it must lose.
+  task automatic pulse_core_reset_after_pause();
+    hold_writebacks <= 1'b1;
+    repeat (4) @(negedge clk);
+    hold_writebacks <= 1'b0;
+    pulse_core_reset();
   endtask
 
   // safety reset alone, four safety clock cycles
@@ -368,7 +379,7 @@ module shader_rf_tb;
       reset_done = 1'b1;
       if (reset_kind == RESET_CORE) begin
         fork
-          pulse_core_reset();
+          pulse_core_reset_after_pause();
         join_none
       end else begin
         fork

@@ -51,6 +51,22 @@ package shader_rf_tb_pkg;
   int failures = 0;
   string run_name = "";
 
+  // outcomes of an injection against the reference model, as the case files code them
+  localparam int OUTCOME_NONE = 0;
+  localparam int OUTCOME_CORRECTED = 1;
+  localparam int OUTCOME_ROLLED_BACK = 2;
+  localparam int OUTCOME_MASKED = 3;
+  localparam int OUTCOME_SILENT = 4;
+  localparam int OUTCOME_NOT_RECOVERABLE = 5;
+  localparam int OUTCOME_HANG = 6;
+
+  // case files come from tests/cases unless +cases names another directory
+  function automatic string case_path(string case_name, string suffix);
+    string directory;
+    if (!$value$plusargs("cases=%s", directory)) directory = "tests/cases";
+    return $sformatf("%s/%s_%s.hex", directory, case_name, suffix);
+  endfunction
+
   function automatic void fail(string message);
     failures++;
     if (failures <= 60) begin

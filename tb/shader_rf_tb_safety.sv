@@ -38,6 +38,7 @@ module shader_rf_tb_safety
   logic [15:0] pattern;
   int          received;
   logic        checked;
+  int          current_event;
 
   string       case_name;
 
@@ -84,7 +85,14 @@ module shader_rf_tb_safety
     end
     last_count[kind] = count;
 
+    // Injections run one at a time, so a record belongs to the last one fired where it can.
     match = -1;
+    for (int index = 0; index < expectation_count; index++) begin
+      if (match < 0 && entry_matches(index, record) && tally[index] < int'(expectation[index + 1][23:16])
+          && int'(expectation[index + 1][63:56]) == current_event) begin
+        match = index;
+      end
+    end
     for (int index = 0; index < expectation_count; index++) begin
       if (match < 0 && entry_matches(index, record) && tally[index] < int'(expectation[index + 1][23:16])) begin
         match = index;
@@ -98,8 +106,21 @@ module shader_rf_tb_safety
                      record, kind, record[28:27], record[26:24], record[23:20], record[19], record[18:17]));
     end else begin
       tally[match]++;
+      if (kind == int'(KIND_INJECTION_DONE)) current_event = int'(expectation[match + 1][63:56]);
     end
   endtask
+
+  function automatic string outcome_name(int outcome);
+    case (outcome)
+      OUTCOME_CORRECTED: return "corrected";
+      OUTCOME_ROLLED_BACK: return "rolled back";
+      OUTCOME_MASKED: return "masked";
+      OUTCOME_SILENT: return "silent";
+      OUTCOME_NOT_RECOVERABLE: return "not recoverable";
+      OUTCOME_HANG: return "hang";
+      default: return "found and not rolled back";
+    endcase
+  endfunction
 
   task automatic final_report();
     int total;
@@ -110,6 +131,13 @@ module shader_rf_tb_safety
     int warp;
     int kinds [8];
     string outcome;
+    int expected;
+    int observed;
+    int register_class;
+    int classified;
+    int outcome_count [3][8];
+    int silent_count;
+    int hang_count;
     for (int index = 0; index < expectation_count; index++) begin
       total = 0;
       low = 0;
@@ -130,6 +158,12 @@ module shader_rf_tb_safety
     end
 
     // injection outcomes
+    classified = 0;
+    silent_count = 0;
+    hang_count = 0;
+    for (int row = 0; row < 3; row++) begin
+      for (int column = 0; column < 8; column++) outcome_count[row][column] = 0;
+    end
     for (int index = 0; index < expectation_count; index++) begin
       if (expectation[index + 1][51:49] == KIND_INJECTION_DONE && expectation[index + 1][55:52] == {3'd0, phase}) begin
         event_id = int'(expectation[index + 1][63:56]);
@@ -157,7 +191,52 @@ module shader_rf_tb_safety
         $display("injection %0d in slice %0d warp %0d: fired %0d, corrected %0d, uncorrectable %0d, parity %0d, rolled back %0d, not recoverable %0d, outcome %s",
                  event_id, slice_index, warp, kinds[7], kinds[1], kinds[2], kinds[3], kinds[4], kinds[5],
                  outcome);
+
+        // A campaign's case gives each injection the outcome that the reference model finds, and
+        // only a silent outcome that the model also finds is one of the known cases.
+        expected = int'(expectation[index + 1][3:0]);
+        if (expected != OUTCOME_NONE) begin
+          if (hang) begin
+            observed = OUTCOME_HANG;
+          end else if (silent_warps[8 * slice_index + warp]) begin
+            observed = OUTCOME_SILENT;
+          end else if (kinds[5] != 0) begin
+            observed = OUTCOME_NOT_RECOVERABLE;
+          end else if (kinds[2] != 0 || kinds[3] != 0) begin
+            observed = kinds[4] != 0 ? OUTCOME_ROLLED_BACK : OUTCOME_NONE;
+          end else if (kinds[1] != 0) begin
+            observed = OUTCOME_CORRECTED;
+          end else begin
+            observed = expected == OUTCOME_SILENT ? OUTCOME_SILENT : OUTCOME_MASKED;
+          end
+          if (observed != expected || silent_warps[8 * slice_index + warp]) begin
+            fail($sformatf("injection %0d in slice %0d warp %0d: outcome %s, the reference model gives %s",
+                           event_id, slice_index, warp, outcome_name(observed), outcome_name(expected)));
+          end
+          register_class = int'(expectation[index + 1][38:37]);
+          if (register_class > 2) register_class = 0;
+          outcome_count[register_class][observed]++;
+          classified++;
+          if (observed == OUTCOME_SILENT) silent_count++;
+          if (observed == OUTCOME_HANG) hang_count++;
+        end
       end
+    end
+    if (classified != 0) begin
+      for (int row = 0; row < 3; row++) begin
+        $display("CAMPAIGN %s: %0d injections, corrected %0d, rolled back %0d, masked %0d, silent %0d, not recoverable %0d, hang %0d",
+                 row == 0 ? "data" : row == 1 ? "predicate" : "address",
+                 outcome_count[row][OUTCOME_CORRECTED] + outcome_count[row][OUTCOME_ROLLED_BACK]
+                 + outcome_count[row][OUTCOME_MASKED] + outcome_count[row][OUTCOME_SILENT]
+                 + outcome_count[row][OUTCOME_NOT_RECOVERABLE] + outcome_count[row][OUTCOME_HANG]
+                 + outcome_count[row][OUTCOME_NONE],
+                 outcome_count[row][OUTCOME_CORRECTED], outcome_count[row][OUTCOME_ROLLED_BACK],
+                 outcome_count[row][OUTCOME_MASKED], outcome_count[row][OUTCOME_SILENT],
+                 outcome_count[row][OUTCOME_NOT_RECOVERABLE], outcome_count[row][OUTCOME_HANG]);
+      end
+      $display("FIGURE campaign_injections %0d", classified);
+      $display("FIGURE campaign_silent_known %0d", silent_count);
+      $display("FIGURE campaign_hang %0d", hang_count);
     end
     $display("%0d safety records received", received);
   endtask
@@ -168,7 +247,7 @@ module shader_rf_tb_safety
       expectation[index] = '0;
       tally[index] = 0;
     end
-    $readmemh($sformatf("tests/cases/%s_records.hex", case_name), expectation);
+    $readmemh(case_path(case_name, "records"), expectation);
     if (expectation[0][63:48] != CASE_MAGIC) fail("record expectations missing or without a header");
     expectation_count = int'(expectation[0][39:32]);
     ready_mode = expectation[0][43:40];
@@ -188,6 +267,7 @@ module shader_rf_tb_safety
     pattern = 16'hACE1;
     received = 0;
     checked = 1'b0;
+    current_event = -1;
     safety_ready = 1'b1;
   end
 

@@ -9,6 +9,7 @@ module shader_rf_tb_slice
   input  logic         rst_n,
   input  logic         phase,
   input  logic         quiet_reset,
+  input  logic         hold_writebacks,
   input  logic         measure,
   input  logic         report,
 
@@ -80,6 +81,7 @@ module shader_rf_tb_slice
   localparam int MARKER_LIMIT = 3000;
   localparam int WRITEBACK_LIMIT = 3000;
   localparam int STATE_KEYS = 288;
+  localparam int SPLIT_DELAY = 40;
 
   // presented packet kinds
   localparam int PRESENT_INSTRUCTION = 0;
@@ -196,6 +198,7 @@ module shader_rf_tb_slice
   int           count_partial_writebacks;
   int           count_both_valid;
   int           count_same_register_pairs;
+  int           count_address_pairs;
   int           count_bank_conflicts;
   int           count_latency_checks;
   int           count_replays;
@@ -209,6 +212,8 @@ module shader_rf_tb_slice
   int           window_old_row_reads;
   int           window_check_reads;
   logic         alu_ready_before;
+  logic         reset_write_active;
+  logic [1:0]   reset_write_taken;
   logic [19:0]  signal_value;
   logic         phase_seen;
 
@@ -252,6 +257,12 @@ module shader_rf_tb_slice
       CLASS_PREDICATE: return 256 + {28'd0, warp, beat};
       default: return 272 + {29'd0, warp};
     endcase
+  endfunction
+
+  // A writeback orders against the others of its register only when it can change state, so an
+  // address writeback of beat 1 or without lane 0 may meet any other in one cycle.
+  function automatic logic ordered(logic [1:0] register_class, logic beat, logic [7:0] mask);
+    return register_class != CLASS_NONE && !(register_class == CLASS_ADDRESS && (beat || !mask[0]));
   endfunction
 
   function automatic logic sources_ready(int warp, logic [63:0] packet, logic early);
@@ -403,6 +414,7 @@ module shader_rf_tb_slice
     count_partial_writebacks = 0;
     count_both_valid = 0;
     count_same_register_pairs = 0;
+    count_address_pairs = 0;
     count_bank_conflicts = 0;
     count_latency_checks = 0;
     count_replays = 0;
@@ -424,6 +436,11 @@ module shader_rf_tb_slice
         if (op_kind(address) == OP_INSTRUCTION) total_instructions++;
       end
     end
+
+    // A core reset in mid-traffic first meets predicate writebacks of warp 4 on both ports, which
+    // it must lose. Their lanes that the next phase leaves alone are checked by its readback.
+    reset_write_active = phase && !quiet_reset;
+    reset_write_taken = 2'b00;
 
     // Class 3 writebacks wait at both ports through reset, so the first cycle after it has an
     // access. A reset of sleeping slices gets none, since a valid writeback would open the gate.
@@ -460,7 +477,7 @@ module shader_rf_tb_slice
     queue_data[port][slot] = data;
     queue_due[port][slot] = due;
     queue_sequence[port][slot] = 0;
-    if (register_class != CLASS_NONE) begin
+    if (ordered(register_class, beat, mask)) begin
       queue_sequence[port][slot] = state_next_sequence[state_key(warp, register_class, register, beat)];
       state_next_sequence[state_key(warp, register_class, register, beat)]++;
     end
@@ -603,8 +620,14 @@ module shader_rf_tb_slice
       if (entry[68]) due = ((due - 64 * SLICE) / 256 + 1) * 256 + 64 * SLICE;
       enqueue_writeback(int'(entry[95]), warp[2:0], packet[40:37], 1'b0, packet[42:41], entry[85:78],
                         fifo_result[warp][slot], due);
-      enqueue_writeback(int'(entry[95]), warp[2:0], packet[40:37], 1'b1, packet[42:41], entry[77:70],
-                        results, due);
+      // a split result returns beat 1 on the other port, after the beats 0 of later instructions
+      if (entry[65]) begin
+        enqueue_writeback(1 - int'(entry[95]), warp[2:0], packet[40:37], 1'b1, packet[42:41], entry[77:70],
+                          results, due + SPLIT_DELAY);
+      end else begin
+        enqueue_writeback(int'(entry[95]), warp[2:0], packet[40:37], 1'b1, packet[42:41], entry[77:70],
+                          results, due);
+      end
     end
   endtask
 
@@ -1041,9 +1064,9 @@ module shader_rf_tb_slice
     for (int port = 0; port < 2; port++) begin
       ready = port == 0 ? wb_alu_ready : wb_ld_ready;
       slot = queue_head[port] % QUEUE_DEPTH;
-      if (!presenting[port] && queue_count(port) > 0 && queue_due[port][slot] <= cycle) begin
+      if (!presenting[port] && queue_count(port) > 0 && queue_due[port][slot] <= cycle && !hold_writebacks) begin
         may_present = 1'b1;
-        if (queue_class[port][slot] != CLASS_NONE) begin
+        if (ordered(queue_class[port][slot], queue_beat[port][slot], queue_mask[port][slot])) begin
           key = state_key(queue_warp[port][slot], queue_class[port][slot], queue_reg[port][slot],
                           queue_beat[port][slot]);
           // a pair on one register in one cycle only when the older write is sure to go on the alu port
@@ -1055,7 +1078,8 @@ module shader_rf_tb_slice
         presenting[port] = may_present;
         present_timer[port] = 0;
       end
-      if (port == 0 && presenting[0] && queue_class[0][slot] != CLASS_NONE && ready) begin
+      if (port == 0 && presenting[0] && ordered(queue_class[0][slot], queue_beat[0][slot], queue_mask[0][slot])
+          && ready) begin
         alu_pair_ready = 1'b1;
         alu_key = state_key(queue_warp[0][slot], queue_class[0][slot], queue_reg[0][slot], queue_beat[0][slot]);
         alu_sequence = queue_sequence[0][slot];
@@ -1088,10 +1112,11 @@ module shader_rf_tb_slice
           count_writebacks[port]++;
           if (port == 0 && queue_class[0][slot] == CLASS_PREDICATE && !alu_ready_before) count_predicate_behind_full++;
           if (queue_mask[port][slot] != 8'hFF) count_partial_writebacks++;
-          if (port == 1 && alu_pair_ready && queue_class[1][slot] != CLASS_NONE
+          if (port == 1 && alu_pair_ready && ordered(queue_class[1][slot], queue_beat[1][slot], queue_mask[1][slot])
               && alu_key == state_key(queue_warp[1][slot], queue_class[1][slot], queue_reg[1][slot],
                                       queue_beat[1][slot])) begin
             count_same_register_pairs++;
+            if (queue_class[1][slot] == CLASS_ADDRESS) count_address_pairs++;
           end
           case (queue_class[port][slot])
             CLASS_GENERAL: begin
@@ -1108,6 +1133,8 @@ module shader_rf_tb_slice
           if (queue_class[port][slot] != CLASS_NONE) begin
             last_writeback_cycle = cycle;
             state_writebacks_queued--;
+          end
+          if (ordered(queue_class[port][slot], queue_beat[port][slot], queue_mask[port][slot])) begin
             state_done_sequence[state_key(queue_warp[port][slot], queue_class[port][slot], queue_reg[port][slot],
                                           queue_beat[port][slot])]++;
           end
@@ -1118,6 +1145,40 @@ module shader_rf_tb_slice
       end
     end
     alu_ready_before = wb_alu_ready;
+    if (reset_write_active) offer_reset_writes();
+  endtask
+
+  // Ready falls in the third cycle of the reset, so the writebacks are offered in the two cycles
+  // before it and then withdrawn.
+  task automatic offer_reset_writes();
+    logic [255:0] data;
+    if (rst_n || cycles_in_reset >= 3) begin
+      reset_write_active = 1'b0;
+      if (reset_write_taken != 2'b11) begin
+        fail($sformatf("slice %0d: the predicate writebacks offered in the first cycles of the core reset were not all taken (%b), so the reset of their groups was not exercised",
+                       SLICE, reset_write_taken));
+      end
+      return;
+    end
+    for (int lane = 0; lane < 8; lane++) begin
+      data[32*lane +: 32] = 32'hA5A5A5A0 | 32'(lane + 1);
+    end
+    wb_alu_valid <= 1'b1;
+    wb_alu_warp <= 3'd4;
+    wb_alu_reg <= 4'd0;
+    wb_alu_beat <= 1'b1;
+    wb_alu_class <= CLASS_PREDICATE;
+    wb_alu_mask <= 8'hFF;
+    wb_alu_data <= data;
+    wb_ld_valid <= 1'b1;
+    wb_ld_warp <= 3'd4;
+    wb_ld_reg <= 4'd0;
+    wb_ld_beat <= 1'b0;
+    wb_ld_class <= CLASS_PREDICATE;
+    wb_ld_mask <= 8'hFF;
+    wb_ld_data <= ~data;
+    if (wb_alu_ready) reset_write_taken[0] = 1'b1;
+    if (wb_ld_ready) reset_write_taken[1] = 1'b1;
   endtask
 
   // measurement of the steady state
@@ -1210,6 +1271,8 @@ module shader_rf_tb_slice
              SLICE, count_latency_checks, count_marker_checks, count_predicate_behind_full);
     $display("slice %0d checks: %0d markers dropped before a replay, %0d warps started after a fatal replay, %0d instructions issued to a sleeping slice",
              SLICE, count_dropped_markers, count_new_warps, count_sleeping_issues);
+    $display("slice %0d checks: %0d address writes that take effect met on both ports in one cycle",
+             SLICE, count_address_pairs);
   endtask
 
   task automatic update_outputs();
@@ -1233,8 +1296,8 @@ module shader_rf_tb_slice
 
   initial begin
     if (!$value$plusargs("test=%s", case_name)) case_name = "workload";
-    program_file = $sformatf("tests/cases/%s_program.hex", case_name);
-    operand_file = $sformatf("tests/cases/%s_operands.hex", case_name);
+    program_file = case_path(case_name, "program");
+    operand_file = case_path(case_name, "operands");
     for (int address = 0; address < PROGRAM_DEPTH; address++) begin
       program_memory[address] = '0;
     end
