@@ -164,9 +164,10 @@ class Injection:
     def flip_mask(self, width):
         bits = [self.bit_a, self.bit_b] if self.double else [self.bit_a]
         mask = 0
+        # a double fault with equal bit numbers flips that bit once
         for bit in bits:
             if bit < width:
-                mask ^= 1 << bit
+                mask |= 1 << bit
         return mask
 
 
