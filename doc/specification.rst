@@ -518,13 +518,15 @@ The ``inject_campaign`` run first places directed injections:
   The other is not, ends as not recoverable, and the scheduler runs its work
   again as a new warp in the slot.
 
-It then places 36 injections chosen by seed 211 over register class (half of
-them data, a quarter each predicate and address), slice, warp, register, beat,
-lane and bit positions.
-Four in ten flip two bits, and a few bit numbers lie beyond the target.
+It then places 36 injections that seed 211 spreads over register class, slice,
+warp, register, beat, lane and bit positions.
+The class is data with a weight of one half and predicate or address with a
+quarter each, an injection flips two bits with a weight of four in ten, and
+some bit numbers lie beyond the target.
 Each is armed at a point of its warp's traffic chosen by the seed, and the
 target is then written and either read, overwritten, left to further traffic
 or left to the next checkpoint's check.
+No two injections of the seeded part hit the same row or register.
 
 The case generator classifies every injection with the reference model, by
 the records that it produces: corrected (kind 1 only), rolled back (kind 2 or
@@ -538,7 +540,12 @@ The testbench compares every dispatched beat and every final register with
 the model, and fails when an injection's outcome differs from the model's or
 when any watchdog finds a hang.
 
-.. list-table:: Outcomes of ``inject_campaign`` (sign-off run, all 47 injections)
+The counts below are those of the ``inject_campaign`` run of ``signoff run
+signoff/shader_rf.toml --only lock,design,bench`` at commit 1f295bd, which
+match what ``python3 model/make_cases.py --case inject_campaign --summary``
+prints.
+
+.. list-table:: Outcomes of ``inject_campaign``, 47 injections
    :header-rows: 1
    :widths: 16 12 12 12 10 12 14 12
 
@@ -587,6 +594,50 @@ beat 0, lane 7 (bits 2 and 3), and two bits of the address register of slice
 ``make campaign`` runs a longer campaign outside CI, with the seeded part
 alone for each of ``CAMPAIGN_SEEDS`` seeds (20 by default) as a bench run of
 its own, and adds up the outcomes.
+The table below comes from ``python3 scripts/campaign.py --seeds 100`` (seeds
+1001 to 1100) at commit 4c6a638, in which every run passed.
+
+.. list-table:: Outcomes of the longer campaign, 3,600 injections
+   :header-rows: 1
+   :widths: 16 12 12 12 10 12 14 12
+
+   * - Class
+     - Injections
+     - Corrected
+     - Rolled back
+     - Masked
+     - Silent
+     - Not recoverable
+     - Hang
+   * - data
+     - 1,900
+     - 886
+     - 557
+     - 457
+     - 0
+     - 0
+     - 0
+   * - predicate
+     - 875
+     - 0
+     - 562
+     - 171
+     - 142
+     - 0
+     - 0
+   * - address
+     - 825
+     - 0
+     - 506
+     - 30
+     - 289
+     - 0
+     - 0
+
+Every silent injection of it flips two bits inside one predicate group or the
+address register.
+An injection whose two bit numbers are equal flips that bit once and is found
+like a single flip.
 
 
 Clocks, resets, test and power
