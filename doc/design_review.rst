@@ -214,13 +214,14 @@ continue the numbering.
        its bank wait for it. Lanes that a write covers in between are taken
        out of the correction.
      - ``hazards`` (an add to a faulty register on every warp under full
-       traffic, and in each slice two reads of a row with a single error
-       while a walk restores eight rows of that bank in a row, each followed
-       by the read's own result, which must end in the register). The
-       walking warp's results return beat 1 on the other port after every
-       beat 0, which the interface allows, so its log holds runs of one
-       bank. No legal traffic reaches the lane cut-back, as the
-       specification shows under the read pipeline.
+       traffic, and in each slice an instruction that reads a row with a
+       single error as a walk starts a run of sixteen restores to that
+       bank, so the correction waits until the instruction's own result
+       for the row has reached the queue, and the result must end in the
+       register). The walking warp's results return beat 1 on the other
+       port after every beat 0, which the interface allows, so its log
+       holds runs of one bank. No legal traffic reaches the lane cut-back,
+       as the specification shows under the read pipeline.
 
 A double-bit fault injected into a predicate group or an address register is
 not detected by its single parity bit, so it is silent by construction.
