@@ -1032,10 +1032,14 @@ Its runs are:
        Then an instruction that adds to a register holding a single-bit
        fault, on every warp, under traffic that keeps both banks and both
        write queues busy.
-       Address writes of one warp that meet on both ports in one cycle, reads
-       of beat 1 while its write waits in a queue, and corrections that wait
-       for a walk restoring a run of rows of their bank while the reading
-       instruction's own result arrives
+       Address writes of one warp that meet on both ports in one cycle, and a
+       predicate entry that meets a flood of general entries at the log and
+       must show on ``ckpt_req`` within 10 cycles of its writeback's
+       acceptance, since the two kinds take turns.
+       Then two walks in each slice that restore runs of rows of one bank,
+       during which a correction waits while the reading instruction's own
+       result arrives, the row is read again, and beat 1 of rows whose writes
+       wait at the head of a queue or behind another write is read
    * - ``rollback``
      - rollbacks of warps with predicate and address entries under write
        traffic from the other warps, with a marker and stale packets in

@@ -68,6 +68,7 @@ class Op:
         self.kept = fields.get("kept", False)
         self.split = fields.get("split", False)
         self.unmarked = fields.get("unmarked", False)
+        self.reserve_edge = fields.get("reserve_edge", False)
         self.event = fields.get("event", 0)
         self.digests = None
         self.exact_values = None
@@ -455,7 +456,8 @@ def hex_width(value, bits):
 def program_word(op, warp):
     control = ((op.port << 31) | ((op.latency & 0x1FF) << 22) | (op.masks[0] << 14)
                | (op.masks[1] << 6) | (int(op.exact) << 5) | (int(op.batched) << 4)
-               | (int(op.early) << 3) | (int(op.kept) << 2) | (int(op.split) << 1))
+               | (int(op.early) << 3) | (int(op.kept) << 2) | (int(op.split) << 1)
+               | int(op.reserve_edge))
     digests = [digest or 0 for digest in op.digests or [0, 0]]
     packet = op.packet
     if op.kind == OP_INSTRUCTION:
@@ -1244,16 +1246,53 @@ def hazards_case():
         program.sync()
     late_beat_block(phase)
 
+    # a predicate entry that waits for the log with a flood of general entries
+    for program in phase.all_warps():
+        program.drain()
+        program.sync()
+    log_turn_block(phase)
+
     # corrections that wait for a walk while the reading instruction's own result arrives
     for program in phase.all_warps():
         program.drain()
         program.sync()
-    correction_order_block(case, phase, 24)
+    correction_order_block(case, phase, 24, odd=False)
+    for program in phase.all_warps():
+        program.sync()
+    correction_order_block(case, phase, 36, odd=True)
     for program in phase.all_warps():
         program.sync()
     for program in phase.all_warps():
         program.readback()
     return case
+
+
+def log_turn_block(phase):
+    """Warp 0 of each slice fills its region up to its reserve and then writes predicates on the
+    load port at the head of a batch, while warps 1 to 6 send general writebacks on both ports in
+    the same batch. Its first predicate entry takes the region below the reserve, so ckpt_req
+    shows when it reached the log, and since side and general entries take turns, that is soon
+    after its writeback was taken, whatever the general traffic."""
+    for slice_programs in phase.warps:
+        setp = slice_programs[0]
+        setp.marker()
+        for index in range(12):
+            setp.instruction([], model.CLASS_GENERAL, index, PORT_ALU, 1).unmarked = True
+        setp.drain()
+        setp.delay(8)
+        setp.expect_ckpt_req(0)
+        edge = setp.instruction([], model.CLASS_PREDICATE, 0, PORT_LOAD, 1)
+        edge.batched = True
+        edge.unmarked = True
+        edge.reserve_edge = True
+        setp.drain()
+        setp.delay(40)
+        setp.expect_ckpt_req(1)
+        for program in slice_programs[1:7]:
+            program.delay(60)
+            for index in range(6):
+                program.instruction([], model.CLASS_GENERAL, (3 * index + program.warp) % 16,
+                                    PORT_ALU if (index + program.warp) % 2 else PORT_LOAD, 1).batched = True
 
 
 def late_beat_block(phase):
@@ -1580,30 +1619,29 @@ def restore_wait_block(case, phase, first_event):
         case.event_modes[base + 3] = RANGE_LOADED
 
 
-def correction_order_block(case, phase, first_event):
-    """Review finding R19. Warp 1 of each slice fills its whole region with writes of even
-    registers whose beat 1 returns on the other port well after every beat 0, so the log holds a
-    run of sixteen bank 1 rows and then fifteen bank 0 rows, and the walk restores each run into
-    one bank in consecutive cycles. The warp sets CKPT_RESERVE to 0 meanwhile, so no checkpoint
-    request splits the region. Warps 5 and 6 each hold a single error in a bank 1 row, read it
-    while the walk restores bank 1 and write the result back to that register. The correction
-    waits for the walk, the result arrives behind it, and the register must end with the
-    result."""
+def correction_order_block(case, phase, first_event, odd):
+    """Review finding R19. Warp 1 of each slice fills its whole region with writes whose beat 1
+    returns on the other port well after every beat 0. The log then holds a run of fifteen rows
+    of one bank and then fifteen of the other, and the walk restores each run into its bank in
+    consecutive cycles, bank 1 first for even registers and bank 0 first for odd ones. The warp
+    sets CKPT_RESERVE to 0 meanwhile, so no checkpoint request splits the region. A reader warp
+    holds a single error in a row of the first run's bank and reads it as the run starts, so the
+    correction waits for the walk while the instruction's own result for the row reaches the
+    queue, and then reads the row again. The register must end with the result."""
+    reader_warp, register, beat = (6, 3, 1) if odd else (5, 6, 1)
     for slice_index, slice_programs in enumerate(phase.warps):
-        base = first_event + 4 * slice_index
+        base = first_event + 3 * slice_index
         walker = slice_programs[1]
-        readers = (slice_programs[5], slice_programs[6])
-        rows = ((3, 0), (6, 1))
-        for offset, (reader, (register, beat)) in enumerate(zip(readers, rows)):
-            reader.drain()
-            reader.marker()
-            spaced_inject(reader, base + offset, model.CLASS_GENERAL, register=register, beat=beat,
-                          lane=(slice_index + 5 * offset) % 8, bit_a=7 + 11 * offset)
-            reader.delay(10)
-            reader.instruction([2], model.CLASS_GENERAL, register, PORT_ALU, 2)
-            reader.drain()
-            reader.signal(base + offset)
-            case.event_modes[base + offset] = RANGE_LOADED
+        reader = slice_programs[reader_warp]
+        reader.drain()
+        reader.marker()
+        spaced_inject(reader, base, model.CLASS_GENERAL, register=register, beat=beat,
+                      lane=(slice_index + 5 * int(odd)) % 8, bit_a=7 + 11 * int(odd))
+        reader.delay(10)
+        reader.instruction([2], model.CLASS_GENERAL, register, PORT_ALU, 2)
+        reader.drain()
+        reader.signal(base)
+        case.event_modes[base] = RANGE_LOADED
 
         walker.drain()
         walker.wait_signal(base - 1)
@@ -1611,41 +1649,46 @@ def correction_order_block(case, phase, first_event):
         walker.delay(4)
         walker.marker()
         for index in range(15):
-            op = walker.instruction([], model.CLASS_GENERAL, 2 * (index % 8), PORT_ALU, 1)
+            op = walker.instruction([], model.CLASS_GENERAL, 2 * (index % 8) + int(odd), PORT_ALU, 1)
             op.split = True
             op.unmarked = True
         walker.drain()
-        spaced_inject(walker, base + 2, model.CLASS_GENERAL, register=9, beat=1, lane=slice_index,
+        spaced_inject(walker, base + 1, model.CLASS_GENERAL, register=9, beat=1, lane=slice_index,
                       bit_a=2, bit_b=30, double=True)
         walker.delay(10)
         walker.instruction([3], model.CLASS_GENERAL, 9, PORT_ALU, 2).unmarked = True
         walker.drain()
         walker.instruction([9, 1], None)
-        walker.signal(base + 2)
+        walker.signal(base + 1)
         walker.drain()
         walker.wait_replay()
         walker.config(model.CONFIG_CKPT_RESERVE, 8)
         walker.delay(4)
-        walker.signal(base + 3)
+        walker.signal(base + 2)
 
-        # the bank 1 run starts about fourteen cycles after the signal and lasts sixteen
-        for offset, (reader, (register, beat)) in enumerate(zip(readers, rows)):
-            reader.wait_signal(base + 2)
-            reader.delay(4 + offset)
-            reader.instruction([register], model.CLASS_GENERAL, register, PORT_ALU, 1)
-            reader.drain()
-            reader.wait_signal(base + 3)
+        # the first run starts about fourteen cycles after the signal and the second about
+        # sixteen cycles later
+        reader.wait_signal(base + 1)
+        reader.delay(4)
+        reader.instruction([register], model.CLASS_GENERAL, register, PORT_ALU, 1)
+        reader.instruction([register, 2], model.CLASS_GENERAL, 14, PORT_ALU, 2)
+        reader.drain()
+        reader.wait_signal(base + 2)
 
-        # Warp 7 writes a register whose beat 1 lies in bank 1, on the load port, which the
-        # corrected registers' results do not hold up, and reads it with one source, so beat 1 is
-        # read while its write waits behind the bank 1 run.
-        late = slice_programs[7]
-        late.wait_signal(base + 2)
-        late.delay(2)
-        late.instruction([], model.CLASS_GENERAL, 4, PORT_LOAD, 1)
-        late.instruction([4], model.CLASS_GENERAL, 13, PORT_ALU, 2)
-        late.drain()
-        late.wait_signal(base + 3)
+        # Warps 3 and 7 each write a register as the bank 1 run ends and read it with one
+        # source, so beat 1 is read while its write waits behind the bank 0 run. Warp 3 writes
+        # an even register on the alu port, where beat 0 waits at the head and beat 1 behind it,
+        # and warp 7 an odd one on the load port, where beat 1 waits at the head.
+        if odd:
+            continue
+        for program, written, port, delay in ((slice_programs[3], 8, PORT_ALU, 15),
+                                              (slice_programs[7], 5, PORT_LOAD, 17)):
+            program.wait_signal(base + 1)
+            program.delay(delay)
+            program.instruction([], model.CLASS_GENERAL, written, port, 1)
+            program.instruction([written], model.CLASS_GENERAL, 13, PORT_ALU, 2)
+            program.drain()
+            program.wait_signal(base + 2)
 
 
 def store_marker_block(phase, first_event):

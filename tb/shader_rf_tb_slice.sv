@@ -82,6 +82,7 @@ module shader_rf_tb_slice
   localparam int WRITEBACK_LIMIT = 3000;
   localparam int STATE_KEYS = 288;
   localparam int SPLIT_DELAY = 40;
+  localparam int RESERVE_EDGE_LIMIT = 10;
 
   // presented packet kinds
   localparam int PRESENT_INSTRUCTION = 0;
@@ -146,6 +147,7 @@ module shader_rf_tb_slice
   logic [255:0] queue_data [2][QUEUE_DEPTH];
   int           queue_due [2][QUEUE_DEPTH];
   int           queue_sequence [2][QUEUE_DEPTH];
+  logic         queue_edge [2][QUEUE_DEPTH];
   int           queue_head [2];
   int           queue_tail [2];
   logic         presenting [2];
@@ -199,6 +201,7 @@ module shader_rf_tb_slice
   int           count_both_valid;
   int           count_same_register_pairs;
   int           count_address_pairs;
+  int           longest_edge_delay;
   int           count_bank_conflicts;
   int           count_latency_checks;
   int           count_replays;
@@ -213,6 +216,7 @@ module shader_rf_tb_slice
   int           window_check_reads;
   logic         alu_ready_before;
   logic         reset_write_active;
+  int           edge_cycle [WARPS];
   logic [1:0]   reset_write_taken;
   logic [19:0]  signal_value;
   logic         phase_seen;
@@ -349,6 +353,7 @@ module shader_rf_tb_slice
       fatal_seen[warp] = 1'b0;
       fence_active[warp] = 1'b0;
       fence_tail[warp] = 0;
+      edge_cycle[warp] = 0;
       for (int row = 0; row < 32; row++) begin
         row_unread[warp][row] = 1'b0;
       end
@@ -415,6 +420,7 @@ module shader_rf_tb_slice
     count_both_valid = 0;
     count_same_register_pairs = 0;
     count_address_pairs = 0;
+    longest_edge_delay = 0;
     count_bank_conflicts = 0;
     count_latency_checks = 0;
     count_replays = 0;
@@ -477,6 +483,7 @@ module shader_rf_tb_slice
     queue_data[port][slot] = data;
     queue_due[port][slot] = due;
     queue_sequence[port][slot] = 0;
+    queue_edge[port][slot] = 1'b0;
     if (ordered(register_class, beat, mask)) begin
       queue_sequence[port][slot] = state_next_sequence[state_key(warp, register_class, register, beat)];
       state_next_sequence[state_key(warp, register_class, register, beat)]++;
@@ -620,6 +627,7 @@ module shader_rf_tb_slice
       if (entry[68]) due = ((due - 64 * SLICE) / 256 + 1) * 256 + 64 * SLICE;
       enqueue_writeback(int'(entry[95]), warp[2:0], packet[40:37], 1'b0, packet[42:41], entry[85:78],
                         fifo_result[warp][slot], due);
+      if (entry[64]) queue_edge[int'(entry[95])][(queue_tail[int'(entry[95])] - 1) % QUEUE_DEPTH] = 1'b1;
       // a split result returns beat 1 on the other port, after the beats 0 of later instructions
       if (entry[65]) begin
         enqueue_writeback(1 - int'(entry[95]), warp[2:0], packet[40:37], 1'b1, packet[42:41], entry[77:70],
@@ -718,6 +726,24 @@ module shader_rf_tb_slice
     warp_flags[warp][FLAG_EXPECT_FATAL] = 1'b0;
     warp_flags[warp][FLAG_IGNORE_CKPT_REQ] = 1'b0;
     count_new_warps++;
+  endtask
+
+  // An entry that leaves the region with fewer free entries than the reserve shows on ckpt_req two
+  // cycles after it reaches the log. A side entry takes turns with general entries there, so a
+  // flood of general writebacks delays it by a few cycles at most.
+  task automatic check_reserve_edges();
+    for (int warp = 0; warp < WARPS; warp++) begin
+      if (edge_cycle[warp] != 0) begin
+        if (ckpt_req[warp]) begin
+          if (cycle - edge_cycle[warp] > longest_edge_delay) longest_edge_delay = cycle - edge_cycle[warp];
+          edge_cycle[warp] = 0;
+        end else if (cycle - edge_cycle[warp] > RESERVE_EDGE_LIMIT) begin
+          fail($sformatf("slice %0d warp %0d: ckpt_req still low %0d cycles after a predicate writeback took the region below its reserve, so its log entry did not get its turn",
+                         SLICE, warp, RESERVE_EDGE_LIMIT));
+          edge_cycle[warp] = 0;
+        end
+      end
+    end
   endtask
 
   // checkpoint requests
@@ -1110,6 +1136,7 @@ module shader_rf_tb_slice
         end
         if (ready && rst_n) begin
           count_writebacks[port]++;
+          if (queue_edge[port][slot]) edge_cycle[queue_warp[port][slot]] = cycle;
           if (port == 0 && queue_class[0][slot] == CLASS_PREDICATE && !alu_ready_before) count_predicate_behind_full++;
           if (queue_mask[port][slot] != 8'hFF) count_partial_writebacks++;
           if (port == 1 && alu_pair_ready && ordered(queue_class[1][slot], queue_beat[1][slot], queue_mask[1][slot])
@@ -1271,8 +1298,8 @@ module shader_rf_tb_slice
              SLICE, count_latency_checks, count_marker_checks, count_predicate_behind_full);
     $display("slice %0d checks: %0d markers dropped before a replay, %0d warps started after a fatal replay, %0d instructions issued to a sleeping slice",
              SLICE, count_dropped_markers, count_new_warps, count_sleeping_issues);
-    $display("slice %0d checks: %0d address writes that take effect met on both ports in one cycle",
-             SLICE, count_address_pairs);
+    $display("slice %0d checks: %0d address writes that take effect met on both ports in one cycle, ckpt_req up at most %0d cycles after a predicate writeback that took the region below its reserve",
+             SLICE, count_address_pairs, longest_edge_delay);
   endtask
 
   task automatic update_outputs();
@@ -1368,6 +1395,7 @@ module shader_rf_tb_slice
       check_first_beats();
       observe_replay();
       observe_ckpt_req();
+      check_reserve_edges();
       advance_warps();
     end else if ((disp_valid || replay_valid) && (rst_n || cycles_in_reset >= 3)) begin
       fail($sformatf("slice %0d: dispatch or replay during reset or initialisation", SLICE));
