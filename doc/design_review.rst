@@ -214,11 +214,11 @@ continue the numbering.
        its bank wait for it. Lanes that a write covers in between are taken
        out of the correction.
      - ``hazards`` (an add to a faulty register on every warp under full
-       traffic, and in each slice an instruction that reads a row with a
-       single error as a walk starts a run of sixteen restores to that
-       bank, so the correction waits until the instruction's own result
-       for the row has reached the queue, and the result must end in the
-       register). The walking warp's results return beat 1 on the other
+       traffic, and in each slice two instructions, one for each bank,
+       that read a row with a single error as a walk starts a run of
+       fifteen restores to that bank, so the correction waits until the
+       instruction's own result for the row has reached the queue, and the
+       result must end in the register). The walking warp's results return beat 1 on the other
        port after every beat 0, which the interface allows, so its log
        holds runs of one bank. No legal traffic reaches the lane cut-back,
        as the specification shows under the read pipeline.
