@@ -1036,10 +1036,11 @@ Its runs are:
        predicate entry that meets a flood of general entries at the log and
        must show on ``ckpt_req`` within 10 cycles of its writeback's
        acceptance, since the two kinds take turns.
-       Then two walks in each slice that restore runs of rows of one bank,
-       during which a correction waits while the reading instruction's own
-       result arrives, the row is read again, and beat 1 of rows whose writes
-       wait at the head of a queue or behind another write is read
+       Then three walks in each slice that restore runs of rows of one bank.
+       During them a correction waits while the reading instruction's own
+       result arrives and the row is read again, and beat 1 of a row is read
+       in all three operand slots while its write waits at the head of a
+       queue or behind another write
    * - ``rollback``
      - rollbacks of warps with predicate and address entries under write
        traffic from the other warps, with a marker and stale packets in

@@ -1256,10 +1256,13 @@ def hazards_case():
     for program in phase.all_warps():
         program.drain()
         program.sync()
-    correction_order_block(case, phase, 24, odd=False)
+    correction_order_block(case, phase, 24, False, reader_warp=5, writer=(3, 8, PORT_ALU))
     for program in phase.all_warps():
         program.sync()
-    correction_order_block(case, phase, 36, odd=True)
+    correction_order_block(case, phase, 36, True, reader_warp=6)
+    for program in phase.all_warps():
+        program.sync()
+    correction_order_block(case, phase, 48, False, writer=(7, 12, PORT_LOAD), split_warp=4)
     for program in phase.all_warps():
         program.sync()
     for program in phase.all_warps():
@@ -1619,32 +1622,50 @@ def restore_wait_block(case, phase, first_event):
         case.event_modes[base + 3] = RANGE_LOADED
 
 
-def correction_order_block(case, phase, first_event, odd):
-    """Review finding R19. Warp 1 of each slice fills its whole region with writes whose beat 1
-    returns on the other port well after every beat 0. The log then holds a run of fifteen rows
-    of one bank and then fifteen of the other, and the walk restores each run into its bank in
-    consecutive cycles, bank 1 first for even registers and bank 0 first for odd ones. The warp
-    sets CKPT_RESERVE to 0 meanwhile, so no checkpoint request splits the region. A reader warp
-    holds a single error in a row of the first run's bank and reads it as the run starts, so the
-    correction waits for the walk while the instruction's own result for the row reaches the
-    queue, and then reads the row again. The register must end with the result."""
-    reader_warp, register, beat = (6, 3, 1) if odd else (5, 6, 1)
+# cycles from the signal before a walker's region to the write whose beat 1 lands in its first run
+SPLIT_LEAD = 232
+
+
+def correction_order_block(case, phase, first_event, odd, reader_warp=None, writer=None,
+                           split_warp=None):
+    """Review finding R19 and the read hazards. Warp 1 of each slice fills its whole region with
+    writes whose beat 1 returns on the other port well after every beat 0. The log then holds a
+    run of fifteen rows of one bank and then fifteen of the other, and the walk restores each
+    run into its bank in consecutive cycles, bank 1 first for even registers and bank 0 first
+    for odd ones. The warp sets CKPT_RESERVE to 0 meanwhile, so no checkpoint request splits the
+    region. Each pass keeps the two collectors for the reads of one case at a time.
+
+    The reader warp holds a single error in a row of the first run's bank and reads it as the
+    run starts, so the correction waits for the walk while the instruction's own result for the
+    row reaches the queue, and then reads the row again in all three operand slots. The register
+    must end with the result.
+
+    The writer warp writes an even register as the first run ends and reads it in all three
+    operand slots, which read both beats in one cycle, so beat 1 is read while beat 0 waits for
+    the second run at the head of the queue and beat 1 behind it.
+
+    The split warp writes a register whose beat 1 returns on the load port well after beat 0,
+    into the first run, so it waits at the head of the load queue while it is read."""
     for slice_index, slice_programs in enumerate(phase.warps):
         base = first_event + 3 * slice_index
         walker = slice_programs[1]
-        reader = slice_programs[reader_warp]
-        reader.drain()
-        reader.marker()
-        spaced_inject(reader, base, model.CLASS_GENERAL, register=register, beat=beat,
-                      lane=(slice_index + 5 * int(odd)) % 8, bit_a=7 + 11 * int(odd))
-        reader.delay(10)
-        reader.instruction([2], model.CLASS_GENERAL, register, PORT_ALU, 2)
-        reader.drain()
-        reader.signal(base)
-        case.event_modes[base] = RANGE_LOADED
+        if reader_warp is not None:
+            reader = slice_programs[reader_warp]
+            register = 3 if odd else 6
+            reader.drain()
+            reader.marker()
+            spaced_inject(reader, base, model.CLASS_GENERAL, register=register, beat=1,
+                          lane=(slice_index + 5 * int(odd)) % 8, bit_a=7 + 11 * int(odd))
+            reader.delay(10)
+            reader.instruction([2], model.CLASS_GENERAL, register, PORT_ALU, 2)
+            reader.drain()
+            reader.signal(base)
+            case.event_modes[base] = RANGE_LOADED
 
         walker.drain()
         walker.wait_signal(base - 1)
+        if reader_warp is None:
+            walker.signal(base)
         walker.config(model.CONFIG_CKPT_RESERVE, 0)
         walker.delay(4)
         walker.marker()
@@ -1668,27 +1689,30 @@ def correction_order_block(case, phase, first_event, odd):
 
         # the first run starts about fourteen cycles after the signal and the second about
         # sixteen cycles later
-        reader.wait_signal(base + 1)
-        reader.delay(4)
-        reader.instruction([register], model.CLASS_GENERAL, register, PORT_ALU, 1)
-        reader.instruction([register, 2], model.CLASS_GENERAL, 14, PORT_ALU, 2)
-        reader.drain()
-        reader.wait_signal(base + 2)
-
-        # Warps 3 and 7 each write a register as the bank 1 run ends and read it with one
-        # source, so beat 1 is read while its write waits behind the bank 0 run. Warp 3 writes
-        # an even register on the alu port, where beat 0 waits at the head and beat 1 behind it,
-        # and warp 7 an odd one on the load port, where beat 1 waits at the head.
-        if odd:
-            continue
-        for program, written, port, delay in ((slice_programs[3], 8, PORT_ALU, 15),
-                                              (slice_programs[7], 5, PORT_LOAD, 17)):
+        if reader_warp is not None:
+            reader.wait_signal(base + 1)
+            reader.delay(4)
+            reader.instruction([register], model.CLASS_GENERAL, register, PORT_ALU, 1)
+            reader.instruction([register] * 3, model.CLASS_GENERAL, 14, PORT_ALU, 2)
+            reader.drain()
+            reader.wait_signal(base + 2)
+        if writer is not None:
+            writer_warp, written, port = writer
+            program = slice_programs[writer_warp]
             program.wait_signal(base + 1)
-            program.delay(delay)
+            program.delay(15)
             program.instruction([], model.CLASS_GENERAL, written, port, 1)
-            program.instruction([written], model.CLASS_GENERAL, 13, PORT_ALU, 2)
+            program.instruction([written] * 3, None)
             program.drain()
             program.wait_signal(base + 2)
+        if split_warp is not None:
+            split = slice_programs[split_warp]
+            split.wait_signal(base)
+            split.delay(SPLIT_LEAD)
+            split.instruction([], model.CLASS_GENERAL, 10, PORT_ALU, 1).split = True
+            split.instruction([10] * 3, None)
+            split.drain()
+            split.wait_signal(base + 2)
 
 
 def store_marker_block(phase, first_event):
