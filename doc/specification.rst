@@ -541,7 +541,7 @@ the model, and fails when an injection's outcome differs from the model's or
 when any watchdog finds a hang.
 
 The counts below are those of the ``inject_campaign`` run of ``signoff run
-signoff/shader_rf.toml --only lock,design,bench`` at commit 1f295bd, which
+signoff/shader_rf.toml --only lock,design,bench`` at commit 6b7681a, which
 match what ``python3 model/make_cases.py --case inject_campaign --summary``
 prints.
 
