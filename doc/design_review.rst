@@ -218,15 +218,14 @@ continue the numbering.
        its bank wait for it. Lanes that a write covers in between are taken
        out of the correction.
      - ``hazards`` (an add to a faulty register on every warp under full
-       traffic). No run can reach the lane cut-back. A correction waits
-       only while a restore holds its bank's write port, which holds
-       general writes too, and a read waits while a write of its row is in
-       a port register or a queue, so no general write of the row reaches
-       the bank between the read and the correction. No run exercises the
-       order of the write port either. The bench returns both beats of an
-       instruction on one port in turn, which gives a bank at most four
-       general writes in a row, and a write of a corrected row reaches the
-       bank at least six cycles after the read.
+       traffic, and in each slice two instructions, one for each bank,
+       that read a row with a single error as a walk starts a run of
+       fifteen restores to that bank, so the correction waits until the
+       instruction's own result for the row has reached the queue, and the
+       result must end in the register). The walking warp's results return beat 1 on the other
+       port after every beat 0, which the interface allows, so its log
+       holds runs of one bank. No legal traffic reaches the lane cut-back,
+       as the specification shows under the read pipeline.
    * - R20
      - Each log gate's enable was an OR of its slice's outputs. A slice
        output leaves a slice's insertion delay after the clock pin and
