@@ -850,9 +850,10 @@ stage.
 With every sink at the register target, the slice's first routed trial put
 9,161 hold buffers in and still missed setup by 91 ps at the bank write data;
 with the lead it put 8,321 in.
-A macro whose pin shares all its buffers with registers keeps less lead; the
-slice's bank B macros 3 and 4 kept 16 ps, and the top's log macros, which
-sit behind their log gates with 616 registers each, none.
+A macro whose pin shares all its buffers with registers keeps less lead; in
+the first trials the slice's bank B macros 3 and 4 kept 16 ps, and slice 0's
+log macros at the top, behind their log gate with 616 registers, arrived
+115 ps after the registers.
 The skew targets count registers; the macros' clock pins are reported apart.
 On the placed slice of RTL 85b835a the builder's tree spread the registers
 from 424.7 ps to 580.1 ps at the slow corner, and the balanced tree from

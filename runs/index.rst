@@ -241,8 +241,30 @@ until a run reaches the stage that measures them.
      -
      - 19,104 with the 16 macros
      -
+   * - slice clock balance trial 4 (macros their own branches)
+     - ``rf_slice``
+     - clock tree
+     - 85b835a
+     -
+     -
+     -
+     -
+     -
+     - 45,275 placed
+     -
+   * - trial top ``v2``, port strip and M8/M9 mesh
+     - ``shader_rf``
+     - global route
+     - d02ddda
+     - -35.3 (global route)
+     - -226
+     - 212 buffers at global route
+     - 0
+     -
+     - 31,234
+     -
 
 The records beside this table are Trial synthesis, Slice placement, Top
 placement, Workload throughput, Stream throughput, Slice clock tree, Top
-clock tree, First full pass, Routed pass, Routed top and Registered log
-enables.
+clock tree, First full pass, Routed pass, Routed top, Registered log
+enables and Top port strip, power mesh and clock balance.

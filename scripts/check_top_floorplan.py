@@ -21,6 +21,7 @@ SLICE_COUNT = 4
 LOGS_PER_SLICE = 3
 MAX_CHANNEL_UM = 12.0
 PORT_BUFFER = "BUFx2_ASAP7_75t_"
+BUFFERS = ("BUF", "HB")
 PORT_BUFFER_REACH_UM = 1.5
 CLOCK_TOLERANCE_UM = 5.0
 SIGNAL_TOP_LAYER = "M7"
@@ -181,11 +182,22 @@ def check_east_pin(name, bterm, box, layer, dbu):
     reach = max(0, buffer_box.yMin() - pin_y, pin_y - buffer_box.yMax()) / dbu
     check(buffer.isPlaced() and reach <= PORT_BUFFER_REACH_UM,
           f"pins: the buffer of {name} stands {reach:.3f} um from the pin's height, limit {PORT_BUFFER_REACH_UM} um")
-    other = [iterm for iterm in buffer.getITerms()
-             if iterm.getSigType() == "SIGNAL" and iterm.getNet() is not None and iterm.getNet() != bterm.getNet()]
-    slice_iterms = [iterm for iterm in (other[0].getNet().getITerms() if len(other) == 1 else [])
-                    if iterm.getInst().getMaster().getName() == SLICE]
-    if check(len(slice_iterms) == 1, f"pins: {name} reaches {len(slice_iterms)} slice pins through its buffer, expected 1"):
+    # repair may add hold or repeater buffers between the port buffer and the slice
+    slice_iterms = []
+    net = bterm.getNet()
+    cell = buffer
+    for _ in range(16):
+        other = [iterm for iterm in cell.getITerms()
+                 if iterm.getSigType() == "SIGNAL" and iterm.getNet() is not None and iterm.getNet() != net]
+        if len(other) != 1:
+            break
+        net = other[0].getNet()
+        loads = [iterm for iterm in net.getITerms() if iterm.getInst() != cell]
+        slice_iterms = [iterm for iterm in loads if iterm.getInst().getMaster().getName() == SLICE]
+        if slice_iterms or len(loads) != 1 or not loads[0].getInst().getMaster().getName().startswith(BUFFERS):
+            break
+        cell = loads[0].getInst()
+    if check(len(slice_iterms) == 1, f"pins: {name} reaches {len(slice_iterms)} slice pins through buffers alone, expected 1"):
         target = slice_iterms[0]
         slice_y = (target.getBBox().yMin() + target.getBBox().yMax()) / 2
         check(pin_y == slice_y and layer == iterm_layer(target),
