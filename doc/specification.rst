@@ -965,9 +965,10 @@ them.
 Top floorplan
 ~~~~~~~~~~~~~
 
-The four slices stand in one column against the east edge, ``u_slice0`` at
-the north end, with plain channels of 12 µm between them, so each slice's
-east edge faces the execution lanes.
+The four slices stand in one column at the east edge, with only the port
+strip east of them, ``u_slice0`` at the south end and plain channels of at
+most 12 µm (8.82 µm) between them, so each slice's east edge faces the
+execution lanes.
 West of each slice its three log macros stand side by side, mirrored so that
 their pins face east, and the top's logic strip runs between the log macros
 and the slices.

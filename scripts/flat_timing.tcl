@@ -135,7 +135,14 @@ if {[llength $falling]} {
 # on their own.
 set latency [dict create]
 set unclocked 0
+set macro_names [dict create]
+foreach macro $macros {
+  dict set macro_names [get_full_name $macro] 1
+}
 foreach pin $sinks {
+  if {[dict exists $macro_names [get_full_name [get_cells -of_objects $pin]]]} {
+    continue
+  }
   set late [get_property $pin arrival_max_rise]
   set early [get_property $pin arrival_min_rise]
   if {![string is double -strict $late] || ![string is double -strict $early] || abs($late) > 1e6 || abs($early) > 1e6} {
