@@ -150,3 +150,27 @@ Trial 4 was taken into the flow for the slice (``RF_BALANCE_GATES = *``),
 and its cost in hold repair and the spread on routed wires are measured by
 the next routed run.
 The 48.5 ps rests on placement parasitics and is not yet a sign-off figure.
+
+Routed run of the balanced tree
+-------------------------------
+
+The slice of RTL 85b835a was then built again from its placement with the
+flow of 3baa61b and eefc2ac (balance with the macros' lead, root gate inputs
+at 550 ps), at ten threads.
+The tree stage put 336 buffers in front of early branches, bypassed 32 delay
+buffers and inserted 8,321 hold buffers; global route left no overflow and
+setup at -14.3 ps on ``u_root_gate.u_icg/ENA`` (55,347 cells), which the
+root gate's input budget of 550 ps answers.
+The detailed route was killed by the kernel's out-of-memory handler in its
+second iteration, after 1 h 18 min, when other runs on the machine took the
+memory it needed::
+
+    [INFO DRT-0199]   Number of violations = 26025.
+    [INFO DRT-0195] Start 1st optimization iteration.
+    Command terminated by signal 9
+    Elapsed time: 1:18:03[h:]min:sec. CPU time: user 29013.92 sys 325.51 (626%). Peak memory: 21532128KB.
+
+So no routed slice of the balanced tree exists yet, and its skew on routed
+wires is not measured.
+The slice's detailed route needs about 22 GB and about four hours at eight
+threads, and must run with no other large job beside it.
