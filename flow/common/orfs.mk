@@ -8,86 +8,193 @@ RF_STA ?= sta
 RF_SLICE_CONFIG ?= $(RF_ROOT)/flow/rf_slice/config.mk
 RF_TOP_CONFIG ?= $(RF_ROOT)/flow/shader_rf/config.mk
 
+# stages
+# Every stage runs through flow/common/stage.py, which skips it while the
+# content of its committed inputs, its settings and its input stages' results
+# is unchanged, and records its wall time and result under build/stages.
+# Results repeat exactly only at a fixed thread count, so the counts are part
+# of each stage's settings. DRY_RUN=1 says what would run and runs nothing.
+RF_THREADS ?= 8
+RF_ROUTE_THREADS ?= 10
+export RF_RUN_START ?= $(shell date +%s)
+RF_STAGE = $(RF_PYTHON) $(RF_ROOT)/flow/common/stage.py $(if $(filter 1,$(DRY_RUN)),--dry-run)
+
 # removed cells and DFFHQx4, which has no scan twin
 # The platform's config overwrites DONT_USE_CELLS, so it goes on the command line.
 RF_DONT_USE_CELLS = $$(xargs < $(RF_CELLS)/removed.txt) DFFHQx4_ASAP7_75t_L DFFHQx4_ASAP7_75t_R DFFHQx4_ASAP7_75t_SL
-RF_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) -f $(FLOW_HOME)/Makefile NUM_CORES=8 DONT_USE_CELLS="$(RF_DONT_USE_CELLS)"
+
+# ORFS is called as plain make, not $(MAKE), so that make -n never starts a stage.
+RF_ORFS = make --no-print-directory -C $(FLOW_HOME) -f $(FLOW_HOME)/Makefile NUM_CORES=$(RF_THREADS) DONT_USE_CELLS="$(RF_DONT_USE_CELLS)"
 
 # slice size
 # Another collector count builds beside the planned one, in its own variant.
 NUM_COLLECTORS ?= 2
 RF_SLICE_VARIANT = $(if $(filter 2,$(NUM_COLLECTORS)),base,collectors$(NUM_COLLECTORS))
+RF_SLICE = rf_slice$(if $(filter 2,$(NUM_COLLECTORS)),,.collectors$(NUM_COLLECTORS))
 RF_SLICE_ORFS = $(RF_ORFS) DESIGN_CONFIG=$(RF_SLICE_CONFIG) WORK_HOME=$(RF_BUILD)/rf_slice FLOW_VARIANT=$(RF_SLICE_VARIANT) \
 	$(if $(filter 2,$(NUM_COLLECTORS)),,VERILOG_TOP_PARAMS="NUM_COLLECTORS $(NUM_COLLECTORS)")
 RF_SLICE_RESULTS = $(RF_BUILD)/rf_slice/results/asap7/rf_slice/$(RF_SLICE_VARIANT)
 RF_SLICE_REPORTS = $(RF_BUILD)/rf_slice/reports/asap7/rf_slice/$(RF_SLICE_VARIANT)
 
-# top, with the slice as a hardened block
-# Until the routed slice has its abstract, the top reads the slice's
-# synthesized timing model (an estimate).
+# top, with the planned slice as a hardened block
+# Its synthesis reads only the slice's synthesized timing model, so that it
+# runs beside the slice's flow. Its floorplan onward reads the routed slice's
+# abstract and views.
 RF_TOP_RESULTS = $(RF_BUILD)/shader_rf/results/asap7/shader_rf/base
 RF_TOP_REPORTS = $(RF_BUILD)/shader_rf/reports/asap7/shader_rf/base
 RF_SLICE_ABSTRACT = $(RF_BUILD)/rf_slice/results/asap7/rf_slice/base/rf_slice_slow.lib
 RF_SLICE_SYNTH_VIEW = $(RF_BUILD)/rf_slice/results/asap7/rf_slice/base/rf_slice_synth.lib
-RF_TOP_ORFS = $(RF_ORFS) DESIGN_CONFIG=$(RF_TOP_CONFIG) WORK_HOME=$(RF_BUILD)/shader_rf \
-	$(if $(wildcard $(RF_SLICE_ABSTRACT)),,SLICE_LIB=$(RF_SLICE_SYNTH_VIEW) SLICE_FAST_LIB=$(RF_SLICE_SYNTH_VIEW))
+RF_TOP_ORFS = $(RF_ORFS) DESIGN_CONFIG=$(RF_TOP_CONFIG) WORK_HOME=$(RF_BUILD)/shader_rf
+RF_TOP_SYNTH_ORFS = $(RF_TOP_ORFS) SLICE_LIB=$(RF_SLICE_SYNTH_VIEW) SLICE_FAST_LIB=$(RF_SLICE_SYNTH_VIEW) SLICE_LEF= SLICE_GDS=
 
-.PHONY: cell-list synth-rf_slice synth-shader_rf
+.PHONY: cell-list synth-rf_slice synth-shader_rf final-rf_slice views-rf_slice final-shader_rf stage-table
+.PHONY: stage-cells stage-rf_slice-synth stage-rf_slice-synth_timing stage-rf_slice-floorplan stage-rf_slice-place
+.PHONY: stage-rf_slice-cts stage-rf_slice-grt stage-rf_slice-route stage-rf_slice-finish
+.PHONY: stage-shader_rf-synth stage-shader_rf-synth_timing stage-shader_rf-floorplan stage-shader_rf-place
+.PHONY: stage-shader_rf-cts stage-shader_rf-grt stage-shader_rf-route stage-shader_rf-finish
 
-# reports go through tee, which must not hide a failure
-synth-rf_slice synth-shader_rf: SHELL := /bin/bash
-synth-rf_slice synth-shader_rf: .SHELLFLAGS := -o pipefail -c
+cell-list: stage-cells
+synth-rf_slice: stage-rf_slice-synth_timing
+synth-shader_rf: stage-shader_rf-synth_timing
+final-rf_slice: stage-rf_slice-finish
+final-shader_rf: stage-shader_rf-finish
 
-cell-list: $(RF_CELLS)/removed.txt
+# cell list
+stage-cells:
+	@$(RF_STAGE) run cells/list --inputs scripts/approved_cells.py \
+	  --results $(RF_CELLS)/removed.txt $(RF_CELLS)/approved.txt \
+	  -- $(RF_PYTHON) scripts/approved_cells.py --out $(RF_CELLS)
 
-$(RF_CELLS)/removed.txt: $(RF_ROOT)/scripts/approved_cells.py
-	$(RF_PYTHON) $< --out $(RF_CELLS)
+# slice synthesis, then slow-corner timing, its timing model and the cell list check on its netlist
+stage-rf_slice-synth: stage-cells
+	@$(RF_STAGE) run $(RF_SLICE)/synth --orfs synth --after cells/list \
+	  --results $(addprefix $(RF_SLICE_RESULTS)/,1_2_yosys.v 1_2_yosys.sdc 1_synth.odb 1_synth.sdc) \
+	  -- $(RF_SLICE_ORFS) do-yosys-canonicalize do-yosys do-1_synth
 
-# synthesis, then slow-corner timing and the cell list check on its netlist
-synth-rf_slice: cell-list
-	$(RF_SLICE_ORFS) $(RF_SLICE_RESULTS)/1_2_yosys.v
-	RF_FLOW_TIMING=1 \
-	RF_TIMING_LIBS="$$($(RF_SLICE_ORFS) print-LIB_FILES | sed -n 's/^LIB_FILES: //p')" \
-	RF_NETLIST=$(RF_SLICE_RESULTS)/1_2_yosys.v \
-	RF_DESIGN=rf_slice \
-	RF_SDC=$(RF_ROOT)/constraints/rf_slice.func.sdc \
-	RF_VIEW=$(RF_SLICE_RESULTS)/rf_slice_synth.lib \
-	$(RF_STA) -no_splash -exit $(RF_ROOT)/flow/common/synth_timing.tcl | tee $(RF_SLICE_REPORTS)/synth_timing.rpt
-	$(RF_PYTHON) $(RF_ROOT)/scripts/vt_mix.py --cells $(RF_CELLS)/removed.txt $(RF_SLICE_RESULTS)/1_2_yosys.v | tee $(RF_SLICE_REPORTS)/synth_vt_mix.rpt
+stage-rf_slice-synth_timing: stage-rf_slice-synth
+	@$(RF_STAGE) run $(RF_SLICE)/synth_timing --after cells/list $(RF_SLICE)/synth \
+	  --inputs flow/common/synth_timing.tcl constraints/rf_slice.func.sdc scripts/vt_mix.py scripts/approved_cells.py \
+	  --results $(RF_SLICE_RESULTS)/rf_slice_synth.lib \
+	  -- env RF_FLOW_TIMING=1 \
+	  RF_TIMING_LIBS="$$($(RF_SLICE_ORFS) print-LIB_FILES | sed -n 's/^LIB_FILES: //p')" \
+	  RF_NETLIST=$(RF_SLICE_RESULTS)/1_2_yosys.v RF_DESIGN=rf_slice RF_SDC=$(RF_ROOT)/constraints/rf_slice.func.sdc \
+	  RF_VIEW=$(RF_SLICE_RESULTS)/rf_slice_synth.lib \
+	  $(RF_STA) -no_splash -exit $(RF_ROOT)/flow/common/synth_timing.tcl '>$(RF_SLICE_REPORTS)/synth_timing.rpt' \
+	  -- $(RF_PYTHON) scripts/vt_mix.py --cells $(RF_CELLS)/removed.txt $(RF_SLICE_RESULTS)/1_2_yosys.v \
+	  '>$(RF_SLICE_REPORTS)/synth_vt_mix.rpt'
 
-synth-shader_rf: cell-list
-	test -f $(RF_SLICE_ABSTRACT) || test -f $(RF_SLICE_SYNTH_VIEW) || $(MAKE) -f $(RF_ORFS_MK) synth-rf_slice NUM_COLLECTORS=2
-	$(RF_TOP_ORFS) $(RF_TOP_RESULTS)/1_2_yosys.v
-	RF_FLOW_TIMING=1 \
-	RF_TIMING_LIBS="$$($(RF_TOP_ORFS) print-LIB_FILES | sed -n 's/^LIB_FILES: //p')" \
-	RF_NETLIST=$(RF_TOP_RESULTS)/1_2_yosys.v \
-	RF_DESIGN=shader_rf \
-	RF_SDC=$(RF_ROOT)/constraints/shader_rf.func.sdc \
-	$(RF_STA) -no_splash -exit $(RF_ROOT)/flow/common/synth_timing.tcl | tee $(RF_TOP_REPORTS)/synth_timing.rpt
-	$(RF_PYTHON) $(RF_ROOT)/scripts/vt_mix.py --cells $(RF_CELLS)/removed.txt $(RF_TOP_RESULTS)/1_2_yosys.v | tee $(RF_TOP_REPORTS)/synth_vt_mix.rpt
+# slice layout
+stage-rf_slice-floorplan: stage-rf_slice-synth
+	@$(RF_STAGE) run $(RF_SLICE)/floorplan --orfs floorplan --after $(RF_SLICE)/synth \
+	  --results $(RF_SLICE_RESULTS)/2_floorplan.odb $(RF_SLICE_RESULTS)/2_floorplan.sdc \
+	  -- $(RF_SLICE_ORFS) do-floorplan
 
-.PHONY: final-rf_slice views-rf_slice final-shader_rf
+stage-rf_slice-place: stage-rf_slice-floorplan
+	@$(RF_STAGE) run $(RF_SLICE)/place --orfs place --after $(RF_SLICE)/floorplan \
+	  --results $(RF_SLICE_RESULTS)/3_place.odb $(RF_SLICE_RESULTS)/3_place.sdc \
+	  -- $(RF_SLICE_ORFS) do-place
 
-# routed slice and its GDS
-final-rf_slice: cell-list
-	$(RF_SLICE_ORFS) finish
+stage-rf_slice-cts: stage-rf_slice-place
+	@$(RF_STAGE) run $(RF_SLICE)/cts --orfs cts --after $(RF_SLICE)/place \
+	  --results $(RF_SLICE_RESULTS)/4_cts.odb $(RF_SLICE_RESULTS)/4_cts.sdc \
+	  -- $(RF_SLICE_ORFS) do-cts
+
+stage-rf_slice-grt: stage-rf_slice-cts
+	@$(RF_STAGE) run $(RF_SLICE)/grt --orfs grt --after $(RF_SLICE)/cts \
+	  --results $(RF_SLICE_RESULTS)/5_1_grt.odb $(RF_SLICE_RESULTS)/5_1_grt.sdc \
+	  -- $(RF_SLICE_ORFS) do-5_1_grt
+
+# The detailed route runs at its own thread count. The slice's took 4 h and
+# 22 GB at eight threads.
+stage-rf_slice-route: stage-rf_slice-grt
+	@$(RF_STAGE) run $(RF_SLICE)/route --orfs route --after $(RF_SLICE)/grt \
+	  --results $(RF_SLICE_RESULTS)/5_2_route.odb \
+	  -- $(RF_SLICE_ORFS) NUM_CORES=$(RF_ROUTE_THREADS) do-5_2_route
+
+# fill, the threshold-voltage ECO, the final reports and the GDS
+stage-rf_slice-finish: stage-rf_slice-route
+	@$(RF_STAGE) run $(RF_SLICE)/finish --orfs route,final --after $(RF_SLICE)/grt $(RF_SLICE)/route \
+	  --results $(addprefix $(RF_SLICE_RESULTS)/,6_final.odb 6_final.sdc 6_final.v 6_final.def 6_final.spef 6_final.gds) \
+	  -- $(RF_SLICE_ORFS) do-5_3_fillcell do-5_route do-5_route.sdc do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
 
 # hand-off views of the slice, one corner a session
-# RF_VIEW_STAGE=4_cts writes early views of the built tree beside the database,
-# in 4_cts_views, with wires estimated from placement.
+# The views of the routed slice come one after another. RF_VIEW_STAGE=4_cts
+# writes early views of the built tree in 4_cts_views, with wires estimated
+# from placement.
 RF_VIEW_STAGE ?= 6_final
-views-rf_slice: $(if $(filter 6_final,$(RF_VIEW_STAGE)),final-rf_slice)
-	for corner in slow fast typical; do \
-	  RF_VIEW_STAGE=$(RF_VIEW_STAGE) \
-	  PLATFORM_DIR=$$($(RF_SLICE_ORFS) print-PLATFORM_DIR | sed -n 's/^PLATFORM_DIR: //p') \
-	  RF_VIEW_CORNER=$$corner \
-	  RF_VIEW_RESULTS=$(RF_SLICE_RESULTS) \
+RF_VIEW_LIBS_slow = SLOW_LIB_FILES
+RF_VIEW_LIBS_fast = FAST_LIB_FILES
+RF_VIEW_LIBS_typical = TYPICAL_LIB_FILES
+rf_view_command = env RF_VIEW_STAGE=$(1) RF_VIEW_CORNER=$* PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 RF_VIEW_RESULTS=$(RF_SLICE_RESULTS) \
 	  RF_VIEW_SDC=$(RF_ROOT)/constraints/rf_slice.func.sdc \
-	  RF_VIEW_LIBS="$$($(RF_SLICE_ORFS) print-$$(echo $$corner | tr a-z A-Z)_LIB_FILES | sed -n 's/^[A-Z]*_LIB_FILES: //p')" \
-	  openroad -no_splash -exit -threads 8 $(RF_ROOT)/flow/rf_slice/views.tcl > $(RF_SLICE_REPORTS)/views_$(RF_VIEW_STAGE)_$$corner.rpt || exit 1; \
-	done
+	  RF_VIEW_LIBS="$$($(RF_SLICE_ORFS) print-$(RF_VIEW_LIBS_$*) | sed -n 's/^[A-Z]*_LIB_FILES: //p')" \
+	  openroad -no_splash -exit -threads $(RF_THREADS) $(RF_ROOT)/flow/rf_slice/views.tcl
 
-# routed top and its GDS
-final-shader_rf: cell-list
-	test -f $(RF_SLICE_ABSTRACT) || { echo "the routed slice's views are missing, run make views-rf_slice"; exit 1; }
-	$(RF_TOP_ORFS) finish
+views-rf_slice: $(if $(filter 6_final,$(RF_VIEW_STAGE)),stage-rf_slice-views-typical,stage-rf_slice-cts_views-typical)
+stage-rf_slice-views-fast: stage-rf_slice-views-slow
+stage-rf_slice-views-typical: stage-rf_slice-views-fast
+stage-rf_slice-cts_views-fast: stage-rf_slice-cts_views-slow
+stage-rf_slice-cts_views-typical: stage-rf_slice-cts_views-fast
+
+stage-rf_slice-views-%: stage-rf_slice-finish
+	@$(RF_STAGE) run $(RF_SLICE)/views_$* --after $(RF_SLICE)/finish \
+	  --inputs flow/rf_slice/views.tcl constraints/rf_slice.func.sdc \
+	  --results $(RF_SLICE_RESULTS)/rf_slice_$*.lib $(if $(filter slow,$*),$(RF_SLICE_RESULTS)/rf_slice.lef) \
+	  --log $(RF_SLICE_REPORTS)/views_6_final_$*.rpt \
+	  -- $(call rf_view_command,6_final)
+
+stage-rf_slice-cts_views-%: stage-rf_slice-cts
+	@$(RF_STAGE) run $(RF_SLICE)/cts_views_$* --after $(RF_SLICE)/cts \
+	  --inputs flow/rf_slice/views.tcl constraints/rf_slice.func.sdc \
+	  --results $(RF_SLICE_RESULTS)/4_cts_views/rf_slice_$*.lib \
+	  $(if $(filter slow,$*),$(RF_SLICE_RESULTS)/4_cts_views/rf_slice.lef) \
+	  --log $(RF_SLICE_REPORTS)/views_4_cts_$*.rpt \
+	  -- $(call rf_view_command,4_cts)
+
+# top synthesis beside the slice's flow
+stage-shader_rf-synth: stage-cells stage-rf_slice-synth_timing
+	@$(RF_STAGE) run shader_rf/synth --orfs synth --after cells/list rf_slice/synth_timing \
+	  --results $(RF_TOP_RESULTS)/1_2_yosys.v $(RF_TOP_RESULTS)/1_2_yosys.sdc \
+	  -- $(RF_TOP_SYNTH_ORFS) do-yosys-canonicalize do-yosys
+
+stage-shader_rf-synth_timing: stage-shader_rf-synth
+	@$(RF_STAGE) run shader_rf/synth_timing --after cells/list rf_slice/synth_timing shader_rf/synth \
+	  --inputs flow/common/synth_timing.tcl constraints/shader_rf.func.sdc scripts/vt_mix.py scripts/approved_cells.py \
+	  -- env RF_FLOW_TIMING=1 \
+	  RF_TIMING_LIBS="$$($(RF_TOP_SYNTH_ORFS) print-LIB_FILES | sed -n 's/^LIB_FILES: //p')" \
+	  RF_NETLIST=$(RF_TOP_RESULTS)/1_2_yosys.v RF_DESIGN=shader_rf RF_SDC=$(RF_ROOT)/constraints/shader_rf.func.sdc \
+	  $(RF_STA) -no_splash -exit $(RF_ROOT)/flow/common/synth_timing.tcl '>$(RF_TOP_REPORTS)/synth_timing.rpt' \
+	  -- $(RF_PYTHON) scripts/vt_mix.py --cells $(RF_CELLS)/removed.txt $(RF_TOP_RESULTS)/1_2_yosys.v \
+	  '>$(RF_TOP_REPORTS)/synth_vt_mix.rpt'
+
+# top layout, on the routed slice's abstract and views
+stage-shader_rf-floorplan: stage-shader_rf-synth stage-rf_slice-views-slow stage-rf_slice-views-fast
+	@$(RF_STAGE) run shader_rf/floorplan --orfs floorplan --after shader_rf/synth rf_slice/views_slow rf_slice/views_fast \
+	  --results $(RF_TOP_RESULTS)/2_floorplan.odb $(RF_TOP_RESULTS)/2_floorplan.sdc \
+	  -- $(RF_TOP_ORFS) do-1_synth do-floorplan
+
+stage-shader_rf-place: stage-shader_rf-floorplan
+	@$(RF_STAGE) run shader_rf/place --orfs place --after shader_rf/floorplan \
+	  --results $(RF_TOP_RESULTS)/3_place.odb $(RF_TOP_RESULTS)/3_place.sdc \
+	  -- $(RF_TOP_ORFS) do-place
+
+stage-shader_rf-cts: stage-shader_rf-place
+	@$(RF_STAGE) run shader_rf/cts --orfs cts --after shader_rf/place \
+	  --results $(RF_TOP_RESULTS)/4_cts.odb $(RF_TOP_RESULTS)/4_cts.sdc \
+	  -- $(RF_TOP_ORFS) do-cts
+
+stage-shader_rf-grt: stage-shader_rf-cts
+	@$(RF_STAGE) run shader_rf/grt --orfs grt --after shader_rf/cts \
+	  --results $(RF_TOP_RESULTS)/5_1_grt.odb $(RF_TOP_RESULTS)/5_1_grt.sdc \
+	  -- $(RF_TOP_ORFS) do-5_1_grt
+
+# The top's detailed route took 2 h and 29 GB at eight threads.
+stage-shader_rf-route: stage-shader_rf-grt
+	@$(RF_STAGE) run shader_rf/route --orfs route --after shader_rf/grt \
+	  --results $(RF_TOP_RESULTS)/5_2_route.odb \
+	  -- $(RF_TOP_ORFS) NUM_CORES=$(RF_ROUTE_THREADS) do-5_2_route
+
+stage-shader_rf-finish: stage-shader_rf-route stage-rf_slice-finish
+	@$(RF_STAGE) run shader_rf/finish --orfs route,final --after shader_rf/grt shader_rf/route rf_slice/finish \
+	  --results $(addprefix $(RF_TOP_RESULTS)/,6_final.odb 6_final.sdc 6_final.v 6_final.def 6_final.spef 6_final.gds) \
+	  -- $(RF_TOP_ORFS) do-5_3_fillcell do-5_route do-5_route.sdc do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
