@@ -72,6 +72,10 @@ def sdc(args):
     unclocked = re.search(r"^HANDOFF register clock pins (\d+), unclocked (\d+)$", checked, re.MULTILINE)
     if unclocked:
         print(f"register clock pins: {unclocked.group(1)}, left unclocked by OpenSTA: {unclocked.group(2)}")
+        if int(unclocked.group(2)):
+            failures.append(f"{unclocked.group(2)} registers get no clock")
+    else:
+        failures.append("no count of unclocked registers")
         for name in re.findall(r"^HANDOFF unclocked (\S+)$", checked, re.MULTILINE):
             print(f"  unclocked {name}")
     print(f"{'slack':<12} {'flow SDC':>10} {'hand-off':>10} {'difference':>11}")

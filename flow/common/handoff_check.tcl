@@ -11,22 +11,16 @@ puts "HANDOFF reading $::env(RF_HANDOFF_SDC)"
 read_sdc $::env(RF_HANDOFF_SDC)
 puts "HANDOFF read"
 
-read_spef $::env(RF_HANDOFF_SPEF)
-
 # OpenSTA passes no rising clock edge through an ICG whose enable is constant
-# high, so the registers behind the always-enabled gates, and in shift mode
-# those behind every gate, are counted here as they are left unclocked.
-set unclocked {}
-foreach pin [all_registers -clock_pins] {
-  set vertex [lindex [$pin vertices] 0]
-  if {[sta::vertex_worst_arrival_path_rf $vertex rise max] eq "NULL"} {
-    lappend unclocked [get_full_name $pin]
-  }
-}
-puts "HANDOFF register clock pins [llength [all_registers -clock_pins]], unclocked [llength $unclocked]"
-foreach name [lrange [lsort $unclocked] 0 9] {
-  puts "HANDOFF unclocked $name"
-}
+# high, which leaves the always-enabled gates' registers unclocked, and in
+# shift mode every gated register. For timing, the gates' enables are
+# declared unknown, as in the flow's own timing.
+set gates [get_cells -quiet -hierarchical -filter "ref_name =~ ICG*"]
+set_logic_dc [concat [get_pins -of_objects $gates -filter "lib_pin_name == ENA"] \
+  [get_pins -of_objects $gates -filter "lib_pin_name == SE"]]
+puts "HANDOFF clock gates with enables declared unknown [llength $gates]"
+
+read_spef $::env(RF_HANDOFF_SPEF)
 
 foreach side {max min} {
   puts [format "HANDOFF handoff worst %s slack %.2f ps" $side [sta::time_sta_ui [sta::worst_slack_cmd $side]]]
@@ -39,6 +33,19 @@ foreach side {max min} {
   if {[llength $ends]} {
     puts [format "HANDOFF handoff output %s slack %.2f ps" $side [get_property [lindex $ends 0] slack]]
   }
+}
+
+# registers that no clock reaches, once the timing is updated
+set unclocked {}
+foreach pin [all_registers -clock_pins] {
+  set vertex [lindex [$pin vertices] 0]
+  if {[sta::vertex_worst_arrival_path_rf $vertex rise max] eq "NULL"} {
+    lappend unclocked [get_full_name $pin]
+  }
+}
+puts "HANDOFF register clock pins [llength [all_registers -clock_pins]], unclocked [llength $unclocked]"
+foreach name [lrange [lsort $unclocked] 0 9] {
+  puts "HANDOFF unclocked $name"
 }
 
 report_checks -path_delay max -format end -group_path_count 10
@@ -59,7 +66,11 @@ foreach cell [get_cells -quiet -filter "ref_name == rf_slice" *] {
 }
 
 # worst slack by interface
-foreach group [expr {[info exists ::env(RF_HANDOFF_GROUPS)] ? $::env(RF_HANDOFF_GROUPS) : {}}] {
+set groups {}
+if {[info exists ::env(RF_HANDOFF_GROUPS)]} {
+  set groups $::env(RF_HANDOFF_GROUPS)
+}
+foreach group $groups {
   set inputs [get_ports -quiet -filter "direction == input" $group]
   set outputs [get_ports -quiet -filter "direction == output" $group]
   foreach side {max min} {
@@ -79,7 +90,11 @@ foreach group [expr {[info exists ::env(RF_HANDOFF_GROUPS)] ? $::env(RF_HANDOFF_
 }
 
 # worst slack into the blocks' pins
-foreach group [expr {[info exists ::env(RF_HANDOFF_PINS)] ? $::env(RF_HANDOFF_PINS) : {}}] {
+set groups {}
+if {[info exists ::env(RF_HANDOFF_PINS)]} {
+  set groups $::env(RF_HANDOFF_PINS)
+}
+foreach group $groups {
   set pins [get_pins -quiet $group]
   foreach side {max min} {
     if {[llength $pins]} {

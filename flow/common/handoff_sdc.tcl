@@ -4,6 +4,20 @@ foreach lib $::env(RF_HANDOFF_LIBS) {
 read_db $::env(RF_HANDOFF_ODB)
 read_spef $::env(RF_HANDOFF_SPEF)
 
+# OpenSTA passes no rising clock edge through an ICG whose enable is constant
+# high, which leaves the always-enabled gates' registers unclocked, and in
+# shift mode every gated register. The gates' enables are declared unknown
+# here, as in the flow's own timing, so that the mean clock arrival counts
+# every register; these declarations stay out of the hand-off SDC.
+set gates [get_cells -hierarchical -filter "ref_name =~ ICG*"]
+set enables [concat [get_pins -of_objects $gates -filter "lib_pin_name == ENA"] \
+  [get_pins -of_objects $gates -filter "lib_pin_name == SE"]]
+set_logic_dc $enables
+set declared {}
+foreach pin $enables {
+  dict set declared [get_full_name $pin] 1
+}
+
 # the flow's constraints after the tree, as sign-off reads them
 set ::clock_tree_built 1
 source $::env(RF_HANDOFF_MODE_SDC)
@@ -38,6 +52,9 @@ while {[gets $input line] >= 0} {
     set number [expr {$kind eq "input" ? $value + $latency : $value - $latency}]
     set line [format "%s %.4f %s -%s %s%s" $command $number $head $side $middle $tail]
     incr count
+  }
+  if {[regexp {^set_logic_dc \[get_pins \{([^\}]*)\}\]$} $line -> pin] && [dict exists $declared $pin]} {
+    continue
   }
   if {[string match "*reference_pin*" $line]} {
     error "a reference pin is left in: $line"
