@@ -11,9 +11,13 @@ import sys
 import time
 from pathlib import Path
 
-ROOT = Path(__file__).resolve().parents[2]
+ROOT = Path(os.path.abspath(__file__)).parents[2]
 BUILD = ROOT / "build"
 STAGES = BUILD / "stages"
+
+# a checkout may sit at any path, and its build folder is a link
+BASES = sorted([(str(BUILD), "<build>"), (str(BUILD.resolve()), "<build>"),
+                (str(ROOT), "<root>"), (str(ROOT.resolve()), "<root>")], key=lambda base: -len(base[0]))
 
 # ORFS settings that follow the results folder's state or the calling make, not the stage
 UNSETTLED = {"MAKEFLAGS", "MAKEFILE_LIST", "CURDIR", "SHELL", "TIME_TEST", "QT_QPA_PLATFORM",
@@ -22,13 +26,14 @@ UNSETTLED = {"MAKEFLAGS", "MAKEFILE_LIST", "CURDIR", "SHELL", "TIME_TEST", "QT_Q
 
 
 def normal(text):
-    text = text.replace(str(BUILD), "<build>").replace(str(BUILD.resolve()), "<build>")
-    return text.replace(str(ROOT), "<root>")
+    for base, name in BASES:
+        text = text.replace(base, name)
+    return text
 
 
 def label(path):
     path = Path(path).resolve()
-    for base, name in ((BUILD.resolve(), "build"), (ROOT, "")):
+    for base, name in sorted(((BUILD.resolve(), "build"), (ROOT.resolve(), "")), key=lambda base: -len(str(base[0]))):
         if path.is_relative_to(base):
             return str(Path(name) / path.relative_to(base))
     return str(path)
@@ -109,7 +114,7 @@ def orfs_settings(command, stages, parts, files):
             if not word.startswith("/") or not path.is_file() or path.suffix == ".mk":
                 continue
             path = path.resolve()
-            inside = path.is_relative_to(ROOT) or path.is_relative_to(BUILD.resolve())
+            inside = path.is_relative_to(ROOT.resolve()) or path.is_relative_to(BUILD.resolve())
             if inside and not path.is_relative_to(work):
                 files.append(path)
 
