@@ -156,7 +156,13 @@ def changed(parts, stamp):
         return ["no earlier run"]
     before = stamp.get("parts", {})
     names = sorted(name for name in set(parts) | set(before) if parts.get(name) != before.get(name))
-    return names
+    if stamp.get("status") not in ("pass", "fail"):
+        names.append("the last run stopped before it finished")
+    return names or ["its results changed"]
+
+
+def finished(stamp, key):
+    return stamp is not None and stamp.get("status") in ("pass", "fail") and stamp.get("key") == key and results_hold(stamp)
 
 
 def clock(seconds):
@@ -185,13 +191,15 @@ def run_commands(commands, log):
     """Runs each command in turn, into the stage log; a trailing >FILE also copies its output there."""
     child = None
 
+    # The command runs in a process group of its own, so that a stop reaches
+    # every tool that ORFS's nested make starts, not only the first make.
     def stop(number, frame):
         if child is not None and child.poll() is None:
-            child.terminate()
+            os.killpg(child.pid, signal.SIGTERM)
         raise SystemExit(128 + number)
 
-    signal.signal(signal.SIGTERM, stop)
-    signal.signal(signal.SIGHUP, stop)
+    for number in (signal.SIGTERM, signal.SIGHUP, signal.SIGINT):
+        signal.signal(number, stop)
     log.parent.mkdir(parents=True, exist_ok=True)
     with open(log, "w") as stream:
         for command in commands:
@@ -203,7 +211,7 @@ def run_commands(commands, log):
             stream.write(f"$ {' '.join(command)}\n")
             stream.flush()
             child = subprocess.Popen(command, cwd=ROOT, env=child_environment(), stdout=subprocess.PIPE,
-                                     stderr=subprocess.STDOUT, text=True, errors="replace")
+                                     stderr=subprocess.STDOUT, text=True, errors="replace", start_new_session=True)
             output = open(copy, "w") if copy else None
             for line in child.stdout:
                 stream.write(line)
@@ -248,11 +256,11 @@ def run(args):
         parts, missing = key_parts(args, commands)
         if missing:
             action = f"cannot run, missing {', '.join(missing[:4])}"
-        elif stamp and stamp.get("key") == key_of(parts) and results_hold(stamp):
+        elif finished(stamp, key_of(parts)):
             note(stage, "would skip", f"unchanged since {stamp['finished']}")
             return 0
         else:
-            reasons = changed(parts, stamp) or ["its results changed"]
+            reasons = changed(parts, stamp)
             action = f"would run, changed: {', '.join(reasons[:6])}{' ...' if len(reasons) > 6 else ''}"
         marker.parent.mkdir(parents=True, exist_ok=True)
         marker.write_text(session)
@@ -267,12 +275,14 @@ def run(args):
         note(stage, "failed", f"missing input {', '.join(missing)}")
         return 1
     key = key_of(parts)
-    if stamp and stamp.get("key") == key and results_hold(stamp):
+    if finished(stamp, key):
         note(stage, "skipped", f"inputs unchanged since {stamp['finished']}, {stamp['result']}")
         return 0
 
-    reasons = changed(parts, stamp) or ["its results changed"]
-    stamp_path(stage).unlink(missing_ok=True)
+    # the stamp says running until the stage finishes, so that a stop leaves it unfinished
+    reasons = changed(parts, stamp)
+    stamp_path(stage).parent.mkdir(parents=True, exist_ok=True)
+    stamp_path(stage).write_text(json.dumps({"key": key, "parts": parts, "status": "running"}, indent=1) + "\n")
     log = Path(args.log) if args.log else STAGES / f"{stage}.log"
     note(stage, "running", f"changed: {', '.join(reasons[:6])}{' ...' if len(reasons) > 6 else ''}; log {label(log)}")
     start = time.time()
@@ -333,10 +343,11 @@ def table(args):
         action = last.get("action", "-") if last.get("time", 0) >= session else "-"
         if action.startswith("would run") or action.startswith("cannot run"):
             action = " ".join(action.split()[:2]).rstrip(",")
-        result = stamp.get("result", "not run")
-        if stamp.get("status") == "fail" or not stamp or action == "failed":
+        done = stamp.get("status") in ("pass", "fail")
+        result = stamp.get("result", "not run") if done else ("unfinished" if stamp else "not run")
+        if stamp.get("status") != "pass" or action == "failed":
             failed = True
-        rows.append((stage, action, clock(stamp["seconds"]) if stamp else "-", result, stamp.get("finished", "-")))
+        rows.append((stage, action, clock(stamp["seconds"]) if done else "-", result, stamp.get("finished", "-") if done else "-"))
     widths = [max(len(row[column]) for row in rows) for column in range(len(rows[0]))]
     text = "\n".join("  ".join(cell.ljust(width) for cell, width in zip(row, widths)).rstrip() for row in rows)
     out = Path(args.out) if args.out else STAGES / "table.txt"
