@@ -38,6 +38,10 @@ proc arrival {pin min_max} {
   return [sta::time_sta_ui [$path arrival]]
 }
 
+# arrivals exist only once the timing is updated
+sta::worst_slack_cmd max
+sta::worst_slack_cmd min
+
 set arrivals {}
 set input [open $written]
 set output [open $::env(RF_HANDOFF_SDC) w]
