@@ -106,22 +106,34 @@ def ir(args):
             return 1
         reports[Path(folder).name] = report
     drops = {}
-    for level, report in reports.items():
-        found = {name: value for name, value in report.get("figures", {}).items()
-                 if re.fullmatch(r"ir_drop_\w+_pct", name) and name != "ir_drop_pct"}
-        if not found:
-            print(f"FAIL {level}: the sign-off report has no IR drop figure per supply net")
-            return 1
-        for name, value in found.items():
-            drops.setdefault(name[len("ir_drop_"):-len("_pct")], {})[level] = value
     failed = False
+    for level, report in reports.items():
+        check = report.get("checks", {}).get("ir")
+        if check is None or not check.get("items"):
+            print(f"FAIL {level}: the sign-off report has no IR drop check")
+            return 1
+        for item in check["items"]:
+            match = re.match(r"drop/(\S+)$", item.get("name", ""))
+            value = re.match(r"([\d.]+) %.*?([\d.]+) mV at (.*)$", item.get("text", ""))
+            if match and value:
+                drops.setdefault(match.group(1), {})[level] = (float(value.group(1)), float(value.group(2)), value.group(3))
+        print(f"{level}: ir {check.get('status', 'unknown')}; {'; '.join(check.get('notes', []))}")
+    if not drops:
+        print("FAIL no IR drop per supply net in the sign-off reports")
+        return 1
     print(f"{'rail':<6} " + " ".join(f"{level + ' %':>13}" for level in reports) + f" {'sum %':>8} {'limit %':>8}")
     for rail, values in sorted(drops.items()):
-        total = sum(values.values())
-        cells = " ".join(f"{values.get(level, float('nan')):>13.3f}" for level in reports)
+        missing = [level for level in reports if level not in values]
+        if missing:
+            print(f"FAIL {rail}: no figure from {', '.join(missing)}")
+            failed = True
+            continue
+        total = sum(value[0] for value in values.values())
+        cells = " ".join(f"{values[level][0]:>13.3f}" for level in reports)
         print(f"{rail:<6} {cells} {total:>8.3f} {IR_LIMIT_PCT:>8.1f}")
-        for level, value in values.items():
+        for level, (value, millivolts, place) in values.items():
             share = IR_SHARE_PCT.get(level)
+            print(f"  {level} {rail}: {value:.3f}% ({millivolts:.2f} mV) at {place}, share {share}%")
             if share is not None and value > share:
                 print(f"FAIL {level} {rail}: {value:.3f}% against its share of {share}%")
                 failed = True
@@ -129,7 +141,7 @@ def ir(args):
             print(f"FAIL {rail}: {total:.3f}% over both levels against {IR_LIMIT_PCT}%")
             failed = True
     for level, report in reports.items():
-        print(f"{level}: run of {report.get('verdict', 'unknown verdict')}")
+        print(f"{level}: sign-off run SIGNOFF {report.get('verdict', 'unknown')}")
     print("IR " + ("FAIL" if failed else "PASS"))
     return 1 if failed else 0
 
@@ -141,20 +153,20 @@ def decks(args):
         if report is None:
             return 1
         level = Path(folder).name
-        checks = {check.get("name"): check for check in report.get("checks", [])}
         for name in ("drc", "lvs"):
-            check = checks.get(name)
+            check = report.get("checks", {}).get(name)
             if check is None:
                 print(f"FAIL {level} {name}: not in the sign-off report")
                 failed = True
                 continue
             status = check.get("status", "unknown")
-            print(f"{level} {name}: {status}, {check.get('summary', '')}".rstrip(", "))
+            figures = ", ".join(f"{key} {value.get('value')}" for key, value in check.get("figures", {}).items())
+            print(f"{level} {name}: {status}{', ' + figures if figures else ''}")
             for item in check.get("items", []):
-                print(f"  {item.get('status', '')} {item.get('name', '')} {item.get('detail', '')}".rstrip())
+                print(f"  {item.get('status', '')} {item.get('name', '')}: {item.get('text', '')}")
             for line in check.get("notes", []):
                 print(f"  note: {line}")
-            if status not in ("PASS", "N/A"):
+            if status not in ("pass", "n/a"):
                 failed = True
     print("DRC AND LVS " + ("FAIL" if failed else "PASS"))
     return 1 if failed else 0

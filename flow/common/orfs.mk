@@ -42,7 +42,6 @@ RF_SLICE_REPORTS = $(RF_BUILD)/rf_slice/reports/asap7/rf_slice/$(RF_SLICE_VARIAN
 # abstract and views.
 RF_TOP_RESULTS = $(RF_BUILD)/shader_rf/results/asap7/shader_rf/base
 RF_TOP_REPORTS = $(RF_BUILD)/shader_rf/reports/asap7/shader_rf/base
-RF_SLICE_ABSTRACT = $(RF_BUILD)/rf_slice/results/asap7/rf_slice/base/rf_slice_slow.lib
 RF_SLICE_SYNTH_VIEW = $(RF_BUILD)/rf_slice/results/asap7/rf_slice/base/rf_slice_synth.lib
 RF_TOP_ORFS = $(RF_ORFS) DESIGN_CONFIG=$(RF_TOP_CONFIG) WORK_HOME=$(RF_BUILD)/shader_rf
 RF_TOP_SYNTH_ORFS = $(RF_TOP_ORFS) SLICE_LIB=$(RF_SLICE_SYNTH_VIEW) SLICE_FAST_LIB=$(RF_SLICE_SYNTH_VIEW) SLICE_LEF= SLICE_GDS=

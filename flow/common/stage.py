@@ -97,7 +97,8 @@ def orfs_settings(command, stages, parts, files):
     result = subprocess.run(query, capture_output=True, text=True, env=child_environment())
     if result.returncode != 0 or "ISSUE_VARIABLES:" not in result.stdout:
         raise SystemExit(f"cannot read the ORFS settings: {result.stderr.strip()[-800:]}")
-    known = yaml.safe_load(Path(os.environ["FLOW_HOME"], "scripts/variables.yaml").read_text())
+    flow_home = command[command.index("-C") + 1] if "-C" in command else os.environ["FLOW_HOME"]
+    known = yaml.safe_load(Path(flow_home, "scripts/variables.yaml").read_text())
     settings = {}
     for line in result.stdout.split("ISSUE_VARIABLES:", 1)[1].splitlines():
         name, equal, value = line.strip().partition("=")
