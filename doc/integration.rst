@@ -1,8 +1,8 @@
 Integration notes
 =================
 
-``shader_rf`` is delivered as a hardened block of about 180 µm by 800 µm with
-four hardened slices inside.
+``shader_rf`` is delivered as a hardened block of 195.804 µm by 800.010 µm
+with four hardened slices of 105.408 µm by 184.140 µm inside.
 Its north edge faces the warp schedulers, its east edge the execution lanes,
 and its west edge the safety monitor, the clock and reset sources and the scan
 controller.
@@ -34,8 +34,9 @@ Pins
        ``scan_in``, ``scan_out``
      - 113
 
-The slices stand from north to south in the order ``u_slice0`` to
-``u_slice3``, and the east pins of each slice lie beside it.
+The slices stand from south to north in the order ``u_slice0`` to
+``u_slice3``, at 1.152 µm, 194.112 µm, 387.072 µm and 580.032 µm from the
+south edge, and the east pins of each slice lie beside it.
 The block uses every layer up to M9, with M8 and M9 for power, so no chip
 signal is routed across it.
 
@@ -195,25 +196,453 @@ cycle of the warp's last instruction before the marker, which the top's single
 north register per port ensures.
 
 
-Clocks and resets
------------------
+Measured figures
+----------------
 
-``clk`` runs at 800 MHz, the memory fabric's LPDDR5X rate divided by eight,
-and enters at the middle of the west edge.
-``safety_clk`` runs at 200 MHz, asynchronous to ``clk``.
+Unless a row names another run, the figures in the following sections come
+from ``make handoff`` on the routed databases of RTL 85b835a and flow
+fcde062, with the hand-off scripts of flow d088d32.
+Timing figures are from OpenSTA with the hand-off netlists, SPEF, Liberty and
+SDC, with the 5% derates, early delays for a minimum and late delays for a
+maximum.
+They rest on the kit's typical-only macro views and are estimates where a
+path touches a macro.
+
+
+Clocks
+------
+
+``clk`` runs at 800 MHz, the memory fabric's LPDDR5X rate divided by eight.
+It enters on M4 at the middle of the west edge (0, 400.0 µm), and a trunk in
+the top's logic strip carries it to the clock pin of each slice, which is on
+M4 at the middle of the slice's west edge.
+``safety_clk`` runs at 200 MHz, asynchronous to ``clk``, enters on M4 at
+(0, 563.8 µm) and clocks only the safety side of the record crossing.
 The block divides no clock, and every port is timed to the clock of its own
 domain at the boundary.
-In ``shift`` mode ``scan_en`` is high and both clocks run at the scan shift
-rate, and in ``func`` mode ``scan_en`` is low.
+
+.. list-table:: Clock insertion delay
+   :header-rows: 1
+   :widths: 52 24 24
+
+   * - From, to
+     - SS
+     - FF
+   * - ``clk`` pin to the slices' clock pins
+     - 197 to 252 ps
+     - 141 to 169 ps
+   * - A slice's clock pin to its registers
+     - 346 to 573 ps
+     - 207 to 352 ps
+   * - A slice's clock pin to the register at its mean arrival
+     - 393 to 457 ps
+     - 232 to 269 ps
+   * - ``clk`` pin to the top's registers, flat
+     - 583.0 to 710.5 ps
+     - 353.7 to 456.5 ps
+   * - ``clk`` pin to the slices' registers, flat
+     - 581.7 to 768.4 ps
+     - 374.5 to 494.0 ps
+   * - ``safety_clk`` pin to its registers
+     - 71 to 83 ps
+     - 40 to 48 ps
+
+Each range runs from the earliest early arrival to the latest late one, except
+the flat rows, which come from the project's flat timing script over both
+levels and take each register midway between its early and late arrival.
+The slice's Liberty views keep the tree's insertion delay inside each arc
+and have no source latency, so a chip-level timer adds only the delay up to
+the slice's clock pin.
+The core clock's skew over the hierarchy is 186.8 ps at SS and 140.3 ps at
+FF, and the spread inside one slice is 164.3 ps and 103.2 ps, against the
+specification's 100 ps and 50 ps.
+This is a known miss, listed in the pending list.
+
+
+Clock gates
+-----------
+
+Each slice has a root clock gate at its clock entry (``u_root_gate``) and an
+always-enabled gate of the same cell that heads the free branch
+(``u_free_gate``).
+The root gate is open in a cycle in which the registered reset, the work
+register, ``ctl_wake``, ``ctl_ckpt_valid``, ``ctl_release_valid``,
+``inj_arm``, ``inj_disarm``, ``restore_valid`` or a writeback ready is high.
+The work register, the reset register and the ready registers run on the
+free branch.
+The top has an always-enabled gate for its issue ports, ``ckpt_req`` and
+core reset registers (``u_gate_free``), and root gates for the configuration
+logic, the rollback sequencer, the error log and each slice's log control
+(``u_gate_config``, ``u_gate_rollback``, ``u_gate_report``, ``u_gate_log0``
+to ``u_gate_log3``).
+Every gate is an ``ICGx1`` with its test enable on ``scan_en``, so all gates
+are open in shift mode.
+
+``ctl_wake`` is a copy of the top's north issue register valid and opens the
+slice's root gate for the edge that loads the slice's issue register.
+Because the gate sits at the root of the slice's tree, its enable has one
+cycle less the slice's insertion delay.
+The slice's SDC gives ``ctl_wake``, ``ctl_ckpt_valid``, ``inj_arm`` and
+``inj_disarm`` an input delay of 600 ps from the mean register clock, and
+the other root gate inputs the delays of their interface.
+
+.. list-table:: Root gate enables
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - Input
+     - Slice setup, SS
+     - Slice hold, FF
+     - Top setup, SS
+     - Top hold, FF
+   * - ``ctl_wake``
+     - 37.7 ps
+     - 20.7 ps
+     - 66.7 ps
+     - 172.8 ps
+   * - ``ctl_ckpt_valid``
+     - 18.7 ps
+     - 16.4 ps
+     - 60.9 ps
+     - 189.7 ps
+   * - ``inj_arm``
+     - 30.5 ps
+     - 26.8 ps
+     - 27.9 ps
+     - 98.5 ps
+   * - ``inj_disarm``
+     - 26.5 ps
+     - 23.3 ps
+     - not measured
+     - not measured
+
+The slice columns time the slice alone against its SDC, and the top columns
+time the path from the top's register to the slice pin against the slice's
+Liberty view.
+The top's own log gate enables miss setup by up to 174.3 ps at SS, because
+each enable is an OR of its slice's outputs that crosses the die to a gate
+near the root of the tree (pending list).
+
+OpenSTA passes no rising clock edge through an ``ICGx1`` whose enable is a
+constant high.
+With the hand-off SDC alone it therefore leaves the free branch unclocked in
+``func`` mode, 5 of the 8,752 registers of a slice and 399 of the 3,967 of
+the top (the issue ports, ``ckpt_req`` and the core reset register).
+In ``shift`` mode, where ``scan_en`` holds every gate's test enable high, it
+leaves all 8,752 of a slice and 3,924 of the top unclocked, every register
+on ``clk``.
+The flow and the hand-off timing declare the ``ENA`` and ``SE`` pins of every
+``ICGx1`` unknown with ``set_logic_dc``, after which no register is left
+unclocked.
+An integrator who times the block in OpenSTA must do the same.
+With the free branch clocked, the top's ``issue_*`` inputs miss setup at SS
+by up to 31.9 ps, at ``ckpt_req[0]`` and ``u_port0.pending``.
+These endpoints are among the 24 that the pending list counts under the top's
+setup miss, whose total of 674 ps over the gated and free branches the
+hand-off timing repeats.
+
+
+Resets
+------
 
 ``rst_n`` and ``safety_rst_n`` are active low, and each must be asserted and
-released synchronously to its own clock.
-At power-up both resets are applied with both clocks running, and they may be
-released in either order.
+released synchronously to its own clock, for at least 20 ns (16 cycles of
+``clk`` or 4 of ``safety_clk``) with both clocks running.
+At power-up both resets are applied with both clocks running, and they may
+be released in either order.
 Afterwards either reset may be applied alone.
-The minimum widths and the first cycles after each reset are specified in the
-Interface chapter.
-The warp schedulers must wait for ``issue_ready`` after a core reset.
+
+The top registers ``rst_n`` once on its free branch and ``safety_rst_n``
+once on ``safety_clk``.
+The registered core reset resets the top's core domain and drives the
+``rst_n`` pin of every slice, which registers it once more on its own free
+branch.
+Each registered reset enters the other clock domain through a two-flop
+synchronizer and holds that side of the record handshake in reset.
+The effect of each reset at the ports, and the first cycles after it, are
+specified in the Interface chapter.
+After a core reset the slices initialise their rows, and ``issue_ready`` and
+``wb_*_ready`` stay low for at least 128 cycles.
+
+.. list-table:: Reset timing
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Path
+     - Input delay
+     - Setup, SS
+     - Hold, FF
+   * - ``rst_n`` pin to the top's reset register
+     - 560 ps
+     - 323.9 ps
+     - 1.7 ps
+   * - Top's reset register to a slice's ``rst_n`` pin
+     - none
+     - 84.0 ps
+     - 296.1 ps
+   * - Slice ``rst_n`` pin to its registers
+     - 400 ps
+     - 322.6 ps
+     - 28.4 ps
+
+
+Modes and scan
+--------------
+
+The block is constrained in two modes.
+In ``func`` mode ``scan_en`` is low, ``clk`` has a period of 1.25 ns and
+``safety_clk`` 5.0 ns.
+In ``shift`` mode ``scan_en`` is high, every scan flop takes its scan input,
+every clock gate is open, and both clocks run at 10 ns.
+Sign-off holds ``scan_en`` constant in each mode, so no path from it is
+timed there.
+The flow times its paths over eight core cycles (10 ns), so ``scan_en`` must
+be stable for one shift period before the clock edge that uses it.
+A capture cycle has ``scan_en`` low and is timed as ``func`` mode.
+The scan flops are ``SDFHx1`` with an inverting output, so a chain inverts
+when it holds an odd number of them.
+
+.. list-table:: Scan chains
+   :header-rows: 1
+   :widths: 22 22 16 14 14 12
+
+   * - Chains (``scan_in`` and ``scan_out`` bits)
+     - Flops in
+     - Clock
+     - Length
+     - Inverting
+     - Enable
+   * - 0 to 3
+     - ``shader_rf``
+     - ``clk``
+     - 978 each
+     - no
+     - ``scan_en``
+   * - 4
+     - ``shader_rf``
+     - ``safety_clk``
+     - 39
+     - yes
+     - ``scan_en``
+   * - 5 + 8s and 9 + 8s
+     - ``u_slice`` s
+     - ``clk``
+     - 1,092 each
+     - no
+     - ``scan_en``
+   * - 6 + 8s to 8 + 8s, 10 + 8s to 12 + 8s
+     - ``u_slice`` s
+     - ``clk``
+     - 1,093 each
+     - yes
+     - ``scan_en``
+
+Each chain runs from ``scan_in[n]`` to ``scan_out[n]`` on the west edge.
+The lengths count scan flops, and an inverting chain returns its input
+inverted.
+The hand-off traced every chain in both routed netlists, shifted a random
+pattern through all 37 at once in a gate-level simulation and saw each
+return it, found each chain's last flop clocked by the clock listed, and its
+scan enable driven from ``scan_en``.
+The longest chain holds 1,093 flops, so a full load takes 1,093 shift
+cycles, 10.9 µs at 10 ns.
+
+
+Power
+-----
+
+Each slice has its ``VDD`` and ``VSS`` pins on M6, as 34 horizontal straps
+of each rail, 0.288 µm wide, across the slice's width at a 5.4 µm pitch,
+``VSS`` 0.384 µm below ``VDD``.
+The top reaches them with stacked vias from its M8 and M9 grid.
+The top's ``VDD`` and ``VSS`` pins are its grid: vertical M9 straps of
+1.6 µm at a 10 µm pitch for each rail (``VDD`` centred at 9.984 µm plus
+multiples of 10 µm, ``VSS`` 5 µm to the west of each), and horizontal M8
+straps of 1.6 µm.
+The LEF abstract lists every grid shape of the two nets, down to M1, as pin
+shapes.
+
+The block is fed from a bump array of 16 µm pads in four columns, 50 µm
+apart at x = 35, 85, 135 and 185 µm, and 32 rows, 25 µm apart from
+y = 12.5 µm.
+The rails alternate along each column and between neighbouring columns, so
+each rail has 64 bumps at a 50 µm pitch, with a bump of each rail over every
+log row and every bank column.
+The bump map is kept with the sign-off configuration
+(``signoff/shader_rf.bumps.toml``), written by the flow from the top's power
+grid, and sign-off feeds each rail at the points of its M9 straps under each
+bump (380 points for ``VDD`` and 336 for ``VSS``).
+The chip's bump map must place these bumps, since the IR figures assume
+this feed.
+
+The 2.5% static drop is shared between the levels: 0.5% for the slice and
+2.0% for the top.
+
+.. list-table:: Static IR drop
+   :header-rows: 1
+   :widths: 16 28 28 28
+
+   * - Rail
+     - Slice, share 0.5%
+     - Top, share 2.0%
+     - Sum, limit 2.5%
+   * - ``VDD``
+     - 0.427%
+     - 2.13%, with each slice at its own run's 72.0 mW
+     - 2.56%
+   * - ``VSS``
+     - 0.374%
+     - not recorded
+     - not known
+
+The slice's figures come from its sign-off run on the same routed databases
+(signoff 1.6d with the configuration of commit 1ac343e, SIGNOFF OPEN), which
+feeds the slice over its 34 M6 pin straps of each rail rather than only at
+the points where the top's via stacks land.
+The top's figure is that of its second full sign-off run on the same
+databases (flow fcde062), worst inside ``u_slice0``, and is over the top's
+share, so the sum misses the 2.5% limit (pending list).
+
+
+Cell list
+---------
+
+The automotive release is limited to the foundry's yield-approved cells.
+The list is made at build time by ``make cell-list`` from the installed
+ASAP7 NLDM Liberty files of the LVT, RVT and SLVT flavours at SS, TT and FF.
+It removes every cell below unit drive, every nine-input complex gate and
+all full-adder, half-adder and majority cells, which left 429 of 633 cells
+and removed 204 (183 below unit drive, 18 nine-input gates, 15 adder and
+majority cells, 12 of them for more than one reason).
+The removed cells, and ``DFFHQx4``, which has no scan twin, are given to
+every stage of the flow as cells not to use, and the flow refuses to run
+without the list.
+Fill, tap and decap cells drive nothing and are kept.
+Both routed netlists hold no removed cell.
+The slice has 11.6% SLVT instances (6,429 of 55,502) and the top 6.7%
+(1,794 of 26,670), against the specification's 35%.
+A chip that places other logic next to the block uses its own cell list.
+
+
+Port budgets
+------------
+
+Each port's delay counts from the mean clock arrival at the registers of its
+level, as given under Timing budgets in the Specification.
+In the hand-off SDC every delay is written as a number from the clock edge at
+the port, which adds that arrival at each corner, so the SDC of each mode
+comes in an SS and an FF version.
+The slack below is the worst over the interface's paths in ``func`` mode.
+
+.. list-table:: Top ports
+   :header-rows: 1
+   :widths: 40 15 15 15 15
+
+   * - Interface
+     - Delay at the pin
+     - Setup, SS
+     - Hold, SS
+     - Hold, FF
+   * - ``issue_*`` inputs
+     - 625 ps
+     - −31.9 ps
+     - 48.0 ps
+     - −1.1 ps
+   * - ``issue_ready``, ``replay_*``, ``ckpt_req`` outputs
+     - 500 ps
+     - −50.0 ps
+     - 119.7 ps
+     - 67.9 ps
+   * - ``wb_alu_*``, ``wb_ld_*`` inputs
+     - 560 ps
+     - 86.4 ps
+     - 10.1 ps
+     - −2.7 ps
+   * - ``disp_*``, ``wb_*_ready`` outputs
+     - 500 ps
+     - 324.7 ps
+     - 85.6 ps
+     - 42.4 ps
+   * - ``rst_n``, ``scan_en``, ``scan_in``
+     - 560 ps
+     - 301.1 ps
+     - −19.7 ps
+     - −9.6 ps
+   * - ``scan_out``
+     - 500 ps
+     - 398.9 ps
+     - 87.8 ps
+     - 33.5 ps
+   * - ``safety_*``
+     - 2.0 ns
+     - 2,696.6 ps
+     - 33.0 ps
+     - 8.7 ps
+
+.. list-table:: Slice ports
+   :header-rows: 1
+   :widths: 40 15 15 15 15
+
+   * - Interface
+     - Delay at the pin
+     - Setup, SS
+     - Hold, SS
+     - Hold, FF
+   * - ``wb_alu_*``, ``wb_ld_*`` inputs
+     - 590 ps
+     - 68.8 ps
+     - 24.6 ps
+     - 10.8 ps
+   * - ``disp_*``, ``wb_*_ready`` outputs
+     - 530 ps
+     - 319.6 ps
+     - 67.3 ps
+     - 27.3 ps
+   * - ``issue_*``, ``ctl_ckpt_warp``, ``inj_*`` data
+     - 750 ps
+     - 14.3 ps
+     - 57.8 ps
+     - 14.3 ps
+   * - ``ctl_wake``, ``ctl_ckpt_valid``, ``inj_arm``, ``inj_disarm``
+     - 600 ps
+     - 18.7 ps
+     - 57.9 ps
+     - 16.4 ps
+   * - ``restore_*``, ``ctl_release_*``, ``ctl_walk``, ``rst_n``
+     - 400 ps
+     - 18.2 ps
+     - 55.6 ps
+     - 12.7 ps
+   * - ``scan_en``, ``scan_in``
+     - 860 ps
+     - 61.5 ps
+     - 51.7 ps
+     - 10.1 ps
+   * - West outputs (``issue_ready``, ``log_*``, ``err_*``, ``ckpt_done_*``, ``warp_busy``, ``inj_done``, ``scan_out``)
+     - 900 ps
+     - 23.4 ps
+     - 73.5 ps
+     - 31.1 ps
+
+In ``shift`` mode every port has 2.0 ns at the top and 2.5 ns at the slice.
+Ports are driven by a ``BUFx4`` cell and loaded with 4 fF.
+The top's hold misses at the ``issue_*``, writeback and scan inputs are the
+pending list's hold miss (``scan_in[3]`` into a slice at SS), and the
+``issue_*`` setup miss is the one described under clock gates.
+``scan_en`` is held by case analysis in both modes and has no path.
+
+
+Open items
+----------
+
+The block is not signed off.
+Every miss of the last routed pass, with its figure and cause, stands in the
+pending list of the sign-off configuration (``signoff/pending``), and the
+README summarises them.
+The ones that concern an integrator are the top's setup and hold slack, the
+slice's port register skew, the core skew over the hierarchy, the slew limit
+on a few pins of each level, the top's IR drop and the missing port buffers
+on the top's slice-facing ports.
 
 
 What the block assumes
@@ -263,15 +692,19 @@ Timing and power
 
 The chip meets the port delays, drivers and loads given under Timing budgets
 in the Specification, which the block is signed off with.
-The chip's bump map places bumps of each rail at a 50 µm pitch over the
-block, with a bump of each rail over every log row and every bank column, and
-the block's IR drop figures assume this feed.
+The chip's bump map places the bumps given under power, and the chip's
+timer reaches the slices' clock pins through the top's tree as the hand-off
+views and SPEF give it.
 
 
 Hand-off views
 --------------
 
-The Makefile builds every view from a clean checkout.
+``make handoff`` builds every view from the routed databases of both levels
+into ``build/handoff``, each step as a stage of its own that fails when one
+of its inputs is missing, and lists the steps with their results in
+``build/handoff/stages.txt``.
+Liberty and SDC are written one corner a session.
 
 .. list-table::
    :header-rows: 1
@@ -284,16 +717,27 @@ The Makefile builds every view from a clean checkout.
        ``rf_slice``
    * - LEF
      - abstract of ``shader_rf`` for the chip floorplan, and of ``rf_slice``
-       for the top
+       for the top, both written by OpenROAD from the routed layout
    * - Liberty
-     - timing model of each level at the SS, TT and FF corners, one file
-       per corner, written from the routed layout
+     - timing model of ``rf_slice`` at SS, TT and FF and of ``shader_rf`` at
+       SS and FF, one file per corner, each written in an OpenROAD session
+       with only that corner loaded and no driving cell on the ports
    * - Netlist
      - final Verilog netlist of each level
    * - SPEF
-     - parasitics extracted from each level's routed layout
+     - parasitics of each level at SS, TT and FF; ASAP7 has one extraction
+       rule set, so the three files of a level are the same extraction
    * - SDC
-     - constraints of each level for the ``func`` and ``shift`` modes
+     - constraints of each level for ``func`` and ``shift`` at SS and at FF,
+       as sign-off reads them after the tree, with every port delay written
+       as a number and no file of an installed tool sourced; each is read
+       back against the hand-off netlist and Liberty without a warning, and
+       gives the slack of the flow's own constraints to 0.5 ps
+   * - Reports
+     - Vt mix and removed cells of each routed netlist, timing by mode and
+       corner, flat timing and skew over the hierarchy, static IR drop by
+       rail and level, idle and full-load power, DRC and LVS from the
+       sign-off runs, and the scan chain list
 
 Timing and power figures that involve the bank and log macros rest on the
 kit's abstract macro models and are estimates.
