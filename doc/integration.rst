@@ -46,6 +46,9 @@ Slice ports
 
 The east ports of ``rf_slice`` are the dispatch and writeback ports at slice
 width, with the names and fields of the Interface chapter.
+Every slice output is driven by a register through one inverter, because the
+approved flops have only an inverting output; the slice's views include the
+inverter in each output arc.
 The ports below are on its west edge and connect to the top only.
 
 .. list-table::
@@ -283,8 +286,9 @@ slice's root gate for the edge that loads the slice's issue register.
 Because the gate sits at the root of the slice's tree, its enable has one
 cycle less the slice's insertion delay.
 The slice's SDC gives ``ctl_wake``, ``ctl_ckpt_valid``, ``inj_arm`` and
-``inj_disarm`` an input delay of 600 ps from the mean register clock, and
-the other root gate inputs the delays of their interface.
+``inj_disarm`` an input delay of 550 ps from the mean register clock (600 ps
+in the routed databases of 85b835a, whose figures the table gives), and the
+other root gate inputs the delays of their interface.
 
 .. list-table:: Root gate enables
    :header-rows: 1
