@@ -137,8 +137,9 @@ layout pictures, Python 3.11 and GNU make. `make model` needs Debian's
 | Command | What it does |
 | --- | --- |
 | `make ci` | the test command: bench, mutants and coverage at both levels, the slice through global placement, the top's synthesis, `signoff --early` at both levels, the floorplan and scan check |
-| `make signoff` | both levels from a clean checkout to GDS, then `signoff run` at both levels and the project's checks |
-| `make handoff` | GDS, LEF, Liberty, netlists, SPEF and SDC of both levels in `build/handoff/` |
+| `make signoff` | both levels from a clean checkout to GDS, then `signoff run` at both levels and the project's checks, as stages that each run again only when the content of their inputs changed, so a stopped run goes on from its last finished stage; the two levels' independent stages run side by side (`RF_JOBS`, 3 by default), each with a pinned thread count (`RF_THREADS` 8, detailed route `RF_ROUTE_THREADS` 10); the table of stages, their wall times and results is printed at the end and by `make stage-table` |
+| `make handoff` | GDS, LEF (slice and top), Liberty (slice SS, FF and TT, top SS and FF, each in a session of its own), netlists, SPEF at each corner and SDC by mode with numeric port delays of both levels, read back in a fresh OpenSTA session, and the reports, in `build/handoff/` |
+| `make campaign` | the error-injection campaign over many seeds, outside CI |
 | `make bench`, `make mutants`, `make coverage` | those sign-off groups at both levels |
 | `make cell-list` | the yield-approved cell list from the installed Liberty files |
 | `make synth-rf_slice`, `make synth-shader_rf` | synthesis with slow-corner timing and the Vt mix |
@@ -149,8 +150,11 @@ layout pictures, Python 3.11 and GNU make. `make model` needs Debian's
 | `make model` | the Murphi models (outside CI) |
 
 Build results go to `build/`, which should be a link to a folder outside the
-checkout. The flow runs with eight threads; the top's detailed route took 2 h and a
-peak of 29 GB of memory, the slice's 4 h and 22 GB.
+checkout. The flow runs with eight threads and the detailed route with ten;
+at eight threads the top's detailed route took 2 h and a peak of 29 GB of
+memory, the slice's 4 h and 22 GB, so no other large job should run beside
+a detailed route (the kernel stopped one slice route that had to share the
+memory, record `runs/slice_clock_tree.rst`).
 
 ## Repository
 
@@ -160,7 +164,7 @@ peak of 29 GB of memory, the slice's 4 h and 22 GB.
 | `tb/`, `model/`, `tests/cases/` | testbench, reference model and case generator, generated cases |
 | `murphi/` | protocol models |
 | `constraints/` | SDC by level and mode |
-| `flow/` | ORFS settings and hooks by level, clock tree and clock balance scripts, the threshold-voltage ECO after the fill step (`flow/common/vt_eco.tcl`); `flow/rf_slice/eco.tcl` is a routed timing ECO that is not in the flow, since its router pass did not finish |
+| `flow/` | ORFS settings and hooks by level, clock tree and clock balance scripts, the port buffers and power mesh of the top, the threshold-voltage ECO after the fill step (`flow/common/vt_eco.tcl`), the stage driver of `make signoff` (`flow/common/stage.py`) and the hand-off scripts; `flow/rf_slice/eco.tcl` is a routed timing ECO that is not in the flow, since its router pass did not finish |
 | `scripts/` | cell list, Vt mix, floorplan checks, scan flush, reset check, flat timing, idle power |
 | `signoff/`, `design.json`, `designs/` | sign-off configuration; `signoff/shader_rf.bumps.toml` is written by `flow/scripts/top_bump_map.py` |
 | `doc/` | specification, interface, integration notes, design review |
