@@ -69,8 +69,8 @@ that rest on them are estimates.
 | Scan chains | 8 a slice, 4 + 1 at the top | all 37 top ports flush: 4 chains of 978 and 1 of 39 at the top, 8 of 1,092 to 1,093 in each slice | `scripts/scan_flush.py`, routed netlists, flow fcde062 |
 | Reset, four-state | no control output unknown | none unknown | `scripts/reset_check.py`, RTL 867c61d |
 | Error injection | corrected, or rolled back and correct; silent only in the known case; no hang | 47 injections: 11 corrected, 19 rolled back, 12 masked, 4 silent (two flips in one parity group), 1 not recoverable (warp past its log), 0 hang; 3,600 outside CI with 431 silent of the known case and no hang | bench `inject_campaign`, 6b7681a; `scripts/campaign.py --seeds 100`, 4c6a638 |
-| Coverage | 90% of lines and branches | top 100% and 414 of 415 branches, slice 100% and 100% | `signoff run --only coverage` at each level, 6b7681a |
-| Mutants caught | 26 of 30, 14 of 20 | top 30 of 30 and 19 of 20, slice 29 of 30 and 20 of 20 | `signoff run --only mutants` at each level, 6b7681a |
+| Coverage | 90% of lines and branches | top 100% and 99.8% of branches, slice 100% and 100% | `make ci` on a clean clone of 70fb40f |
+| Mutants caught | 26 of 30, 14 of 20 | top 29 of 30 and 19 of 20, slice 29 of 30 and 20 of 20 (three of them by a hang), after equivalent ones are replaced | the same run |
 | Protocol models | no error | no error, 5.6 M and 4.2 M states | `make model`, 4597cc1 |
 
 ## Closed and open
@@ -116,9 +116,11 @@ routed databases:
 
 Known weaknesses, listed and not hidden: a double-bit fault in a predicate
 group or an address register is not detected by its parity bit (silent by
-construction, counted in the campaign); two mutants survive that no legal
-traffic reaches (a younger queue head that may go first, and a predicate
-group in the first cycle of a reset, which the reset clears again); the
+construction, counted in the campaign); three mutants survive: two that
+no legal traffic reaches (a younger queue head that may go first, and a
+predicate group in the first cycle of a reset, which the reset clears
+again) and one that keeps a log branch open during the core reset, which
+changes only power and no port; the
 lane cut-back of a waiting correction is not reachable by legal traffic
 (R19, shown in the specification); the `log_wake` run is not part of the
 gate-level check, since the bench check takes at most twelve runs.
