@@ -487,21 +487,26 @@ The 2.5% static drop is shared between the levels: 0.5% for the slice and
      - Top, share 2.0%
      - Sum, limit 2.5%
    * - ``VDD``
-     - 0.427%
-     - 2.13%, with each slice at its own run's 72.0 mW
-     - 2.56%
+     - 0.427% (2.99 mV)
+     - 2.130% (14.90 mV)
+     - 2.558%
    * - ``VSS``
-     - 0.374%
-     - not recorded
-     - not known
+     - 0.374% (2.62 mV)
+     - 1.975% (13.80 mV)
+     - 2.349%
 
-The slice's figures come from its sign-off run on the same routed databases
-(signoff 1.6d with the configuration of commit 1ac343e, SIGNOFF OPEN), which
-feeds the slice over its 34 M6 pin straps of each rail rather than only at
-the points where the top's via stacks land.
-The top's figure is that of its second full sign-off run on the same
-databases (flow fcde062), worst inside ``u_slice0``, and is over the top's
-share, so the sum misses the 2.5% limit (pending list).
+The figures come from the sign-off runs of both levels on the same routed
+databases (signoff 1.6d with the configuration of commit 1ac343e), each at
+its own workload's power, with each slice counted at its own run's 72.0 mW
+in the top's run.
+The slice's run feeds the slice over its 34 M6 pin straps of each rail
+rather than only at the points where the top's via stacks land.
+The top's worst drop of both rails lies inside ``u_slice0`` at
+(141.98 µm, 92.23 µm), and the slice's at (62.86 µm, 158.0 µm) in the
+slice's own coordinates, which is not the same place, so the sum of the two
+worst figures is an upper bound.
+The top's ``VDD`` drop is over its share, and the sum over the limit, which
+the pending list records.
 
 
 Cell list
@@ -641,8 +646,12 @@ pending list of the sign-off configuration (``signoff/pending``), and the
 README summarises them.
 The ones that concern an integrator are the top's setup and hold slack, the
 slice's port register skew, the core skew over the hierarchy, the slew limit
-on a few pins of each level, the top's IR drop and the missing port buffers
-on the top's slice-facing ports.
+on a few pins of each level, the top's IR drop, the missing port buffers on
+the top's slice-facing ports and the two-source stream rate of 309 cycles
+per 100 instructions against 300.
+On the databases above the slice's sign-off run ends SIGNOFF OPEN and the
+top's SIGNOFF FAIL, the latter on the stream rate goal, which the pending
+list holds under a project key of its own but not under the goal's key.
 
 
 What the block assumes
