@@ -734,12 +734,12 @@ Liberty and SDC are written one corner a session.
    * - Netlist
      - final Verilog netlist of each level
    * - SPEF
-     - parasitics of each level at SS, TT and FF; ASAP7 has one extraction
+     - parasitics of each level at SS, TT and FF. ASAP7 has one extraction
        rule set, so the three files of a level are the same extraction
    * - SDC
      - constraints of each level for ``func`` and ``shift`` at SS and at FF,
        as sign-off reads them after the tree, with every port delay written
-       as a number and no file of an installed tool sourced; each is read
+       as a number and no file of an installed tool sourced. Each is read
        back against the hand-off netlist and Liberty without a warning, and
        gives the slack of the flow's own constraints to 0.5 ps
    * - Reports
