@@ -58,7 +58,7 @@ that rest on them are estimates.
 | Core skew across the hierarchy | 100 ps | 186.8 ps slow, 140.3 ps fast (open) | the same run |
 | Skew inside a slice | 50 ps | 164.3 ps slow routed (open); 48.4 ps at the clock tree stage with the new balance, placement parasitics | the same run; trial on the placed slice, flow 3baa61b |
 | Idle standard-cell power | at most 15% of full load | 3.0% (2.54 of 84.1 mW, typical corner) | `scripts/idle_power.py`, routed netlists, flow fcde062 |
-| Static IR drop | 2.5% (0.5% slice, 2.0% top) | slice 0.43% VDD, 0.37% VSS; top 2.13% VDD with each slice at its own run's 72.0 mW (open); the denser mesh cut a grid comparison from 4.07% to 2.94% | `signoff run` at each level, flow fcde062; record `runs/top_port_strip.rst` |
+| Static IR drop | 2.5% (0.5% slice, 2.0% top) | slice 0.43% VDD, 0.37% VSS; top 2.13% VDD with each slice at its own run's 72.0 mW, VDD sum 2.56% (open); the denser mesh cut a grid comparison from 4.07% to 2.94% | `signoff run` at each level, flow fcde062; record `runs/top_port_strip.rst` |
 | Slice size | about 44,000 synthesized cells (plan corrected to trial synthesis) | 44,148 synthesized; 55,502 cells and 3,336 taps routed | slice flow, fcde062 |
 | Top size | about 19,400 synthesized cells | 19,104 synthesized; 26,670 cells routed at 85b835a | `make synth-shader_rf`, 867c61d; top flow, fcde062 |
 | Macros | 52 | 40 `fakeregfile_128x64`, 12 `fakeram_256x128` | RTL |
