@@ -164,7 +164,7 @@ On 867c61d, each with ``-j 3``:
      - Result
    * - ``signoff run signoff/shader_rf.toml --only lock,design,bench``
      - PARTIAL: design and bench pass (twelve runs), lock not applicable in
-       the working copy (no ``../shared/lock``)
+       that working copy, which had no locked limits beside it
    * - ``signoff run signoff/rf_slice.toml --only lock,design,bench``
      - PARTIAL: design and bench pass, lock not applicable
    * - ``signoff run signoff/shader_rf.toml --only coverage``
