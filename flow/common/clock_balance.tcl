@@ -229,9 +229,11 @@ proc delay_branch {key} {
 # the most gates; a buffer goes only while every gate below it is late by more
 # than 0.6 of its step. Early branches then get buffers in front of their
 # gate, half their lack a round, while they are early by more than 0.6 of a
-# step. Each round reads the arrivals again, and a buffer put in by an earlier
-# round can go again.
+# step. Each round reads the arrivals again. A branch that has gained a
+# buffer loses none afterwards: a buffer's step under load can exceed the
+# estimate, and the branch would then gain and lose it round after round.
 set removed 0
+set ::grown [dict create]
 for {set round 0} {$round < 6} {incr round} {
   estimate_parasitics -placement
   set excess [dict create]
@@ -255,7 +257,7 @@ for {set round 0} {$round < 6} {incr round} {
     set gates [dict get $below $buffer]
     set fits 1
     foreach gate $gates {
-      if {[dict get $excess $gate] < 0.6 * $step} {
+      if {[dict get $excess $gate] < 0.6 * $step || [dict exists $::grown $gate]} {
         set fits 0
       }
     }
@@ -295,6 +297,7 @@ for {set round 0} {$round < 6} {incr round} {
       for {set count 0} {$count < max(1, round(-$late / $step_estimate / 2))} {incr count} {
         delay_branch $name
       }
+      dict set ::grown $name 1
       incr changes
     }
   }
