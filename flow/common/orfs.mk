@@ -48,9 +48,9 @@ RF_TOP_SYNTH_ORFS = $(RF_TOP_ORFS) SLICE_LIB=$(RF_SLICE_SYNTH_VIEW) SLICE_FAST_L
 
 .PHONY: cell-list synth-rf_slice synth-shader_rf final-rf_slice views-rf_slice final-shader_rf stage-table
 .PHONY: stage-cells stage-rf_slice-synth stage-rf_slice-synth_timing stage-rf_slice-floorplan stage-rf_slice-place
-.PHONY: stage-rf_slice-cts stage-rf_slice-grt stage-rf_slice-route stage-rf_slice-finish
+.PHONY: stage-rf_slice-cts stage-rf_slice-grt stage-rf_slice-route stage-rf_slice-route_eco stage-rf_slice-finish
 .PHONY: stage-shader_rf-synth stage-shader_rf-synth_timing stage-shader_rf-floorplan stage-shader_rf-place
-.PHONY: stage-shader_rf-cts stage-shader_rf-grt stage-shader_rf-route stage-shader_rf-finish
+.PHONY: stage-shader_rf-cts stage-shader_rf-grt stage-shader_rf-route stage-shader_rf-route_eco stage-shader_rf-finish
 
 cell-list: stage-cells
 synth-rf_slice: stage-rf_slice-synth_timing
@@ -110,11 +110,29 @@ stage-rf_slice-route: stage-rf_slice-grt
 	  --results $(RF_SLICE_RESULTS)/5_2_route.odb \
 	  -- $(RF_SLICE_ORFS) NUM_CORES=$(RF_ROUTE_THREADS) do-5_2_route
 
-# fill, the threshold-voltage ECO, the final reports and the GDS
-stage-rf_slice-finish: stage-rf_slice-route
-	@$(RF_STAGE) run $(RF_SLICE)/finish --orfs route,final --after $(RF_SLICE)/grt $(RF_SLICE)/route \
+# routed ECO (flow/common/routed_eco.tcl)
+# It takes the place of the flow's fill step: it reads 5_2_route.odb and
+# writes 5_3_fillcell.odb, from which the finish stage goes on, so the route
+# stage and its result stay as they are. The parasitics are extracted in a
+# session of their own first. The first command only gives the stage's key
+# the ORFS settings of global and detailed routing, and runs nothing.
+rf_eco_results = $(1)/5_3_fillcell.odb $(2)/5_2_route_eco.rpt
+rf_eco_run = NUM_CORES=$(RF_ROUTE_THREADS) RUN_SCRIPT=$(RF_ROOT)/flow/common/$(1).tcl RUN_LOG_NAME_STEM=5_2_$(1) run
+
+stage-rf_slice-route_eco: stage-rf_slice-route
+	@$(RF_STAGE) run $(RF_SLICE)/route_eco --orfs grt,route --after $(RF_SLICE)/grt $(RF_SLICE)/route \
+	  --inputs flow/common/routed_eco.tcl flow/common/routed_eco_extract.tcl \
+	  --results $(call rf_eco_results,$(RF_SLICE_RESULTS),$(RF_SLICE_REPORTS)) \
+	  -- $(RF_SLICE_ORFS) print-RCX_RULES \
+	  -- rm -f $(call rf_eco_results,$(RF_SLICE_RESULTS),$(RF_SLICE_REPORTS)) \
+	  -- $(RF_SLICE_ORFS) $(call rf_eco_run,routed_eco_extract) \
+	  -- $(RF_SLICE_ORFS) $(call rf_eco_run,routed_eco)
+
+# the threshold-voltage ECO, the final reports and the GDS
+stage-rf_slice-finish: stage-rf_slice-route_eco
+	@$(RF_STAGE) run $(RF_SLICE)/finish --orfs route,final --after $(RF_SLICE)/grt $(RF_SLICE)/route_eco \
 	  --results $(addprefix $(RF_SLICE_RESULTS)/,6_final.odb 6_final.sdc 6_final.v 6_final.def 6_final.spef 6_final.gds) \
-	  -- $(RF_SLICE_ORFS) do-5_3_fillcell do-5_route do-5_route.sdc do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
+	  -- $(RF_SLICE_ORFS) do-5_route do-5_route.sdc do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
 
 # hand-off views of the slice, one corner a session
 # The views of the routed slice come one after another. RF_VIEW_STAGE=4_cts
@@ -193,7 +211,18 @@ stage-shader_rf-route: stage-shader_rf-grt
 	  --results $(RF_TOP_RESULTS)/5_2_route.odb \
 	  -- $(RF_TOP_ORFS) NUM_CORES=$(RF_ROUTE_THREADS) do-5_2_route
 
-stage-shader_rf-finish: stage-shader_rf-route stage-rf_slice-finish
-	@$(RF_STAGE) run shader_rf/finish --orfs route,final --after shader_rf/grt shader_rf/route rf_slice/finish \
+# The top's ECO times the slices by their routed views, as its layout stages do.
+stage-shader_rf-route_eco: stage-shader_rf-route
+	@$(RF_STAGE) run shader_rf/route_eco --orfs grt,route \
+	  --after shader_rf/grt shader_rf/route rf_slice/views_slow rf_slice/views_fast \
+	  --inputs flow/common/routed_eco.tcl flow/common/routed_eco_extract.tcl \
+	  --results $(call rf_eco_results,$(RF_TOP_RESULTS),$(RF_TOP_REPORTS)) \
+	  -- $(RF_TOP_ORFS) print-RCX_RULES \
+	  -- rm -f $(call rf_eco_results,$(RF_TOP_RESULTS),$(RF_TOP_REPORTS)) \
+	  -- $(RF_TOP_ORFS) $(call rf_eco_run,routed_eco_extract) \
+	  -- $(RF_TOP_ORFS) $(call rf_eco_run,routed_eco)
+
+stage-shader_rf-finish: stage-shader_rf-route_eco stage-rf_slice-finish
+	@$(RF_STAGE) run shader_rf/finish --orfs route,final --after shader_rf/grt shader_rf/route_eco rf_slice/finish \
 	  --results $(addprefix $(RF_TOP_RESULTS)/,6_final.odb 6_final.sdc 6_final.v 6_final.def 6_final.spef 6_final.gds) \
-	  -- $(RF_TOP_ORFS) do-5_3_fillcell do-5_route do-5_route.sdc do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
+	  -- $(RF_TOP_ORFS) do-5_route do-5_route.sdc do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
