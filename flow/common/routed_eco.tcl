@@ -85,7 +85,14 @@ foreach lib [[ord::get_db] getLibs] {
   }
 }
 set_dont_use $sequential
-repair_design_helper
+
+# The nets that the repair makes or changes are timed by placement
+# estimates, which read a repaired net's slew about 1% below its routed
+# value on a trial, so slew and capacitance are repaired with a margin
+# unless the flow sets its own.
+set slew_margin [expr {[info exists ::env(SLEW_MARGIN)] ? $::env(SLEW_MARGIN) : 5}]
+set cap_margin [expr {[info exists ::env(CAP_MARGIN)] ? $::env(CAP_MARGIN) : 5}]
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin -verbose
 
 # Hold repair runs last, since it keeps setup slack at its margin while
 # setup repair does not look at hold. Neither may remove a buffer, and
