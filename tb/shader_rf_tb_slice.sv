@@ -730,7 +730,8 @@ module shader_rf_tb_slice
 
   // An entry that leaves the region with fewer free entries than the reserve shows on ckpt_req two
   // cycles after it reaches the log. A side entry takes turns with general entries there, so a
-  // flood of general writebacks delays it by a few cycles at most.
+  // flood of general writebacks delays it by a few cycles at most, and a younger queue head whose
+  // bank is free goes first while the oldest head waits for a restore.
   task automatic check_reserve_edges();
     for (int warp = 0; warp < WARPS; warp++) begin
       if (edge_cycle[warp] != 0) begin
@@ -738,7 +739,7 @@ module shader_rf_tb_slice
           if (cycle - edge_cycle[warp] > longest_edge_delay) longest_edge_delay = cycle - edge_cycle[warp];
           edge_cycle[warp] = 0;
         end else if (cycle - edge_cycle[warp] > RESERVE_EDGE_LIMIT) begin
-          fail($sformatf("slice %0d warp %0d: ckpt_req still low %0d cycles after a predicate writeback took the region below its reserve, so its log entry did not get its turn",
+          fail($sformatf("slice %0d warp %0d: ckpt_req still low %0d cycles after a writeback took the region below its reserve, so its log entry was held back",
                          SLICE, warp, RESERVE_EDGE_LIMIT));
           edge_cycle[warp] = 0;
         end
@@ -1298,7 +1299,7 @@ module shader_rf_tb_slice
              SLICE, count_latency_checks, count_marker_checks, count_predicate_behind_full);
     $display("slice %0d checks: %0d markers dropped before a replay, %0d warps started after a fatal replay, %0d instructions issued to a sleeping slice",
              SLICE, count_dropped_markers, count_new_warps, count_sleeping_issues);
-    $display("slice %0d checks: %0d address writes that take effect met on both ports in one cycle, ckpt_req up at most %0d cycles after a predicate writeback that took the region below its reserve",
+    $display("slice %0d checks: %0d address writes that take effect met on both ports in one cycle, ckpt_req up at most %0d cycles after a writeback that took the region below its reserve",
              SLICE, count_address_pairs, longest_edge_delay);
   endtask
 
