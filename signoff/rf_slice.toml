@@ -33,6 +33,14 @@ model = ["rtl/macros/fakeram_256x128.sv"]
 [power]
 workload = "test=workload"
 
+# the top's further bench (its configuration gives the reason), where the
+# slices stand as in the slice's own bench
+[[extra_bench]]
+top = "shader_rf_tb"
+files = ["rtl/rf_sync.sv", "rtl/rf_config.sv", "rtl/rf_inject_control.sv", "rtl/rf_issue_port.sv", "rtl/rf_log_ram.sv", "rtl/rf_log_control.sv", "rtl/rf_rollback.sv", "rtl/rf_error_log.sv", "rtl/rf_report_send.sv", "rtl/rf_report_receive.sv", "rtl/shader_rf.sv", "tb/shader_rf_tb_pkg.sv", "tb/shader_rf_tb_slice.sv", "tb/shader_rf_tb_safety.sv", "tb/shader_rf_tb.sv"]
+timescale = "1ns/1ps"
+plusargs = ["+test=log_wake", "+test=queue_order"]
+
 # port budgets of the slice, derived from the top's timing budget table
 [[allow]]
 what = "unread_input"

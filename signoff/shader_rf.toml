@@ -61,13 +61,14 @@ to = ["safety_record"]
 reason = "the record is held by the sender while its request is high, and the receiver takes it only on the synchronized request"
 
 # The bench takes at most twelve runs, so the run that puts every log event
-# first after an idle period (specification, "Log branch enable") is a further
-# bench of the same top.
+# first after an idle period (specification, "Log branch enable") and the run
+# of write queue heads during restore walks (specification, "Write pipeline")
+# are a further bench of the same top.
 [[extra_bench]]
 top = "shader_rf_tb"
 files = ["tb/shader_rf_tb_pkg.sv", "tb/shader_rf_tb_slice.sv", "tb/shader_rf_tb_safety.sv", "tb/shader_rf_tb.sv"]
 timescale = "1ns/1ps"
-plusargs = ["+test=log_wake"]
+plusargs = ["+test=log_wake", "+test=queue_order"]
 
 # coverage exclusions, each unreachable through the ports
 [[coverage.exclude]]
