@@ -1241,11 +1241,30 @@ Its runs are:
        write shows whether the region was emptied, a general, a predicate and
        an address write, the write that takes a double error and the store
        that finds it, whose walk runs while the slice has nothing else to do
+   * - ``queue_order``
+     - slice by slice, writes of one warp on both writeback ports while a
+       walk restores a run of 15 rows into bank 1, with ``CKPT_RESERVE`` at 2
+       so that the region can hold the run.
+       A younger queue head in bank 0, of the same warp and beat as a write
+       in the other queue but of another register, must go first while the
+       oldest head waits for bank 1, and its log entry, which takes the
+       region below the reserve, must show on ``ckpt_req`` within 10 cycles
+       of its writeback's acceptance.
+       A younger head that writes the row of the other queue's second write
+       must wait behind it, which a read right after the writes checks.
+       Each case runs with the older writes on either port
 
 Sign-off's bench check takes at most twelve runs, so the sign-off
-configuration gives ``log_wake`` as a further bench of the same top, which
-its coverage and mutant checks run; the gate-level check and a release do not
-run it.
+configuration of each level gives ``log_wake`` and ``queue_order`` as a
+further bench of the same top, which its coverage and mutant checks run; the
+gate-level check and a release do not run them.
+
+The bench reads the arbiter rule of `Write pipeline`_ as follows.
+When the oldest queue head waits for its bank's write port, the head of the
+other queue is granted if its bank is free and the oldest head's queue holds
+no write to its row.
+A head that waited longer than that rule allows would delay its log entry
+and its row, and ``queue_order`` checks the log entry on ``ckpt_req``.
 
 Project scripts cover a scan shift simulation through every chain, a
 four-state simulation in which no control output is unknown after reset, flat
@@ -1257,3 +1276,83 @@ on the synthesized and the final netlist.
 The runs read their case files from ``tests/cases``, which
 ``model/make_cases.py`` writes, and the plusarg ``+cases`` names another
 directory, as ``make campaign`` does for its seeds.
+``tb/queue_order_case.py`` writes the ``queue_order`` case with the same
+generator and reference model.
+
+Mutants
+~~~~~~~
+
+Sign-off's mutant check counts a mutant as caught when a run of the bench or
+of the further bench fails or hangs.
+Its run at commit e95dd75 caught 30 of 30 mutants and 20 of 20 in control
+logic at the slice, and 29 of 30 and 19 of 20 at the top, against bars of 26
+and 14.
+The twelve runs alone, which is what a release counts, catch 29 of 30 and
+20 of 20 at the slice and the same as above at the top.
+Three mutants had survived the twelve runs and ``log_wake``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 12 42
+
+   * - Mutant
+     - Draw
+     - Outcome
+   * - ``rf_write_path.sv`` line 272, ``reg_a == reg_b`` stuck at 1 where the
+       load head is compared with the second write of the ALU queue
+     - slice
+     - caught by ``queue_order``
+   * - ``rf_pred_file.sv`` line 123, ``!reset`` stuck at 1 in ``ld_hit`` of
+       one predicate group
+     - top
+     - equivalent under every legal reset
+   * - ``shader_rf.sv`` line 249, ``~core_rst_n`` stuck at 1 in ``log_wake``
+     - top
+     - survives, changes only the log branch enable
+
+With the first mutant the load head waits while the ALU queue holds any
+write of its warp and beat, not only a write of its row.
+It then cannot go first while the oldest head waits for a restore, its log
+entry waits for the end of the restore run, and ``ckpt_req`` misses the
+bench's limit of 10 cycles in every slice of ``queue_order``.
+
+The second mutant lets a load predicate writeback that sits in the port
+register in the first cycle of the slice's reset write its lanes into the
+group, which the design clears instead.
+The ``reset_core`` run brings this case to every slice, and no output can
+show it, for these reasons.
+
+* The slice registers its reset from the top's registered ``rst_n``, which
+  the Interface chapter holds low for at least 20 ns, so the slice's reset is
+  high in at least 16 consecutive cycles.
+* The reset clears the port register's valid bit at the end of its first
+  cycle, so in the second cycle no write reaches the group, and the group is
+  cleared at the end of that cycle.
+  The root gate is open in every cycle of the reset, so that edge reaches
+  the group.
+* In the second cycle the group reaches only the dispatch register, the
+  parity events, the checkpoint check and the side log queue.
+  The reset has cleared the collectors, the check and the port register at
+  the end of the first cycle, so none of them loads a value or raises a
+  request in that cycle, and no clock gate enable reads the group.
+
+Only a reset of a single cycle would keep the value, and no legal input
+gives one.
+Sign-off's proof allows any input, so it cannot replace the mutant.
+
+The third mutant holds ``log_wake`` high in every cycle from the first
+clock edge, so each log branch stays open while its slice is idle, where
+`Log branch enable`_ closes it.
+The log control changes state only with the events of the table in that
+section, and each of them finds the branch open in the design as well, which
+the assertion in ``shader_rf`` checks in every run.
+Outside the first cycle of a core reset the extra edges therefore change no
+register of the log control and no log macro, and in that cycle they reset
+the log control one cycle early, while ``ckpt_req`` and the rollback
+sequencer are already held by the reset.
+No port shows the mutant, and the testbench observes only the ports, as
+sign-off requires of a bench.
+Because the enable that it changes is specified, the mutant is not
+equivalent, and it stays a survivor.
+Its cost is the clock power of the four log branches between kernels, which
+has not been measured.
