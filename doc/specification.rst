@@ -219,8 +219,10 @@ A general writeback moves from there into the port's two-entry queue, and a
 predicate or address writeback is written into the flops from there.
 The arbiter grants at most one old-row read per slice per cycle, because the
 log takes one entry per cycle.
-The oldest queue head goes first, and a younger head may go first only when
-the other queue holds no write to the same row.
+The oldest queue head goes first.
+When it waits for its bank's write port, the head of the other queue goes
+first if its own bank is free and the oldest head's queue holds no write to
+its row; it waits for no other reason.
 A grant also needs the bank's write port, which takes a restore first and a
 correction second, and a free slot on the log bus.
 The old row is read and the new codeword written with the lane mask at the
