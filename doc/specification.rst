@@ -835,9 +835,28 @@ Both trees are built by the flow's tree builder, which balances clock gates
 against each other with chains of delay buffers and so brings the gates, not
 the registers behind them, to a common delay.
 A script then balances each gate's branch on the mean clock arrival of its
-own registers, in rounds that read the arrivals again: delay buffers above a
-late branch are bypassed, and an early branch gets a ``BUFx2`` in front of
-its gate.
+own registers, in five steps, each of which reads the arrivals again after
+every round of changes, since a bypass hangs the buffer's loads on the net
+above it and a buffer's step depends on its load:
+
+#. Delay buffers above a late branch are bypassed, nearest the root first,
+   while every branch below the buffer is late by more than 0.6 of its step.
+#. The target is raised to the latest register branch left.
+#. A macro clock pin still late is hung, through a ``BUFx12``, on a net
+   higher in its gate's tree.
+#. An early branch gets buffers in front of its entry pin, half its lack a
+   round, while it is early by more than half a step; the step is that of
+   its last buffer as measured, 20 ps at first for a ``BUFx2`` in front of a
+   gate's 2.1 fF clock pin. A buffer goes in front of a gate only while every
+   branch below the gate is early by as much, since a buffer in front of the
+   root gate delays the inner gates too. A macro's 25 fF pin gets a
+   ``BUFx12``.
+#. The registers on each clock net are then a group of their own: an early
+   group on a net that clocks only registers gets a ``BUFx2`` in front of the
+   net's driver, and an early group on a net high in a gate's tree, beside
+   the buffers below it, gets a buffer of its own that takes just its
+   registers off the net.
+
 A branch is the registers behind one gate, one macro clock pin, or at the
 top one slice, whose registers sit the middle of its view's shortest and
 longest clock tree paths after its clock pin.
@@ -858,9 +877,17 @@ log macros at the top, behind their log gate with 616 registers, arrived
 115 ps after the registers.
 The skew targets count registers; the macros' clock pins are reported apart.
 On the placed slice of RTL 85b835a the builder's tree spread the registers
-from 424.7 ps to 580.1 ps at the slow corner, and the balanced tree from
-486.9 ps to 535.3 ps (48.4 ps), with 17 delay buffers bypassed and 328
-inserted (placement parasitics, record Slice clock tree).
+from 424.7 ps to 580.1 ps at the slow corner, and the first balance script
+from 486.9 ps to 535.3 ps (48.4 ps).
+The first balance script judged its target and insertions on arrivals
+predicted from before the bypass and buffered the root gate with the rest;
+on the placed slice of the clean run of bb185f2 it left every branch 15 to
+40 ps after its target, the bank macros 80 to 100 ps late and 9,333 hold
+buffers. The present steps put the registers from 484.9 ps to 535.3 ps
+(50.4 ps), the macros' pins with their lead from 484.3 ps to 519.4 ps, with
+27 delay buffers bypassed and 369 inserted, and hold repair then took 7,667
+buffers (placement parasitics at the clock tree stage, record Slice clock
+tree).
 Hold repair after the tree inserts about 8,300 buffers in a slice. Its worst
 endpoints are registers behind inputs whose minimum delay budget is zero
 from the mean register clock (``restore_*``, 85 ps short before repair) and

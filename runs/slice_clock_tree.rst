@@ -174,3 +174,84 @@ So no routed slice of the balanced tree exists yet, and its skew on routed
 wires is not measured.
 The slice's detailed route needs about 22 GB and about four hours at eight
 threads, and must run with no other large job beside it.
+
+Arrivals read again after each change
+-------------------------------------
+
+The clean run of bb185f2 (clean clone, ``make signoff``, RTL 85b835a for
+the slice) ran the balance of the previous section at the clock tree stage
+of its own placement. Its log::
+
+    [INFO FLW-0947] clock balance: target raised to 498.3 ps by the latest branch
+    [INFO FLW-0943] clock balance: round 0, 163 changes
+    [INFO FLW-0943] clock balance: round 1, 1 changes
+    [INFO FLW-0943] clock balance: round 2, 0 changes
+    [INFO FLW-0945] clock balance: 21 delay buffers bypassed, 186 buffers inserted
+    [INFO FLW-0944] clock balance: u_root_gate.u_icg, 516 sinks at 513.0 ps (508.5 to 518.2), target 498.3 ps
+    [INFO FLW-0944] clock balance: u_bank_a.u_macro0/wclk, 1 sinks at 599.4 ps (599.4 to 599.4), target 498.3 ps
+    [INFO RSZ-0032] Inserted 9333 hold buffers.
+
+Every branch ended 15 to 40 ps after the target, and the bank macros' pins
+(their lead counted) 37 to 101 ps after it. Three causes, read from the
+branch table and the Liberty views:
+
+* The target and the insertions were judged on arrivals predicted from
+  before the bypass, but a bypass hangs the buffer's loads on the net above
+  it, which makes every branch on that net later.
+* The root gate holds the inner gates, so a buffer in front of the root
+  gate, put there because its own 516 registers were early, delayed every
+  branch.
+* A macro clock pin loads 25 fF (a gate's 2.1 fF, a flop's 0.46 fF), so a
+  ``BUFx2`` in front of it took several steps at once; the round after then
+  bypassed it again, which was the oscillation of the earlier clean run.
+
+The script now runs its steps one after another, each reading the arrivals
+again after each round (specification, Clock structure): bypass rounds, the
+target, macro pins hung higher through a ``BUFx12``, insertion ancestors
+first with each branch's measured step and a ``BUFx12`` at a macro, then
+the register groups of each clock net. Each trial below ran the tree stage
+of ORFS on the clean run's placement at six or eight threads (variant
+``baltest``); the last is the committed script (656287c), which the clean
+run then ran as its tree stage with the same figures.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Balance
+     - All sinks, macros with their lead (ps)
+     - Registers (ps)
+     - Branch means (ps)
+     - Hold buffers
+   * - rounds on predicted arrivals (bb185f2)
+     - 475.0 to 599.4
+     - 475.0 to 537.9
+     - 501.8 to 599.4
+     - 9,333
+   * - arrivals read again, root gate still buffered
+     - 475.0 to 541.4
+     - 475.0 to 541.4
+     - 488.1 to 538.1
+     - not run
+   * - ancestors first, measured steps
+     - 451.4 to 517.9
+     - 451.4 to 517.9
+     - 476.0 to 516.8
+     - not run
+   * - register groups of each net (656287c)
+     - 484.3 to 535.3
+     - 484.9 to 535.3
+     - 484.3 to 514.6 (macros 484.3 to 500.6)
+     - 7,667
+
+The register range of the first row is read from its branch table (the
+script then printed only the range of all sinks).
+In the third trial one gate's 272 registers spread from 451.4 ps to
+510.1 ps: registers on a net high in the gate's tree, beside the buffers
+below it, came early. A first pass over such groups put a buffer in front
+of the net's driver and so delayed the buffers below it too (that gate's
+registers then reached 549.3 ps); the committed pass gives such a group a
+buffer of its own. The latest registers (520 ps to 535 ps) sit in leaves
+that nothing above can make earlier without moving the rest, so the
+spread is now set at the late end. All figures rest on placement
+parasitics at the slow corner; the routed figures come from the clean
+run's routed slice.
