@@ -115,7 +115,8 @@ continue the numbering.
      - A checkpoint first checks the rows written since the last checkpoint
        and not read clean since, and the warp's predicate and address
        parity. An error turns the checkpoint into a rollback.
-     - ``inject_data``, ``inject_pred`` and ``inject_addr`` on a register
+     - ``inject_data`` and ``inject_parity`` (predicate and address
+       registers) on a register
        written, checkpointed and then read, with correct results at the end
    * - R11
      - A core reset shorter than two safety clock periods is missed by the

@@ -46,9 +46,9 @@ Slice ports
 
 The east ports of ``rf_slice`` are the dispatch and writeback ports at slice
 width, with the names and fields of the Interface chapter.
-Every slice output is driven by a register through one inverter, because the
-approved flops have only an inverting output; the slice's views include the
-inverter in each output arc.
+Every slice output is driven by a register through at most one inverter,
+because the approved flops have only an inverting output, and the port
+buffer; the slice's views include both in each output arc.
 The ports below are on its west edge and connect to the top only.
 
 .. list-table::
@@ -323,9 +323,15 @@ other root gate inputs the delays of their interface.
 The slice columns time the slice alone against its SDC, and the top columns
 time the path from the top's register to the slice pin against the slice's
 Liberty view.
-The top's own log gate enables miss setup by up to 174.3 ps at SS, because
-each enable is an OR of its slice's outputs that crosses the die to a gate
-near the root of the tree (pending list).
+On those databases the top's own log gate enables missed setup by up to
+174.3 ps at SS, because each enable was an OR of its slice's outputs that
+crossed the die to a gate near the root of the tree; each enable now comes
+from the register ``log_wake``, set a cycle ahead (specification, design
+review R20).
+The top columns at 600 ps do not show the top's share at 550 ps: with
+27.9 ps at 600 ps, ``inj_arm`` would have about 22 ps less than the
+arrival the slice now assumes, and ``inj_disarm`` was not timed at the top.
+The next routed top measures both (pending list).
 
 OpenSTA passes no rising clock edge through an ``ICGx1`` whose enable is a
 constant high.
@@ -460,22 +466,25 @@ of each rail, 0.288 µm wide, across the slice's width at a 5.4 µm pitch,
 ``VSS`` 0.384 µm below ``VDD``.
 The top reaches them with stacked vias from its M8 and M9 grid.
 The top's ``VDD`` and ``VSS`` pins are its grid: vertical M9 straps of
-1.6 µm at a 10 µm pitch for each rail (``VDD`` centred at 9.984 µm plus
-multiples of 10 µm, ``VSS`` 5 µm to the west of each), and horizontal M8
-straps of 1.6 µm.
+1.4 µm at a 5 µm pitch for each rail, the two rails 2.5 µm apart, with a
+``VDD`` strap under each bump column's centre, and horizontal M8 straps of
+1.4 µm at a 5 µm pitch (``flow/scripts/top_pdn.tcl``).
 The LEF abstract lists every grid shape of the two nets, down to M1, as pin
 shapes.
 
 The block is fed from a bump array of 16 µm pads in four columns, 50 µm
-apart at x = 35, 85, 135 and 185 µm, and 32 rows, 25 µm apart from
-y = 12.5 µm.
+apart at x = 36.224, 86.224, 136.224 and 186.224 µm, and 32 rows, 25 µm
+apart from y = 12.505 µm.
 The rails alternate along each column and between neighbouring columns, so
 each rail has 64 bumps at a 50 µm pitch, with a bump of each rail over every
 log row and every bank column.
 The bump map is kept with the sign-off configuration
-(``signoff/shader_rf.bumps.toml``), written by the flow from the top's power
-grid, and sign-off feeds each rail at the points of its M9 straps under each
-bump (380 points for ``VDD`` and 336 for ``VSS``).
+(``signoff/shader_rf.bumps.toml``), written by ``flow/scripts/top_bump_map.py`` from the top's power grid, and
+sign-off feeds each rail at its M9 straps under each bump, at the pad's
+centre and 6 µm above and below it: three ``VDD`` straps lie under a
+``VDD`` pad and four ``VSS`` straps under a ``VSS`` pad, since the ``VSS``
+straps sit 2.5 µm off the column's centre (576 points for ``VDD`` and 768
+for ``VSS``).
 The chip's bump map must place these bumps, since the IR figures assume
 this feed.
 
@@ -499,8 +508,9 @@ The 2.5% static drop is shared between the levels: 0.5% for the slice and
      - 1.975% (13.80 mV)
      - 2.349%
 
-The figures come from the sign-off runs of both levels on the same routed
-databases (signoff 1.6d with the configuration of commit 1ac343e), each at
+The figures come from the sign-off runs of both levels on the routed
+databases of RTL 85b835a and flow fcde062 (signoff 1.6d; record Routed top),
+with the earlier grid of 1.6 µm straps every 10 µm and its bump map; each at
 its own workload's power, with each slice counted at its own run's 72.0 mW
 in the top's run.
 The slice's run feeds the slice over its 34 M6 pin straps of each rail
@@ -511,6 +521,11 @@ slice's own coordinates, which is not the same place, so the sum of the two
 worst figures is an upper bound.
 The top's ``VDD`` drop is over its share, and the sum over the limit, which
 the pending list records.
+The slice's feed over all its M6 straps is more favourable than the feed at
+the via stacks that the specification's power section gives, so its share
+is not yet shown as specified.
+The present denser grid and bump map have not been through a sign-off IR
+run.
 
 
 Cell list
@@ -650,12 +665,13 @@ pending list of the sign-off configuration (``signoff/pending``), and the
 README summarises them.
 The ones that concern an integrator are the top's setup and hold slack, the
 slice's port register skew, the core skew over the hierarchy, the slew limit
-on a few pins of each level, the top's IR drop, the missing port buffers on
-the top's slice-facing ports and the two-source stream rate of 309 cycles
-per 100 instructions against 300.
-On the databases above the slice's sign-off run ends SIGNOFF OPEN and the
-top's SIGNOFF FAIL, the latter on the stream rate goal, which the pending
-list holds under a project key of its own but not under the goal's key.
+on a few pins of each level, the top's IR drop and the two-source stream
+rate of 309 cycles per 100 instructions against 300.
+The top's slice-facing ports now have their buffers in the port strip; no
+routed top of that floorplan exists yet.
+On the databases above the slice's sign-off run ended SIGNOFF OPEN (clocks,
+electrical) and the top's SIGNOFF FAIL, failed on gatesim and crossings
+(record Routed top).
 
 
 What the block assumes

@@ -113,7 +113,9 @@ Ports
      - 32
      - error record (`Safety report`_)
 
-Every output is driven by a register, through buffers only.
+Every output is driven by a register, through buffers only, except
+``issue_ready``, which the top also clears with its own core reset register
+from the first cycle of its reset (`Resets`_).
 Bits [5 + 8s + 7 : 5 + 8s] of ``scan_in`` and ``scan_out`` are wired to the
 chains of slice s, and ``scan_out[4:0]`` is low until the top's chains are
 stitched in the layout.

@@ -929,6 +929,20 @@ slice s, and every scan output is tied low in the RTL until the chains are
 stitched after placement.
 In ``shift`` mode ``scan_en`` is high.
 
+The flow leaves ``scan_en`` free, so that hold repair also covers the shift
+paths, and gives its paths to the ``SE`` pins and the clock gates' test
+enables a multicycle path of 8 cycles for setup and 7 for hold
+(``constraints/*.func.sdc``).
+The reason is the scan protocol of the integration notes: ``scan_en``
+changes only while the clocks run at the 10 ns shift period, and is stable
+for one shift period before and after the clock edge that samples it.
+``scan_en`` is an input and reaches only those pins, through buffers and no
+register, so each of them sees its new value at least 8 core cycles
+(10 ns) before the edge that uses it and keeps its old value for 7 cycles
+after the edge before, which is what the two multicycle settings assume.
+Sign-off holds ``scan_en`` constant in each mode, so the exception exists
+only in the flow; it rests on the protocol, which the block cannot check.
+
 Cell list and threshold voltages
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -938,7 +952,8 @@ It removes every cell below unit drive, every nine-input complex gate and all
 full-adder, half-adder and majority cells.
 Fill, tap and decap cells drive nothing and are kept.
 Hold, clock, tie and ECO buffers come from the approved list.
-Flops, clock gates and clock buffers use LVT cells.
+Clock gates and clock buffers use LVT cells. Flops start in LVT, and timing
+repair and the threshold-voltage ECO step them like any cell on a data path.
 
 
 Floorplan
@@ -988,8 +1003,10 @@ Pins are placed on M4 and M6 at every third track.
 A 182 µm edge has about 3,790 M4 and 2,840 M6 tracks, which gives about 2,200
 places, or about 2,100 outside the M6 supply straps.
 The east edge is therefore two thirds full and the west edge less than half.
-Every slice output comes from a register, with only a port buffer between
-them.
+Every slice output comes from a register, with at most one inverter (the
+approved scan flop has only an inverting output) and the port buffer between
+them; on the placed slice of the clean run of 656287c, 1,202 of the 1,232
+outputs have exactly that, 8 have no inverter and 22 a repair buffer more.
 
 Top floorplan
 ~~~~~~~~~~~~~
@@ -1005,14 +1022,15 @@ A strip along the north edge holds the issue registers and the configuration
 decoder.
 
 The die is 195.804 µm by 800.010 µm, frozen with the RTL.
-From west to east the width is the log row (3 × 16.72 µm with two 5.76 µm
-gaps, 62.8 µm), the logic strip (19.6 µm), the slice (105.4 µm), a port strip
+From west to east the width is the log row (3 × 16.72 µm at a pitch of
+23.04 µm, 62.8 µm), the logic strip (19.6 µm), the slice (105.4 µm), a port strip
 of 5.8 µm and the core margins.
 The port strip holds one ``BUFx2`` for each of the 5,620 east ports, seated
 by script in the row at its pin's height, so that no slice pin is driven by
 or drives a die port directly.
-The height is four slices and three channels, 4 × 182 µm + 3 × 12 µm =
-764 µm, and 36 µm for the north strip.
+The height is four slices and three channels, 4 × 184.14 µm + 3 × 8.82 µm
+= 763.0 µm, and about 34.8 µm for the north strip
+(``flow/scripts/top_die_size.tcl``; the channel limit is 12 µm).
 The log macros are 84 µm tall and fit beside their slice.
 The top's own logic of about 19,400 cells, about 2,500 µm², fills these
 strips only sparsely, so the die size is set by the
@@ -1156,8 +1174,10 @@ with 67 ps or more to spare in the first routed top.
      - 900 ps output
 
 ``issue_ready`` passes through the top to a north pin with a 500 ps output
-delay, so the top's wire from the slice pin to that pin has 515 ps.
-In ``shift`` mode the slice's ports have 2.0 ns, as at the top.
+delay, so the top has 400 ps from the slice pin to its own pin: 1,250 ps
+less the 35 ps uncertainty, the 500 ps outside and the slice's 315 ps.
+In ``shift`` mode the top's ports have 2.0 ns outside, and the slice's
+2.5 ns, which leaves up to 500 ps for the top's wires between them.
 
 Routed ECO
 ~~~~~~~~~~
@@ -1362,8 +1382,9 @@ four-state simulation in which no control output is unknown after reset, flat
 timing and flat skew across both levels, the threshold-voltage mix and
 removed-cell count of every routed netlist, and the idle power ratio.
 Sign-off runs at both levels as configured in ``signoff/``.
-Its gate-level check runs every testbench run, ``inject_campaign`` among them,
-on the synthesized and the final netlist.
+Its gate-level check runs the twelve testbench runs, ``inject_campaign``
+among them, on the synthesized and the final netlist; the further bench
+(``log_wake``, ``queue_order``) runs on RTL only.
 The runs read their case files from ``tests/cases``, which
 ``model/make_cases.py`` writes, and the plusarg ``+cases`` names another
 directory, as ``make campaign`` does for its seeds.

@@ -41,12 +41,13 @@ files = ["rtl/rf_sync.sv", "rtl/rf_config.sv", "rtl/rf_inject_control.sv", "rtl/
 timescale = "1ns/1ps"
 plusargs = ["+test=log_wake", "+test=queue_order"]
 
-# port budgets of the slice, derived from the top's timing budget table
 [[allow]]
 what = "unread_input"
 names = ["issue_packet[0]", "issue_packet[1]", "issue_packet[2]", "issue_packet[3]", "issue_packet[4]", "issue_packet[5]", "issue_packet[6]", "issue_packet[7]", "issue_packet[8]", "issue_packet[9]", "issue_packet[10]", "issue_packet[11]", "issue_packet[12]", "issue_packet[13]", "issue_packet[14]", "issue_packet[15]", "issue_packet[16]", "issue_packet[17]", "issue_packet[18]", "issue_packet[19]", "issue_packet[20]", "issue_packet[21]", "issue_packet[22]", "issue_packet[23]", "issue_packet[24]", "issue_packet[25]", "issue_packet[26]", "issue_packet[27]", "issue_packet[28]", "issue_packet[61]", "issue_packet[62]", "issue_packet[63]"]
 reason = "the slice takes only instruction packets, whose type and epoch the top's issue port has already checked, and bits 28 to 0 of an instruction are reserved"
 
+# port budgets of the slice, from the specification's timing budgets;
+# the root gate inputs keep 550 ps for the top
 [[timing.port]]
 name = "*"
 modes = ["func"]
@@ -64,26 +65,27 @@ input_ns = [0.0, 0.590]
 name = "issue_*"
 modes = ["func"]
 input_ns = [0.0, 0.750]
+output_ns = [0.0, 0.900]
 
 [[timing.port]]
 name = "ctl_wake"
 modes = ["func"]
-input_ns = [0.0, 0.600]
+input_ns = [0.0, 0.550]
 
 [[timing.port]]
 name = "ctl_ckpt_valid"
 modes = ["func"]
-input_ns = [0.0, 0.600]
+input_ns = [0.0, 0.550]
 
 [[timing.port]]
 name = "inj_arm"
 modes = ["func"]
-input_ns = [0.0, 0.600]
+input_ns = [0.0, 0.550]
 
 [[timing.port]]
 name = "inj_disarm"
 modes = ["func"]
-input_ns = [0.0, 0.600]
+input_ns = [0.0, 0.550]
 
 [[timing.port]]
 name = "ctl_ckpt_*"
