@@ -10,7 +10,10 @@ the Specification describes.
 The last column names the testbench run or sign-off check that covers the
 finding.
 Findings made later, in reviews, by the protocol models or during design,
-continue the numbering.
+continue the numbering; R22 to R27 come from a review of the port strip,
+the power mesh, the root gate budget, the clock structure and the size
+correction, made after those changes, and stay open until the run in their
+last column.
 
 .. list-table::
    :header-rows: 1
@@ -250,6 +253,65 @@ continue the numbering.
      - The safety side is also held by the ``safety_rst_n`` pin itself.
      - sign-off gate-level simulation from three random power-up states and
        from all ones, ``reset_safety``
+   * - R22
+     - The top's M6 straps run through the 5.76 µm port strip east of the
+       slices. The slice pitch of 192.96 µm is not a multiple of the
+       straps' 5.4 µm, so on the trial top's floorplan 306 of the 2,180
+       east M6 pins of the slices (88, 31, 96 and 91) have a strap across
+       their straight path to their buffer.
+     - moderate
+     - Open: keep the top's M6 straps out of the port strip, or set the
+       slice pitch to a multiple of 5.4 µm (194.4 µm, channels of
+       10.26 µm).
+     - not yet: no detailed route of the port strip exists
+   * - R23
+     - The slice's root gate inputs assume 550 ps from the top (was 600).
+       The top's registers are balanced to the slices' mean register
+       clock, so when the slice's balance makes that clock later, the top's
+       launch moves with it and the path to ``u_root_gate.u_icg/ENA`` loses
+       the same time however the budget is split. At 600 ps the top had
+       27.9 ps on ``inj_arm`` and did not time ``inj_disarm``.
+     - serious
+     - Open: launch the gate enables from copies of the top's registers on
+       an earlier branch, or capture ``inj_arm``, ``inj_disarm`` and
+       ``ctl_ckpt_valid`` in the slice on its free branch and keep only
+       ``ctl_wake`` on the gate.
+     - not yet: the next routed top and slice
+   * - R24
+     - The macros' clock pins are planned 50 ps ahead of the registers and
+       are reported apart from the skew figures. At the fast corner the
+       lead shrinks to about 30 ps while the macros' 50 ps hold time stays,
+       and every macro input gives up the lead in setup.
+     - moderate
+     - Open: a window for the macro pins in ``scripts/flat_timing.py`` and
+       the lead judged at both corners.
+     - ``scripts/flat_timing.py`` prints the macro pins' arrivals
+   * - R25
+     - The slice's balanced tree adds buffers in front of gates and register
+       groups, and bypasses delay buffers, after the tree builder has
+       repaired the clock nets; nothing checks the clock slew, capacitance
+       or fanout of the changed nets before routing.
+     - moderate
+     - Open: repair the clock nets again after the balance.
+     - sign-off ``clocks`` and ``electrical`` on the routed databases
+   * - R26
+     - The slice's IR share was measured with the feed along all its M6
+       straps, not at the via landings that the specification gives, and
+       the slices were counted at 72.0 mW, from before about 8,000 hold
+       buffers a slice and the 5,620 port buffers.
+     - moderate
+     - Open: feed the slice at the via landings, and count each slice at the
+       power of its present routed run.
+     - not yet: the next sign-off IR run at both levels
+   * - R27
+     - The plan's size was corrected to the synthesized counts (about
+       44,000 cells a slice and 19,400 at the top), while the requirements
+       state about 119,000 placed cells; placed, the block holds about
+       250,000.
+     - note
+     - The specification's size section states the synthesized basis and
+       its reason; the placed counts stand in the README.
+     - slice and top flows
 
 A double-bit fault injected into a predicate group or an address register is
 not detected by its single parity bit, so it is silent by construction.
