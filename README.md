@@ -19,21 +19,33 @@ logic strip between them and in the north strip.
 The design is **not signed off**. The last routed databases of both levels
 are of RTL 85b835a and flow fcde062: there the slice read `SIGNOFF OPEN`
 (port register skew and three slews) and the top `SIGNOFF FAIL` (record
-`runs/top_route.rst`). Their misses have been taken at their causes since,
-and none of these changes has been through a routed run and sign-off yet:
+Routed top, `runs/top_route.rst`). Every physical and timing figure below
+comes from those databases unless its row names a later run. Their misses
+have been taken at their causes since, and none of these changes has been
+through a routed run and sign-off yet:
 
 - the log gates take their enables from a register a cycle ahead (design
   review R20), and the safety side of the record crossing also takes its
   reset pin (R21), record `runs/log_wake.rst`;
-- the clock tree is balanced on the registers behind each gate, not on the
-  gates, with the macros' clock pins planned 50 ps ahead; on the placed
-  slice the registers lie within 48.4 ps at the clock tree stage, against
-  164.3 ps routed before (record `runs/slice_clock_tree.rst`);
+- the clock tree is balanced on the registers' arrival: delay buffers above
+  late branches are bypassed, early gate branches and early register groups
+  get buffers, every step judged on arrivals read again, and the macros'
+  clock pins are planned 50 ps ahead (record `runs/slice_clock_tree.rst`);
 - every east port of the top has its buffer in a port strip east of the
   slices, and the M8 and M9 straps are twice as dense (record
   `runs/top_port_strip.rst`);
-- the bench has an error-injection campaign and directed tests for the
-  surviving mutants and review finding R19.
+- a routed ECO stage (`flow/common/routed_eco.tcl`) repairs slew, hold and
+  small setup misses on the routed database at both levels, adding and
+  resizing cells only; it has been tried on ORFS's small example design
+  only, not yet on either level;
+- the bench has an error-injection campaign and directed tests for review
+  finding R19 and for the queue order (`queue_order`).
+
+A clean `make signoff` of this flow (clean clone, `build/` empty) has run
+the slice through synthesis, placement, clock tree and global route and
+was in the slice's detailed route when this commit was made; no routed
+database of the present flow exists yet, so the top's layout, both
+sign-off runs, the hand-off views and release 1.0 wait for it.
 
 **RTL freeze** was declared at commit 85b835a; the RTL changes since are the
 two above, each named with its report. The outlines at RTL freeze are goals:
@@ -56,7 +68,7 @@ that rest on them are estimates.
 | Flat setup, slow corner | slack 0 | -193.7 ps, TNS -1.69 ns (open) | `scripts/flat_timing.py`, routed top and slices, flow fcde062 |
 | Flat hold, slow / fast | slack 0 | -18 ps / -20 ps, TNS -0.08 / -4.78 ns (open) | the same run |
 | Core skew across the hierarchy | 100 ps | 186.8 ps slow, 140.3 ps fast (open) | the same run |
-| Skew inside a slice | 50 ps | 164.3 ps slow routed (open); 48.4 ps at the clock tree stage with the new balance, placement parasitics | the same run; trial on the placed slice, flow 3baa61b |
+| Skew inside a slice | 50 ps | 164.3 ps slow routed (open); 50.4 ps (484.9 to 535.3 ps) at the clock tree stage of the present balance, placement parasitics | the same run; clock tree stage of the clean `make signoff` of 656287c (record `runs/slice_clock_tree.rst`) |
 | Idle standard-cell power | at most 15% of full load | 3.0% (2.54 of 84.1 mW, typical corner) | `scripts/idle_power.py`, routed netlists, flow fcde062 |
 | Static IR drop | 2.5% (0.5% slice, 2.0% top) | slice 0.43% VDD, 0.37% VSS; top 2.13% VDD with each slice at its own run's 72.0 mW, VDD sum 2.56% (open); the denser mesh cut a grid comparison from 4.07% to 2.94% | `signoff run` at each level, flow fcde062; record `runs/top_port_strip.rst` |
 | Slice size | about 44,000 synthesized cells (plan corrected to trial synthesis) | 44,148 synthesized; 55,502 cells and 3,336 taps routed | slice flow, fcde062 |
@@ -70,38 +82,43 @@ that rest on them are estimates.
 | Reset, four-state | no control output unknown | none unknown | `scripts/reset_check.py`, RTL 867c61d |
 | Error injection | corrected, or rolled back and correct; silent only in the known case; no hang | 47 injections: 11 corrected, 19 rolled back, 12 masked, 4 silent (two flips in one parity group), 1 not recoverable (warp past its log), 0 hang; 3,600 outside CI with 431 silent of the known case and no hang | bench `inject_campaign`, 6b7681a; `scripts/campaign.py --seeds 100`, 4c6a638 |
 | Coverage | 90% of lines and branches | top 100% and 99.8% of branches, slice 100% and 100% | `make ci` on a clean clone of 70fb40f |
-| Mutants caught | 26 of 30, 14 of 20 | top 29 of 30 and 19 of 20, slice 29 of 30 and 20 of 20 (three of them by a hang), after equivalent ones are replaced | the same run |
-| Protocol models | no error | no error, 5.6 M and 4.2 M states | `make model`, 4597cc1 |
+| Mutants caught | 26 of 30, 14 of 20 | top 29 of 30 and 19 of 20, slice 30 of 30 and 20 of 20, with the further bench (`log_wake`, `queue_order`); the twelve runs alone catch 29 of 30 at the slice | `make mutants` on e95dd75 (specification, Mutants) |
+| Protocol models | no error | no error, 5,560,380 and 4,172,272 states in 92 s and 120 s; the pipeline model follows the first plan's pipeline, not the implemented one (specification, Verification) | `make model`, 5590a0a (models of b27691c) |
 
 ## Closed and open
 
 Closed: the specification (`doc/`), the full-size RTL of both levels, the
-self-checking testbench with its Python reference model (twelve runs and
-`log_wake`, which sign-off runs as a further bench), coverage and mutants at
-both levels, the two Murphi models, the cell list, the constraints of both
-modes at both levels, synthesis, floorplan, scan, placement, clock tree,
-global and detailed route, fill and GDS of both levels at 85b835a, the
-slice's hand-off views, and at both levels under `signoff run`: drc, lvs,
-grid, power, routing, parasitics, corners, crossings, structure,
-equivalence against the synthesized netlist and the RTL, bench, coverage
-and mutants (antenna is not applicable, since the kit has no antenna
-rules); at the slice also IR drop, slack and gate-level simulation.
+self-checking testbench with its Python reference model (twelve runs, and
+`log_wake` and `queue_order`, which sign-off runs as a further bench),
+coverage and mutants at both levels, the two Murphi models, the cell list
+and the constraints of both modes at both levels. On the routed databases
+of RTL 85b835a and flow fcde062 (not of the present RTL and flow), both
+levels passed under `signoff run`: drc, lvs, grid, power, routing,
+parasitics, corners, structure, equivalence against the synthesized netlist
+and the RTL, bench, coverage and mutants, and the slice also IR drop, slack
+and gate-level simulation (antenna is not applicable: the kit has no
+antenna rules).
 
 Open, each with its row in `signoff/pending`, the figures from the last
-routed databases:
+routed databases unless said otherwise:
 
 - Slice: port register skew 114.9 ps against 62.5 ps (the free branch sat
   115 ps after the mean behind ten delay buffers from the tree builder) and
-  three pins at most 1.6 ps over the slew limit. The clock balance now
-  brings the free branch to the mean; the routed ECO stage for the slews is
-  being put into the flow.
-- Top: setup -174.3 ps at the log gates' enables (fixed in the RTL, R20;
-  the trial top of the new RTL no longer fails there after global route),
-  `issue_ready[0]` -50 ps (-35.3 ps in the trial, which still reads the old
-  slice views with the late free branch), hold -19.7 ps, 36 slews and 5,620
-  ports without a buffer (now buffered in the port strip), one clock pin at
-  64.1 ps slew at the typical corner, and a VDD drop of 2.13% (denser mesh
-  since).
+  three pins at most 1.6 ps over the slew limit. The present balance puts
+  the registers within 50.4 ps at the clock tree stage of the clean run
+  (placement parasitics, over the 50 ps budget by 0.4 ps) and the free
+  branch within 11 ps of the target; the routed ECO stage has not yet run.
+- Top: setup -174.3 ps at the log gates' enables (fixed in the RTL, R20),
+  `issue_ready[0]` -50 ps, hold -19.7 ps, 36 slews, one clock pin at 64.1 ps
+  slew at the typical corner, and a VDD drop of 2.13% against 2.0% (2.558%
+  summed with the slice's, against 2.5%; the denser mesh has not been
+  through sign-off).
+- The slice's root gate inputs now assume 550 ps from the top (was 600):
+  the top's share is not shown for `inj_arm` (27.9 ps at 600 ps) and
+  `inj_disarm` (not timed), design review R23.
+- Review findings R22 to R27 (port strip and M6 straps, root gate budget,
+  the macros' clock lead at the fast corner, clock nets after the balance,
+  the IR feed and power basis, the size basis) are open until their runs.
 - The top's gate-level simulation has no final netlist of the present RTL;
   the synthesized netlist passes every run from all four starts.
 - The top's `levels` follows the slice, and `record` waits for a closed top.
@@ -111,19 +128,28 @@ routed databases:
   check read it still needs six reads an instruction (302 measured), and
   only a log that cannot overflow lets it skip old-row reads (267), which
   changes the architecture.
-- `make signoff` has not yet run from a clean checkout; it takes longer than
-  a working day, and is built to go on from its last finished stage.
+- `make signoff` from a clean checkout has not yet finished: it takes longer
+  than a working day, and goes on from its last finished stage.
 
-Known weaknesses, listed and not hidden: a double-bit fault in a predicate
-group or an address register is not detected by its parity bit (silent by
-construction, counted in the campaign); three mutants survive: two that
-no legal traffic reaches (a younger queue head that may go first, and a
-predicate group in the first cycle of a reset, which the reset clears
-again) and one that keeps a log branch open during the core reset, which
-changes only power and no port; the
-lane cut-back of a waiting correction is not reachable by legal traffic
-(R19, shown in the specification); the `log_wake` run is not part of the
-gate-level check, since the bench check takes at most twelve runs.
+Known weaknesses:
+
+- A double-bit fault in a predicate group or an address register is not
+  detected by its parity bit (silent by construction, counted in the
+  campaign).
+- Two mutants survive at the top: a predicate group written instead of
+  cleared in the first cycle of a slice reset, which the reset clears in
+  the next cycle (shown equivalent under every legal reset in the
+  specification), and `log_wake` held high during the core reset, which
+  keeps the log branches open and changes no port; its power cost is not
+  measured.
+- The queue-order mutant is caught only by the further bench
+  (`queue_order`), which the gate-level check and a release do not run,
+  since the bench check takes at most twelve runs; `log_wake` likewise.
+- The lane cut-back of a waiting correction is not reachable by legal
+  traffic (R19, shown in the specification).
+- The `scan_en` multicycle path of the flow rests on the scan protocol of
+  the integration notes, which the block cannot check (specification,
+  Scan).
 
 ## Tools
 
@@ -166,7 +192,7 @@ memory, record `runs/slice_clock_tree.rst`).
 | `tb/`, `model/`, `tests/cases/` | testbench, reference model and case generator, generated cases |
 | `murphi/` | protocol models |
 | `constraints/` | SDC by level and mode |
-| `flow/` | ORFS settings and hooks by level, clock tree and clock balance scripts, the port buffers and power mesh of the top, the threshold-voltage ECO after the fill step (`flow/common/vt_eco.tcl`), the stage driver of `make signoff` (`flow/common/stage.py`) and the hand-off scripts; `flow/rf_slice/eco.tcl` is a routed timing ECO that is not in the flow, since its router pass did not finish |
+| `flow/` | ORFS settings and hooks by level, clock tree and clock balance scripts, the port buffers and power mesh of the top, the routed ECO stage (`flow/common/routed_eco.tcl`), the threshold-voltage ECO after the fill step (`flow/common/vt_eco.tcl`), the stage driver of `make signoff` (`flow/common/stage.py`) and the hand-off scripts |
 | `scripts/` | cell list, Vt mix, floorplan checks, scan flush, reset check, flat timing, idle power |
 | `signoff/`, `design.json`, `designs/` | sign-off configuration; `signoff/shader_rf.bumps.toml` is written by `flow/scripts/top_bump_map.py` |
 | `doc/` | specification, interface, integration notes, design review |
