@@ -263,8 +263,52 @@ until a run reaches the stage that measures them.
      -
      - 31,234
      -
+   * - clean ``make signoff``, bb185f2 inputs (stopped after the clock tree)
+     - ``rf_slice``
+     - clock tree
+     - 85b835a
+     -
+     -
+     - 9,333 hold buffers
+     -
+     -
+     -
+     -
+   * - slice clock balance trials ``baltest`` (placement of the clean run)
+     - ``rf_slice``
+     - clock tree
+     - 85b835a
+     -
+     -
+     - 7,667 hold buffers with the committed script
+     -
+     -
+     -
+     -
+   * - clean ``make signoff``, e570227 (detailed route under way)
+     - ``rf_slice``
+     - global route
+     - 85b835a
+     - +0.2 (global route, after repair)
+     -
+     - -8.5 against the repair's 10 ps margin
+     - 0
+     -
+     - 56,230
+     -
+   * - trial top ``v3``, slice clock tree views
+     - ``shader_rf``
+     - global route
+     - 867c61d
+     - -68.4 (global route)
+     - -978
+     - +9.4
+     - 0
+     -
+     - 31,248
+     -
 
 The records beside this table are Trial synthesis, Slice placement, Top
 placement, Workload throughput, Stream throughput, Slice clock tree, Top
 clock tree, First full pass, Routed pass, Routed top, Registered log
-enables and Top port strip, power mesh and clock balance.
+enables, Top port strip, power mesh and clock balance, and Top trial v3.

@@ -1,0 +1,92 @@
+Top trial v3: present RTL and flow on the slice's clock tree views
+===================================================================
+
+What ran
+--------
+
+The top's ORFS flow from floorplan to global route, at four threads, in its
+own variant (``trial``) beside the clean ``make signoff``:
+
+* top netlist: the clean run's top synthesis (RTL 867c61d, flow e570227);
+* slice abstract and views: the clean run's slice at its clock tree stage,
+  written one corner a session with ``make views-rf_slice
+  RF_VIEW_STAGE=4_cts`` (the five-step balance of 656287c, placement
+  parasitics, root gate inputs at 550 ps);
+* the top's flow of e570227: port strip with its 5,620 buffers, M8 and M9
+  straps 1.4 µm every 5 µm, the five-step balance on the top's own gates
+  and the slices.
+
+The views of a slice at its clock tree stage carry about 40 ps more clock
+latency than a routed slice's, so the figures judge the top's structure,
+not its sign-off slack.
+
+Floorplan and clock tree
+------------------------
+
+::
+
+    [INFO FLW-0921] slice 105.408 x 184.140 um, log row 1.152 to 63.952 um, logic strip 19.568 um, port strip 5.760 um
+    [INFO FLW-0922] channels 8.820 um, slice column to 764.172 um, north strip 34.758 um
+    [INFO FLW-0947] clock balance: target raised to 846.2 ps by the latest branch
+    [INFO FLW-0949] clock balance: 376 register groups, latest at 874.2 ps, brought to 849.2 ps
+    [INFO FLW-0945] clock balance: 56 delay buffers bypassed, 453 buffers inserted, 381 of them for register groups
+    [INFO FLW-0946] clock balance: sinks from 826.3 to 905.1 ps, registers from 832.2 to 905.1 ps
+    [INFO RSZ-0032] Inserted 3498 hold buffers.
+
+The slices ended at 826.3 ps to 832.3 ps (their registers counted by the
+views' insertion delay), 14 ps to 20 ps before the target of 846.2 ps.
+They were nearer before the last step: taking a group of registers off a
+net high in a gate's tree lightens that net, so the branches below it come
+earlier, and no insertion round follows the group pass.
+The log gates' branches spread their registers from 833.7 ps to 905.1 ps.
+
+Global route
+------------
+
+No overflow (10.1% of the routing resource used); 31,248 cells after
+repair. Timing at the slow corner with global-route parasitics after the
+flow's repair, read again in a session of its own:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - Slack
+   * - worst setup, ``u_slice0/log_warp[1]`` to ``u_log0.u_ram.u_macro1/addr_in[1]``
+     - -68.4 ps (TNS -978 ps; 17 endpoints at the end of repair)
+   * - worst hold
+     - +9.4 ps
+   * - ``issue_ready[0]``, ``issue_ready[3]`` (output budget)
+     - +38.1 ps, +238.5 ps
+   * - top to ``u_slice0``: ``ctl_wake``, ``ctl_ckpt_valid``, ``inj_arm``, ``inj_disarm``
+     - +217.7, +46.0, +134.5, +138.4 ps
+   * - top to ``u_slice3``: ``ctl_wake``, ``inj_arm``
+     - +425.7, +500.1 ps
+
+The root gate inputs and ``issue_ready`` met against these views; the
+design review's concern R23 is not seen here, and is judged again against
+the routed slice's views.
+
+The setup miss is the log address of slice 0. Its logic (the address
+multiplexer after ``u_slice0/log_warp``) sits at y = 656 µm to 664 µm,
+beside slice 3, while slice 0 and its log macros lie at y = 1 µm to
+135 µm, so the path runs about 650 µm north and back (wire buffers of
+245 ps north, five rebuffers of 320 ps south). The top is synthesized
+flat, and the placer pulls the four slices' log logic towards the north
+strip that feeds it. The picture ``runs/shader_rf_v3_grt.png`` (written by
+``flow/scripts/placement_picture.py``) shows the top's cells gathered by the
+north strip and beside slice 3 and the lower log rows nearly empty.
+The log macro's clock pin arrives at 728.6 ps, ahead of the slices'
+registers by more than the planned 50 ps lead.
+
+Causes and next steps
+---------------------
+
+* Each slice's log control should sit beside its slice and log macros:
+  keep the ``u_log*`` hierarchy through synthesis and give each a region
+  beside its slice.
+* The top's macro lead should be judged on the log macros' own paths,
+  whose address comes from the slices' outputs late in the cycle.
+* The balance should run its insertion again after the register groups.
+
+Not run: the top's detailed route, extraction and sign-off on this trial.
