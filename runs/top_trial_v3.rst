@@ -90,3 +90,78 @@ Causes and next steps
 * The balance should run its insertion again after the register groups.
 
 Not run: the top's detailed route, extraction and sign-off on this trial.
+
+Trials v4 and v5: log control seated, branches to the groups' target
+---------------------------------------------------------------------
+
+Both start from the trial's floorplan (the same netlist and views) and run
+placement, clock tree and global route at four threads.
+
+* v4 (db435a3): the log control registers of each slice seated beside its
+  log macros before global placement (``flow/scripts/top_log_seats.tcl``,
+  271 and 268 registers a slice in 23 rows each).
+* v5 (v4's placement, balance of 4bf3b99): the insertion rounds run again
+  at the register groups' target after the group pass.
+
+::
+
+    v4 [INFO FLW-0947] clock balance: target raised to 759.2 ps by the latest branch
+    v4 [INFO FLW-0949] clock balance: 377 register groups, latest at 880.0 ps, brought to 855.0 ps
+    v4 [INFO FLW-0946] clock balance: sinks from 733.7 to 872.6 ps, registers from 837.6 to 872.6 ps
+    v5 [INFO FLW-0945] clock balance: 44 delay buffers bypassed, 2139 buffers inserted, 2034 of them for register groups
+    v5 [INFO FLW-0946] clock balance: sinks from 837.3 to 872.6 ps, registers from 837.6 to 872.6 ps
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - v3
+     - v4
+     - v5
+   * - sinks at the clock tree stage (ps)
+     - 826.3 to 905.1
+     - 733.7 to 872.6
+     - 837.3 to 872.6
+   * - hold buffers after the tree
+     - 3,498
+     - 3,676
+     - 5,671
+   * - cells after global route
+     - 31,248
+     - 33,747
+     - 35,644
+   * - slice 0's log address (``u_log0.u_ram.u_macro1/addr_in``)
+     - -68.4 ps
+     - not reported
+     - +246.1 ps
+   * - worst setup
+     - -68.4 ps (log address)
+     - -356.9 ps (``issue_packet[59]`` to ``ckpt_req[5]``)
+     - -359.6 ps (``issue_packet[59]`` to ``ckpt_pending[6]``)
+   * - worst hold
+     - +9.4 ps
+     - -18.8 ps
+     - -2.5 ps
+   * - ``issue_ready[0]``; ``u_slice0`` ``ctl_ckpt_valid``
+     - +38.1 ps; +46.0 ps
+     - +190.4 ps; +0.5 ps
+     - +84.3 ps; +49.5 ps
+
+The seats took slice 0's log address from -68.4 ps to +246.1 ps. In v4
+the register groups were brought 96 ps later than the branches, since one
+group lay 120 ps after the latest branch; the slices, macros and free
+branch then clocked up to 120 ps before the registers. v5 brings the
+branches to the groups' target as well, and every sink lies within
+35.3 ps at the clock tree stage, at the cost of 2,034 group buffers and
+about 2,000 more hold buffers.
+
+After global route the worst path of v5 is an issue input into the
+checkpoint request logic: about 790 ps of logic and wire from
+``issue_packet[59]`` to ``ckpt_pending[6]``, whose free-branch clock
+arrives 120 ps before the mean register clock that the input delay
+counts from, though the two lay within 35 ps at the clock tree stage;
+the global-route repair put ``max_length`` buffers into that clock path.
+Both causes are open: the input's logic depth against the 625 ps that
+the interface leaves outside, and the clock tree's drift from the clock
+tree stage to global route. Four pins are over the slew limit
+(worst -33.4 ps at ``_17352_/Y``).
