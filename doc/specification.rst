@@ -1020,14 +1020,6 @@ their pins face east, and the top's logic strip runs between the log macros
 and the slices.
 A strip along the north edge holds the issue registers and the configuration
 decoder.
-Each slice's log control (``u_log0`` to ``u_log3``, about 270 registers
-each) joins the slice's west outputs to its log macros. The top is
-synthesized flat, and global placement drew the four log controls towards
-the north strip, so that slice 0's log address ran about 650 µm north and
-back (trial top v3, record Top trial v3). Their registers are therefore
-seated before global placement in the logic strip at the height of their own
-log macros, and released after it (``flow/scripts/top_log_seats.tcl``); an
-issue register among them keeps its seat in the north strip.
 
 The die is 195.804 µm by 800.010 µm, frozen with the RTL.
 From west to east the width is the log row (3 × 16.72 µm at a pitch of
