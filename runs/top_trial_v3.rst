@@ -165,3 +165,11 @@ Both causes are open: the input's logic depth against the 625 ps that
 the interface leaves outside, and the clock tree's drift from the clock
 tree stage to global route. Four pins are over the slew limit
 (worst -33.4 ps at ``_17352_/Y``).
+
+In trial v3 the same endpoint had -20.1 ps: the seats spread the log state
+that the checkpoint request reads along the slice column, far from the
+issue inputs in the north strip, and lengthened its path by about 340 ps.
+The seats were therefore taken out of the flow again (391f296); the log
+address needs a plan that keeps the checkpoint
+request's inputs together, for example seating only the log address
+registers, or registering the issue input's part of the request.
