@@ -835,7 +835,7 @@ Both trees are built by the flow's tree builder, which balances clock gates
 against each other with chains of delay buffers and so brings the gates, not
 the registers behind them, to a common delay.
 A script then balances each gate's branch on the mean clock arrival of its
-own registers, in five steps, each of which reads the arrivals again after
+own registers, in six steps, each of which reads the arrivals again after
 every round of changes, since a bypass hangs the buffer's loads on the net
 above it and a buffer's step depends on its load:
 
@@ -856,6 +856,11 @@ above it and a buffer's step depends on its load:
    net's driver, and an early group on a net high in a gate's tree, beside
    the buffers below it, gets a buffer of its own that takes just its
    registers off the net.
+#. The groups are brought to within 25 ps of the latest group, or to the
+   target if that is later, and the insertion rounds of step 4 then run
+   again at the groups' target, since a group taken off a net lightens it
+   and the branches below come earlier; in the top's trial v5 every sink
+   then lay within 35.3 ps at the clock tree stage (record Top trial v3).
 
 A branch is the registers behind one gate, one macro clock pin, or at the
 top one slice, whose registers sit the middle of its view's shortest and

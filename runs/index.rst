@@ -307,6 +307,28 @@ until a run reaches the stage that measures them.
      -
      - 31,248
      -
+   * - trial top ``v4``, log control seated
+     - ``shader_rf``
+     - global route
+     - 867c61d
+     - -356.9 (global route)
+     -
+     - -18.8
+     - 0
+     -
+     - 33,747
+     -
+   * - trial top ``v5``, v4 with the branches at the groups' target
+     - ``shader_rf``
+     - global route
+     - 867c61d
+     - -359.6 (global route)
+     - -14,437
+     - -2.5
+     - 0
+     -
+     - 35,644
+     -
 
 The records beside this table are Trial synthesis, Slice placement, Top
 placement, Workload throughput, Stream throughput, Slice clock tree, Top

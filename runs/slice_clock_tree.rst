@@ -255,3 +255,9 @@ that nothing above can make earlier without moving the rest, so the
 spread is now set at the late end. All figures rest on placement
 parasitics at the slow corner; the routed figures come from the clean
 run's routed slice.
+
+The later step that runs the insertion rounds again at the register groups'
+target (4bf3b99, taken from the top's trial v5) changes nothing in the
+slice: on the same placement (variant ``baltest2``) its rounds made no
+change, and the tree stage again inserted 369 balance buffers and 7,667
+hold buffers, registers from 484.9 ps to 535.3 ps.
