@@ -41,11 +41,24 @@ through a routed run and sign-off yet:
 - the bench has an error-injection campaign and directed tests for review
   finding R19 and for the queue order (`queue_order`).
 
-A clean `make signoff` of this flow (clean clone, `build/` empty) has run
-the slice through synthesis, placement, clock tree and global route and
-was in the slice's detailed route when this commit was made; no routed
-database of the present flow exists yet, so the top's layout, both
-sign-off runs, the hand-off views and release 1.0 wait for it.
+A clean `make signoff` (clean clone of e570227, `build/` empty) ran the
+slice through synthesis, placement, clock tree (registers 484.9 to
+535.3 ps, 7,667 hold buffers) and global route (no overflow, 56,230
+cells) and was in the third optimization iteration of the slice's detailed
+route (5,585 violations left) when this commit was made, after 2 h 40 min;
+a stopped stage runs again from its start. The balance has gained a step
+since (insertion again at the register groups' target), which gives the
+same slice but changes the tree stage's inputs, so the next run repeats
+the slice's tree and global route too. No routed database of the present
+flow exists yet, so the top's layout, both sign-off runs, the hand-off
+views and release 1.0 wait for it.
+
+Three top trials ran to global route on the slice's tree-stage views
+(record `runs/top_trial_v3.rst`): the present top flow has no overflow and
+misses setup by 68.4 ps at slice 0's log macro address, whose logic the
+flat placement puts beside slice 3; seating the log control beside its
+macros fixed that (+246.1 ps) but lengthened the checkpoint request path
+to -359.6 ps, so the seats were taken out again.
 
 **RTL freeze** was declared at commit 85b835a; the RTL changes since are the
 two above, each named with its report. The outlines at RTL freeze are goals:
