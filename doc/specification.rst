@@ -1002,7 +1002,7 @@ The slice routes on M1 to M6.
    * - West
      - ``issue_*``, ``ctl_*``, ``ckpt_done_*``, ``warp_busy``, ``err_*``,
        ``inj_*``, ``log_*``, ``restore_*``, ``scan_*``, ``clk``, ``rst_n``
-     - 822
+     - 823
 
 Pins are placed on M4 and M6 at every third track.
 A 182 µm edge has about 3,790 M4 and 2,840 M6 tracks, which gives about 2,200
