@@ -205,9 +205,12 @@ Measured figures
 Unless a row names another run, the figures in the following sections come
 from ``make handoff`` on the routed databases of RTL 85b835a and flow
 fcde062, with the hand-off scripts of flow d088d32.
+That run's reports are not kept in ``runs/``, and its databases are not
+those of the present RTL and flow; the next ``make handoff`` on the routed
+databases of the present flow replaces every figure here.
 Timing figures are from OpenSTA with the hand-off netlists, SPEF, Liberty and
-SDC, with the 5% derates, early delays for a minimum and late delays for a
-maximum.
+SDC, with the 5% derates (10% on the macros, whose views are typical only),
+early delays for a minimum and late delays for a maximum.
 They rest on the kit's typical-only macro views and are estimates where a
 path touches a macro.
 
