@@ -204,7 +204,7 @@ memory, record `runs/slice_clock_tree.rst`).
 | `rtl/` | SystemVerilog, one module per file; `rtl/macros/` has the macro simulation models |
 | `tb/`, `model/`, `tests/cases/` | testbench, reference model and case generator, generated cases |
 | `murphi/` | protocol models |
-| `constraints/` | SDC by level and mode |
+| `constraints/` | SDC by level and mode; they source the sign-off command's SDC helpers (`at_mean_arrival`), so outside this machine use the numeric SDC that `make handoff` writes |
 | `flow/` | ORFS settings and hooks by level, clock tree and clock balance scripts, the port buffers and power mesh of the top, the routed ECO stage (`flow/common/routed_eco.tcl`), the threshold-voltage ECO after the fill step (`flow/common/vt_eco.tcl`), the stage driver of `make signoff` (`flow/common/stage.py`) and the hand-off scripts |
 | `scripts/` | cell list, Vt mix, floorplan checks, scan flush, reset check, flat timing, idle power |
 | `signoff/`, `design.json`, `designs/` | sign-off configuration; `signoff/shader_rf.bumps.toml` is written by `flow/scripts/top_bump_map.py` |
