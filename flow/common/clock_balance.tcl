@@ -410,58 +410,51 @@ dict for {name group} $::members {
 set order [lsort -integer -decreasing -index 1 [lmap name [dict keys $::members] {list $name [llength [dict get $below_gate $name]]}]]
 # A BUFx2 in front of a gate's 2.1 fF clock pin took about 20 ps at the slow
 # corner in the slice, not the 12 ps of an unloaded one.
-set ::small_step 20.0
-set ::large_step $large_step
-set ::order $order
-set ::below_gate $below_gate
-set ::steps [dict create]
-set ::last_buffer [dict create]
-proc insertion_rounds {target} {
-  for {set round 0} {$round < 6} {incr round} {
-    set excess [branch_excess $target]
-    dict for {name buffer} $::last_buffer {
-      dict set ::steps $name [expr {max(1.0, [rise_arrival $buffer Y] - [rise_arrival $buffer A])}]
+set small_step 20.0
+set steps [dict create]
+set last_buffer [dict create]
+for {set round 0} {$round < 6} {incr round} {
+  set excess [branch_excess $target]
+  dict for {name buffer} $last_buffer {
+    dict set steps $name [expr {max(1.0, [rise_arrival $buffer Y] - [rise_arrival $buffer A])}]
+  }
+  set changes 0
+  foreach entry $order {
+    set name [lindex $entry 0]
+    set late [dict get $excess $name]
+    if {[dict exists $steps $name]} {
+      set step [dict get $steps $name]
+    } elseif {[dict exists $::macro_branches $name]} {
+      set step $large_step
+    } else {
+      set step $small_step
     }
-    set changes 0
-    foreach entry $::order {
-      set name [lindex $entry 0]
-      set late [dict get $excess $name]
-      if {[dict exists $::steps $name]} {
-        set step [dict get $::steps $name]
-      } elseif {[dict exists $::macro_branches $name]} {
-        set step $::large_step
-      } else {
-        set step $::small_step
-      }
-      set count [expr {max(1, round(-$late / $step / 2))}]
-      if {$late >= -0.5 * $step} {
-        continue
-      }
-      set fits 1
-      foreach lower [dict get $::below_gate $name] {
-        if {[dict get $excess $lower] >= -0.5 * $step} {
-          set fits 0
-        }
-      }
-      if {!$fits} {
-        continue
-      }
-      for {set n 0} {$n < $count} {incr n} {
-        dict set ::last_buffer $name [delay_branch $name]
-      }
-      foreach affected [concat [list $name] [dict get $::below_gate $name]] {
-        dict set excess $affected [expr {[dict get $excess $affected] + $count * $step}]
-      }
-      incr changes
+    set count [expr {max(1, round(-$late / $step / 2))}]
+    if {$late >= -0.5 * $step} {
+      continue
     }
-    utl::info FLW 943 "clock balance: insertion round $round, $changes changes"
-    if {!$changes} {
-      break
+    set fits 1
+    foreach lower [dict get $below_gate $name] {
+      if {[dict get $excess $lower] >= -0.5 * $step} {
+        set fits 0
+      }
     }
+    if {!$fits} {
+      continue
+    }
+    for {set n 0} {$n < $count} {incr n} {
+      dict set last_buffer $name [delay_branch $name]
+    }
+    foreach affected [concat [list $name] [dict get $below_gate $name]] {
+      dict set excess $affected [expr {[dict get $excess $affected] + $count * $step}]
+    }
+    incr changes
+  }
+  utl::info FLW 943 "clock balance: insertion round $round, $changes changes"
+  if {!$changes} {
+    break
   }
 }
-insertion_rounds $target
-
 # 5. Inside a gate's tree the builder's leaves can still lie apart (one
 # gate's 272 registers spread over 59 ps in the slice), mostly registers that
 # hang on a net high in the tree beside the buffers below it. The registers
@@ -594,14 +587,6 @@ for {set round 0} {$round < 4} {incr round} {
     break
   }
 }
-# 6. Taking a group off a net high in a gate's tree lightens the net, so the
-# branches below it come earlier, and where the groups were brought to a
-# later target than the branches, the branches and slices lag behind. The
-# branches are therefore brought to the groups' target once more.
-if {$group_target > $target || $leaf_inserted} {
-  insertion_rounds $group_target
-}
-
 utl::info FLW 945 "clock balance: $removed delay buffers bypassed, $::inserted buffers inserted, $leaf_inserted of them for register groups"
 
 estimate_parasitics -placement
