@@ -835,7 +835,7 @@ Both trees are built by the flow's tree builder, which balances clock gates
 against each other with chains of delay buffers and so brings the gates, not
 the registers behind them, to a common delay.
 A script then balances each gate's branch on the mean clock arrival of its
-own registers, in six steps, each of which reads the arrivals again after
+own registers, in five steps, each of which reads the arrivals again after
 every round of changes, since a bypass hangs the buffer's loads on the net
 above it and a buffer's step depends on its load:
 
@@ -856,11 +856,17 @@ above it and a buffer's step depends on its load:
    net's driver, and an early group on a net high in a gate's tree, beside
    the buffers below it, gets a buffer of its own that takes just its
    registers off the net.
-#. The groups are brought to within 25 ps of the latest group, or to the
-   target if that is later, and the insertion rounds of step 4 then run
-   again at the groups' target, since a group taken off a net lightens it
-   and the branches below come earlier; in the top's trial v5 every sink
-   then lay within 35.3 ps at the clock tree stage (record Top trial v3).
+
+The groups are brought to within 25 ps of the latest group, or to the
+target if that is later.
+Taking a group off a net lightens it, so the branches below come earlier,
+and where the groups' target is later than the branches', the slices and
+macros lag behind; in the top's trial v4 they clocked up to 120 ps before
+the registers. Running the insertion rounds again at the groups' target
+(commit 4bf3b99) put every sink of trial v5 within 35.3 ps and changed
+nothing in the slice (record Top trial v3). It is not in the flow yet,
+since the script is an input of the slice's routed run, and comes in before
+the top's next layout in a form that leaves the slice's inputs unchanged.
 
 A branch is the registers behind one gate, one macro clock pin, or at the
 top one slice, whose registers sit the middle of its view's shortest and

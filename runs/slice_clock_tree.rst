@@ -257,7 +257,7 @@ parasitics at the slow corner; the routed figures come from the clean
 run's routed slice.
 
 The later step that runs the insertion rounds again at the register groups'
-target (4bf3b99, taken from the top's trial v5) changes nothing in the
-slice: on the same placement (variant ``baltest2``) its rounds made no
+target (4bf3b99, tried for the top's trial v5, and kept out of the flow
+while the slice's routed run stands) changes nothing in the slice: on the same placement (variant ``baltest2``) its rounds made no
 change, and the tree stage again inserted 369 balance buffers and 7,667
 hold buffers, registers from 484.9 ps to 535.3 ps.

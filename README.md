@@ -43,15 +43,14 @@ through a routed run and sign-off yet:
 
 A clean `make signoff` (clean clone of e570227, `build/` empty) ran the
 slice through synthesis, placement, clock tree (registers 484.9 to
-535.3 ps, 7,667 hold buffers) and global route (no overflow, 56,230
-cells) and was in the third optimization iteration of the slice's detailed
-route (5,585 violations left) when this commit was made, after 2 h 40 min;
-a stopped stage runs again from its start. The balance has gained a step
-since (insertion again at the register groups' target), which gives the
-same slice but changes the tree stage's inputs, so the next run repeats
-the slice's tree and global route too. No routed database of the present
-flow exists yet, so the top's layout, both sign-off runs, the hand-off
-views and release 1.0 wait for it.
+535.3 ps, 7,667 hold buffers), global route (no overflow, 56,230 cells) and
+detailed route (3 h 28 min at ten threads, 0 violations, 23.6 GB), and was
+in the slice's routed ECO stage, its first run on this design, when this
+commit was made; a stopped stage runs again from its start. The present
+commit leaves every finished stage's inputs unchanged. No routed database
+of the top exists for the present flow, so the top's layout, both sign-off
+runs, the hand-off views and release 1.0 wait for the slice's finish and
+views.
 
 Three top trials ran to global route on the slice's tree-stage views
 (record `runs/top_trial_v3.rst`): the present top flow has no overflow and
