@@ -285,15 +285,15 @@ until a run reaches the stage that measures them.
      -
      -
      -
-   * - clean ``make signoff``, e570227 (detailed route under way)
+   * - clean ``make signoff``, e570227 (routed; routed ECO under way)
      - ``rf_slice``
-     - global route
+     - detailed route
      - 85b835a
      - +0.2 (global route, after repair)
      -
-     - -8.5 against the repair's 10 ps margin
+     - -8.5 against the repair's 10 ps margin (global route)
      - 0
-     -
+     - 0 (router, 3 h 28 min)
      - 56,230
      -
    * - trial top ``v3``, slice clock tree views
