@@ -261,3 +261,23 @@ target (4bf3b99, tried for the top's trial v5, and kept out of the flow
 while the slice's routed run stands) changes nothing in the slice: on the same placement (variant ``baltest2``) its rounds made no
 change, and the tree stage again inserted 369 balance buffers and 7,667
 hold buffers, registers from 484.9 ps to 535.3 ps.
+
+Routed slice of the clean run
+-----------------------------
+
+The clean ``make signoff`` of e570227 then routed the slice of the
+committed balance (tree stage as in the table above, global route with no
+overflow and 56,230 cells) at ten threads::
+
+    [INFO DRT-0199]   Number of violations = 26764.   (iteration 0)
+    [INFO DRT-0199]   Number of violations = 6422.    (iteration 1)
+    [INFO DRT-0199]   Number of violations = 5585.    (iteration 2)
+    [INFO DRT-0199]   Number of violations = 229.     (iteration 3)
+    [INFO DRT-0199]   Number of violations = 0.       (after iteration 4 and three later passes)
+    Elapsed time: 3:27:53[h:]min:sec. CPU time: user 111234.20 sys 958.79 (899%). Peak memory: 23566900KB.
+
+``runs/rf_slice_clean_routed.png`` (``flow/scripts/placement_picture.py``)
+shows the routed slice: the bank macros in the middle column, the placed
+cells and the clock cells. The routed ECO stage then began its first run on
+this design and was stopped by the end of the working session, before it
+reported; the skew and timing of the routed tree are not measured yet.
