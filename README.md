@@ -22,7 +22,7 @@ are of RTL 85b835a and flow fcde062: there the slice read `SIGNOFF OPEN`
 Routed top, `runs/top_route.rst`). Every physical and timing figure below
 comes from those databases unless its row names a later run. Their misses
 have been taken at their causes since, and none of these changes has been
-through a routed run and sign-off yet:
+through sign-off yet (the slice of the present flow is routed, below):
 
 - the log gates take their enables from a register a cycle ahead (design
   review R20), and the safety side of the record crossing also takes its
