@@ -279,5 +279,20 @@ overflow and 56,230 cells) at ten threads::
 ``runs/rf_slice_clean_routed.png`` (``flow/scripts/placement_picture.py``)
 shows the routed slice: the bank macros in the middle column, the placed
 cells and the clock cells. The routed ECO stage then began its first run on
-this design and was stopped by the end of the working session, before it
-reported; the skew and timing of the routed tree are not measured yet.
+this design. On the routed slice with its extracted parasitics at both
+corners it found 37 slew violations, 14 setup endpoints (worst -25.4 ps,
+``u_bank_a.u_macro1/wdata_in[13]``) and 639 hold endpoints (worst
+-28.1 ps, ``u_bank_b.u_macro3/wdata_in[18]``), and repaired them in its own
+timing to +0.9 ps setup and the 10 ps hold margin::
+
+    [INFO RSZ-0038] Inserted 30 buffers in 37 nets.
+    [INFO RSZ-0040] Inserted 4 buffers.
+    [INFO RSZ-0051] Resized 6 instances: 1 up, 0 up match, 0 down, 5 VT
+    [INFO RSZ-0032] Inserted 718 hold buffers.
+    [INFO FLW-0971] routed eco: 784 cells added, 3 resized or moved, 5 changed threshold voltage, 1542 nets to route again
+
+Its detailed route of the 1,542 nets was under way when the working session
+ended, so the stage has no result yet and runs again from its start. The
+skew and sign-off timing of the routed tree are not measured yet; the hold
+misses at the bank macros' write data are where the macros' 50 ps lead and
+hold time meet (design review R24).
