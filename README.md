@@ -36,8 +36,10 @@ through sign-off yet (the slice of the present flow is routed, below):
   `runs/top_port_strip.rst`);
 - a routed ECO stage (`flow/common/routed_eco.tcl`) repairs slew, hold and
   small setup misses on the routed database at both levels, adding and
-  resizing cells only; it has been tried on ORFS's small example design
-  only, not yet on either level;
+  resizing cells only; on its first run on the routed slice it found 37
+  slews, setup -25.4 ps and hold -28.1 ps and added 784 cells, and its
+  detailed route had not finished when this commit was made (record
+  `runs/slice_clock_tree.rst`);
 - the bench has an error-injection campaign and directed tests for review
   finding R19 and for the queue order (`queue_order`).
 
