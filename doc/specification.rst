@@ -861,12 +861,19 @@ The groups are brought to within 25 ps of the latest group, or to the
 target if that is later.
 Taking a group off a net lightens it, so the branches below come earlier,
 and where the groups' target is later than the branches', the slices and
-macros lag behind; in the top's trial v4 they clocked up to 120 ps before
-the registers. Running the insertion rounds again at the groups' target
-(commit 4bf3b99) put every sink of trial v5 within 35.3 ps and changed
-nothing in the slice (record Top trial v3). It is not in the flow yet,
-since the script is an input of the slice's routed run, and comes in before
-the top's next layout in a form that leaves the slice's inputs unchanged.
+macros lag behind: in the top's trials v4, v6 and v7 one late group put the
+groups' target 96 ps, 51 ps and 37 ps after the branches' (record Top trial
+v3). Running the insertion rounds again at the groups' target (commit
+4bf3b99) put every sink of trial v5 within 35.3 ps and changed nothing in
+the slice. It is not in the flow, since the script is an input of the
+slice's routed run.
+
+At the top, the tree builder clones a clock gate whose registers lie far
+apart, and the clone keeps the gate's ``ICGx1``; one such clone drove the
+first buffers, dummy loads and three macro clock pins and its output slew
+reached 349 ps at global route (trial v6). Before the balance, every clock
+gate whose output slew exceeds 80 ps at the tree stage gets a ``BUFx12``
+beside it that takes all its loads (``flow/scripts/top_gate_drivers.tcl``).
 
 A branch is the registers behind one gate, one macro clock pin, or at the
 top one slice, whose registers sit the middle of its view's shortest and
@@ -1030,7 +1037,23 @@ West of each slice its three log macros stand side by side, mirrored so that
 their pins face east, and the top's logic strip runs between the log macros
 and the slices.
 A strip along the north edge holds the issue registers and the configuration
-decoder.
+decoder, and each issue port's rollback flags and epochs, which its drop rule
+reads with the packet's warp bits.
+Each slice's log control (``u_log0`` to ``u_log3``, about 270 registers
+each) joins the slice's west outputs to its log macros. The top is
+synthesized flat, and global placement drew the four log controls towards
+the north strip, so that slice 0's log address ran about 650 µm north and
+back (trial top v3, record Top trial v3). The registers that form the log
+macros' address (each warp's write head and the walk's read index)
+are therefore seated before global placement in the logic strip at
+the height of their own log macros, and released after it
+(``flow/scripts/top_log_seats.tcl``). The other log registers stay free:
+with all of them seated (trial top v4) the fill counts, and with them the
+checkpoint request logic that an issue input reaches in the same cycle,
+moved away from the north strip, and that input missed setup by 356.9 ps.
+The walk's warp register stays free too, since it is clocked by the rollback
+gate, which the tree builder cloned beside slice 0 when it was seated (trial
+top v6).
 
 The die is 195.804 µm by 800.010 µm, frozen with the RTL.
 From west to east the width is the log row (3 × 16.72 µm at a pitch of

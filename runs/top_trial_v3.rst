@@ -157,14 +157,12 @@ about 2,000 more hold buffers.
 
 After global route the worst path of v5 is an issue input into the
 checkpoint request logic: about 790 ps of logic and wire from
-``issue_packet[59]`` to ``ckpt_pending[6]``, whose free-branch clock
-arrives 120 ps before the mean register clock that the input delay
-counts from, though the two lay within 35 ps at the clock tree stage;
-the global-route repair put ``max_length`` buffers into that clock path.
-Both causes are open: the input's logic depth against the 625 ps that
-the interface leaves outside, and the clock tree's drift from the clock
-tree stage to global route. Four pins are over the slew limit
-(worst -33.4 ps at ``_17352_/Y``).
+``issue_packet[59]`` to ``ckpt_pending[6]``. Its capture clock was read
+then as 120 ps before the mean register clock that the input delay counts
+from, and blamed on the clock tree's drift from the clock tree stage to
+global route; the section Port paths and on-chip variation below shows
+that most of that gap is the derate, not the tree. Four pins are over the
+slew limit (worst -33.4 ps at ``_17352_/Y``).
 
 In trial v3 the same endpoint had -20.1 ps: the seats spread the log state
 that the checkpoint request reads along the slice column, far from the
@@ -173,3 +171,132 @@ The seats were therefore taken out of the flow again (391f296); the log
 address needs a plan that keeps the checkpoint
 request's inputs together, for example seating only the log address
 registers, or registering the issue input's part of the request.
+
+Port paths and on-chip variation
+--------------------------------
+
+The v3 and v4 databases (v5's was not kept) were read again at the clock
+tree stage (``set_wire_rc -clock -layer M5`` and placement parasitics, as
+the balance reads them) and at global route, with each gate branch's mean
+register clock arrival (late arrivals, slow corner):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Branch
+     - v3 tree stage
+     - v3 global route
+     - v4 tree stage
+     - v4 global route
+   * - ``u_gate_free`` (401 to 403 registers)
+     - 843.5
+     - 862.0
+     - 862.8
+     - 876.3
+   * - ``u_gate_rollback``
+     - 853.9
+     - 874.9
+     - 848.3
+     - 867.5
+   * - ``u_gate_log0`` to ``u_gate_log3``
+     - 846.7 to 860.8
+     - 862.9 to 885.8
+     - 816.3 to 849.9
+     - 835.6 to 868.4
+   * - registers on the root net
+     - 822.5
+     - 849.7
+     - 824.5
+     - 852.9
+
+Every branch moved 8 ps to 28 ps later from the tree stage to global
+route, the free branch no more than the rest, so the tree did not drift
+apart. The gap read on the issue path is the derate of the functional
+constraints (cells and nets 0.95 early and 1.05 late): the input delay
+counts from a register at the mean arrival, whose clock path is taken
+late, while the capture register's is taken early, and the two share no
+common path that reconvergence pessimism removal would credit. In v4 the
+launch reference read 883.6 ps (late) and ``ckpt_req[5]`` 765.0 ps
+(early): about 841 ps and 805 ps without the derate, so about 36 ps of
+skew and about 82 ps of derate. Every input and output budget of the top
+loses about a tenth of the top's insertion delay (about 840 ps) in this way.
+In v3 the path from ``issue_packet[59]`` to ``ckpt_req[5]`` had -13.0 ps
+at global route with all its logic in the north strip (9 levels of logic
+and an input hold buffer, 440 ps from the port to the D pin).
+
+Trials v6 and v7: the log address seated
+-----------------------------------------
+
+Both start from a floorplan of the same RTL and flow (the top's synthesis
+run again on the slice's tree-stage views) and run placement, clock tree
+and global route at four threads.
+
+* v6: the registers that form each log macro's address seated beside the
+  macros: the write heads, the walk's read index and warp (48 registers
+  for slice 0, 45 for the others, whose walk warp registers synthesis
+  merged with slice 0's).
+* v7: as v6 without the walk's warp, and with a buffer behind every clock
+  gate whose output slew exceeds 80 ps at the clock tree stage
+  (``flow/scripts/top_gate_drivers.tcl``).
+
+v6 at global route (no overflow, 10.4% of the routing resource used;
+timing at the slow corner read again in a session of its own):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - Slack
+   * - slice 0's log address (``u_log0.u_ram.u_macro1/addr_in``)
+     - +47.2 ps (v3: -68.4 ps)
+   * - worst setup, ``clone_1_u_gate_rollback.u_icg/ENA``
+     - -115.4 ps (TNS -344 ps)
+   * - issue inputs to ``ckpt_req`` and ``ckpt_pending``
+     - -37.8 ps to -5.4 ps (11 endpoints)
+   * - worst hold (fast corner)
+     - -2.0 ps (``ckpt_pending[23]``)
+   * - ``issue_ready[0]``; ``u_slice0`` ``ctl_ckpt_valid``
+     - +77.3 ps; +112.3 ps
+   * - clock slew
+     - 349.1 ps at ``clone_1_u_gate_log0.u_icg/GCLK`` and up to 350.4 ps
+       at the six pins it drives (limit 320 ps)
+
+The tree builder cloned two gates for the seated registers. The rollback
+gate's clone clocks the three walk warp registers seated beside slice 0
+(the merged register of all four slices); its enable is an OR of the
+slices' ``err_ue`` outputs, formed at y = 696 µm, and runs 600 µm south to
+the clone. The clone of slice 0's log gate clocks its 40 head registers,
+five read index registers and three macros from an ICGx1, whose output
+drives the tree's first buffers, dummy loads and macro pins: hence the slew.
+The clock balance brought the branches and slices to 744.1 ps and the
+register groups to 795.5 ps (latest group 820.5 ps), so the top's
+registers clock about 50 ps after the slices and macros (sinks 728.2 ps
+to 828.5 ps); 2,530 hold buffers.
+
+v7 at global route (no overflow; the clock gate drivers buffered
+``u_gate_log1`` at 388.6 ps, ``u_gate_log2`` at 161.6 ps and the clone of
+``u_gate_log0`` at 183.5 ps; branches at 743.5 ps, groups at 780.7 ps,
+sinks 725.6 ps to 838.8 ps; 2,497 hold buffers):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - Slack
+   * - slice 0's log address
+     - +268.1 ps
+   * - worst setup, ``issue_packet[59]`` to ``ckpt_req[7]``
+     - -65.4 ps (TNS -1.32 ns; ``ckpt_req``, ``ckpt_pending`` and
+       ``u_log3.ckpt_valid`` from the issue inputs)
+   * - worst hold
+     - +5.8 ps
+   * - slew
+     - five data pins, worst 332.3 ps (limit 320 ps); no clock pin
+
+The rollback gate is no longer cloned, and no clock pin is over the slew
+limit. The issue inputs' drop rule (the warp's rollback flag and epoch
+compared with the packet) was placed at y = 655 µm, 140 µm south of the
+north strip among slice 3's rows, beside the free rollback flag and epoch
+registers: the path ran there and back. Trial v8 seats each port's eight
+rollback flags and eight epochs with its issue registers in the north strip
+(400 registers in 14 rows).

@@ -1,3 +1,5 @@
+source [file join [file dirname [info script]] top_seating.tcl]
+
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
@@ -46,9 +48,28 @@ foreach bterm [$block getBTerms] {
     dict lappend port_nets $port [$bterm getNet]
   }
 }
+# Each port's rollback flags and epochs (eight of each) feed its drop rule
+# with the packet's warp bits. Left free, they drew that logic 140 um south
+# of the strip, into slice 3's rows (trial top v7: the issue input to
+# ckpt_req missed setup by 65.4 ps), so they sit with the port's registers.
+# (the database keeps the netlist's escaped brackets in register names)
+set drop_state [dict create]
+foreach inst [$block getInsts] {
+  if {[regexp {^(rollback_flag|epoch)\\?\[(\d+)\\?\]} [$inst getName] -> field bit]
+      && [[$inst getMaster] isSequential]} {
+    dict lappend drop_state [expr {$bit / 8}] $inst
+  }
+}
 set seats {}
 foreach port [lsort -integer [dict keys $port_nets]] {
-  foreach inst [issue_registers [dict get $port_nets $port]] {
+  set port_seats [issue_registers [dict get $port_nets $port]]
+  if {[dict exists $drop_state $port]} {
+    lappend port_seats {*}[lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} \
+      [dict get $drop_state $port]]
+  } else {
+    utl::error FLW 938 "no rollback flag or epoch registers for issue port $port"
+  }
+  foreach inst $port_seats {
     if {$inst ni $seats} {
       lappend seats $inst
     }
@@ -80,52 +101,10 @@ foreach row [$block getRows] {
   }
 }
 set strip_rows [lmap entry [lsort -integer -decreasing -index 0 $strip_rows] {lindex $entry 1}]
-set taps [dict create]
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "LOCKED" && ![[$inst getMaster] isBlock]} {
-    dict lappend taps [[$inst getBBox] yMin] [list [[$inst getBBox] xMin] [[$inst getBBox] xMax]]
-  }
-}
+set taps [row_taps $block]
 
 # a block 43.2 um wide, centred on the logic strip
-set site_width [[[lindex $strip_rows 0] getSite] getWidth]
-set row_lx [[[lindex $strip_rows 0] getBBox] xMin]
 set seat_width [expr {round(43.2 * $dbu)}]
 set seat_lx [expr {($log_east + $slice_west - $seat_width) / 2}]
-set seat_lx [expr {$row_lx + ($seat_lx - $row_lx) / $site_width * $site_width}]
-
-# every other row, one site apart, so that their logic fits between them
-set row_index 0
-set x $seat_lx
-foreach inst $seats {
-  set width [[$inst getMaster] getWidth]
-  while 1 {
-    if {$x + $width > $seat_lx + $seat_width} {
-      incr row_index 2
-      set x $seat_lx
-    }
-    if {$row_index >= [llength $strip_rows]} {
-      utl::error FLW 931 "the north strip has no room for [llength $seats] issue registers"
-    }
-    set row [lindex $strip_rows $row_index]
-    set row_y [[$row getBBox] yMin]
-    set clear 1
-    if {[dict exists $taps $row_y]} {
-      foreach tap [dict get $taps $row_y] {
-        lassign $tap tap_lx tap_ux
-        if {$x < $tap_ux && $x + $width > $tap_lx} {
-          set x [expr {$row_lx + ($tap_ux - $row_lx + $site_width - 1) / $site_width * $site_width}]
-          set clear 0
-        }
-      }
-    }
-    if {$clear} {
-      break
-    }
-  }
-  $inst setOrient [$row getOrient]
-  $inst setLocation $x $row_y
-  $inst setPlacementStatus FIRM
-  set x [expr {$x + $width + $site_width}]
-}
-utl::info FLW 932 "north strip seats [llength $seats] issue registers in [expr {$row_index / 2 + 1}] rows"
+set used [seat_in_rows $seats $strip_rows $seat_lx $seat_width $taps "issue registers in the north strip"]
+utl::info FLW 932 "north strip seats [llength $seats] issue registers in $used rows"

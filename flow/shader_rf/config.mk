@@ -66,8 +66,11 @@ export GPL_ROUTABILITY_DRIVEN = 0
 export SKIP_REPORT_METRICS = 1
 
 # clock tree
-# Only the top's own gates are balanced against the slices.
+# Only the top's own gates are balanced against the slices. A clock gate
+# that drives too slow an edge gets a buffer first (top_gate_drivers.tcl).
 export RF_BALANCE_GATES = *u_gate_*.u_icg
+export RF_COMMON_POST_CTS = $(project_dir)/flow/common/post_cts.tcl
+export POST_CTS_TCL = $(scripts_dir)/top_post_cts.tcl
 
 # routing
 export MIN_ROUTING_LAYER = M2
