@@ -300,3 +300,31 @@ north strip among slice 3's rows, beside the free rollback flag and epoch
 registers: the path ran there and back. Trial v8 seats each port's eight
 rollback flags and eight epochs with its issue registers in the north strip
 (400 registers in 14 rows).
+
+v8 at global route (the flow of ce95322: no overflow; branches and groups
+both at 851.0 ps, latest group 875.0 ps, sinks 831.8 ps to 875.3 ps;
+4,010 hold buffers after the tree):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - Slack
+   * - worst setup, ``u_gate_rollback.u_icg/ENA``
+     - -18.0 ps (TNS -49.9 ps, 11 endpoints)
+   * - issue inputs to ``ckpt_pending``, ``ckpt_req``, ``config_data``
+     - -7.3 ps to 0.0 ps
+   * - slice 0's log address
+     - 0.0 ps
+   * - worst hold
+     - +3.0 ps
+   * - ``issue_ready[0]``; ``u_slice0`` ``ctl_ckpt_valid``
+     - +94.4 ps; +89.9 ps
+   * - slew
+     - three data pins, worst 343.5 ps at ``_17329_/Y``; no clock pin
+
+With the drop-rule state in the north strip the issue paths are within
+7.3 ps, and the group target no longer lies after the branches'. The rollback
+gate's enable (an OR of the four slices' ``err_ue`` outputs, combinational
+into the gate) is the worst path left. This flow is the one that the clean
+``make signoff`` of ce95322 runs at the top.
