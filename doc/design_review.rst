@@ -14,6 +14,8 @@ continue the numbering; R22 to R27 come from a review of the port strip,
 the power mesh, the root gate budget, the clock structure and the size
 correction, made after those changes, and stay open until the run in their
 last column.
+R28 and R29 were found in reading the top's trials v4 to v8 at global route
+(record Top trial v3).
 
 .. list-table::
    :header-rows: 1
@@ -312,6 +314,29 @@ last column.
      - The specification's size section states the synthesized basis and
        its reason; the placed counts stand in the README.
      - slice and top flows
+   * - R28
+     - Every port budget of the top counts from a register at the mean
+       clock arrival, whose clock path is taken late while the capture
+       register's is taken early (5% derates), and the two share no path
+       that pessimism removal credits. At about 840 ps of insertion each
+       port path loses about 82 ps to the derate (trial top v4: 883.6 ps
+       late against 765.0 ps early, about 36 ps of real skew).
+     - moderate
+     - Open: the issue inputs, which leave 625 ps inside, are the tightest
+       (trial top v8: -7.3 ps to 0.0 ps at global route); a shorter top
+       tree would return part of it.
+     - not yet: first routed top of the present flow
+   * - R29
+     - The top's rollback gate takes its enable combinationally from the
+       four slices' ``err_ue`` outputs, as the log gates did before R20, and
+       a gate high in the tree leaves that enable the shortest time of any
+       path from a slice.
+     - moderate
+     - Open: worst setup of trial top v8 at global route, -18.0 ps. A
+       registered enable a cycle ahead, as for the log gates, changes the
+       RTL and with it the slice's netlist; until then the routed ECO and
+       the placement carry it.
+     - not yet: first routed top of the present flow
 
 A double-bit fault injected into a predicate group or an address register is
 not detected by its single parity bit, so it is silent by construction.
