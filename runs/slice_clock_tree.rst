@@ -291,8 +291,56 @@ timing to +0.9 ps setup and the 10 ps hold margin::
     [INFO RSZ-0032] Inserted 718 hold buffers.
     [INFO FLW-0971] routed eco: 784 cells added, 3 resized or moved, 5 changed threshold voltage, 1542 nets to route again
 
-Its detailed route of the 1,542 nets was under way when the working session
-ended, so the stage has no result yet and runs again from its start. The
-skew and sign-off timing of the routed tree are not measured yet; the hold
-misses at the bank macros' write data are where the macros' 50 ps lead and
-hold time meet (design review R24).
+Its detailed route of the 1,542 nets was under way when that working
+session ended. The stage ran again from its start in the same clean build
+(clone of 7229d5a, ten threads) and finished in 2 h 46 min, most of it in
+the router, which worked over the whole slice::
+
+    [INFO DRT-0199]   Number of violations = 4161.   (iteration 0, 40 min)
+    [INFO DRT-0199]   Number of violations = 1592.   (iteration 1, 40 min)
+    [INFO DRT-0199]   Number of violations = 1530.   (iteration 2, 24 min)
+    [INFO DRT-0199]   Number of violations = 37.     (iteration 3)
+    [INFO DRT-0199]   Number of violations = 4.      (iterations 4 and 5)
+    [INFO DRT-0199]   Number of violations = 0.      (router total 2 h 30 min)
+
+Peak memory was 25.5 GB. The stage's report
+(``5_2_route_eco.rpt``), read again on the routed result with extracted
+parasitics at both corners:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - before
+     - after
+   * - setup worst, slow
+     - -25.4 ps
+     - -10.8 ps
+   * - setup total, slow
+     - -107.9 ps
+     - -13.2 ps
+   * - hold worst, fast
+     - -17.0 ps
+     - +4.2 ps
+   * - hold total, fast
+     - -216.5 ps
+     - 0.0 ps
+   * - setup endpoints failing
+     - 14
+     - 3
+   * - hold endpoints failing
+     - 70
+     - 0
+   * - slew violations
+     - 139
+     - 25
+   * - router violations
+     - 0
+     - 0
+
+The repair's own timing, on placement estimates for the nets that it made,
+read +0.9 ps setup; routed, three endpoints stay 10.8 ps short, and 25 slews
+remain. The hold misses at the bank macros' write data are where the
+macros' 50 ps lead and hold time meet (design review R24). Finish (GDS
+merge) and the three timing views followed in 25 minutes; the slice's
+sign-off run of this database is in the README.
