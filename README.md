@@ -17,12 +17,11 @@ the east edge, their log macros to the west, and the top's own cells in the
 logic strip between them and in the north strip.
 
 The design is **not signed off**. The last routed databases of both levels
-are of RTL 85b835a and flow fcde062: there the slice read `SIGNOFF OPEN`
-(port register skew and three slews) and the top `SIGNOFF FAIL` (record
-Routed top, `runs/top_route.rst`). Every physical and timing figure below
-comes from those databases unless its row names a later run. Their misses
-have been taken at their causes since, and none of these changes has been
-through sign-off yet (the slice of the present flow is routed, below):
+that went through sign-off in full are of RTL 85b835a and flow fcde062:
+there the slice read `SIGNOFF OPEN` (port register skew and three slews)
+and the top `SIGNOFF FAIL` (record Routed top, `runs/top_route.rst`).
+Figures below come from those databases unless their row names a later run.
+Their misses have been taken at their causes since:
 
 - the log gates take their enables from a register a cycle ahead (design
   review R20), and the safety side of the record crossing also takes its
@@ -36,30 +35,41 @@ through sign-off yet (the slice of the present flow is routed, below):
   `runs/top_port_strip.rst`);
 - a routed ECO stage (`flow/common/routed_eco.tcl`) repairs slew, hold and
   small setup misses on the routed database at both levels, adding and
-  resizing cells only; on its first run on the routed slice it found 37
-  slews, setup -25.4 ps and hold -28.1 ps and added 784 cells, and its
-  detailed route had not finished when this commit was made (record
-  `runs/slice_clock_tree.rst`);
+  resizing cells only;
+- at the top, the registers that form each log macro's address sit beside
+  their macros, each issue port's rollback flags and epochs sit with its
+  issue registers in the north strip, and a clock gate with a slow output
+  edge gets a buffer before the balance (record `runs/top_trial_v3.rst`,
+  trials v6 to v8);
 - the bench has an error-injection campaign and directed tests for review
   finding R19 and for the queue order (`queue_order`).
 
-A clean `make signoff` (clean clone of e570227, `build/` empty) ran the
-slice through synthesis, placement, clock tree (registers 484.9 to
-535.3 ps, 7,667 hold buffers), global route (no overflow, 56,230 cells) and
-detailed route (3 h 28 min at ten threads, 0 violations, 23.6 GB), and was
-in the slice's routed ECO stage, its first run on this design, when this
-commit was made; a stopped stage runs again from its start. The present
-commit leaves every finished stage's inputs unchanged. No routed database
-of the top exists for the present flow, so the top's layout, both sign-off
-runs, the hand-off views and release 1.0 wait for the slice's finish and
-views.
+The present slice has been through its whole flow and through sign-off in
+a clean `make signoff` (clean clone of e570227, continued at 7229d5a and
+ce95322 with every finished stage's inputs unchanged; `build/` started
+empty): synthesis, placement, clock tree (registers 484.9 to 535.3 ps at
+the tree stage), global route (no overflow), detailed route (3 h 28 min, 0
+violations), the routed ECO (2 h 46 min: setup -25.4 to -10.8 ps, hold
+-17.0 to +4.2 ps, 139 to 25 slews, 0 router violations; record
+`runs/slice_clock_tree.rst`), finish and its three timing views. Its
+`signoff run` (same build) read **FAIL**: every timing item of `slack`
+passed (36 of 36), and so did lvs, equiv, rtl, grid, routing, parasitics,
+corners, power, ir, bench and coverage; `electrical` is open on 10 pins
+over the 0.32 ns slew limit at SS (worst 0.375 ns), and `gatesim` failed
+all 24 items: every run on both netlists stops at 208 ns with "slice 1
+warp 7: ckpt_req still low 10 cycles after a writeback took the region
+below its reserve", a check of the bench that the RTL passes (its cause is
+not found yet; see Closed and open). Every other check passed too (drc,
+mutants, exceptions, constrained, sdc, clocks with port register skew 35.9
+ps against 62.5 ps), except `record`, which waits for a run with
+`--record`, and a stale pending row for the clocks, which is now taken out.
+Worst slacks: setup +10.1 ps at SS, hold +7.6 ps at FF.
 
-Three top trials ran to global route on the slice's tree-stage views
-(record `runs/top_trial_v3.rst`): the present top flow has no overflow and
-misses setup by 68.4 ps at slice 0's log macro address, whose logic the
-flat placement puts beside slice 3; seating the log control beside its
-macros fixed that (+246.1 ps) but lengthened the checkpoint request path
-to -359.6 ps, so the seats were taken out again.
+The top of the present flow ran in the same build to global route with no
+overflow and its repair met (setup +0.07 ps, hold at the 10 ps margin,
+global-route parasitics), on the routed slice's views; its detailed route
+was running when this commit was made, and a stopped stage runs again from
+its start.
 
 **RTL freeze** was declared at commit 85b835a; the RTL changes since are the
 two above, each named with its report. The outlines at RTL freeze are goals:
@@ -82,7 +92,7 @@ that rest on them are estimates.
 | Flat setup, slow corner | slack 0 | -193.7 ps, TNS -1.69 ns (open) | `scripts/flat_timing.py`, routed top and slices, flow fcde062 |
 | Flat hold, slow / fast | slack 0 | -18 ps / -20 ps, TNS -0.08 / -4.78 ns (open) | the same run |
 | Core skew across the hierarchy | 100 ps | 186.8 ps slow, 140.3 ps fast (open) | the same run |
-| Skew inside a slice | 50 ps | 164.3 ps slow routed (open); 50.4 ps (484.9 to 535.3 ps) at the clock tree stage of the present balance, placement parasitics | the same run; clock tree stage of the clean `make signoff` of 656287c (record `runs/slice_clock_tree.rst`) |
+| Skew inside a slice | 50 ps | 164.3 ps slow routed (open); 50.4 ps (484.9 to 535.3 ps) at the clock tree stage of the present balance, placement parasitics; the routed slice of the present flow is not yet measured by the project's script, and sign-off's port register skew there is 35.9 ps at SS (limit 62.5 ps) | the same run; clock tree stage of the clean `make signoff` of 656287c (record `runs/slice_clock_tree.rst`); `signoff run` on the clean run's slice, ce95322 |
 | Idle standard-cell power | at most 15% of full load | 3.0% (2.54 of 84.1 mW, typical corner) | `scripts/idle_power.py`, routed netlists, flow fcde062 |
 | Static IR drop | 2.5% (0.5% slice, 2.0% top) | slice 0.43% VDD, 0.37% VSS; top 2.13% VDD with each slice at its own run's 72.0 mW, VDD sum 2.56% (open); the denser mesh cut a grid comparison from 4.07% to 2.94% | `signoff run` at each level, flow fcde062; record `runs/top_port_strip.rst` |
 | Slice size | about 44,000 synthesized cells (plan corrected to trial synthesis) | 44,148 synthesized; 55,502 cells and 3,336 taps routed | slice flow, fcde062 |
@@ -116,26 +126,33 @@ antenna rules).
 Open, each with its row in `signoff/pending`, the figures from the last
 routed databases unless said otherwise:
 
-- Slice: port register skew 114.9 ps against 62.5 ps (the free branch sat
-  115 ps after the mean behind ten delay buffers from the tree builder) and
-  three pins at most 1.6 ps over the slew limit. The present balance puts
-  the registers within 50.4 ps at the clock tree stage of the clean run
-  (placement parasitics, over the 50 ps budget by 0.4 ps) and the free
-  branch within 11 ps of the target; the routed ECO stage has not yet run.
-- Top: setup -174.3 ps at the log gates' enables (fixed in the RTL, R20),
-  `issue_ready[0]` -50 ps, hold -19.7 ps, 36 slews, one clock pin at 64.1 ps
-  slew at the typical corner, and a VDD drop of 2.13% against 2.0% (2.558%
-  summed with the slice's, against 2.5%; the denser mesh has not been
-  through sign-off).
+- Slice (clean run, sign-off at ce95322): 10 pins over the 0.32 ns slew
+  limit at SS (worst 0.375 ns), which a second round of the routed ECO
+  should take; and `gatesim`, where every run on both netlists stops at
+  208 ns on the bench's check that `ckpt_req` rises within ten cycles of a
+  writeback that takes a warp's log region below its reserve (a check added
+  after the last slice sign-off that passed gatesim; the RTL bench, equiv
+  and rtl pass). Its cause is not found yet.
+- Top, last routed run (fcde062): setup -174.3 ps at the log gates'
+  enables (fixed in the RTL, R20), `issue_ready[0]` -50 ps, hold -19.7 ps,
+  36 slews, one clock pin at 64.1 ps slew at the typical corner, and a VDD
+  drop of 2.13% against 2.0% (2.558% summed with the slice's, against 2.5%;
+  the denser mesh has not been through sign-off). The present top met its
+  repair at global route and is not routed yet; trial v8 of the same flow
+  left the rollback gate's enable at -18.0 ps (R29) and the issue inputs
+  within 7.3 ps, where the 5% derate takes about 82 ps of each port path
+  (R28).
 - The slice's root gate inputs now assume 550 ps from the top (was 600):
   the top's share is not shown for `inj_arm` (27.9 ps at 600 ps) and
   `inj_disarm` (not timed), design review R23.
-- Review findings R22 to R27 (port strip and M6 straps, root gate budget,
+- Review findings R22 to R29 (port strip and M6 straps, root gate budget,
   the macros' clock lead at the fast corner, clock nets after the balance,
-  the IR feed and power basis, the size basis) are open until their runs.
+  the IR feed and power basis, the size basis, the port derate, the
+  rollback gate's enable) are open until their runs.
 - The top's gate-level simulation has no final netlist of the present RTL;
   the synthesized netlist passes every run from all four starts.
-- The top's `levels` follows the slice, and `record` waits for a closed top.
+- The top's `levels` follows the slice, and `record` at both levels waits
+  for a closed run with `--record`.
 - Flat timing across the hierarchy and the skew budget, as in the table.
 - The two-source stream needs 309 cycles per 100 instructions against 300.
   Three attempts missed it (record `runs/stream_throughput.rst`): without any
