@@ -329,8 +329,65 @@ until a run reaches the stage that measures them.
      -
      - 35,644
      -
+   * - trial top ``v6``, log address seated (heads, read index, walk warp)
+     - ``shader_rf``
+     - global route
+     - 867c61d
+     - -115.4 (global route)
+     - -344
+     - -2.0 (FF)
+     - 0
+     -
+     -
+     -
+   * - trial top ``v7``, v6 without the walk warp, clock gate drivers
+     - ``shader_rf``
+     - global route
+     - 867c61d
+     - -65.4 (global route)
+     - -1,319
+     - +5.8
+     - 0
+     -
+     -
+     -
+   * - trial top ``v8``, v7 with the drop-rule state seated (flow ce95322)
+     - ``shader_rf``
+     - global route
+     - 867c61d
+     - -18.0 (global route)
+     - -50
+     - +3.0
+     - 0
+     -
+     -
+     -
+   * - clean run, slice routed ECO and sign-off (``signoff run`` at ce95322)
+     - ``rf_slice``
+     - sign-off
+     - 867c61d
+     - +10.1 (sign-off, extracted)
+     - 0
+     - +7.6 (FF, sign-off)
+     - 0
+     - 0 (router); drc PASS
+     -
+     -
+   * - clean run, top of flow ce95322 on the routed slice's views
+     - ``shader_rf``
+     - global route
+     - 867c61d
+     - +0.07 (global route, after repair)
+     -
+     - at the 10 ps margin (after repair)
+     - 0
+     -
+     -
+     -
 
 The records beside this table are Trial synthesis, Slice placement, Top
 placement, Workload throughput, Stream throughput, Slice clock tree, Top
 clock tree, First full pass, Routed pass, Routed top, Registered log
 enables, Top port strip, power mesh and clock balance, and Top trial v3.
+The slice's sign-off summary of the clean run is in
+``runs/rf_slice_signoff_clean.txt``.
