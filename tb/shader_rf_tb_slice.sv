@@ -459,6 +459,7 @@ module shader_rf_tb_slice
       queue_data[port][0] = '0;
       queue_due[port][0] = 0;
       queue_sequence[port][0] = 0;
+      queue_edge[port][0] = 1'b0;
       queue_tail[port] = 1;
       writebacks_pending[7]++;
     end
