@@ -56,10 +56,13 @@ violations), the routed ECO (2 h 46 min: setup -25.4 to -10.8 ps, hold
 passed (36 of 36), and so did lvs, equiv, rtl, grid, routing, parasitics,
 corners, power, ir, bench and coverage; `electrical` is open on 10 pins
 over the 0.32 ns slew limit at SS (worst 0.375 ns), and `gatesim` failed
-all 24 items: every run on both netlists stops at 208 ns with "slice 1
+all 24 items: every run on both netlists stopped at 208 ns with "slice 1
 warp 7: ckpt_req still low 10 cycles after a writeback took the region
-below its reserve", a check of the bench that the RTL passes (its cause is
-not found yet; see Closed and open). Every other check passed too (drc,
+below its reserve". The RTL bench failed the same way once its power-up
+values were random: the bench's reset left one writeback slot's reserve-edge
+flag at its power-up value (fixed in ebe4b49; the twelve runs then pass on
+the RTL from seeds 1 to 3, all ones and zero), and `signoff run --only
+gatesim` on the same routed slice at ebe4b49 passed all 24 items.Every other check passed too (drc,
 mutants, exceptions, constrained, sdc, clocks with port register skew 35.9
 ps against 62.5 ps), except `record`, which waits for a run with
 `--record`, and a stale pending row for the clocks, which is now taken out.
@@ -127,12 +130,11 @@ Open, each with its row in `signoff/pending`, the figures from the last
 routed databases unless said otherwise:
 
 - Slice (clean run, sign-off at ce95322): 10 pins over the 0.32 ns slew
-  limit at SS (worst 0.375 ns), which a second round of the routed ECO
-  should take; and `gatesim`, where every run on both netlists stops at
-  208 ns on the bench's check that `ckpt_req` rises within ten cycles of a
-  writeback that takes a warp's log region below its reserve (a check added
-  after the last slice sign-off that passed gatesim; the RTL bench, equiv
-  and rtl pass). Its cause is not found yet.
+  limit at SS (worst 0.375 ns at `_47569_/A`; scan inputs behind LVT flops
+  among them), which a second round of the routed ECO, with Vt changes on
+  the driving flops, should take. `gatesim` passes since the bench fix of
+  ebe4b49 (`--only gatesim` on the same database); a full sign-off run of
+  the slice at that commit is still to come.
 - Top, last routed run (fcde062): setup -174.3 ps at the log gates'
   enables (fixed in the RTL, R20), `issue_ready[0]` -50 ps, hold -19.7 ps,
   36 slews, one clock pin at 64.1 ps slew at the typical corner, and a VDD
