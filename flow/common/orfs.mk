@@ -14,8 +14,11 @@ RF_TOP_CONFIG ?= $(RF_ROOT)/flow/shader_rf/config.mk
 # is unchanged, and records its wall time and result under build/stages.
 # Results repeat exactly only at a fixed thread count, so the counts are part
 # of each stage's settings. DRY_RUN=1 says what would run and runs nothing.
-RF_THREADS ?= 8
-RF_ROUTE_THREADS ?= 10
+# The detailed routes and the routed ECOs run alone on the machine's 15
+# cores (nothing else large runs beside them, as their memory needs), so
+# they take 14 threads; the other layout stages take 12.
+RF_THREADS ?= 12
+RF_ROUTE_THREADS ?= 14
 export RF_RUN_START ?= $(shell date +%s)
 RF_STAGE = $(RF_PYTHON) $(RF_ROOT)/flow/common/stage.py $(if $(filter 1,$(DRY_RUN)),--dry-run)
 
@@ -104,7 +107,7 @@ stage-rf_slice-grt: stage-rf_slice-cts
 	  -- $(RF_SLICE_ORFS) do-5_1_grt
 
 # The detailed route runs at its own thread count. The slice's took 4 h and
-# 22 GB at eight threads.
+# 22 GB at eight threads, and 3 h 28 min and 23.5 GB at ten.
 stage-rf_slice-route: stage-rf_slice-grt
 	@$(RF_STAGE) run $(RF_SLICE)/route --orfs route --after $(RF_SLICE)/grt \
 	  --results $(RF_SLICE_RESULTS)/5_2_route.odb \

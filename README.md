@@ -198,7 +198,7 @@ layout pictures, Python 3.11 and GNU make. `make model` needs Debian's
 | Command | What it does |
 | --- | --- |
 | `make ci` | the test command: bench, mutants and coverage at both levels, the slice through global placement, the top's synthesis, `signoff --early` at both levels, the floorplan and scan check |
-| `make signoff` | both levels from a clean checkout to GDS, then `signoff run` at both levels and the project's checks, as stages that each run again only when the content of their inputs changed, so a stopped run goes on from its last finished stage; the two levels' independent stages run side by side (`RF_JOBS`, 3 by default), each with a pinned thread count (`RF_THREADS` 8, detailed route `RF_ROUTE_THREADS` 10); the table of stages, their wall times and results is printed at the end and by `make stage-table`; `make signoff DRY_RUN=1` lists what would run, and deleting `build/stages/<level>/<stage>.json` makes one stage run again |
+| `make signoff` | both levels from a clean checkout to GDS, then `signoff run` at both levels and the project's checks, as stages that each run again only when the content of their inputs changed, so a stopped run goes on from its last finished stage; the two levels' independent stages run side by side (`RF_JOBS`, 3 by default), each with a pinned thread count (`RF_THREADS` 12, detailed route and routed ECO `RF_ROUTE_THREADS` 14); the table of stages, their wall times and results is printed at the end and by `make stage-table`; `make signoff DRY_RUN=1` lists what would run, and deleting `build/stages/<level>/<stage>.json` makes one stage run again |
 | `make handoff` | GDS, LEF (slice and top), Liberty (slice SS, FF and TT, top SS and FF, each in a session of its own), netlists, SPEF at each corner and SDC by mode with numeric port delays of both levels, read back in a fresh OpenSTA session, and the reports, in `build/handoff/` |
 | `make campaign` | the error-injection campaign over many seeds, outside CI |
 | `make bench`, `make mutants`, `make coverage` | those sign-off groups at both levels |
@@ -211,9 +211,10 @@ layout pictures, Python 3.11 and GNU make. `make model` needs Debian's
 | `make model` | the Murphi models (outside CI) |
 
 Build results go to `build/`, which should be a link to a folder outside the
-checkout. The flow runs with eight threads and the detailed route with ten;
-at eight threads the top's detailed route took 2 h and a peak of 29 GB of
-memory, the slice's 4 h and 22 GB, so no other large job should run beside
+checkout. The flow runs with twelve threads and the detailed routes and
+routed ECOs with fourteen; at eight threads the top's detailed route took
+2 h and a peak of 29 GB of memory, the slice's 4 h and 22 GB (3 h 28 min
+and 23.5 GB at ten), so no other large job should run beside
 a detailed route (the kernel stopped one slice route that had to share the
 memory, record `runs/slice_clock_tree.rst`).
 
