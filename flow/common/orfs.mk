@@ -51,9 +51,9 @@ RF_TOP_SYNTH_ORFS = $(RF_TOP_ORFS) SLICE_LIB=$(RF_SLICE_SYNTH_VIEW) SLICE_FAST_L
 
 .PHONY: cell-list synth-rf_slice synth-shader_rf final-rf_slice views-rf_slice final-shader_rf stage-table
 .PHONY: stage-cells stage-rf_slice-synth stage-rf_slice-synth_timing stage-rf_slice-floorplan stage-rf_slice-place
-.PHONY: stage-rf_slice-cts stage-rf_slice-grt stage-rf_slice-route stage-rf_slice-route_eco stage-rf_slice-finish
+.PHONY: stage-rf_slice-cts stage-rf_slice-grt stage-rf_slice-route stage-rf_slice-route_eco stage-rf_slice-route_eco_2 stage-rf_slice-finish
 .PHONY: stage-shader_rf-synth stage-shader_rf-synth_timing stage-shader_rf-floorplan stage-shader_rf-place
-.PHONY: stage-shader_rf-cts stage-shader_rf-grt stage-shader_rf-route stage-shader_rf-route_eco stage-shader_rf-finish
+.PHONY: stage-shader_rf-cts stage-shader_rf-grt stage-shader_rf-route stage-shader_rf-route_eco stage-shader_rf-route_eco_2 stage-shader_rf-finish
 
 cell-list: stage-cells
 synth-rf_slice: stage-rf_slice-synth_timing
@@ -116,24 +116,41 @@ stage-rf_slice-route: stage-rf_slice-grt
 # routed ECO (flow/common/routed_eco.tcl)
 # It takes the place of the flow's fill step: it reads 5_2_route.odb and
 # writes 5_3_fillcell.odb, from which the finish stage goes on, so the route
-# stage and its result stay as they are. The parasitics are extracted in a
-# session of their own first. The first command only gives the stage's key
-# the ORFS settings of global and detailed routing, and runs nothing.
-rf_eco_results = $(1)/5_3_fillcell.odb $(2)/5_2_route_eco.rpt
-rf_eco_run = NUM_CORES=$(RF_ROUTE_THREADS) RUN_SCRIPT=$(RF_ROOT)/flow/common/$(1).tcl RUN_LOG_NAME_STEM=5_2_$(1) run
+# stage and its result stay as they are. It runs in two rounds, each a stage
+# of its own, so that a stopped second round does not take the first with
+# it. The second round works on the first one's routed result and
+# parasitics, and changes nothing where the first left no miss. The
+# parasitics of the route stage's result are extracted in a session of their
+# own first. The first command of each round only gives the stage's key the
+# ORFS settings of global and detailed routing, and runs nothing.
+rf_eco_run = NUM_CORES=$(RF_ROUTE_THREADS) RUN_SCRIPT=$(RF_ROOT)/flow/common/$(1).tcl RUN_LOG_NAME_STEM=5_2_$(2) run
+rf_eco_1_results = $(1)/5_2_route_eco_1.odb $(1)/5_2_route_eco_1.spef $(2)/5_2_route_eco_1.rpt
+rf_eco_2_results = $(1)/5_3_fillcell.odb $(2)/5_2_route_eco.rpt
+rf_eco_round_1 = env RF_ECO_ROUND=1 RF_ECO_INPUT=5_2_route.odb RF_ECO_SPEF=5_2_route_eco_before.spef \
+	  RF_ECO_OUTPUT=5_2_route_eco_1.odb RF_ECO_OUTPUT_SPEF=5_2_route_eco_1.spef RF_ECO_REPORT=5_2_route_eco_1.rpt
+rf_eco_round_2 = env RF_ECO_ROUND=2 RF_ECO_INPUT=5_2_route_eco_1.odb RF_ECO_SPEF=5_2_route_eco_1.spef \
+	  RF_ECO_OUTPUT=5_3_fillcell.odb RF_ECO_OUTPUT_SPEF=5_2_route_eco_after.spef RF_ECO_REPORT=5_2_route_eco.rpt
 
 stage-rf_slice-route_eco: stage-rf_slice-route
 	@$(RF_STAGE) run $(RF_SLICE)/route_eco --orfs grt,route --after $(RF_SLICE)/grt $(RF_SLICE)/route \
 	  --inputs flow/common/routed_eco.tcl flow/common/routed_eco_extract.tcl \
-	  --results $(call rf_eco_results,$(RF_SLICE_RESULTS),$(RF_SLICE_REPORTS)) \
+	  --results $(call rf_eco_1_results,$(RF_SLICE_RESULTS),$(RF_SLICE_REPORTS)) \
 	  -- $(RF_SLICE_ORFS) print-RCX_RULES \
-	  -- rm -f $(call rf_eco_results,$(RF_SLICE_RESULTS),$(RF_SLICE_REPORTS)) \
-	  -- $(RF_SLICE_ORFS) $(call rf_eco_run,routed_eco_extract) \
-	  -- $(RF_SLICE_ORFS) $(call rf_eco_run,routed_eco)
+	  -- rm -f $(call rf_eco_1_results,$(RF_SLICE_RESULTS),$(RF_SLICE_REPORTS)) \
+	  -- $(RF_SLICE_ORFS) $(call rf_eco_run,routed_eco_extract,routed_eco_extract) \
+	  -- $(rf_eco_round_1) $(RF_SLICE_ORFS) $(call rf_eco_run,routed_eco,routed_eco_1)
+
+stage-rf_slice-route_eco_2: stage-rf_slice-route_eco
+	@$(RF_STAGE) run $(RF_SLICE)/route_eco_2 --orfs grt,route --after $(RF_SLICE)/grt $(RF_SLICE)/route_eco \
+	  --inputs flow/common/routed_eco.tcl \
+	  --results $(call rf_eco_2_results,$(RF_SLICE_RESULTS),$(RF_SLICE_REPORTS)) \
+	  -- $(RF_SLICE_ORFS) print-RCX_RULES \
+	  -- rm -f $(call rf_eco_2_results,$(RF_SLICE_RESULTS),$(RF_SLICE_REPORTS)) \
+	  -- $(rf_eco_round_2) $(RF_SLICE_ORFS) $(call rf_eco_run,routed_eco,routed_eco_2)
 
 # the threshold-voltage ECO, the final reports and the GDS
-stage-rf_slice-finish: stage-rf_slice-route_eco
-	@$(RF_STAGE) run $(RF_SLICE)/finish --orfs route,final --after $(RF_SLICE)/grt $(RF_SLICE)/route_eco \
+stage-rf_slice-finish: stage-rf_slice-route_eco_2
+	@$(RF_STAGE) run $(RF_SLICE)/finish --orfs route,final --after $(RF_SLICE)/grt $(RF_SLICE)/route_eco_2 \
 	  --results $(addprefix $(RF_SLICE_RESULTS)/,6_final.odb 6_final.sdc 6_final.v 6_final.def 6_final.spef 6_final.gds) \
 	  -- $(RF_SLICE_ORFS) do-5_route do-5_route.sdc do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
 
@@ -219,13 +236,22 @@ stage-shader_rf-route_eco: stage-shader_rf-route
 	@$(RF_STAGE) run shader_rf/route_eco --orfs grt,route \
 	  --after shader_rf/grt shader_rf/route rf_slice/views_slow rf_slice/views_fast \
 	  --inputs flow/common/routed_eco.tcl flow/common/routed_eco_extract.tcl \
-	  --results $(call rf_eco_results,$(RF_TOP_RESULTS),$(RF_TOP_REPORTS)) \
+	  --results $(call rf_eco_1_results,$(RF_TOP_RESULTS),$(RF_TOP_REPORTS)) \
 	  -- $(RF_TOP_ORFS) print-RCX_RULES \
-	  -- rm -f $(call rf_eco_results,$(RF_TOP_RESULTS),$(RF_TOP_REPORTS)) \
-	  -- $(RF_TOP_ORFS) $(call rf_eco_run,routed_eco_extract) \
-	  -- $(RF_TOP_ORFS) $(call rf_eco_run,routed_eco)
+	  -- rm -f $(call rf_eco_1_results,$(RF_TOP_RESULTS),$(RF_TOP_REPORTS)) \
+	  -- $(RF_TOP_ORFS) $(call rf_eco_run,routed_eco_extract,routed_eco_extract) \
+	  -- $(rf_eco_round_1) $(RF_TOP_ORFS) $(call rf_eco_run,routed_eco,routed_eco_1)
 
-stage-shader_rf-finish: stage-shader_rf-route_eco stage-rf_slice-finish
-	@$(RF_STAGE) run shader_rf/finish --orfs route,final --after shader_rf/grt shader_rf/route_eco rf_slice/finish \
+stage-shader_rf-route_eco_2: stage-shader_rf-route_eco
+	@$(RF_STAGE) run shader_rf/route_eco_2 --orfs grt,route \
+	  --after shader_rf/grt shader_rf/route_eco rf_slice/views_slow rf_slice/views_fast \
+	  --inputs flow/common/routed_eco.tcl \
+	  --results $(call rf_eco_2_results,$(RF_TOP_RESULTS),$(RF_TOP_REPORTS)) \
+	  -- $(RF_TOP_ORFS) print-RCX_RULES \
+	  -- rm -f $(call rf_eco_2_results,$(RF_TOP_RESULTS),$(RF_TOP_REPORTS)) \
+	  -- $(rf_eco_round_2) $(RF_TOP_ORFS) $(call rf_eco_run,routed_eco,routed_eco_2)
+
+stage-shader_rf-finish: stage-shader_rf-route_eco_2 stage-rf_slice-finish
+	@$(RF_STAGE) run shader_rf/finish --orfs route,final --after shader_rf/grt shader_rf/route_eco_2 rf_slice/finish \
 	  --results $(addprefix $(RF_TOP_RESULTS)/,6_final.odb 6_final.sdc 6_final.v 6_final.def 6_final.spef 6_final.gds) \
 	  -- $(RF_TOP_ORFS) do-5_route do-5_route.sdc do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds

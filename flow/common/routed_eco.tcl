@@ -1,18 +1,20 @@
 # The routed ECO only adds and resizes cells, and never deletes one. It
-# writes 5_3_fillcell.odb in place of the flow's fill step, so that the
+# runs in rounds, a session each. A round reads the routed database and its
+# extracted parasitics, repairs and routes again, fills, and writes its
+# database and its own extracted parasitics for the next round. The last
+# round writes 5_3_fillcell.odb in place of the flow's fill step, so that the
 # finish stage goes on from it unchanged and the routed database of the
 # route stage stays as it is.
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 5_2_route.odb 5_1_grt.sdc
+load_design $::env(RF_ECO_INPUT) 5_1_grt.sdc
 set block [ord::get_db_block]
+set round $::env(RF_ECO_ROUND)
 
-# The extracted parasitics come from routed_eco_extract.tcl, in a session
-# of its own. Placement estimates go first, so that the nets that the
-# repair makes or changes get wires, where they would otherwise be timed
-# without any.
+# Placement estimates go first, so that the nets that the repair makes or
+# changes get wires, where they would otherwise be timed without any.
 estimate_parasitics -placement
 foreach corner $::env(CORNERS) {
-  read_spef -corner $corner $::env(RESULTS_DIR)/5_2_route_eco_before.spef
+  read_spef -corner $corner $::env(RESULTS_DIR)/$::env(RF_ECO_SPEF)
 }
 set ::clock_tree_built 1
 source $::env(RF_SDC_FILE)
@@ -52,6 +54,10 @@ proc net_pins {net} {
 }
 
 set before [eco_figures]
+set misses 0
+foreach name {"setup endpoints failing" "hold endpoints failing" "slew violations" "capacitance violations"} {
+  incr misses [dict get $before $name]
+}
 
 # cells and net pins before the repair
 remove_fillers
@@ -66,150 +72,156 @@ foreach net [$block getNets] {
   }
 }
 
-# repair with the flow's layer adjustments, margins and cell list
-source_step_tcl PRE GLOBAL_ROUTE
-global_route -start_incremental
-set_placement_padding -global \
-  -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
-  -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
-set_dont_use $::env(DONT_USE_CELLS)
-
-# Registers, latches and clock gates keep their size, so that no clock net
-# is routed again and the tree's arrivals stay as built.
-set sequential {}
-foreach lib [[ord::get_db] getLibs] {
-  foreach master [$lib getMasters] {
-    if {[$master isSequential]} {
-      lappend sequential [$master getName]
-    }
-  }
-}
-set_dont_use $sequential
-
-# The nets that the repair makes or changes are timed by placement
-# estimates, which read a repaired net's slew about 1% below its routed
-# value on a trial, so slew and capacitance are repaired with a margin
-# unless the flow sets its own.
-set slew_margin [expr {[info exists ::env(SLEW_MARGIN)] ? $::env(SLEW_MARGIN) : 5}]
-set cap_margin [expr {[info exists ::env(CAP_MARGIN)] ? $::env(CAP_MARGIN) : 5}]
-repair_design -slew_margin $slew_margin -cap_margin $cap_margin -verbose
-
-# Hold repair runs last, since it keeps setup slack at its margin while
-# setup repair does not look at hold. Neither may remove a buffer, and
-# neither swaps pins.
-repair_timing_helper -setup -skip_buffer_removal -skip_pin_swap
-repair_timing_helper -hold -skip_buffer_removal -skip_pin_swap
-
-set removed {}
-foreach name [dict keys $cells] {
-  if {[$block findInst $name] eq "NULL"} {
-    lappend removed $name
-  }
-}
-if {$removed ne {}} {
-  utl::error FLW 970 "routed eco: the repair removed [llength $removed] cells, such as [lrange $removed 0 4]"
-}
-
-# Only new and resized cells move in legalisation. A change of threshold
-# voltage keeps the cell's layout and place.
-set locked {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $cells $name]
-      && [lindex [dict get $cells $name] 0] eq [footprint [$inst getMaster]]} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-}
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-check_placement -verbose
-
-# nets on new, resized or moved cells, and nets whose pins changed
+# A later round runs only where the routed database still misses.
 set added 0
 set resized 0
 set swapped 0
 set nets [dict create]
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  set master [$inst getMaster]
-  if {[dict exists $cells $name]} {
-    lassign [dict get $cells $name] base master_name x y orient
-    set same_place [expr {[list $x $y] eq [$inst getLocation] && $orient eq [$inst getOrient]}]
-    if {$base eq [footprint $master] && $same_place} {
-      if {$master_name ne [$master getName]} {
-        incr swapped
-      }
-      continue
-    }
-    incr resized
-  } else {
-    incr added
-  }
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial]} {
-      dict set nets [$net getName] $net
-    }
-  }
-}
-foreach net [$block getNets] {
-  set name [$net getName]
-  if {![$net isSpecial] && (![dict exists $pins_before $name] || [dict get $pins_before $name] ne [net_pins $net])} {
-    dict set nets $name $net
-  }
-}
-dict for {name net} $nets {
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
-}
-utl::info FLW 971 "routed eco: $added cells added, $resized resized or moved, $swapped changed threshold voltage, [dict size $nets] nets to route again"
-
-global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_route_eco.rpt
-
-set route_args [list -output_drc $::env(REPORTS_DIR)/5_2_route_eco_drc.rpt -verbose 1]
-append_env_var route_args dbProcessNode -db_process_node 1
-append_env_var route_args OR_SEED -or_seed 1
-append_env_var route_args OR_K -or_k 1
-append_env_var route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
-append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
-append_env_var route_args DISABLE_VIA_GEN -disable_via_gen 0
-append_env_var route_args REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
-append_env_var route_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
-
-# A pin without an access point stops the router (DRT-1231), also on a net
-# that the repair did not touch. That net loses its wires too, and the
-# route starts again.
 set retries 0
-while {[catch {detailed_route {*}$route_args} message]} {
-  if {$retries == 5 || ![regexp {Pin (\S+) does not have access point} $message -> pin_name]} {
-    error $message
-  }
-  incr retries
-  set pin_name [string map {\\ {}} $pin_name]
-  set slash [string last / $pin_name]
-  set inst [$block findInst [string range $pin_name 0 [expr {$slash - 1}]]]
-  if {$inst ne "NULL"} {
-    set net [[$inst findITerm [string range $pin_name [expr {$slash + 1}] end]] getNet]
-  } else {
-    set net [[$block findBTerm [string range $pin_name [expr {$slash + 1}] end]] getNet]
-  }
-  utl::info FLW 972 "routed eco: no access point on $pin_name, net [$net getName] is routed again"
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
-}
+set violations 0
+if {$round == 1 || $misses > 0} {
+  # repair with the flow's layer adjustments, margins and cell list
+  source_step_tcl PRE GLOBAL_ROUTE
+  global_route -start_incremental
+  set_placement_padding -global \
+    -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
+    -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
+  set_dont_use $::env(DONT_USE_CELLS)
 
-# routed clean or no result
-set violations [drt::detailed_route_num_drvs]
-if {$violations > 0} {
-  utl::error FLW 973 "routed eco: $violations routing violations remain, see 5_2_route_eco_drc.rpt"
-}
-if {![design_is_routed]} {
-  utl::error FLW 974 "routed eco: nets are left unrouted"
+  # Registers, latches and clock gates keep their size, so that no clock net
+  # is routed again and the tree's arrivals stay as built.
+  set sequential {}
+  foreach lib [[ord::get_db] getLibs] {
+    foreach master [$lib getMasters] {
+      if {[$master isSequential]} {
+        lappend sequential [$master getName]
+      }
+    }
+  }
+  set_dont_use $sequential
+
+  # The nets that the repair makes or changes are timed by placement
+  # estimates. At a 5% margin the slice's first routed ECO left ten pins up
+  # to 17% over the slew limit once routed, so the margin is 20% unless the
+  # flow sets its own.
+  set slew_margin [expr {[info exists ::env(SLEW_MARGIN)] ? $::env(SLEW_MARGIN) : 20}]
+  set cap_margin [expr {[info exists ::env(CAP_MARGIN)] ? $::env(CAP_MARGIN) : 10}]
+  repair_design -slew_margin $slew_margin -cap_margin $cap_margin -verbose
+
+  # Hold repair runs last, since it keeps setup slack at its margin while
+  # setup repair does not look at hold. Neither may remove a buffer, and
+  # neither swaps pins.
+  repair_timing_helper -setup -skip_buffer_removal -skip_pin_swap
+  repair_timing_helper -hold -skip_buffer_removal -skip_pin_swap
+
+  set removed {}
+  foreach name [dict keys $cells] {
+    if {[$block findInst $name] eq "NULL"} {
+      lappend removed $name
+    }
+  }
+  if {$removed ne {}} {
+    utl::error FLW 970 "routed eco: the repair removed [llength $removed] cells, such as [lrange $removed 0 4]"
+  }
+
+  # Only new and resized cells move in legalisation. A change of threshold
+  # voltage keeps the cell's layout and place.
+  set locked {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $cells $name]
+        && [lindex [dict get $cells $name] 0] eq [footprint [$inst getMaster]]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+
+  # nets on new, resized or moved cells, and nets whose pins changed
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set master [$inst getMaster]
+    if {[dict exists $cells $name]} {
+      lassign [dict get $cells $name] base master_name x y orient
+      set same_place [expr {[list $x $y] eq [$inst getLocation] && $orient eq [$inst getOrient]}]
+      if {$base eq [footprint $master] && $same_place} {
+        if {$master_name ne [$master getName]} {
+          incr swapped
+        }
+        continue
+      }
+      incr resized
+    } else {
+      incr added
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set nets [$net getName] $net
+      }
+    }
+  }
+  foreach net [$block getNets] {
+    set name [$net getName]
+    if {![$net isSpecial] && (![dict exists $pins_before $name] || [dict get $pins_before $name] ne [net_pins $net])} {
+      dict set nets $name $net
+    }
+  }
+  dict for {name net} $nets {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  utl::info FLW 971 "routed eco: round $round, $added cells added, $resized resized or moved, $swapped changed threshold voltage, [dict size $nets] nets to route again"
+
+  global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_route_eco_$round.rpt
+
+  set route_args [list -output_drc $::env(REPORTS_DIR)/5_2_route_eco_drc_$round.rpt -verbose 1]
+  append_env_var route_args dbProcessNode -db_process_node 1
+  append_env_var route_args OR_SEED -or_seed 1
+  append_env_var route_args OR_K -or_k 1
+  append_env_var route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
+  append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
+  append_env_var route_args DISABLE_VIA_GEN -disable_via_gen 0
+  append_env_var route_args REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
+  append_env_var route_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
+
+  # A pin without an access point stops the router (DRT-1231), also on a net
+  # that the repair did not touch. That net loses its wires too, and the
+  # route starts again.
+  while {[catch {detailed_route {*}$route_args} message]} {
+    if {$retries == 5 || ![regexp {Pin (\S+) does not have access point} $message -> pin_name]} {
+      error $message
+    }
+    incr retries
+    set pin_name [string map {\\ {}} $pin_name]
+    set slash [string last / $pin_name]
+    set inst [$block findInst [string range $pin_name 0 [expr {$slash - 1}]]]
+    if {$inst ne "NULL"} {
+      set net [[$inst findITerm [string range $pin_name [expr {$slash + 1}] end]] getNet]
+    } else {
+      set net [[$block findBTerm [string range $pin_name [expr {$slash + 1}] end]] getNet]
+    }
+    utl::info FLW 972 "routed eco: no access point on $pin_name, net [$net getName] is routed again"
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+
+  # routed clean or no result
+  set violations [drt::detailed_route_num_drvs]
+  if {$violations > 0} {
+    utl::error FLW 973 "routed eco: $violations routing violations remain, see 5_2_route_eco_drc_$round.rpt"
+  }
+  if {![design_is_routed]} {
+    utl::error FLW 974 "routed eco: nets are left unrouted"
+  }
+} else {
+  utl::info FLW 975 "routed eco: round $round finds no miss and changes nothing"
 }
 
 # fill and supplies, as the flow's fill step and final report leave them
@@ -219,23 +231,25 @@ check_placement -verbose
 
 # The database is written before the extraction for the report, and takes
 # its name only once the report is written.
-set output $::env(RESULTS_DIR)/5_3_fillcell.odb
+set output $::env(RESULTS_DIR)/$::env(RF_ECO_OUTPUT)
 write_db $output.part
 
+set output_spef $::env(RESULTS_DIR)/$::env(RF_ECO_OUTPUT_SPEF)
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $::env(RESULTS_DIR)/5_2_route_eco_after.spef
+write_spef $output_spef
 file delete $::env(DESIGN_NAME).totCap
 foreach corner $::env(CORNERS) {
-  read_spef -corner $corner $::env(RESULTS_DIR)/5_2_route_eco_after.spef
+  read_spef -corner $corner $output_spef
 }
 source $::env(RF_SDC_FILE)
 set_propagated_clock [all_clocks]
 set after [eco_figures]
 
 # before and after
-set report_file $::env(REPORTS_DIR)/5_2_route_eco.rpt
+set report_file $::env(REPORTS_DIR)/$::env(RF_ECO_REPORT)
 set report [open $report_file w]
+puts $report "round $round"
 puts $report [format "%-34s %12s %12s" "" before after]
 dict for {name value} $before {
   set later [dict get $after $name]
