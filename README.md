@@ -44,35 +44,38 @@ Their misses have been taken at their causes since:
 - the bench has an error-injection campaign and directed tests for review
   finding R19 and for the queue order (`queue_order`).
 
-The present slice has been through its whole flow and through sign-off in
-a clean `make signoff` (clean clone of e570227, continued at 7229d5a and
-ce95322 with every finished stage's inputs unchanged; `build/` started
-empty): synthesis, placement, clock tree (registers 484.9 to 535.3 ps at
-the tree stage), global route (no overflow), detailed route (3 h 28 min, 0
-violations), the routed ECO (2 h 46 min: setup -25.4 to -10.8 ps, hold
--17.0 to +4.2 ps, 139 to 25 slews, 0 router violations; record
-`runs/slice_clock_tree.rst`), finish and its three timing views. Its
-`signoff run` (same build) read **FAIL**: every timing item of `slack`
-passed (36 of 36), and so did lvs, equiv, rtl, grid, routing, parasitics,
-corners, power, ir, bench and coverage; `electrical` is open on 10 pins
-over the 0.32 ns slew limit at SS (worst 0.375 ns), and `gatesim` failed
-all 24 items: every run on both netlists stopped at 208 ns with "slice 1
-warp 7: ckpt_req still low 10 cycles after a writeback took the region
-below its reserve". The RTL bench failed the same way once its power-up
-values were random: the bench's reset left one writeback slot's reserve-edge
-flag at its power-up value (fixed in ebe4b49; the twelve runs then pass on
-the RTL from seeds 1 to 3, all ones and zero), and `signoff run --only
-gatesim` on the same routed slice at ebe4b49 passed all 24 items.Every other check passed too (drc,
-mutants, exceptions, constrained, sdc, clocks with port register skew 35.9
-ps against 62.5 ps), except `record`, which waits for a run with
-`--record`, and a stale pending row for the clocks, which is now taken out.
-Worst slacks: setup +10.1 ps at SS, hold +7.6 ps at FF.
+The present slice (RTL 85b835a with the two changes above) went through
+its whole flow and through sign-off in one earlier clean `make signoff`
+(clones of e570227, 7229d5a and ce95322 in one build that started empty,
+each stage resumed only with its inputs unchanged): synthesis, placement,
+clock tree (registers 484.9 to 535.3 ps at the tree stage), global route
+(no overflow), detailed route (3 h 28 min at ten threads, 0 violations),
+the routed ECO (2 h 46 min, setup -25.4 to -10.8 ps, hold -17.0 to +4.2 ps,
+139 to 25 slews in its own extraction, record `runs/slice_clock_tree.rst`),
+finish and its three timing views. Its `signoff run` at ce95322 printed
+`SIGNOFF FAIL rf_slice (not signed off): 25 passed; failed: gatesim,
+clocks, record; open: electrical` (excerpt `runs/rf_slice_signoff_clean.txt`).
 
-The top of the present flow ran in the same build to global route with no
-overflow and its repair met (setup +0.07 ps, hold at the 10 ps margin,
-global-route parasitics), on the routed slice's views; its detailed route
-was running when this commit was made, and a stopped stage runs again from
-its start.
+| Group | Verdict | Cause |
+| --- | --- | --- |
+| slack | PASS, 36 of 36 | worst setup +10.1 ps at SS, worst hold +7.6 ps at FF, as read from the run's report, which the excerpt does not hold |
+| clocks | FAIL, 10 of 11 | only the pending row failed, since nothing failed under it (port register skew 35.9 ps at SS against 62.5 ps, read from the same report); the row is removed |
+| electrical | OPEN, 17 of 19 | 10 pins over the 0.32 ns slew limit at SS in both modes, worst `_47569_/A` 0.375 ns |
+| gatesim | FAIL, 0 of 24 | every run stopped at 208 ns on the bench's reserve check; the bench's reset left one writeback slot's reserve-edge flag at its power-up value, fixed in ebe4b49, after which `signoff run --only gatesim` on the same database printed `FAIL gatesim 24 of 25 items passed`, the one failing item being the stale pending row, since removed |
+| record | FAIL, 25 of 26 | the campaign figures wait for a run with `--record` |
+
+Every other group of that run passed (drc, lvs, equiv, rtl, grid, routing,
+parasitics, corners, power, ir, bench, coverage, mutants, exceptions,
+constrained, sdc).
+
+That build was lost with its machine. A new clean `make signoff` started
+from an empty `build/` at 490ea4d and continues at 35c691a, which splits
+the routed ECO into two rounds with a 20% slew margin for the ten slews
+above. Its slice reproduced the earlier run's figures up to global route
+(56,230 cells, no overflow); its stage times are in the table of
+`runs/index.rst`. The top of the present flow reached global route in the
+earlier build with no overflow and its repair met (setup +0.07 ps, hold at
+the 10 ps margin, global-route parasitics), but was not routed there.
 
 **RTL freeze** was declared at commit 85b835a; the RTL changes since are the
 two above, each named with its report. The outlines at RTL freeze are goals:
@@ -93,7 +96,7 @@ that rest on them are estimates.
 | Sustained rate, two-source stream | at most 300 | 309 (open, three attempts, record `runs/stream_throughput.rst`) | bench `stream`, adb07d4 |
 | Issue to first operand beat | at most 5 cycles | 5 (bench assertion in every run) | bench, adb07d4 |
 | Flat setup, slow corner | slack 0 | -193.7 ps, TNS -1.69 ns (open) | `scripts/flat_timing.py`, routed top and slices, flow fcde062 |
-| Flat hold, slow / fast | slack 0 | -18 ps / -20 ps, TNS -0.08 / -4.78 ns (open) | the same run |
+| Flat hold, slow / fast | slack 0 | -18 ps / -20 ps, TNS at fast -4.78 ns (open) | the same run |
 | Core skew across the hierarchy | 100 ps | 186.8 ps slow, 140.3 ps fast (open) | the same run |
 | Skew inside a slice | 50 ps | 164.3 ps slow routed (open); 50.4 ps (484.9 to 535.3 ps) at the clock tree stage of the present balance, placement parasitics; the routed slice of the present flow is not yet measured by the project's script, and sign-off's port register skew there is 35.9 ps at SS (limit 62.5 ps) | the same run; clock tree stage of the clean `make signoff` of 656287c (record `runs/slice_clock_tree.rst`); `signoff run` on the clean run's slice, ce95322 |
 | Idle standard-cell power | at most 15% of full load | 3.0% (2.54 of 84.1 mW, typical corner) | `scripts/idle_power.py`, routed netlists, flow fcde062 |
@@ -101,7 +104,7 @@ that rest on them are estimates.
 | Slice size | about 44,000 synthesized cells (plan corrected to trial synthesis) | 44,148 synthesized; 55,502 cells and 3,336 taps routed | slice flow, fcde062 |
 | Top size | about 19,400 synthesized cells | 19,104 synthesized; 26,670 cells routed at 85b835a | `make synth-shader_rf`, 867c61d; top flow, fcde062 |
 | Macros | 52 | 40 `fakeregfile_128x64`, 12 `fakeram_256x128` | RTL |
-| Slice starting utilization | 52% | 51.85% (core 102.8 x 182.0 um) | slice floorplan, 85b835a |
+| Slice starting utilization | 52% | 51.86% (core 102.816 x 181.980 um) | `scripts/check_floorplan.py` in the clean `make signoff` of 490ea4d |
 | Top channels | at most 12 um | 8.82 um | top floorplan, d02ddda (trial v2) |
 | SLVT share | at most 35% | slice 11.6%, top 6.7%, routed | `scripts/vt_mix.py`, routed netlists, flow fcde062 |
 | Removed cells | 0 | 0 at both levels | `scripts/vt_mix.py`, the same netlists |
@@ -126,15 +129,17 @@ and the RTL, bench, coverage and mutants, and the slice also IR drop, slack
 and gate-level simulation (antenna is not applicable: the kit has no
 antenna rules).
 
-Open, each with its row in `signoff/pending`, the figures from the last
-routed databases unless said otherwise:
+Open. A miss that a check measures has its row in `signoff/pending`; the
+design review rows are open without one until a run measures them. The
+figures are from the last routed databases unless said otherwise:
 
 - Slice (clean run, sign-off at ce95322): 10 pins over the 0.32 ns slew
-  limit at SS (worst 0.375 ns at `_47569_/A`; scan inputs behind LVT flops
-  among them), which a second round of the routed ECO, with Vt changes on
-  the driving flops, should take. `gatesim` passes since the bench fix of
-  ebe4b49 (`--only gatesim` on the same database); a full sign-off run of
-  the slice at that commit is still to come.
+  limit at SS (worst 0.375 ns at `_47569_/A`, scan inputs behind LVT flops
+  among them). The routed ECO now repairs with a 20% slew margin and runs
+  a second round on the first one's routed parasitics (35c691a), not yet
+  measured. The 24 gate-level runs pass since the bench fix of ebe4b49
+  (`--only gatesim` on the same database). A full sign-off run of the slice
+  after that fix is still to come.
 - Top, last routed run (fcde062): setup -174.3 ps at the log gates'
   enables (fixed in the RTL, R20), `issue_ready[0]` -50 ps, hold -19.7 ps,
   36 slews, one clock pin at 64.1 ps slew at the typical corner, and a VDD
@@ -199,7 +204,7 @@ layout pictures, Python 3.11 and GNU make. `make model` needs Debian's
 | --- | --- |
 | `make ci` | the test command: bench, mutants and coverage at both levels, the slice through global placement, the top's synthesis, `signoff --early` at both levels, the floorplan and scan check |
 | `make signoff` | both levels from a clean checkout to GDS, then `signoff run` at both levels and the project's checks, as stages that each run again only when the content of their inputs changed, so a stopped run goes on from its last finished stage; the two levels' independent stages run side by side (`RF_JOBS`, 3 by default), each with a pinned thread count (`RF_THREADS` 12, detailed route and routed ECO `RF_ROUTE_THREADS` 14); the table of stages, their wall times and results is printed at the end and by `make stage-table`; `make signoff DRY_RUN=1` lists what would run, and deleting `build/stages/<level>/<stage>.json` makes one stage run again |
-| `make handoff` | GDS, LEF (slice and top), Liberty (slice SS, FF and TT, top SS and FF, each in a session of its own), netlists, SPEF at each corner and SDC by mode with numeric port delays of both levels, read back in a fresh OpenSTA session, and the reports, in `build/handoff/` |
+| `make handoff` | GDS, LEF (slice and top), Liberty (slice SS, FF and TT, top SS and FF, each in a session of its own), netlists, SPEF (one extraction, written under each corner's name, since the kit's extraction rules have a single corner) and SDC by mode with numeric port delays of both levels, read back in a fresh OpenSTA session, and the reports, in `build/handoff/` |
 | `make campaign` | the error-injection campaign over many seeds, outside CI |
 | `make bench`, `make mutants`, `make coverage` | those sign-off groups at both levels |
 | `make cell-list` | the yield-approved cell list from the installed Liberty files |
@@ -214,7 +219,7 @@ Build results go to `build/`, which should be a link to a folder outside the
 checkout. The flow runs with twelve threads and the detailed routes and
 routed ECOs with fourteen; at eight threads the top's detailed route took
 2 h and a peak of 29 GB of memory, the slice's 4 h and 22 GB (3 h 28 min
-and 23.5 GB at ten), so no other large job should run beside
+and 23.6 GB at ten), so no other large job should run beside
 a detailed route (the kernel stopped one slice route that had to share the
 memory, record `runs/slice_clock_tree.rst`).
 
