@@ -1217,64 +1217,66 @@ Routed ECO
 ~~~~~~~~~~
 
 The last hold, slew and small setup misses after detailed routing are
-repaired on the routed database of each level, in a stage of its own between
-detailed routing and the finish stage (``flow/common/routed_eco.tcl``).
-The routed wires are extracted with the kit's extraction rules in a session
-of their own and read for the slow and the fast corner, and the SDC is read
-again for the port budgets of the built tree.
-Slew and capacitance are repaired first, with a 5% margin because the nets
-that the repair changes are timed by placement estimates, then setup, then
-hold with the flow's hold margin, all from the approved cell list.
-Cells are added or resized and never deleted, registers and clock gates keep
-their size, and only new and resized cells move in legalization.
-Only the nets whose pins changed or moved are routed again, together with any
-net on a pin that the router finds without an access point (DRT-1231).
-The stage writes the database that the flow's fill step would write, so the
-detailed route's own database stays as it is, and it fails without a result
-while a routing violation remains.
-Its report, ``5_2_route_eco.rpt``, gives the worst and total setup and hold
-slack at each corner, the slew and capacitance violations and the cells
-added, before and after.
+repaired on the routed database of each level in two rounds
+(``flow/common/routed_eco.tcl``).
+Each round is a flow stage of its own, ``route_eco`` and ``route_eco_2``,
+between detailed routing and the finish stage, so that a stopped second round
+leaves the first round's result in place.
+A round reads the routed database and its extracted parasitics for the slow
+and the fast corner, and reads the SDC again for the port budgets of the
+built tree.
+It repairs slew and capacitance first, then setup, then hold, all from the
+approved cell list.
+The slew margin is 20% and the capacitance margin 10%, because the nets that
+the repair makes or changes are timed by placement estimates.
+Cells are only added or resized and never removed, and sequential cells
+(registers, latches and clock gates) keep their size, so that the clock tree
+stays as built.
+Only new and resized cells move in legalisation.
+The wires of every net that the repair touched are removed, and those nets
+are routed again incrementally, together with any net on a pin that the
+router finds without an access point (DRT-1231).
+The round then places fill, writes its database and extracts its parasitics
+for the next round, and it fails without a result while a routing violation
+remains.
 
-The stage has not yet run on either level.
-Its script (flow 8a46e04) was tried on ORFS's ``gcd`` example, built with the
-approved cell list and without an adder map, routed for a 900 ps clock at
-four threads, and then timed against a 660 ps clock with a 55 ps hold
-uncertainty and a 150 ps slew limit.
+The first round reads the detailed route's database with parasitics
+extracted in a session of its own.
+The second reads the first round's database and parasitics, and it changes
+nothing when its timing finds no miss left.
+The second round writes the database that the flow's fill step would write,
+so the detailed route's own database stays as it is.
+Each round reports the worst and total setup and hold slack at each corner,
+the failing endpoints, the slew and capacitance violations, the cells added
+and resized and the nets routed again, before and after, in
+``5_2_route_eco_1.rpt`` and ``5_2_route_eco.rpt``.
+
+The slice's first run of the stage had a single round with a 5% slew margin
+(record Slice clock tree, section Routed slice of the clean run).
+It took 2 h 46 min, most of it in the detailed router.
 
 .. list-table::
    :header-rows: 1
    :widths: 50 25 25
 
-   * - ``gcd`` trial, flow 8a46e04
+   * - Routed slice, extracted parasitics
      - Before
      - After
    * - Worst setup slack, slow corner
-     - −27.3 ps (5 endpoints)
-     - +0.7 ps
-   * - Worst hold slack, slow and fast corner
-     - −16.1 and −14.0 ps (6 endpoints)
-     - +61.0 and +10.2 ps
-   * - Pins over the slew limit
-     - 37
-     - 0
-   * - Cells added, resized, changed in threshold voltage
-     -
-     - 51, 1, 2
-   * - Nets routed again, routing violations
-     -
-     - 92, 0
+     - −25.4 ps
+     - −10.8 ps
+   * - Worst hold slack, fast corner
+     - −17.0 ps
+     - +4.2 ps
+   * - Slew violations
+     - 139
+     - 25
 
-The same trial with the router stopped after its first pass
-(``DETAILED_ROUTE_END_ITERATION`` = 1) left 16 routing violations, and the
-stage failed without a result, as it did with ``5_2_route.odb`` missing.
-On ``gcd`` as ORFS builds it, with full adders that the approved list
-removes, and timed against the same clock with a 55 ps slew limit on its
-critical path, the slew repair cost setup.
-The buffers of the slew repair took the worst setup slack from −17.6 to
-−36.7 ps there, since a full adder has no larger size and the setup repair
-removes no buffer.
-
+The slice's sign-off run of that database found ten pins over the 0.32 ns
+slew limit at the slow corner, the worst at 0.375 ns, which is 17% over.
+The slew margin was therefore raised from 5% to 20%, and the second round
+was added so that the repair also runs on routed parasitics.
+No run of the two-round stage is recorded yet.
 
 Verification
 ------------
