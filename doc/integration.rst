@@ -289,9 +289,15 @@ slice's root gate for the edge that loads the slice's issue register.
 Because the gate sits at the root of the slice's tree, its enable has one
 cycle less the slice's insertion delay.
 The slice's SDC gives ``ctl_wake``, ``ctl_ckpt_valid``, ``inj_arm`` and
-``inj_disarm`` an input delay of 550 ps from the mean register clock (600 ps
-in the routed databases of 85b835a, whose figures the table gives), and the
+``inj_disarm`` an input delay of 550 ps from the mean register clock, and the
 other root gate inputs the delays of their interface.
+The gate's clock leads the mean register clock by about 435 ps, and of the
+cycle less that lead and the gate's setup the top keeps 550 ps and the slice
+150 ps.
+The table gives the routed databases of 85b835a, which were built with
+600 ps for the top.
+Its figures come from the hand-off run named under `Measured figures`_, and
+no run record holds them.
 
 .. list-table:: Root gate enables
    :header-rows: 1
@@ -328,12 +334,12 @@ time the path from the top's register to the slice pin against the slice's
 Liberty view.
 On those databases the top's own log gate enables missed setup by up to
 174.3 ps at SS, because each enable was an OR of its slice's outputs that
-crossed the die to a gate near the root of the tree; each enable now comes
-from the register ``log_wake``, set a cycle ahead (specification, design
-review R20).
-The top columns at 600 ps do not show the top's share at 550 ps: with
-27.9 ps at 600 ps, ``inj_arm`` would have about 22 ps less than the
-arrival the slice now assumes, and ``inj_disarm`` was not timed at the top.
+crossed the die to a gate near the root of the tree.
+Each enable now comes from the register ``log_wake``, set a cycle ahead
+(Specification, section Log branch enable, and design review R20).
+The top columns at 600 ps do not show the top's share at 550 ps.
+With 27.9 ps at 600 ps, ``inj_arm`` would arrive about 22 ps later than the
+slice now assumes, and ``inj_disarm`` was not timed at the top.
 The next routed top measures both (pending list).
 
 OpenSTA passes no rising clock edge through an ``ICGx1`` whose enable is a

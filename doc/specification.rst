@@ -1137,8 +1137,9 @@ uncertainty.
      - one cycle
    * - Top north register to a slice's root gate enable (``ctl_wake``)
      - none
-     - one cycle less the slice's insertion delay below the gate (about
-       450 ps in the first placed tree) and the gate's setup, about 700 ps
+     - one cycle less the gate's clock lead of about 435 ps on the mean
+       register clock and the gate's setup, about 700 ps, of which the top
+       keeps 550 ps (see `Slice port budgets`_)
    * - ``issue_*`` and slice outputs to the top's log enable register
      - 625 ps input delay at ``issue_*``
      - 590 ps from ``issue_*``, as for the north register, and one cycle over
@@ -1170,10 +1171,15 @@ strip, up to 650 µm away, or in the logic strip beside the slice.
 The root clock gate is the exception, because its clock arrives at the root
 of the tree, about 435 ps before the mean register clock of the balanced
 tree, so the inputs that open it have less time.
+Of the cycle less this lead and the gate's setup, the top keeps 550 ps and
+the slice 150 ps for the enable's OR.
 The balance raises the mean register clock by about 40 ps over the tree
-builder's, which the gate's enable loses, so the top's share of it is 550 ps
-and not the 600 ps of the first tree; the top's north register met 600 ps
-with 67 ps or more to spare in the first routed top.
+builder's, which the gate's enable loses, so the top's share is 550 ps and
+not the 600 ps of the first tree.
+Whether the top meets 550 ps is not yet shown.
+The first routed top was timed against 600 ps, and its slack on these inputs
+comes from a hand-off run that no run record keeps (Integration notes,
+section Clock gates, and design review R23).
 
 .. list-table::
    :header-rows: 1
@@ -1193,7 +1199,7 @@ with 67 ps or more to spare in the first routed top.
      - 750 ps input
    * - ``ctl_wake``, ``ctl_ckpt_valid``, ``inj_arm``, ``inj_disarm`` to the
        root gate
-     - about 170 ps
+     - 150 ps
      - 550 ps input
    * - ``restore_*``, ``ctl_release_*``, ``ctl_walk``, ``rst_n`` from the
        logic strip
