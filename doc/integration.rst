@@ -413,10 +413,14 @@ In ``func`` mode ``scan_en`` is low, ``clk`` has a period of 1.25 ns and
 ``safety_clk`` 5.0 ns.
 In ``shift`` mode ``scan_en`` is high, every scan flop takes its scan input,
 every clock gate is open, and both clocks run at 10 ns.
-Sign-off holds ``scan_en`` constant in each mode, so no path from it is
-timed there.
-The flow times its paths over eight core cycles (10 ns), so ``scan_en`` must
-be stable for one shift period before the clock edge that uses it.
+``scan_en`` changes only while both clocks run at the 10 ns shift period,
+and it must be held for one shift period (eight core clock periods) before
+the next capturing edge.
+Sign-off holds ``scan_en`` by case analysis in each mode, so no path from it
+is timed there.
+Only the flow's own timing leaves it free.
+It checks setup from ``scan_en`` over eight core cycles and keeps the hold
+check at the same edge (Specification, section Scan).
 A capture cycle has ``scan_en`` low and is timed as ``func`` mode.
 The scan flops are ``SDFHx1`` with an inverting output, so a chain inverts
 when it holds an odd number of them.

@@ -947,19 +947,24 @@ slice s, and every scan output is tied low in the RTL until the chains are
 stitched after placement.
 In ``shift`` mode ``scan_en`` is high.
 
-The flow leaves ``scan_en`` free, so that hold repair also covers the shift
-paths, and gives its paths to the ``SE`` pins and the clock gates' test
-enables a multicycle path of 8 cycles for setup and 7 for hold
-(``constraints/*.func.sdc``).
-The reason is the scan protocol of the integration notes: ``scan_en``
-changes only while the clocks run at the 10 ns shift period, and is stable
-for one shift period before and after the clock edge that samples it.
-``scan_en`` is an input and reaches only those pins, through buffers and no
-register, so each of them sees its new value at least 8 core cycles
-(10 ns) before the edge that uses it and keeps its old value for 7 cycles
-after the edge before, which is what the two multicycle settings assume.
-Sign-off holds ``scan_en`` constant in each mode, so the exception exists
-only in the flow; it rests on the protocol, which the block cannot check.
+``scan_en`` changes only while the clocks run at the 10 ns shift period, and
+it is held for one shift period (eight core clock periods) before the next
+capturing edge.
+``scan_en`` is an input and reaches only the ``SE`` pins and the clock gates'
+test enables, through buffers and no register.
+
+Sign-off holds ``scan_en`` by case analysis in each mode, low in ``func`` and
+high in ``shift``, so no path from it is timed there.
+The flow's own timing (``RF_FLOW_TIMING``) leaves ``scan_en`` free, so that
+hold repair also covers the shift paths.
+The flow's functional constraints therefore give the paths from ``scan_en``
+a multicycle path of 8 core cycles for setup (``constraints/*.func.sdc``).
+The setting of 7 for hold that goes with it moves the hold check back to the
+launching edge, so these paths keep the normal hold check at the same edge.
+At the top the flow leaves out the paths from ``scan_en`` to the
+``safety_clk`` registers, because the port's delays count from ``clk``,
+which is asynchronous to ``safety_clk``.
+The block itself cannot check this rule.
 
 Cell list and threshold voltages
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
