@@ -47,8 +47,10 @@ Slice ports
 The east ports of ``rf_slice`` are the dispatch and writeback ports at slice
 width, with the names and fields of the Interface chapter.
 Every slice output is driven by a register through at most one inverter,
-because the approved flops have only an inverting output, and the port
-buffer; the slice's views include both in each output arc.
+because the approved flops have only an inverting output, and through the
+port buffer.
+Timing repair can add a buffer more on an output.
+The slice's views include these cells in each output arc.
 The ports below are on its west edge and connect to the top only.
 
 .. list-table::
@@ -276,8 +278,9 @@ register, ``ctl_wake``, ``ctl_ckpt_valid``, ``ctl_release_valid``,
 ``inj_arm``, ``inj_disarm``, ``restore_valid`` or a writeback ready is high.
 The work register, the reset register and the ready registers run on the
 free branch.
-The top has an always-enabled gate for its issue ports, ``ckpt_req`` and
-core reset registers (``u_gate_free``), and root gates for the configuration
+The top has an always-enabled gate for its issue ports, ``ckpt_req``
+registers, log enable registers (``log_wake``) and core reset register
+(``u_gate_free``), and root gates for the configuration
 logic, the rollback sequencer, the error log and each slice's log control
 (``u_gate_config``, ``u_gate_rollback``, ``u_gate_report``, ``u_gate_log0``
 to ``u_gate_log3``).

@@ -1028,8 +1028,9 @@ places, or about 2,100 outside the M6 supply straps.
 The east edge is therefore two thirds full and the west edge less than half.
 Every slice output comes from a register, with at most one inverter (the
 approved scan flop has only an inverting output) and the port buffer between
-them; on the placed slice of the clean run of 656287c, 1,202 of the 1,232
-outputs have exactly that, 8 have no inverter and 22 a repair buffer more.
+them.
+Timing repair can add a buffer more on an output.
+How many outputs of the routed slice have a repair buffer is not recorded.
 
 Top floorplan
 ~~~~~~~~~~~~~
