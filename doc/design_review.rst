@@ -307,12 +307,13 @@ R28 and R29 were found in reading the top's trials v4 to v8 at global route
      - not yet: the next sign-off IR run at both levels
    * - R27
      - The plan's size was corrected to the synthesized counts (about
-       44,000 cells a slice and 19,400 at the top), while the requirements
-       state about 119,000 placed cells; placed, the block holds about
-       250,000.
+       44,100 cells a slice and 19,300 at the top), while the first plan
+       counted about 119,000 placed cells (26,000 a slice and 15,000 at the
+       top).
+       Placed and routed, the block holds about 250,000.
      - note
-     - The specification's size section states the synthesized basis and
-       its reason; the placed counts stand in the README.
+     - The Specification's Organisation section states the synthesized basis
+       and its reason, and the placed counts stand in the README.
      - slice and top flows
    * - R28
      - Every port budget of the top counts from a register at the mean

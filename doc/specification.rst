@@ -24,13 +24,13 @@ Organisation
    * - Item
      - Name and planned size
    * - Top level
-     - ``shader_rf``, about 19,400 synthesized cells of its own and 12 log
+     - ``shader_rf``, about 19,300 synthesized cells of its own and 12 log
        macros
    * - Slice
-     - ``rf_slice``, about 44,000 synthesized cells and 10 bank macros,
+     - ``rf_slice``, about 44,100 synthesized cells and 10 bank macros,
        placed as the plain instances ``u_slice0`` to ``u_slice3``
    * - Whole core
-     - about 195,000 synthesized cells and 52 macros
+     - about 196,000 synthesized cells and 52 macros
    * - Bank macro
      - ``fakeregfile_128x64``, 1R1W with a bit write mask and separate read
        and write clocks
@@ -50,13 +50,19 @@ Organisation
 
 The first plan counted 26,000 cells a slice and 15,000 at the top.
 Trial synthesis at full size with ``NUM_COLLECTORS`` at 2, the lowest setting
-that sustains the throughput, gave about 44,000 cells a slice and 19,400 at
-the top (record Trial synthesis), and the plan above is corrected to it.
-The flop counts (8,742 in the slice, 3,951 at the top) match the first
-plan's registers, and the difference lies in the logic around them: the
-SECDED decoders of 16 lanes on two banks, the bank-to-slot crossbar, and
-about 4,500 inverters after flops, because the approved flops have only an
-inverting output.
+that sustains the throughput, gave 48,658 cells a slice and 19,270 at the
+top, and an area pass then brought the slice to 41,466 cells (record Trial
+synthesis).
+The slice's netlist of the frozen RTL has 44,148 cells, the figure
+``synth_cells`` in ``runs/signoff.csv``, which the slice's sign-off run
+wrote (record Routed top and the slice's threshold-voltage ECO, section
+Slice sign-off).
+The plan above is corrected to these counts.
+The flop counts (8,741 in the slice after the area pass, 3,951 at the top)
+match the first plan's registers, and the difference lies in the logic
+around them: the SECDED decoders of 16 lanes on two banks, the bank-to-slot
+crossbar, and about 4,470 inverters after flops, because the approved flops
+have only an inverting output.
 
 Memories, clock gates and synchronizers sit behind wrappers: ``rf_bank`` (one
 bank of five bank macros), ``rf_log_ram`` (one slice's log of three log
@@ -985,11 +991,11 @@ Floorplan
 Slice floorplan
 ~~~~~~~~~~~~~~~
 
-The slice's 44,000 synthesized cells take 6,892 µm² with each flop counted
-as its scan twin, and its ten bank macros of 8.36 µm by 33.6 µm take 2,809 µm².
+The slice's synthesized cells take 6,892 µm² with each flop counted as its
+scan twin, and its ten bank macros of 8.36 µm by 33.6 µm take 2,809 µm².
 The core is one bank column tall with a 7 µm channel above and below, 182 µm,
 and at the starting utilization of 52% it is
-(6,892 + 2,809) / 0.52 / 182 ≈ 102.8 µm wide, rounded up to the common grid of
+(6,892 + 2,809) / 0.52 / 182 ≈ 102.5 µm wide, rounded up to the common grid of
 sites and M5 tracks (102.816 µm, 51.85%).
 The outline, 105.408 µm by 184.140 µm with the pin margins, was frozen with
 the RTL, and the flow holds later netlists to it.
@@ -1072,7 +1078,7 @@ The height is four slices and three channels, 4 × 184.14 µm + 3 × 8.82 µm
 = 763.0 µm, and about 34.8 µm for the north strip
 (``flow/scripts/top_die_size.tcl``; the channel limit is 12 µm).
 The log macros are 84 µm tall and fit beside their slice.
-The top's own logic of about 19,400 cells, about 2,500 µm², fills these
+The top's own logic of about 19,300 cells, about 2,500 µm², fills these
 strips only sparsely, so the die size is set by the
 slices and the log macros.
 The north edge carries 312 pins, the east edge 4 × 1,405 and the west edge
