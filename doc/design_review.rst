@@ -139,8 +139,9 @@ R28 and R29 were found in reading the top's trials v4 to v8 at global route
      - The drop is split 0.5% to the slice and 2.0% to the top, each rail
        has bumps at a 50 µm pitch over every log row and bank column, and
        the analysis feeds the straps under each bump.
-     - sign-off ``ir`` at both levels with the bump points as feed and the
-       slice fed at the via stacks
+     - sign-off ``ir`` at both levels, the top fed at the bump points.
+       The slice has so far been fed along all its M6 pin straps, not at the
+       via stacks (R26).
    * - R13
      - A port's valid register on the free branch and its data registers
        behind the root gate differ by 70 ps to 120 ps, against sign-off's

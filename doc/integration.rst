@@ -481,10 +481,11 @@ Each slice has its ``VDD`` and ``VSS`` pins on M6, as 34 horizontal straps
 of each rail, 0.288 µm wide, across the slice's width at a 5.4 µm pitch,
 ``VSS`` 0.384 µm below ``VDD``.
 The top reaches them with stacked vias from its M8 and M9 grid.
-The top's ``VDD`` and ``VSS`` pins are its grid: vertical M9 straps of
-1.4 µm at a 5 µm pitch for each rail, the two rails 2.5 µm apart, with a
-``VDD`` strap under each bump column's centre, and horizontal M8 straps of
-1.4 µm at a 5 µm pitch (``flow/scripts/top_pdn.tcl``).
+The top's ``VDD`` and ``VSS`` pins are its grid.
+It has vertical M9 straps of 1.4 µm at a 5 µm pitch for each rail, the two
+rails 2.5 µm apart, with a ``VDD`` strap under each bump column's centre, and
+horizontal M8 straps of 1.4 µm at a 5 µm pitch
+(``flow/scripts/top_pdn.tcl``).
 The LEF abstract lists every grid shape of the two nets, down to M1, as pin
 shapes.
 
@@ -495,12 +496,13 @@ The rails alternate along each column and between neighbouring columns, so
 each rail has 64 bumps at a 50 µm pitch, with a bump of each rail over every
 log row and every bank column.
 The bump map is kept with the sign-off configuration
-(``signoff/shader_rf.bumps.toml``), written by ``flow/scripts/top_bump_map.py`` from the top's power grid, and
-sign-off feeds each rail at its M9 straps under each bump, at the pad's
-centre and 6 µm above and below it: three ``VDD`` straps lie under a
-``VDD`` pad and four ``VSS`` straps under a ``VSS`` pad, since the ``VSS``
-straps sit 2.5 µm off the column's centre (576 points for ``VDD`` and 768
-for ``VSS``).
+(``signoff/shader_rf.bumps.toml``), written by
+``flow/scripts/top_bump_map.py`` from the top's power grid.
+Sign-off feeds each rail at its M9 straps under each bump, at the pad's
+centre and 6 µm above and below it.
+Three ``VDD`` straps lie under a ``VDD`` pad and four ``VSS`` straps under a
+``VSS`` pad, since the ``VSS`` straps sit 2.5 µm off the column's centre,
+which gives 576 points for ``VDD`` and 768 for ``VSS``.
 The chip's bump map must place these bumps, since the IR figures assume
 this feed.
 

@@ -1097,8 +1097,11 @@ M7 to the slices' M6 pins, the log macros and the top's rows.
 Each rail has its own bumps at a 50 µm pitch, with a bump of each rail over
 every log row and every bank column.
 M8 and M9 carry nothing else, so their straps are as dense as the wide-metal
-spacing allows: 1.4 µm of each rail every 5 µm, with three straps of a
-bump's rail under each 16 µm pad.
+spacing allows, 1.4 µm of each rail every 5 µm with the two rails 2.5 µm
+apart.
+A ``VDD`` strap runs under the centre of each bump column, so three ``VDD``
+straps lie under each 16 µm ``VDD`` pad, and four ``VSS`` straps, which stand
+halfway between the ``VDD`` straps, under each ``VSS`` pad.
 The first grid (1.6 µm every 10 µm) dropped 2.13% at the top with each slice
 at its own sign-off power of 72.0 mW, and the drop lay in the spreading of a
 slice's current from the bumps through this mesh.
@@ -1109,9 +1112,12 @@ The top carries the current of every slice and of the log macros, whose three
 macros of 3 mW over 50.2 µm × 84 µm give about 2.1 W/mm² over each log row.
 A slice fed from via stacks at a 50 µm pitch needs only about 0.2%, while a
 top share of 1.5% would not be met over a log row.
-The IR analysis feeds the top at points on the straps under each bump, and
-the slice's own drop is measured from the points where the top's via stacks
-land on its M6 pins.
+The IR analysis feeds the top on the M9 straps under each bump, at the
+pad's centre and 6 µm above and below it.
+The slice's own drop is to be measured from the points where the top's via
+stacks land on its M6 pins.
+The sign-off runs so far fed the slice along all its M6 pin straps instead
+(design review R26).
 Macro power for the analysis is 1.5 mW per bank macro and 3 mW per log macro
 at full load.
 
