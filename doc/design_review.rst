@@ -5,17 +5,21 @@ The architecture was reviewed before design work by reviewers who had no part
 in it and who worked from the targets and the architecture alone.
 Each of three reads looked for one class of fault: ordinary operation, limits
 with errors and mode changes, and budgets.
-Every finding was shown with a failing case and fixed in the architecture that
-the Specification describes.
-The last column names the testbench run or sign-off check that covers the
-finding.
-Findings made later, in reviews, by the protocol models or during design,
-continue the numbering; R22 to R27 come from a review of the port strip,
-the power mesh, the root gate budget, the clock structure and the size
-correction, made after those changes, and stay open until the run in their
-last column.
+The table holds every fault that was shown with a failing case, with its
+severity, the fix or the reason for none, and the testbench run or sign-off
+check that covers it.
+R1 to R21 are closed.
+Each of them was fixed in the architecture that the Specification describes,
+except R17 and R19, which that architecture already handled, and R16, which
+has no fix in this design and stays open with its measured figure.
+Later findings continue the numbering.
+R22 to R27 come from a review of the port strip, the power mesh, the root
+gate budget, the clock structure and the size correction, made after those
+changes.
 R28 and R29 were found in reading the top's trials v4 to v8 at global route
 (record Top trial v3).
+R27 is a note, and the other findings from R22 on stay open until the run in
+their last column.
 
 .. list-table::
    :header-rows: 1
@@ -272,8 +276,9 @@ R28 and R29 were found in reading the top's trials v4 to v8 at global route
        The top's registers are balanced to the slices' mean register
        clock, so when the slice's balance makes that clock later, the top's
        launch moves with it and the path to ``u_root_gate.u_icg/ENA`` loses
-       the same time however the budget is split. At 600 ps the top had
-       27.9 ps on ``inj_arm`` and did not time ``inj_disarm``.
+       the same time however the budget is split. At 600 ps the hand-off
+       timing of the first routed top, which no run record keeps, gave
+       ``inj_arm`` 27.9 ps and did not time ``inj_disarm``.
      - serious
      - Open: launch the gate enables from copies of the top's registers on
        an earlier branch, or capture ``inj_arm``, ``inj_disarm`` and
@@ -292,7 +297,7 @@ R28 and R29 were found in reading the top's trials v4 to v8 at global route
    * - R25
      - The slice's balanced tree adds buffers in front of gates and register
        groups, and bypasses delay buffers, after the tree builder has
-       repaired the clock nets; nothing checks the clock slew, capacitance
+       repaired the clock nets. Nothing checks the clock slew, capacitance
        or fanout of the changed nets before routing.
      - moderate
      - Open: repair the clock nets again after the balance.
@@ -324,9 +329,9 @@ R28 and R29 were found in reading the top's trials v4 to v8 at global route
        port path loses about 82 ps to the derate (trial top v4: 883.6 ps
        late against 765.0 ps early, about 36 ps of real skew).
      - moderate
-     - Open: the issue inputs, which leave 625 ps inside, are the tightest
-       (trial top v8: -7.3 ps to 0.0 ps at global route); a shorter top
-       tree would return part of it.
+     - Open. The issue inputs, which leave 625 ps inside, are the tightest
+       (trial top v8, -7.3 ps to 0.0 ps at global route), and a shorter top
+       tree would return part of the loss.
      - not yet: first routed top of the present flow
    * - R29
      - The top's rollback gate takes its enable combinationally from the
@@ -334,9 +339,9 @@ R28 and R29 were found in reading the top's trials v4 to v8 at global route
        a gate high in the tree leaves that enable the shortest time of any
        path from a slice.
      - moderate
-     - Open: worst setup of trial top v8 at global route, -18.0 ps. A
+     - Open, worst setup of trial top v8 at global route -18.0 ps. A
        registered enable a cycle ahead, as for the log gates, changes the
-       RTL and with it the slice's netlist; until then the routed ECO and
+       RTL and with it the slice's netlist. Until then the routed ECO and
        the placement carry it.
      - not yet: first routed top of the present flow
 
