@@ -8,10 +8,10 @@ with errors and mode changes, and budgets.
 The table holds every fault that was shown with a failing case, with its
 severity, the fix or the reason for none, and the testbench run or sign-off
 check that covers it.
-R1 to R21 are closed.
+R1 to R21, except R16, are closed.
 Each of them was fixed in the architecture that the Specification describes,
-except R17 and R19, which that architecture already handled, and R16, which
-has no fix in this design and stays open with its measured figure.
+except R17 and R19, which that architecture already handled.
+R16 has no fix in this design and stays open with its measured figure.
 Later findings continue the numbering.
 R22 to R27 come from a review of the port strip, the power mesh, the root
 gate budget, the clock structure and the size correction, made after those
@@ -339,8 +339,8 @@ their last column.
        a gate high in the tree leaves that enable the shortest time of any
        path from a slice.
      - moderate
-     - Open, worst setup of trial top v8 at global route -18.0 ps. A
-       registered enable a cycle ahead, as for the log gates, changes the
+     - Open. It is the worst setup path of trial top v8 at global route,
+       -18.0 ps. A registered enable a cycle ahead, as for the log gates, changes the
        RTL and with it the slice's netlist. Until then the routed ECO and
        the placement carry it.
      - not yet: first routed top of the present flow
