@@ -525,25 +525,28 @@ every double error.
 Error injection results
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-The ``inject_campaign`` run first places directed injections:
+The ``inject_campaign`` run first places eleven directed injections:
 
 * two single errors in data rows, one in a data bit and one in a check bit,
-  each corrected by its first read, which writes the row back, so that two
-  more reads and the next checkpoint find the row clean and no second
+  each corrected by its first read, which writes the row back, so that the
+  second read and the next checkpoint find the row clean and no second
   corrected record follows,
 * a double error, a predicate parity error and an address parity error, each
   written just before a checkpoint marker, so that the marker's check finds it
   and rolls the warp back,
-* a double error in one warp while another warp's rollback waits for a long
-  load, and a double error that a load's writeback fires while its own warp
-  waits to roll back, which the walk then erases,
+* in slice 0, a double error that a store reads behind a long load, so that
+  the warp's rollback waits for the load, and a double error in another warp
+  of the slice while that rollback waits,
+* in slice 1, a double error that a store reads behind a long load, and a
+  double error that the load's own writeback fires while its warp waits to
+  roll back, which the walk then erases,
 * double errors in two warps that have overflowed their regions.
   One is checkpointed after the overflow and rolls back.
   The other is not, ends as not recoverable, and the scheduler runs its work
   again as a new warp in the slot.
 
-It then places 36 injections that seed 211 spreads over register class, slice,
-warp, register, beat, lane and bit positions.
+It then places 36 injections, 47 in all, that seed 211 spreads over register
+class, slice, warp, register, beat, lane and bit positions.
 The class is data with a weight of one half and predicate or address with a
 quarter each, an injection flips two bits with a weight of four in ten, and
 some bit numbers lie beyond the target.
