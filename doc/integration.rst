@@ -208,8 +208,9 @@ Unless a row names another run, the figures in the following sections come
 from ``make handoff`` on the routed databases of RTL 85b835a and flow
 fcde062, with the hand-off scripts of flow d088d32.
 That run's reports are not kept in ``runs/``, and its databases are not
-those of the present RTL and flow; the next ``make handoff`` on the routed
-databases of the present flow replaces every figure here.
+those of the present RTL and flow.
+The next ``make handoff`` on the routed databases of the present flow
+replaces every figure here.
 Timing figures are from OpenSTA with the hand-off netlists, SPEF, Liberty and
 SDC, with the 5% derates (10% on the macros, whose views are typical only),
 early delays for a minimum and late delays for a maximum.
@@ -506,7 +507,7 @@ which gives 576 points for ``VDD`` and 768 for ``VSS``.
 The chip's bump map must place these bumps, since the IR figures assume
 this feed.
 
-The 2.5% static drop is shared between the levels: 0.5% for the slice and
+The 2.5% static drop is shared between the levels, 0.5% for the slice and
 2.0% for the top.
 
 .. list-table:: Static IR drop
@@ -527,10 +528,11 @@ The 2.5% static drop is shared between the levels: 0.5% for the slice and
      - 2.349%
 
 The figures come from the sign-off runs of both levels on the routed
-databases of RTL 85b835a and flow fcde062 (signoff 1.6d; record Routed top),
-with the earlier grid of 1.6 µm straps every 10 µm and its bump map; each at
-its own workload's power, with each slice counted at its own run's 72.0 mW
-in the top's run.
+databases of RTL 85b835a and flow fcde062 (signoff 1.6d, record Routed top
+and the slice's threshold-voltage ECO), with the earlier grid of 1.6 µm
+straps every 10 µm and its bump map.
+Each level ran at its own workload's power, and the top's run counted each
+slice at its own run's 72.0 mW.
 The slice's run feeds the slice over its 34 M6 pin straps of each rail
 rather than only at the points where the top's via stacks land.
 The top's worst drop of both rails lies inside ``u_slice0`` at
@@ -685,11 +687,11 @@ The ones that concern an integrator are the top's setup and hold slack, the
 slice's port register skew, the core skew over the hierarchy, the slew limit
 on a few pins of each level, the top's IR drop and the two-source stream
 rate of 309 cycles per 100 instructions against 300.
-The top's slice-facing ports now have their buffers in the port strip; no
-routed top of that floorplan exists yet.
+The top's slice-facing ports now have their buffers in the port strip, and
+no routed top of that floorplan exists yet.
 On the databases above the slice's sign-off run ended SIGNOFF OPEN (clocks,
 electrical) and the top's SIGNOFF FAIL, failed on gatesim and crossings
-(record Routed top).
+(record Routed top and the slice's threshold-voltage ECO).
 
 
 What the block assumes

@@ -228,7 +228,8 @@ log takes one entry per cycle.
 The oldest queue head goes first.
 When it waits for its bank's write port, the head of the other queue goes
 first if its own bank is free and the oldest head's queue holds no write to
-its row; it waits for no other reason.
+its row.
+It waits for no other reason.
 A grant also needs the bank's write port, which takes a restore first and a
 correction second, and a free slot on the log bus.
 The old row is read and the new codeword written with the lane mask at the
@@ -713,8 +714,9 @@ The enable of a slice's log branch is a register, given in
 Inner enables come from synthesis clock gating of every register group of
 at least four flops with one enable.
 The root gates stop each slice's whole tree between kernels, which is how the
-idle power target is met: the idle run draws 3.0% of the full-load standard
-cell power (2.54 of 84.1 mW, routed netlists of RTL 85b835a), against 15%.
+idle power target is met.
+The idle run draws 3.0% of the full-load standard cell power (2.54 of
+84.1 mW, routed netlists of RTL 85b835a), against 15%.
 The inner gates therefore serve active power alone, and they are kept as
 synthesis draws them (185 in a slice), since fewer gates would not move the
 idle figure and each ungated register would need a hold multiplexer in a
@@ -738,18 +740,15 @@ port offers a marker (``issue_valid`` high with packet type 1, whether or not
 it is accepted).
 The branch thus closes one cycle after the last of these falls.
 
-The enable was first an OR, in the same cycle, of the core reset, the
-slice's ``warp_busy``, log, done and error outputs, the marker and the walk's
-state.
-The first full sign-off run of the routed top (RTL 85b835a, flow fcde062)
-failed setup by 174.3 ps at the slow corner at ``u_gate_log0.u_icg/ENA``,
-from ``u_slice0/err_ue[5]``.
-A slice output leaves a slice's insertion delay after the slice's clock pin,
-while the log gate is clocked near the root of the top's tree, and the wire
-runs from the slice's west edge to the log macros, so the OR had less than
-half a cycle.
-Seating the gate beside the slice did not help, because the clock tree
-builder clones the gate next to its registers.
+The enable is a register because a slice output leaves a slice's insertion
+delay after the slice's clock pin, while the log gate is clocked near the
+root of the top's tree, and the wire runs from the slice's west edge to the
+log macros.
+An OR of the slice's outputs in the same cycle would have less than half
+a cycle (record Registered log enables and the safety reset at power-up).
+Seating the gate beside the slice does not help, because the clock tree
+builder clones the gate next to its registers (record Routed top and the
+slice's threshold-voltage ECO).
 The register gives the slice's outputs a whole cycle and the issue port its
 usual budget, and its output drives only the gate.
 
@@ -854,13 +853,13 @@ above it and a buffer's step depends on its load:
 #. A macro clock pin still late is hung, through a ``BUFx12``, on a net
    higher in its gate's tree.
 #. An early branch gets buffers in front of its entry pin, half its lack a
-   round, while it is early by more than half a step; the step is that of
+   round, while it is early by more than half a step. The step is that of
    its last buffer as measured, 20 ps at first for a ``BUFx2`` in front of a
    gate's 2.1 fF clock pin. A buffer goes in front of a gate only while every
    branch below the gate is early by as much, since a buffer in front of the
    root gate delays the inner gates too. A macro's 25 fF pin gets a
    ``BUFx12``.
-#. The registers on each clock net are then a group of their own: an early
+#. The registers on each clock net are then a group of their own. An early
    group on a net that clocks only registers gets a ``BUFx2`` in front of the
    net's driver, and an early group on a net high in a gate's tree, beside
    the buffers below it, gets a buffer of its own that takes just its
@@ -868,21 +867,24 @@ above it and a buffer's step depends on its load:
 
 The groups are brought to within 25 ps of the latest group, or to the
 target if that is later.
-Taking a group off a net lightens it, so the branches below come earlier,
-and where the groups' target is later than the branches', the slices and
-macros lag behind: in the top's trials v4, v6 and v7 one late group put the
-groups' target 96 ps, 51 ps and 37 ps after the branches' (record Top trial
-v3). Running the insertion rounds again at the groups' target (commit
-4bf3b99) put every sink of trial v5 within 35.3 ps and changed nothing in
-the slice. It is not in the flow, since the script is an input of the
-slice's routed run.
+Taking a group off a net lightens it, so the branches below come earlier.
+Where the groups' target is later than the branches', the slices and macros
+then clock before the registers, by 37 ps to 96 ps in the top's trials at the
+clock tree stage (record Top trial v3).
+Running the insertion rounds again at the groups' target brings every sink of
+the top within 35.3 ps and changes nothing in the slice (record Slice clock
+tree).
+That step is kept out of the flow while the slice's routed run stands,
+because the balance script is an input of that run.
 
 At the top, the tree builder clones a clock gate whose registers lie far
-apart, and the clone keeps the gate's ``ICGx1``; one such clone drove the
-first buffers, dummy loads and three macro clock pins and its output slew
-reached 349 ps at global route (trial v6). Before the balance, every clock
-gate whose output slew exceeds 80 ps at the tree stage gets a ``BUFx12``
-beside it that takes all its loads (``flow/scripts/top_gate_drivers.tcl``).
+apart, and the clone keeps the gate's ``ICGx1``.
+One such clone drove the first buffers, dummy loads and three macro clock
+pins, and its output slew reached 349 ps at global route (record Top trial
+v3).
+Before the balance, every clock gate whose output slew exceeds 80 ps at the
+tree stage therefore gets a ``BUFx12`` beside it that takes all its loads
+(``flow/scripts/top_gate_drivers.tcl``).
 
 A branch is the registers behind one gate, one macro clock pin, or at the
 top one slice, whose registers sit the middle of its view's shortest and
@@ -895,30 +897,21 @@ A macro's clock pin is planned 50 ps ahead of the target, the hold time of
 both macros' Liberty views, so that the macros' inputs need no more hold
 delay than a flop's and the bank's read data leaves earlier for the decode
 stage.
-With every sink at the register target, the slice's first routed trial put
-9,161 hold buffers in and still missed setup by 91 ps at the bank write data;
-with the lead it put 8,321 in.
-A macro whose pin shares all its buffers with registers keeps less lead; in
-the first trials the slice's bank B macros 3 and 4 kept 16 ps, and slice 0's
-log macros at the top, behind their log gate with 616 registers, arrived
-115 ps after the registers.
-The skew targets count registers; the macros' clock pins are reported apart.
-On the placed slice of RTL 85b835a the builder's tree spread the registers
-from 424.7 ps to 580.1 ps at the slow corner, and the first balance script
-from 486.9 ps to 535.3 ps (48.4 ps).
-The first balance script judged its target and insertions on arrivals
-predicted from before the bypass and buffered the root gate with the rest;
-on the placed slice of the clean run of bb185f2 it left every branch 15 to
-40 ps after its target, the bank macros 80 to 100 ps late and 9,333 hold
-buffers. The present steps put the registers from 484.9 ps to 535.3 ps
-(50.4 ps), the macros' pins with their lead from 484.3 ps to 519.4 ps, with
-27 delay buffers bypassed and 369 inserted, and hold repair then took 7,667
-buffers (placement parasitics at the clock tree stage, record Slice clock
-tree).
-Hold repair after the tree inserts about 8,300 buffers in a slice. Its worst
-endpoints are registers behind inputs whose minimum delay budget is zero
-from the mean register clock (``restore_*``, 85 ps short before repair) and
-scan inputs.
+A macro whose pin shares all its buffers with registers keeps less lead.
+Slice 0's log macros at the top, which share their log gate with 616
+registers, arrived about 115 ps after the registers in one trial (record Top
+port strip, power mesh and clock balance).
+The skew targets count registers, and the macros' clock pins are reported
+apart.
+
+On the placed slice of the clean run, at the slow corner with placement
+parasitics, the balance puts the registers from 484.9 ps to 535.3 ps
+(50.4 ps) and the bank macros' clock pins, their lead counted, from 484.3 ps
+to 500.6 ps, with 369 buffers inserted (record Slice clock tree, section
+Arrivals read again after each change).
+Hold repair after the tree then inserts 7,667 buffers.
+Its worst endpoints are registers behind inputs whose minimum delay budget
+is zero from the mean register clock (``restore_*``) and scan inputs.
 
 Resets
 ~~~~~~
@@ -933,13 +926,11 @@ The safety side of the record crossing is also held by the ``safety_rst_n``
 pin itself, so ``safety_valid`` is low from the first ``safety_clk`` edge of
 a safety reset.
 Registers power up in any state.
-When the registered safety reset and the synchronized core reset powered up
-released and the request synchronizer powered up high, the receiver took a
-record at the first edge of the power-up reset and raised ``safety_valid``
-for one cycle.
-The gate-level simulation of the synthesized top in the first full sign-off
-run (RTL 85b835a) failed so in all twelve runs from power-up seed 1, with
-``safety_valid`` high at 7 ns while both resets were applied.
+Without the pin's own hold, a registered safety reset and a synchronized
+core reset that power up released, with the request synchronizer powered up
+high, would let the receiver take a record at the first edge of the power-up
+reset and raise ``safety_valid`` for one cycle (record Registered log enables
+and the safety reset at power-up).
 The widths and the effect of each reset at the ports are specified in the
 Interface chapter.
 
@@ -1055,20 +1046,21 @@ A strip along the north edge holds the issue registers and the configuration
 decoder, and each issue port's rollback flags and epochs, which its drop rule
 reads with the packet's warp bits.
 Each slice's log control (``u_log0`` to ``u_log3``, about 270 registers
-each) joins the slice's west outputs to its log macros. The top is
-synthesized flat, and global placement drew the four log controls towards
-the north strip, so that slice 0's log address ran about 650 µm north and
-back (trial top v3, record Top trial v3). The registers that form the log
-macros' address (each warp's write head and the walk's read index)
-are therefore seated before global placement in the logic strip at
-the height of their own log macros, and released after it
-(``flow/scripts/top_log_seats.tcl``). The other log registers stay free:
-with all of them seated (trial top v4) the fill counts, and with them the
-checkpoint request logic that an issue input reaches in the same cycle,
-moved away from the north strip, and that input missed setup by 356.9 ps.
-The walk's warp register stays free too, since it is clocked by the rollback
-gate, which the tree builder cloned beside slice 0 when it was seated (trial
-top v6).
+each) joins the slice's west outputs to its log macros.
+The top is synthesized flat, and global placement draws the four log
+controls towards the north strip, which also feeds them.
+The registers that form the log macros' address (each warp's write head and
+the walk's read index) are therefore seated before global placement in the
+logic strip at the height of their own log macros, and released after it
+(``flow/scripts/top_log_seats.tcl``).
+The address multiplexer then lies between the slice and its log macros
+instead of about 650 µm north (record Top trial v3).
+The other log registers stay free, because seating them moves the fill counts
+and the checkpoint request logic that an issue input reaches in the same
+cycle away from the north strip.
+The walk's warp register stays free too, because it is clocked by the
+rollback gate, and seating it makes the tree builder clone that gate beside
+slice 0, far from the gate's enable logic.
 
 The die is 195.804 µm by 800.010 µm, frozen with the RTL.
 From west to east the width is the log row (3 × 16.72 µm at a pitch of
@@ -1079,7 +1071,7 @@ by script in the row at its pin's height, so that no slice pin is driven by
 or drives a die port directly.
 The height is four slices and three channels, 4 × 184.14 µm + 3 × 8.82 µm
 = 763.0 µm, and about 34.8 µm for the north strip
-(``flow/scripts/top_die_size.tcl``; the channel limit is 12 µm).
+(``flow/scripts/top_die_size.tcl``), within the channel limit of 12 µm.
 The log macros are 84 µm tall and fit beside their slice.
 The top's own logic of about 19,300 cells, about 2,500 µm², fills these
 strips only sparsely, so the die size is set by the
@@ -1430,8 +1422,8 @@ Its runs are:
 
 Sign-off's bench check takes at most twelve runs, so the sign-off
 configuration of each level gives ``log_wake`` and ``queue_order`` as a
-further bench of the same top, which its coverage and mutant checks run; the
-gate-level check and a release do not run them.
+further bench of the same top, which its coverage and mutant checks run.
+The gate-level check and a release do not run them.
 
 The bench reads the arbiter rule of `Write pipeline`_ as follows.
 When the oldest queue head waits for its bank's write port, the head of the
@@ -1446,8 +1438,8 @@ timing and flat skew across both levels, the threshold-voltage mix and
 removed-cell count of every routed netlist, and the idle power ratio.
 Sign-off runs at both levels as configured in ``signoff/``.
 Its gate-level check runs the twelve testbench runs, ``inject_campaign``
-among them, on the synthesized and the final netlist; the further bench
-(``log_wake``, ``queue_order``) runs on RTL only.
+among them, on the synthesized and the final netlist.
+The further bench (``log_wake``, ``queue_order``) runs on RTL only.
 The runs read their case files from ``tests/cases``, which
 ``model/make_cases.py`` writes, and the plusarg ``+cases`` names another
 directory, as ``make campaign`` does for its seeds.
