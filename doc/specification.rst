@@ -869,8 +869,9 @@ The groups are brought to within 25 ps of the latest group, or to the
 target if that is later.
 Taking a group off a net lightens it, so the branches below come earlier.
 Where the groups' target is later than the branches', the slices and macros
-then clock before the registers, by 37 ps to 96 ps in the top's trials at the
-clock tree stage (record Top trial v3).
+clock before the registers.
+In the top's trials at the clock tree stage the groups' target lay 37 ps to
+96 ps after the branches' (record Top trial v3).
 Running the insertion rounds again at the groups' target brings every sink of
 the top within 35.3 ps and changes nothing in the slice (record Slice clock
 tree).
@@ -1052,9 +1053,10 @@ controls towards the north strip, which also feeds them.
 The registers that form the log macros' address (each warp's write head and
 the walk's read index) are therefore seated before global placement in the
 logic strip at the height of their own log macros, and released after it
-(``flow/scripts/top_log_seats.tcl``).
-The address multiplexer then lies between the slice and its log macros
-instead of about 650 µm north (record Top trial v3).
+(``flow/scripts/top_log_seats.tcl``), so that the address multiplexer lies
+between the slice and its log macros.
+Left free, it was placed by the north strip, and slice 0's log address ran
+about 650 µm north and back (record Top trial v3).
 The other log registers stay free, because seating them moves the fill counts
 and the checkpoint request logic that an issue input reaches in the same
 cycle away from the north strip.
@@ -1071,7 +1073,7 @@ by script in the row at its pin's height, so that no slice pin is driven by
 or drives a die port directly.
 The height is four slices and three channels, 4 × 184.14 µm + 3 × 8.82 µm
 = 763.0 µm, and about 34.8 µm for the north strip
-(``flow/scripts/top_die_size.tcl``), within the channel limit of 12 µm.
+(``flow/scripts/top_die_size.tcl``).
 The log macros are 84 µm tall and fit beside their slice.
 The top's own logic of about 19,300 cells, about 2,500 µm², fills these
 strips only sparsely, so the die size is set by the
@@ -1251,7 +1253,7 @@ the repair makes or changes are timed by placement estimates.
 Cells are only added or resized and never removed, and sequential cells
 (registers, latches and clock gates) keep their size, so that the clock tree
 stays as built.
-Only new and resized cells move in legalisation.
+Only new and resized cells move in legalization.
 The wires of every net that the repair touched are removed, and those nets
 are routed again incrementally, together with any net on a pin that the
 router finds without an access point (DRT-1231).
