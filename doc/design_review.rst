@@ -340,9 +340,9 @@ their last column.
        path from a slice.
      - moderate
      - Open. It is the worst setup path of trial top v8 at global route,
-       -18.0 ps. A registered enable a cycle ahead, as for the log gates, changes the
-       RTL and with it the slice's netlist. Until then the routed ECO and
-       the placement carry it.
+       -18.0 ps. A registered enable a cycle ahead, as for the log gates,
+       changes the RTL and with it the slice's netlist. Until then the
+       routed ECO and the placement carry it.
      - not yet: first routed top of the present flow
 
 A double-bit fault injected into a predicate group or an address register is

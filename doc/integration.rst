@@ -294,12 +294,10 @@ Because the gate sits at the root of the slice's tree, its enable has one
 cycle less the slice's insertion delay.
 The slice's SDC gives ``ctl_wake``, ``ctl_ckpt_valid``, ``inj_arm`` and
 ``inj_disarm`` an input delay of 550 ps from the mean register clock, and the
-other root gate inputs the delays of their interface.
-The gate's clock leads the mean register clock by about 435 ps, and of the
-cycle less that lead and the gate's setup the top keeps 550 ps and the slice
-150 ps.
-The table gives the routed databases of 85b835a, which were built with
-600 ps for the top.
+other root gate inputs the delays of their interface (Specification, section
+Slice port budgets).
+The table below is for the routed databases of 85b835a, which were built
+with 600 ps for the top.
 Its figures come from the hand-off run named under `Measured figures`_, and
 no run record holds them.
 
