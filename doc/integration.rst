@@ -47,8 +47,10 @@ Slice ports
 The east ports of ``rf_slice`` are the dispatch and writeback ports at slice
 width, with the names and fields of the Interface chapter.
 Every slice output is driven by a register through at most one inverter,
-because the approved flops have only an inverting output, and the port
-buffer; the slice's views include both in each output arc.
+because the approved flops have only an inverting output, and through the
+port buffer.
+Timing repair can add a buffer more on an output.
+The slice's views include these cells in each output arc.
 The ports below are on its west edge and connect to the top only.
 
 .. list-table::
@@ -206,8 +208,9 @@ Unless a row names another run, the figures in the following sections come
 from ``make handoff`` on the routed databases of RTL 85b835a and flow
 fcde062, with the hand-off scripts of flow d088d32.
 That run's reports are not kept in ``runs/``, and its databases are not
-those of the present RTL and flow; the next ``make handoff`` on the routed
-databases of the present flow replaces every figure here.
+those of the present RTL and flow.
+The next ``make handoff`` on the routed databases of the present flow
+replaces every figure here.
 Timing figures are from OpenSTA with the hand-off netlists, SPEF, Liberty and
 SDC, with the 5% derates (10% on the macros, whose views are typical only),
 early delays for a minimum and late delays for a maximum.
@@ -276,8 +279,9 @@ register, ``ctl_wake``, ``ctl_ckpt_valid``, ``ctl_release_valid``,
 ``inj_arm``, ``inj_disarm``, ``restore_valid`` or a writeback ready is high.
 The work register, the reset register and the ready registers run on the
 free branch.
-The top has an always-enabled gate for its issue ports, ``ckpt_req`` and
-core reset registers (``u_gate_free``), and root gates for the configuration
+The top has an always-enabled gate for its issue ports, ``ckpt_req``
+registers, log enable registers (``log_wake``) and core reset register
+(``u_gate_free``), and root gates for the configuration
 logic, the rollback sequencer, the error log and each slice's log control
 (``u_gate_config``, ``u_gate_rollback``, ``u_gate_report``, ``u_gate_log0``
 to ``u_gate_log3``).
@@ -289,9 +293,13 @@ slice's root gate for the edge that loads the slice's issue register.
 Because the gate sits at the root of the slice's tree, its enable has one
 cycle less the slice's insertion delay.
 The slice's SDC gives ``ctl_wake``, ``ctl_ckpt_valid``, ``inj_arm`` and
-``inj_disarm`` an input delay of 550 ps from the mean register clock (600 ps
-in the routed databases of 85b835a, whose figures the table gives), and the
-other root gate inputs the delays of their interface.
+``inj_disarm`` an input delay of 550 ps from the mean register clock, and the
+other root gate inputs the delays of their interface (Specification, section
+Slice port budgets).
+The table below is for the routed databases of 85b835a, which were built
+with 600 ps for the top.
+Its figures come from the hand-off run named under `Measured figures`_, and
+no run record holds them.
 
 .. list-table:: Root gate enables
    :header-rows: 1
@@ -328,12 +336,12 @@ time the path from the top's register to the slice pin against the slice's
 Liberty view.
 On those databases the top's own log gate enables missed setup by up to
 174.3 ps at SS, because each enable was an OR of its slice's outputs that
-crossed the die to a gate near the root of the tree; each enable now comes
-from the register ``log_wake``, set a cycle ahead (specification, design
-review R20).
-The top columns at 600 ps do not show the top's share at 550 ps: with
-27.9 ps at 600 ps, ``inj_arm`` would have about 22 ps less than the
-arrival the slice now assumes, and ``inj_disarm`` was not timed at the top.
+crossed the die to a gate near the root of the tree.
+Each enable now comes from the register ``log_wake``, set a cycle ahead
+(Specification, section Log branch enable, and design review R20).
+The top columns at 600 ps do not show the top's share at 550 ps.
+With 27.9 ps at 600 ps, ``inj_arm`` would arrive about 22 ps later than the
+slice now assumes, and ``inj_disarm`` was not timed at the top.
 The next routed top measures both (pending list).
 
 OpenSTA passes no rising clock edge through an ``ICGx1`` whose enable is a
@@ -407,10 +415,14 @@ In ``func`` mode ``scan_en`` is low, ``clk`` has a period of 1.25 ns and
 ``safety_clk`` 5.0 ns.
 In ``shift`` mode ``scan_en`` is high, every scan flop takes its scan input,
 every clock gate is open, and both clocks run at 10 ns.
-Sign-off holds ``scan_en`` constant in each mode, so no path from it is
-timed there.
-The flow times its paths over eight core cycles (10 ns), so ``scan_en`` must
-be stable for one shift period before the clock edge that uses it.
+``scan_en`` changes only while both clocks run at the 10 ns shift period,
+and it must be held for one shift period (eight core clock periods) before
+the next capturing edge.
+Sign-off holds ``scan_en`` by case analysis in each mode, so no path from it
+is timed there.
+Only the flow's own timing leaves it free.
+It checks setup from ``scan_en`` over eight core cycles and keeps the hold
+check at the same edge (Specification, section Scan).
 A capture cycle has ``scan_en`` low and is timed as ``func`` mode.
 The scan flops are ``SDFHx1`` with an inverting output, so a chain inverts
 when it holds an odd number of them.
@@ -468,10 +480,11 @@ Each slice has its ``VDD`` and ``VSS`` pins on M6, as 34 horizontal straps
 of each rail, 0.288 µm wide, across the slice's width at a 5.4 µm pitch,
 ``VSS`` 0.384 µm below ``VDD``.
 The top reaches them with stacked vias from its M8 and M9 grid.
-The top's ``VDD`` and ``VSS`` pins are its grid: vertical M9 straps of
-1.4 µm at a 5 µm pitch for each rail, the two rails 2.5 µm apart, with a
-``VDD`` strap under each bump column's centre, and horizontal M8 straps of
-1.4 µm at a 5 µm pitch (``flow/scripts/top_pdn.tcl``).
+The top's ``VDD`` and ``VSS`` pins are its grid.
+It has vertical M9 straps of 1.4 µm at a 5 µm pitch for each rail, the two
+rails 2.5 µm apart, with a ``VDD`` strap under each bump column's centre, and
+horizontal M8 straps of 1.4 µm at a 5 µm pitch
+(``flow/scripts/top_pdn.tcl``).
 The LEF abstract lists every grid shape of the two nets, down to M1, as pin
 shapes.
 
@@ -482,16 +495,17 @@ The rails alternate along each column and between neighbouring columns, so
 each rail has 64 bumps at a 50 µm pitch, with a bump of each rail over every
 log row and every bank column.
 The bump map is kept with the sign-off configuration
-(``signoff/shader_rf.bumps.toml``), written by ``flow/scripts/top_bump_map.py`` from the top's power grid, and
-sign-off feeds each rail at its M9 straps under each bump, at the pad's
-centre and 6 µm above and below it: three ``VDD`` straps lie under a
-``VDD`` pad and four ``VSS`` straps under a ``VSS`` pad, since the ``VSS``
-straps sit 2.5 µm off the column's centre (576 points for ``VDD`` and 768
-for ``VSS``).
+(``signoff/shader_rf.bumps.toml``), written by
+``flow/scripts/top_bump_map.py`` from the top's power grid.
+Sign-off feeds each rail at its M9 straps under each bump, at the pad's
+centre and 6 µm above and below it.
+Three ``VDD`` straps lie under a ``VDD`` pad and four ``VSS`` straps under a
+``VSS`` pad, since the ``VSS`` straps sit 2.5 µm off the column's centre,
+which gives 576 points for ``VDD`` and 768 for ``VSS``.
 The chip's bump map must place these bumps, since the IR figures assume
 this feed.
 
-The 2.5% static drop is shared between the levels: 0.5% for the slice and
+The 2.5% static drop is shared between the levels, 0.5% for the slice and
 2.0% for the top.
 
 .. list-table:: Static IR drop
@@ -512,10 +526,11 @@ The 2.5% static drop is shared between the levels: 0.5% for the slice and
      - 2.349%
 
 The figures come from the sign-off runs of both levels on the routed
-databases of RTL 85b835a and flow fcde062 (signoff 1.6d; record Routed top),
-with the earlier grid of 1.6 µm straps every 10 µm and its bump map; each at
-its own workload's power, with each slice counted at its own run's 72.0 mW
-in the top's run.
+databases of RTL 85b835a and flow fcde062 (signoff 1.6d, record Routed top
+and the slice's threshold-voltage ECO), with the earlier grid of 1.6 µm
+straps every 10 µm and its bump map.
+Each level ran at its own workload's power, and the top's run counted each
+slice at its own run's 72.0 mW.
 The slice's run feeds the slice over its 34 M6 pin straps of each rail
 rather than only at the points where the top's via stacks land.
 The top's worst drop of both rails lies inside ``u_slice0`` at
@@ -670,11 +685,11 @@ The ones that concern an integrator are the top's setup and hold slack, the
 slice's port register skew, the core skew over the hierarchy, the slew limit
 on a few pins of each level, the top's IR drop and the two-source stream
 rate of 309 cycles per 100 instructions against 300.
-The top's slice-facing ports now have their buffers in the port strip; no
-routed top of that floorplan exists yet.
+The top's slice-facing ports now have their buffers in the port strip, and
+no routed top of that floorplan exists yet.
 On the databases above the slice's sign-off run ended SIGNOFF OPEN (clocks,
 electrical) and the top's SIGNOFF FAIL, failed on gatesim and crossings
-(record Routed top).
+(record Routed top and the slice's threshold-voltage ECO).
 
 
 What the block assumes

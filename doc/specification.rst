@@ -24,13 +24,13 @@ Organisation
    * - Item
      - Name and planned size
    * - Top level
-     - ``shader_rf``, about 19,400 synthesized cells of its own and 12 log
+     - ``shader_rf``, about 19,300 synthesized cells of its own and 12 log
        macros
    * - Slice
-     - ``rf_slice``, about 44,000 synthesized cells and 10 bank macros,
+     - ``rf_slice``, about 44,100 synthesized cells and 10 bank macros,
        placed as the plain instances ``u_slice0`` to ``u_slice3``
    * - Whole core
-     - about 195,000 synthesized cells and 52 macros
+     - about 196,000 synthesized cells and 52 macros
    * - Bank macro
      - ``fakeregfile_128x64``, 1R1W with a bit write mask and separate read
        and write clocks
@@ -50,13 +50,19 @@ Organisation
 
 The first plan counted 26,000 cells a slice and 15,000 at the top.
 Trial synthesis at full size with ``NUM_COLLECTORS`` at 2, the lowest setting
-that sustains the throughput, gave about 44,000 cells a slice and 19,400 at
-the top (record Trial synthesis), and the plan above is corrected to it.
-The flop counts (8,742 in the slice, 3,951 at the top) match the first
-plan's registers, and the difference lies in the logic around them: the
-SECDED decoders of 16 lanes on two banks, the bank-to-slot crossbar, and
-about 4,500 inverters after flops, because the approved flops have only an
-inverting output.
+that sustains the throughput, gave 48,658 cells a slice and 19,270 at the
+top, and an area pass then brought the slice to 41,466 cells (record Trial
+synthesis).
+The slice's netlist of the frozen RTL has 44,148 cells, the figure
+``synth_cells`` in ``runs/signoff.csv``, which the slice's sign-off run
+wrote (record Routed top and the slice's threshold-voltage ECO, section
+Slice sign-off).
+The plan above is corrected to these counts.
+The flop counts (8,741 in the slice after the area pass, 3,951 at the top)
+match the first plan's registers, and the difference lies in the logic
+around them: the SECDED decoders of 16 lanes on two banks, the bank-to-slot
+crossbar, and about 4,470 inverters after flops, because the approved flops
+have only an inverting output.
 
 Memories, clock gates and synchronizers sit behind wrappers: ``rf_bank`` (one
 bank of five bank macros), ``rf_log_ram`` (one slice's log of three log
@@ -222,7 +228,8 @@ log takes one entry per cycle.
 The oldest queue head goes first.
 When it waits for its bank's write port, the head of the other queue goes
 first if its own bank is free and the oldest head's queue holds no write to
-its row; it waits for no other reason.
+its row.
+It waits for no other reason.
 A grant also needs the bank's write port, which takes a restore first and a
 correction second, and a free slot on the log bus.
 The old row is read and the new codeword written with the lane mask at the
@@ -519,25 +526,28 @@ every double error.
 Error injection results
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-The ``inject_campaign`` run first places directed injections:
+The ``inject_campaign`` run first places eleven directed injections:
 
 * two single errors in data rows, one in a data bit and one in a check bit,
-  each corrected by its first read, which writes the row back, so that two
-  more reads and the next checkpoint find the row clean and no second
+  each corrected by its first read, which writes the row back, so that the
+  second read and the next checkpoint find the row clean and no second
   corrected record follows,
 * a double error, a predicate parity error and an address parity error, each
   written just before a checkpoint marker, so that the marker's check finds it
   and rolls the warp back,
-* a double error in one warp while another warp's rollback waits for a long
-  load, and a double error that a load's writeback fires while its own warp
-  waits to roll back, which the walk then erases,
+* in slice 0, a double error that a store reads behind a long load, so that
+  the warp's rollback waits for the load, and a double error in another warp
+  of the slice while that rollback waits,
+* in slice 1, a double error that a store reads behind a long load, and a
+  double error that the load's own writeback fires while its warp waits to
+  roll back, which the walk then erases,
 * double errors in two warps that have overflowed their regions.
   One is checkpointed after the overflow and rolls back.
   The other is not, ends as not recoverable, and the scheduler runs its work
   again as a new warp in the slot.
 
-It then places 36 injections that seed 211 spreads over register class, slice,
-warp, register, beat, lane and bit positions.
+It then places 36 injections, 47 in all, that seed 211 spreads over register
+class, slice, warp, register, beat, lane and bit positions.
 The class is data with a weight of one half and predicate or address with a
 quarter each, an injection flips two bits with a weight of four in ten, and
 some bit numbers lie beyond the target.
@@ -704,8 +714,9 @@ The enable of a slice's log branch is a register, given in
 Inner enables come from synthesis clock gating of every register group of
 at least four flops with one enable.
 The root gates stop each slice's whole tree between kernels, which is how the
-idle power target is met: the idle run draws 3.0% of the full-load standard
-cell power (2.54 of 84.1 mW, routed netlists of RTL 85b835a), against 15%.
+idle power target is met.
+The idle run draws 3.0% of the full-load standard cell power (2.54 of
+84.1 mW, routed netlists of RTL 85b835a), against 15%.
 The inner gates therefore serve active power alone, and they are kept as
 synthesis draws them (185 in a slice), since fewer gates would not move the
 idle figure and each ungated register would need a hold multiplexer in a
@@ -729,18 +740,15 @@ port offers a marker (``issue_valid`` high with packet type 1, whether or not
 it is accepted).
 The branch thus closes one cycle after the last of these falls.
 
-The enable was first an OR, in the same cycle, of the core reset, the
-slice's ``warp_busy``, log, done and error outputs, the marker and the walk's
-state.
-The first full sign-off run of the routed top (RTL 85b835a, flow fcde062)
-failed setup by 174.3 ps at the slow corner at ``u_gate_log0.u_icg/ENA``,
-from ``u_slice0/err_ue[5]``.
-A slice output leaves a slice's insertion delay after the slice's clock pin,
-while the log gate is clocked near the root of the top's tree, and the wire
-runs from the slice's west edge to the log macros, so the OR had less than
-half a cycle.
-Seating the gate beside the slice did not help, because the clock tree
-builder clones the gate next to its registers.
+The enable is a register because a slice output leaves a slice's insertion
+delay after the slice's clock pin, while the log gate is clocked near the
+root of the top's tree, and the wire runs from the slice's west edge to the
+log macros.
+An OR of the slice's outputs in the same cycle would have less than half
+a cycle (record Registered log enables and the safety reset at power-up).
+Seating the gate beside the slice does not help, because the clock tree
+builder clones the gate next to its registers (record Routed top and the
+slice's threshold-voltage ECO).
 The register gives the slice's outputs a whole cycle and the issue port its
 usual budget, and its output drives only the gate.
 
@@ -845,13 +853,13 @@ above it and a buffer's step depends on its load:
 #. A macro clock pin still late is hung, through a ``BUFx12``, on a net
    higher in its gate's tree.
 #. An early branch gets buffers in front of its entry pin, half its lack a
-   round, while it is early by more than half a step; the step is that of
+   round, while it is early by more than half a step. The step is that of
    its last buffer as measured, 20 ps at first for a ``BUFx2`` in front of a
    gate's 2.1 fF clock pin. A buffer goes in front of a gate only while every
    branch below the gate is early by as much, since a buffer in front of the
    root gate delays the inner gates too. A macro's 25 fF pin gets a
    ``BUFx12``.
-#. The registers on each clock net are then a group of their own: an early
+#. The registers on each clock net are then a group of their own. An early
    group on a net that clocks only registers gets a ``BUFx2`` in front of the
    net's driver, and an early group on a net high in a gate's tree, beside
    the buffers below it, gets a buffer of its own that takes just its
@@ -859,21 +867,25 @@ above it and a buffer's step depends on its load:
 
 The groups are brought to within 25 ps of the latest group, or to the
 target if that is later.
-Taking a group off a net lightens it, so the branches below come earlier,
-and where the groups' target is later than the branches', the slices and
-macros lag behind: in the top's trials v4, v6 and v7 one late group put the
-groups' target 96 ps, 51 ps and 37 ps after the branches' (record Top trial
-v3). Running the insertion rounds again at the groups' target (commit
-4bf3b99) put every sink of trial v5 within 35.3 ps and changed nothing in
-the slice. It is not in the flow, since the script is an input of the
-slice's routed run.
+Taking a group off a net lightens it, so the branches below come earlier.
+Where the groups' target is later than the branches', the slices and macros
+clock before the registers.
+In the top's trials at the clock tree stage the groups' target lay 37 ps to
+96 ps after the branches' (record Top trial v3).
+Running the insertion rounds again at the groups' target brings every sink of
+the top within 35.3 ps and changes nothing in the slice (record Slice clock
+tree).
+That step is kept out of the flow while the slice's routed run stands,
+because the balance script is an input of that run.
 
 At the top, the tree builder clones a clock gate whose registers lie far
-apart, and the clone keeps the gate's ``ICGx1``; one such clone drove the
-first buffers, dummy loads and three macro clock pins and its output slew
-reached 349 ps at global route (trial v6). Before the balance, every clock
-gate whose output slew exceeds 80 ps at the tree stage gets a ``BUFx12``
-beside it that takes all its loads (``flow/scripts/top_gate_drivers.tcl``).
+apart, and the clone keeps the gate's ``ICGx1``.
+One such clone drove the first buffers, dummy loads and three macro clock
+pins, and its output slew reached 349 ps at global route (record Top trial
+v3).
+Before the balance, every clock gate whose output slew exceeds 80 ps at the
+tree stage therefore gets a ``BUFx12`` beside it that takes all its loads
+(``flow/scripts/top_gate_drivers.tcl``).
 
 A branch is the registers behind one gate, one macro clock pin, or at the
 top one slice, whose registers sit the middle of its view's shortest and
@@ -886,30 +898,21 @@ A macro's clock pin is planned 50 ps ahead of the target, the hold time of
 both macros' Liberty views, so that the macros' inputs need no more hold
 delay than a flop's and the bank's read data leaves earlier for the decode
 stage.
-With every sink at the register target, the slice's first routed trial put
-9,161 hold buffers in and still missed setup by 91 ps at the bank write data;
-with the lead it put 8,321 in.
-A macro whose pin shares all its buffers with registers keeps less lead; in
-the first trials the slice's bank B macros 3 and 4 kept 16 ps, and slice 0's
-log macros at the top, behind their log gate with 616 registers, arrived
-115 ps after the registers.
-The skew targets count registers; the macros' clock pins are reported apart.
-On the placed slice of RTL 85b835a the builder's tree spread the registers
-from 424.7 ps to 580.1 ps at the slow corner, and the first balance script
-from 486.9 ps to 535.3 ps (48.4 ps).
-The first balance script judged its target and insertions on arrivals
-predicted from before the bypass and buffered the root gate with the rest;
-on the placed slice of the clean run of bb185f2 it left every branch 15 to
-40 ps after its target, the bank macros 80 to 100 ps late and 9,333 hold
-buffers. The present steps put the registers from 484.9 ps to 535.3 ps
-(50.4 ps), the macros' pins with their lead from 484.3 ps to 519.4 ps, with
-27 delay buffers bypassed and 369 inserted, and hold repair then took 7,667
-buffers (placement parasitics at the clock tree stage, record Slice clock
-tree).
-Hold repair after the tree inserts about 8,300 buffers in a slice. Its worst
-endpoints are registers behind inputs whose minimum delay budget is zero
-from the mean register clock (``restore_*``, 85 ps short before repair) and
-scan inputs.
+A macro whose pin shares all its buffers with registers keeps less lead.
+Slice 0's log macros at the top, which share their log gate with 616
+registers, arrived about 115 ps after the registers in one trial (record Top
+port strip, power mesh and clock balance).
+The skew targets count registers, and the macros' clock pins are reported
+apart.
+
+On the placed slice of the clean run, at the slow corner with placement
+parasitics, the balance puts the registers from 484.9 ps to 535.3 ps
+(50.4 ps) and the bank macros' clock pins, their lead counted, from 484.3 ps
+to 500.6 ps, with 369 buffers inserted (record Slice clock tree, section
+Arrivals read again after each change).
+Hold repair after the tree then inserts 7,667 buffers.
+Its worst endpoints are registers behind inputs whose minimum delay budget
+is zero from the mean register clock (``restore_*``) and scan inputs.
 
 Resets
 ~~~~~~
@@ -924,13 +927,11 @@ The safety side of the record crossing is also held by the ``safety_rst_n``
 pin itself, so ``safety_valid`` is low from the first ``safety_clk`` edge of
 a safety reset.
 Registers power up in any state.
-When the registered safety reset and the synchronized core reset powered up
-released and the request synchronizer powered up high, the receiver took a
-record at the first edge of the power-up reset and raised ``safety_valid``
-for one cycle.
-The gate-level simulation of the synthesized top in the first full sign-off
-run (RTL 85b835a) failed so in all twelve runs from power-up seed 1, with
-``safety_valid`` high at 7 ns while both resets were applied.
+Without the pin's own hold, a registered safety reset and a synchronized
+core reset that power up released, with the request synchronizer powered up
+high, would let the receiver take a record at the first edge of the power-up
+reset and raise ``safety_valid`` for one cycle (record Registered log enables
+and the safety reset at power-up).
 The widths and the effect of each reset at the ports are specified in the
 Interface chapter.
 
@@ -947,19 +948,24 @@ slice s, and every scan output is tied low in the RTL until the chains are
 stitched after placement.
 In ``shift`` mode ``scan_en`` is high.
 
-The flow leaves ``scan_en`` free, so that hold repair also covers the shift
-paths, and gives its paths to the ``SE`` pins and the clock gates' test
-enables a multicycle path of 8 cycles for setup and 7 for hold
-(``constraints/*.func.sdc``).
-The reason is the scan protocol of the integration notes: ``scan_en``
-changes only while the clocks run at the 10 ns shift period, and is stable
-for one shift period before and after the clock edge that samples it.
-``scan_en`` is an input and reaches only those pins, through buffers and no
-register, so each of them sees its new value at least 8 core cycles
-(10 ns) before the edge that uses it and keeps its old value for 7 cycles
-after the edge before, which is what the two multicycle settings assume.
-Sign-off holds ``scan_en`` constant in each mode, so the exception exists
-only in the flow; it rests on the protocol, which the block cannot check.
+``scan_en`` changes only while the clocks run at the 10 ns shift period, and
+it is held for one shift period (eight core clock periods) before the next
+capturing edge.
+``scan_en`` is an input and reaches only the ``SE`` pins and the clock gates'
+test enables, through buffers and no register.
+
+Sign-off holds ``scan_en`` by case analysis in each mode, low in ``func`` and
+high in ``shift``, so no path from it is timed there.
+The flow's own timing (``RF_FLOW_TIMING``) leaves ``scan_en`` free, so that
+hold repair also covers the shift paths.
+The flow's functional constraints therefore give the paths from ``scan_en``
+a multicycle path of 8 core cycles for setup (``constraints/*.func.sdc``).
+The setting of 7 for hold that goes with it moves the hold check back to the
+launching edge, so these paths keep the normal hold check at the same edge.
+At the top the flow leaves out the paths from ``scan_en`` to the
+``safety_clk`` registers, because the port's delays count from ``clk``,
+which is asynchronous to ``safety_clk``.
+The block itself cannot check this rule.
 
 Cell list and threshold voltages
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -980,11 +986,11 @@ Floorplan
 Slice floorplan
 ~~~~~~~~~~~~~~~
 
-The slice's 44,000 synthesized cells take 6,892 µm² with each flop counted
-as its scan twin, and its ten bank macros of 8.36 µm by 33.6 µm take 2,809 µm².
+The slice's synthesized cells take 6,892 µm² with each flop counted as its
+scan twin, and its ten bank macros of 8.36 µm by 33.6 µm take 2,809 µm².
 The core is one bank column tall with a 7 µm channel above and below, 182 µm,
 and at the starting utilization of 52% it is
-(6,892 + 2,809) / 0.52 / 182 ≈ 102.8 µm wide, rounded up to the common grid of
+(6,892 + 2,809) / 0.52 / 182 ≈ 102.5 µm wide, rounded up to the common grid of
 sites and M5 tracks (102.816 µm, 51.85%).
 The outline, 105.408 µm by 184.140 µm with the pin margins, was frozen with
 the RTL, and the flow holds later netlists to it.
@@ -1023,8 +1029,9 @@ places, or about 2,100 outside the M6 supply straps.
 The east edge is therefore two thirds full and the west edge less than half.
 Every slice output comes from a register, with at most one inverter (the
 approved scan flop has only an inverting output) and the port buffer between
-them; on the placed slice of the clean run of 656287c, 1,202 of the 1,232
-outputs have exactly that, 8 have no inverter and 22 a repair buffer more.
+them.
+Timing repair can add a buffer more on an output.
+How many outputs of the routed slice have a repair buffer is not recorded.
 
 Top floorplan
 ~~~~~~~~~~~~~
@@ -1040,20 +1047,22 @@ A strip along the north edge holds the issue registers and the configuration
 decoder, and each issue port's rollback flags and epochs, which its drop rule
 reads with the packet's warp bits.
 Each slice's log control (``u_log0`` to ``u_log3``, about 270 registers
-each) joins the slice's west outputs to its log macros. The top is
-synthesized flat, and global placement drew the four log controls towards
-the north strip, so that slice 0's log address ran about 650 µm north and
-back (trial top v3, record Top trial v3). The registers that form the log
-macros' address (each warp's write head and the walk's read index)
-are therefore seated before global placement in the logic strip at
-the height of their own log macros, and released after it
-(``flow/scripts/top_log_seats.tcl``). The other log registers stay free:
-with all of them seated (trial top v4) the fill counts, and with them the
-checkpoint request logic that an issue input reaches in the same cycle,
-moved away from the north strip, and that input missed setup by 356.9 ps.
-The walk's warp register stays free too, since it is clocked by the rollback
-gate, which the tree builder cloned beside slice 0 when it was seated (trial
-top v6).
+each) joins the slice's west outputs to its log macros.
+The top is synthesized flat, and global placement draws the four log
+controls towards the north strip, which also feeds them.
+The registers that form the log macros' address (each warp's write head and
+the walk's read index) are therefore seated before global placement in the
+logic strip at the height of their own log macros, and released after it
+(``flow/scripts/top_log_seats.tcl``), so that the address multiplexer lies
+between the slice and its log macros.
+Left free, it was placed by the north strip, and slice 0's log address ran
+about 650 µm north and back (record Top trial v3).
+The other log registers stay free, because seating them moves the fill counts
+and the checkpoint request logic that an issue input reaches in the same
+cycle away from the north strip.
+The walk's warp register stays free too, because it is clocked by the
+rollback gate, and seating it makes the tree builder clone that gate beside
+slice 0, far from the gate's enable logic.
 
 The die is 195.804 µm by 800.010 µm, frozen with the RTL.
 From west to east the width is the log row (3 × 16.72 µm at a pitch of
@@ -1064,9 +1073,9 @@ by script in the row at its pin's height, so that no slice pin is driven by
 or drives a die port directly.
 The height is four slices and three channels, 4 × 184.14 µm + 3 × 8.82 µm
 = 763.0 µm, and about 34.8 µm for the north strip
-(``flow/scripts/top_die_size.tcl``; the channel limit is 12 µm).
+(``flow/scripts/top_die_size.tcl``).
 The log macros are 84 µm tall and fit beside their slice.
-The top's own logic of about 19,400 cells, about 2,500 µm², fills these
+The top's own logic of about 19,300 cells, about 2,500 µm², fills these
 strips only sparsely, so the die size is set by the
 slices and the log macros.
 The north edge carries 312 pins, the east edge 4 × 1,405 and the west edge
@@ -1085,8 +1094,11 @@ M7 to the slices' M6 pins, the log macros and the top's rows.
 Each rail has its own bumps at a 50 µm pitch, with a bump of each rail over
 every log row and every bank column.
 M8 and M9 carry nothing else, so their straps are as dense as the wide-metal
-spacing allows: 1.4 µm of each rail every 5 µm, with three straps of a
-bump's rail under each 16 µm pad.
+spacing allows, 1.4 µm of each rail every 5 µm with the two rails 2.5 µm
+apart.
+A ``VDD`` strap runs under the centre of each bump column, so three ``VDD``
+straps lie under each 16 µm ``VDD`` pad, and four ``VSS`` straps, which stand
+halfway between the ``VDD`` straps, under each ``VSS`` pad.
 The first grid (1.6 µm every 10 µm) dropped 2.13% at the top with each slice
 at its own sign-off power of 72.0 mW, and the drop lay in the spreading of a
 slice's current from the bumps through this mesh.
@@ -1097,9 +1109,12 @@ The top carries the current of every slice and of the log macros, whose three
 macros of 3 mW over 50.2 µm × 84 µm give about 2.1 W/mm² over each log row.
 A slice fed from via stacks at a 50 µm pitch needs only about 0.2%, while a
 top share of 1.5% would not be met over a log row.
-The IR analysis feeds the top at points on the straps under each bump, and
-the slice's own drop is measured from the points where the top's via stacks
-land on its M6 pins.
+The IR analysis feeds the top on the M9 straps under each bump, at the
+pad's centre and 6 µm above and below it.
+The slice's own drop is to be measured from the points where the top's via
+stacks land on its M6 pins.
+The sign-off runs so far fed the slice along all its M6 pin straps instead
+(design review R26).
 Macro power for the analysis is 1.5 mW per bank macro and 3 mW per log macro
 at full load.
 
@@ -1137,8 +1152,9 @@ uncertainty.
      - one cycle
    * - Top north register to a slice's root gate enable (``ctl_wake``)
      - none
-     - one cycle less the slice's insertion delay below the gate (about
-       450 ps in the first placed tree) and the gate's setup, about 700 ps
+     - one cycle less the gate's clock lead of about 435 ps on the mean
+       register clock and the gate's setup, about 700 ps, of which the top
+       keeps 550 ps (see `Slice port budgets`_)
    * - ``issue_*`` and slice outputs to the top's log enable register
      - 625 ps input delay at ``issue_*``
      - 590 ps from ``issue_*``, as for the north register, and one cycle over
@@ -1170,10 +1186,15 @@ strip, up to 650 µm away, or in the logic strip beside the slice.
 The root clock gate is the exception, because its clock arrives at the root
 of the tree, about 435 ps before the mean register clock of the balanced
 tree, so the inputs that open it have less time.
+Of the cycle less this lead and the gate's setup, the top keeps 550 ps and
+the slice 150 ps for the enable's OR.
 The balance raises the mean register clock by about 40 ps over the tree
-builder's, which the gate's enable loses, so the top's share of it is 550 ps
-and not the 600 ps of the first tree; the top's north register met 600 ps
-with 67 ps or more to spare in the first routed top.
+builder's, which the gate's enable loses, so the top's share is 550 ps and
+not the 600 ps of the first tree.
+Whether the top meets 550 ps is not yet shown.
+The first routed top was timed against 600 ps, and its slack on these inputs
+comes from a hand-off run that no run record keeps (Integration notes,
+section Clock gates, and design review R23).
 
 .. list-table::
    :header-rows: 1
@@ -1193,7 +1214,7 @@ with 67 ps or more to spare in the first routed top.
      - 750 ps input
    * - ``ctl_wake``, ``ctl_ckpt_valid``, ``inj_arm``, ``inj_disarm`` to the
        root gate
-     - about 170 ps
+     - 150 ps
      - 550 ps input
    * - ``restore_*``, ``ctl_release_*``, ``ctl_walk``, ``rst_n`` from the
        logic strip
@@ -1217,64 +1238,66 @@ Routed ECO
 ~~~~~~~~~~
 
 The last hold, slew and small setup misses after detailed routing are
-repaired on the routed database of each level, in a stage of its own between
-detailed routing and the finish stage (``flow/common/routed_eco.tcl``).
-The routed wires are extracted with the kit's extraction rules in a session
-of their own and read for the slow and the fast corner, and the SDC is read
-again for the port budgets of the built tree.
-Slew and capacitance are repaired first, with a 5% margin because the nets
-that the repair changes are timed by placement estimates, then setup, then
-hold with the flow's hold margin, all from the approved cell list.
-Cells are added or resized and never deleted, registers and clock gates keep
-their size, and only new and resized cells move in legalization.
-Only the nets whose pins changed or moved are routed again, together with any
-net on a pin that the router finds without an access point (DRT-1231).
-The stage writes the database that the flow's fill step would write, so the
-detailed route's own database stays as it is, and it fails without a result
-while a routing violation remains.
-Its report, ``5_2_route_eco.rpt``, gives the worst and total setup and hold
-slack at each corner, the slew and capacitance violations and the cells
-added, before and after.
+repaired on the routed database of each level in two rounds
+(``flow/common/routed_eco.tcl``).
+Each round is a flow stage of its own, ``route_eco`` and ``route_eco_2``,
+between detailed routing and the finish stage, so that a stopped second round
+leaves the first round's result in place.
+A round reads the routed database and its extracted parasitics for the slow
+and the fast corner, and reads the SDC again for the port budgets of the
+built tree.
+It repairs slew and capacitance first, then setup, then hold, all from the
+approved cell list.
+The slew margin is 20% and the capacitance margin 10%, because the nets that
+the repair makes or changes are timed by placement estimates.
+Cells are only added or resized and never removed, and sequential cells
+(registers, latches and clock gates) keep their size, so that the clock tree
+stays as built.
+Only new and resized cells move in legalization.
+The wires of every net that the repair touched are removed, and those nets
+are routed again incrementally, together with any net on a pin that the
+router finds without an access point (DRT-1231).
+The round then places fill, writes its database and extracts its parasitics
+for the next round, and it fails without a result while a routing violation
+remains.
 
-The stage has not yet run on either level.
-Its script (flow 8a46e04) was tried on ORFS's ``gcd`` example, built with the
-approved cell list and without an adder map, routed for a 900 ps clock at
-four threads, and then timed against a 660 ps clock with a 55 ps hold
-uncertainty and a 150 ps slew limit.
+The first round reads the detailed route's database with parasitics
+extracted in a session of its own.
+The second reads the first round's database and parasitics, and it changes
+nothing when its timing finds no miss left.
+The second round writes the database that the flow's fill step would write,
+so the detailed route's own database stays as it is.
+Each round reports the worst and total setup and hold slack at each corner,
+the failing endpoints, the slew and capacitance violations, the cells added
+and resized and the nets routed again, before and after, in
+``5_2_route_eco_1.rpt`` and ``5_2_route_eco.rpt``.
+
+The slice's first run of the stage had a single round with a 5% slew margin
+(record Slice clock tree, section Routed slice of the clean run).
+It took 2 h 46 min, most of it in the detailed router.
 
 .. list-table::
    :header-rows: 1
    :widths: 50 25 25
 
-   * - ``gcd`` trial, flow 8a46e04
+   * - Routed slice, extracted parasitics
      - Before
      - After
    * - Worst setup slack, slow corner
-     - −27.3 ps (5 endpoints)
-     - +0.7 ps
-   * - Worst hold slack, slow and fast corner
-     - −16.1 and −14.0 ps (6 endpoints)
-     - +61.0 and +10.2 ps
-   * - Pins over the slew limit
-     - 37
-     - 0
-   * - Cells added, resized, changed in threshold voltage
-     -
-     - 51, 1, 2
-   * - Nets routed again, routing violations
-     -
-     - 92, 0
+     - −25.4 ps
+     - −10.8 ps
+   * - Worst hold slack, fast corner
+     - −17.0 ps
+     - +4.2 ps
+   * - Slew violations
+     - 139
+     - 25
 
-The same trial with the router stopped after its first pass
-(``DETAILED_ROUTE_END_ITERATION`` = 1) left 16 routing violations, and the
-stage failed without a result, as it did with ``5_2_route.odb`` missing.
-On ``gcd`` as ORFS builds it, with full adders that the approved list
-removes, and timed against the same clock with a 55 ps slew limit on its
-critical path, the slew repair cost setup.
-The buffers of the slew repair took the worst setup slack from −17.6 to
-−36.7 ps there, since a full adder has no larger size and the setup repair
-removes no buffer.
-
+The slice's sign-off run of that database found ten pins over the 0.32 ns
+slew limit at the slow corner, the worst at 0.375 ns, which is 17% over.
+The slew margin was therefore raised from 5% to 20%, and the second round
+was added so that the repair also runs on routed parasitics.
+No run of the two-round stage is recorded yet.
 
 Verification
 ------------
@@ -1401,8 +1424,8 @@ Its runs are:
 
 Sign-off's bench check takes at most twelve runs, so the sign-off
 configuration of each level gives ``log_wake`` and ``queue_order`` as a
-further bench of the same top, which its coverage and mutant checks run; the
-gate-level check and a release do not run them.
+further bench of the same top, which its coverage and mutant checks run.
+The gate-level check and a release do not run them.
 
 The bench reads the arbiter rule of `Write pipeline`_ as follows.
 When the oldest queue head waits for its bank's write port, the head of the
@@ -1417,8 +1440,8 @@ timing and flat skew across both levels, the threshold-voltage mix and
 removed-cell count of every routed netlist, and the idle power ratio.
 Sign-off runs at both levels as configured in ``signoff/``.
 Its gate-level check runs the twelve testbench runs, ``inject_campaign``
-among them, on the synthesized and the final netlist; the further bench
-(``log_wake``, ``queue_order``) runs on RTL only.
+among them, on the synthesized and the final netlist.
+The further bench (``log_wake``, ``queue_order``) runs on RTL only.
 The runs read their case files from ``tests/cases``, which
 ``model/make_cases.py`` writes, and the plusarg ``+cases`` names another
 directory, as ``make campaign`` does for its seeds.
