@@ -47,8 +47,8 @@ odb::dbStringProperty_create $block bump_columns [join $bump_columns]
 # M8 and M9 carry nothing but power, so their straps are as dense as the wide-metal
 # spacing allows: 1.4 um of each rail every 5 um. The slices' current spreads from
 # the bumps through this mesh, and the first grid (1.6 um every 10 um) dropped 2.13%
-# there. The M9 straps stand so that every bump has three straps of its own rail under
-# its pad.
+# there. The M9 straps stand so that a VDD bump has three VDD straps under its pad
+# and a VSS bump four VSS straps.
 set core_lx [expr {double([[$block getCoreArea] xMin]) / $dbu}]
 set m9_pitch 5.0
 set m9_offset [expr {fmod([lindex $bump_columns 0] - 2.5 - $core_lx, $m9_pitch)}]
