@@ -415,9 +415,9 @@ In ``func`` mode ``scan_en`` is low, ``clk`` has a period of 1.25 ns and
 ``safety_clk`` 5.0 ns.
 In ``shift`` mode ``scan_en`` is high, every scan flop takes its scan input,
 every clock gate is open, and both clocks run at 10 ns.
-``scan_en`` changes only while both clocks run at the 10 ns shift period,
-and it must be held for one shift period (eight core clock periods) before
-the next capturing edge.
+``scan_en`` must change only between two rising edges of ``clk`` that are
+one shift period (10 ns, eight core clock periods) apart, and never on an
+edge.
 Sign-off holds ``scan_en`` by case analysis in each mode, so no path from it
 is timed there.
 Only the flow's own timing leaves it free.

@@ -948,9 +948,10 @@ slice s, and every scan output is tied low in the RTL until the chains are
 stitched after placement.
 In ``shift`` mode ``scan_en`` is high.
 
-``scan_en`` changes only while the clocks run at the 10 ns shift period, and
-it is held for one shift period (eight core clock periods) before the next
-capturing edge.
+``scan_en`` changes only between two rising edges of ``clk`` that are one
+shift period (10 ns, eight core clock periods) apart, and never on an edge,
+so a new value has one shift period to reach every register before the edge
+that samples it.
 ``scan_en`` is an input and reaches only the ``SE`` pins and the clock gates'
 test enables, through buffers and no register.
 
@@ -965,7 +966,10 @@ launching edge, so these paths keep the normal hold check at the same edge.
 At the top the flow leaves out the paths from ``scan_en`` to the
 ``safety_clk`` registers, because the port's delays count from ``clk``,
 which is asynchronous to ``safety_clk``.
-The block itself cannot check this rule.
+The block itself cannot check this rule. The scan shift simulation
+(``scripts/scan_flush.py``) asserts it on its own stimulus and stops when
+``scan_en`` changes on a rising edge of ``clk`` or between two rising edges
+less than 10 ns apart.
 
 Cell list and threshold voltages
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -510,7 +510,7 @@ def extra_models(modules, library, work):
     return path
 
 
-def testbench(module, cycles, work):
+def testbench(module, cycles, first_edge, work):
     inputs = [name for name in module.ports if module.direction.get(name) == "input"]
     width = len(bit_range(module, "scan_in"))
     lines = ["`timescale 1ns/1ps", "module scan_flush_tb;"]
@@ -525,15 +525,53 @@ def testbench(module, cycles, work):
     lines.append(f"  reg [{width - 1}:0] pattern [0:{cycles}];")
     lines.append("  integer cycle;")
     lines.append("  integer log;")
+    lines.append("  realtime enable_changed = 0;")
+    lines.append("  realtime launch_edge = 0;")
+    lines.append("  realtime clock_rose = 0;")
+    lines.append("  reg enable_waiting = 1;")
     lines.append("")
     connections = ",\n".join(f"    .{name}({name})" for name in inputs + ["scan_out"])
     lines.append(f"  {module.name} dut (\n{connections}\n  );")
     lines.append("")
     clocks = [name for name in inputs if CLOCK_PORT.search(name)]
-    if not clocks:
-        raise NetlistError(f"{module.name} has no clock input")
+    if "clk" not in clocks:
+        raise NetlistError(f"{module.name} has no input clk")
+    lines.append("  initial begin")
+    lines.append(f"    #{first_edge:g};")
+    lines.append("    forever begin")
     for name in clocks:
-        lines.append(f"  always #5 {name} = ~{name};")
+        lines.append(f"      {name} = ~{name};")
+    lines.append("      #5;")
+    lines.append("    end")
+    lines.append("  end")
+    lines.append("")
+
+    # scan enable protocol
+    # The flow times paths from scan_en over eight core cycles, so a change of
+    # scan_en must fall strictly between two rising edges of clk that are at
+    # least one shift period (10 ns) apart. The start of the simulation counts
+    # as the launching edge of the first value.
+    same_edge = ("$fatal(1, \"scan_en protocol: scan_en changed at %0.3f ns, on a rising edge of clk\", "
+                 "enable_changed);")
+    short_period = ("$fatal(1, \"scan_en protocol: scan_en changed at %0.3f ns between rising edges of clk at "
+                    "%0.3f ns and %0.3f ns, less than one shift period (10 ns) apart\", "
+                    "enable_changed, launch_edge, $realtime);")
+    lines.append("  always @(scan_en) begin")
+    lines.append("    enable_changed = $realtime;")
+    lines.append("    if (enable_changed > 0 && enable_changed == clock_rose)")
+    lines.append(f"      {same_edge}")
+    lines.append("    launch_edge = clock_rose;")
+    lines.append("    enable_waiting = 1;")
+    lines.append("  end")
+    lines.append("")
+    lines.append("  always @(posedge clk) begin")
+    lines.append("    if (enable_changed > 0 && enable_changed == $realtime)")
+    lines.append(f"      {same_edge}")
+    lines.append("    if (enable_waiting && $realtime - launch_edge < 10)")
+    lines.append(f"      {short_period}")
+    lines.append("    enable_waiting = 0;")
+    lines.append("    clock_rose = $realtime;")
+    lines.append("  end")
     lines.append("")
     lines.append("  initial begin")
     lines.append(f"    $readmemb(\"{work / 'pattern.txt'}\", pattern);")
@@ -602,6 +640,8 @@ def main():
     parser.add_argument("--simulator", choices=("icarus", "verilator"), default="icarus")
     parser.add_argument("--margin", type=int, default=100, help="cycles shifted beyond the longest chain")
     parser.add_argument("--seed", type=int, default=1)
+    parser.add_argument("--first-edge", type=float, default=10.0,
+                        help="time of the first rising clock edge in ns, after scan_en is set at 0")
     parser.add_argument("--threads", type=int, default=4, help="build jobs of Verilator")
     arguments = parser.parse_args()
 
@@ -664,7 +704,7 @@ def check(arguments):
     generator = random.Random(arguments.seed)
     pattern = [[generator.randint(0, 1) for _ in chains] for _ in range(cycles + 1)]
     (work / "pattern.txt").write_text("".join("".join(str(bit) for bit in reversed(row)) + "\n" for row in pattern))
-    bench = testbench(module, cycles, work)
+    bench = testbench(module, cycles, arguments.first_edge, work)
     library = cell_models(work)
     known = defined_modules(library)
     for path in MACRO_MODELS:

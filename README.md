@@ -186,8 +186,8 @@ Known weaknesses:
 - The lane cut-back of a waiting correction is not reachable by legal
   traffic (R19, shown in the specification).
 - The `scan_en` multicycle path of the flow rests on the scan protocol of
-  the integration notes, which the block cannot check (specification,
-  Scan).
+  the integration notes, which the block cannot check. The scan shift
+  simulation asserts it on its own stimulus only (specification, Scan).
 
 ## Tools
 
