@@ -92,9 +92,9 @@ that rest on them are estimates.
 
 | Target | Limit | Measured | Run, commit |
 | --- | --- | --- | --- |
-| Slice sustained rate, workload | at most 300 cycles per 100 instructions | 297 | bench `workload`, adb07d4 |
-| Sustained rate, two-source stream | at most 300 | 309 (open, three attempts, record `runs/stream_throughput.rst`) | bench `stream`, adb07d4 |
-| Issue to first operand beat | at most 5 cycles | 5 (bench assertion in every run) | bench, adb07d4 |
+| Slice sustained rate, workload | at most 300 cycles per 100 instructions | 297 | bench `workload`, local `.ci/run` of 2226500 |
+| Sustained rate, two-source stream | at most 300 | 309 (open, three attempts, record `runs/stream_throughput.rst`) | bench `stream`, local `.ci/run` of 2226500 |
+| Issue to first operand beat | at most 5 cycles | 5 (bench assertion in every run) | bench, local `.ci/run` of 2226500 |
 | Flat setup, slow corner | slack 0 | -193.7 ps, TNS -1.69 ns (open) | `scripts/flat_timing.py`, routed top and slices, flow fcde062 |
 | Flat hold, slow / fast | slack 0 | -18 ps / -20 ps, TNS at fast -4.78 ns (open) | the same run |
 | Core skew across the hierarchy | 100 ps | 186.8 ps slow, 140.3 ps fast (open) | the same run |
@@ -110,9 +110,9 @@ that rest on them are estimates.
 | Removed cells | 0 | 0 at both levels | `scripts/vt_mix.py`, the same netlists |
 | Scan chains | 8 a slice, 4 + 1 at the top | all 37 top ports flush: 4 chains of 978 and 1 of 39 at the top, 8 of 1,092 to 1,093 in each slice | `scripts/scan_flush.py`, routed netlists, flow fcde062 |
 | Reset, four-state | no control output unknown | none unknown | `scripts/reset_check.py`, RTL 867c61d |
-| Error injection | corrected, or rolled back and correct; silent only in the known case; no hang | 47 injections: 11 corrected, 19 rolled back, 12 masked, 4 silent (two flips in one parity group), 1 not recoverable (warp past its log), 0 hang; 3,600 outside CI with 431 silent of the known case and no hang | bench `inject_campaign`, 6b7681a; `scripts/campaign.py --seeds 100`, 4c6a638 |
-| Coverage | 90% of lines and branches | top 100% and 99.8% of branches, slice 100% and 100% | `make ci` on a clean clone of 70fb40f |
-| Mutants caught | 26 of 30, 14 of 20 | top 29 of 30 and 19 of 20, slice 30 of 30 and 20 of 20, with the further bench (`log_wake`, `queue_order`); the twelve runs alone catch 29 of 30 at the slice | `make mutants` on e95dd75 (specification, Mutants) |
+| Error injection | corrected, or rolled back and correct; silent only in the known case; no hang | 47 injections: 11 corrected, 19 rolled back, 12 masked, 4 silent (two flips in one parity group), 1 not recoverable (warp past its log), 0 hang; 3,600 outside CI with 431 silent of the known case and no hang | bench `inject_campaign`, local `.ci/run` of 2226500 (47 injections, 4 silent of the known case, 0 hang); `scripts/campaign.py --seeds 100`, 4c6a638 |
+| Coverage | 90% of lines and branches | top 100% and 99.8% of branches, slice 100% and 100% | local `.ci/run` of 2226500 |
+| Mutants caught | 26 of 30, 14 of 20 | top 29 of 30 and 19 of 20, slice 30 of 30 and 20 of 20 (2 others proved equivalent in each set) | `signoff run --only mutants` in the local `.ci/run` of 2226500 |
 | Protocol models | no error | no error, 5,560,380 and 4,172,272 states in 92 s and 120 s; the pipeline model follows the first plan's pipeline, not the implemented one (specification, Verification) | `make model`, 5590a0a (models of b27691c) |
 
 ## Closed and open
