@@ -128,7 +128,7 @@ rf_eco_1_results = $(1)/5_2_route_eco_1.odb $(1)/5_2_route_eco_1.spef $(2)/5_2_r
 rf_eco_2_results = $(1)/5_3_fillcell.odb $(2)/5_2_route_eco.rpt
 rf_eco_round_1 = env RF_ECO_ROUND=1 RF_ECO_INPUT=5_2_route.odb RF_ECO_SPEF=5_2_route_eco_before.spef \
 	  RF_ECO_OUTPUT=5_2_route_eco_1.odb RF_ECO_OUTPUT_SPEF=5_2_route_eco_1.spef RF_ECO_REPORT=5_2_route_eco_1.rpt
-rf_eco_round_2 = env RF_ECO_ROUND=2 RF_ECO_INPUT=5_2_route_eco_1.odb RF_ECO_SPEF=5_2_route_eco_1.spef \
+rf_eco_round_2 = env RF_ECO_ROUND=2 RF_ECO_INPUT=5_2_route_eco_1_unfilled.odb RF_ECO_SPEF=5_2_route_eco_1.spef \
 	  RF_ECO_OUTPUT=5_3_fillcell.odb RF_ECO_OUTPUT_SPEF=5_2_route_eco_after.spef RF_ECO_REPORT=5_2_route_eco.rpt
 
 stage-rf_slice-route_eco: stage-rf_slice-route
@@ -142,10 +142,11 @@ stage-rf_slice-route_eco: stage-rf_slice-route
 
 stage-rf_slice-route_eco_2: stage-rf_slice-route_eco
 	@$(RF_STAGE) run $(RF_SLICE)/route_eco_2 --orfs grt,route --after $(RF_SLICE)/grt $(RF_SLICE)/route_eco \
-	  --inputs flow/common/routed_eco.tcl \
+	  --inputs flow/common/routed_eco.tcl flow/common/routed_eco_unfill.tcl \
 	  --results $(call rf_eco_2_results,$(RF_SLICE_RESULTS),$(RF_SLICE_REPORTS)) \
 	  -- $(RF_SLICE_ORFS) print-RCX_RULES \
-	  -- rm -f $(call rf_eco_2_results,$(RF_SLICE_RESULTS),$(RF_SLICE_REPORTS)) \
+	  -- rm -f $(call rf_eco_2_results,$(RF_SLICE_RESULTS),$(RF_SLICE_REPORTS)) $(RF_SLICE_RESULTS)/5_2_route_eco_1_unfilled.odb \
+	  -- $(RF_SLICE_ORFS) $(call rf_eco_run,routed_eco_unfill,routed_eco_unfill) \
 	  -- $(rf_eco_round_2) $(RF_SLICE_ORFS) $(call rf_eco_run,routed_eco,routed_eco_2)
 
 # the threshold-voltage ECO, the final reports and the GDS
@@ -245,10 +246,11 @@ stage-shader_rf-route_eco: stage-shader_rf-route
 stage-shader_rf-route_eco_2: stage-shader_rf-route_eco
 	@$(RF_STAGE) run shader_rf/route_eco_2 --orfs grt,route \
 	  --after shader_rf/grt shader_rf/route_eco rf_slice/views_slow rf_slice/views_fast \
-	  --inputs flow/common/routed_eco.tcl \
+	  --inputs flow/common/routed_eco.tcl flow/common/routed_eco_unfill.tcl \
 	  --results $(call rf_eco_2_results,$(RF_TOP_RESULTS),$(RF_TOP_REPORTS)) \
 	  -- $(RF_TOP_ORFS) print-RCX_RULES \
-	  -- rm -f $(call rf_eco_2_results,$(RF_TOP_RESULTS),$(RF_TOP_REPORTS)) \
+	  -- rm -f $(call rf_eco_2_results,$(RF_TOP_RESULTS),$(RF_TOP_REPORTS)) $(RF_TOP_RESULTS)/5_2_route_eco_1_unfilled.odb \
+	  -- $(RF_TOP_ORFS) $(call rf_eco_run,routed_eco_unfill,routed_eco_unfill) \
 	  -- $(rf_eco_round_2) $(RF_TOP_ORFS) $(call rf_eco_run,routed_eco,routed_eco_2)
 
 stage-shader_rf-finish: stage-shader_rf-route_eco_2 stage-rf_slice-finish
