@@ -1267,8 +1267,10 @@ remains.
 
 The first round reads the detailed route's database with parasitics
 extracted in a session of its own.
-The second reads the first round's database and parasitics, and it changes
-nothing when its timing finds no miss left.
+The second reads the first round's database, with its fill removed in a
+session of its own (``flow/common/routed_eco_unfill.tcl``), and the first
+round's parasitics, and it changes nothing when its timing finds no miss
+left.
 The second round writes the database that the flow's fill step would write,
 so the detailed route's own database stays as it is.
 Each round reports the worst and total setup and hold slack at each corner,

@@ -384,10 +384,22 @@ until a run reaches the stage that measures them.
      -
      -
      -
+   * - second clean run (490ea4d, 35c691a), slice routed ECO round 1, 20% slew margin
+     - ``rf_slice``
+     - routed ECO, first round
+     - 867c61d
+     - -105.9 (routed, extracted)
+     - -160
+     - +4.7 (FF)
+     - 0
+     - 0 (router)
+     -
+     -
 
 The records beside this table are Trial synthesis, Slice placement, Top
 placement, Workload throughput, Stream throughput, Slice clock tree, Top
 clock tree, First full pass, Routed pass, Routed top, Registered log
-enables, Top port strip, power mesh and clock balance, and Top trial v3.
+enables, Top port strip, power mesh and clock balance, Top trial v3, and
+Routed ECO in two rounds.
 The slice's sign-off summary of the clean run is in
 ``runs/rf_slice_signoff_clean.txt``.

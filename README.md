@@ -69,12 +69,21 @@ parasitics, corners, power, ir, bench, coverage, mutants, exceptions,
 constrained, sdc).
 
 That build was lost with its machine. A new clean `make signoff` started
-from an empty `build/` at 490ea4d and continues at 35c691a, which splits
-the routed ECO into two rounds with a 20% slew margin for the ten slews
-above. Its slice reproduced the earlier run's figures up to global route
-(56,230 cells, no overflow); its stage times are in the table of
-`runs/index.rst`. The top of the present flow reached global route in the
-earlier build with no overflow and its repair met (setup +0.07 ps, hold at
+from an empty `build/` at 490ea4d and went on at 35c691a and later commits
+with every finished stage's inputs unchanged. It repeated the earlier
+slice up to its detailed route (56,230 cells, the same router violation
+counts in every iteration, 1 h 44 min at fourteen threads). The routed ECO
+now repairs with a 20% slew margin in two rounds (record
+`runs/routed_eco_rounds.rst`). Its first round took the slews of its own
+extraction from 139 to 11 and met hold (+4.7 ps at FF), but left setup at
+-105.9 ps, where a repair buffer legalized on the far side of the macro
+columns from its driver. The second round, on the first one's routed
+parasitics, met setup in its own estimate, and its routed result is not
+yet measured. The slice's finish, views and sign-off, and the whole top,
+follow in the same build.
+
+The top of the present flow reached global route in the earlier build with
+no overflow and its repair met (setup +0.07 ps, hold at
 the 10 ps margin, global-route parasitics), but was not routed there.
 
 **RTL freeze** was declared at commit 85b835a; the RTL changes since are the
