@@ -395,6 +395,17 @@ until a run reaches the stage that measures them.
      - 0 (router)
      -
      -
+   * - second clean run, slice routed ECO round 2 on round 1's routed parasitics
+     - ``rf_slice``
+     - routed ECO, second round
+     - 867c61d
+     - -5.5 (routed, extracted)
+     - -9
+     - +6.6 (FF)
+     - 0
+     - 0 (router)
+     -
+     -
 
 The records beside this table are Trial synthesis, Slice placement, Top
 placement, Workload throughput, Stream throughput, Slice clock tree, Top

@@ -139,3 +139,41 @@ estimate::
     [INFO RSZ-0046] Found 47 endpoints with hold violations.
     [INFO RSZ-0032] Inserted 29 hold buffers.
     [INFO FLW-0971] routed eco: round 2, 41 cells added, 4 resized or moved, 4 changed threshold voltage, 88 nets to route again
+
+It routed the 88 nets with no violation, again over the whole slice
+(iterations at 1,059, 587, 578, 6 and 0 violations, 1 h 15 min for the
+round). Its report (``5_2_route_eco.rpt``), on the extracted parasitics of
+the routed result:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - before round 2
+     - after round 2
+   * - setup worst, slow
+     - -105.9 ps
+     - -5.5 ps
+   * - setup total, slow
+     - -160.2 ps
+     - -9.0 ps
+   * - hold worst, fast
+     - +4.7 ps
+     - +6.6 ps
+   * - setup endpoints failing
+     - 7
+     - 2
+   * - hold endpoints failing
+     - 0
+     - 0
+   * - slew violations
+     - 11
+     - 1
+   * - routing violations
+     - 0
+     - 0
+
+These are the ECO's own figures. On the earlier one-round slice its own
+timing read -10.8 ps and 25 slews where sign-off then read +10.1 ps and ten
+slews, so the sign-off run of this slice decides. Its finish stage began
+right after the second round.

@@ -78,9 +78,11 @@ now repairs with a 20% slew margin in two rounds (record
 extraction from 139 to 11 and met hold (+4.7 ps at FF), but left setup at
 -105.9 ps, where a repair buffer legalized on the far side of the macro
 columns from its driver. The second round, on the first one's routed
-parasitics, met setup in its own estimate, and its routed result is not
-yet measured. The slice's finish, views and sign-off, and the whole top,
-follow in the same build.
+parasitics, routed its 88 nets clean and left, in its own extraction,
+setup at -5.5 ps on two endpoints, hold at +6.6 ps at FF and one slew
+violation (the one-round ECO's own -10.8 ps and 25 slews read +10.1 ps and
+ten slews at sign-off). The slice's finish, views and sign-off, and the
+whole top, follow in the same build.
 
 The top of the present flow reached global route in the earlier build with
 no overflow and its repair met (setup +0.07 ps, hold at
@@ -145,8 +147,9 @@ figures are from the last routed databases unless said otherwise:
 - Slice (clean run, sign-off at ce95322): 10 pins over the 0.32 ns slew
   limit at SS (worst 0.375 ns at `_47569_/A`, scan inputs behind LVT flops
   among them). The routed ECO now repairs with a 20% slew margin and runs
-  a second round on the first one's routed parasitics (35c691a), not yet
-  measured. The 24 gate-level runs pass since the bench fix of ebe4b49
+  a second round on the first one's routed parasitics (35c691a); on the
+  new clean run it left one slew in its own extraction, and sign-off has
+  not yet read it. The 24 gate-level runs pass since the bench fix of ebe4b49
   (`--only gatesim` on the same database). A full sign-off run of the slice
   after that fix is still to come.
 - Top, last routed run (fcde062): setup -174.3 ps at the log gates'
