@@ -339,11 +339,15 @@ their last column.
        a gate high in the tree leaves that enable the shortest time of any
        path from a slice.
      - moderate
-     - Open. It is the worst setup path of trial top v8 at global route,
-       -18.0 ps. A registered enable a cycle ahead, as for the log gates,
-       changes the RTL and with it the slice's netlist. Until then the
-       routed ECO and the placement carry it.
-     - not yet: first routed top of the present flow
+     - Fixed at the top alone. The enable is the free-branch register
+       ``rollback_wake``, and the sequencer takes its requests from the
+       register ``rollback_arrival`` a cycle after ``err_ue``, which adds a
+       cycle of rollback latency and leaves the slice's netlist as it was.
+       Before the fix the path was -18.0 ps at global route in trial top v8
+       and -53.5 ps after the clock tree of the clean run of 4285ef0.
+     - bench run of the top at the fix (16 of 16 items, campaign 47
+       injections, 0 hang); checkpoint protocol model rerun with no error;
+       first routed top of the present flow not yet
 
 A double-bit fault injected into a predicate group or an address register is
 not detected by its single parity bit, so it is silent by construction.

@@ -429,6 +429,8 @@ Rollback sequencer
 One sequencer serves the core and rolls back one warp at a time.
 An ``err_ue`` of a warp whose flag is clear sets the flag and raises a
 request, and an ``err_ue`` of a warp whose flag is already set is ignored.
+The request is registered on the free branch for one cycle before it reaches
+the sequencer (see `Rollback branch enable`_).
 Requests wait in a 32-bit vector and enter a queue one per cycle, the lowest
 core warp number first, so that errors of several slices in one cycle are
 served in that order too.
@@ -450,7 +452,9 @@ sequencer finds ``warp_busy`` low as cycle B, a rollback proceeds as follows.
      - Event
    * - e
      - ``err_ue``, the flag is set at the end of the cycle
-   * - e + 3
+   * - e + 1
+     - the request in ``rollback_arrival`` and the sequencer's branch open
+   * - e + 4
      - ``warp_busy`` sampled for the first time, when the sequencer is idle
    * - B + 1
      - walk start
@@ -795,7 +799,7 @@ of the register high in cycle t − 1:
    * - walk start, walk reads, restore beats, walk end and the release
      - the warp's rollback flag
      - The flag is set at the end of the ``err_ue`` cycle e, the walk starts
-       at B + 1, at least e + 4, and the flag is cleared at the edge that
+       at B + 1, at least e + 5, and the flag is cleared at the edge that
        ends the cycle of the release.
    * - core reset
      - ``core_rst_n`` low
@@ -810,6 +814,25 @@ The issue port reaches the register through logic, so the floorplan seats it
 in the north strip with the issue registers.
 Its output then crosses to the log gate as ``ctl_wake`` crosses to a slice's
 root gate, with the budget given in `Timing budgets`_.
+
+Rollback branch enable
+~~~~~~~~~~~~~~~~~~~~~~
+
+The rollback gate takes its enable from the register ``rollback_wake`` on
+the free branch, for the reason given for the log gates.
+In cycle t + 1 it is high when in cycle t a warp raises ``err_ue`` with its
+rollback flag clear, and ``rollback_arrival`` holds those warps.
+The sequencer takes its requests from ``rollback_arrival``, and its branch
+stays open while it is busy, so the gate opens in every cycle in which a
+request arrives or the sequencer works.
+When the enable was the OR of the slices' ``err_ue`` outputs, it was the worst
+setup path of the top at global route in trial top v8 (−18.0 ps, design review
+R29) and after the clock tree of the clean run of 4285ef0 (−53.5 ps).
+The cost is one cycle of rollback latency, which the table in
+`Rollback sequencer`_ counts.
+The checkpoint protocol model lets the sequencer take a queued request any
+number of steps after the error report, so it covers the added cycle
+unchanged.
 
 Skew budget
 ~~~~~~~~~~~

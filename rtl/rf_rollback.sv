@@ -2,8 +2,7 @@ module rf_rollback (
   input  logic        clk,
   input  logic        rst_n,
 
-  input  logic [31:0] err_ue,
-  input  logic [31:0] rollback_flag,
+  input  logic [31:0] arrival,
   input  logic [31:0] warp_busy,
   input  logic [31:0] epoch,
 
@@ -24,7 +23,6 @@ module rf_rollback (
   output logic        replay_epoch,
   output logic        replay_fatal,
 
-  output logic        request,
   output logic        busy
 );
 
@@ -34,7 +32,6 @@ module rf_rollback (
     StateWalk
   } state_t;
 
-  logic [31:0]       new_request;
   logic [31:0]       waiting;
   logic [31:0]       pick;
   logic [4:0]        pick_index;
@@ -59,10 +56,9 @@ module rf_rollback (
   logic              replay_fatal_q;
 
   // request pick
-  // Requests wait in a vector and enter the queue one per cycle, lowest core
-  // warp first.
-  assign new_request = err_ue & ~rollback_flag;
-
+  // Requests arrive from the top's free-branch register, a cycle after err_ue
+  // of a warp whose flag was clear. They wait in a vector and enter the queue
+  // one per cycle, lowest core warp first.
   always_comb begin
     pick_index = '0;
     for (int i = 31; i >= 0; i--) begin
@@ -79,7 +75,7 @@ module rf_rollback (
     if (!rst_n) begin
       waiting <= '0;
     end else begin
-      waiting <= (waiting & ~pick) | new_request;
+      waiting <= (waiting & ~pick) | arrival;
     end
   end
 
@@ -179,7 +175,6 @@ module rf_rollback (
   assign replay_epoch = replay_epoch_q;
   assign replay_fatal = replay_fatal_q;
 
-  assign request = |new_request;
   assign busy    = (state != StateIdle) | (count != 6'd0) | (|waiting) | replay_valid_q;
 
 endmodule

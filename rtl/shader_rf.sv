@@ -134,7 +134,8 @@ module shader_rf (
   logic [1:0]    update_slice;
   logic [2:0]    update_warp;
   logic [3:0]    port_replay_update;
-  logic          rollback_request;
+  logic [31:0]   rollback_arrival;
+  logic          rollback_wake;
   logic          rollback_busy;
 
   logic [3:0]    overflow_valid;
@@ -220,9 +221,22 @@ module shader_rf (
     .gated_clk (config_clk)
   );
 
+  // The rollback gate takes its enable from a free-branch register, as the log
+  // gates do, so that no slice output reaches a gate near the root in the same
+  // cycle. A request thus reaches the sequencer a cycle after its err_ue.
+  always_ff @(posedge free_clk) begin
+    if (!core_rst_n) begin
+      rollback_arrival <= '0;
+      rollback_wake    <= 1'b0;
+    end else begin
+      rollback_arrival <= err_ue & ~rollback_flag;
+      rollback_wake    <= |(err_ue & ~rollback_flag);
+    end
+  end
+
   rf_clock_gate u_gate_rollback (
     .clk       (clk),
-    .enable    (~core_rst_n | rollback_request | rollback_busy),
+    .enable    (~core_rst_n | rollback_wake | rollback_busy),
     .scan_en   (scan_en),
     .gated_clk (rollback_clk)
   );
@@ -617,8 +631,7 @@ module shader_rf (
   rf_rollback u_rollback (
     .clk           (rollback_clk),
     .rst_n         (core_rst_n),
-    .err_ue        (err_ue),
-    .rollback_flag (rollback_flag),
+    .arrival       (rollback_arrival),
     .warp_busy     (warp_busy),
     .epoch         (epoch),
     .walk_start    (walk_start),
@@ -635,7 +648,6 @@ module shader_rf (
     .replay_tag    (replay_tag),
     .replay_epoch  (replay_epoch),
     .replay_fatal  (replay_fatal),
-    .request       (rollback_request),
     .busy          (rollback_busy)
   );
 
