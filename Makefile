@@ -53,9 +53,9 @@ RF_JOBS ?= 3
 RF_SIGNOFF_INPUTS = signoff constraints rtl tb tests model designs design.json doc/specification.rst
 RF_FLOW_STAGES = cells/list \
 	rf_slice/synth rf_slice/synth_timing rf_slice/floorplan rf_slice/place rf_slice/cts rf_slice/grt \
-	rf_slice/route rf_slice/route_eco rf_slice/route_eco_2 rf_slice/finish rf_slice/views_slow rf_slice/views_fast rf_slice/views_typical \
+	rf_slice/route rf_slice/route_eco rf_slice/route_eco_2 rf_slice/route_eco_3 rf_slice/finish rf_slice/views_slow rf_slice/views_fast rf_slice/views_typical \
 	shader_rf/synth shader_rf/synth_timing shader_rf/floorplan shader_rf/place shader_rf/cts shader_rf/grt \
-	shader_rf/route shader_rf/route_eco shader_rf/route_eco_2 shader_rf/finish
+	shader_rf/route shader_rf/route_eco shader_rf/route_eco_2 shader_rf/route_eco_3 shader_rf/finish
 RF_CHECK_STAGES = rf_slice/signoff shader_rf/signoff rf_slice/vt_mix shader_rf/vt_mix \
 	rf_slice/floorplan_check shader_rf/floorplan_check shader_rf/bump_map rf_slice/scan_flush shader_rf/scan_flush \
 	shader_rf/reset_check flat/timing flat/power

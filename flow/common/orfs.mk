@@ -51,9 +51,9 @@ RF_TOP_SYNTH_ORFS = $(RF_TOP_ORFS) SLICE_LIB=$(RF_SLICE_SYNTH_VIEW) SLICE_FAST_L
 
 .PHONY: cell-list synth-rf_slice synth-shader_rf final-rf_slice views-rf_slice final-shader_rf stage-table
 .PHONY: stage-cells stage-rf_slice-synth stage-rf_slice-synth_timing stage-rf_slice-floorplan stage-rf_slice-place
-.PHONY: stage-rf_slice-cts stage-rf_slice-grt stage-rf_slice-route stage-rf_slice-route_eco stage-rf_slice-route_eco_2 stage-rf_slice-finish
+.PHONY: stage-rf_slice-cts stage-rf_slice-grt stage-rf_slice-route stage-rf_slice-route_eco stage-rf_slice-route_eco_2 stage-rf_slice-route_eco_3 stage-rf_slice-finish
 .PHONY: stage-shader_rf-synth stage-shader_rf-synth_timing stage-shader_rf-floorplan stage-shader_rf-place
-.PHONY: stage-shader_rf-cts stage-shader_rf-grt stage-shader_rf-route stage-shader_rf-route_eco stage-shader_rf-route_eco_2 stage-shader_rf-finish
+.PHONY: stage-shader_rf-cts stage-shader_rf-grt stage-shader_rf-route stage-shader_rf-route_eco stage-shader_rf-route_eco_2 stage-shader_rf-route_eco_3 stage-shader_rf-finish
 
 cell-list: stage-cells
 synth-rf_slice: stage-rf_slice-synth_timing
@@ -131,6 +131,18 @@ rf_eco_round_1 = env RF_ECO_ROUND=1 RF_ECO_INPUT=5_2_route.odb RF_ECO_SPEF=5_2_r
 rf_eco_round_2 = env RF_ECO_ROUND=2 RF_ECO_INPUT=5_2_route_eco_1_unfilled.odb RF_ECO_SPEF=5_2_route_eco_1.spef \
 	  RF_ECO_OUTPUT=5_3_fillcell.odb RF_ECO_OUTPUT_SPEF=5_2_route_eco_after.spef RF_ECO_REPORT=5_2_route_eco.rpt
 
+# The third round starts from the second one's database without fill. It
+# first puts a buffer beside the driver of each net that is still over its
+# slew limit (flow/common/routed_eco_driver_buffers.tcl, read as the round's
+# global-route hook after the flow's own), and writes the flow's routed
+# database, 5_route.odb, from which the finish stage goes on.
+rf_eco_3_results = $(1)/5_route.odb $(1)/5_2_route_eco_3.spef $(2)/5_2_route_eco_3.rpt
+rf_eco_round_3 = env RF_ECO_ROUND=3 RF_ECO_INPUT=5_3_fillcell_unfilled.odb RF_ECO_SPEF=5_2_route_eco_after.spef \
+	  RF_ECO_OUTPUT=5_route.odb RF_ECO_OUTPUT_SPEF=5_2_route_eco_3.spef RF_ECO_REPORT=5_2_route_eco_3.rpt \
+	  RF_ECO_FLOW_PRE_GLOBAL_ROUTE_TCL=$(RF_ROOT)/flow/common/global_route.tcl RF_ECO_DRIVER_BUFFER=BUFx12f_ASAP7_75t_SL
+rf_eco_3_hook = PRE_GLOBAL_ROUTE_TCL=$(RF_ROOT)/flow/common/routed_eco_driver_buffers.tcl
+rf_eco_3_unfill = env RF_ECO_UNFILL_INPUT=5_3_fillcell.odb RF_ECO_UNFILL_OUTPUT=5_3_fillcell_unfilled.odb
+
 stage-rf_slice-route_eco: stage-rf_slice-route
 	@$(RF_STAGE) run $(RF_SLICE)/route_eco --orfs grt,route --after $(RF_SLICE)/grt $(RF_SLICE)/route \
 	  --inputs flow/common/routed_eco.tcl flow/common/routed_eco_extract.tcl \
@@ -149,11 +161,20 @@ stage-rf_slice-route_eco_2: stage-rf_slice-route_eco
 	  -- $(RF_SLICE_ORFS) $(call rf_eco_run,routed_eco_unfill,routed_eco_unfill) \
 	  -- $(rf_eco_round_2) $(RF_SLICE_ORFS) $(call rf_eco_run,routed_eco,routed_eco_2)
 
+stage-rf_slice-route_eco_3: stage-rf_slice-route_eco_2
+	@$(RF_STAGE) run $(RF_SLICE)/route_eco_3 --orfs grt,route --after $(RF_SLICE)/grt $(RF_SLICE)/route_eco_2 \
+	  --inputs flow/common/routed_eco.tcl flow/common/routed_eco_unfill_round.tcl flow/common/routed_eco_driver_buffers.tcl \
+	  --results $(call rf_eco_3_results,$(RF_SLICE_RESULTS),$(RF_SLICE_REPORTS)) \
+	  -- $(RF_SLICE_ORFS) print-RCX_RULES \
+	  -- rm -f $(call rf_eco_3_results,$(RF_SLICE_RESULTS),$(RF_SLICE_REPORTS)) $(RF_SLICE_RESULTS)/5_3_fillcell_unfilled.odb \
+	  -- $(rf_eco_3_unfill) $(RF_SLICE_ORFS) $(call rf_eco_run,routed_eco_unfill_round,routed_eco_unfill_3) \
+	  -- $(rf_eco_round_3) $(RF_SLICE_ORFS) $(rf_eco_3_hook) $(call rf_eco_run,routed_eco,routed_eco_3)
+
 # the threshold-voltage ECO, the final reports and the GDS
-stage-rf_slice-finish: stage-rf_slice-route_eco_2
-	@$(RF_STAGE) run $(RF_SLICE)/finish --orfs route,final --after $(RF_SLICE)/grt $(RF_SLICE)/route_eco_2 \
+stage-rf_slice-finish: stage-rf_slice-route_eco_3
+	@$(RF_STAGE) run $(RF_SLICE)/finish --orfs route,final --after $(RF_SLICE)/grt $(RF_SLICE)/route_eco_3 \
 	  --results $(addprefix $(RF_SLICE_RESULTS)/,6_final.odb 6_final.sdc 6_final.v 6_final.def 6_final.spef 6_final.gds) \
-	  -- $(RF_SLICE_ORFS) do-5_route do-5_route.sdc do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
+	  -- $(RF_SLICE_ORFS) do-5_route.sdc do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
 
 # hand-off views of the slice, one corner a session
 # The views of the routed slice come one after another. RF_VIEW_STAGE=4_cts
@@ -253,7 +274,17 @@ stage-shader_rf-route_eco_2: stage-shader_rf-route_eco
 	  -- $(RF_TOP_ORFS) $(call rf_eco_run,routed_eco_unfill,routed_eco_unfill) \
 	  -- $(rf_eco_round_2) $(RF_TOP_ORFS) $(call rf_eco_run,routed_eco,routed_eco_2)
 
-stage-shader_rf-finish: stage-shader_rf-route_eco_2 stage-rf_slice-finish
-	@$(RF_STAGE) run shader_rf/finish --orfs route,final --after shader_rf/grt shader_rf/route_eco_2 rf_slice/finish \
+stage-shader_rf-route_eco_3: stage-shader_rf-route_eco_2
+	@$(RF_STAGE) run shader_rf/route_eco_3 --orfs grt,route \
+	  --after shader_rf/grt shader_rf/route_eco_2 rf_slice/views_slow rf_slice/views_fast \
+	  --inputs flow/common/routed_eco.tcl flow/common/routed_eco_unfill_round.tcl flow/common/routed_eco_driver_buffers.tcl \
+	  --results $(call rf_eco_3_results,$(RF_TOP_RESULTS),$(RF_TOP_REPORTS)) \
+	  -- $(RF_TOP_ORFS) print-RCX_RULES \
+	  -- rm -f $(call rf_eco_3_results,$(RF_TOP_RESULTS),$(RF_TOP_REPORTS)) $(RF_TOP_RESULTS)/5_3_fillcell_unfilled.odb \
+	  -- $(rf_eco_3_unfill) $(RF_TOP_ORFS) $(call rf_eco_run,routed_eco_unfill_round,routed_eco_unfill_3) \
+	  -- $(rf_eco_round_3) $(RF_TOP_ORFS) $(rf_eco_3_hook) $(call rf_eco_run,routed_eco,routed_eco_3)
+
+stage-shader_rf-finish: stage-shader_rf-route_eco_3 stage-rf_slice-finish
+	@$(RF_STAGE) run shader_rf/finish --orfs route,final --after shader_rf/grt shader_rf/route_eco_3 rf_slice/finish \
 	  --results $(addprefix $(RF_TOP_RESULTS)/,6_final.odb 6_final.sdc 6_final.v 6_final.def 6_final.spef 6_final.gds) \
-	  -- $(RF_TOP_ORFS) do-5_route do-5_route.sdc do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
+	  -- $(RF_TOP_ORFS) do-5_route.sdc do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
