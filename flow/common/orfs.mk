@@ -114,12 +114,10 @@ stage-rf_slice-route: stage-rf_slice-grt
 	  -- $(RF_SLICE_ORFS) NUM_CORES=$(RF_ROUTE_THREADS) do-5_2_route
 
 # routed ECO (flow/common/routed_eco.tcl)
-# It takes the place of the flow's fill step: it reads 5_2_route.odb and
-# writes 5_3_fillcell.odb, from which the finish stage goes on, so the route
-# stage and its result stay as they are. It runs in two rounds, each a stage
-# of its own, so that a stopped second round does not take the first with
-# it. The second round works on the first one's routed result and
-# parasitics, and changes nothing where the first left no miss. The
+# It reads 5_2_route.odb and runs in three rounds, each a stage of its own,
+# so that a stopped round does not take the earlier ones with it. Each later
+# round works on the one before's routed result and parasitics, and changes
+# nothing where that left no miss. The
 # parasitics of the route stage's result are extracted in a session of their
 # own first. The first command of each round only gives the stage's key the
 # ORFS settings of global and detailed routing, and runs nothing.
