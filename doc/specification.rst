@@ -1265,11 +1265,11 @@ Routed ECO
 ~~~~~~~~~~
 
 The last hold, slew and small setup misses after detailed routing are
-repaired on the routed database of each level in two rounds
+repaired on the routed database of each level in three rounds
 (``flow/common/routed_eco.tcl``).
-Each round is a flow stage of its own, ``route_eco`` and ``route_eco_2``,
-between detailed routing and the finish stage, so that a stopped second round
-leaves the first round's result in place.
+Each round is a flow stage of its own, ``route_eco``, ``route_eco_2`` and
+``route_eco_3``, between detailed routing and the finish stage, so that a
+stopped round leaves the earlier rounds' results in place.
 A round reads the routed database and its extracted parasitics for the slow
 and the fast corner, and reads the SDC again for the port budgets of the
 built tree.
@@ -1289,44 +1289,53 @@ for the next round, and it fails without a result while a routing violation
 remains.
 
 The first round reads the detailed route's database with parasitics
-extracted in a session of its own.
-The second reads the first round's database, with its fill removed in a
-session of its own (``flow/common/routed_eco_unfill.tcl``), and the first
-round's parasitics, and it changes nothing when its timing finds no miss
-left.
-The second round writes the database that the flow's fill step would write,
+extracted in a session of their own.
+Each later round reads the round before's database, with its fill removed in
+a session of its own, and that round's parasitics, and it changes nothing
+when its timing finds no miss left.
+Before its repair, the third round puts a ``BUFx12f_ASAP7_75t_SL`` beside the
+driver of every net that still has a pin over its slew limit
+(``flow/common/routed_eco_driver_buffers.tcl``).
+Such a net crosses the bank columns from a driver already at its largest
+size, and the repair cannot place a repeater over the macros, so the buffer
+at the driver takes the wire.
+The hook fails when the number of pins it reads from the slew report differs
+from the timer's count.
+The third round writes ``5_route.odb``, from which the finish stage goes on,
 so the detailed route's own database stays as it is.
 Each round reports the worst and total setup and hold slack at each corner,
 the failing endpoints, the slew and capacitance violations, the cells added
 and resized and the nets routed again, before and after, in
-``5_2_route_eco_1.rpt`` and ``5_2_route_eco.rpt``.
+``5_2_route_eco_1.rpt``, ``5_2_route_eco.rpt`` and ``5_2_route_eco_3.rpt``.
 
 The slice's first run of the stage had a single round with a 5% slew margin
 (record Slice clock tree, section Routed slice of the clean run).
-It took 2 h 46 min, most of it in the detailed router.
+Its sign-off run found ten pins over the 0.32 ns slew limit at the slow
+corner, the worst at 0.375 ns, which is 17% over.
+The slew margin was therefore raised to 20%, and the second round was added
+so that the repair also runs on routed parasitics.
+The sign-off run of the two-round slice left one pin over the limit
+(0.397 ns at the slow corner) on a net from an ``XNOR2x2`` across the bank
+columns, which led to the third round (record Routed ECO, third round).
 
 .. list-table::
    :header-rows: 1
    :widths: 50 25 25
 
-   * - Routed slice, extracted parasitics
-     - Before
-     - After
+   * - Routed slice, the ECO's own extraction
+     - One round, 5%
+     - Two rounds, 20%
    * - Worst setup slack, slow corner
-     - −25.4 ps
      - −10.8 ps
+     - −5.5 ps
    * - Worst hold slack, fast corner
-     - −17.0 ps
      - +4.2 ps
+     - +6.6 ps
    * - Slew violations
-     - 139
      - 25
+     - 1
 
-The slice's sign-off run of that database found ten pins over the 0.32 ns
-slew limit at the slow corner, the worst at 0.375 ns, which is 17% over.
-The slew margin was therefore raised from 5% to 20%, and the second round
-was added so that the repair also runs on routed parasitics.
-No run of the two-round stage is recorded yet.
+The figures of the third round are in its record.
 
 Verification
 ------------
