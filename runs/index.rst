@@ -406,11 +406,33 @@ until a run reaches the stage that measures them.
      - 0 (router)
      -
      -
+   * - top of RTL 9416ab7, rollback gate enable registered, on the routed slice's views
+     - ``shader_rf``
+     - global route
+     - 9416ab7
+     - +1.01 (global route, after repair)
+     -
+     - at the 10 ps margin (after repair)
+     - 0
+     -
+     -
+     -
+   * - clean run of eeb97ae, slice routed ECO round 3 with driver buffers
+     - ``rf_slice``
+     - routed ECO, third round
+     - 867c61d
+     - +0.8 (routed, extracted)
+     - 0
+     - +6.5 (FF)
+     - 0
+     - 0 (router)
+     -
+     -
 
 The records beside this table are Trial synthesis, Slice placement, Top
 placement, Workload throughput, Stream throughput, Slice clock tree, Top
 clock tree, First full pass, Routed pass, Routed top, Registered log
-enables, Top port strip, power mesh and clock balance, Top trial v3, and
-Routed ECO in two rounds.
+enables, Top port strip, power mesh and clock balance, Top trial v3,
+Routed ECO in two rounds, Rollback gate enable, and Routed ECO, third round.
 The slice's sign-off summary of the clean run is in
 ``runs/rf_slice_signoff_clean.txt``.
