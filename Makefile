@@ -186,8 +186,8 @@ handoff:
 # layout, netlists, the slice's abstract and views
 # ASAP7 has one extraction rule set, so the SPEF of every corner is the one
 # extracted at the end of the flow.
-stage-handoff-rf_slice:
-	@$(RF_STAGE) run handoff/rf_slice \
+stage-handoff-rf_slice: stage-rf_slice-views-typical
+	@$(RF_STAGE) run handoff/rf_slice --after rf_slice/finish rf_slice/views_slow rf_slice/views_fast rf_slice/views_typical \
 	  --inputs $(addprefix $(RF_SLICE_RESULTS)/,6_final.gds 6_final.v 6_final.spef rf_slice.lef rf_slice_slow.lib rf_slice_fast.lib rf_slice_typical.lib) \
 	  --results $(addprefix $(RF_HANDOFF)/rf_slice,.gds .v .lef _slow.lib _fast.lib _typical.lib _slow.spef _fast.spef _typical.spef) \
 	  -- mkdir -p $(RF_HANDOFF)/reports \
@@ -196,8 +196,8 @@ stage-handoff-rf_slice:
 	  -- cp $(addprefix $(RF_SLICE_RESULTS)/,rf_slice.lef rf_slice_slow.lib rf_slice_fast.lib rf_slice_typical.lib) $(RF_HANDOFF)/ \
 	  $(foreach corner,slow fast typical,-- cp $(RF_SLICE_RESULTS)/6_final.spef $(RF_HANDOFF)/rf_slice_$(corner).spef)
 
-stage-handoff-shader_rf:
-	@$(RF_STAGE) run handoff/shader_rf \
+stage-handoff-shader_rf: stage-shader_rf-finish
+	@$(RF_STAGE) run handoff/shader_rf --after shader_rf/finish \
 	  --inputs $(addprefix $(RF_TOP_RESULTS)/,6_final.gds 6_final.v 6_final.spef) \
 	  --results $(addprefix $(RF_HANDOFF)/shader_rf,.gds .v _slow.spef _fast.spef _typical.spef) \
 	  -- mkdir -p $(RF_HANDOFF)/reports \
@@ -247,8 +247,8 @@ stage-handoff-sdc-%:
 	  $(RF_HANDOFF)/reports/timing_$(RF_SDC_NAME).rpt '>$(RF_HANDOFF)/reports/sdc_$(RF_SDC_NAME).txt'
 
 # reports
-stage-handoff-vt_mix: stage-cells
-	@$(RF_STAGE) run handoff/vt_mix \
+stage-handoff-vt_mix: stage-cells stage-rf_slice-finish stage-shader_rf-finish
+	@$(RF_STAGE) run handoff/vt_mix --check \
 	  --inputs scripts/vt_mix.py scripts/approved_cells.py $(RF_CELLS)/removed.txt \
 	  $(RF_SLICE_RESULTS)/6_final.odb $(RF_TOP_RESULTS)/6_final.odb \
 	  -- $(RF_PYTHON) scripts/vt_mix.py --cells $(RF_CELLS)/removed.txt $(RF_SLICE_RESULTS)/6_final.odb \
@@ -256,28 +256,28 @@ stage-handoff-vt_mix: stage-cells
 	  -- $(RF_PYTHON) scripts/vt_mix.py --cells $(RF_CELLS)/removed.txt $(RF_TOP_RESULTS)/6_final.odb \
 	  '>$(RF_HANDOFF)/reports/vt_mix_shader_rf.txt'
 
-stage-handoff-flat_timing: stage-cells
+stage-handoff-flat_timing: stage-cells stage-rf_slice-finish stage-shader_rf-finish
 	@$(RF_STAGE) run handoff/flat_timing --check \
 	  --inputs scripts/flat_timing.py scripts/flat_timing.tcl constraints/shader_rf.func.sdc $(RF_CELLS)/removed.txt \
 	  $(addprefix $(RF_SLICE_RESULTS)/,6_final.v 6_final.spef) $(addprefix $(RF_TOP_RESULTS)/,6_final.v 6_final.spef) \
 	  -- $(RF_PYTHON) scripts/flat_timing.py --out $(RF_HANDOFF)/reports/flat_timing \
 	  '>$(RF_HANDOFF)/reports/flat_timing.txt'
 
-stage-handoff-power: stage-cells
+stage-handoff-power: stage-cells stage-rf_slice-finish stage-shader_rf-finish
 	@$(RF_STAGE) run handoff/power --check \
 	  --inputs scripts/idle_power.py rtl tb tests design.json $(RF_CELLS)/removed.txt \
 	  $(addprefix $(RF_SLICE_RESULTS)/,6_final.v 6_final.spef) $(addprefix $(RF_TOP_RESULTS)/,6_final.v 6_final.spef) \
 	  -- $(RF_PYTHON) scripts/idle_power.py --out $(RF_HANDOFF)/reports/power '>$(RF_HANDOFF)/reports/power.txt'
 
-# IR drop, DRC and LVS come from the sign-off runs of make signoff
-stage-handoff-ir:
-	@$(RF_STAGE) run handoff/ir --check \
+# IR drop, DRC and LVS come from the sign-off stages on the same GDS
+stage-handoff-ir: stage-rf_slice-signoff stage-shader_rf-signoff
+	@$(RF_STAGE) run handoff/ir --check --after rf_slice/signoff shader_rf/signoff \
 	  --inputs scripts/handoff.py $(RF_BUILD)/signoff/rf_slice/report.json $(RF_BUILD)/signoff/shader_rf/report.json \
 	  -- $(RF_PYTHON) scripts/handoff.py ir $(RF_BUILD)/signoff/rf_slice $(RF_BUILD)/signoff/shader_rf \
 	  '>$(RF_HANDOFF)/reports/ir.txt'
 
-stage-handoff-decks:
-	@$(RF_STAGE) run handoff/decks --check \
+stage-handoff-decks: stage-rf_slice-signoff stage-shader_rf-signoff
+	@$(RF_STAGE) run handoff/decks --check --after rf_slice/signoff shader_rf/signoff \
 	  --inputs scripts/handoff.py $(RF_BUILD)/signoff/rf_slice/report.json $(RF_BUILD)/signoff/shader_rf/report.json \
 	  -- $(RF_PYTHON) scripts/handoff.py decks $(RF_BUILD)/signoff/rf_slice $(RF_BUILD)/signoff/shader_rf \
 	  '>$(RF_HANDOFF)/reports/drc_lvs.txt'
