@@ -645,8 +645,8 @@ The slack below is the worst over the interface's paths in ``func`` mode.
      - 14.3 ps
      - 57.8 ps
      - 14.3 ps
-   * - ``ctl_wake``, ``ctl_ckpt_valid``, ``inj_arm``, ``inj_disarm``
-     - 600 ps
+   * - ``ctl_wake``, ``ctl_ckpt_valid``, ``inj_arm``, ``inj_disarm`` (slack at the earlier 600 ps)
+     - 550 ps
      - 18.7 ps
      - 57.9 ps
      - 16.4 ps
@@ -668,9 +668,9 @@ The slack below is the worst over the interface's paths in ``func`` mode.
 
 In ``shift`` mode every port has 2.0 ns at the top and 2.5 ns at the slice.
 Ports are driven by a ``BUFx4`` cell and loaded with 4 fF.
-The top's hold misses at the ``issue_*``, writeback and scan inputs are the
-pending list's hold miss (``scan_in[3]`` into a slice at SS), and the
-``issue_*`` setup miss is the one described under clock gates.
+The top's hold misses at the ``issue_*``, writeback and scan inputs, and the
+``issue_*`` setup miss described under clock gates, are those of the routed
+top of flow fcde062.
 ``scan_en`` is held by case analysis in both modes and has no path.
 
 
@@ -678,18 +678,39 @@ Open items
 ----------
 
 The block is not signed off.
-Every miss of the last routed pass, with its figure and cause, stands in the
-pending list of the sign-off configuration (``signoff/pending``), and the
-README summarises them.
-The ones that concern an integrator are the top's setup and hold slack, the
-slice's port register skew, the core skew over the hierarchy, the slew limit
-on a few pins of each level, the top's IR drop and the two-source stream
-rate of 309 cycles per 100 instructions against 300.
-The top's slice-facing ports now have their buffers in the port strip, and
-no routed top of that floorplan exists yet.
-On the databases above the slice's sign-off run ended SIGNOFF OPEN (clocks,
-electrical) and the top's SIGNOFF FAIL, failed on gatesim and crossings
-(record Routed top and the slice's threshold-voltage ECO).
+Every open miss, with its figure and cause, stands in the pending list of
+the sign-off configuration (``signoff/pending``), and the README summarises
+them.
+The ones that concern an integrator are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Item
+     - State
+   * - Top timing
+     - The routed top of flow fcde062 missed setup (−174.3 ps at the log
+       gates' enables, −50.0 ps at ``issue_ready[0]``) and hold (−19.7 ps at
+       SS, −12.7 ps at FF). The top of RTL 9416ab7 met its repair at global
+       route and has not been routed.
+   * - Port derate (design review R28)
+     - Every top port budget loses about 82 ps to the 5% clock derates.
+   * - Root gate inputs of the slice (design review R23)
+     - ``inj_arm`` and ``inj_disarm`` have 550 ps inside the slice, and the
+       top's share of them has not been timed.
+   * - Flat timing and core skew
+     - Routed top and slices of fcde062: setup −193.7 ps and hold −20 ps
+       across the hierarchy, core skew 186.8 ps at SS against 100 ps.
+   * - Top clock slew and slews
+     - 64.1 ps at TT on one clock pin and 36 data pins over 0.32 ns on the
+       routed top of fcde062.
+   * - Top IR drop
+     - 2.13% against the top's 2.0% share on the routed top of fcde062.
+   * - Top gate-level simulation
+     - No routed netlist of the present RTL exists.
+   * - Stream rate
+     - 309 cycles per 100 two-source instructions against 300.
 
 
 What the block assumes
