@@ -358,9 +358,9 @@ unclocked.
 An integrator who times the block in OpenSTA must do the same.
 With the free branch clocked, the top's ``issue_*`` inputs miss setup at SS
 by up to 31.9 ps, at ``ckpt_req[0]`` and ``u_port0.pending``.
-These endpoints are among the 24 that the pending list counts under the top's
-setup miss, whose total of 674 ps over the gated and free branches the
-hand-off timing repeats.
+These endpoints are among the 24 of the setup miss of the routed top of
+fcde062, whose total of 674 ps over the gated and free branches the hand-off
+timing repeats.
 
 
 Resets

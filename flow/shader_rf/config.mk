@@ -9,9 +9,9 @@ include $(project_dir)/flow/common/settings.mk
 export WORK_HOME ?= $(project_dir)/build/shader_rf
 
 # slice abstract
-# The views come from the slice build's generate_abstract step. A single
-# view given for SLICE_LIB on the command line, such as the synthesized
-# one, serves both corners.
+# The views come from the slice build's views stages, one corner a
+# session. A single view given for SLICE_LIB on the command line, such as
+# the synthesized one, serves both corners.
 SLICE_VARIANT  ?= base
 SLICE_RESULTS  ?= $(project_dir)/build/rf_slice/results/asap7/rf_slice/$(SLICE_VARIANT)
 export SLICE_LEF      ?= $(SLICE_RESULTS)/rf_slice.lef
