@@ -71,7 +71,6 @@ export HOLD_SLACK_MARGIN ?= 10
 export PRE_GLOBAL_ROUTE_TCL = $(RF_COMMON_DIR)/global_route.tcl
 
 # threshold-voltage ECO on the routed database
-# After the fill step, cells on failing paths and drivers of slow edges step
-# between flavours of one layout, against the extracted wires; no wire
-# changes. See the script's head.
+# Cells on failing paths and drivers of slow edges step between flavours of
+# one layout after the fill step, so no wire changes.
 export POST_DENSITY_FILL_TCL ?= $(RF_COMMON_DIR)/vt_eco.tcl

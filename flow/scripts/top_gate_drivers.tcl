@@ -1,11 +1,6 @@
-# Clock gate drivers
-# The tree builder clones a clock gate whose registers lie far apart, and a
-# clone keeps the gate's ICGx1. In trial top v6 the clone of slice 0's log
-# gate drove the tree's first buffers, dummy loads and three macro clock
-# pins from there, and its output slew read 349 ps at global route against
-# the 320 ps limit. A gate whose output slew exceeds GATE_SLEW_LIMIT gets a
-# BUFx12 (the tree's buffer) beside it, which takes all the gate's loads.
-# This runs before the balance, so that the balance counts the buffer.
+# a cloned clock gate keeps its ICGx1 and can drive a far spread of loads
+# with a slow edge, so a gate over the limit gets a BUFx12 beside it. this
+# runs before the balance, which then counts the buffer.
 set block [ord::get_db_block]
 set gate_slew_limit 80.0
 set gate_buffer [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
