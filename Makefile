@@ -156,10 +156,11 @@ RF_HANDOFF_JOBS ?= 2
 RF_HANDOFF_SDCS = $(foreach level,rf_slice shader_rf,$(foreach mode,func shift,$(foreach corner,slow fast,$(level).$(mode).$(corner))))
 RF_HANDOFF_STAGES = handoff/rf_slice handoff/shader_rf handoff/shader_rf_slow handoff/shader_rf_fast \
 	$(foreach sdc,$(RF_HANDOFF_SDCS),handoff/sdc_$(subst .,_,$(sdc))) \
-	handoff/vt_mix handoff/flat_timing handoff/ir handoff/decks handoff/power handoff/scan_chains
+	handoff/vt_mix handoff/flat_timing handoff/ir handoff/decks handoff/power handoff/scan_chains handoff/bump_map
 RF_HANDOFF_TARGETS = stage-handoff-rf_slice stage-handoff-shader_rf stage-handoff-shader_rf_slow stage-handoff-shader_rf_fast \
 	$(addprefix stage-handoff-sdc-,$(RF_HANDOFF_SDCS)) \
-	stage-handoff-vt_mix stage-handoff-flat_timing stage-handoff-ir stage-handoff-decks stage-handoff-power stage-handoff-scan_chains
+	stage-handoff-vt_mix stage-handoff-flat_timing stage-handoff-ir stage-handoff-decks stage-handoff-power stage-handoff-scan_chains \
+	stage-handoff-bump_map
 RF_MACRO_LIBS = $(FLOW_HOME)/platforms/asap7/lib/NLDM
 RF_STD_LIBS_slow = WC_NLDM_LIB_FILES
 RF_STD_LIBS_fast = BC_NLDM_LIB_FILES
@@ -175,7 +176,7 @@ RF_PINS_shader_rf = u_slice*/ctl_wake u_slice*/ctl_ckpt_valid u_slice*/inj_arm u
 	u_slice*/restore_valid
 
 .PHONY: stage-handoff-rf_slice stage-handoff-shader_rf stage-handoff-vt_mix stage-handoff-flat_timing
-.PHONY: stage-handoff-ir stage-handoff-decks stage-handoff-power stage-handoff-scan_chains
+.PHONY: stage-handoff-ir stage-handoff-decks stage-handoff-power stage-handoff-scan_chains stage-handoff-bump_map
 
 handoff:
 	@status=0; \
@@ -204,6 +205,15 @@ stage-handoff-shader_rf: stage-shader_rf-finish
 	  -- cp $(RF_TOP_RESULTS)/6_final.gds $(RF_HANDOFF)/shader_rf.gds \
 	  -- cp $(RF_TOP_RESULTS)/6_final.v $(RF_HANDOFF)/shader_rf.v \
 	  $(foreach corner,slow fast typical,-- cp $(RF_TOP_RESULTS)/6_final.spef $(RF_HANDOFF)/shader_rf_$(corner).spef)
+
+# the top's bump map, which sign-off reads for the IR drop and the bump map
+# check compares with the routed top
+stage-handoff-bump_map: stage-shader_rf-bump_map
+	@$(RF_STAGE) run handoff/bump_map --after shader_rf/bump_map \
+	  --inputs signoff/shader_rf.bumps.toml \
+	  --results $(RF_HANDOFF)/shader_rf.bumps.toml \
+	  -- mkdir -p $(RF_HANDOFF) \
+	  -- cp signoff/shader_rf.bumps.toml $(RF_HANDOFF)/shader_rf.bumps.toml
 
 # the top's timing views at SS and FF, and its abstract for chip integration
 stage-handoff-shader_rf_slow stage-handoff-shader_rf_fast: stage-handoff-rf_slice stage-handoff-shader_rf

@@ -313,8 +313,8 @@ their last column.
      - not yet: the next sign-off IR run at both levels
    * - R27
      - The plan's size was corrected to the synthesized counts (about
-       44,100 cells a slice and 19,300 at the top), while the first plan
-       counted about 119,000 placed cells (26,000 a slice and 15,000 at the
+       44,000 cells a slice and 19,400 at the top), while the plan before
+       trial synthesis counted about 119,000 placed cells (26,000 a slice and 15,000 at the
        top).
        Placed and routed, the block holds about 250,000.
      - note

@@ -346,16 +346,18 @@ The next routed top measures both (pending list).
 
 OpenSTA passes no rising clock edge through an ``ICGx1`` whose enable is a
 constant high.
-With the hand-off SDC alone it therefore leaves the free branch unclocked in
-``func`` mode, 5 of the 8,752 registers of a slice and 399 of the 3,967 of
-the top (the issue ports, ``ckpt_req`` and the core reset register).
+Without a declaration on the gates it therefore leaves the free branch
+unclocked in ``func`` mode, 5 of the 8,752 registers of a slice and 399 of
+the 3,967 of the top (the issue ports, ``ckpt_req`` and the core reset
+register).
 In ``shift`` mode, where ``scan_en`` holds every gate's test enable high, it
 leaves all 8,752 of a slice and 3,924 of the top unclocked, every register
 on ``clk``.
-The flow and the hand-off timing declare the ``ENA`` and ``SE`` pins of every
-``ICGx1`` unknown with ``set_logic_dc``, after which no register is left
-unclocked.
-An integrator who times the block in OpenSTA must do the same.
+The flow's timing declares the ``ENA`` pin of every ``ICGx1`` unknown with
+``set_logic_dc``, and the hand-off SDC does so for the ``ENA`` and ``SE``
+pins, after which no register is left unclocked.
+A timer that reads the hand-off SDC therefore gets these declarations with
+it.
 With the free branch clocked, the top's ``issue_*`` inputs miss setup at SS
 by up to 31.9 ps, at ``ckpt_req[0]`` and ``u_port0.pending``.
 These endpoints are among the 24 of the setup miss of the routed top of
@@ -488,6 +490,65 @@ horizontal M8 straps of 1.4 µm at a 5 µm pitch
 The LEF abstract lists every grid shape of the two nets, down to M1, as pin
 shapes.
 
+The block has one supply, ``VDD``, with ``VSS`` as its ground.
+The voltages below are those of the kit's Liberty views at each corner.
+SS is the specification's timing corner and FF its hold corner, and every
+power and IR figure of this section is at TT.
+
+.. list-table:: Supply rails
+   :header-rows: 1
+   :widths: 16 14 14 14 42
+
+   * - Rail
+     - SS
+     - TT
+     - FF
+     - Full-load current
+   * - ``VDD``
+     - 0.63 V
+     - 0.70 V
+     - 0.77 V
+     - by part in the table below, at TT only
+   * - ``VSS``
+     - 0 V
+     - 0 V
+     - 0 V
+     - the return of the ``VDD`` current
+
+Each current below is its power figure divided by 0.70 V, and the current at
+SS and FF is not measured.
+The rows differ in scope and come from different runs, so they must not be
+added.
+The whole block's full-load current has not been measured in one run.
+
+.. list-table:: Full-load current per rail at TT
+   :header-rows: 1
+   :widths: 24 18 42 16
+
+   * - Scope
+     - Power
+     - Run
+     - Current
+   * - One slice with its ten bank macros
+     - 72.0 mW, of which 58.2 mW in the bank macros
+     - the slice's sign-off power check on its workload, on the routed
+       database of RTL 85b835a before and after the threshold-voltage ECO
+       (records Routed pass, which gives the bank macros' share, and Routed
+       top and the slice's threshold-voltage ECO)
+     - 102.9 mA
+   * - The top with its twelve log macros, each slice counted only by what
+       its Liberty view states
+     - 68.9 mW
+     - the top's first sign-off power check on its workload, on the routed
+       databases of RTL 85b835a and flow fcde062 (record Routed top and the
+       slice's threshold-voltage ECO)
+     - 98.4 mA
+   * - Standard cells of the top and the four slices, no macros
+     - 84.1 mW
+     - the workload run of ``scripts/idle_power.py`` on the routed netlists
+       of RTL 85b835a and flow fcde062 (same record)
+     - 120.1 mA
+
 The block is fed from a bump array of 16 µm pads in four columns, 50 µm
 apart at x = 36.224, 86.224, 136.224 and 186.224 µm, and 32 rows, 25 µm
 apart from y = 12.505 µm.
@@ -496,7 +557,8 @@ each rail has 64 bumps at a 50 µm pitch, with a bump of each rail over every
 log row and every bank column.
 The bump map is kept with the sign-off configuration
 (``signoff/shader_rf.bumps.toml``), written by
-``flow/scripts/top_bump_map.py`` from the top's power grid.
+``flow/scripts/top_bump_map.py`` from the top's power grid, and
+``make handoff`` copies it into ``build/handoff``.
 Sign-off feeds each rail at its M9 straps under each bump, at the pad's
 centre and 6 µm above and below it.
 Three ``VDD`` straps lie under a ``VDD`` pad and four ``VSS`` straps under a
@@ -529,8 +591,16 @@ The figures come from the sign-off runs of both levels on the routed
 databases of RTL 85b835a and flow fcde062 (signoff 1.6d, record Routed top
 and the slice's threshold-voltage ECO), with the earlier grid of 1.6 µm
 straps every 10 µm and its bump map.
-Each level ran at its own workload's power, and the top's run counted each
-slice at its own run's 72.0 mW.
+Each percentage is of the 0.70 V supply at TT.
+Each level ran at the power of its own sign-off power check on its workload
+at TT.
+The slice's run counted its 72.0 mW, and the top's second run counted the
+top's own cells and log macros with each slice at that 72.0 mW, but its
+power figure is not recorded.
+In these runs the sign-off configuration adds the specification's macro
+figures, 1.5 mW to each bank macro and 3 mW to each log macro, to the
+macro's power from the kit's view.
+The 84.1 mW of the standard cells alone enters neither run.
 The slice's run feeds the slice over its 34 M6 pin straps of each rail
 rather than only at the points where the top's via stacks land.
 The top's worst drop of both rails lies inside ``u_slice0`` at
@@ -798,13 +868,20 @@ Liberty and SDC are written one corner a session.
    * - SDC
      - constraints of each level for ``func`` and ``shift`` at SS and at FF,
        as sign-off reads them after the tree, with every port delay written
-       as a number and no file of an installed tool sourced. Each is read
-       back against the hand-off netlist and Liberty without a warning, and
-       gives the slack of the flow's own constraints to 0.5 ps
+       as a number and no file of an installed tool sourced. Each file also
+       holds the ``set_logic_dc`` declarations on the ``ENA`` and ``SE`` pins
+       of every clock gate (see `Clock gates`_), and the hand-off check adds
+       nothing to what it reads. Each is read back against the hand-off
+       netlist and Liberty without a warning, and gives the slack of the
+       flow's own constraints to 0.5 ps
+   * - Bump map
+     - the top's bump map as the sign-off configuration keeps it
+       (``shader_rf.bumps.toml``), with the feed points of each rail
    * - Reports
      - Vt mix and removed cells of each routed netlist, timing by mode and
        corner, flat timing and skew over the hierarchy, static IR drop by
-       rail and level, idle and full-load power, DRC and LVS from the
+       rail and level, the idle and full-load standard-cell power of the
+       whole block (``scripts/idle_power.py``), DRC and LVS from the
        sign-off runs, and the scan chain list
 
 Timing and power figures that involve the bank and log macros rest on the

@@ -626,10 +626,10 @@ Either reset may be applied alone.
      - Effect
    * - ``rst_n`` low
      - Counting the first cycle with ``rst_n`` low as cycle 0,
-       ``replay_valid`` and ``ckpt_req`` are low from cycle 2, and
-       ``issue_ready``, ``wb_*_ready`` and ``disp_valid`` from cycle 3.
-       Packets and writebacks accepted in cycles 0 to 2 are lost with the
-       rest of the core state.
+       ``issue_ready`` is low from cycle 1, ``replay_valid``, ``ckpt_req``
+       and ``wb_*_ready`` from cycle 2, and ``disp_valid`` from cycle 3.
+       A packet accepted in cycle 0 and writebacks accepted in cycles 0 and
+       1 are lost with the rest of the core state.
        The error queue and counters are cleared.
        ``safety_valid`` may stay high for up to about 3 cycles of
        ``safety_clk``, the latency of the reset synchronizer, and then stays

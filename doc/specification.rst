@@ -24,10 +24,10 @@ Organisation
    * - Item
      - Name and planned size
    * - Top level
-     - ``shader_rf``, about 19,300 synthesized cells of its own and 12 log
+     - ``shader_rf``, about 19,400 synthesized cells of its own and 12 log
        macros
    * - Slice
-     - ``rf_slice``, about 44,100 synthesized cells and 10 bank macros,
+     - ``rf_slice``, about 44,000 synthesized cells and 10 bank macros,
        placed as the plain instances ``u_slice0`` to ``u_slice3``
    * - Whole core
      - about 196,000 synthesized cells and 52 macros
@@ -48,7 +48,7 @@ Organisation
      - ``NUM_COLLECTORS``, operand collectors per slice, 2 by default and
        legal from 1 to 3, never overridden by the top
 
-The first plan counted 26,000 cells a slice and 15,000 at the top.
+Before trial synthesis the plan counted 26,000 cells a slice and 15,000 at the top.
 Trial synthesis at full size with ``NUM_COLLECTORS`` at 2, the lowest setting
 that sustains the throughput, gave 48,658 cells a slice and 19,270 at the
 top, and an area pass then brought the slice to 41,466 cells (record Trial
@@ -59,7 +59,7 @@ wrote (record Routed top and the slice's threshold-voltage ECO, section
 Slice sign-off).
 The plan above is corrected to these counts.
 The flop counts (8,741 in the slice after the area pass, 3,951 at the top)
-match the first plan's registers, and the difference lies in the logic
+match the planned registers, and the difference lies in the logic
 around them: the SECDED decoders of 16 lanes on two banks, the bank-to-slot
 crossbar, and about 4,470 inverters after flops, because the approved flops
 have only an inverting output.
@@ -719,8 +719,13 @@ Inner enables come from synthesis clock gating of every register group of
 at least four flops with one enable.
 The root gates stop each slice's whole tree between kernels, which is how the
 idle power target is met.
-The idle run draws 3.0% of the full-load standard cell power (2.54 of
-84.1 mW, routed netlists of RTL 85b835a), against 15%.
+The testbench's ``idle`` run draws 3.0% of the standard-cell power of its
+``workload`` run, 2.54 of 84.1 mW, against 15%.
+Both figures come from ``scripts/idle_power.py`` at the typical corner on the
+routed netlists of RTL 85b835a and flow fcde062 (record Routed top and the
+slice's threshold-voltage ECO), and cover the standard cells of the top and
+the four slices with the macros left out, so they are not comparable with
+the power of a level's sign-off run.
 The inner gates therefore serve active power alone, and they are kept as
 synthesis draws them (185 in a slice), since fewer gates would not move the
 idle figure and each ungated register would need a hold multiplexer in a
@@ -1102,7 +1107,7 @@ The height is four slices and three channels, 4 × 184.14 µm + 3 × 8.82 µm
 = 763.0 µm, and about 34.8 µm for the north strip
 (``flow/scripts/top_die_size.tcl``).
 The log macros are 84 µm tall and fit beside their slice.
-The top's own logic of about 19,300 cells, about 2,500 µm², fills these
+The top's own logic of about 19,400 cells, about 2,500 µm², fills these
 strips only sparsely, so the die size is set by the
 slices and the log macros.
 The north edge carries 312 pins, the east edge 4 × 1,405 and the west edge
@@ -1126,24 +1131,36 @@ apart.
 A ``VDD`` strap runs under the centre of each bump column, so three ``VDD``
 straps lie under each 16 µm ``VDD`` pad, and four ``VSS`` straps, which stand
 halfway between the ``VDD`` straps, under each ``VSS`` pad.
-The first grid (1.6 µm every 10 µm) dropped 2.13% at the top with each slice
-at its own sign-off power of 72.0 mW, and the drop lay in the spreading of a
-slice's current from the bumps through this mesh.
+The first grid (1.6 µm every 10 µm) dropped 2.13% at the top in the top's
+second sign-off run on the routed databases of RTL 85b835a and flow fcde062
+(record Routed top and the slice's threshold-voltage ECO).
+That run counted the top's own cells and log macros on its workload and each
+slice at the 72.0 mW of the slice's sign-off run, and the drop lay in the
+spreading of a slice's current from the bumps through this mesh.
 
 The drops of the two levels add, so the 2.5% limit is shared between them.
 The slice gets 0.5% and the top 2.0%.
+The split was estimated before any run, with the macro power at full load
+given at the end of this section.
 The top carries the current of every slice and of the log macros, whose three
 macros of 3 mW over 50.2 µm × 84 µm give about 2.1 W/mm² over each log row.
-A slice fed from via stacks at a 50 µm pitch needs only about 0.2%, while a
-top share of 1.5% would not be met over a log row.
+On that estimate a slice fed from via stacks at a 50 µm pitch needs only
+about 0.2%, while a top share of 1.5% would not be met over a log row
+(design review R12).
 The IR analysis feeds the top on the M9 straps under each bump, at the
 pad's centre and 6 µm above and below it.
 The slice's own drop is to be measured from the points where the top's via
 stacks land on its M6 pins.
 The sign-off runs so far fed the slice along all its M6 pin straps instead
 (design review R26).
-Macro power for the analysis is 1.5 mW per bank macro and 3 mW per log macro
+Macro power for the estimate is 1.5 mW per bank macro and 3 mW per log macro
 at full load.
+Sign-off's IR analysis instead runs at the power of its own power check on
+each level's workload at the typical corner, and its configuration adds these
+two figures to each macro's power from the kit's view.
+On that basis the slice drew 72.0 mW, 58.2 mW of it in the bank macros
+(record Routed pass), so the drops that sign-off measures rest on other
+power figures than this estimate.
 
 
 Timing budgets
@@ -1351,7 +1368,7 @@ It leaves out beats, lane masks, predicates, the address register, faults at
 rest and several slices.
 The pipeline model has two rows, one-bit data, both writeback ports with
 their queues, two collectors, the log queue, restore beats and corrections.
-It follows the pipeline of the first plan, which writes a row one cycle after
+It follows the pipeline planned before the RTL, which writes a row one cycle after
 its old-row read and has one shared log queue, and not the implemented
 pipeline with its same-edge write and separate side queue.
 A model of the implemented pipeline passed 18 million states without

@@ -11,15 +11,8 @@ puts "HANDOFF reading $::env(RF_HANDOFF_SDC)"
 read_sdc $::env(RF_HANDOFF_SDC)
 puts "HANDOFF read"
 
-# OpenSTA passes no rising clock edge through an ICG whose enable is constant
-# high, which leaves the always-enabled gates' registers unclocked, and in
-# shift mode every gated register. For timing, the gates' enables are
-# declared unknown, as in the flow's own timing.
-set gates [get_cells -quiet -hierarchical -filter "ref_name =~ ICG*"]
-set_logic_dc [concat [get_pins -of_objects $gates -filter "lib_pin_name == ENA"] \
-  [get_pins -of_objects $gates -filter "lib_pin_name == SE"]]
-puts "HANDOFF clock gates with enables declared unknown [llength $gates]"
-
+# The SDC declares the clock gates' enables unknown itself, and nothing is
+# added here, so the timing below is what the shipped SDC gives.
 read_spef $::env(RF_HANDOFF_SPEF)
 
 foreach side {max min} {

@@ -8,15 +8,10 @@ read_spef $::env(RF_HANDOFF_SPEF)
 # high, which leaves the always-enabled gates' registers unclocked, and in
 # shift mode every gated register. The gates' enables are declared unknown
 # here, as in the flow's own timing, so that the mean clock arrival counts
-# every register; these declarations stay out of the hand-off SDC.
+# every register. write_sdc keeps these declarations in the hand-off SDC.
 set gates [get_cells -hierarchical -filter "ref_name =~ ICG*"]
-set enables [concat [get_pins -of_objects $gates -filter "lib_pin_name == ENA"] \
+set_logic_dc [concat [get_pins -of_objects $gates -filter "lib_pin_name == ENA"] \
   [get_pins -of_objects $gates -filter "lib_pin_name == SE"]]
-set_logic_dc $enables
-set declared {}
-foreach pin $enables {
-  dict set declared [get_full_name $pin] 1
-}
 
 # the flow's constraints after the tree, as sign-off reads them
 set ::clock_tree_built 1
@@ -56,9 +51,6 @@ while {[gets $input line] >= 0} {
     set number [expr {$kind eq "input" ? $value + $latency : $value - $latency}]
     set line [format "%s %.4f %s -%s %s%s" $command $number $head $side $middle $tail]
     incr count
-  }
-  if {[regexp {^set_logic_dc \[get_pins \{([^\}]*)\}\]$} $line -> pin] && [dict exists $declared $pin]} {
-    continue
   }
   if {[string match "*reference_pin*" $line]} {
     error "a reference pin is left in: $line"
