@@ -1244,8 +1244,11 @@ module shader_rf_tb_slice
 
   task automatic check_ready_rules();
     if (!rst_n) begin
-      if (cycles_in_reset >= 3 && (issue_ready || wb_alu_ready || wb_ld_ready)) begin
-        fail($sformatf("slice %0d: a ready is high during reset", SLICE));
+      if (cycles_in_reset >= 1 && issue_ready) begin
+        fail($sformatf("slice %0d: issue_ready is high in the first cycle after rst_n falls or later", SLICE));
+      end
+      if (cycles_in_reset >= 2 && (wb_alu_ready || wb_ld_ready)) begin
+        fail($sformatf("slice %0d: a writeback ready is high in the second cycle after rst_n falls or later", SLICE));
       end
       return;
     end
