@@ -1,6 +1,5 @@
-# Timing view of the routed top at one corner. One corner is loaded per
-# session, since with several corners the fast view would take the slow
-# delays.
+# one corner a session, since with several loaded the fast view would take
+# the slow delays
 set corner $::env(RF_HANDOFF_CORNER)
 
 foreach lib $::env(RF_HANDOFF_LIBS) {
