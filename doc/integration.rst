@@ -266,6 +266,12 @@ The core clock's skew over the hierarchy is 186.8 ps at SS and 140.3 ps at
 FF, and the spread inside one slice is 164.3 ps and 103.2 ps, against the
 specification's 100 ps and 50 ps.
 This is a known miss, listed in the pending list.
+These figures are of the clock tree of flow fcde062, built before the tree
+was balanced on the registers' clock arrival.
+With the balance, the placed slice of the present flow has its registers at
+484.9 to 535.3 ps from its clock pin at SS (clock tree stage, placement
+parasitics, record Slice clock tree), and no routed figure of the present
+top exists.
 
 
 Clock gates

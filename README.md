@@ -35,7 +35,7 @@ The top of the present RTL has not been routed. On the routed slice's views
 it reached global route with no overflow and met its repair (setup
 +1.01 ps, hold at the 10 ps repair margin, global-route parasitics, record
 Rollback gate enable). The last routed top (RTL 85b835a, flow fcde062,
-record Routed top) read `SIGNOFF FAIL`. Its misses have been taken at their
+record Routed top and the slice's threshold-voltage ECO) read `SIGNOFF FAIL`. Its misses have been taken at their
 causes since (registered log and rollback gate enables, port buffers in a
 strip east of the slices, a denser power mesh, a clock tree balanced on the
 registers' arrival, and a routed ECO in three rounds), but no routed top
