@@ -136,3 +136,27 @@ routed result, beside the rounds before it:
 The stages took about half the wall time of the same stages in the earlier
 clean run (detailed route 1 h 44 min there) with the same results. The
 cause of the difference was not looked into.
+
+After the third round
+---------------------
+
+The same run went on through the finish stage and the three timing views.
+The project's scripts passed on the routed slice.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - ``scripts/vt_mix.py``
+     - PASS, 57,136 standard cells, LVT 28.8%, RVT 59.7%, SLVT 11.5%, 0 removed cells
+   * - ``scripts/scan_flush.py``
+     - PASS, 8 chains of 1,092 to 1,093 flops
+   * - ``scripts/check_floorplan.py``
+     - PASS, 23 of 23, starting utilization 51.86%
+
+The slice's ``signoff run`` and a second run with ``--record`` then started
+on the finished database. The record run had passed lock, placement, size,
+structure, design, grid, lvs, equiv and crossings when the machine was shut
+down, and neither run gave a verdict. The build was lost with the machine,
+so the figures above are the ones read from the stage logs at the time.
