@@ -428,11 +428,23 @@ until a run reaches the stage that measures them.
      - 0 (router)
      -
      -
+   * - clean run of 0e04cf9, slice routed ECO round 1 on a slower host
+     - ``rf_slice``
+     - routed ECO, first round
+     - 867c61d
+     - -105.9 (routed, extracted)
+     - -160
+     - +4.7 (FF)
+     - 0
+     - 0 (router)
+     -
+     -
 
 The records beside this table are Trial synthesis, Slice placement, Top
 placement, Workload throughput, Stream throughput, Slice clock tree, Top
 clock tree, First full pass, Routed pass, Routed top, Registered log
 enables, Top port strip, power mesh and clock balance, Top trial v3,
-Routed ECO in two rounds, Rollback gate enable, and Routed ECO, third round.
+Routed ECO in two rounds, Rollback gate enable, Routed ECO, third round, and
+Clean run of 0e04cf9.
 The slice's sign-off summary of the clean run is in
 ``runs/rf_slice_signoff_clean.txt``.

@@ -35,14 +35,17 @@ The top of the present RTL has not been routed. On the routed slice's views
 it reached global route with no overflow and met its repair (setup
 +1.01 ps, hold at the 10 ps repair margin, global-route parasitics, record
 Rollback gate enable). The last routed top (RTL 85b835a, flow fcde062,
-record Routed top and the slice's threshold-voltage ECO) read `SIGNOFF FAIL`. Its misses have been taken at their
-causes since (registered log and rollback gate enables, port buffers in a
+record Routed top and the slice's threshold-voltage ECO) read
+`SIGNOFF FAIL`. Its misses have been taken at their causes since (registered log and rollback gate enables, port buffers in a
 strip east of the slices, a denser power mesh, a clock tree balanced on the
 registers' arrival, and a routed ECO in three rounds), but no routed top
 shows the result yet.
 
 A full `make signoff` from a clean checkout takes longer than a working
-day, and no such run has yet reached the top's detailed route. The clean run of 0e04cf9 took the slice to its detailed route in this build (record Clean run of 0e04cf9).
+day and goes on from its last finished stage only where its build folder is
+kept. No such run has yet finished the top's detailed route. The latest,
+the clean run of 0e04cf9, repeated the slice's earlier results through the
+first round of its routed ECO (record Clean run of 0e04cf9).
 
 ## Targets and measured results
 
