@@ -117,8 +117,9 @@ stage-rf_slice-route: stage-rf_slice-grt
 # It reads 5_2_route.odb and runs in three rounds, each a stage of its own,
 # so that a stopped round does not take the earlier ones with it. Each later
 # round works on the one before's routed result and parasitics, and changes
-# nothing where that left no miss. The parasitics of the route stage's
-# result are extracted in a session of their own first. The first command of each round only gives the stage's key the
+# nothing where that left no miss. The
+# parasitics of the route stage's result are extracted in a session of their
+# own first. The first command of each round only gives the stage's key the
 # ORFS settings of global and detailed routing, and runs nothing.
 rf_eco_run = NUM_CORES=$(RF_ROUTE_THREADS) RUN_SCRIPT=$(RF_ROOT)/flow/common/$(1).tcl RUN_LOG_NAME_STEM=5_2_$(2) run
 rf_eco_1_results = $(1)/5_2_route_eco_1.odb $(1)/5_2_route_eco_1.spef $(2)/5_2_route_eco_1.rpt

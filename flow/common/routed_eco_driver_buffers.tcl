@@ -1,6 +1,12 @@
-# a slew left after two rounds sits on a wire that crosses the bank columns,
-# where no repeater can stand, so each such net gets a buffer beside its
-# driver instead.
+# Driver buffers for the routed ECO's third round
+# The round's repair reads this file as its global-route hook, after the
+# flow's own, while the routed parasitics are loaded and before any repair.
+# A slew that two rounds of repair_design leave sits on a wire that crosses
+# the bank columns from a driver at its largest size, where no repeater can
+# stand (record Routed ECO in two rounds). Each net with a pin over its
+# slew limit gets a buffer beside its driver, which then drives the wire.
+# The round's legalisation, wire removal and routing take the new buffers
+# with the rest of its changes.
 source $::env(RF_ECO_FLOW_PRE_GLOBAL_ROUTE_TCL)
 
 set buffer_cell $::env(RF_ECO_DRIVER_BUFFER)

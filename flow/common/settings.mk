@@ -71,6 +71,7 @@ export HOLD_SLACK_MARGIN ?= 10
 export PRE_GLOBAL_ROUTE_TCL = $(RF_COMMON_DIR)/global_route.tcl
 
 # threshold-voltage ECO on the routed database
-# Cells on failing paths and drivers of slow edges step between flavours of
-# one layout after the fill step, so no wire changes.
+# After the fill step, cells on failing paths and drivers of slow edges step
+# between flavours of one layout, against the extracted wires; no wire
+# changes. See the script's head.
 export POST_DENSITY_FILL_TCL ?= $(RF_COMMON_DIR)/vt_eco.tcl
