@@ -169,6 +169,7 @@ module shader_rf_tb_slice
   logic         init_done;
   int           cycles_since_reset;
   int           cycles_in_reset;
+  logic         clock_started = 1'b0;
   int           state_writebacks_queued;
   int           general_writebacks_queued;
   int           round_robin;
@@ -1362,6 +1363,9 @@ module shader_rf_tb_slice
     reset_state();
   end
 
+  // clk falls from X at time zero, which is no clock cycle
+  always @(posedge clk) clock_started <= 1'b1;
+
   always @(negedge clk) begin
     cycle++;
     config_group <= 4'd0;
@@ -1374,7 +1378,7 @@ module shader_rf_tb_slice
     end
     if (!rst_n) begin
       cycles_since_reset = 0;
-      cycles_in_reset++;
+      if (clock_started) cycles_in_reset++;
     end else begin
       cycles_since_reset++;
       cycles_in_reset = 0;
