@@ -754,6 +754,8 @@ Open items
 ----------
 
 The block is not signed off.
+The slice is, by its sign-off run in the clean run of 0e04cf9 (record Clean
+run of 0e04cf9), and the top is open.
 Every open miss, with its figure and cause, stands in the pending list of
 the sign-off configuration (``signoff/pending``), and the README summarises
 them.

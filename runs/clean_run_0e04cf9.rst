@@ -69,7 +69,156 @@ The routed ECO's first round repeated its earlier report to the figure
 11, 862 cells added, 1,701 nets routed again, 0 routing violations). Its
 detailed route goes over the whole slice: pin access took 4 minutes and the
 first iteration about 25 minutes with 6,395 violations, for a change of
-1,701 nets. The second round was running when the session's work was
-committed, and the slice's finish, views and sign-off, and the whole top,
-were not reached. The slice's second and third rounds, finish, views and
-sign-off are therefore still to be run on a build of the present flow.
+1,701 nets.
+
+The run went on from the same build folder at de8a209, whose inputs to the
+slice's finished stages equal those of 0e04cf9 byte for byte (the comment
+edits made to them in between were set back), so every finished stage was
+skipped and the second round started again from its beginning.
+
+Routed ECO, second and third rounds
+-----------------------------------
+
+Both rounds repeated the reports of the clean run of eeb97ae to the figure.
+The third round changed three cells and five nets, and its detailed route
+still went over the whole slice::
+
+    [INFO FLW-0971] routed eco: round 3, 3 cells added, 0 resized or moved, 1 changed threshold voltage, 5 nets to route again
+    [INFO DRT-0199]   Number of violations = 494.
+    [INFO DRT-0199]   Number of violations = 463.
+    [INFO DRT-0199]   Number of violations = 462.
+    [INFO DRT-0199]   Number of violations = 0.
+
+.. list-table:: The rounds' own timing, extracted after each round's route
+   :header-rows: 1
+
+   * - Figure
+     - After round 1
+     - After round 2
+     - After round 3
+   * - setup, worst at SS (ps)
+     - -105.9
+     - -5.5
+     - +0.8
+   * - hold, worst at FF (ps)
+     - +4.7
+     - +6.6
+     - +6.5
+   * - slew violations
+     - 11
+     - 1
+     - 0
+   * - nets routed again
+     - 1,701
+     - 88
+     - 5
+
+.. list-table:: Stage times after the first round
+   :header-rows: 1
+
+   * - Stage
+     - Time
+   * - routed ECO, second round
+     - 1 h 23 min 14 s
+   * - routed ECO, third round
+     - 1 h 19 min 18 s
+   * - finish
+     - 8 min 15 s
+   * - timing views (slow, fast, typical, a session each)
+     - 1 min 52 s, 1 min 20 s, 1 min 37 s
+   * - top floorplan, placement, clock tree, global route
+     - 2 min 51 s, 9 min 41 s, 5 min 48 s, 9 min 13 s
+
+.. image:: rf_slice_clean_0e04cf9.png
+
+The picture (``flow/scripts/placement_picture.py`` on ``6_final.odb``)
+shows the routed slice with its ten bank macros in blue, placed
+cells in orange and clock cells in red. The routed slice has 57,136 standard cells with 11.5% SLVT and no removed
+cell (``scripts/vt_mix.py``), and all eight scan chains (1,092 to 1,093
+flops) flush through the routed netlist (``scripts/scan_flush.py``).
+
+Slice sign-off
+--------------
+
+The first ``signoff run`` of the routed slice (stage ``rf_slice/signoff``,
+four jobs, 46 min, beside a run with ``--record``) ended::
+
+    FAIL  gatesim      0 of 24 items passed, 2592 s
+            fail synth/test=idle: fails from seed1, ones: BENCH FAIL, after: BENCH CHECK FAILED at 0 ns in run idle: slice 2: issue_ready is high in the first cycle after rst_n falls or later
+    OPEN  record       24 of 26 items passed, 0 s
+    SIGNOFF FAIL rf_slice (not signed off): 27 passed; failed: gatesim; open: record; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Every other group passed, electrical among them: the slew pin of the
+two-round ECO (``wire19814/A``, 0.397 ns) is gone, and the worst slew at SS
+is 0.3153 ns at ``wire19806/A`` against 0.32 ns.
+
+The gate-level failure is the bench's. The clock starts at 0 from X at time
+zero, which is a falling edge, so the bench counted its first reset cycle
+before any rising edge. The check of ``issue_ready`` in the first reset
+cycle, tightened after the last full sign-off, then judged the power-up
+value of the top's ``core_rst_n`` register, which gates ``issue_ready``.
+RTL starts that register at X and passed, while the netlists start it at 1
+from seed 1 and from all ones. The bench now counts reset cycles from the
+first rising edge (cea6161). The fixed bench passed all 16 RTL items, a
+gate-level build of the synthesized netlist passed ``idle`` and
+``reset_core`` from seed 1 and from all ones, and an RTL copy without the
+``core_rst_n`` gate on ``issue_ready`` still failed ``idle`` (at 8,990 ns)
+and ``reset_core`` (at 1,661 ns).
+
+The run with ``--record`` gave the same verdicts and wrote the slice's 27
+figures to ``runs/signoff.csv`` (787278f).
+
+.. list-table:: Slice sign-off figures, two-round ECO against three rounds
+   :header-rows: 1
+
+   * - Figure
+     - Two rounds, RTL 9416ab7
+     - Three rounds, this run
+   * - setup at SS (ps)
+     - +10.8
+     - +11.1
+   * - hold at SS and FF (ps)
+     - +16.3, +7.7
+     - +16.8, +7.6
+   * - pins over the slew limit at SS
+     - 1
+     - 0
+   * - port register skew at SS (ps)
+     - 36.4
+     - 36.3
+   * - static IR drop, VDD and VSS
+     - 0.42%, 0.37%
+     - 0.42%, 0.37%
+   * - power, workload at TT (mW)
+     - 72.0
+     - 72.2
+
+With the fixed bench and the recorded figures, the stage ran again (four
+jobs, 57 min) and signed the slice off::
+
+    PASS  gatesim      24 of 24 items passed, 2973 s
+    PASS  record       29 of 29 items passed, 0 s
+    SIGNOFF PASS rf_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The run's verdict lines are in ``runs/rf_slice_signoff_clean_0e04cf9.txt``.
+
+The hand-off SDC of the routed slice was written and read back at the slow
+corner for both modes by the commands of the stage ``handoff/sdc_*``, run by
+hand into a scratch folder because the stage waits for the routed top. Both
+read back in a fresh OpenSTA session with no warning and no unclocked
+register pin, and timed as the flow's SDC did (4,454 port delays, setup
++11.14 ps and hold +16.75 ps in the functional mode, differences 0.00 ps).
+The fast corner and the top were not checked.
+
+Top
+---
+
+The top started from the routed slice's views. Global route had no
+overflow (727,088 um of wire) and its repair took setup at SS from -47.2 ps
+(``ckpt_req[31]``) to +0.95 ps and left hold at the 10 ps margin with 42
+buffers. Its detailed route was stopped after 1 h 22 min, in its second
+iteration (the first took 35 minutes and left 10,831 violations, peak
+31.1 GB), because it could not end before the work had to be committed and
+it shared the machine with the slice's sign-off. It runs again from its
+start, and the top's ECO rounds, finish and sign-off, flat timing and power
+are still to be run.

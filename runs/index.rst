@@ -439,6 +439,28 @@ until a run reaches the stage that measures them.
      - 0 (router)
      -
      -
+   * - clean run of 0e04cf9, slice routed ECO rounds 2 and 3, finish and sign-off (787278f)
+     - ``rf_slice``
+     - sign-off, SIGNOFF PASS
+     - 867c61d
+     - +11.1 (sign-off, SS)
+     - 0
+     - +7.6 (FF)
+     - 0
+     - 0
+     - 57,136
+     - 19,410 (die)
+   * - clean run of 0e04cf9, top on the three-round slice's views
+     - ``shader_rf``
+     - global route (detailed route stopped)
+     - 9416ab7
+     - +0.95 (global route, after repair)
+     -
+     - at the 10 ps margin (after repair)
+     - 0
+     -
+     -
+     -
 
 The records beside this table are Trial synthesis, Slice placement, Top
 placement, Workload throughput, Stream throughput, Slice clock tree, Top
@@ -446,5 +468,6 @@ clock tree, First full pass, Routed pass, Routed top, Registered log
 enables, Top port strip, power mesh and clock balance, Top trial v3,
 Routed ECO in two rounds, Rollback gate enable, Routed ECO, third round, and
 Clean run of 0e04cf9.
-The slice's sign-off summary of the clean run is in
-``runs/rf_slice_signoff_clean.txt``.
+The slice's sign-off summaries are in ``runs/rf_slice_signoff_clean.txt``
+(the first clean run, sign-off at ce95322) and
+``runs/rf_slice_signoff_clean_0e04cf9.txt`` (clean run of 0e04cf9, SIGNOFF PASS).

@@ -21,31 +21,32 @@ between them and the north strip.
 The design is **not signed off**. The present RTL is 9416ab7 (the slice's
 RTL is unchanged since 867c61d).
 
-The slice's last full sign-off ran on its routed database after a routed
-ECO in two rounds (RTL 9416ab7, record Routed ECO, third round) and printed
-`SIGNOFF OPEN rf_slice` with 27 groups passed. Its two open groups were
-electrical (one pin, `wire19814/A`, at 0.397 ns against the 0.32 ns slew
-limit) and record (the campaign figures are not yet recorded). A third ECO
-round was added for that pin. In the clean run of eeb97ae it left setup at
-+0.8 ps at SS, hold at +6.5 ps at FF and no slew violation in its own
-extraction, but that run's sign-off was lost with its machine before it
-finished.
+The slice is signed off. In the clean run of 0e04cf9, its `signoff run`
+on the routed database after the three-round routed ECO printed
+`SIGNOFF PASS rf_slice: 29 passed` (stage `rf_slice/signoff` at 787278f,
+record Clean run of 0e04cf9, verdict lines in
+`runs/rf_slice_signoff_clean_0e04cf9.txt`). The run before it on the same
+database failed only the gate-level simulation, on a bench check that
+judged power-up state at time zero, which the bench has fixed since.
 
-The top of the present RTL has not been routed. On the routed slice's views
-it reached global route with no overflow and met its repair (setup
-+1.01 ps, hold at the 10 ps repair margin, global-route parasitics, record
-Rollback gate enable). The last routed top (RTL 85b835a, flow fcde062,
-record Routed top and the slice's threshold-voltage ECO) read
-`SIGNOFF FAIL`. Its misses have been taken at their causes since (registered log and rollback gate enables, port buffers in a
-strip east of the slices, a denser power mesh, a clock tree balanced on the
-registers' arrival, and a routed ECO in three rounds), but no routed top
-shows the result yet.
+The top of the present RTL has not been routed. In the same clean run it
+reached global route on the signed-off slice's views with no overflow and
+met its repair (setup +0.95 ps, hold at the 10 ps repair margin,
+global-route parasitics). Its detailed route was stopped in its second
+iteration and runs again from its start. The last routed top (RTL 85b835a,
+flow fcde062, record Routed top and the slice's threshold-voltage ECO) read
+`SIGNOFF FAIL`. Its misses have been taken at their causes since
+(registered log and rollback gate enables, port buffers in a strip east of
+the slices, a denser power mesh, a clock tree balanced on the registers'
+arrival, and a routed ECO in three rounds), but no routed top shows the
+result yet.
 
 A full `make signoff` from a clean checkout takes longer than a working
-day and goes on from its last finished stage only where its build folder is
-kept. No such run has yet finished the top's detailed route. The latest,
-the clean run of 0e04cf9, repeated the slice's earlier results through the
-first round of its routed ECO (record Clean run of 0e04cf9).
+day on the present host and goes on from its last finished stage only where
+its build folder is kept. The clean run of 0e04cf9 has finished every slice
+stage and the top through global route. Its build folder is kept outside
+the checkout, and the top's detailed route, ECO rounds, finish, sign-off and
+the flat checks remain to be run.
 
 ## Targets and measured results
 
@@ -54,27 +55,27 @@ typical-only macro views are estimates.
 
 | Target | Limit | Measured | Run, commit |
 | --- | --- | --- | --- |
-| Slice rate, workload | at most 300 cycles per 100 instructions | 297 | bench `workload`, local `.ci/run` of 4cd07fc |
+| Slice rate, workload | at most 300 cycles per 100 instructions | 297 | bench `workload`, local `.ci/run` of 787278f |
 | Rate, two-source stream | at most 300 | 309 (open, three attempts, record Stream throughput) | bench `stream`, the same run |
 | Issue to first operand beat | at most 5 cycles | 5 (bench assertion in every run) | bench, the same run |
-| Setup, slice | slack 0 at SS | +10.8 ps | slice `signoff run` after the two-round ECO, RTL 9416ab7 (record Routed ECO, third round) |
-| Hold, slice | slack 0 at SS and FF | +16.3 ps at SS, +7.7 ps at FF | slice `signoff run` after the two-round ECO, RTL 9416ab7 (record Routed ECO, third round) |
+| Setup, slice | slack 0 at SS | +11.1 ps | slice `signoff run`, clean run of 0e04cf9 (SIGNOFF PASS, stage at 787278f) |
+| Hold, slice | slack 0 at SS and FF | +16.8 ps at SS, +7.6 ps at FF | the same run |
 | Flat setup across the hierarchy, SS | slack 0 | -193.7 ps, TNS -1.69 ns (open) | `scripts/flat_timing.py`, routed top and slices of fcde062 |
 | Flat hold, SS / FF | slack 0 | -18 ps / -20 ps (open) | the same run |
 | Core skew across the hierarchy | 100 ps | 186.8 ps at SS, 140.3 ps at FF (open) | the same run |
-| Port register skew, slice | 62.5 ps (sign-off limit) | 36.4 ps at SS, 31.2 ps at FF | slice `signoff run` after the two-round ECO, RTL 9416ab7 (record Routed ECO, third round) |
+| Port register skew, slice | 62.5 ps (sign-off limit) | 36.3 ps at SS, 31.2 ps at FF | slice `signoff run`, clean run of 0e04cf9 (SIGNOFF PASS, stage at 787278f) |
 | Idle standard-cell power | at most 15% of full load | 3.0% (2.54 of 84.1 mW, typical corner) | `scripts/idle_power.py`, routed netlists of fcde062 |
-| Static IR drop | 2.5% a rail, shared 0.5% slice and 2.0% top | slice VDD 0.42%, VSS 0.37%; top VDD 2.13% with each slice at 72.0 mW (open) | slice slice `signoff run` after the two-round ECO, RTL 9416ab7 (record Routed ECO, third round); top `signoff run`, fcde062 |
-| Slice size | about 44,000 synthesized cells | 44,148 synthesized; 57,136 routed | synthesis in the clean run of 0e04cf9; routed netlist of the clean run of eeb97ae |
+| Static IR drop | 2.5% a rail, shared 0.5% slice and 2.0% top | slice VDD 0.42%, VSS 0.37%; top VDD 2.13% with each slice at 72.0 mW (open) | slice `signoff run`, clean run of 0e04cf9 (SIGNOFF PASS, stage at 787278f); top `signoff run`, fcde062 |
+| Slice size | about 44,000 synthesized cells | 44,148 synthesized; 57,136 routed | clean run of 0e04cf9 |
 | Top size | about 19,400 synthesized cells | 19,311 synthesized | clean run of 0e04cf9 |
 | Macros | 52 | 40 `fakeregfile_128x64`, 12 `fakeram_256x128` | RTL 9416ab7 |
 | Slice starting utilization | 52% | 51.86% (core 102.816 x 181.980 um) | `scripts/check_floorplan.py`, clean run of 0e04cf9 |
 | Top channels | at most 12 um | 8.82 um | top floorplan, d02ddda |
-| SLVT share | at most 35% | slice 11.5%; top 6.7% | `scripts/vt_mix.py`, routed slice of the clean run of eeb97ae; routed top of fcde062 |
+| SLVT share | at most 35% | slice 11.5%; top 6.7% | `scripts/vt_mix.py`, routed slice of the clean run of 0e04cf9; routed top of fcde062 |
 | Removed cells | 0 | 0 at both levels | the same runs |
-| Scan chains | 8 a slice, 4 + 1 at the top | slice 8 of 1,092 to 1,093; top 4 chains of 978 and 1 of 39, all 37 ports flush | `scripts/scan_flush.py`, routed slice of the clean run of eeb97ae; routed top of fcde062 |
+| Scan chains | 8 a slice, 4 + 1 at the top | slice 8 of 1,092 to 1,093; top 4 chains of 978 and 1 of 39, all 37 ports flush | `scripts/scan_flush.py`, routed slice of the clean run of 0e04cf9; routed top of fcde062 |
 | Reset, four-state | no control output unknown | none unknown | `scripts/reset_check.py`, clean run of 0e04cf9 (RTL 9416ab7) |
-| Error injection | corrected, or rolled back and correct; silent only in the known case; no hang | 47 injections, 4 silent of the known case (two flips in one parity group), 0 hang; by outcome 11 corrected, 19 rolled back, 12 masked and 1 not recoverable (warp past its log) | bench `inject_campaign`, local `.ci/run` of 4cd07fc; outcome table of the specification, run of 6b7681a |
+| Error injection | corrected, or rolled back and correct; silent only in the known case; no hang | 47 injections, 4 silent of the known case (two flips in one parity group), 0 hang; by outcome 11 corrected, 19 rolled back, 12 masked and 1 not recoverable (warp past its log) | bench `inject_campaign`, local `.ci/run` of 787278f; outcome table of the specification, run of 6b7681a |
 | Coverage | 90% of lines and branches | top 100% of lines and 99.8% of branches, slice 100% and 100% | the same run |
 | Mutants caught | 26 of 30, 14 of 20 | top 29 of 30 and 19 of 20, slice 30 of 30 and 20 of 20 (2 others proved equivalent in each set) | the same run |
 | Protocol models | no error | no error, 5,560,380 and 4,172,272 states | `make model`, 5590a0a |
@@ -84,8 +85,6 @@ typical-only macro views are estimates.
 Every miss that a check measures has its row in `signoff/pending`, with its
 best figure, its cause and the attempts made. In short:
 
-- Slice: a full sign-off of the three-round routed ECO, and the run with
-  `--record` that writes the campaign figures (`rf_slice:record`).
 - Top: not routed at the present RTL. Its slack, clocks, electrical, IR
   drop, gate-level simulation, levels and record rows stand on the routed
   top of fcde062 or on no run at all.
