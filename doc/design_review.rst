@@ -8,9 +8,13 @@ with errors and mode changes, and budgets.
 The table holds every fault that was shown with a failing case, with its
 severity, the fix or the reason for none, and the testbench run or sign-off
 check that covers it.
-R1 to R21, except R16, are closed.
+R1 to R21, except R12, R13 and R16, are closed.
 Each of them was fixed in the architecture that the Specification describes,
 except R17 and R19, which that architecture already handled.
+The fixes of R12 and R13 are in the design, but the checks that cover them
+have not yet passed at the top, so both stay open.
+R12 waits on R26 and a sign-off IR run of the present top, and R13 on the
+flat skew of the first routed top of the present flow.
 R16 has no fix in this design and stays open with its measured figure.
 Later findings continue the numbering.
 R22 to R27 come from a review of the port strip, the power mesh, the root
@@ -18,8 +22,14 @@ gate budget, the clock structure and the size correction, made after those
 changes.
 R28 and R29 were found in reading the top's trials v4 to v8 at global route
 (record Top trial v3).
-R27 is a note, and the other findings from R22 on stay open until the run in
-their last column.
+R30 to R35 come from a review of the changes made for R20, R21 and R29 (the
+registered log enables, the safety reset pin on the record crossing and the
+registered rollback requests), by a reviewer who had no part in them and
+read only the requirements, the Specification, the Interface and the RTL.
+That review found no functional fault in the three changes, with the cases
+it traced listed under each finding.
+R27 and R31 to R35 are notes, and the other findings from R22 on stay open
+until the run in their last column.
 
 .. list-table::
    :header-rows: 1
@@ -144,8 +154,12 @@ their last column.
        has bumps at a 50 µm pitch over every log row and bank column, and
        the analysis feeds the straps under each bump.
      - sign-off ``ir`` at both levels, the top fed at the bump points.
-       The slice has so far been fed along all its M6 pin straps, not at the
-       via stacks (R26).
+       Open: the slice's sign-off in the clean run of 0e04cf9 read 0.42%
+       (``VDD``) against 0.5%, fed along all its M6 pin straps, not at the via stacks
+       (R26), and the last top run, on the routed top of flow fcde062 and
+       its earlier, sparser M8 and M9 mesh, read 2.13% against 2.0%
+       (record Routed top and the slice's threshold-voltage ECO, section
+       Second top run). It closes with the sign-off IR run of R26.
    * - R13
      - A port's valid register on the free branch and its data registers
        behind the root gate differ by 70 ps to 120 ps, against sign-off's
@@ -156,8 +170,17 @@ their last column.
        skew is budgeted as 50 ps in the slice, 40 ps at the top and 10 ps of
        view error, and the slice's views come from the routed slice without
        ``set_driving_cell``.
-     - sign-off ``clocks`` at both levels, the project's flat skew script at
-       every corner
+     - sign-off ``clocks`` at both levels, which holds the port registers
+       within 62.5 ps of each level's mean, and the project's flat timing
+       script, which holds the whole hierarchy to 100 ps at the slow and
+       fast corners. No check measures the split by level alone.
+       Open: the slice's check passes with its port registers within
+       36.3 ps of the mean at SS (clean run of 0e04cf9), and the last
+       routed top (flow fcde062, before the balance on register arrival)
+       read 186.8 ps at SS in the flat timing script (record Routed top and
+       the slice's threshold-voltage ECO, section Project checks on the
+       routed netlists). It closes with the first routed top of the present
+       flow.
    * - R14
      - An instruction without a destination that was issued before a
        checkpoint marker is still in a collector when the checkpoint
@@ -348,6 +371,76 @@ their last column.
      - bench run of the top at the fix (16 of 16 items, campaign 47
        injections, 0 hang); checkpoint protocol model rerun with no error;
        first routed top of the present flow not yet
+   * - R30
+     - The error log's report gate takes its enable from the slices'
+       ``err_valid``, ``err_ce_count`` and ``inj_done`` in the same cycle,
+       the pattern that R20 and R29 removed from the log and rollback
+       gates.
+       A corrected read in slice 3 raises ``err_ce_count[7:6]`` and
+       ``err_valid[3]`` for one cycle while the report branch is closed.
+       If the enable arrives late at the gate, the next edge is suppressed
+       and the record and its count are lost.
+       The enable is complete in the RTL, so the fault is one of timing
+       alone.
+       The comment above the rollback registers in the top's RTL says that
+       no slice output reaches a gate near the root in the same cycle,
+       which does not hold for this gate.
+     - moderate
+     - Open. The path is timed by sign-off and by the flow. On the top's
+       global route of the clean run of 0e04cf9, read again with placement
+       parasitics at SS, the worst path to ``u_gate_report.u_icg/ENA``
+       starts at ``u_slice0/err_ce_count[1]`` and has +114.0 ps, because
+       the tree clocks that gate about 495 ps after the slice's clock pin.
+       If a routed top misses there, the error log's inputs take a register
+       stage on the free branch, one cycle later for every record and
+       count.
+       The RTL comment is left until the next change of the top's RTL.
+     - not yet: first routed top of the present flow
+   * - R31
+     - The Specification's sentence that an instruction raises
+       ``warp_busy`` two cycles after its acceptance counts from the slice's
+       acceptance. From the top's acceptance, the interface's cycle 0, it
+       rises in cycle 3.
+     - note
+     - The sentence counts from the slice's acceptance. The log enable's
+       coverage does not depend on it.
+     - Specification, Clock structure
+   * - R32
+     - The Specification's Resets section says that the safety side of the
+       record crossing is held by the ``safety_rst_n`` pin. The pin holds
+       the receiver's ``valid_q``, ``acknowledge_q`` and ``record_q``, and
+       the request synchronizer and the core reset synchronizer clear one
+       edge later, which changes nothing since ``valid_q`` stays held.
+     - note
+     - None needed.
+     - bench ``reset_safety``
+   * - R33
+     - The timing budgets have a row for the log enable register
+       ``log_wake`` but none for the rollback gate's enable
+       (``rollback_wake | rollback_busy | ~core_rst_n``).
+     - note
+     - Both enables are free-branch registers at the top and are timed by
+       sign-off like any register-to-gate path.
+     - sign-off ``slack`` at the top
+   * - R34
+     - The Specification's mutant table cites a line of the top's RTL and
+       figures from a run before 9416ab7, so the top's mutants of that table
+       do not yet cover the registers of R29.
+     - note
+     - The table stays as the record of its run. The mutants group of the
+       local CI run of 0e81409 drew its mutants from the present RTL and
+       caught 29 of 30 and 19 of 20 at the top, which that table does not
+       list.
+     - sign-off ``mutants`` at the top
+   * - R35
+     - After a scan shift every register holds shifted data, so
+       ``rollback_arrival`` can post false rollback requests and
+       ``log_wake`` opens the log gates for a cycle.
+       Neither document said that a reset must follow a shift.
+     - note
+     - A core reset and a safety reset follow every scan shift before
+       functional use (Integration notes, section Modes and scan).
+     - scan protocol of the Integration notes
 
 A double-bit fault injected into a predicate group or an address register is
 not detected by its single parity bit, so it is silent by construction.

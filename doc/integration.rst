@@ -204,16 +204,19 @@ north register per port ensures.
 Measured figures
 ----------------
 
-Unless a row names another run, the figures in the following sections come
-from ``make handoff`` on the routed databases of RTL 85b835a and flow
-fcde062, with the hand-off scripts of flow d088d32.
-That run's reports are not kept in ``runs/``, and its databases are not
-those of the present RTL and flow.
+The figures in the following sections come from two sources, and each table
+or paragraph names its own.
+Figures of the signed-off slice come from the clean run of 0e04cf9, whose
+slice sign-off passed at 787278f (record Clean run of 0e04cf9).
+The other figures come from one ``make handoff`` on the routed databases of
+RTL 85b835a and flow fcde062, with the hand-off scripts of flow d088d32.
+No run record keeps that run's reports, and its databases are not those of
+the present RTL and flow.
 The next ``make handoff`` on the routed databases of the present flow
-replaces every figure here.
-Timing figures are from OpenSTA with the hand-off netlists, SPEF, Liberty and
-SDC, with the 5% derates (10% on the macros, whose views are typical only),
-early delays for a minimum and late delays for a maximum.
+replaces every figure of that run.
+That run's timing figures are from OpenSTA with the hand-off netlists, SPEF,
+Liberty and SDC, with the 5% derates (10% on the macros, whose views are
+typical only), early delays for a minimum and late delays for a maximum.
 They rest on the kit's typical-only macro views and are estimates where a
 path touches a macro.
 
@@ -222,15 +225,54 @@ Clocks
 ------
 
 ``clk`` runs at 800 MHz, the memory fabric's LPDDR5X rate divided by eight.
-It enters on M4 at the middle of the west edge (0, 400.0 µm), and a trunk in
-the top's logic strip carries it to the clock pin of each slice, which is on
-M4 at the middle of the slice's west edge.
-``safety_clk`` runs at 200 MHz, asynchronous to ``clk``, enters on M4 at
-(0, 563.8 µm) and clocks only the safety side of the record crossing.
+It enters on M4 at the middle of the west edge (0, 400.0 µm), where the top's
+floorplan script places it, and a trunk in the top's logic strip carries it
+to the clock pin of each slice on the slice's west edge.
+In the LEF abstract of the signed-off slice (clean run of 0e04cf9) that pin
+is on M4 at y = 92.448 µm to 92.472 µm of the slice's 184.140 µm, 0.39 µm
+above the middle.
+The slice's pin script does not hold ``clk`` there.
+It places the scalar west pins on the free slots nearest the middle of the
+edge in name order, so another build may move it.
+``safety_clk`` runs at 200 MHz, asynchronous to ``clk``, and clocks only the
+safety side of the record crossing.
+The top's pin placer chooses its place on the west edge, which was M4 at
+(0, 563.8 µm) in the hand-off run of fcde062.
 The block divides no clock, and every port is timed to the clock of its own
 domain at the boundary.
 
-.. list-table:: Clock insertion delay
+The signed-off slice has the clock arrivals below, from its clock pin, in
+its slice sign-off of the clean run of 0e04cf9 (record Clean run of
+0e04cf9).
+Sign-off's clocks check holds each of the 2,522 port registers within
+62.5 ps of the mean register arrival, and the worst at SS is
+``alu_port_data[11]`` at 502.9 ps.
+The specification's skew budget keeps port registers within 25 ps of the
+mean, which these figures exceed at every corner.
+
+.. list-table:: Clock arrival in the signed-off slice
+   :header-rows: 1
+   :widths: 52 16 16 16
+
+   * - Figure
+     - SS
+     - TT
+     - FF
+   * - Mean register clock arrival from the ``clk`` pin
+     - 466.6 ps
+     - 344.1 ps
+     - 275.2 ps
+   * - Largest distance of a port register from that mean
+     - 36.3 ps
+     - 32.5 ps
+     - 31.2 ps
+
+The table below is from the hand-off run of fcde062, whose reports no run
+record keeps, and the next ``make handoff`` replaces it.
+Its slice rows are of the slice of that flow and not of the signed-off
+slice.
+
+.. list-table:: Clock insertion delay, hand-off run of fcde062
    :header-rows: 1
    :widths: 52 24 24
 
@@ -262,16 +304,19 @@ levels and take each register midway between its early and late arrival.
 The slice's Liberty views keep the tree's insertion delay inside each arc
 and have no source latency, so a chip-level timer adds only the delay up to
 the slice's clock pin.
-The core clock's skew over the hierarchy is 186.8 ps at SS and 140.3 ps at
-FF, and the spread inside one slice is 164.3 ps and 103.2 ps, against the
-specification's 100 ps and 50 ps.
+On the routed top and slices of fcde062 the project's flat timing script
+gave a core clock skew over the hierarchy of 186.8 ps at SS and 140.3 ps at
+FF, and a spread of 164.3 ps inside one slice at SS, against the
+specification's 100 ps and 50 ps (record Routed top and the slice's
+threshold-voltage ECO).
 This is a known miss, listed in the pending list.
 These figures are of the clock tree of flow fcde062, built before the tree
 was balanced on the registers' clock arrival.
-With the balance, the placed slice of the present flow has its registers at
-484.9 to 535.3 ps from its clock pin at SS (clock tree stage, placement
-parasitics, record Slice clock tree), and no routed figure of the present
-top exists.
+With the balance, the placed slice had its registers at 484.9 to 535.3 ps
+from its clock pin at SS (clock tree stage, placement parasitics, record
+Slice clock tree).
+No flat skew figure of the signed-off slice and no routed figure of the
+present top exist.
 
 
 Clock gates
@@ -285,12 +330,17 @@ register, ``ctl_wake``, ``ctl_ckpt_valid``, ``ctl_release_valid``,
 ``inj_arm``, ``inj_disarm``, ``restore_valid`` or a writeback ready is high.
 The work register, the reset register and the ready registers run on the
 free branch.
-The top has an always-enabled gate for its issue ports, ``ckpt_req``
-registers, log enable registers (``log_wake``) and core reset register
-(``u_gate_free``), and root gates for the configuration
-logic, the rollback sequencer, the error log and each slice's log control
-(``u_gate_config``, ``u_gate_rollback``, ``u_gate_report``, ``u_gate_log0``
-to ``u_gate_log3``).
+The top has an always-enabled gate (``u_gate_free``) for its free branch,
+which clocks the issue ports with their ``ckpt_req`` registers, the log
+enable registers ``log_wake``, the rollback registers ``rollback_arrival``
+and ``rollback_wake``, the core reset register and the synchronizer that
+carries the safety reset into the core domain.
+It has root gates for the configuration logic, the rollback sequencer, the
+error log and each slice's log control (``u_gate_config``,
+``u_gate_rollback``, ``u_gate_report``, ``u_gate_log0`` to
+``u_gate_log3``).
+The rollback gate takes its enable from ``rollback_wake`` (Specification,
+section Rollback branch enable, and design review R29).
 Every gate is an ``ICGx1`` with its test enable on ``scan_en``, so all gates
 are open in shift mode.
 
@@ -299,13 +349,14 @@ slice's root gate for the edge that loads the slice's issue register.
 Because the gate sits at the root of the slice's tree, its enable has one
 cycle less the slice's insertion delay.
 The slice's SDC gives ``ctl_wake``, ``ctl_ckpt_valid``, ``inj_arm`` and
-``inj_disarm`` an input delay of 550 ps from the mean register clock, and the
-other root gate inputs the delays of their interface (Specification, section
-Slice port budgets).
-The table below is for the routed databases of 85b835a, which were built
-with 600 ps for the top.
-Its figures come from the hand-off run named under `Measured figures`_, and
-no run record holds them.
+``inj_disarm`` an input delay of 550 ps from the mean register clock, which
+leaves the slice 150 ps for the enable's OR, and the other root gate inputs
+the delays of their interface (Specification, section Slice port budgets).
+The table below is for the routed databases of RTL 85b835a and flow
+fcde062, which were built with 600 ps for the top.
+Its figures come from the hand-off run of fcde062 named under
+`Measured figures`_, no run record holds them, and the next ``make handoff``
+replaces them.
 
 .. list-table:: Root gate enables
    :header-rows: 1
@@ -348,27 +399,35 @@ Each enable now comes from the register ``log_wake``, set a cycle ahead
 The top columns at 600 ps do not show the top's share at 550 ps.
 With 27.9 ps at 600 ps, ``inj_arm`` would arrive about 22 ps later than the
 slice now assumes, and ``inj_disarm`` was not timed at the top.
-The next routed top measures both (pending list).
+No top has been timed against the 550 ps share on any of the four inputs.
+Design review R23 keeps this open, and the next routed top measures them
+(pending list).
 
 OpenSTA passes no rising clock edge through an ``ICGx1`` whose enable is a
 constant high.
 Without a declaration on the gates it therefore leaves the free branch
-unclocked in ``func`` mode, 5 of the 8,752 registers of a slice and 399 of
-the 3,967 of the top (the issue ports, ``ckpt_req`` and the core reset
-register).
+unclocked in ``func`` mode.
 In ``shift`` mode, where ``scan_en`` holds every gate's test enable high, it
-leaves all 8,752 of a slice and 3,924 of the top unclocked, every register
-on ``clk``.
+leaves every register on ``clk`` unclocked.
+In the hand-off run of fcde062 (RTL 85b835a) this was 5 of the 8,752
+register clock pins of a slice and 399 of the 3,967 of the top in ``func``
+mode, and all 8,752 of a slice and 3,924 of the top in ``shift`` mode.
+Those counts predate ``log_wake`` and the 33 registers of
+``rollback_arrival`` and ``rollback_wake`` (RTL 9416ab7), which the free
+branch of the present top also holds.
 The flow's timing declares the ``ENA`` pin of every ``ICGx1`` unknown with
 ``set_logic_dc``, and the hand-off SDC does so for the ``ENA`` and ``SE``
 pins, after which no register is left unclocked.
 A timer that reads the hand-off SDC therefore gets these declarations with
 it.
-With the free branch clocked, the top's ``issue_*`` inputs miss setup at SS
-by up to 31.9 ps, at ``ckpt_req[0]`` and ``u_port0.pending``.
-These endpoints are among the 24 of the setup miss of the routed top of
-fcde062, whose total of 674 ps over the gated and free branches the hand-off
-timing repeats.
+In the hand-off run of fcde062, with the free branch clocked, the top's
+``issue_*`` inputs missed setup at SS by up to 31.9 ps, at ``ckpt_req[0]``
+and ``u_port0.pending``.
+The record of that routed top gives the same −31.9 ps at the ``ckpt_req``
+and ``pending`` registers among the 24 endpoints of its setup miss (record
+Routed top and the slice's threshold-voltage ECO).
+The hand-off run's total of −674 ps over the gated and free branches is in no
+record.
 
 
 Resets
@@ -377,7 +436,7 @@ Resets
 ``rst_n`` and ``safety_rst_n`` are active low, and each must be asserted and
 released synchronously to its own clock, for at least 20 ns (16 cycles of
 ``clk`` or 4 of ``safety_clk``) with both clocks running.
-At power-up both resets are applied with both clocks running, and they may
+At power-up both resets must be applied with both clocks running, and they may
 be released in either order.
 Afterwards either reset may be applied alone.
 
@@ -393,7 +452,10 @@ specified in the Interface chapter.
 After a core reset the slices initialise their rows, and ``issue_ready`` and
 ``wb_*_ready`` stay low for at least 128 cycles.
 
-.. list-table:: Reset timing
+The reset paths below were timed in the hand-off run of fcde062, whose
+reports no run record keeps, and the next ``make handoff`` replaces them.
+
+.. list-table:: Reset timing, hand-off run of fcde062
    :header-rows: 1
    :widths: 40 20 20 20
 
@@ -432,8 +494,20 @@ Only the flow's own timing leaves it free.
 It checks setup from ``scan_en`` over eight core cycles and keeps the hold
 check at the same edge (Specification, section Scan).
 A capture cycle has ``scan_en`` low and is timed as ``func`` mode.
+After a shift every register holds shifted data, so the core reset and the
+safety reset must both be applied before functional use.
+Without them the top's ``rollback_arrival`` register can post rollback
+requests for warps that had no error.
 The scan flops are ``SDFHx1`` with an inverting output, so a chain inverts
 when it holds an odd number of them.
+
+The slice's chain lengths below are those that the scan stitch reported in
+the placement of the clean run of 0e04cf9.
+The top's lengths come from the hand-off run of fcde062 (RTL 85b835a), which
+no run record keeps.
+The present top holds more registers (``log_wake``, ``rollback_arrival`` and
+``rollback_wake``), so its chain lengths change, and the next
+``make handoff`` gives them.
 
 .. list-table:: Scan chains
    :header-rows: 1
@@ -473,10 +547,12 @@ when it holds an odd number of them.
 Each chain runs from ``scan_in[n]`` to ``scan_out[n]`` on the west edge.
 The lengths count scan flops, and an inverting chain returns its input
 inverted.
-The hand-off traced every chain in both routed netlists, shifted a random
-pattern through all 37 at once in a gate-level simulation and saw each
-return it, found each chain's last flop clocked by the clock listed, and its
-scan enable driven from ``scan_en``.
+The signed-off slice's 8 chains flush through its routed netlist
+(``scripts/scan_flush.py``, clean run of 0e04cf9).
+On the routed top of fcde062 with its slices the same script passed on all
+37 ports (record Routed top and the slice's threshold-voltage ECO).
+The hand-off run of fcde062 also traced each chain's last flop to the clock
+listed and its scan enable to ``scan_en``, which no record keeps.
 The longest chain holds 1,093 flops, so a full load takes 1,093 shift
 cycles, 10.9 µs at 10 ns.
 
@@ -485,16 +561,63 @@ Power
 -----
 
 Each slice has its ``VDD`` and ``VSS`` pins on M6, as 34 horizontal straps
-of each rail, 0.288 µm wide, across the slice's width at a 5.4 µm pitch,
+of each rail, 0.288 µm wide, across the slice's core width at a 5.4 µm pitch,
 ``VSS`` 0.384 µm below ``VDD``.
-The top reaches them with stacked vias from its M8 and M9 grid.
-The top's ``VDD`` and ``VSS`` pins are its grid.
-It has vertical M9 straps of 1.4 µm at a 5 µm pitch for each rail, the two
-rails 2.5 µm apart, with a ``VDD`` strap under each bump column's centre, and
-horizontal M8 straps of 1.4 µm at a 5 µm pitch
-(``flow/scripts/top_pdn.tcl``).
-The LEF abstract lists every grid shape of the two nets, down to M1, as pin
-shapes.
+The LEF abstract of the signed-off slice (clean run of 0e04cf9) gives these
+straps as the only pin shapes of each rail.
+The top's power grid script (``flow/scripts/top_pdn.tcl``) draws the straps
+below for each rail, and the two rails of a layer stand side by side at the
+given distance.
+
+.. list-table:: Top power grid
+   :header-rows: 1
+   :widths: 14 26 14 14 32
+
+   * - Layer
+     - Shapes
+     - Width
+     - Pitch
+     - Rails apart, centre to centre
+   * - M1, M2
+     - follow-pin rails on the standard-cell row edges
+     - 0.018 µm
+     - two rows
+     - one row
+   * - M5
+     - vertical straps
+     - 0.12 µm
+     - 5.4 µm
+     - 0.192 µm
+   * - M6
+     - horizontal straps
+     - 0.288 µm
+     - 5.4 µm
+     - 0.384 µm
+   * - M7
+     - vertical straps
+     - 0.544 µm
+     - 10.8 µm
+     - 5.4 µm
+   * - M8
+     - horizontal straps
+     - 1.4 µm
+     - 5.0 µm
+     - 2.5 µm
+   * - M9
+     - vertical straps, a ``VDD`` strap under each bump column's centre
+     - 1.4 µm
+     - 5.0 µm
+     - 2.5 µm
+   * - M5 over each log macro
+     - vertical straps to the macro's M4 supply bars
+     - 0.12 µm
+     - 1.8 µm
+     - 0.192 µm
+
+Vias join M1 to M2, M2 to M5, and each of M5 to M8 to the layer above.
+The slices' M6 pins connect to the top's M7 straps by vias.
+Which grid shapes the top's LEF abstract lists as pins of ``VDD`` and
+``VSS`` has not been checked.
 
 The block has one supply, ``VDD``, with ``VSS`` as its ground.
 The voltages below are those of the kit's Liberty views at each corner.
@@ -536,12 +659,12 @@ The whole block's full-load current has not been measured in one run.
      - Run
      - Current
    * - One slice with its ten bank macros
-     - 72.0 mW, of which 58.2 mW in the bank macros
-     - the slice's sign-off power check on its workload, on the routed
-       database of RTL 85b835a before and after the threshold-voltage ECO
-       (records Routed pass, which gives the bank macros' share, and Routed
-       top and the slice's threshold-voltage ECO)
-     - 102.9 mA
+     - 72.2 mW
+     - the slice's sign-off power check on its workload in the clean run of
+       0e04cf9 (record Clean run of 0e04cf9). The routed pass of RTL
+       85b835a drew 72.0 mW, of which 58.2 mW in the bank macros (record
+       Routed pass)
+     - 103.1 mA
    * - The top with its twelve log macros, each slice counted only by what
        its Liberty view states
      - 68.9 mW
@@ -585,41 +708,43 @@ The 2.5% static drop is shared between the levels, 0.5% for the slice and
      - Top, share 2.0%
      - Sum, limit 2.5%
    * - ``VDD``
-     - 0.427% (2.99 mV)
-     - 2.130% (14.90 mV)
-     - 2.558%
+     - 0.42% (2.94 mV)
+     - 2.13% (14.9 mV)
+     - 2.55%
    * - ``VSS``
-     - 0.374% (2.62 mV)
-     - 1.975% (13.80 mV)
-     - 2.349%
+     - 0.37% (2.61 mV)
+     - not recorded
+     - not known
 
-The figures come from the sign-off runs of both levels on the routed
-databases of RTL 85b835a and flow fcde062 (signoff 1.6d, record Routed top
-and the slice's threshold-voltage ECO), with the earlier grid of 1.6 µm
-straps every 10 µm and its bump map.
+The slice's figures come from the slice sign-off of the clean run of 0e04cf9
+(record Clean run of 0e04cf9), at the power of its own power check on its
+workload (72.2 mW).
+Its worst drop is at the clock buffer
+``clkbuf_leaf_28_g_collector[0].u_collector.clk``, which that run placed at
+(62.42 µm, 157.95 µm) in the slice's own coordinates.
+That run fed the slice over its 34 M6 pin straps of each rail rather than
+only at the points where the top's via stacks land, which is more
+favourable than the feed that the specification's power section gives, so
+the slice's share is not yet shown as specified (design review R26).
+The top's ``VDD`` figure comes from the second sign-off run of the routed
+top of RTL 85b835a and flow fcde062 (signoff 1.6d, record Routed top and the
+slice's threshold-voltage ECO), with the earlier grid of 1.6 µm straps every
+10 µm and its bump map.
+That run counted the top's own cells and log macros with each slice at the
+71.98 mW of the slice's run of fcde062, and its worst ``VDD`` drop lies
+inside ``u_slice0`` at (141.98 µm, 92.23 µm).
+No record keeps the top's ``VSS`` drop of that run.
 Each percentage is of the 0.70 V supply at TT.
-Each level ran at the power of its own sign-off power check on its workload
-at TT.
-The slice's run counted its 72.0 mW, and the top's second run counted the
-top's own cells and log macros with each slice at that 72.0 mW, but its
-power figure is not recorded.
 In these runs the sign-off configuration adds the specification's macro
 figures, 1.5 mW to each bank macro and 3 mW to each log macro, to the
 macro's power from the kit's view.
 The 84.1 mW of the standard cells alone enters neither run.
-The slice's run feeds the slice over its 34 M6 pin straps of each rail
-rather than only at the points where the top's via stacks land.
-The top's worst drop of both rails lies inside ``u_slice0`` at
-(141.98 µm, 92.23 µm), and the slice's at (62.86 µm, 158.0 µm) in the
-slice's own coordinates, which is not the same place, so the sum of the two
-worst figures is an upper bound.
+The two worst points are not the same place, so the sum of the two figures
+is an upper bound, and its two parts come from different runs.
 The top's ``VDD`` drop is over its share, and the sum over the limit, which
 the pending list records.
-The slice's feed over all its M6 straps is more favourable than the feed at
-the via stacks that the specification's power section gives, so its share
-is not yet shown as specified.
-The present denser grid and bump map have not been through a sign-off IR
-run.
+The top's present denser grid and bump map have not been through a
+sign-off IR run.
 
 
 Cell list
@@ -631,14 +756,17 @@ ASAP7 NLDM Liberty files of the LVT, RVT and SLVT flavours at SS, TT and FF.
 It removes every cell below unit drive, every nine-input complex gate and
 all full-adder, half-adder and majority cells, which left 429 of 633 cells
 and removed 204 (183 below unit drive, 18 nine-input gates, 15 adder and
-majority cells, 12 of them for more than one reason).
+majority cells, 12 of them for more than one reason) in the cell list stage
+of the clean run of 0e04cf9, from 73 Liberty files.
 The removed cells, and ``DFFHQx4``, which has no scan twin, are given to
 every stage of the flow as cells not to use, and the flow refuses to run
 without the list.
 Fill, tap and decap cells drive nothing and are kept.
-Both routed netlists hold no removed cell.
-The slice has 11.6% SLVT instances (6,429 of 55,502) and the top 6.7%
-(1,794 of 26,670), against the specification's 35%.
+The signed-off slice has 57,136 routed cells, 11.5% of them SLVT, and no
+removed cell (``scripts/vt_mix.py`` in the clean run of 0e04cf9).
+The last routed top, of RTL 85b835a and flow fcde062, had 6.7% SLVT and no
+removed cell (record Routed top and the slice's threshold-voltage ECO).
+Both are within the specification's 35%.
 A chip that places other logic next to the block uses its own cell list.
 
 
@@ -651,8 +779,15 @@ In the hand-off SDC every delay is written as a number from the clock edge at
 the port, which adds that arrival at each corner, so the SDC of each mode
 comes in an SS and an FF version.
 The slack below is the worst over the interface's paths in ``func`` mode.
+Both tables come from the hand-off run of fcde062 (RTL 85b835a), whose
+reports no run record keeps, and the next ``make handoff`` replaces them.
+The hand-off check reports one worst slack for all bits of ``scan_in`` and
+one for all bits of ``scan_out``, so bit 4 of each, which is timed on
+``safety_clk``, is measured with the other bits.
+``scan_en`` has an input delay in the SDC, but sign-off holds it by case
+analysis in both modes, so no path from it is timed.
 
-.. list-table:: Top ports
+.. list-table:: Top ports, hand-off run of fcde062
    :header-rows: 1
    :widths: 40 15 15 15 15
 
@@ -681,23 +816,38 @@ The slack below is the worst over the interface's paths in ``func`` mode.
      - 324.7 ps
      - 85.6 ps
      - 42.4 ps
-   * - ``rst_n``, ``scan_en``, ``scan_in``
+   * - ``rst_n`` and ``scan_in`` except bit 4
      - 560 ps
      - 301.1 ps
      - −19.7 ps
      - −9.6 ps
-   * - ``scan_out``
+   * - ``scan_in[4]``
+     - 2.0 ns on ``safety_clk``
+     - with the row above
+     - with the row above
+     - with the row above
+   * - ``scan_en``
+     - 560 ps
+     - no path
+     - no path
+     - no path
+   * - ``scan_out`` except bit 4
      - 500 ps
      - 398.9 ps
      - 87.8 ps
      - 33.5 ps
+   * - ``scan_out[4]``
+     - 2.0 ns on ``safety_clk``
+     - with the row above
+     - with the row above
+     - with the row above
    * - ``safety_*``
-     - 2.0 ns
+     - 2.0 ns on ``safety_clk``
      - 2,696.6 ps
      - 33.0 ps
      - 8.7 ps
 
-.. list-table:: Slice ports
+.. list-table:: Slice ports, hand-off run of fcde062
    :header-rows: 1
    :widths: 40 15 15 15 15
 
@@ -721,7 +871,8 @@ The slack below is the worst over the interface's paths in ``func`` mode.
      - 14.3 ps
      - 57.8 ps
      - 14.3 ps
-   * - ``ctl_wake``, ``ctl_ckpt_valid``, ``inj_arm``, ``inj_disarm`` (slack at the earlier 600 ps)
+   * - ``ctl_wake``, ``ctl_ckpt_valid``, ``inj_arm``, ``inj_disarm``
+       (slack at the earlier 600 ps)
      - 550 ps
      - 18.7 ps
      - 57.9 ps
@@ -731,23 +882,32 @@ The slack below is the worst over the interface's paths in ``func`` mode.
      - 18.2 ps
      - 55.6 ps
      - 12.7 ps
-   * - ``scan_en``, ``scan_in``
+   * - ``scan_in``
      - 860 ps
      - 61.5 ps
      - 51.7 ps
      - 10.1 ps
-   * - West outputs (``issue_ready``, ``log_*``, ``err_*``, ``ckpt_done_*``, ``warp_busy``, ``inj_done``, ``scan_out``)
+   * - ``scan_en``
+     - 860 ps
+     - no path
+     - no path
+     - no path
+   * - West outputs (``issue_ready``, ``log_*``, ``err_*``,
+       ``ckpt_done_*``, ``warp_busy``, ``inj_done``, ``scan_out``)
      - 900 ps
      - 23.4 ps
      - 73.5 ps
      - 31.1 ps
 
+No figures by interface exist for the signed-off slice.
+Over all its paths its sign-off gives setup +11.1 ps at SS, on the path from
+``ctl_walk`` to ``u_bank_b.u_macro1/raddr_in[0]``, and hold +16.8 ps at SS
+and +7.6 ps at FF (record Clean run of 0e04cf9).
 In ``shift`` mode every port has 2.0 ns at the top and 2.5 ns at the slice.
 Ports are driven by a ``BUFx4`` cell and loaded with 4 fF.
 The top's hold misses at the ``issue_*``, writeback and scan inputs, and the
 ``issue_*`` setup miss described under clock gates, are those of the routed
 top of flow fcde062.
-``scan_en`` is held by case analysis in both modes and has no path.
 
 
 Open items
@@ -770,25 +930,35 @@ The ones that concern an integrator are listed below.
    * - Top timing
      - The routed top of flow fcde062 missed setup (−174.3 ps at the log
        gates' enables, −50.0 ps at ``issue_ready[0]``) and hold (−19.7 ps at
-       SS, −12.7 ps at FF). The top of RTL 9416ab7 met its repair at global
-       route and has not been routed.
+       SS, −12.7 ps at FF). In the clean run of 0e04cf9 the top of RTL
+       9416ab7 reached global route with setup +0.95 ps at SS and hold at
+       its 10 ps margin, and its detailed route has not yet completed
+       (record Clean run of 0e04cf9).
    * - Port derate (design review R28)
-     - Every top port budget loses about 82 ps to the 5% clock derates.
+     - Every top port budget loses about 82 ps to the 5% clock derates, as
+       estimated on trial top v4.
    * - Root gate inputs of the slice (design review R23)
-     - ``inj_arm`` and ``inj_disarm`` have 550 ps inside the slice, and the
-       top's share of them has not been timed.
+     - The top keeps 550 ps of the path to the root gate at ``ctl_wake``,
+       ``ctl_ckpt_valid``, ``inj_arm`` and ``inj_disarm``, and the slice
+       keeps 150 ps. No top has been timed against the 550 ps on any of
+       them.
    * - Flat timing and core skew
-     - Routed top and slices of fcde062: setup −193.7 ps and hold −20 ps
-       across the hierarchy, core skew 186.8 ps at SS against 100 ps.
+     - Routed top and slices of fcde062: setup −193.7 ps at SS and hold
+       −20 ps at FF across the hierarchy, core skew 186.8 ps at SS against
+       100 ps (record Routed top and the slice's threshold-voltage ECO).
    * - Top clock slew and slews
      - 64.1 ps at TT on one clock pin and 36 data pins over 0.32 ns on the
        routed top of fcde062.
    * - Top IR drop
-     - 2.13% against the top's 2.0% share on the routed top of fcde062.
+     - ``VDD`` 2.13% against the top's 2.0% share on the routed top of
+       fcde062.
    * - Top gate-level simulation
      - No routed netlist of the present RTL exists.
    * - Stream rate
-     - 309 cycles per 100 two-source instructions against 300.
+     - 309 cycles per 100 two-source instructions against 300, in the
+       bench's stream run, in the slice's sign-off run with ``--record`` of
+       the clean run of 0e04cf9 (787278f) and in the local CI run of
+       0e81409.
 
 
 What the block assumes
@@ -837,7 +1007,7 @@ Timing and power
 ~~~~~~~~~~~~~~~~
 
 The chip meets the port delays, drivers and loads given under Timing budgets
-in the Specification, which the block is signed off with.
+in the Specification, with which both levels are timed.
 The chip's bump map places the bumps given under power, and the chip's
 timer reaches the slices' clock pins through the top's tree as the hand-off
 views and SPEF give it.
@@ -860,7 +1030,10 @@ Liberty and SDC are written one corner a session.
      - Content
    * - GDS
      - routed layout of ``shader_rf`` with the four slices merged, and of
-       ``rf_slice``
+       ``rf_slice``. The bank and log macros are the kit's abstract
+       memories, which have no layout, so both flows write them as empty
+       cells (``GDS_ALLOW_EMPTY`` set to ``fake.*`` in each level's flow
+       configuration)
    * - LEF
      - abstract of ``shader_rf`` for the chip floorplan, and of ``rf_slice``
        for the top, both written by OpenROAD from the routed layout
@@ -879,9 +1052,14 @@ Liberty and SDC are written one corner a session.
        as a number and no file of an installed tool sourced. Each file also
        holds the ``set_logic_dc`` declarations on the ``ENA`` and ``SE`` pins
        of every clock gate (see `Clock gates`_), and the hand-off check adds
-       nothing to what it reads. Each is read back against the hand-off
-       netlist and Liberty without a warning, and gives the slack of the
-       flow's own constraints to 0.5 ps
+       nothing to what it reads. The check reads each file back against the
+       hand-off netlist and Liberty, and fails on a warning or error, on an
+       unclocked register or on a slack more than 0.5 ps from that of the
+       flow's own constraints. Only the signed-off slice's two files at SS,
+       for ``func`` and ``shift``, have been through its commands, run by
+       hand in the clean run of 0e04cf9, with no warning, no unclocked
+       register pin and slack differences of 0.00 ps (record Clean run of
+       0e04cf9). The files at FF and those of the top have not been checked
    * - Bump map
      - the top's bump map as the sign-off configuration keeps it
        (``shader_rf.bumps.toml``), with the feed points of each rail
@@ -890,7 +1068,15 @@ Liberty and SDC are written one corner a session.
        corner, flat timing and skew over the hierarchy, static IR drop by
        rail and level, the idle and full-load standard-cell power of the
        whole block (``scripts/idle_power.py``), DRC and LVS from the
-       sign-off runs, and the scan chain list
+       sign-off runs, and the scan chain list. The kit has no LVS deck, so
+       sign-off's LVS traces metal and vias to the pins and compares no
+       devices (record Routed top and the slice's threshold-voltage ECO)
 
+The hand-off folder holds no view of the macros.
+Their LEF and Liberty come from the kit (``fakeregfile_128x64`` and
+``fakeram_256x128`` in the ASAP7 platform of OpenROAD-flow-scripts), and
+their simulation models, which the netlists need, from the repository
+(``rtl/macros``).
+The standard-cell views also come from the kit.
 Timing and power figures that involve the bank and log macros rest on the
 kit's abstract macro models and are estimates.

@@ -4,8 +4,10 @@ Interface
 ``shader_rf`` takes instructions, checkpoint markers and configuration writes
 from the warp schedulers, sends operand beats to the execution lanes and takes
 their results back, and reports errors to the safety monitor.
-Every port except those of the safety report is synchronous to ``clk``, and
-cycle numbers count ``clk`` cycles.
+Every port other than the two clocks is synchronous to ``clk``, except those
+of the safety domain (``safety_rst_n``, the safety report, and bit 4 of
+``scan_in`` and ``scan_out``), which are synchronous to ``safety_clk``.
+Cycle numbers count ``clk`` cycles unless ``safety_clk`` is named.
 A port that exists once per slice appears four times at the top, and slice
 s's bits of such a port of slice width W are [W·s + W − 1 : W·s].
 Warp numbers in packets and on per-slice ports are local to the slice (0 to
@@ -113,9 +115,10 @@ Ports
      - 32
      - error record (`Safety report`_)
 
-Every output is driven by a register, through buffers only, except
-``issue_ready``, which the top also clears with its own core reset register
-from the first cycle of its reset (`Resets`_).
+Every output is driven by a register through at most one inverter, because
+the approved flops have only an inverting output, and through buffers.
+The exception is ``issue_ready``, which the top also clears with its own core
+reset register from the first cycle of its reset (`Resets`_).
 Bits [5 + 8s + 7 : 5 + 8s] of ``scan_in`` and ``scan_out`` are wired to the
 chains of slice s, and ``scan_out[4:0]`` is low until the top's chains are
 stitched in the layout.
@@ -616,7 +619,9 @@ Resets
 
 Each reset must be held low for at least 20 ns, which is 16 cycles of
 ``clk`` or 4 cycles of ``safety_clk``, with both clocks running.
-Either reset may be applied alone.
+At power-up both resets must be applied, and they may be released in either
+order.
+After that either reset may be applied alone.
 
 .. list-table::
    :header-rows: 1
@@ -631,9 +636,16 @@ Either reset may be applied alone.
        A packet accepted in cycle 0 and writebacks accepted in cycles 0 and
        1 are lost with the rest of the core state.
        The error queue and counters are cleared.
-       ``safety_valid`` may stay high for up to about 3 cycles of
-       ``safety_clk``, the latency of the reset synchronizer, and then stays
-       low.
+       The top's reset register falls at the end of cycle 0, and the two
+       flops of the synchronizer that carries it to ``safety_clk`` and then
+       the record receiver take it at the next three rising edges of
+       ``safety_clk``, or at the next four when the synchronizer's first
+       flop does not take the change at the first edge.
+       ``safety_valid`` is therefore low from the third or fourth rising
+       edge of ``safety_clk`` after the end of cycle 0, at most 20 ns later,
+       and stays low while the reset lasts.
+       Until that edge a record that was crossing when the reset began may
+       still be raised on ``safety_valid`` and taken.
    * - first cycles after ``rst_n`` rises
      - Each slice initialises its rows, and ``issue_ready`` and
        ``wb_*_ready`` stay low for at least 128 cycles.
@@ -643,8 +655,11 @@ Either reset may be applied alone.
        marked not recoverable, the injection is disarmed and
        ``CKPT_RESERVE`` is 8.
        A packet or writeback offered in the first cycle waits for ready.
-       The safety side of the record crossing leaves reset within 3 cycles
-       of ``safety_clk``.
+       The top's reset register rises at the end of the first cycle with
+       ``rst_n`` high, and the safety side of the record crossing leaves
+       reset at the second rising edge of ``safety_clk`` after it, or at the
+       third when the synchronizer's first flop does not take the change at
+       the first edge.
    * - ``safety_rst_n`` low
      - Counting the first ``safety_clk`` cycle with ``safety_rst_n`` low as
        cycle 0, ``safety_valid`` is low from cycle 1, also after power-up,

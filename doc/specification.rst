@@ -50,19 +50,19 @@ Organisation
 
 Before trial synthesis the plan counted 26,000 cells a slice and 15,000 at the top.
 Trial synthesis at full size with ``NUM_COLLECTORS`` at 2, the lowest setting
-that sustains the throughput, gave 48,658 cells a slice and 19,270 at the
+that can keep both banks busy (see `Throughput`_), gave 48,658 cells a slice and 19,270 at the
 top, and an area pass then brought the slice to 41,466 cells (record Trial
 synthesis).
 The slice's netlist of the frozen RTL has 44,148 cells, the figure
-``synth_cells`` in ``runs/signoff.csv``, which the slice's sign-off run
-wrote (record Routed top and the slice's threshold-voltage ECO, section
-Slice sign-off).
+``synth_cells`` in the run table of the records, which the sign-off run with
+``--record`` on the routed slice of the clean run of 0e04cf9 wrote (stage at
+787278f, record Clean run of 0e04cf9, section Slice sign-off).
 The plan above is corrected to these counts.
 The flop counts (8,741 in the slice after the area pass, 3,951 at the top)
 match the planned registers, and the difference lies in the logic
 around them: the SECDED decoders of 16 lanes on two banks, the bank-to-slot
 crossbar, and about 4,470 inverters after flops, because the approved flops
-have only an inverting output.
+have only an inverting output (record Trial synthesis).
 
 Memories, clock gates and synchronizers sit behind wrappers: ``rf_bank`` (one
 bank of five bank macros), ``rf_log_ram`` (one slice's log of three log
@@ -309,32 +309,42 @@ target holds only if both banks are busy in every cycle.
 The bank mapping puts three of the six reads on each bank.
 The limit of one old-row read per cycle allows the two that each instruction
 needs in three cycles.
-Checkpoint checks of rows that were written and not read since take read slots
-too, and the measured figure includes them.
 The collectors, the writeback queues and the arbiter must offer each bank a
 read in every cycle, which needs at least two collectors, so
 ``NUM_COLLECTORS`` is 2 or 3 in the released design.
-The workload run reports the worst slice's cycles per 100 instructions in
-steady state as the figure ``slice_cycles_per_100_instr``, which must not
-exceed 300.
+Checkpoint checks of rows that were written and not read since take read slots
+too, and the measured figures include them.
 
-The limit holds only where a checkpoint needs no check reads.
+The requirement's case, two-source instructions with writeback and operands
+spread evenly over both banks, is the ``stream`` run.
+It reports the worst slice's cycles per 100 instructions in steady state as
+the figure ``stream_cycles_per_100_instr``, which must not exceed 300.
+The design misses this limit.
+The bench check of the slice's sign-off run with ``--record`` in the clean
+run of 0e04cf9 (stage at 787278f) measured 309, with 615 reads per 100
+instructions and 100% of the bank read slots used.
 A warp's 32-entry region takes a checkpoint about every 13 two-source
-instructions at the reset value of ``CKPT_RESERVE``, and the destination rows
-of the last instructions before the marker have not been read when the check
-starts.
-In the workload the stores that close each loop read them, so its checks read
-nothing.
-A stream of two-source instructions with distinct registers needs the six
-reads of each instruction and these check reads on the same two read ports,
-and the ``stream`` run measures it at 309 cycles per 100 instructions, above
-the limit.
-Without its check reads the stream would still need six reads an
-instruction, which is the limit at full use of both read ports.
+instructions at the reset value of ``CKPT_RESERVE``, and the check then reads
+the destination rows of the last instructions before the marker, which no
+instruction has read yet.
+These check reads, 22 per 100 instructions in that run, make the difference.
+Without them the stream would still need six reads an instruction, which is
+the limit at full use of both read ports.
 Fewer reads need a log that keeps one entry per row and checkpoint
 interval, and the stream gains from it only with intervals longer than its
 16 registers, which the region's overflow and reserve rules do not allow.
+Three attempts on copies of the RTL missed the limit or broke the specified
+log behaviour (record Stream throughput, design review R16).
 
+The ``workload`` run, a filter loop with loads, stores and loop tests,
+reports the figure ``slice_cycles_per_100_instr`` against the same limit, and
+the same run measured 297.
+It meets the limit only because its stores and loop tests read two sources
+and write no general row, which leaves 564 reads per 100 instructions, and
+because the stores that close each loop read the last destinations, so its
+checks read nothing.
+Without the loop test the workload measured 304 (record Workload
+throughput).
 
 Top
 ---
@@ -707,8 +717,10 @@ on either branch.
 
 The top is built the same way.
 Its free branch starts with an always-enabled gate and clocks the issue
-ports, the ``ckpt_req`` registers, the log enable registers and the core
-reset register.
+ports, the ``ckpt_req`` registers, the log enable registers ``log_wake``,
+the rollback registers ``rollback_arrival`` and ``rollback_wake``, the core
+reset register and the synchronizer that carries the safety reset into the
+core domain.
 Its gated branches clock the configuration logic, the rollback sequencer, the
 error log with the record sender, and the log control of each slice, and each
 of them is open during the core reset, a log branch from the second cycle of
@@ -727,9 +739,11 @@ slice's threshold-voltage ECO), and cover the standard cells of the top and
 the four slices with the macros left out, so they are not comparable with
 the power of a level's sign-off run.
 The inner gates therefore serve active power alone, and they are kept as
-synthesis draws them (185 in a slice), since fewer gates would not move the
+synthesis draws them, since fewer gates would not move the
 idle figure and each ungated register would need a hold multiplexer in a
 slice whose outline is frozen.
+The slice's netlist after the area pass at 3da3945 held 185 clock gates in
+all (record Trial synthesis).
 Every register of a slice sits below the root gate or the free gate and
 below at most one inner gate, and the tree is balanced on the registers
 behind each gate, not on the gates (see `Skew budget`_).
@@ -830,14 +844,15 @@ rollback flag clear, and ``rollback_arrival`` holds those warps.
 The sequencer takes its requests from ``rollback_arrival``, and its branch
 stays open while it is busy, so the gate opens in every cycle in which a
 request arrives or the sequencer works.
-When the enable was the OR of the slices' ``err_ue`` outputs, it was the worst
-setup path of the top at global route in trial top v8 (−18.0 ps, design review
-R29) and after the clock tree of the clean run of 4285ef0 (−53.5 ps).
+An OR of the slices' ``err_ue`` outputs straight into the gate missed setup
+at the top, and the path no longer appears among the top's worst paths at
+global route of RTL 9416ab7 (record Rollback gate enable, design review R29).
 The cost is one cycle of rollback latency, which the table in
 `Rollback sequencer`_ counts.
 The checkpoint protocol model lets the sequencer take a queued request any
 number of steps after the error report, so it covers the added cycle
-unchanged.
+unchanged, and ``make model`` passed on RTL 9416ab7 (record Rollback gate
+enable).
 
 Skew budget
 ~~~~~~~~~~~
@@ -854,14 +869,37 @@ The 100 ps of skew across the hierarchy is split as follows.
    * - Inside a slice, with every port register, valid and data alike,
        within 25 ps of the slice's mean arrival
      - 50 ps
-     - slice clocks check
+     - no check alone
    * - Between the slices' clock pins and the top's flops, after the top's
        tree balances the slices' insertion delay
      - 40 ps
-     - top clocks check, flat skew script
+     - no check alone
    * - Error of the slice's timing views
      - 10 ps
-     - flat skew script
+     - no check
+   * - Every register of the core, across the hierarchy
+     - 100 ps
+     - flat timing script
+
+The split by level is a budget that no check measures by itself.
+The flat timing script (``scripts/flat_timing.py``) takes each register's
+clock arrival midway between its early and late arrival, at the slow and the
+fast corner, and fails when the spread over every register of the top and
+the four slices (``core_skew_ps``) exceeds 100 ps.
+It also reports the spread over the registers on the top's port paths
+(``core_port_skew_ps``) and prints the spread of each slice and of the top's
+own registers, all without a limit.
+Sign-off's clocks check holds the registers on the port paths of each level
+within 62.5 ps (5% of the period) of that level's mean arrival at every
+corner, a wider window than the slice's 25 ps.
+In the slice's sign-off of the clean run of 0e04cf9, the 2,522 port
+registers lie within 36.3 ps of the mean at SS, 32.5 ps at TT and 31.2 ps at
+FF, which passes sign-off and misses the 25 ps of this budget.
+The last flat figures are those of the routed top and slices of flow
+fcde062, built before the balance on register arrival described below,
+186.8 ps at SS and 140.3 ps at FF (record Routed top and the slice's
+threshold-voltage ECO, section Project checks on the routed netlists).
+No flat figure of the present flow exists.
 
 The slice's timing views are written from the routed slice, one corner per
 session and without ``set_driving_cell``, because a driving cell on the clock
@@ -898,13 +936,9 @@ target if that is later.
 Taking a group off a net lightens it, so the branches below come earlier.
 Where the groups' target is later than the branches', the slices and macros
 clock before the registers.
-In the top's trials at the clock tree stage the groups' target lay 37 ps to
-96 ps after the branches' (record Top trial v3).
-Running the insertion rounds again at the groups' target brings every sink of
-the top within 35.3 ps and changes nothing in the slice (record Slice clock
-tree).
-That step is kept out of the flow while the slice's routed run stands,
-because the balance script is an input of that run.
+The flow does not run the insertion rounds again at the groups' target,
+because the balance script is an input of the slice's signed-off run.
+The records Top trial v3 and Slice clock tree hold the trials of that step.
 
 At the top, the tree builder clones a clock gate whose registers lie far
 apart, and the clone keeps the gate's ``ICGx1``.
@@ -927,20 +961,28 @@ both macros' Liberty views, so that the macros' inputs need no more hold
 delay than a flop's and the bank's read data leaves earlier for the decode
 stage.
 A macro whose pin shares all its buffers with registers keeps less lead.
-Slice 0's log macros at the top, which share their log gate with 616
-registers, arrived about 115 ps after the registers in one trial (record Top
-port strip, power mesh and clock balance).
+Slice 0's log macros at the top share their log gate with 616 registers
+and can arrive after them (record Top port strip, power mesh and clock
+balance).
 The skew targets count registers, and the macros' clock pins are reported
 apart.
 
-On the placed slice of the clean run, at the slow corner with placement
-parasitics, the balance puts the registers from 484.9 ps to 535.3 ps
-(50.4 ps) and the bank macros' clock pins, their lead counted, from 484.3 ps
-to 500.6 ps, with 369 buffers inserted (record Slice clock tree, section
-Arrivals read again after each change).
+At the clock tree stage of the slice placed in the clean run of bb185f2
+(RTL 85b835a), with the balance script of 656287c, at the slow corner with
+placement parasitics, the balance puts the registers from 484.9 ps to
+535.3 ps (50.4 ps) and the bank macros' clock pins, their lead counted, from
+484.3 ps to 500.6 ps, with 369 buffers inserted (record Slice clock tree,
+section Arrivals read again after each change).
 Hold repair after the tree then inserts 7,667 buffers.
 Its worst endpoints are registers behind inputs whose minimum delay budget
 is zero from the mean register clock (``restore_*``) and scan inputs.
+The later clean runs built the same slice again.
+That of 490ea4d gave the same design through global route (record Routed ECO
+in two rounds), and those of eeb97ae and 0e04cf9 repeated it to the figure
+(records Routed ECO, third round and Clean run of 0e04cf9).
+In the sign-off run of the routed slice of the clean run of 0e04cf9, its
+registers clock at a mean of 466.6 ps after its clock pin at SS, 344.1 ps at
+TT and 275.2 ps at FF.
 
 Resets
 ~~~~~~
@@ -1008,8 +1050,19 @@ It removes every cell below unit drive, every nine-input complex gate and all
 full-adder, half-adder and majority cells.
 Fill, tap and decap cells drive nothing and are kept.
 Hold, clock, tie and ECO buffers come from the approved list.
-Clock gates and clock buffers use LVT cells. Flops start in LVT, and timing
-repair and the threshold-voltage ECO step them like any cell on a data path.
+Clock gates, clock buffers and flops start in LVT.
+The clock gate wrapper instantiates the LVT ``ICGx1``, which is also the
+cell of synthesis clock gating, and the tree builder, the balance script and
+the top's gate drivers insert LVT buffers.
+The flow's timing repair before the threshold-voltage ECO is not held from
+clock gates and can step a gate's flavour.
+The top's log gate ``u_gate_log0.u_icg`` was an SLVT ``ICGx1`` at the top's
+global route in the routed pass (record Routed pass) and in the routed top of
+flow fcde062 (record Routed top and the slice's threshold-voltage ECO).
+The routed ECO keeps every sequential cell, clock gates among them, and the
+threshold-voltage ECO keeps the flavour of clock gates and clock buffers.
+Flops are stepped like any cell on a data path by timing repair and by the
+threshold-voltage ECO.
 
 
 Floorplan
@@ -1018,12 +1071,16 @@ Floorplan
 Slice floorplan
 ~~~~~~~~~~~~~~~
 
-The slice's synthesized cells take 6,892 µm² with each flop counted as its
-scan twin, and its ten bank macros of 8.36 µm by 33.6 µm take 2,809 µm².
-The core is one bank column tall with a 7 µm channel above and below, 182 µm,
-and at the starting utilization of 52% it is
-(6,892 + 2,809) / 0.52 / 182 ≈ 102.5 µm wide, rounded up to the common grid of
-sites and M5 tracks (102.816 µm, 51.85%).
+The slice's ten bank macros of 8.36 µm by 33.6 µm take 2,809 µm².
+The core is one bank column tall with a 7 µm channel above and below, 182 µm
+(181.980 µm on the row grid).
+Its width holds the area of the synthesized cells, each flop counted as its
+scan twin, and of the macros at the starting utilization of 52%, and it is
+rounded up to the common grid of sites and M5 tracks, 102.816 µm.
+The floorplan check of the clean run of 0e04cf9 reads a starting utilization
+of 51.86% on that core (record Clean run of 0e04cf9), which puts the cells at
+about 6,894 µm², so the core is (6,894 + 2,809) / 0.52 / 181.98 ≈ 102.5 µm
+wide before rounding.
 The outline, 105.408 µm by 184.140 µm with the pin margins, was frozen with
 the RTL, and the flow holds later netlists to it.
 The long sides face east and west.
@@ -1107,9 +1164,11 @@ The height is four slices and three channels, 4 × 184.14 µm + 3 × 8.82 µm
 = 763.0 µm, and about 34.8 µm for the north strip
 (``flow/scripts/top_die_size.tcl``).
 The log macros are 84 µm tall and fit beside their slice.
-The top's own logic of about 19,400 cells, about 2,500 µm², fills these
-strips only sparsely, so the die size is set by the
-slices and the log macros.
+The top's own logic fills these strips only sparsely, so the die size is
+set by the slices and the log macros.
+Its synthesis in the clean run of 0e04cf9 gave 19,311 cells (record Clean
+run of 0e04cf9), and trial synthesis gave 2,487 µm² (record Trial
+synthesis).
 The north edge carries 312 pins, the east edge 4 × 1,405 and the west edge
 113, which leaves the north edge about 2,190 places on M5 and M7 at every
 third track.
@@ -1123,6 +1182,11 @@ A slice has M1 rails, M2 follow pins and M5 and M6 straps, with its supply
 pins on M6.
 The top has M8 and M9 straps fed from a bump array, with stacked vias through
 M7 to the slices' M6 pins, the log macros and the top's rows.
+Below them the top's rows have M1 and M2 rails and M5 and M6 straps at a
+5.4 µm pitch, M7 straps of 0.544 µm every 10.8 µm cross the whole die, and
+M5 straps every 1.8 µm reach the log macros' M4 supply bars
+(``flow/scripts/top_pdn.tcl``, and the Integration notes' table of the top
+power grid).
 Each rail has its own bumps at a 50 µm pitch, with a bump of each rail over
 every log row and every bank column.
 M8 and M9 carry nothing else, so their straps are as dense as the wide-metal
@@ -1131,12 +1195,12 @@ apart.
 A ``VDD`` strap runs under the centre of each bump column, so three ``VDD``
 straps lie under each 16 µm ``VDD`` pad, and four ``VSS`` straps, which stand
 halfway between the ``VDD`` straps, under each ``VSS`` pad.
-The first grid (1.6 µm every 10 µm) dropped 2.13% at the top in the top's
-second sign-off run on the routed databases of RTL 85b835a and flow fcde062
-(record Routed top and the slice's threshold-voltage ECO).
-That run counted the top's own cells and log macros on its workload and each
-slice at the 72.0 mW of the slice's sign-off run, and the drop lay in the
-spreading of a slice's current from the bumps through this mesh.
+No sign-off run has measured the top's drop on this mesh.
+The last routed top used a sparser mesh, and its sign-off figure is in the
+record Routed top and the slice's threshold-voltage ECO.
+Scaled by a comparison of the two meshes on their floorplans, made without
+the project's bump map, that figure gives an estimate of about 1.5% for this
+mesh (record Top port strip, power mesh and clock balance).
 
 The drops of the two levels add, so the 2.5% limit is shared between them.
 The slice gets 0.5% and the top 2.0%.
@@ -1151,16 +1215,18 @@ The IR analysis feeds the top on the M9 straps under each bump, at the
 pad's centre and 6 µm above and below it.
 The slice's own drop is to be measured from the points where the top's via
 stacks land on its M6 pins.
-The sign-off runs so far fed the slice along all its M6 pin straps instead
-(design review R26).
+The slice's sign-off runs feed it along all its M6 pin straps instead
+(design review R26), and on that feed the slice's sign-off run of the clean
+run of 0e04cf9 measured 0.42% on ``VDD`` and 0.37% on ``VSS``.
 Macro power for the estimate is 1.5 mW per bank macro and 3 mW per log macro
 at full load.
 Sign-off's IR analysis instead runs at the power of its own power check on
 each level's workload at the typical corner, and its configuration adds these
 two figures to each macro's power from the kit's view.
-On that basis the slice drew 72.0 mW, 58.2 mW of it in the bank macros
-(record Routed pass), so the drops that sign-off measures rest on other
-power figures than this estimate.
+On that basis the signed-off slice of the clean run of 0e04cf9 drew
+72.2 mW, and the slice of the routed pass drew 72.0 mW with 58.2 mW of it in
+the bank macros (record Routed pass), so the drops that sign-off measures
+rest on other power figures than this estimate.
 
 
 Timing budgets
@@ -1185,7 +1251,12 @@ uncertainty.
    * - Slice register to ``disp_*``
      - 500 ps output delay
      - 1,250 − 500 − 35 = 715 ps, about 30 ps of it at the top
-   * - Core logic to ``safety_*``
+   * - ``safety_ready``, ``safety_rst_n`` and ``scan_in[4]`` to the
+       ``safety_clk`` registers
+     - 2.0 ns input delay on ``safety_clk``
+     - 5,000 − 2,000 − 150 = 2,850 ps
+   * - ``safety_clk`` registers to ``safety_valid``, ``safety_record`` and
+       ``scan_out[4]``
      - 2.0 ns output delay on ``safety_clk``
      - 5,000 − 2,000 − 150 = 2,850 ps
    * - Top north register to slice issue register
@@ -1197,8 +1268,8 @@ uncertainty.
    * - Top north register to a slice's root gate enable (``ctl_wake``)
      - none
      - one cycle less the gate's clock lead of about 435 ps on the mean
-       register clock and the gate's setup, about 700 ps, of which the top
-       keeps 550 ps (see `Slice port budgets`_)
+       register clock (an estimate) and the gate's setup, about 700 ps, of
+       which the top keeps 550 ps (see `Slice port budgets`_)
    * - ``issue_*`` and slice outputs to the top's log enable register
      - 625 ps input delay at ``issue_*``
      - 590 ps from ``issue_*``, as for the north register, and one cycle over
@@ -1210,9 +1281,11 @@ uncertainty.
        slices' clock pins in the first routed top and the tree puts the
        registers a slice's insertion delay later
 
-The other core-domain inputs have the writeback port's 560 ps and the other
-outputs the dispatch port's 500 ps.
-``safety_ready`` has a 2.0 ns input delay.
+The other inputs (``rst_n``, ``scan_en`` and the scan inputs of the core
+chains) have the writeback port's 560 ps, and the other outputs (the
+writeback readies, ``issue_ready``, ``replay_*``, ``ckpt_req`` and the scan
+outputs of the core chains) the dispatch port's 500 ps, all on ``clk``.
+Chain 4 is the safety chain, so its scan ports are timed on ``safety_clk``.
 In ``shift`` mode every port has 2.0 ns.
 Ports are driven by a ``BUFx4`` cell and loaded with 4 fF.
 Flat timing across both levels is checked by a project script.
@@ -1235,6 +1308,15 @@ the slice 150 ps for the enable's OR.
 The balance raises the mean register clock by about 40 ps over the tree
 builder's, which the gate's enable loses, so the top's share is 550 ps and
 not the 600 ps of the first tree.
+Both figures are estimates, and no run record holds them.
+The lead is the mean register clock less the gate's own clock arrival, and
+in the sign-off run of the routed slice of the clean run of 0e04cf9 the mean
+register clock is 466.6 ps after the clock pin at SS, which bounds the lead
+from above.
+The rise of about 40 ps agrees with the placed trees of the record Slice
+clock tree, section Balance on register arrival, where the tree builder's
+sinks have a median of 467.8 ps and the balanced sinks lie from 486.7 ps to
+535.2 ps, about 511 ps at the middle.
 Whether the top meets 550 ps is not yet shown.
 The first routed top was timed against 600 ps, and its slack on these inputs
 comes from a hand-off run that no run record keeps (Integration notes,
@@ -1325,34 +1407,39 @@ the failing endpoints, the slew and capacitance violations, the cells added
 and resized and the nets routed again, before and after, in
 ``5_2_route_eco_1.rpt``, ``5_2_route_eco.rpt`` and ``5_2_route_eco_3.rpt``.
 
-The slice's first run of the stage had a single round with a 5% slew margin
-(record Slice clock tree, section Routed slice of the clean run).
-Its sign-off run found ten pins over the 0.32 ns slew limit at the slow
-corner, the worst at 0.375 ns, which is 17% over.
-The slew margin was therefore raised to 20%, and the second round was added
-so that the repair also runs on routed parasitics.
-The sign-off run of the two-round slice left one pin over the limit
-(0.397 ns at the slow corner) on a net from an ``XNOR2x2`` across the bank
-columns, which led to the third round (record Routed ECO, third round).
+In the clean run of 0e04cf9 the slice's three rounds read, each on its own
+extraction after its route (record Clean run of 0e04cf9):
 
 .. list-table::
    :header-rows: 1
-   :widths: 50 25 25
+   :widths: 40 20 20 20
 
-   * - Routed slice, the ECO's own extraction
-     - One round, 5%
-     - Two rounds, 20%
+   * - Routed slice
+     - Round 1
+     - Round 2
+     - Round 3
    * - Worst setup slack, slow corner
-     - −10.8 ps
+     - −105.9 ps
      - −5.5 ps
+     - +0.8 ps
    * - Worst hold slack, fast corner
-     - +4.2 ps
+     - +4.7 ps
      - +6.6 ps
+     - +6.5 ps
    * - Slew violations
-     - 25
+     - 11
      - 1
+     - 0
+   * - Nets routed again
+     - 1,701
+     - 88
+     - 5
 
-The figures of the third round are in its record.
+The slice's sign-off run of the result then measured setup +11.1 ps at SS
+and hold +7.6 ps at FF with no pin over the slew limit.
+The margins and the rounds were set by the slice's earlier routed runs,
+which the records Slice clock tree, Routed ECO in two rounds and Routed ECO,
+third round hold.
 
 Verification
 ------------
@@ -1371,8 +1458,8 @@ their queues, two collectors, the log queue, restore beats and corrections.
 It follows the pipeline planned before the RTL, which writes a row one cycle after
 its old-row read and has one shared log queue, and not the implemented
 pipeline with its same-edge write and separate side queue.
-A model of the implemented pipeline passed 18 million states without
-finishing in five minutes, so that pipeline rests on the testbench alone.
+The repository holds no model of the implemented pipeline, so the
+implemented pipeline rests on the testbench alone.
 One self-checking testbench of ``shader_rf`` tests every slice where it
 stands and compares every dispatched beat, every register at the end of a run
 and every safety record with the model.
@@ -1385,9 +1472,10 @@ Its runs are:
    * - Run
      - Content
    * - ``workload``
-     - sustained two-source traffic on all warps with checkpoints, long load
-       latencies, accumulate patterns and even destinations, giving the
-       throughput figure and the activity for power
+     - a filter loop on all warps with loads, stores, loop tests,
+       checkpoints, long load latencies, accumulate patterns and even
+       destinations, giving the figure ``slice_cycles_per_100_instr`` and
+       the activity for power
    * - ``random``
      - random traffic with bank conflicts, checkpoints, partial lane masks,
        both writeback ports valid in every cycle and predicates used right
@@ -1450,8 +1538,9 @@ Its runs are:
        rollback that must not run that instruction twice
    * - ``stream``
      - two-source instructions with a destination and distinct registers on
-       every warp, with markers when ``ckpt_req`` asks, giving the figure
-       ``stream_cycles_per_100_instr``, whose goal is at most 300
+       every warp, with markers when ``ckpt_req`` asks, giving the
+       requirement's throughput figure ``stream_cycles_per_100_instr``
+       (see `Throughput`_)
    * - ``inject_campaign``
      - directed injections and a campaign of injections chosen by seed, each
        classified against the reference model (see `Error injection

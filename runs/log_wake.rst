@@ -2,7 +2,8 @@ Registered log enables and the safety reset at power-up
 ========================================================
 
 Two RTL changes after the freeze at 85b835a, each called for by the first
-full sign-off run of the routed top (``runs/top_route.rst``): the log gates'
+full sign-off run of the routed top (record Routed top and the slice's
+threshold-voltage ECO): the log gates'
 enables (design review R20) and the safety side's reset at power-up (R21).
 The top was synthesized again and simulated at gate level; it was not
 placed or routed.

@@ -121,3 +121,15 @@ the present slice's balanced tree puts that branch at its mean.
 
 Not run: detailed route, extraction and sign-off of the trial, and the
 sign-off IR drop of the new grid.
+
+Worst point on the first mesh
+-----------------------------
+
+The top's second sign-off run on the first mesh (record Routed top and the
+slice's threshold-voltage ECO, section Second top run) counted the top's own
+cells and log macros on its workload and each slice at the 71.98 mW of the
+slice's own run. It put the worst ``VDD`` drop, 14.9 mV, at (141.984,
+92.229) inside ``u_slice0``, near the middle of slice 0 and not over a log
+row. The drop therefore lay in the spreading of a slice's current from the
+bumps through the M8 and M9 mesh, which the denser straps above address.
+This reading rests on the location in the run's verdict line alone.

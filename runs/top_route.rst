@@ -2,7 +2,7 @@ Routed top and the slice's threshold-voltage ECO
 ================================================
 
 The frozen RTL (85b835a) with the flow of commits 8b483ca and fcde062.
-The slice's routed database of the routed pass (``runs/routed_pass.rst``)
+The slice's routed database of the routed pass (record Routed pass)
 was taken through a new step after the fill, its final report, GDS and
 views again; the top's global route of the routed pass was detail-routed
 and taken to GDS with the same new step; then ``signoff run`` ran in full

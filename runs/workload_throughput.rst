@@ -7,13 +7,15 @@ The workload run of the testbench measures the worst slice's cycles per
 First workload (RTL commit a136378)
 -----------------------------------
 
-The first workload gave 335. The slice used 96% of its bank read slots
-(6,695 of 6,998 in 3,500 steady cycles), so it was bandwidth bound. Per
-instruction it made 4.0 operand reads, 2.0 old-row reads and 0.5
-checkpoint check reads, 6.5 reads on two read ports, which cannot come
-under 320. Three collectors gave 337. The check reads came from results
-that were never read before the next checkpoint, which a compiled kernel
-does not leave behind.
+The first workload gave 335. The slice used 97% of its bank read slots,
+so it was bandwidth bound. Per instruction it made 4.0 operand reads, 2.0
+old-row reads and 0.5 checkpoint check reads, 6.5 reads on two read ports,
+which cannot come under 320, and 650 reads in 335 cycles fill 97% of the
+670 slots, the figure in the table below. Counted as used slots in 3,500
+steady cycles, 6,695 of 6,998, the use was 95.7%. The bench's figure takes
+its reads from the issued program instead. Three collectors gave 337. The
+check reads came from results that were never read before the next
+checkpoint, which a compiled kernel does not leave behind.
 
 Second workload (RTL commit 3da3945)
 ------------------------------------

@@ -226,7 +226,7 @@ module shader_rf_tb_slice
   string        program_file;
   string        operand_file;
 
-  // helpers
+  // functions
 
   function automatic logic [3:0] op_kind(int address);
     return program_memory[address][191:188];

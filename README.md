@@ -26,8 +26,9 @@ on the routed database after the three-round routed ECO printed
 `SIGNOFF PASS rf_slice: 29 passed` (stage `rf_slice/signoff` at 787278f,
 record Clean run of 0e04cf9, verdict lines in
 `runs/rf_slice_signoff_clean_0e04cf9.txt`). The run before it on the same
-database failed only the gate-level simulation, on a bench check that
-judged power-up state at time zero, which the bench has fixed since.
+database failed the gate-level simulation and left the record group open.
+The failure was a bench check that judged power-up state at time zero,
+which the bench has fixed since.
 
 The top of the present RTL has not been routed. In the same clean run it
 reached global route on the signed-off slice's views with no overflow and
@@ -55,17 +56,21 @@ typical-only macro views are estimates.
 
 | Target | Limit | Measured | Run, commit |
 | --- | --- | --- | --- |
-| Slice rate, workload | at most 300 cycles per 100 instructions | 297 | bench `workload`, local `.ci/run` of 787278f |
-| Rate, two-source stream | at most 300 | 309 (open, three attempts, record Stream throughput) | bench `stream`, the same run |
-| Issue to first operand beat | at most 5 cycles | 5 (bench assertion in every run) | bench, the same run |
+| Rate, two-source stream (the requirement's case) | at most 300 cycles per 100 instructions | 309 (open, three attempts, record Stream throughput) | bench `stream`, local `.ci/run` of 0e81409 (`runs/ci_0e81409.txt`) and the slice's run with `--record` (`runs/signoff.csv`) |
+| Slice rate, workload | at most 300 | 297 | bench `workload`, the same runs |
+| Issue to first operand beat | at most 5 cycles | 5 (bench assertion in every run) | bench, the same runs |
 | Setup, slice | slack 0 at SS | +11.1 ps | slice `signoff run`, clean run of 0e04cf9 (SIGNOFF PASS, stage at 787278f) |
 | Hold, slice | slack 0 at SS and FF | +16.8 ps at SS, +7.6 ps at FF | the same run |
+| Setup, top | slack 0 at SS | present RTL +0.95 ps at global route (global-route parasitics); last routed top -174.3 ps (open) | clean run of 0e04cf9 (RTL 9416ab7); record Routed top and the slice's threshold-voltage ECO (fcde062) |
+| Hold, top | slack 0 at SS and FF | present RTL at the 10 ps repair margin at global route; last routed top -19.7 ps at SS, -12.7 ps at FF (open) | the same runs |
+| Top port budgets | input delay issue 625 ps, writeback 560 ps; output delay dispatch 500 ps, safety reports 2.0 ns | last routed top: `issue_ready[0]` 50 ps over its output budget (open) | record Routed top and the slice's threshold-voltage ECO (fcde062) |
+| Slew and clock slew, top | 0.32 ns, 60 ps at TT | last routed top: 36 pins over, worst 0.435 ns; clock slew 64.1 ps (open) | the same run |
 | Flat setup across the hierarchy, SS | slack 0 | -193.7 ps, TNS -1.69 ns (open) | `scripts/flat_timing.py`, routed top and slices of fcde062 |
 | Flat hold, SS / FF | slack 0 | -18 ps / -20 ps (open) | the same run |
 | Core skew across the hierarchy | 100 ps | 186.8 ps at SS, 140.3 ps at FF (open) | the same run |
-| Port register skew, slice | 62.5 ps (sign-off limit) | 36.3 ps at SS, 31.2 ps at FF | slice `signoff run`, clean run of 0e04cf9 (SIGNOFF PASS, stage at 787278f) |
+| Port register skew, slice | 62.5 ps (sign-off limit) | 36.3 ps at SS, 32.5 ps at TT, 31.2 ps at FF | slice `signoff run` with `--record`, clean run of 0e04cf9 (787278f, `runs/rf_slice_record_clean_0e04cf9.txt`) |
 | Idle standard-cell power | at most 15% of full load | 3.0% (2.54 of 84.1 mW, typical corner) | `scripts/idle_power.py`, routed netlists of fcde062 |
-| Static IR drop | 2.5% a rail, shared 0.5% slice and 2.0% top | slice VDD 0.42%, VSS 0.37%; top VDD 2.13% with each slice at 72.0 mW (open) | slice `signoff run`, clean run of 0e04cf9 (SIGNOFF PASS, stage at 787278f); top `signoff run`, fcde062 |
+| Static IR drop | 2.5% a rail, shared 0.5% slice and 2.0% top | slice VDD 0.42%, VSS 0.37%, fed over all its M6 straps rather than at the via landings only (design review R26); top VDD 2.13% with each slice at 72.0 mW, 2.56% summed with the slice's (open) | slice `signoff run`, clean run of 0e04cf9 (SIGNOFF PASS, stage at 787278f); top `signoff run`, fcde062 |
 | Slice size | about 44,000 synthesized cells | 44,148 synthesized; 57,136 routed | clean run of 0e04cf9 |
 | Top size | about 19,400 synthesized cells | 19,311 synthesized | clean run of 0e04cf9 |
 | Macros | 52 | 40 `fakeregfile_128x64`, 12 `fakeram_256x128` | RTL 9416ab7 |
@@ -75,10 +80,10 @@ typical-only macro views are estimates.
 | Removed cells | 0 | 0 at both levels | the same runs |
 | Scan chains | 8 a slice, 4 + 1 at the top | slice 8 of 1,092 to 1,093; top 4 chains of 978 and 1 of 39, all 37 ports flush | `scripts/scan_flush.py`, routed slice of the clean run of 0e04cf9; routed top of fcde062 |
 | Reset, four-state | no control output unknown | none unknown | `scripts/reset_check.py`, clean run of 0e04cf9 (RTL 9416ab7) |
-| Error injection | corrected, or rolled back and correct; silent only in the known case; no hang | 47 injections, 4 silent of the known case (two flips in one parity group), 0 hang; by outcome 11 corrected, 19 rolled back, 12 masked and 1 not recoverable (warp past its log) | bench `inject_campaign`, local `.ci/run` of 787278f; outcome table of the specification, run of 6b7681a |
-| Coverage | 90% of lines and branches | top 100% of lines and 99.8% of branches, slice 100% and 100% | the same run |
-| Mutants caught | 26 of 30, 14 of 20 | top 29 of 30 and 19 of 20, slice 30 of 30 and 20 of 20 (2 others proved equivalent in each set) | the same run |
-| Protocol models | no error | no error, 5,560,380 and 4,172,272 states | `make model`, 5590a0a |
+| Error injection | corrected, or rolled back and correct; silent only in the known case; no hang | 47 injections, 4 silent of the known case (two flips in one parity group), 0 hang; by outcome 11 corrected, 19 rolled back, 12 masked and 1 not recoverable (warp past its log) | bench `inject_campaign`, local `.ci/run` of 0e81409; outcome table of the specification, run of 6b7681a |
+| Coverage | 90% of lines and branches | top 100% of lines and 99.8% of branches, slice 100% and 100% | local `.ci/run` of 0e81409 |
+| Mutants caught | 26 of 30, 14 of 20 | top 29 of 30 and 19 of 20, slice 30 of 30 and 20 of 20 (the sign-off command proved 2 more of each set equivalent) | the same run |
+| Protocol models | no error | no error, 5,560,380 and 4,172,272 states | `make model` on 9416ab7 (record Rollback gate enable) |
 
 ## Open
 
@@ -97,15 +102,29 @@ best figure, its cause and the attempts made. In short:
   architecture.
 - Design review findings R22 to R29 wait for a routed top (Design review).
 
-Known weaknesses: a double-bit fault in one predicate group or address
-register is not detected by its parity bit (counted as silent in the
-campaign); two mutants survive at the top, one shown equivalent under every
-legal reset in the specification and one that keeps the log branches open
-during the core reset and changes no port; the queue-order mutant is caught
-only by the further bench `queue_order`, which a release does not run; the
-lane cut-back of a waiting correction cannot be reached by legal traffic
-(R19); and the multicycle path of `scan_en` rests on the scan protocol of
-the integration notes, which the block cannot check.
+Known weaknesses:
+
+- A double-bit fault in one predicate group or address register is not
+  detected by its parity bit. The campaign counts it as silent.
+- Two mutants survive at the top. One is shown equivalent under every
+  legal reset in the specification. The other keeps the log branches open
+  during the core reset and changes no port.
+- The queue-order mutant is caught only by the further bench
+  `queue_order`, which a release does not run.
+- The lane cut-back of a waiting correction cannot be reached by legal
+  traffic (design review R19).
+- The multicycle path of `scan_en` rests on the scan protocol of the
+  integration notes, which the block cannot check.
+- The error log's report clock gate takes its enable from the slices'
+  error outputs in the same cycle, the pattern that design review R20 and
+  R29 removed from the log and rollback gates (R30). The path had +114.0 ps
+  at SS on the top's global route of the clean run of 0e04cf9, read with
+  placement parasitics. No routed top of the present RTL has timed it.
+- The safety bench fails a record that is still on `safety_valid` at the
+  third falling edge of `safety_clk` in a core reset. The interface allows
+  it until the third or fourth rising edge after the core reset register
+  falls, so in some clock phases the check is tighter than the
+  specification. The bench's fixed clock phases have not reached that case.
 
 ## Tools
 
@@ -144,7 +163,7 @@ detailed route needs up to 32 GB of memory.
 | `rtl/` | SystemVerilog, one module per file, with the macro simulation models in `rtl/macros/` |
 | `tb/`, `model/`, `tests/cases/` | testbench, reference model and case generator, generated cases |
 | `murphi/` | protocol models |
-| `constraints/` | SDC by level and mode (they source the sign-off command's SDC helpers, so outside this machine use the numeric SDC of `make handoff`) |
+| `constraints/` | SDC by level and mode (they source the sign-off command's SDC procedures, so outside this machine use the numeric SDC of `make handoff`) |
 | `flow/` | ORFS settings and hooks by level, the clock tree and balance, the top's floorplan, port buffers and power mesh, the routed ECO, the stage driver of `make signoff` and the hand-off scripts |
 | `scripts/` | cell list, Vt mix, floorplan checks, scan flush, reset check, flat timing, idle power |
 | `signoff/`, `design.json`, `designs/` | sign-off configuration, with the top's bump map written by `flow/scripts/top_bump_map.py` |
