@@ -1,11 +1,12 @@
 include flow/common/orfs.mk
+include flow/common/ci_top.mk
 -include murphi/model.mk
 
 SIGNOFF ?= signoff
 SIGNOFF_JOBS ?= 4
 LEVELS = rf_slice shader_rf
 
-.PHONY: ci bench mutants coverage campaign place place-rf_slice place-shader_rf early check-floorplan signoff signoff-checks handoff
+.PHONY: ci bench mutants coverage campaign place place-rf_slice place-shader_rf early check-floorplan check-top-floorplan signoff signoff-checks handoff
 
 # continuous integration
 ci: bench mutants coverage place-rf_slice synth-shader_rf early check-floorplan
@@ -43,6 +44,11 @@ early:
 
 check-floorplan:
 	$(RF_PYTHON) scripts/check_floorplan.py
+
+# the top placed on the slice's stand-in views (flow/common/ci_top.mk)
+# It takes about 13 minutes, so it stays out of CI.
+check-top-floorplan: stage-ci_top-place
+	$(RF_PYTHON) scripts/check_top_floorplan.py $(RF_CI_TOP_RESULTS)/3_place.odb
 
 # whole sign-off from a clean checkout
 # Both levels, the sign-off command and the project's checks run as stages

@@ -139,7 +139,8 @@ layout pictures, Python 3.11 and GNU make. `make model` needs Debian's
 
 | Command | What it does |
 | --- | --- |
-| `make ci` | the test command: bench, mutants and coverage at both levels, the slice through global placement, the top's synthesis, `signoff run --early` at both levels, and the floorplan and scan check |
+| `make ci` | the test command: bench, mutants and coverage at both levels, the slice through global placement, the top's synthesis, `signoff run --early` at both levels, and the slice's floorplan and scan check |
+| `make check-top-floorplan` | the top's floorplan check (`scripts/check_top_floorplan.py`) on a placement in `build/ci_top` over stand-in slice views, the placed slice's abstract and its synthesized timing model, outside CI (about 13 minutes); it does not trace the top's scan chains, which `scripts/scan_flush.py` flushes on the routed top |
 | `make signoff` | both levels from a clean checkout to GDS, `signoff run` at both levels and the project's checks, as stages that run again only when the content of their inputs changed, so a stopped run goes on from its last finished stage; `make signoff DRY_RUN=1` lists what would run and `make stage-table` prints each stage's time and result |
 | `make handoff` | the hand-off views and reports of both levels in `build/handoff/`, building the databases and sign-off runs they come from |
 | `make campaign` | the error-injection campaign over many seeds, outside CI |
