@@ -1453,13 +1453,44 @@ packets, the register values after a replay and that every checkpoint and
 rollback completes.
 It leaves out beats, lane masks, predicates, the address register, faults at
 rest and several slices.
-The pipeline model has two rows, one-bit data, both writeback ports with
-their queues, two collectors, the log queue, restore beats and corrections.
-It follows the pipeline planned before the RTL, which writes a row one cycle after
-its old-row read and has one shared log queue, and not the implemented
-pipeline with its same-edge write and separate side queue.
-The repository holds no model of the implemented pipeline, so the
-implemented pipeline rests on the testbench alone.
+The pipeline model follows the implemented slice cycle by cycle, from the
+writeback ports to the log bus.
+It has beats 0 and 1 of one register as two rows of one lane and one bit in
+banks 0 and 1, and a third row in bank 0 that only the restore beats of a
+walk write.
+Both port registers and their two-entry queues, the order register, the
+arbiter with its rule for the other queue's head, the write port priority,
+the old-row read and write at one edge, the log register, the four-entry
+side queue with its turns on the log bus, the ready rule of each port, the
+operand reads and their corrections are modelled as in the RTL.
+Every write inverts its register, so a lost, doubled or reordered write
+changes a value.
+The model checks that an operand read returns the row with every writeback
+accepted before its instruction moved into the collector, or its
+correction, and that the rows match a shadow model whenever the pipeline is
+empty.
+It checks that the writes of one row land and reach the log in acceptance
+order, each with the old row as it stood, and that side and general entries
+each reach the log bus in order and take turns.
+It also checks that no queue overflows, that the arbiter grants as
+`Write pipeline`_ states, that no legal traffic takes a lane out of a
+correction, and that every cycle without input moves some entry on, so the
+pipeline drains once input stops.
+It leaves out lane masks, the address register, check reads, uncorrectable
+errors, poison, fatal walks, predicate restores, reset, row initialisation,
+the clock gate, the north and issue registers with ``issue_ready`` and a
+second collector, and these rest on the testbench alone.
+An instruction has one source.
+Faults at rest hit the traffic row in bank 0 only, and walks restore into
+bank 0, so bank 1 is never blocked, and its cases mirror those of bank 0.
+``make model`` (rumur 2025.02.02, four threads) explored 1,043,534 states
+and fired 12,574,623 rules in 70 s without an error, so the model found no
+fault in the implemented pipeline, and the protocol model 5,560,380 states
+in 60 s, in the run of the commit that added this model.
+A copy whose arbiter lets the other queue's head pass a write of its own
+row failed the arbiter check after 231,034 states, and with the stated rule
+widened alike it failed after 94,766 states on a write landed out of
+acceptance order.
 One self-checking testbench of ``shader_rf`` tests every slice where it
 stands and compares every dispatched beat, every register at the end of a run
 and every safety record with the model.
