@@ -83,7 +83,7 @@ typical-only macro views are estimates.
 | Error injection | corrected, or rolled back and correct; silent only in the known case; no hang | 47 injections, 4 silent of the known case (two flips in one parity group), 0 hang; by outcome 11 corrected, 19 rolled back, 12 masked and 1 not recoverable (warp past its log) | bench `inject_campaign`, local `.ci/run` of 0e81409; outcome table of the specification, run of 6b7681a |
 | Coverage | 90% of lines and branches | top 100% of lines and 99.8% of branches, slice 100% and 100% | local `.ci/run` of 0e81409 |
 | Mutants caught | 26 of 30, 14 of 20 | top 29 of 30 and 19 of 20, slice 30 of 30 and 20 of 20 (the sign-off command proved 2 more of each set equivalent) | the same run |
-| Protocol models | no error | no error, 5,560,380 and 4,172,272 states | `make model` on 9416ab7 (record Rollback gate enable) |
+| Protocol and pipeline models | no error | no error; checkpoint protocol 5,560,380 states, the slice's pipeline as built 1,043,534 states | `make model` at 991e694 |
 
 ## Open
 
