@@ -24,8 +24,10 @@ nothing changes:
 
 Each step is taken back when it would bring the other check's slack at the
 cell's outputs under its margin (10 ps setup, 5 ps hold).
-Clock gates and clock buffers keep LVT, as the plan sets them; flops step
-like other cells, as the flow's own repair steps them.
+The step leaves clock gates and clock buffers at the flavour they have
+when it starts, which is not always LVT, since the flow's earlier repair
+may step a clock gate (``u_gate_log0.u_icg`` is an SLVT ``ICGx1`` below).
+Flops step like other cells, as the flow's own repair steps them.
 The cells of one function and drive share their layout across flavours,
 so no wire changes.
 
