@@ -219,6 +219,63 @@ overflow (727,088 um of wire) and its repair took setup at SS from -47.2 ps
 buffers. Its detailed route was stopped after 1 h 22 min, in its second
 iteration (the first took 35 minutes and left 10,831 violations, peak
 31.1 GB), because it could not end before the work had to be committed and
-it shared the machine with the slice's sign-off. It runs again from its
-start, and the top's ECO rounds, finish and sign-off, flat timing and power
-are still to be run.
+it shared the machine with the slice's sign-off. It ran again from its
+start with the run continued at 0e81409.
+
+The slice's sign-off ran again at 0e81409, because the pending list and the
+bench had changed, and passed as before (``SIGNOFF PASS rf_slice: 29
+passed``, 49 min 56 s at four jobs, beside the top's detailed route).
+It ran once more at d3e524e, after the pending list, the specification and
+a bench comment had changed, and passed again (29 passed, 48 min 32 s,
+beside the top's routed ECO).
+
+Top detailed route
+------------------
+
+The top's detailed route (14 threads) finished with no violation in
+2 h 23 min 35 s, at a peak of 33.7 GB, with 670,156 um of wire and 341,760
+vias.
+
+.. list-table:: Iterations of the top's detailed route
+   :header-rows: 1
+
+   * - Iteration
+     - Time
+     - Violations after it
+   * - 0
+     - 37 min 31 s
+     - 10,831
+   * - 1
+     - 51 min 39 s
+     - 1,963
+   * - 2
+     - 30 min 10 s
+     - 1,673
+   * - 3
+     - 16 min 55 s
+     - 242
+   * - 4
+     - 2 min 50 s
+     - 5
+   * - 5
+     - 15 s
+     - 0
+
+Most violations after the first iteration lay on M2 to M4 (end-of-line
+keep-out 450 on M2, metal spacing 260 on M3), in the top's logic strip.
+The picture ``runs/shader_rf_route_0e04cf9.png`` (written by
+``flow/scripts/placement_picture.py`` from ``5_2_route.odb``) shows the
+four slices in the east column and their twelve log macros in blue, the
+top's 29,857 placed cells in orange and its 831 clock cells in red.
+
+Extracted after the route, before the routed ECO's first round, the top had
+19 setup endpoints failing at SS with a worst slack of -71.0 ps
+(``u_log0.second_error[3]``, then ``u_log0.read_index``, ``ckpt_pending``
+and the slices' ``ctl_wake`` inputs, which design review R23 concerns),
+139 hold endpoints failing with a worst of -5.8 ps
+(``u_log1.restore_valid``), 258 slew and 4 capacitance violations.
+The first round's repair resized 183 cells and inserted 54 buffers for slew
+and capacitance, resized 16 cells for setup (worst +1.6 ps on the
+placement estimates of the changed nets) and inserted 63 hold buffers, and
+routes 745 nets again.
+
