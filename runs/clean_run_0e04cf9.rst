@@ -268,14 +268,32 @@ The picture ``runs/shader_rf_route_0e04cf9.png`` (written by
 four slices in the east column and their twelve log macros in blue, the
 top's 29,857 placed cells in orange and its 831 clock cells in red.
 
-Extracted after the route, before the routed ECO's first round, the top had
-19 setup endpoints failing at SS with a worst slack of -71.0 ps
-(``u_log0.second_error[3]``, then ``u_log0.read_index``, ``ckpt_pending``
-and the slices' ``ctl_wake`` inputs, which design review R23 concerns),
-139 hold endpoints failing with a worst of -5.8 ps
-(``u_log1.restore_valid``), 258 slew and 4 capacitance violations.
-The first round's repair resized 183 cells and inserted 54 buffers for slew
-and capacitance, resized 16 cells for setup (worst +1.6 ps on the
-placement estimates of the changed nets) and inserted 63 hold buffers, and
-routes 745 nets again.
+The routed ECO's first round (2 h 3 min 46 s, 14 threads) read the route
+with its extracted parasitics at both corners and printed::
 
+    round 1
+                                             before        after
+    setup worst, slow (ps)                    -71.0        -44.5
+    setup total, slow (ps)                   -400.3       -162.5
+    hold worst, slow (ps)                      11.0         12.2
+    hold worst, fast (ps)                      -5.8          8.2
+    hold total, fast (ps)                     -20.1          0.0
+    setup endpoints failing                      20           16
+    hold endpoints failing                       12            0
+    slew violations                             160            3
+    capacitance violations                        1            1
+    cells added                                 194
+    cells resized or moved                      184
+    threshold-voltage changes                    15
+    nets routed again                           745
+    routing violations                            0
+
+Before the round the worst setup ends were ``u_log0.second_error[3]``,
+``u_log0.read_index``, ``ckpt_pending`` and the slices' ``ctl_wake`` inputs,
+which design review R23 concerns.
+The round's repair met setup on its placement estimates of the changed nets
+(+1.6 ps), but extracted after the route the worst is still -44.5 ps.
+Its detailed route went over the whole die again: the first iteration left
+6,396 violations and the fourth none.
+The second round started at once, and the run was stopped in it when the
+work was committed, so it runs again from its start.

@@ -461,6 +461,17 @@ until a run reaches the stage that measures them.
      -
      -
      -
+   * - clean run of 0e04cf9, top detailed route and first routed ECO round (continued at 0e81409)
+     - ``shader_rf``
+     - routed ECO, first round (second round stopped)
+     - 9416ab7
+     - -71.0 after route, -44.5 after the round (SS, extracted)
+     - -400.3, -162.5
+     - -5.8 (FF) after route, +8.2 (FF) after the round
+     - 0
+     - 0 router violations
+     -
+     -
 
 The records beside this table are Trial synthesis, Slice placement, Top
 placement, Workload throughput, Stream throughput, Slice clock tree, Top

@@ -9,12 +9,13 @@ yield-approved cell list for 800 MHz, as four copies of one hardened slice
 (`rf_slice`, 10 bank macros each) and a top level (`shader_rf`) with the
 checkpoint log (12 log macros) and the shared control.
 
-![routed shader_rf: slices and log macros in blue, placed cells in orange, clock cells in red](runs/shader_rf_routed_cells.png)
+![routed shader_rf: slices and log macros in blue, placed cells in orange, clock cells in red](runs/shader_rf_route_0e04cf9.png)
 
-The picture is the routed top of RTL 85b835a and flow fcde062, the last top
-that was routed. The four slices stand in the column on the east edge with
-their log macros to the west, and the top's own cells fill the logic strip
-between them and the north strip.
+The picture is the top of the present RTL (9416ab7) after its detailed
+route in the clean run of 0e04cf9, before its routed ECO. The four slices
+stand in the column on the east edge with their log macros to the west, the
+top's own cells fill the logic strip between them and the north strip, and
+the port buffers stand in the strip along the east edge.
 
 ## Status
 
@@ -30,24 +31,27 @@ database failed the gate-level simulation and left the record group open.
 The failure was a bench check that judged power-up state at time zero,
 which the bench has fixed since.
 
-The top of the present RTL has not been routed. In the same clean run it
-reached global route on the signed-off slice's views with no overflow and
-met its repair (setup +0.95 ps, hold at the 10 ps repair margin,
-global-route parasitics). Its detailed route was stopped in its second
-iteration and runs again from its start. The last routed top (RTL 85b835a,
-flow fcde062, record Routed top and the slice's threshold-voltage ECO) read
-`SIGNOFF FAIL`. Its misses have been taken at their causes since
-(registered log and rollback gate enables, port buffers in a strip east of
-the slices, a denser power mesh, a clock tree balanced on the registers'
-arrival, and a routed ECO in three rounds), but no routed top shows the
-result yet.
+The top of the present RTL is routed but not signed off. In the same
+clean run it met its repair at global route on the signed-off slice's views
+(setup +0.95 ps, hold at the 10 ps repair margin, global-route parasitics),
+and its detailed route finished with no violation in 2 h 23 min. Extracted
+after the route it had 20 setup endpoints failing at SS, worst -71.0 ps,
+12 hold endpoints failing at FF, worst -5.8 ps, and 160 slew violations.
+The routed ECO's first round left 16 setup endpoints, worst -44.5 ps, no
+hold miss (+8.2 ps at FF) and 3 slew violations. Its second round was
+running when this commit was made. The later rounds, the finish, the top's `signoff run`,
+flat timing and power and the top's project checks have not run, so every
+top figure below that is not marked as global route or detailed route is of
+the last top that went through sign-off (RTL 85b835a, flow fcde062, record
+Routed top and the slice's threshold-voltage ECO), which read
+`SIGNOFF FAIL`.
 
 A full `make signoff` from a clean checkout takes longer than a working
 day on the present host and goes on from its last finished stage only where
 its build folder is kept. The clean run of 0e04cf9 has finished every slice
-stage and the top through global route. Its build folder is kept outside
-the checkout, and the top's detailed route, ECO rounds, finish, sign-off and
-the flat checks remain to be run.
+stage, with the slice's sign-off passing again at d3e524e, and the top
+through its detailed route (record Clean run of 0e04cf9). Its build folder
+is kept outside the checkout.
 
 ## Targets and measured results
 
@@ -61,8 +65,8 @@ typical-only macro views are estimates.
 | Issue to first operand beat | at most 5 cycles | 5 (bench assertion in every run) | bench, the same runs |
 | Setup, slice | slack 0 at SS | +11.1 ps | slice `signoff run`, clean run of 0e04cf9 (SIGNOFF PASS, stage at 787278f) |
 | Hold, slice | slack 0 at SS and FF | +16.8 ps at SS, +7.6 ps at FF | the same run |
-| Setup, top | slack 0 at SS | present RTL +0.95 ps at global route (global-route parasitics); last routed top -174.3 ps (open) | clean run of 0e04cf9 (RTL 9416ab7); record Routed top and the slice's threshold-voltage ECO (fcde062) |
-| Hold, top | slack 0 at SS and FF | present RTL at the 10 ps repair margin at global route; last routed top -19.7 ps at SS, -12.7 ps at FF (open) | the same runs |
+| Setup, top | slack 0 at SS | present RTL +0.95 ps at global route (global-route parasitics), -71.0 ps after detailed route and -44.5 ps after the first routed ECO round (extracted); last signed-off top -174.3 ps (open) | clean run of 0e04cf9 (RTL 9416ab7); record Routed top and the slice's threshold-voltage ECO (fcde062) |
+| Hold, top | slack 0 at SS and FF | present RTL at the 10 ps repair margin at global route, -5.8 ps at FF after detailed route and +8.2 ps after the first routed ECO round; last signed-off top -19.7 ps at SS, -12.7 ps at FF (open) | the same runs |
 | Top port budgets | input delay issue 625 ps, writeback 560 ps; output delay dispatch 500 ps, safety reports 2.0 ns | last routed top: `issue_ready[0]` 50 ps over its output budget (open) | record Routed top and the slice's threshold-voltage ECO (fcde062) |
 | Slew and clock slew, top | 0.32 ns, 60 ps at TT | last routed top: 36 pins over, worst 0.435 ns; clock slew 64.1 ps (open) | the same run |
 | Flat setup across the hierarchy, SS | slack 0 | -193.7 ps, TNS -1.69 ns (open) | `scripts/flat_timing.py`, routed top and slices of fcde062 |
@@ -90,9 +94,9 @@ typical-only macro views are estimates.
 Every miss that a check measures has its row in `signoff/pending`, with its
 best figure, its cause and the attempts made. In short:
 
-- Top: not routed at the present RTL. Its slack, clocks, electrical, IR
-  drop, gate-level simulation, levels and record rows stand on the routed
-  top of fcde062 or on no run at all.
+- Top: routed at the present RTL but not through its routed ECO, finish or
+  sign-off. Its slack, clocks, electrical, IR drop, gate-level simulation,
+  levels and record rows stand on the top of fcde062 or on no run at all.
 - Flat timing and core skew across the hierarchy (table above), which need
   a routed top.
 - The two-source stream needs 309 cycles per 100 instructions against 300.
