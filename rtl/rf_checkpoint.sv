@@ -171,13 +171,19 @@ module rf_checkpoint (
   assign warp_pred_error     = pred_parity_error[check_warp];
   assign parity_bad          = |warp_pred_error || addr_parity_error[check_warp];
 
+  // Checks start round robin from the warp after the last one started, so a
+  // quiet pending warp waits behind at most seven other checks.
+  logic [2:0] first_warp;
+
   always_comb begin
     start      = 1'b0;
     start_warp = '0;
-    for (int w = 7; w >= 0; w--) begin
+    for (int k = 7; k >= 0; k--) begin
+      logic [2:0] w;
+      w = first_warp + 3'(k);
       if (pending[w] && !dropped[w] && !writes_in_flight[w]) begin
         start      = 1'b1;
-        start_warp = 3'(w);
+        start_warp = w;
       end
     end
     start = start && !check_active;
@@ -188,6 +194,7 @@ module rf_checkpoint (
       pending      <= '0;
       check_active <= 1'b0;
       check_warp   <= '0;
+      first_warp   <= '0;
       wait_count   <= '0;
     end else begin
       for (int w = 0; w < 8; w++) begin
@@ -202,6 +209,7 @@ module rf_checkpoint (
       if (start) begin
         check_active <= 1'b1;
         check_warp   <= start_warp;
+        first_warp   <= start_warp + 3'd1;
       end else if (check_done || check_abort) begin
         check_active <= 1'b0;
       end

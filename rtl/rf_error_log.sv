@@ -17,10 +17,10 @@ module rf_error_log (
   input  logic [7:0]  overflow_class,
 
   input  logic [3:0]  inj_done,
-  input  logic [1:0]  inj_class,
-  input  logic [2:0]  inj_warp,
-  input  logic [3:0]  inj_reg,
-  input  logic        inj_beat,
+  input  logic [7:0]  inj_class,
+  input  logic [11:0] inj_warp,
+  input  logic [15:0] inj_reg,
+  input  logic [3:0]  inj_beat,
 
   input  logic        replay_valid,
   input  logic        replay_fatal,
@@ -164,7 +164,7 @@ module rf_error_log (
                                     saturate(base[6], {1'b0, prefix_overflow[s]}));
 
       new_valid[9+s]  = inj_done[s];
-      new_record[9+s] = make_record(3'd7, 2'(s), inj_warp, inj_reg, inj_beat, inj_class,
+      new_record[9+s] = make_record(3'd7, 2'(s), inj_warp[3*s +: 3], inj_reg[4*s +: 4], inj_beat[s], inj_class[2*s +: 2],
                                     saturate(base[7], {1'b0, prefix_injection[s]}));
     end
   end

@@ -15,6 +15,10 @@ module rf_inject_control (
   output logic [5:0]  inj_bit_a,
   output logic [5:0]  inj_bit_b,
   output logic        inj_double,
+  output logic [7:0]  record_class,
+  output logic [11:0] record_warp,
+  output logic [15:0] record_reg,
+  output logic [3:0]  record_beat,
   output logic        busy
 );
 
@@ -70,6 +74,54 @@ module rf_inject_control (
     end
   end
 
+  // Fields of each slice's fault, for its kind 7 record. A slice loads its
+  // armed fields at the edge that ends its arm pulse, and its done flag comes
+  // a cycle after the firing, when a new arm may already have reloaded them.
+  // The record copy therefore lags the armed copy by one cycle.
+  logic [3:0][1:0] armed_class;
+  logic [3:0][2:0] armed_warp;
+  logic [3:0][3:0] armed_reg;
+  logic [3:0]      armed_beat;
+  logic [3:0]      armed_last;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      armed_last <= '0;
+    end else begin
+      armed_last <= arm_q;
+    end
+  end
+
+  for (genvar s = 0; s < 4; s++) begin : g_slice_fields
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        armed_class[s] <= '0;
+        armed_warp[s]  <= '0;
+        armed_reg[s]   <= '0;
+        armed_beat[s]  <= 1'b0;
+      end else if (arm_q[s]) begin
+        armed_class[s] <= class_q;
+        armed_warp[s]  <= warp_q;
+        armed_reg[s]   <= reg_q;
+        armed_beat[s]  <= beat_q;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        record_class[2*s +: 2] <= '0;
+        record_warp[3*s +: 3]  <= '0;
+        record_reg[4*s +: 4]   <= '0;
+        record_beat[s]         <= 1'b0;
+      end else if (armed_last[s]) begin
+        record_class[2*s +: 2] <= armed_class[s];
+        record_warp[3*s +: 3]  <= armed_warp[s];
+        record_reg[4*s +: 4]   <= armed_reg[s];
+        record_beat[s]         <= armed_beat[s];
+      end
+    end
+  end
+
   assign inj_arm    = arm_q;
   assign inj_disarm = disarm_q;
   assign inj_class  = class_q;
@@ -80,6 +132,6 @@ module rf_inject_control (
   assign inj_bit_a  = bit_a_q;
   assign inj_bit_b  = bit_b_q;
   assign inj_double = double_q;
-  assign busy       = (|arm_q) | (|disarm_q);
+  assign busy       = (|arm_q) | (|disarm_q) | (|armed_last);
 
 endmodule

@@ -23,6 +23,10 @@ module rf_pred_file (
   input  logic [7:0]   restore_mask,
   input  logic [39:0]  restore_data,
 
+  input  logic         ctl_release_valid,
+  input  logic [2:0]   ctl_release_warp,
+  input  logic         ctl_release_fatal,
+
   input  logic         inj_armed,
   input  logic [1:0]   inj_class,
   input  logic [2:0]   inj_warp,
@@ -113,15 +117,27 @@ module rf_pred_file (
   assign alu_lanes         = alu_mask & ~(ld_mask & {8{alu_ld_same_group}});
   assign restore_lanes     = restore_mask & {8{!restore_blocked}};
 
+  // A fatal release clears its warp's predicates and address register, as a
+  // reset does, so that a parity error that ended the warp does not end the
+  // next warp in the slot. The last restore of a walk can land at the same
+  // edge, and the clear wins.
+  logic [7:0] abandon;
+
+  always_comb begin
+    for (int w = 0; w < 8; w++) begin
+      abandon[w] = reset || (ctl_release_valid && ctl_release_fatal && ctl_release_warp == 3'(w));
+    end
+  end
+
   // predicate state, one enable per thread group
   for (genvar group = 0; group < 16; group++) begin : g_group
     logic alu_hit;
     logic ld_hit;
     logic restore_hit;
 
-    assign alu_hit     = alu_pred_write && !reset && alu_group == 4'(group);
-    assign ld_hit      = ld_pred_write && !reset && ld_group == 4'(group);
-    assign restore_hit = restore_pred_write && !reset && restore_group == 4'(group);
+    assign alu_hit     = alu_pred_write && !abandon[group / 2] && alu_group == 4'(group);
+    assign ld_hit      = ld_pred_write && !abandon[group / 2] && ld_group == 4'(group);
+    assign restore_hit = restore_pred_write && !abandon[group / 2] && restore_group == 4'(group);
 
     for (genvar lane = 0; lane < 8; lane++) begin : g_lane
       logic alu_select;
@@ -133,7 +149,7 @@ module rf_pred_file (
       assign restore_select = restore_hit && restore_lanes[lane];
 
       always_ff @(posedge clk) begin
-        if (reset || ld_select || alu_select || restore_select) begin
+        if (abandon[group / 2] || ld_select || alu_select || restore_select) begin
           pred[group][5*lane +: 5] <= ({5{ld_select}} & ld_lane_value[lane])
                                     | ({5{alu_select}} & alu_lane_value[lane])
                                     | ({5{restore_select}} & restore_data[5*lane +: 5]);
@@ -159,12 +175,12 @@ module rf_pred_file (
     logic ld_select;
     logic restore_select;
 
-    assign ld_select      = ld_addr_write && !reset && ld_warp == 3'(w);
-    assign alu_select     = alu_addr_taken && !reset && alu_warp == 3'(w);
-    assign restore_select = restore_addr_taken && !reset && restore_warp == 3'(w);
+    assign ld_select      = ld_addr_write && !abandon[w] && ld_warp == 3'(w);
+    assign alu_select     = alu_addr_taken && !abandon[w] && alu_warp == 3'(w);
+    assign restore_select = restore_addr_taken && !abandon[w] && restore_warp == 3'(w);
 
     always_ff @(posedge clk) begin
-      if (reset || ld_select || alu_select || restore_select) begin
+      if (abandon[w] || ld_select || alu_select || restore_select) begin
         addr[w] <= ({33{ld_select}} & ld_new_addr)
                  | ({33{alu_select}} & alu_new_addr)
                  | ({33{restore_select}} & restore_data[32:0]);

@@ -92,6 +92,10 @@ module shader_rf (
   logic [5:0]    inj_bit_b;
   logic          inj_double;
   logic [3:0]    inj_done;
+  logic [7:0]    record_class;
+  logic [11:0]   record_warp;
+  logic [15:0]   record_reg;
+  logic [3:0]    record_beat;
 
   logic [3:0]    log_valid;
   logic [1247:0] log_data;
@@ -222,8 +226,8 @@ module shader_rf (
   );
 
   // The rollback gate takes its enable from a free-branch register, as the log
-  // gates do, so that no slice output reaches a gate near the root in the same
-  // cycle. A request thus reaches the sequencer a cycle after its err_ue.
+  // gates do, so that no slice output reaches it in the same cycle. A request
+  // thus reaches the sequencer a cycle after its err_ue.
   always_ff @(posedge free_clk) begin
     if (!core_rst_n) begin
       rollback_arrival <= '0;
@@ -451,6 +455,10 @@ module shader_rf (
     .inj_bit_a    (inj_bit_a),
     .inj_bit_b    (inj_bit_b),
     .inj_double   (inj_double),
+    .record_class (record_class),
+    .record_warp  (record_warp),
+    .record_reg   (record_reg),
+    .record_beat  (record_beat),
     .busy         (inject_busy)
   );
 
@@ -668,10 +676,10 @@ module shader_rf (
     .overflow_beat  (overflow_beat),
     .overflow_class (overflow_class),
     .inj_done       (inj_done),
-    .inj_class      (inj_class),
-    .inj_warp       (inj_warp),
-    .inj_reg        (inj_reg),
-    .inj_beat       (inj_beat),
+    .inj_class      (record_class),
+    .inj_warp       (record_warp),
+    .inj_reg        (record_reg),
+    .inj_beat       (record_beat),
     .replay_valid   (replay_valid),
     .replay_fatal   (replay_fatal),
     .replay_slice   (replay_slice),
