@@ -75,9 +75,7 @@ set_input_delay {*}$outside -min 0 $north_inputs
 # The gate sits at the root of the slice's tree, so its clock arrives about
 # 435 ps before the mean register clock of the balanced tree. Of the cycle
 # less that and the gate's setup, the top keeps 550 ps and the slice 150 ps
-# for the enable's OR. The first tree's 600 ps for the top left the slice
-# 14 ps short once the balance had raised the mean register clock by 42 ps,
-# while the top's north register met its share by 67 ps or more.
+# for the enable's OR.
 set_input_delay {*}$outside -max 550 $gate_inputs
 set_input_delay {*}$outside -min 0 $gate_inputs
 

@@ -1,15 +1,9 @@
-# The tree builder balances clock gates against each other and, at the top,
-# against the slices' insertion delay with chains of delay buffers. It brings
-# the gates, not the registers behind them, to the common delay, and a gate
-# that it clones can come out far later than the rest. Each branch is
-# therefore brought to the target on the mean clock arrival of its own
-# registers: delay buffers above a late branch are bypassed, and an early
-# branch gets buffers in front of its gate. A branch is a gate's registers, one
-# macro clock pin, or at the top one slice, whose registers sit the view's
-# insertion delay after its clock pin. The target starts at the mean register
-# clock (of the slices, at the top) and is raised to the latest branch left
-# after the bypass. In a slice every clock gate counts; at the top only the
-# top's own (RF_BALANCE_GATES).
+# The tree builder brings clock gates, not the registers behind them, to a
+# common delay, and a gate that it clones can come out far later than the
+# rest. Each branch (a gate's registers, one macro clock pin, or at the top one
+# slice) is therefore brought to the target on the mean clock arrival of its
+# own registers. Delay buffers above a late branch are bypassed, and an early
+# branch gets buffers in front of its gate.
 set block [ord::get_db_block]
 
 proc driver_of {net} {

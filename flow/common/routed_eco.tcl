@@ -1,10 +1,5 @@
-# The routed ECO only adds and resizes cells, and never deletes one. It
-# runs in rounds, a session each. A round reads the routed database and its
-# extracted parasitics, repairs and routes again, fills, and writes its
-# database and its own extracted parasitics for the next round. The last
-# round writes 5_3_fillcell.odb in place of the flow's fill step, so that the
-# finish stage goes on from it unchanged and the routed database of the
-# route stage stays as it is.
+# The routed ECO adds and resizes cells and never deletes one. Each round
+# reads the database and extracted parasitics of the one before.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design $::env(RF_ECO_INPUT) 5_1_grt.sdc
 set block [ord::get_db_block]

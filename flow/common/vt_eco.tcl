@@ -1,26 +1,7 @@
-# Threshold-voltage ECO on the routed database, sourced after the fill step
-# (POST_DENSITY_FILL_TCL) with the routed design loaded.
-#
-# Cells of one function and drive strength share their layout across the
-# three flavours (the LEF abstracts are the same), so a swap of flavour
-# changes no wire and needs no new route, only a new GDS. The stage works on
-# the wires that the detailed router left, extracted as the final report
-# does, and with the port budgets of the built tree.
-#
-# - Setup: cells on the data paths of failing endpoints step to a faster
-#   flavour (RVT to LVT to SLVT), and a step that would break hold at the
-#   cell's outputs is taken back.
-# - Hold: cells on the data paths of failing endpoints step to a slower
-#   flavour, and a step that would break setup at the cell's outputs is taken
-#   back.
-# - Slew: the driver of a pin over its slew limit steps to a faster flavour.
-#
-# Clock gates and clock buffers keep their flavour (LVT, as the plan sets
-# them), so that the tree's corners track each other. Flops start in LVT and
-# step like any other cell on a data path, as the flow's own timing repair
-# steps them. Macros and physical cells are left alone, and a swap never
-# picks a cell of the DONT_USE list. The stage writes 6_1_fill.odb again and
-# reports every swap (FLW 96x lines) and the slack before and after.
+# Cells of one function and drive strength share their abstract across the
+# three flavours, so a swap of flavour changes no wire and needs only a new
+# GDS. Clock gates and clock buffers keep the flavour they have, so that the
+# tree's corners track each other.
 
 set ::vt_eco_setup_margin [expr {[info exists ::env(RF_VT_ECO_SETUP_MARGIN)] ? $::env(RF_VT_ECO_SETUP_MARGIN) : 10}]
 set ::vt_eco_hold_margin [expr {[info exists ::env(RF_VT_ECO_HOLD_MARGIN)] ? $::env(RF_VT_ECO_HOLD_MARGIN) : 5}]

@@ -1,5 +1,5 @@
-# Hand-off views of the routed slice. One corner is loaded per session, since
-# with several corners the fast view would take the slow clock-to-output.
+# One corner is loaded per session, since with several corners loaded the
+# fast view would take the slow clock-to-output.
 set corner $::env(RF_VIEW_CORNER)
 set results $::env(RF_VIEW_RESULTS)
 
