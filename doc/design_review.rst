@@ -293,7 +293,9 @@ until the run in their last column.
      - Open: keep the top's M6 straps out of the port strip, or set the
        slice pitch to a multiple of 5.4 µm (194.4 µm, channels of
        10.26 µm).
-     - not yet: no detailed route of the port strip exists
+     - the top's detailed route in the clean run of 0e04cf9, with the
+       straps in the strip, ended with no violation; the timing of those
+       pins has not been judged by sign-off
    * - R23
      - The slice's root gate inputs assume 550 ps from the top (was 600).
        The top's registers are balanced to the slices' mean register
@@ -307,7 +309,12 @@ until the run in their last column.
        an earlier branch, or capture ``inj_arm``, ``inj_disarm`` and
        ``ctl_ckpt_valid`` in the slice on its free branch and keep only
        ``ctl_wake`` on the gate.
-     - not yet: the next routed top and slice
+     - not met: in the clean run of 0e04cf9 the slices' ``ctl_wake``
+       inputs were among the worst setup ends of the routed top (-71.0 ps
+       after the detailed route, -44.5 ps worst after the first routed ECO
+       round). The reports after that round were not kept, so whether
+       ``ctl_wake``, ``ctl_ckpt_valid``, ``inj_arm`` or ``inj_disarm``
+       still failed is not known
    * - R24
      - The macros' clock pins are planned 50 ps ahead of the registers and
        are reported apart from the skew figures. At the fast corner the
@@ -394,7 +401,8 @@ until the run in their last column.
        If a routed top misses there, the error log's inputs take a register
        stage on the free branch, one cycle later for every record and
        count.
-       The RTL comment is left until the next change of the top's RTL.
+       The RTL comment now says that no slice output reaches the rollback
+       gate in the same cycle.
      - not yet: first routed top of the present flow
    * - R31
      - The Specification's sentence that an instruction raises

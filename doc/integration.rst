@@ -116,13 +116,14 @@ The ports below are on its west edge and connect to the top only.
        cycle the slice takes the warp's instructions and reports its errors
        again.
        With ``ctl_release_fatal`` the rollback restored nothing, and the
-       slice clears the check flags of the warp's rows.
+       slice clears the check flags of the warp's rows and sets its
+       predicates and address register to zero.
    * - ``ctl_walk``
      - in
      - 1
      - high while a restore walk of this slice's log runs.
-       When it is high in cycle t, ``log_valid`` is low in cycle t + 1 or
-       t + 2.
+       When it is high in cycle t, ``log_valid`` is low in at least one of
+       the cycles t + 1 and t + 2.
    * - ``warp_busy``
      - out
      - 8
@@ -174,7 +175,8 @@ The ports below are on its west edge and connect to the top only.
      - raw old row, or the old predicate groups with lane l's 4 bits and
        parity at [5l + 4 : 5l], or the old address register at [32:0], and
        zero in the higher bits.
-       It holds its value while ``log_valid`` is low.
+       It holds its value while ``log_valid`` is low, except during a core
+       reset.
    * - ``log_warp``, ``log_reg``, ``log_beat``, ``log_class``, ``log_mask``
      - out
      - 3, 4, 1, 2, 8
@@ -984,6 +986,22 @@ Warp schedulers
   void.
 * It writes ``CKPT_RESERVE`` with a value of at most 32 and uses ``INJECT``
   only for test.
+* It sets ``CKPT_RESERVE`` to at least 2N + 2 to keep a warp out of
+  overflow, where N is the number of the warp's instructions with
+  ``dest_valid`` that are accepted before its marker and not yet logged when
+  its ``ckpt_req`` bit rises.
+  Each of them adds two entries, and one more entry can be written in the
+  cycle before the bit rises.
+  The reset value 8 covers N of 3.
+  An instruction's second entry reaches the log 10 cycles plus the lane's
+  latency after its acceptance at the earliest (Specification, Latency and
+  Write pipeline), and the log takes one entry per cycle.
+  A warp that sends one such instruction every two cycles, with lanes that
+  answer in one to three cycles, therefore has five to seven of them
+  unlogged and needs a reserve of 12 to 16, and more when the write queues
+  wait.
+  A warp that overflows ends fatally at its next uncorrectable or parity
+  error.
 
 Execution lanes
 ~~~~~~~~~~~~~~~

@@ -134,8 +134,9 @@ This holds for packets of every type.
 initialisation, and while slice s has no room for another instruction in its
 issue register or its operand collectors.
 It is also low while a warp of the slice has 248 or more writebacks
-outstanding, and it follows the count three cycles after the acceptance of
-the instruction or writeback that changes it.
+outstanding, and it follows the count four cycles after the acceptance of an
+instruction and three cycles after the acceptance of a writeback that
+changes it.
 A warp's outstanding writebacks are two for each of its accepted instructions
 with ``dest_valid``, less one for each of its writebacks of any class and two
 for each such instruction that the slice drops, and never fall below zero.
@@ -171,7 +172,8 @@ for each such instruction that the slice drops, and never fall below zero.
    * - 43
      - ``dest_valid``, the instruction writes a destination in both beats
    * - 42:41
-     - ``dest_class``: 0 general, 1 predicate, 2 address, 3 reserved
+     - ``dest_class``: 0 general, 1 predicate, 2 address, 3 reserved, legal,
+       whose writebacks have no effect
    * - 40:37
      - ``dest_reg``
    * - 36:29
@@ -248,7 +250,7 @@ For one warp, both beats of an instruction leave before any beat of a later
 instruction, beat 0 first.
 Beats of different warps may interleave in any order.
 While ``disp_valid`` is low, ``disp_data``, ``disp_pred`` and ``disp_addr``
-hold the values of the last beat.
+hold the values of the last beat, except during a core reset.
 
 An instruction accepted at the top in cycle 0 puts its beat 0 on ``disp_*``
 in cycle 5 when its slice is otherwise idle and no two of its sources have
@@ -444,7 +446,8 @@ an uncorrectable error in one of w's rows, or when a dispatched beat or a
 check finds a parity error in w's predicates or address register.
 It produces a record of kind 2 or 3, sets w's rollback flag and cancels w's
 pending checkpoint.
-The beat that carries the error leaves with ``disp_poison``.
+The beat that carries the error leaves with ``disp_poison``, except that an
+instruction of which no beat has left may be dropped instead, which is free.
 From then until the replay, every beat of w that leaves carries
 ``disp_poison``, every instruction of w of which no beat has left is dropped,
 and further uncorrectable or parity errors of w produce no record and no
@@ -475,11 +478,13 @@ A fatal rollback empties w's region, pulses ``replay_valid`` with
 The warp then stays marked not recoverable until its next completed
 checkpoint, and the scheduler ends it.
 A fatal rollback also clears the check flags of w's rows, so that the
-uncorrectable row that ended the warp is not checked again.
+uncorrectable row that ended the warp is not checked again, and sets w's
+predicates and address register to zero, their reset value, so that a parity
+error that ended the warp does not end the next one.
 After the pulse the scheduler may start a new warp in the slot with the new
 epoch.
-Its first packet is a marker, and it writes each register before it reads
-it, since the rows hold what the last warp left.
+Its first packet is a marker, and it writes each general register before it
+reads it, since the rows hold what the last warp left.
 The marker's checkpoint then checks only rows that the new warp wrote, and
 its completion clears the not-recoverable mark.
 
@@ -498,7 +503,8 @@ A write to ``INJECT`` with the arm bit set arms one fault for the core and
 replaces any armed one, and a write with the arm bit clear disarms it.
 The fault fires at the first writeback to its target that sees it armed,
 inverts the chosen bits in the value as stored and produces a record of
-kind 7 with the slice, warp, register, beat and class written to ``INJECT``.
+kind 7 with the slice, warp, register, beat and class of the ``INJECT`` write
+that armed it, whatever was written to ``INJECT`` since.
 A fault fires once.
 
 .. list-table::
@@ -591,13 +597,16 @@ until the record is taken or a reset takes it low.
      - the overflowing entry's, register 0 for predicate and address entries
    * - 7
      - injection done
-     - as written to ``INJECT``
+     - as written to ``INJECT`` by the write that armed the fault
 
 Each kind has a 16-bit counter that saturates and is cleared by reset and by
 ``COUNTER_CLEAR``.
 The records of one cycle's events are ordered as follows: the sequencer's
 record of kind 4 or 5, the error details of slices 0 to 3, the overflow
 records of slices 0 to 3, and the injection records of slices 0 to 3.
+This order gives the counts.
+Records of one source leave in the order of their events, and the order
+between sources is free.
 A record's count is the kind's counter before that cycle plus the events of
 that kind in this order up to and including the record's own.
 Kind 1 counts every corrected read, also those whose record is not sent.

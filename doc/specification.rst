@@ -250,8 +250,8 @@ condition of the clock gate (see `Clock structure`_) held in cycle t and when
 the rows are initialised.
 
 Each warp has an 8-bit count of outstanding writebacks.
-It rises by 2 when an instruction with ``dest_valid`` loads into the issue
-register, falls by 1 when a writeback of any class leaves its port register,
+It rises by 2 one cycle after an instruction with ``dest_valid`` loads into
+the issue register, falls by 1 when a writeback of any class leaves its port register,
 and falls by 2 when an instruction with ``dest_valid`` is dropped.
 ``issue_ready`` falls at a count of 248, so that the instructions already on
 their way cannot overflow the counter.
@@ -408,7 +408,9 @@ instructions are being dropped.
 The check starts when nothing of the warp counts in ``warp_busy``, which
 includes every instruction of the warp that has not fully dispatched, so a
 later replay cannot lose an instruction without a destination.
-The slice checks one warp at a time, the lowest pending warp first.
+The slice checks one warp at a time.
+Checks start round robin, at the first ready pending warp after the one
+last started, so a ready warp waits behind at most seven other checks.
 The check reads every row of the warp that was written since the last
 checkpoint and not read clean since, with one flag per row that general
 writes and restores set, and it checks the parity of the warp's predicates
@@ -489,8 +491,10 @@ and writes an address entry only when its beat is 0 and mask[0] is set.
 Restores make no log entry, set the row's flag for the next check, and take
 the bank's write port ahead of corrections and writes.
 A fatal rollback restores nothing, and its ``ctl_release_fatal`` clears the
-check flags of the warp's rows in the slice, so that a new warp in the slot is
-not ended by the row that ended the last one.
+check flags of the warp's rows in the slice and sets its predicates and
+address register to zero, so that a new warp in the slot is not ended by the
+row or parity error that ended the last one.
+The clear wins over a restore that lands at the same edge.
 The not-recoverable mark stays until the new warp's first checkpoint
 completes.
 
@@ -526,6 +530,10 @@ A predicate or address fault is applied to the flops and their parity as they
 are written from the port register, and when both ports hit the target in one
 cycle, the ALU's write takes the fault.
 The injection is one-shot and produces an error record.
+The top keeps a copy of each slice's armed fields, and a second copy one
+cycle behind it, which the record takes when the slice's ``inj_done``
+arrives a cycle after the firing, so a later ``INJECT`` write does not change
+the record.
 The testbench classifies every injection run as masked, silent or hang in the
 sense of section 5.2 of the same document.
 A directed run passes only with a masked outcome, with the error corrected in
