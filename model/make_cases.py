@@ -80,6 +80,13 @@ class Op:
                 | (self.dest_class << 41) | (self.dest_reg << 37) | (self.tag << 29))
 
 
+def inject_word(armed, register_class, slice_index, warp, register=0, beat=0, lane=0, bit_a=0, bit_b=0,
+                double=False):
+    return ((int(armed) << 31) | (register_class << 29) | (slice_index << 27) | (warp << 24)
+            | (register << 20) | (beat << 19) | (lane << 16) | (bit_a << 10) | (bit_b << 4)
+            | (int(double) << 3))
+
+
 class WarpProgram:
     def __init__(self, slice_index, warp, seed):
         self.slice_index = slice_index
@@ -115,10 +122,15 @@ class WarpProgram:
         """The core has one injection register, so events run one after another by signal."""
         self.wait_signal(event - 1)
         armed = event not in self.disabled_events
-        word = ((int(armed) << 31) | (register_class << 29) | (self.slice_index << 27)
-                | (self.warp << 24) | (register << 20) | (beat << 19) | (lane << 16)
-                | (bit_a << 10) | (bit_b << 4) | (int(double) << 3))
+        word = inject_word(armed, register_class, self.slice_index, self.warp, register, beat, lane,
+                           bit_a, bit_b, double)
         self.config(model.CONFIG_INJECT, word, event=event)
+
+    def config_after_writeback(self, address, data, beat, cycles, event=0):
+        """The testbench holds the write until the warp's next writeback of the beat is taken and
+        sends it the given number of cycles later, 0 for the same cycle."""
+        packet = (2 << 62) | (address << 50) | (data & model.MASK32)
+        self.ops.append(Op(OP_CONFIG, packet=packet, argument20=(beat << 16) | (cycles + 1), event=event))
 
     def delay(self, cycles):
         self.ops.append(Op(OP_DELAY, argument20=cycles))

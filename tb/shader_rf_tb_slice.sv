@@ -128,6 +128,7 @@ module shader_rf_tb_slice
   logic        row_unread [WARPS][32];
   logic        fence_active [WARPS];
   int          fence_tail [WARPS];
+  int          timed_cycle [WARPS];
 
   // issued instructions per warp, in issue order
   int           fifo_pc [WARPS][FIFO_DEPTH];
@@ -162,6 +163,7 @@ module shader_rf_tb_slice
   int           present_warp;
   int           present_pc;
   logic         present_check;
+  logic         issue_driven;
 
   // slice-wide state
   int           cycle;
@@ -211,6 +213,7 @@ module shader_rf_tb_slice
   int           count_dropped_markers;
   int           count_new_warps;
   int           count_sleeping_issues;
+  int           count_timed_configs;
   int           asleep_cycles;
   int           window_operand_reads;
   int           window_old_row_reads;
@@ -230,6 +233,13 @@ module shader_rf_tb_slice
 
   function automatic logic [3:0] op_kind(int address);
     return program_memory[address][191:188];
+  endfunction
+
+  // A timed configuration write waits for the next writeback of its warp and beat, and is sent a
+  // fixed number of cycles after that writeback is taken. Bit 16 of argument20 holds the beat and
+  // bits 15:0 the cycles plus one.
+  function automatic logic timed_config(int address);
+    return op_kind(address) == OP_CONFIG && program_memory[address][175:160] != 16'd0;
   endfunction
 
   function automatic int fifo_count(int warp);
@@ -354,6 +364,7 @@ module shader_rf_tb_slice
       fatal_seen[warp] = 1'b0;
       fence_active[warp] = 1'b0;
       fence_tail[warp] = 0;
+      timed_cycle[warp] = 0;
       edge_cycle[warp] = 0;
       for (int row = 0; row < 32; row++) begin
         row_unread[warp][row] = 1'b0;
@@ -389,6 +400,7 @@ module shader_rf_tb_slice
     present_warp = 0;
     present_pc = 0;
     present_check = 1'b0;
+    issue_driven = 1'b0;
     init_done = 1'b0;
     cycles_since_reset = 0;
     cycles_in_reset = 0;
@@ -430,6 +442,7 @@ module shader_rf_tb_slice
     count_dropped_markers = 0;
     count_new_warps = 0;
     count_sleeping_issues = 0;
+    count_timed_configs = 0;
     asleep_cycles = 0;
     window_operand_reads = 0;
     window_old_row_reads = 0;
@@ -961,7 +974,7 @@ module shader_rf_tb_slice
             present_kind = PRESENT_MARKER;
           end
           OP_CONFIG: begin
-            if (!once_done[pc[warp]]) begin
+            if (!once_done[pc[warp]] && (!timed_config(pc[warp]) || timed_cycle[warp] < 0)) begin
               present_valid = 1'b1;
               present_packet = packet;
               present_kind = PRESENT_CONFIG;
@@ -1040,11 +1053,7 @@ module shader_rf_tb_slice
         end
       end
       PRESENT_CONFIG: begin
-        count_configs++;
-        once_done[present_pc] = 1'b1;
-        if (pc[warp] == present_pc) pc[warp]++;
-        config_group <= entry[183:180];
-        if (present_packet[57:50] == 8'h02) counter_clear <= 1'b1;
+        take_config(warp, present_pc);
       end
       PRESENT_RAW: begin
         count_dropped_packets++;
@@ -1061,7 +1070,65 @@ module shader_rf_tb_slice
     present_valid = 1'b0;
   endtask
 
+  task automatic take_config(int warp, int address);
+    count_configs++;
+    if (timed_config(address)) begin
+      count_timed_configs++;
+      timed_cycle[warp] = 0;
+    end
+    once_done[address] = 1'b1;
+    if (pc[warp] == address) pc[warp]++;
+    config_group <= program_memory[address][183:180];
+    if (program_memory[address][57:50] == 8'h02) counter_clear <= 1'b1;
+  endtask
+
+  // timed configuration writes
+
+  task automatic arm_timed_config(int warp, logic beat);
+    int address;
+    address = pc[warp];
+    if (ended[warp] || !timed_config(address) || once_done[address] || timed_cycle[warp] != 0
+        || program_memory[address][176] != beat) return;
+    timed_cycle[warp] = cycle + int'(program_memory[address][175:160]) - 1;
+    if (timed_cycle[warp] == cycle) send_timed_config(warp);
+  endtask
+
+  // Sent with the writeback, after drive_issue has left the issue port idle in this cycle.
+  task automatic send_timed_config(int warp);
+    if (issue_driven || !issue_ready || !init_done) begin
+      fail($sformatf("slice %0d warp %0d: configuration write timed to its writeback found the issue port busy or not ready",
+                     SLICE, warp));
+      timed_cycle[warp] = -1;
+      return;
+    end
+    issue_valid <= 1'b1;
+    issue_packet <= program_memory[pc[warp]][63:0];
+    issue_driven = 1'b1;
+    timed_cycle[warp] = 0;
+    take_config(warp, pc[warp]);
+  endtask
+
+  task automatic present_timed_configs();
+    for (int warp = 0; warp < WARPS; warp++) begin
+      if (timed_cycle[warp] > 0 && timed_cycle[warp] == cycle) begin
+        if (present_valid || !issue_ready) begin
+          fail($sformatf("slice %0d warp %0d: configuration write timed to its writeback found the issue port busy or not ready",
+                         SLICE, warp));
+          timed_cycle[warp] = -1;
+        end else begin
+          present_valid = 1'b1;
+          present_packet = program_memory[pc[warp]][63:0];
+          present_kind = PRESENT_CONFIG;
+          present_warp = warp;
+          present_pc = pc[warp];
+          timed_cycle[warp] = 0;
+        end
+      end
+    end
+  endtask
+
   task automatic drive_issue();
+    present_timed_configs();
     if (!present_valid) choose_packet();
     if (measure_start_cycle != 0 && measure_end_cycle == 0) begin
       if (!present_valid) cycles_nothing_ready++;
@@ -1069,6 +1136,7 @@ module shader_rf_tb_slice
     end
     issue_valid <= present_valid;
     issue_packet <= present_valid ? present_packet : 64'd0;
+    issue_driven = present_valid;
     if (present_valid && issue_ready && rst_n && init_done) accept_packet();
   endtask
 
@@ -1139,6 +1207,7 @@ module shader_rf_tb_slice
         end
         if (ready && rst_n) begin
           count_writebacks[port]++;
+          arm_timed_config(int'(queue_warp[port][slot]), queue_beat[port][slot]);
           if (queue_edge[port][slot]) edge_cycle[queue_warp[port][slot]] = cycle;
           if (port == 0 && queue_class[0][slot] == CLASS_PREDICATE && !alu_ready_before) count_predicate_behind_full++;
           if (queue_mask[port][slot] != 8'hFF) count_partial_writebacks++;
@@ -1302,8 +1371,8 @@ module shader_rf_tb_slice
              count_partial_writebacks, count_both_valid, count_same_register_pairs, count_replays);
     $display("slice %0d checks: %0d first beats on an idle slice, %0d cycles of issue_ready checked with a checkpoint pending, %0d predicate writes taken after the alu port was full",
              SLICE, count_latency_checks, count_marker_checks, count_predicate_behind_full);
-    $display("slice %0d checks: %0d markers dropped before a replay, %0d warps started after a fatal replay, %0d instructions issued to a sleeping slice",
-             SLICE, count_dropped_markers, count_new_warps, count_sleeping_issues);
+    $display("slice %0d checks: %0d markers dropped before a replay, %0d warps started after a fatal replay, %0d instructions issued to a sleeping slice, %0d configuration writes timed to a writeback",
+             SLICE, count_dropped_markers, count_new_warps, count_sleeping_issues, count_timed_configs);
     $display("slice %0d checks: %0d address writes that take effect met on both ports in one cycle, ckpt_req up at most %0d cycles after a writeback that took the region below its reserve",
              SLICE, count_address_pairs, longest_edge_delay);
   endtask
