@@ -945,8 +945,74 @@ def injection_case(name, seed, classes):
                     case.event_modes[event + 2] = RANGE_LOADED
                     event += 2
     for program in case.phases[0].all_warps():
+        program.drain()
+        program.sync()
+    for register_class, _ in classes:
+        event = rearm_block(case.phases[0], event + 1, register_class)
+    for program in case.phases[0].all_warps():
         program.readback()
     return case
+
+
+def rearm_block(phase, first_event, register_class):
+    """INJECT is written again in the cycle in which the writeback that fires the armed fault is
+    taken, or up to three cycles later, while the fault's done flag is still on its way to the
+    error log. The write arms a fault in another slice, disarms, or arms one in another warp of
+    the same slice. The kind 7 record must name the fault that fired, and the new fault fires
+    later at its own target with its own record.
+
+    The firing warp is warp 3 of slice 2, on an otherwise idle core. A data fault flips one bit,
+    which a read then corrects, so the kind 1 record names the row that took the flip. Predicate
+    and address faults flip a bit beyond their target, so that they change nothing and leave the
+    records alone to check. Gives the last event used."""
+    firing = phase.warps[2][3]
+    width = {model.CLASS_GENERAL: 39, model.CLASS_PREDICATE: 5, model.CLASS_ADDRESS: 33}[register_class]
+    plans = [(1, (3, 6, 12, 0)), (1, None), (0, (2, 5, 12, 0)), (1, (2, 5, 11, 1)), (2, (2, 5, 10, 0)),
+             (3, (2, 5, 9, 1))]
+    event = first_event
+    for index, (cycles, second) in enumerate(plans):
+        lane = (5 + 3 * index) % 8
+        other_lane = (2 + 5 * index) % 8
+        if register_class == model.CLASS_GENERAL:
+            bits = (3 + 7 * index) % 39, (20 + 3 * index) % 39
+        else:
+            bits = width + index, width + 2 * index + 1
+        spaced_inject(firing, event, register_class, register=7, beat=1, lane=lane, bit_a=bits[0])
+        firing.delay(10)
+        if register_class == model.CLASS_GENERAL:
+            firing.instruction([1], model.CLASS_GENERAL, 7, PORT_ALU, 2)
+        elif register_class == model.CLASS_PREDICATE:
+            firing.instruction([1], model.CLASS_PREDICATE, 0, PORT_ALU, 2)
+        else:
+            firing.instruction([1, 2], model.CLASS_ADDRESS, 0, PORT_ALU, 2, (0x01, 0x00))
+        # an address fault fires at the beat 0 writeback, the others at beat 1
+        firing_beat = 0 if register_class == model.CLASS_ADDRESS else 1
+        if second is None:
+            firing.config_after_writeback(model.CONFIG_INJECT, 0, firing_beat, cycles)
+        else:
+            slice_index, warp, register, beat = second
+            word = inject_word(True, register_class, slice_index, warp, register, beat, other_lane, bits[1])
+            firing.config_after_writeback(model.CONFIG_INJECT, word, firing_beat, cycles, event=event + 1)
+        firing.instruction([7, 2], model.CLASS_GENERAL, 13, PORT_ALU, 2)
+        firing.drain()
+        firing.signal(event)
+        if second is None:
+            event += 1
+            continue
+
+        target = phase.warps[slice_index][warp]
+        target.wait_signal(event)
+        if register_class == model.CLASS_GENERAL:
+            target.instruction([4], model.CLASS_GENERAL, register, PORT_LOAD, 3)
+            target.instruction([register, 5], model.CLASS_GENERAL, 14, PORT_ALU, 2)
+        elif register_class == model.CLASS_PREDICATE:
+            target.instruction([4], model.CLASS_PREDICATE, 0, PORT_LOAD, 3)
+        else:
+            target.instruction([4, 5], model.CLASS_ADDRESS, 0, PORT_LOAD, 3, (0x01, 0x00))
+        target.drain()
+        target.signal(event + 1)
+        event += 2
+    return event - 1
 
 
 def reset_core_case():
