@@ -403,8 +403,10 @@ class Case:
 def record_key(record):
     """The fields that the interface fixes for each kind are compared, the others are free.
 
-    The interface gives an overflow record zero register and beat, but the
-    design reports the overflowing row there, so only its class is compared.
+    The model logs a warp's writes in program order and the design in the order
+    in which their writebacks are taken, so the entry that overflows may be
+    another row. Of an overflow record only the class is compared, and the beat
+    of a predicate entry.
     """
     reg_matters = record.kind != model.KIND_LOG_OVERFLOW
     beat_matters = record.kind not in (model.KIND_PARITY, model.KIND_LOG_OVERFLOW) or (

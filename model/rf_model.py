@@ -230,7 +230,8 @@ class RegisterFileModel:
         if len(state.log) > LOG_ENTRIES:
             state.log.pop(0)
             state.not_recoverable = True
-            self.record(KIND_LOG_OVERFLOW, slice_index, warp)
+            register = entry.register if entry.register_class == CLASS_GENERAL else 0
+            self.record(KIND_LOG_OVERFLOW, slice_index, warp, register, entry.beat, entry.register_class)
 
     # injection
 
