@@ -399,6 +399,11 @@ class RegisterFileModel:
             # the mark stays until the next completed checkpoint of the slot's next warp
             warp_state.not_recoverable = True
             warp_state.fresh_replay = False
+            # predicates and the address register return to their reset value, so that a parity
+            # error that ended the warp does not end the next one, while general rows keep theirs
+            state = self.slices[slice_index]
+            state.predicates[warp] = [predicate_group(0)] * 16
+            state.addresses[warp] = address_word(0)
         else:
             for entry in reversed(warp_state.log):
                 self.restore(slice_index, warp, entry)
