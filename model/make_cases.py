@@ -857,8 +857,12 @@ def fault_pair(case, program, event, faults, sources):
 DATA_TARGETS = [(0, 1), (1, 4), (2, 6), (3, 2)]
 ADDRESS_TARGETS = [(0, 5), (1, 0), (2, 2), (3, 6)]
 
+# slice, warp, class, beat, lane and bit of the faults that end a warp after its region overflowed
+FATAL_PARITY_PLANS = [(0, 3, model.CLASS_ADDRESS, 0, 0, 32), (1, 6, model.CLASS_PREDICATE, 1, 4, 4),
+                      (2, 0, model.CLASS_PREDICATE, 0, 1, 0), (3, 0, model.CLASS_ADDRESS, 0, 0, 13)]
 
-def injection_case(name, seed, classes):
+
+def injection_case(name, seed, classes, fatal_plans=()):
     case = Case(name, seed)
     case.range_mode = RANGE_LIGHT
     event = 0
@@ -951,6 +955,9 @@ def injection_case(name, seed, classes):
         program.sync()
     for register_class, _ in classes:
         event = rearm_block(case.phases[0], event + 1, register_class)
+    for order, (slice_index, warp, register_class, beat, lane, bit) in enumerate(fatal_plans):
+        fatal_parity_block(case.phases[0].warps[slice_index][warp], event + 1 + order, register_class, beat,
+                           lane, bit)
     for program in case.phases[0].all_warps():
         program.readback()
     return case
@@ -1015,6 +1022,49 @@ def rearm_block(phase, first_event, register_class):
         target.signal(event + 1)
         event += 2
     return event - 1
+
+
+def fatal_parity_block(program, event, register_class, beat, lane, bit):
+    """A warp overflows its region, a predicate or address fault then gives it a parity error, and
+    the next instruction ends it as not recoverable. The new warp that the scheduler starts in the
+    slot sends a marker first, whose check finds the predicates and address register at zero, so it
+    completes and clears the not-recoverable mark. The new warp then runs, reading predicates and
+    the address register before it writes them."""
+    program.flags |= WARP_IGNORE_CKPT_REQ | WARP_EXPECT_FATAL | WARP_RESTART_AFTER_FATAL
+    program.wait_signal(event - 1)
+    program.drain()
+    program.marker()
+    program.drain()
+    program.delay(12)
+    program.expect_ckpt_req(0)
+    for index in range(17):
+        program.instruction([], model.CLASS_GENERAL, index % 16, PORT_ALU, 2)
+    program.drain()
+    program.delay(12)
+    program.expect_ckpt_req(1)
+    spaced_inject(program, event, register_class, beat=beat, lane=lane, bit_a=bit)
+    program.delay(10)
+    if register_class == model.CLASS_PREDICATE:
+        program.instruction([], model.CLASS_PREDICATE, 0, PORT_ALU, 2)
+    else:
+        program.instruction([], model.CLASS_ADDRESS, 0, PORT_ALU, 2, (0x01, 0x00))
+    program.drain()
+    program.instruction([], None)
+    program.drain()
+    program.wait_replay(1)
+    program.end()
+
+    program.signal(event)
+    program.marker()
+    program.instruction([], None, kept=True)
+    program.instruction([], model.CLASS_GENERAL, 1, PORT_ALU, 2)
+    program.instruction([], model.CLASS_GENERAL, 2, PORT_LOAD, 3)
+    program.instruction([1, 2], model.CLASS_GENERAL, 3, PORT_ALU, 2, kept=True)
+    program.instruction([3], model.CLASS_PREDICATE, 0, PORT_ALU, 2)
+    program.instruction([3, 1], model.CLASS_ADDRESS, 0, PORT_LOAD, 2, (0x01, 0x00))
+    program.instruction([3, 2], model.CLASS_GENERAL, 4, PORT_ALU, 2, kept=True)
+    program.drain()
+    program.marker()
 
 
 def reset_core_case():
@@ -2463,7 +2513,8 @@ CASES = {
     "idle": idle_case,
     "inject_data": lambda: injection_case("inject_data", 101, [(model.CLASS_GENERAL, DATA_TARGETS)]),
     "inject_parity": lambda: injection_case("inject_parity", 103, [(model.CLASS_PREDICATE, DATA_TARGETS),
-                                                                   (model.CLASS_ADDRESS, ADDRESS_TARGETS)]),
+                                                                   (model.CLASS_ADDRESS, ADDRESS_TARGETS)],
+                                            FATAL_PARITY_PLANS),
     "inject_campaign": build_campaign,
     "reset_core": reset_core_case,
     "reset_safety": reset_safety_case,
