@@ -1521,10 +1521,18 @@ Its runs are:
      - single-bit and double-bit faults in general registers, among them a
        register written, checkpointed and then read, a fault with a marker in
        flight and packets issued after the error, and a walk under full write
-       traffic from the other warps
+       traffic from the other warps.
+       Then ``INJECT`` written again in the cycle in which the writeback that
+       fires the armed fault is taken, or up to three cycles later, for
+       another slice, the same slice or a disarm, while the kind 7 record
+       must name the fault that fired
    * - ``inject_parity``
      - the same for predicate bits and their parity, and for the address
-       register
+       register.
+       Then in each slice a warp past its log region that a predicate or
+       address parity error ends with a fatal replay, followed in its slot by
+       a new warp whose marker must complete and whose instructions must
+       leave unpoisoned
    * - ``reset_core``
      - ``rst_n`` alone in mid-traffic at the minimum width, with an access in
        the first cycle after it ends, and partial writes to fresh rows.
