@@ -80,6 +80,13 @@ class Op:
                 | (self.dest_class << 41) | (self.dest_reg << 37) | (self.tag << 29))
 
 
+def inject_word(armed, register_class, slice_index, warp, register=0, beat=0, lane=0, bit_a=0, bit_b=0,
+                double=False):
+    return ((int(armed) << 31) | (register_class << 29) | (slice_index << 27) | (warp << 24)
+            | (register << 20) | (beat << 19) | (lane << 16) | (bit_a << 10) | (bit_b << 4)
+            | (int(double) << 3))
+
+
 class WarpProgram:
     def __init__(self, slice_index, warp, seed):
         self.slice_index = slice_index
@@ -115,10 +122,15 @@ class WarpProgram:
         """The core has one injection register, so events run one after another by signal."""
         self.wait_signal(event - 1)
         armed = event not in self.disabled_events
-        word = ((int(armed) << 31) | (register_class << 29) | (self.slice_index << 27)
-                | (self.warp << 24) | (register << 20) | (beat << 19) | (lane << 16)
-                | (bit_a << 10) | (bit_b << 4) | (int(double) << 3))
+        word = inject_word(armed, register_class, self.slice_index, self.warp, register, beat, lane,
+                           bit_a, bit_b, double)
         self.config(model.CONFIG_INJECT, word, event=event)
+
+    def config_after_writeback(self, address, data, beat, cycles, event=0):
+        """The testbench holds the write until the warp's next writeback of the beat is taken and
+        sends it the given number of cycles later, 0 for the same cycle."""
+        packet = (2 << 62) | (address << 50) | (data & model.MASK32)
+        self.ops.append(Op(OP_CONFIG, packet=packet, argument20=(beat << 16) | (cycles + 1), event=event))
 
     def delay(self, cycles):
         self.ops.append(Op(OP_DELAY, argument20=cycles))
@@ -391,8 +403,10 @@ class Case:
 def record_key(record):
     """The fields that the interface fixes for each kind are compared, the others are free.
 
-    The interface gives an overflow record zero register and beat, but the
-    design reports the overflowing row there, so only its class is compared.
+    The model logs a warp's writes in program order and the design in the order
+    in which their writebacks are taken, so the entry that overflows may be
+    another row. Of an overflow record only the class is compared, and the beat
+    of a predicate entry.
     """
     reg_matters = record.kind != model.KIND_LOG_OVERFLOW
     beat_matters = record.kind not in (model.KIND_PARITY, model.KIND_LOG_OVERFLOW) or (
@@ -843,8 +857,12 @@ def fault_pair(case, program, event, faults, sources):
 DATA_TARGETS = [(0, 1), (1, 4), (2, 6), (3, 2)]
 ADDRESS_TARGETS = [(0, 5), (1, 0), (2, 2), (3, 6)]
 
+# slice, warp, class, beat, lane and bit of the faults that end a warp after its region overflowed
+FATAL_PARITY_PLANS = [(0, 3, model.CLASS_ADDRESS, 0, 0, 32), (1, 6, model.CLASS_PREDICATE, 1, 4, 4),
+                      (2, 0, model.CLASS_PREDICATE, 0, 1, 0), (3, 0, model.CLASS_ADDRESS, 0, 0, 13)]
 
-def injection_case(name, seed, classes):
+
+def injection_case(name, seed, classes, fatal_plans=()):
     case = Case(name, seed)
     case.range_mode = RANGE_LIGHT
     event = 0
@@ -933,8 +951,120 @@ def injection_case(name, seed, classes):
                     case.event_modes[event + 2] = RANGE_LOADED
                     event += 2
     for program in case.phases[0].all_warps():
+        program.drain()
+        program.sync()
+    for register_class, _ in classes:
+        event = rearm_block(case.phases[0], event + 1, register_class)
+    for order, (slice_index, warp, register_class, beat, lane, bit) in enumerate(fatal_plans):
+        fatal_parity_block(case.phases[0].warps[slice_index][warp], event + 1 + order, register_class, beat,
+                           lane, bit)
+    for program in case.phases[0].all_warps():
         program.readback()
     return case
+
+
+def rearm_block(phase, first_event, register_class):
+    """INJECT is written again in the cycle in which the writeback that fires the armed fault is
+    taken, or up to three cycles later, while the fault's done flag is still on its way to the
+    error log. The write arms a fault in another slice, disarms, or arms one in another warp of
+    the same slice. The kind 7 record must name the fault that fired, and the new fault fires
+    later at its own target with its own record.
+
+    The firing warp is warp 3 of slice 2, on an otherwise idle core. A data fault flips one bit,
+    which a read then corrects, so the kind 1 record names the row that took the flip. Predicate
+    and address faults flip a bit beyond their target, so that they change nothing and leave the
+    records alone to check. Gives the last event used."""
+    firing = phase.warps[2][3]
+    width = {model.CLASS_GENERAL: 39, model.CLASS_PREDICATE: 5, model.CLASS_ADDRESS: 33}[register_class]
+    plans = [(1, (3, 6, 12, 0)), (1, None), (0, (2, 5, 12, 0)), (1, (2, 5, 11, 1)), (2, (2, 5, 10, 0)),
+             (3, (2, 5, 9, 1))]
+    event = first_event
+    for index, (cycles, second) in enumerate(plans):
+        lane = (5 + 3 * index) % 8
+        other_lane = (2 + 5 * index) % 8
+        if register_class == model.CLASS_GENERAL:
+            bits = (3 + 7 * index) % 39, (20 + 3 * index) % 39
+        else:
+            bits = width + index, width + 2 * index + 1
+        spaced_inject(firing, event, register_class, register=7, beat=1, lane=lane, bit_a=bits[0])
+        firing.delay(10)
+        if register_class == model.CLASS_GENERAL:
+            firing.instruction([1], model.CLASS_GENERAL, 7, PORT_ALU, 2)
+        elif register_class == model.CLASS_PREDICATE:
+            firing.instruction([1], model.CLASS_PREDICATE, 0, PORT_ALU, 2)
+        else:
+            firing.instruction([1, 2], model.CLASS_ADDRESS, 0, PORT_ALU, 2, (0x01, 0x00))
+        # an address fault fires at the beat 0 writeback, the others at beat 1
+        firing_beat = 0 if register_class == model.CLASS_ADDRESS else 1
+        if second is None:
+            firing.config_after_writeback(model.CONFIG_INJECT, 0, firing_beat, cycles)
+        else:
+            slice_index, warp, register, beat = second
+            word = inject_word(True, register_class, slice_index, warp, register, beat, other_lane, bits[1])
+            firing.config_after_writeback(model.CONFIG_INJECT, word, firing_beat, cycles, event=event + 1)
+        firing.instruction([7, 2], model.CLASS_GENERAL, 13, PORT_ALU, 2)
+        firing.drain()
+        firing.signal(event)
+        if second is None:
+            event += 1
+            continue
+
+        target = phase.warps[slice_index][warp]
+        target.wait_signal(event)
+        if register_class == model.CLASS_GENERAL:
+            target.instruction([4], model.CLASS_GENERAL, register, PORT_LOAD, 3)
+            target.instruction([register, 5], model.CLASS_GENERAL, 14, PORT_ALU, 2)
+        elif register_class == model.CLASS_PREDICATE:
+            target.instruction([4], model.CLASS_PREDICATE, 0, PORT_LOAD, 3)
+        else:
+            target.instruction([4, 5], model.CLASS_ADDRESS, 0, PORT_LOAD, 3, (0x01, 0x00))
+        target.drain()
+        target.signal(event + 1)
+        event += 2
+    return event - 1
+
+
+def fatal_parity_block(program, event, register_class, beat, lane, bit):
+    """A warp overflows its region, a predicate or address fault then gives it a parity error, and
+    the next instruction ends it as not recoverable. The new warp that the scheduler starts in the
+    slot sends a marker first, whose check finds the predicates and address register at zero, so it
+    completes and clears the not-recoverable mark. The new warp then runs, reading predicates and
+    the address register before it writes them."""
+    program.flags |= WARP_IGNORE_CKPT_REQ | WARP_EXPECT_FATAL | WARP_RESTART_AFTER_FATAL
+    program.wait_signal(event - 1)
+    program.drain()
+    program.marker()
+    program.drain()
+    program.delay(12)
+    program.expect_ckpt_req(0)
+    for index in range(17):
+        program.instruction([], model.CLASS_GENERAL, index % 16, PORT_ALU, 2)
+    program.drain()
+    program.delay(12)
+    program.expect_ckpt_req(1)
+    spaced_inject(program, event, register_class, beat=beat, lane=lane, bit_a=bit)
+    program.delay(10)
+    if register_class == model.CLASS_PREDICATE:
+        program.instruction([], model.CLASS_PREDICATE, 0, PORT_ALU, 2)
+    else:
+        program.instruction([], model.CLASS_ADDRESS, 0, PORT_ALU, 2, (0x01, 0x00))
+    program.drain()
+    program.instruction([], None)
+    program.drain()
+    program.wait_replay(1)
+    program.end()
+
+    program.signal(event)
+    program.marker()
+    program.instruction([], None, kept=True)
+    program.instruction([], model.CLASS_GENERAL, 1, PORT_ALU, 2)
+    program.instruction([], model.CLASS_GENERAL, 2, PORT_LOAD, 3)
+    program.instruction([1, 2], model.CLASS_GENERAL, 3, PORT_ALU, 2, kept=True)
+    program.instruction([3], model.CLASS_PREDICATE, 0, PORT_ALU, 2)
+    program.instruction([3, 1], model.CLASS_ADDRESS, 0, PORT_LOAD, 2, (0x01, 0x00))
+    program.instruction([3, 2], model.CLASS_GENERAL, 4, PORT_ALU, 2, kept=True)
+    program.drain()
+    program.marker()
 
 
 def reset_core_case():
@@ -2383,7 +2513,8 @@ CASES = {
     "idle": idle_case,
     "inject_data": lambda: injection_case("inject_data", 101, [(model.CLASS_GENERAL, DATA_TARGETS)]),
     "inject_parity": lambda: injection_case("inject_parity", 103, [(model.CLASS_PREDICATE, DATA_TARGETS),
-                                                                   (model.CLASS_ADDRESS, ADDRESS_TARGETS)]),
+                                                                   (model.CLASS_ADDRESS, ADDRESS_TARGETS)],
+                                            FATAL_PARITY_PLANS),
     "inject_campaign": build_campaign,
     "reset_core": reset_core_case,
     "reset_safety": reset_safety_case,

@@ -230,7 +230,8 @@ class RegisterFileModel:
         if len(state.log) > LOG_ENTRIES:
             state.log.pop(0)
             state.not_recoverable = True
-            self.record(KIND_LOG_OVERFLOW, slice_index, warp)
+            register = entry.register if entry.register_class == CLASS_GENERAL else 0
+            self.record(KIND_LOG_OVERFLOW, slice_index, warp, register, entry.beat, entry.register_class)
 
     # injection
 
@@ -398,6 +399,11 @@ class RegisterFileModel:
             # the mark stays until the next completed checkpoint of the slot's next warp
             warp_state.not_recoverable = True
             warp_state.fresh_replay = False
+            # predicates and the address register return to their reset value, so that a parity
+            # error that ended the warp does not end the next one, while general rows keep theirs
+            state = self.slices[slice_index]
+            state.predicates[warp] = [predicate_group(0)] * 16
+            state.addresses[warp] = address_word(0)
         else:
             for entry in reversed(warp_state.log):
                 self.restore(slice_index, warp, entry)
