@@ -148,6 +148,7 @@ module shader_rf_tb_slice
   int           queue_due [2][QUEUE_DEPTH];
   int           queue_sequence [2][QUEUE_DEPTH];
   logic         queue_edge [2][QUEUE_DEPTH];
+  logic         queue_held [2][QUEUE_DEPTH];
   int           queue_head [2];
   int           queue_tail [2];
   logic         presenting [2];
@@ -461,6 +462,7 @@ module shader_rf_tb_slice
       queue_due[port][0] = 0;
       queue_sequence[port][0] = 0;
       queue_edge[port][0] = 1'b0;
+      queue_held[port][0] = 1'b0;
       queue_tail[port] = 1;
       writebacks_pending[7]++;
     end
@@ -470,7 +472,7 @@ module shader_rf_tb_slice
 
   task automatic enqueue_writeback(int port, logic [2:0] warp, logic [3:0] register, logic beat,
                                    logic [1:0] register_class, logic [7:0] mask,
-                                   logic [255:0] data, int due);
+                                   logic [255:0] data, int due, logic held);
     int slot;
     if (queue_count(port) >= QUEUE_DEPTH) begin
       fail($sformatf("slice %0d writeback queue overflow", SLICE));
@@ -486,6 +488,7 @@ module shader_rf_tb_slice
     queue_due[port][slot] = due;
     queue_sequence[port][slot] = 0;
     queue_edge[port][slot] = 1'b0;
+    queue_held[port][slot] = held;
     if (ordered(register_class, beat, mask)) begin
       queue_sequence[port][slot] = state_next_sequence[state_key(warp, register_class, register, beat)];
       state_next_sequence[state_key(warp, register_class, register, beat)]++;
@@ -494,6 +497,19 @@ module shader_rf_tb_slice
     writebacks_pending[warp]++;
     if (register_class != CLASS_NONE) state_writebacks_queued++;
     if (register_class == CLASS_GENERAL) general_writebacks_queued++;
+  endtask
+
+  task automatic release_held(logic [2:0] warp, int due);
+    int slot;
+    for (int port = 0; port < 2; port++) begin
+      for (int position = queue_head[port]; position < queue_tail[port]; position++) begin
+        slot = position % QUEUE_DEPTH;
+        if (queue_held[port][slot] && queue_warp[port][slot] == warp) begin
+          queue_held[port][slot] = 1'b0;
+          if (queue_due[port][slot] < due) queue_due[port][slot] = due;
+        end
+      end
+    end
   endtask
 
   // dispatch port
@@ -514,6 +530,7 @@ module shader_rf_tb_slice
     logic [31:0] first;
     logic [31:0] second;
     logic [31:0] third;
+    logic held;
     if (!disp_valid) return;
     warp = int'(disp_warp);
     last_dispatch_cycle = cycle;
@@ -578,6 +595,8 @@ module shader_rf_tb_slice
       if (!suspect[warp]) begin
         suspect[warp] = 1'b1;
         walk_timer[warp] = 0;
+        // the rollback may drop the early instruction that holds them
+        release_held(warp[2:0], cycle);
       end
     end else begin
       for (int slot_index = 0; slot_index < int'(packet[57:56]); slot_index++) begin
@@ -623,20 +642,31 @@ module shader_rf_tb_slice
     end
     if (disp_beat == 1'b0) begin
       fifo_result[warp][slot] = results;
-    end else if (packet[43]) begin
+    end else begin
       // batched results wait for the slice's next multiple of 256 cycles, so many arrive together
       due = cycle + int'(entry[94:86]);
       if (entry[68]) due = ((due - 64 * SLICE) / 256 + 1) * 256 + 64 * SLICE;
-      enqueue_writeback(int'(entry[95]), warp[2:0], packet[40:37], 1'b0, packet[42:41], entry[85:78],
-                        fifo_result[warp][slot], due);
-      if (entry[64]) queue_edge[int'(entry[95])][(queue_tail[int'(entry[95])] - 1) % QUEUE_DEPTH] = 1'b1;
-      // a split result returns beat 1 on the other port, after the beats 0 of later instructions
-      if (entry[65]) begin
-        enqueue_writeback(1 - int'(entry[95]), warp[2:0], packet[40:37], 1'b1, packet[42:41], entry[77:70],
-                          results, due + SPLIT_DELAY);
-      end else begin
-        enqueue_writeback(int'(entry[95]), warp[2:0], packet[40:37], 1'b1, packet[42:41], entry[77:70],
-                          results, due);
+
+      // An early instruction reads the predicates and address register from before the writes in
+      // flight, and a batch can fall between such a write and the early read after it. A batched
+      // write to them is therefore held while the warp's next instruction is early, until that
+      // instruction's beat 1 has left, and then goes with its result.
+      if (entry[67]) release_held(warp[2:0], packet[43] ? due : cycle);
+      held = entry[68] && packet[43] && packet[42:41] inside {CLASS_PREDICATE, CLASS_ADDRESS}
+          && op_kind(address + 1) == OP_INSTRUCTION && program_memory[address + 1][67];
+
+      if (packet[43]) begin
+        enqueue_writeback(int'(entry[95]), warp[2:0], packet[40:37], 1'b0, packet[42:41], entry[85:78],
+                          fifo_result[warp][slot], due, held);
+        if (entry[64]) queue_edge[int'(entry[95])][(queue_tail[int'(entry[95])] - 1) % QUEUE_DEPTH] = 1'b1;
+        // a split result returns beat 1 on the other port, after the beats 0 of later instructions
+        if (entry[65]) begin
+          enqueue_writeback(1 - int'(entry[95]), warp[2:0], packet[40:37], 1'b1, packet[42:41], entry[77:70],
+                            results, due + SPLIT_DELAY, held);
+        end else begin
+          enqueue_writeback(int'(entry[95]), warp[2:0], packet[40:37], 1'b1, packet[42:41], entry[77:70],
+                            results, due, held);
+        end
       end
     end
   endtask
@@ -1085,15 +1115,18 @@ module shader_rf_tb_slice
     alu_pair_ready = 1'b0;
     alu_key = -1;
     alu_sequence = -1;
-    if (presenting[0] || (queue_count(0) > 0 && queue_due[0][queue_head[0] % QUEUE_DEPTH] <= cycle)) begin
-      if (presenting[1] || (queue_count(1) > 0 && queue_due[1][queue_head[1] % QUEUE_DEPTH] <= cycle)) begin
+    if (presenting[0] || (queue_count(0) > 0 && queue_due[0][queue_head[0] % QUEUE_DEPTH] <= cycle
+                          && !queue_held[0][queue_head[0] % QUEUE_DEPTH])) begin
+      if (presenting[1] || (queue_count(1) > 0 && queue_due[1][queue_head[1] % QUEUE_DEPTH] <= cycle
+                            && !queue_held[1][queue_head[1] % QUEUE_DEPTH])) begin
         count_both_valid++;
       end
     end
     for (int port = 0; port < 2; port++) begin
       ready = port == 0 ? wb_alu_ready : wb_ld_ready;
       slot = queue_head[port] % QUEUE_DEPTH;
-      if (!presenting[port] && queue_count(port) > 0 && queue_due[port][slot] <= cycle && !hold_writebacks) begin
+      if (!presenting[port] && queue_count(port) > 0 && queue_due[port][slot] <= cycle && !queue_held[port][slot]
+          && !hold_writebacks) begin
         may_present = 1'b1;
         if (ordered(queue_class[port][slot], queue_beat[port][slot], queue_mask[port][slot])) begin
           key = state_key(queue_warp[port][slot], queue_class[port][slot], queue_reg[port][slot],
