@@ -4,9 +4,11 @@ module shader_rf_tb;
   import shader_rf_tb_pkg::*;
 
   // clocks and resets
-  logic clk;
+  // Both clocks start low, so that a random initial state gives no falling edge at time zero,
+  // which the slices would count as a cycle and so move their batches against the design.
+  logic clk = 1'b0;
   logic rst_n;
-  logic safety_clk;
+  logic safety_clk = 1'b0;
   logic safety_rst_n;
   real  period_ns;
   real  safety_period_ns;
