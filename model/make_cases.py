@@ -1232,6 +1232,8 @@ def hazards_case():
                 second = program.instruction([index + 5], register_class, 0, PORT_LOAD, 6, masks[1])
                 second.batched = True
                 second.early = True
+                # a marker between the two would make the second read after the first write
+                second.unmarked = True
                 program.instruction([index, index + 9], model.CLASS_GENERAL, 15 - index, PORT_ALU, 2)
 
     # corrections in place against newer writes
