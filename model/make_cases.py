@@ -37,6 +37,13 @@ WARP_IGNORE_CKPT_REQ = 1
 WARP_EXPECT_FATAL = 2
 WARP_STALE_AFTER_REPLAY = 4
 WARP_RESTART_AFTER_FATAL = 8
+WARP_BOUNDED_CKPT_REQ = 16
+WARP_COUNT_ENTRIES = 32
+
+# steady-state windows of an instruction, for the figures of the workload and stream runs
+WINDOW_MAIN = 0
+WINDOW_SECOND = 1
+WINDOW_NONE = 2
 
 RANGE_EXACT = 0
 RANGE_LIGHT = 1
@@ -378,7 +385,8 @@ class Case:
         self.built = True
         for phase in self.phases:
             for program in phase.all_warps():
-                insert_markers(program, self.marker_limit)
+                if self.marker_limit is not None:
+                    insert_markers(program, self.marker_limit)
         for index, phase in enumerate(self.phases):
             register_file = model.RegisterFileModel()
             Executor(phase, register_file).run()
@@ -1739,14 +1747,21 @@ def store_marker_block(phase, first_event):
         program.signal(event)
 
 
-def stream_block(program, count):
-    """Each instruction reads the two results before it, so a checkpoint finds only the last
-    result unread. Consecutive registers lie in different banks on either beat, so every
-    instruction puts three reads on each bank."""
+def outside_windows(ops):
+    for op in ops:
+        if op.kind == OP_INSTRUCTION:
+            op.argument8 = WINDOW_NONE
+
+
+def stream_block(program, count, distance, window, latencies):
+    """Instruction i reads r(i - distance) and r(i - distance - 1) and writes r(i). Consecutive
+    registers lie in different banks on either beat, so every instruction puts three reads on each
+    bank. Every third result returns on the load port."""
     for index in range(count):
         port = PORT_LOAD if index % 3 == 2 else PORT_ALU
-        program.instruction([(index - 1) % 16, (index - 2) % 16], model.CLASS_GENERAL, index % 16, port,
-                            4 if port == PORT_LOAD else 2)
+        sources = [(index - distance) % 16, (index - distance - 1) % 16]
+        op = program.instruction(sources, model.CLASS_GENERAL, index % 16, port, latencies[port])
+        op.argument8 = window
 
 
 def stream_case():
@@ -1756,7 +1771,7 @@ def stream_case():
     case.marker_limit = 2 * model.LOG_ENTRIES
     for program in case.phases[0].all_warps():
         seed_registers(program, latency=1)
-        stream_block(program, 64)
+        stream_block(program, 64, 1, WINDOW_MAIN, (2, 4))
         program.readback()
     return case
 

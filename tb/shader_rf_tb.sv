@@ -70,15 +70,15 @@ module shader_rf_tb;
   logic [3:0]    counter_clear;
   logic [7:0]    silent_warps [4];
   logic [3:0]    hang;
-  int            cycles_per_100 [4];
-  int            operand_reads_per_100 [4];
-  int            old_row_reads_per_100 [4];
-  int            check_reads_per_100 [4];
+  int            cycles_per_100 [4][WINDOWS];
+  int            operand_reads_per_100 [4][WINDOWS];
+  int            old_row_reads_per_100 [4][WINDOWS];
+  int            check_reads_per_100 [4][WINDOWS];
   int            clear_events;
   logic          final_check;
   logic          records_quiet;
   logic          measure;
-  string         figure_prefix;
+  string         figure_prefix [WINDOWS];
 
   logic [63:0]   records_header [RECORD_DEPTH];
   string         case_name;
@@ -288,7 +288,8 @@ module shader_rf_tb;
     core_reset_due = reset_kind == RESET_CORE || reset_kind == RESET_CORE_IDLE;
     quiet_reset = reset_kind == RESET_CORE_IDLE;
     measure = case_name == "workload" || case_name == "stream";
-    figure_prefix = case_name == "workload" ? "slice" : case_name;
+    figure_prefix[0] = case_name == "workload" ? "slice" : case_name;
+    figure_prefix[1] = {case_name, "_recent"};
     scan_en = 1'b0;
     scan_in = '0;
     phase = 1'b0;
@@ -422,25 +423,9 @@ module shader_rf_tb;
   end
 
   task automatic finish_run();
-    int worst;
-    int reads;
     if (measure) begin
-      worst = 0;
-      for (int slice_index = 0; slice_index < 4; slice_index++) begin
-        if (cycles_per_100[slice_index] == 0) fail($sformatf("slice %0d: no steady-state throughput measured", slice_index));
-        if (cycles_per_100[slice_index] > cycles_per_100[worst]) worst = slice_index;
-      end
-
-      // reads of the worst slice per 100 instructions, from the issued program
-      reads = operand_reads_per_100[worst] + old_row_reads_per_100[worst] + check_reads_per_100[worst];
-      $display("FIGURE %s_cycles_per_100_instr %0d", figure_prefix, cycles_per_100[worst]);
-      $display("FIGURE %s_operand_reads_per_100_instr %0d", figure_prefix, operand_reads_per_100[worst]);
-      $display("FIGURE %s_old_row_reads_per_100_instr %0d", figure_prefix, old_row_reads_per_100[worst]);
-      $display("FIGURE %s_check_reads_per_100_instr %0d", figure_prefix, check_reads_per_100[worst]);
-      if (cycles_per_100[worst] != 0) begin
-        $display("FIGURE %s_bank_read_slots_used_percent %0d", figure_prefix,
-                 (reads * 100 + cycles_per_100[worst]) / (2 * cycles_per_100[worst]));
-      end
+      report_window(0);
+      if (u_slice0.total_instructions[1] != 0) report_window(1);
     end
     if (failures == 0) begin
       $display("BENCH PASS");
@@ -449,6 +434,33 @@ module shader_rf_tb;
       $display("BENCH FAIL");
     end
     $finish;
+  endtask
+
+  task automatic report_window(int window);
+    int worst;
+    int reads;
+    worst = 0;
+    for (int slice_index = 0; slice_index < 4; slice_index++) begin
+      if (cycles_per_100[slice_index][window] == 0) begin
+        fail($sformatf("slice %0d: no steady-state throughput measured for %s", slice_index,
+                       figure_prefix[window]));
+        return;
+      end
+      if (cycles_per_100[slice_index][window] > cycles_per_100[worst][window]) worst = slice_index;
+    end
+
+    // reads of the worst slice per 100 instructions, from the issued program
+    reads = operand_reads_per_100[worst][window] + old_row_reads_per_100[worst][window]
+          + check_reads_per_100[worst][window];
+    $display("FIGURE %s_cycles_per_100_instr %0d", figure_prefix[window], cycles_per_100[worst][window]);
+    $display("FIGURE %s_operand_reads_per_100_instr %0d", figure_prefix[window],
+             operand_reads_per_100[worst][window]);
+    $display("FIGURE %s_old_row_reads_per_100_instr %0d", figure_prefix[window],
+             old_row_reads_per_100[worst][window]);
+    $display("FIGURE %s_check_reads_per_100_instr %0d", figure_prefix[window],
+             check_reads_per_100[worst][window]);
+    $display("FIGURE %s_bank_read_slots_used_percent %0d", figure_prefix[window],
+             (reads * 100 + cycles_per_100[worst][window]) / (2 * cycles_per_100[worst][window]));
   endtask
 
 endmodule

@@ -2,7 +2,7 @@
 
 package shader_rf_tb_pkg;
 
-  localparam int PROGRAM_DEPTH = 16384;
+  localparam int PROGRAM_DEPTH = 32768;
   localparam int OPERAND_DEPTH = 4096;
   localparam int RECORD_DEPTH = 512;
   localparam logic [15:0] CASE_MAGIC = 16'h5246;
@@ -30,6 +30,12 @@ package shader_rf_tb_pkg;
   localparam int FLAG_EXPECT_FATAL = 1;
   localparam int FLAG_STALE_AFTER_REPLAY = 2;
   localparam int FLAG_RESTART_AFTER_FATAL = 3;
+  localparam int FLAG_BOUNDED_CKPT_REQ = 4;
+  localparam int FLAG_COUNT_ENTRIES = 5;
+
+  // steady-state windows, from bits 181:180 of an instruction entry
+  localparam int WINDOWS = 2;
+  localparam logic [1:0] WINDOW_NONE = 2'd2;
 
   // case header
   localparam logic [3:0] RESET_NONE = 4'd0;
@@ -47,6 +53,7 @@ package shader_rf_tb_pkg;
   localparam logic [2:0] KIND_INJECTION_DONE = 3'd7;
 
   localparam int ISSUE_LATENCY = 5;
+  localparam int REGION_ENTRIES = 32;
 
   int failures = 0;
   string run_name = "";

@@ -67,10 +67,10 @@ module shader_rf_tb_slice
   output logic         counter_clear,
   output logic [7:0]   silent_warps,
   output logic         hang,
-  output int           cycles_per_100,
-  output int           operand_reads_per_100,
-  output int           old_row_reads_per_100,
-  output int           check_reads_per_100
+  output int           cycles_per_100 [WINDOWS],
+  output int           operand_reads_per_100 [WINDOWS],
+  output int           old_row_reads_per_100 [WINDOWS],
+  output int           check_reads_per_100 [WINDOWS]
 );
 
   localparam int WARPS = 8;
@@ -83,6 +83,7 @@ module shader_rf_tb_slice
   localparam int STATE_KEYS = 288;
   localparam int SPLIT_DELAY = 40;
   localparam int RESERVE_EDGE_LIMIT = 10;
+  localparam int CKPT_REQ_LIMIT = 1200;
 
   // presented packet kinds
   localparam int PRESENT_INSTRUCTION = 0;
@@ -91,6 +92,7 @@ module shader_rf_tb_slice
   localparam int PRESENT_CONFIG = 3;
   localparam int PRESENT_RAW = 4;
   localparam int PRESENT_STALE = 5;
+  localparam int PRESENT_FULL_MARKER = 6;
 
   // case files
   logic [191:0] program_memory [PROGRAM_DEPTH];
@@ -127,6 +129,7 @@ module shader_rf_tb_slice
   logic        fatal_seen [WARPS];
   logic        row_unread [WARPS][32];
   logic        fence_active [WARPS];
+  int          entries_since_marker [WARPS];
   int          fence_tail [WARPS];
 
   // issued instructions per warp, in issue order
@@ -180,19 +183,21 @@ module shader_rf_tb_slice
   int           ckpt_quiet_cycles;
   int           instruction_quiet_cycles;
   int           accepted_instructions;
-  int           total_instructions;
-  int           measure_start_cycle;
-  int           measure_end_cycle;
-  int           measure_start_count;
-  int           measure_end_count;
+  int           total_instructions [WINDOWS];
+  int           window_instructions [WINDOWS];
+  int           measure_start_cycle [WINDOWS];
+  int           measure_end_cycle [WINDOWS];
+  int           measure_start_count [WINDOWS];
+  int           measure_end_count [WINDOWS];
   int           quiet_core_cycles;
-  int           cycles_not_ready;
-  int           cycles_nothing_ready;
+  int           cycles_not_ready [WINDOWS];
+  int           cycles_nothing_ready [WINDOWS];
   logic         reported;
 
   // traffic statistics
   int           count_markers;
   int           count_reserve_markers;
+  int           count_full_markers;
   int           count_configs;
   int           count_dropped_packets;
   int           count_beats;
@@ -212,9 +217,12 @@ module shader_rf_tb_slice
   int           count_new_warps;
   int           count_sleeping_issues;
   int           asleep_cycles;
-  int           window_operand_reads;
-  int           window_old_row_reads;
-  int           window_check_reads;
+  int           window_operand_reads [WINDOWS];
+  int           window_old_row_reads [WINDOWS];
+  int           window_check_reads [WINDOWS];
+  int           ckpt_req_rise [WARPS];
+  logic         ckpt_req_late [WARPS];
+  int           longest_ckpt_req;
   logic         alu_ready_before;
   logic         reset_write_active;
   int           edge_cycle [WARPS];
@@ -280,6 +288,15 @@ module shader_rf_tb_slice
     return 1'b1;
   endfunction
 
+  function automatic int log_entries(logic [63:0] packet);
+    if (!packet[43]) return 0;
+    case (packet[42:41])
+      CLASS_GENERAL, CLASS_PREDICATE: return 2;
+      CLASS_ADDRESS: return 1;
+      default: return 0;
+    endcase
+  endfunction
+
   function automatic logic beat0_conflict_free(logic [63:0] packet);
     case (packet[57:56])
       2'd0, 2'd1: return 1'b1;
@@ -311,14 +328,23 @@ module shader_rf_tb_slice
     return idle;
   endfunction
 
-  function automatic logic in_window();
-    return measure_start_cycle != 0 && measure_end_cycle == 0;
+  function automatic logic [1:0] window_of(int address);
+    return program_memory[address][181:180];
+  endfunction
+
+  function automatic int open_window();
+    for (int window = 0; window < WINDOWS; window++) begin
+      if (measure_start_cycle[window] != 0 && measure_end_cycle[window] == 0) return window;
+    end
+    return -1;
   endfunction
 
   // a checkpoint check reads the rows written and not read clean since the last checkpoint
   task automatic count_check_reads(int warp);
+    int window;
+    window = open_window();
     for (int row = 0; row < 32; row++) begin
-      if (row_unread[warp][row] && in_window()) window_check_reads++;
+      if (row_unread[warp][row] && window >= 0) window_check_reads[window]++;
       row_unread[warp][row] = 1'b0;
     end
   endtask
@@ -354,6 +380,7 @@ module shader_rf_tb_slice
       fatal_seen[warp] = 1'b0;
       fence_active[warp] = 1'b0;
       fence_tail[warp] = 0;
+      entries_since_marker[warp] = 0;
       edge_cycle[warp] = 0;
       for (int row = 0; row < 32; row++) begin
         row_unread[warp][row] = 1'b0;
@@ -402,15 +429,10 @@ module shader_rf_tb_slice
     ckpt_quiet_cycles = 0;
     instruction_quiet_cycles = 0;
     accepted_instructions = 0;
-    measure_start_cycle = 0;
-    measure_end_cycle = 0;
-    measure_start_count = 0;
-    measure_end_count = 0;
     quiet_core_cycles = 0;
-    cycles_not_ready = 0;
-    cycles_nothing_ready = 0;
     count_markers = 0;
     count_reserve_markers = 0;
+    count_full_markers = 0;
     count_configs = 0;
     count_dropped_packets = 0;
     count_beats = 0;
@@ -431,16 +453,32 @@ module shader_rf_tb_slice
     count_new_warps = 0;
     count_sleeping_issues = 0;
     asleep_cycles = 0;
-    window_operand_reads = 0;
-    window_old_row_reads = 0;
-    window_check_reads = 0;
+    for (int window = 0; window < WINDOWS; window++) begin
+      total_instructions[window] = 0;
+      window_instructions[window] = 0;
+      measure_start_cycle[window] = 0;
+      measure_end_cycle[window] = 0;
+      measure_start_count[window] = 0;
+      measure_end_count[window] = 0;
+      cycles_not_ready[window] = 0;
+      cycles_nothing_ready[window] = 0;
+      window_operand_reads[window] = 0;
+      window_old_row_reads[window] = 0;
+      window_check_reads[window] = 0;
+    end
+    for (int warp = 0; warp < WARPS; warp++) begin
+      ckpt_req_rise[warp] = 0;
+      ckpt_req_late[warp] = 1'b0;
+    end
+    longest_ckpt_req = 0;
     alu_ready_before = 1'b1;
     signal_value = 20'd0;
-    total_instructions = 0;
     for (int warp = 0; warp < WARPS; warp++) begin
       entry = program_memory[1 + 32 * (phase ? 1 : 0) + 8 * SLICE + warp];
       for (int address = entry[63:32]; address < entry[63:32] + entry[31:0]; address++) begin
-        if (op_kind(address) == OP_INSTRUCTION) total_instructions++;
+        if (op_kind(address) == OP_INSTRUCTION && window_of(address) != WINDOW_NONE) begin
+          total_instructions[window_of(address)]++;
+        end
       end
     end
 
@@ -688,6 +726,7 @@ module shader_rf_tb_slice
     if (marker_state[warp] == 3) count_dropped_markers++;
     marker_state[warp] = 0;
     fence_active[warp] = 1'b0;
+    entries_since_marker[warp] = 0;
     for (int row = 0; row < 32; row++) begin
       row_unread[warp][row] = 1'b0;
     end
@@ -750,6 +789,31 @@ module shader_rf_tb_slice
   endtask
 
   // checkpoint requests
+
+  // A check reads at most 16 rows a bank, the banks in parallel. A check read goes ahead of operand
+  // reads after three cycles of waiting, so a row takes four cycles, or eight when an old-row read
+  // takes its bank and the other bank's grant starts the wait again, and a check at most 128.
+  // Checks start round robin, so a pending warp waits for at most one check of each other warp,
+  // and its own ends within eight checks, 1,024 cycles. The rest of CKPT_REQ_LIMIT covers the
+  // marker's way through the issue port, the warp's last writes and the fall of the bit.
+  task automatic check_ckpt_req_bound();
+    for (int warp = 0; warp < WARPS; warp++) begin
+      if (!warp_flags[warp][FLAG_BOUNDED_CKPT_REQ]) begin
+        ckpt_req_rise[warp] = 0;
+      end else if (!ckpt_req[warp]) begin
+        if (ckpt_req_rise[warp] != 0 && cycle - ckpt_req_rise[warp] > longest_ckpt_req) begin
+          longest_ckpt_req = cycle - ckpt_req_rise[warp];
+        end
+        ckpt_req_rise[warp] = 0;
+      end else if (ckpt_req_rise[warp] == 0) begin
+        ckpt_req_rise[warp] = cycle;
+      end else if (cycle - ckpt_req_rise[warp] > CKPT_REQ_LIMIT && !ckpt_req_late[warp]) begin
+        ckpt_req_late[warp] = 1'b1;
+        fail($sformatf("slice %0d warp %0d: ckpt_req high for more than %0d cycles, since cycle %0d (marker state %0d)",
+                       SLICE, warp, CKPT_REQ_LIMIT, ckpt_req_rise[warp], marker_state[warp]));
+      end
+    end
+  endtask
 
   // A marker accepted in cycle A shows on ckpt_req in cycle A + 1 unless it was dropped, and a
   // dropped marker means the warp is in rollback, so its replay must follow.
@@ -949,6 +1013,13 @@ module shader_rf_tb_slice
               present_valid = 1'b1;
               present_packet = {2'd1, epoch[warp], warp[2:0], marker_tag[warp] + 8'd1, 50'd0};
               present_kind = PRESENT_RESERVE_MARKER;
+            end else if (warp_flags[warp][FLAG_COUNT_ENTRIES]
+                         && entries_since_marker[warp] + log_entries(packet) > REGION_ENTRIES) begin
+              // ckpt_req shows an entry well after the instruction's acceptance, so a warp that
+              // issues back to back can fill its region before the request arrives
+              present_valid = 1'b1;
+              present_packet = {2'd1, epoch[warp], warp[2:0], marker_tag[warp] + 8'd1, 50'd0};
+              present_kind = PRESENT_FULL_MARKER;
             end else if (sources_ready(warp, packet, entry[67]) && fifo_count(warp) < FIFO_DEPTH - 1) begin
               present_valid = 1'b1;
               present_packet = {packet[63:62], epoch[warp], packet[60:0]};
@@ -991,6 +1062,7 @@ module shader_rf_tb_slice
   task automatic accept_packet();
     int warp;
     int slot;
+    int window;
     logic [191:0] entry;
     logic current;
     warp = present_warp;
@@ -1019,23 +1091,28 @@ module shader_rf_tb_slice
           last_packet[warp] = present_packet;
           last_packet_valid[warp] = 1'b1;
           if (asleep_cycles >= 8) count_sleeping_issues++;
-          if (in_window()) begin
-            window_operand_reads += 2 * int'(present_packet[57:56]);
-            if (present_packet[43] && present_packet[42:41] == CLASS_GENERAL) window_old_row_reads += 2;
+          window = open_window();
+          if (window >= 0) begin
+            window_operand_reads[window] += 2 * int'(present_packet[57:56]);
+            if (present_packet[43] && present_packet[42:41] == CLASS_GENERAL) window_old_row_reads[window] += 2;
           end
           accepted_instructions++;
+          entries_since_marker[warp] += log_entries(present_packet);
+          if (window_of(present_pc) != WINDOW_NONE) window_instructions[window_of(present_pc)]++;
           pc[warp]++;
         end
       end
-      PRESENT_MARKER, PRESENT_RESERVE_MARKER: begin
+      PRESENT_MARKER, PRESENT_RESERVE_MARKER, PRESENT_FULL_MARKER: begin
         if (current) begin
+          entries_since_marker[warp] = 0;
           marker_tag[warp] = present_packet[57:50] == 8'd255 ? 8'd0 : present_packet[57:50];
           tag_valid[warp][present_packet[57:50]] = 1'b1;
           tag_pc[warp][present_packet[57:50]] = present_kind == PRESENT_MARKER ? present_pc + 1 : present_pc;
           marker_state[warp] = 1;
           marker_timer[warp] = 0;
           if (present_kind == PRESENT_MARKER) count_markers++;
-          else count_reserve_markers++;
+          else if (present_kind == PRESENT_RESERVE_MARKER) count_reserve_markers++;
+          else count_full_markers++;
           if (present_kind == PRESENT_MARKER) pc[warp]++;
         end
       end
@@ -1062,10 +1139,12 @@ module shader_rf_tb_slice
   endtask
 
   task automatic drive_issue();
+    int window;
     if (!present_valid) choose_packet();
-    if (measure_start_cycle != 0 && measure_end_cycle == 0) begin
-      if (!present_valid) cycles_nothing_ready++;
-      else if (!issue_ready) cycles_not_ready++;
+    window = open_window();
+    if (window >= 0) begin
+      if (!present_valid) cycles_nothing_ready[window]++;
+      else if (!issue_ready) cycles_not_ready[window]++;
     end
     issue_valid <= present_valid;
     issue_packet <= present_valid ? present_packet : 64'd0;
@@ -1218,26 +1297,33 @@ module shader_rf_tb_slice
     int last_count;
     int measured;
     int window_reads;
-    first_count = total_instructions / 4;
-    last_count = (3 * total_instructions) / 4;
-    if (accepted_instructions == first_count && measure_start_cycle == 0) begin
-      measure_start_cycle = cycle;
-      measure_start_count = accepted_instructions;
-    end
-    if (accepted_instructions == last_count && measure_end_cycle == 0 && measure_start_cycle != 0) begin
-      measure_end_cycle = cycle;
-      measure_end_count = accepted_instructions;
-      measured = measure_end_count - measure_start_count;
-      cycles_per_100 <= ((measure_end_cycle - measure_start_cycle) * 100 + measured - 1) / measured;
-      operand_reads_per_100 <= (window_operand_reads * 100 + measured / 2) / measured;
-      old_row_reads_per_100 <= (window_old_row_reads * 100 + measured / 2) / measured;
-      check_reads_per_100 <= (window_check_reads * 100 + measured / 2) / measured;
-      window_reads = window_operand_reads + window_old_row_reads + window_check_reads;
-      $display("slice %0d: %0d instructions in %0d cycles of steady state, issue_ready low in %0d cycles with a packet waiting, no packet ready in %0d cycles",
-               SLICE, measured, measure_end_cycle - measure_start_cycle, cycles_not_ready, cycles_nothing_ready);
-      $display("slice %0d: %0d operand, %0d old-row and %0d checkpoint check reads, %0d of %0d bank read slots used",
-               SLICE, window_operand_reads, window_old_row_reads, window_check_reads, window_reads,
-               2 * (measure_end_cycle - measure_start_cycle));
+    for (int window = 0; window < WINDOWS; window++) begin
+      first_count = total_instructions[window] / 4;
+      last_count = (3 * total_instructions[window]) / 4;
+      if (total_instructions[window] != 0 && window_instructions[window] == first_count
+          && measure_start_cycle[window] == 0) begin
+        measure_start_cycle[window] = cycle;
+        measure_start_count[window] = window_instructions[window];
+      end
+      if (window_instructions[window] == last_count && measure_end_cycle[window] == 0
+          && measure_start_cycle[window] != 0) begin
+        measure_end_cycle[window] = cycle;
+        measure_end_count[window] = window_instructions[window];
+        measured = measure_end_count[window] - measure_start_count[window];
+        cycles_per_100[window] <= ((measure_end_cycle[window] - measure_start_cycle[window]) * 100 + measured - 1)
+                                  / measured;
+        operand_reads_per_100[window] <= (window_operand_reads[window] * 100 + measured / 2) / measured;
+        old_row_reads_per_100[window] <= (window_old_row_reads[window] * 100 + measured / 2) / measured;
+        check_reads_per_100[window] <= (window_check_reads[window] * 100 + measured / 2) / measured;
+        window_reads = window_operand_reads[window] + window_old_row_reads[window] + window_check_reads[window];
+        $display("slice %0d window %0d: %0d instructions in %0d cycles of steady state, issue_ready low in %0d cycles with a packet waiting, no packet ready in %0d cycles",
+                 SLICE, window, measured, measure_end_cycle[window] - measure_start_cycle[window],
+                 cycles_not_ready[window], cycles_nothing_ready[window]);
+        $display("slice %0d window %0d: %0d operand, %0d old-row and %0d checkpoint check reads, %0d of %0d bank read slots used",
+                 SLICE, window, window_operand_reads[window], window_old_row_reads[window],
+                 window_check_reads[window], window_reads,
+                 2 * (measure_end_cycle[window] - measure_start_cycle[window]));
+      end
     end
   endtask
 
@@ -1294,9 +1380,9 @@ module shader_rf_tb_slice
   endtask
 
   task automatic print_statistics();
-    $display("slice %0d traffic: %0d instructions (%0d with a bank conflict on beat 0), %0d markers, %0d reserve markers, %0d configuration packets, %0d packets to be dropped",
+    $display("slice %0d traffic: %0d instructions (%0d with a bank conflict on beat 0), %0d markers, %0d reserve markers, %0d markers before a full region, %0d configuration packets, %0d packets to be dropped",
              SLICE, accepted_instructions, count_bank_conflicts, count_markers, count_reserve_markers,
-             count_configs, count_dropped_packets);
+             count_full_markers, count_configs, count_dropped_packets);
     $display("slice %0d traffic: %0d beats (%0d poisoned), %0d alu and %0d load writebacks (%0d partial), %0d cycles with both ports valid, %0d same-register pairs in one cycle, %0d replays",
              SLICE, count_beats, count_poisoned_beats, count_writebacks[0], count_writebacks[1],
              count_partial_writebacks, count_both_valid, count_same_register_pairs, count_replays);
@@ -1306,6 +1392,8 @@ module shader_rf_tb_slice
              SLICE, count_dropped_markers, count_new_warps, count_sleeping_issues);
     $display("slice %0d checks: %0d address writes that take effect met on both ports in one cycle, ckpt_req up at most %0d cycles after a writeback that took the region below its reserve",
              SLICE, count_address_pairs, longest_edge_delay);
+    $display("slice %0d checks: ckpt_req of a bounded warp high for at most %0d cycles at a time",
+             SLICE, longest_ckpt_req);
   endtask
 
   task automatic update_outputs();
@@ -1356,10 +1444,12 @@ module shader_rf_tb_slice
     silent_warps = 8'd0;
     hang = 1'b0;
     reported = 1'b0;
-    cycles_per_100 = 0;
-    operand_reads_per_100 = 0;
-    old_row_reads_per_100 = 0;
-    check_reads_per_100 = 0;
+    for (int window = 0; window < WINDOWS; window++) begin
+      cycles_per_100[window] = 0;
+      operand_reads_per_100[window] = 0;
+      old_row_reads_per_100[window] = 0;
+      check_reads_per_100[window] = 0;
+    end
     reset_state();
   end
 
@@ -1404,6 +1494,7 @@ module shader_rf_tb_slice
       check_first_beats();
       observe_replay();
       observe_ckpt_req();
+      check_ckpt_req_bound();
       check_reserve_edges();
       advance_warps();
     end else if ((disp_valid || replay_valid) && (rst_n || cycles_in_reset >= 3)) begin
