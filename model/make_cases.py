@@ -1765,14 +1765,31 @@ def stream_block(program, count, distance, window, latencies):
 
 
 def stream_case():
-    """Sustained two-source traffic with writeback on every warp, checkpointed only when ckpt_req asks."""
+    """Sustained two-source traffic with writeback on every warp, checkpointed when ckpt_req asks.
+
+    In the first section each instruction reads the results of 15 and 16 instructions before it,
+    and checkpoints are at most 16 instructions apart, so a check finds all but at most one of the
+    results since the last checkpoint unread. This section gives the main figure, and its long
+    checks starve a warp that a fixed start priority puts last. The
+    second section reads the two results just before each instruction, so a check finds only the
+    last one unread. A marker and a barrier separate the sections. The scheduler also sends a
+    marker before an instruction that would overflow the region, since ckpt_req follows the log
+    too late for a warp that issues back to back.
+    """
     case = Case("stream", 131)
     case.range_mode = RANGE_EXACT
-    case.marker_limit = 2 * model.LOG_ENTRIES
+    case.marker_limit = None
     for program in case.phases[0].all_warps():
+        program.flags |= WARP_BOUNDED_CKPT_REQ | WARP_COUNT_ENTRIES
         seed_registers(program, latency=1)
-        stream_block(program, 64, 1, WINDOW_MAIN, (2, 4))
+        outside_windows(program.ops)
+        stream_block(program, 400, 15, WINDOW_MAIN, (1, 2))
+        program.marker()
+        program.sync()
+        stream_block(program, 160, 1, WINDOW_SECOND, (2, 4))
+        readback_start = len(program.ops)
         program.readback()
+        outside_windows(program.ops[readback_start:])
     return case
 
 
