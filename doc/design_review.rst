@@ -222,7 +222,10 @@ until the run in their last column.
        helps only with intervals longer than the 16 registers, which needs
        a log that cannot overflow. The stream is measured and listed as
        open.
-     - ``stream``, figure 309 against 300, record Stream throughput
+     - ``stream``, figures 406 (results read after the next checkpoint)
+       and 308 (each instruction reads the two results before it) against
+       300, records Stream throughput and Late-read stream and checkpoint
+       start order
    * - R17
      - A sleeping slice that receives a store, which has no destination, or
        a core reset, could stop its clock before the store dispatches or

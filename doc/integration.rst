@@ -955,10 +955,11 @@ The ones that concern an integrator are listed below.
    * - Top gate-level simulation
      - No routed netlist of the present RTL exists.
    * - Stream rate
-     - 309 cycles per 100 two-source instructions against 300, in the
-       bench's stream run, in the slice's sign-off run with ``--record`` of
-       the clean run of 0e04cf9 (787278f) and in the local CI run of
-       0e81409.
+     - 406 cycles per 100 two-source instructions against 300 when the
+       results are read after the next checkpoint, and 308 when each
+       instruction reads the two results before it, in the bench's stream
+       run on the RTL of 0269682 (record Late-read stream and checkpoint
+       start order).
 
 
 What the block assumes
@@ -976,6 +977,12 @@ Warp schedulers
 * It sends a checkpoint marker when the warp's ``ckpt_req`` bit is high and
   none of its own is pending, and issues nothing more for the warp until the
   bit falls.
+* It also sends a marker before an instruction that would take the warp's log
+  entries since its last marker past 32, because ``ckpt_req`` shows an entry
+  13 or more cycles after the instruction's acceptance, and later while the
+  slice is busy.
+  A warp that issues back to back can otherwise fill its region before the
+  request arrives, at the reset value of ``CKPT_RESERVE`` and also at 12.
 * It sends a checkpoint marker when a warp starts a kernel, so that a later
   rollback never restores a previous kernel's values and a warp slot that
   ended as not recoverable is cleared.

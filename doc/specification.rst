@@ -317,17 +317,28 @@ too, and the measured figures include them.
 
 The requirement's case, two-source instructions with writeback and operands
 spread evenly over both banks, is the ``stream`` run.
-It reports the worst slice's cycles per 100 instructions in steady state as
-the figure ``stream_cycles_per_100_instr``, which must not exceed 300.
-The design misses this limit.
-The bench check of the slice's sign-off run with ``--record`` in the clean
-run of 0e04cf9 (stage at 787278f) measured 309, with 615 reads per 100
-instructions and 100% of the bank read slots used.
+Its warps first run instructions that read the results of 15 and 16
+instructions before them.
+Checkpoints are at most 16 instructions apart, so each check finds nearly
+every result since the last checkpoint unread and reads it, which is the
+worst case of the requirement for the read ports.
+The worst slice's cycles per 100 instructions in the steady state of this
+section are the figure ``stream_cycles_per_100_instr``, which must not exceed
+300.
+The design misses this limit by 35%.
+With checks that start round robin (RTL of 0269682) the run measured 406, with
+788 reads per 100 instructions (400 operand, 200 old-row and 188 check reads)
+and 97% of the bank read slots used.
+Each result is read once more by its check, so an instruction needs eight
+reads, which take four cycles on the two read ports.
+
+The run's second section reads the two results just before each instruction,
+so a check finds only the last result unread.
+It gives the figure ``stream_recent_cycles_per_100_instr``, 308 on the same
+RTL, with 616 reads per 100 instructions and every bank read slot used.
 A warp's 32-entry region takes a checkpoint about every 13 two-source
-instructions at the reset value of ``CKPT_RESERVE``, and the check then reads
-the destination rows of the last instructions before the marker, which no
-instruction has read yet.
-These check reads, 22 per 100 instructions in that run, make the difference.
+instructions at the reset value of ``CKPT_RESERVE``.
+The check reads, 16 per 100 instructions, make the difference to 300.
 Without them the stream would still need six reads an instruction, which is
 the limit at full use of both read ports.
 Fewer reads need a log that keeps one entry per row and checkpoint
@@ -335,6 +346,8 @@ interval, and the stream gains from it only with intervals longer than its
 16 registers, which the region's overflow and reserve rules do not allow.
 Three attempts on copies of the RTL missed the limit or broke the specified
 log behaviour (record Stream throughput, design review R16).
+The late-read section and the scheduler that it needs are described in the
+record Late-read stream and checkpoint start order.
 
 The ``workload`` run, a filter loop with loads, stores and loop tests,
 reports the figure ``slice_cycles_per_100_instr`` against the same limit, and
@@ -1569,9 +1582,13 @@ Its runs are:
        rollback that must not run that instruction twice
    * - ``stream``
      - two-source instructions with a destination and distinct registers on
-       every warp, with markers when ``ckpt_req`` asks, giving the
-       requirement's throughput figure ``stream_cycles_per_100_instr``
-       (see `Throughput`_)
+       every warp, with markers when ``ckpt_req`` asks or before the region
+       would overflow.
+       The results are first read 15 and 16 instructions later, which gives
+       the requirement's throughput figure ``stream_cycles_per_100_instr``,
+       and then by the next two instructions, which gives
+       ``stream_recent_cycles_per_100_instr`` (see `Throughput`_).
+       Every warp's ``ckpt_req`` must fall within 1,200 cycles of its rise
    * - ``inject_campaign``
      - directed injections and a campaign of injections chosen by seed, each
        classified against the reference model (see `Error injection

@@ -474,13 +474,13 @@ until a run reaches the stage that measures them.
      -
 
 The records beside this table are Trial synthesis, Slice placement, Top
-placement, Workload throughput, Stream throughput, Slice clock tree, Top
-clock tree, First full pass, Routed pass, Routed top and the slice's
-threshold-voltage ECO, Registered log enables and the safety reset at
-power-up, Top port strip, power mesh and clock balance, Top trial v3
-(present RTL and flow on the slice's clock tree views), Routed ECO in two
-rounds, Rollback gate enable, Routed ECO, third round, and Clean run of
-0e04cf9.
+placement, Workload throughput, Stream throughput, Late-read stream and
+checkpoint start order, Slice clock tree, Top clock tree, First full pass,
+Routed pass, Routed top and the slice's threshold-voltage ECO, Registered
+log enables and the safety reset at power-up, Top port strip, power mesh and
+clock balance, Top trial v3 (present RTL and flow on the slice's clock tree
+views), Routed ECO in two rounds, Rollback gate enable, Routed ECO, third
+round, and Clean run of 0e04cf9.
 The slice's sign-off summaries are in ``runs/rf_slice_signoff_clean.txt``
 (the first clean run, sign-off at ce95322) and
 ``runs/rf_slice_signoff_clean_0e04cf9.txt`` (clean run of 0e04cf9, SIGNOFF PASS).

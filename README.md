@@ -60,7 +60,7 @@ typical-only macro views are estimates.
 
 | Target | Limit | Measured | Run, commit |
 | --- | --- | --- | --- |
-| Rate, two-source stream (the requirement's case) | at most 300 cycles per 100 instructions | 309 (open, three attempts, record Stream throughput) | bench `stream`, local `.ci/run` of 0e81409 (`runs/ci_0e81409.txt`) and the slice's run with `--record` (`runs/signoff.csv`) |
+| Rate, two-source stream (the requirement's case) | at most 300 cycles per 100 instructions | 406 with results read after the next checkpoint, 308 with each instruction reading the two results before it (open; records Stream throughput, Late-read stream and checkpoint start order); the present RTL fails the run, whose checks starve | bench `stream` of 0784959 on the RTL of 0269682 |
 | Slice rate, workload | at most 300 | 297 | bench `workload`, the same runs |
 | Issue to first operand beat | at most 5 cycles | 5 (bench assertion in every run) | bench, the same runs |
 | Setup, slice | slack 0 at SS | +11.1 ps | slice `signoff run`, clean run of 0e04cf9 (SIGNOFF PASS, stage at 787278f) |
@@ -99,11 +99,17 @@ best figure, its cause and the attempts made. In short:
   levels and record rows stand on the top of fcde062 or on no run at all.
 - Flat timing and core skew across the hierarchy (table above), which need
   a routed top.
-- The two-source stream needs 309 cycles per 100 instructions against 300.
-  Three attempts missed it (record Stream throughput). Without any check
-  read the stream still needs six reads an instruction, and only a log that
-  cannot overflow lets it skip old-row reads, which changes the
-  architecture.
+- The two-source stream needs 406 cycles per 100 instructions against 300
+  when its results are read after the next checkpoint, because each check
+  then reads every result again, and 308 when each instruction reads the two
+  results before it. Three attempts missed the second (record Stream
+  throughput). Without any check read the stream still needs six reads an
+  instruction, and only a log that cannot overflow lets it skip old-row
+  reads, which changes the architecture.
+- On the present RTL a pending checkpoint check can wait without bound while
+  lower warps keep being checked, and the stream run fails. Checks that
+  start round robin (0269682) end it (record Late-read stream and
+  checkpoint start order).
 - Design review findings R22 to R29 wait for a routed top (Design review).
 
 Known weaknesses:
