@@ -979,12 +979,6 @@ Warp schedulers
 * It sends a checkpoint marker when the warp's ``ckpt_req`` bit is high and
   none of its own is pending, and issues nothing more for the warp until the
   bit falls.
-* It also sends a marker before an instruction that would take the warp's log
-  entries since its last marker past 32, because ``ckpt_req`` shows an entry
-  13 or more cycles after the instruction's acceptance, and later while the
-  slice is busy.
-  A warp that issues back to back can otherwise fill its region before the
-  request arrives, at the reset value of ``CKPT_RESERVE`` and also at 12.
 * It sends a checkpoint marker when a warp starts a kernel, so that a later
   rollback never restores a previous kernel's values and a warp slot that
   ended as not recoverable is cleared.
@@ -1009,6 +1003,11 @@ Warp schedulers
   wait.
   A warp that overflows ends fatally at its next uncorrectable or parity
   error.
+  A scheduler that issues a warp's instructions back to back can instead
+  count the warp's log entries since its last marker and send a marker
+  before an instruction that would take them past 32, because ``ckpt_req``
+  shows an entry 13 or more cycles after the instruction's acceptance.
+  The ``stream`` run's scheduler does so.
 
 Execution lanes
 ~~~~~~~~~~~~~~~

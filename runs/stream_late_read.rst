@@ -102,15 +102,15 @@ instructions accepted, 34 entries, before the bit rose. A reserve of 12
 still overflowed (50 records). A reserve of 16 did not, and gave 417 and
 311, because checks came about every 8 instructions. The bench's scheduler
 therefore also sends a marker before an instruction that would take the
-warp's entries since its last marker past 32, and the integration notes now
-ask the same of a scheduler. In the late-read section nearly all markers
+warp's entries since its last marker past 32, which the integration notes
+give as a way for a scheduler to avoid overflow. In the late-read section nearly all markers
 come from this count (187 of 296 markers a slice, against 109 on
 ``ckpt_req``), and it keeps the reset reserve.
 
 Starved checks
 --------------
 
-On the present RTL the run fails::
+On the RTL of 9416ab7 the run fails::
 
    BENCH CHECK FAILED at 2484 ns in run stream: slice 0 warp 6: ckpt_req high for more than 1200 cycles, since cycle 786 (marker state 2)
 
@@ -176,10 +176,12 @@ Results
 A window of 2,400 instructions gave 405.7 cycles per 100 against 405.5 for
 the run's 1,600, and 307.6 against 307.8 for the second section, so the
 windows of 6,488 and 1,970 cycles hold the figures well within 1%. On
-0269682 the ``overflow`` and ``inject_campaign`` runs fail with operands
-that differ from the model after a fatal replay, with the bench of main as
-well; the model does not yet clear the predicates and address register at a
-fatal release. The slice's bench gave the same figures. Gate-level
+0269682 the ``overflow`` and ``inject_campaign`` runs of that bench fail
+with operands that differ from the model after a fatal replay, because its
+model did not clear the predicates and address register at a fatal
+release. With the model that does (8abfed2), every run of both levels'
+benches passed (``make bench`` at 86814db) with the same stream figures.
+The slice's bench gave the same figures. Gate-level
 simulation, mutants and coverage were not run. Neither the reference model
 nor the Murphi models choose which pending check starts first, so neither
 changed, and ``make model`` was not run.

@@ -11,47 +11,36 @@ checkpoint log (12 log macros) and the shared control.
 
 ![routed shader_rf: slices and log macros in blue, placed cells in orange, clock cells in red](runs/shader_rf_route_0e04cf9.png)
 
-The picture is the top of the present RTL (9416ab7) after its detailed
-route in the clean run of 0e04cf9, before its routed ECO. The four slices
-stand in the column on the east edge with their log macros to the west, the
-top's own cells fill the logic strip between them and the north strip, and
-the port buffers stand in the strip along the east edge.
+The picture is the top of RTL 9416ab7 after its detailed route in the
+clean run of 0e04cf9, before its routed ECO. The four slices stand in the
+column on the east edge with their log macros to the west, the top's own
+cells fill the logic strip between them and the north strip, and the port
+buffers stand in the strip along the east edge.
 
 ## Status
 
-The design is **not signed off**. The present RTL is 9416ab7 (the slice's
-RTL is unchanged since 867c61d).
+The design is **not signed off**. The present RTL is 0269682. It mends
+three faults of the slice and the top: a kind 7 record took its fields from
+a later `INJECT` write, a warp slot stayed dead after a fatal rollback that
+left a parity error, and a pending checkpoint check could wait without
+bound. Neither level of this RTL has been laid out to the end, so neither
+is signed off.
 
-The slice is signed off. In the clean run of 0e04cf9, its `signoff run`
-on the routed database after the three-round routed ECO printed
-`SIGNOFF PASS rf_slice: 29 passed` (stage `rf_slice/signoff` at 787278f,
-record Clean run of 0e04cf9, verdict lines in
-`runs/rf_slice_signoff_clean_0e04cf9.txt`). The run before it on the same
-database failed the gate-level simulation and left the record group open.
-The failure was a bench check that judged power-up state at time zero,
-which the bench has fixed since.
+The figures below that are not of the bench come from earlier RTL, and the
+table names it. The slice of RTL 867c61d was signed off in the clean run of
+0e04cf9 (`SIGNOFF PASS rf_slice: 29 passed`, stage `rf_slice/signoff` at
+787278f, verdict lines in `runs/rf_slice_signoff_clean_0e04cf9.txt`). The
+top of RTL 9416ab7 was routed in the same run with no violation, failed
+setup by 71.0 ps on 20 endpoints after the route and by 44.5 ps on 16 after
+the first routed ECO round, and did not reach its sign-off. The last top
+that went through sign-off is that of RTL 85b835a (flow fcde062, record
+Routed top and the slice's threshold-voltage ECO), which read `SIGNOFF
+FAIL`.
 
-The top of the present RTL is routed but not signed off. In the same
-clean run it met its repair at global route on the signed-off slice's views
-(setup +0.95 ps, hold at the 10 ps repair margin, global-route parasitics),
-and its detailed route finished with no violation in 2 h 23 min. Extracted
-after the route it had 20 setup endpoints failing at SS, worst -71.0 ps,
-12 hold endpoints failing at FF, worst -5.8 ps, and 160 slew violations.
-The routed ECO's first round left 16 setup endpoints, worst -44.5 ps, no
-hold miss (+8.2 ps at FF) and 3 slew violations. Its second round was
-running when this commit was made. The later rounds, the finish, the top's `signoff run`,
-flat timing and power and the top's project checks have not run, so every
-top figure below that is not marked as global route or detailed route is of
-the last top that went through sign-off (RTL 85b835a, flow fcde062, record
-Routed top and the slice's threshold-voltage ECO), which read
-`SIGNOFF FAIL`.
-
-A full `make signoff` from a clean checkout takes longer than a working
-day on the present host and goes on from its last finished stage only where
-its build folder is kept. The clean run of 0e04cf9 has finished every slice
-stage, with the slice's sign-off passing again at d3e524e, and the top
-through its detailed route (record Clean run of 0e04cf9). Its build folder
-is kept outside the checkout.
+A clean `make signoff` of cf5b300, the present RTL and flow, runs in a
+build folder kept outside the checkout (record Clean run of cf5b300). A
+full run takes longer than a working session, and goes on from its last
+finished stage only where its build folder is kept.
 
 ## Targets and measured results
 
@@ -60,13 +49,13 @@ typical-only macro views are estimates.
 
 | Target | Limit | Measured | Run, commit |
 | --- | --- | --- | --- |
-| Rate, two-source stream (the requirement's case) | at most 300 cycles per 100 instructions | 406 with results read after the next checkpoint, 308 with each instruction reading the two results before it (open; records Stream throughput, Late-read stream and checkpoint start order); the present RTL fails the run, whose checks starve | bench `stream` of 0784959 on the RTL of 0269682 |
-| Slice rate, workload | at most 300 | 297 | bench `workload`, the same runs |
-| Issue to first operand beat | at most 5 cycles | 5 (bench assertion in every run) | bench, the same runs |
-| Setup, slice | slack 0 at SS | +11.1 ps | slice `signoff run`, clean run of 0e04cf9 (SIGNOFF PASS, stage at 787278f) |
+| Rate, two-source stream (the requirement's case) | at most 300 cycles per 100 instructions | 406 with results read after the next checkpoint, 308 with each instruction reading the two results before it (open; records Stream throughput, Late-read stream and checkpoint start order) | bench `stream`, `make bench` at 86814db (RTL 0269682) |
+| Slice rate, workload | at most 300 | 298 | bench `workload`, the same run |
+| Issue to first operand beat | at most 5 cycles | 5 (bench assertion in every run) | bench, the same run |
+| Setup, slice | slack 0 at SS | +11.1 ps (slice of RTL 867c61d; the present slice not yet routed) | slice `signoff run`, clean run of 0e04cf9 (SIGNOFF PASS, stage at 787278f) |
 | Hold, slice | slack 0 at SS and FF | +16.8 ps at SS, +7.6 ps at FF | the same run |
-| Setup, top | slack 0 at SS | present RTL +0.95 ps at global route (global-route parasitics), -71.0 ps after detailed route and -44.5 ps after the first routed ECO round (extracted); last signed-off top -174.3 ps (open) | clean run of 0e04cf9 (RTL 9416ab7); record Routed top and the slice's threshold-voltage ECO (fcde062) |
-| Hold, top | slack 0 at SS and FF | present RTL at the 10 ps repair margin at global route, -5.8 ps at FF after detailed route and +8.2 ps after the first routed ECO round; last signed-off top -19.7 ps at SS, -12.7 ps at FF (open) | the same runs |
+| Setup, top | slack 0 at SS | RTL 9416ab7 +0.95 ps at global route (global-route parasitics), -71.0 ps after detailed route and -44.5 ps after the first routed ECO round (extracted); last signed-off top -174.3 ps (open) | clean run of 0e04cf9 (RTL 9416ab7); record Routed top and the slice's threshold-voltage ECO (fcde062) |
+| Hold, top | slack 0 at SS and FF | RTL 9416ab7 at the 10 ps repair margin at global route, -5.8 ps at FF after detailed route and +8.2 ps after the first routed ECO round; last signed-off top -19.7 ps at SS, -12.7 ps at FF (open) | the same runs |
 | Top port budgets | input delay issue 625 ps, writeback 560 ps; output delay dispatch 500 ps, safety reports 2.0 ns | last routed top: `issue_ready[0]` 50 ps over its output budget (open) | record Routed top and the slice's threshold-voltage ECO (fcde062) |
 | Slew and clock slew, top | 0.32 ns, 60 ps at TT | last routed top: 36 pins over, worst 0.435 ns; clock slew 64.1 ps (open) | the same run |
 | Flat setup across the hierarchy, SS | slack 0 | -193.7 ps, TNS -1.69 ns (open) | `scripts/flat_timing.py`, routed top and slices of fcde062 |
@@ -94,9 +83,14 @@ typical-only macro views are estimates.
 Every miss that a check measures has its row in `signoff/pending`, with its
 best figure, its cause and the attempts made. In short:
 
-- Top: routed at the present RTL but not through its routed ECO, finish or
-  sign-off. Its slack, clocks, electrical, IR drop, gate-level simulation,
-  levels and record rows stand on the top of fcde062 or on no run at all.
+- Both levels: the present RTL (0269682) has to be laid out and signed off
+  again. Until then the slice's figures are of RTL 867c61d and the top's of
+  RTL 9416ab7 or of the top of fcde062.
+- Top: the top of RTL 9416ab7 missed setup by 44.5 ps on 16 endpoints after
+  its first routed ECO round (clean run of 0e04cf9), with the slices'
+  `ctl_wake` inputs among the worst ends (design review R23). Its slack,
+  clocks, electrical, IR drop, gate-level simulation, levels and record rows
+  stand on that run, on the top of fcde062 or on no run at all.
 - Flat timing and core skew across the hierarchy (table above), which need
   a routed top.
 - The two-source stream needs 406 cycles per 100 instructions against 300
@@ -106,11 +100,9 @@ best figure, its cause and the attempts made. In short:
   throughput). Without any check read the stream still needs six reads an
   instruction, and only a log that cannot overflow lets it skip old-row
   reads, which changes the architecture.
-- On the present RTL a pending checkpoint check can wait without bound while
-  lower warps keep being checked, and the stream run fails. Checks that
-  start round robin (0269682) end it (record Late-read stream and
-  checkpoint start order).
-- Design review findings R22 to R29 wait for a routed top (Design review).
+- Design review findings R22 to R26 and R28 to R30 stay open until the run
+  in their last column (Design review). R23 failed on the routed top of the
+  clean run of 0e04cf9.
 
 Known weaknesses:
 
@@ -129,12 +121,26 @@ Known weaknesses:
   error outputs in the same cycle, the pattern that design review R20 and
   R29 removed from the log and rollback gates (R30). The path had +114.0 ps
   at SS on the top's global route of the clean run of 0e04cf9, read with
-  placement parasitics. No routed top of the present RTL has timed it.
+  placement parasitics. No top through sign-off has timed it.
 - The safety bench fails a record that is still on `safety_valid` at the
   third falling edge of `safety_clk` in a core reset. The interface allows
   it until the third or fourth rising edge after the core reset register
   falls, so in some clock phases the check is tighter than the
   specification. The bench's fixed clock phases have not reached that case.
+- The safety checker matches a record to any expected record with the same
+  fields, so a wrong record that equals another expectation shows only as a
+  count mismatch at the end of the run. It also takes each kind's counts in
+  order, which the round-robin drain does not promise between sources, so
+  the inject runs space their slots.
+- The register and beat of overflow records are not compared, because the
+  model logs in program order and the design in the order writebacks are
+  taken.
+- No bench check asserts that the hazards run's batched predicate and
+  address pairs arrive in one cycle; the run's digest check fails when they
+  do not in a way that changes a beat's predicates.
+- The stream run's scheduler also sends a marker before its warp's region
+  would pass 32 entries, since at the reset `CKPT_RESERVE` a warp that
+  issues back to back fills its region before `ckpt_req` rises.
 
 ## Tools
 
