@@ -72,6 +72,13 @@ export RF_BALANCE_GATES = *u_gate_*.u_icg
 export RF_COMMON_POST_CTS = $(project_dir)/flow/common/post_cts.tcl
 export POST_CTS_TCL = $(scripts_dir)/top_post_cts.tcl
 
+# repair
+# Extracted after its detailed route, the top of the clean run of 0e04cf9
+# failed setup by 71 ps at ends that met at global route (the log
+# control's registers and the slices' ctl_wake), so setup repair aims 40 ps
+# above zero, from the floorplan to the routed ECO.
+export SETUP_SLACK_MARGIN = 40
+
 # routing
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
