@@ -1032,24 +1032,31 @@ def rearm_block(phase, first_event, register_class):
     return event - 1
 
 
-def fatal_parity_block(program, event, register_class, beat, lane, bit):
-    """A warp overflows its region, a predicate or address fault then gives it a parity error, and
-    the next instruction ends it as not recoverable. The new warp that the scheduler starts in the
-    slot sends a marker first, whose check finds the predicates and address register at zero, so it
-    completes and clears the not-recoverable mark. The new warp then runs, reading predicates and
-    the address register before it writes them."""
+def overflow_region(program, operands):
+    """The warp ignores ckpt_req and, after a completed marker, writes 17 general rows, 34 log
+    entries, so that its region overflows and it ends fatally at its next error."""
     program.flags |= WARP_IGNORE_CKPT_REQ | WARP_EXPECT_FATAL | WARP_RESTART_AFTER_FATAL
-    program.wait_signal(event - 1)
     program.drain()
     program.marker()
     program.drain()
     program.delay(12)
     program.expect_ckpt_req(0)
     for index in range(17):
-        program.instruction([], model.CLASS_GENERAL, index % 16, PORT_ALU, 2)
+        sources, destination = operands(index)
+        program.instruction(sources, model.CLASS_GENERAL, destination, PORT_ALU, 2)
     program.drain()
     program.delay(12)
     program.expect_ckpt_req(1)
+
+
+def fatal_parity_block(program, event, register_class, beat, lane, bit):
+    """A warp overflows its region, a predicate or address fault then gives it a parity error, and
+    the next instruction ends it as not recoverable. The new warp that the scheduler starts in the
+    slot sends a marker first, whose check finds the predicates and address register at zero, so it
+    completes and clears the not-recoverable mark. The new warp then runs, reading predicates and
+    the address register before it writes them."""
+    program.wait_signal(event - 1)
+    overflow_region(program, lambda index: ([], index % 16))
     spaced_inject(program, event, register_class, beat=beat, lane=lane, bit_a=bit)
     program.delay(10)
     if register_class == model.CLASS_PREDICATE:
@@ -2050,17 +2057,7 @@ def fatal_restart_block(case, programs, first_event):
     for order, program in enumerate(programs):
         event = first_event + 2 * order
         slice_index = program.slice_index
-        program.flags |= WARP_IGNORE_CKPT_REQ | WARP_EXPECT_FATAL | WARP_RESTART_AFTER_FATAL
-        program.drain()
-        program.marker()
-        program.drain()
-        program.delay(12)
-        program.expect_ckpt_req(0)
-        for index in range(17):
-            program.instruction([index % 16, (index + 5) % 16], model.CLASS_GENERAL, (3 * index) % 16, PORT_ALU, 2)
-        program.drain()
-        program.delay(12)
-        program.expect_ckpt_req(1)
+        overflow_region(program, lambda index: ([index % 16, (index + 5) % 16], (3 * index) % 16))
         spaced_inject(program, event, model.CLASS_GENERAL, register=5, beat=slice_index % 2, lane=slice_index + 2,
                       bit_a=6, bit_b=33, double=True)
         program.delay(10)
