@@ -496,8 +496,9 @@ module shader_rf_tb_slice
       end
     end
 
-    // A core reset in mid-traffic first meets predicate writebacks of warp 4 on both ports, which
-    // it must lose. Their lanes that the next phase leaves alone are checked by its readback.
+    // A core reset in mid-traffic first meets an address writeback of warp 0 and a predicate
+    // writeback of warp 4, which it must lose. The next phase reads both registers before it
+    // writes them.
     reset_write_active = phase && !quiet_reset;
     reset_write_taken = 2'b00;
 
@@ -1360,13 +1361,16 @@ module shader_rf_tb_slice
   endtask
 
   // Ready falls in the third cycle of the reset, so the writebacks are offered in the two cycles
-  // before it and then withdrawn.
+  // before it and then withdrawn. The one taken in the second cycle sits in the slice's port
+  // register in the first cycle of the slice's own reset. Even slices take the address write on
+  // the alu port and odd slices on the load port.
   task automatic offer_reset_writes();
     logic [255:0] data;
+    logic         address_on_alu;
     if (rst_n || cycles_in_reset >= 3) begin
       reset_write_active = 1'b0;
       if (reset_write_taken != 2'b11) begin
-        fail($sformatf("slice %0d: the predicate writebacks offered in the first cycles of the core reset were not all taken (%b), so the reset of their groups was not exercised",
+        fail($sformatf("slice %0d: the writebacks offered in the first cycles of the core reset were not all taken (%b), so the reset of their registers was not exercised",
                        SLICE, reset_write_taken));
       end
       return;
@@ -1374,18 +1378,19 @@ module shader_rf_tb_slice
     for (int lane = 0; lane < 8; lane++) begin
       data[32*lane +: 32] = 32'hA5A5A5A0 | 32'(lane + 1);
     end
+    address_on_alu = SLICE % 2 == 0;
     wb_alu_valid <= 1'b1;
-    wb_alu_warp <= 3'd4;
+    wb_alu_warp <= address_on_alu ? 3'd0 : 3'd4;
     wb_alu_reg <= 4'd0;
-    wb_alu_beat <= 1'b1;
-    wb_alu_class <= CLASS_PREDICATE;
+    wb_alu_beat <= !address_on_alu;
+    wb_alu_class <= address_on_alu ? CLASS_ADDRESS : CLASS_PREDICATE;
     wb_alu_mask <= 8'hFF;
     wb_alu_data <= data;
     wb_ld_valid <= 1'b1;
-    wb_ld_warp <= 3'd4;
+    wb_ld_warp <= address_on_alu ? 3'd4 : 3'd0;
     wb_ld_reg <= 4'd0;
     wb_ld_beat <= 1'b0;
-    wb_ld_class <= CLASS_PREDICATE;
+    wb_ld_class <= address_on_alu ? CLASS_PREDICATE : CLASS_ADDRESS;
     wb_ld_mask <= 8'hFF;
     wb_ld_data <= ~data;
     if (wb_alu_ready) reset_write_taken[0] = 1'b1;
