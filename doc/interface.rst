@@ -249,8 +249,8 @@ Operands are delivered corrected.
 For one warp, both beats of an instruction leave before any beat of a later
 instruction, beat 0 first.
 Beats of different warps may interleave in any order.
-While ``disp_valid`` is low, ``disp_data``, ``disp_pred`` and ``disp_addr``
-hold the values of the last beat, except during a core reset.
+While ``disp_valid`` is low, every other ``disp_*`` output holds the value of
+the last beat, except during a core reset.
 
 An instruction accepted at the top in cycle 0 puts its beat 0 on ``disp_*``
 in cycle 5 when its slice is otherwise idle and no two of its sources have

@@ -234,6 +234,19 @@ module shader_rf_tb_slice
   logic [19:0]  signal_value;
   logic         phase_seen;
 
+  // dispatch outputs of the cycle before
+  logic         held_known;
+  logic [767:0] held_data;
+  logic [2:0]   held_warp;
+  logic         held_beat;
+  logic [7:0]   held_tag;
+  logic         held_dest_valid;
+  logic [1:0]   held_dest_class;
+  logic [3:0]   held_dest_reg;
+  logic [31:0]  held_pred;
+  logic [31:0]  held_addr;
+  logic         held_poison;
+
   string        case_name;
   string        program_file;
   string        operand_file;
@@ -1471,6 +1484,39 @@ module shader_rf_tb_slice
                         SLICE, instruction_quiet_cycles));
   endtask
 
+  // Every dispatch output holds the last beat's value while disp_valid is low. A core reset may
+  // change them, so cycles with rst_n low and the first cycle after them are not compared.
+  task automatic check_dispatch_hold();
+    string changed;
+    changed = "";
+    if (held_known && rst_n && !disp_valid) begin
+      if (disp_data != held_data) changed = {changed, " disp_data"};
+      if (disp_warp != held_warp) changed = {changed, " disp_warp"};
+      if (disp_beat != held_beat) changed = {changed, " disp_beat"};
+      if (disp_tag != held_tag) changed = {changed, " disp_tag"};
+      if (disp_dest_valid != held_dest_valid) changed = {changed, " disp_dest_valid"};
+      if (disp_dest_class != held_dest_class) changed = {changed, " disp_dest_class"};
+      if (disp_dest_reg != held_dest_reg) changed = {changed, " disp_dest_reg"};
+      if (disp_pred != held_pred) changed = {changed, " disp_pred"};
+      if (disp_addr != held_addr) changed = {changed, " disp_addr"};
+      if (disp_poison != held_poison) changed = {changed, " disp_poison"};
+      if (changed != "") begin
+        fail($sformatf("slice %0d:%s changed while disp_valid was low", SLICE, changed));
+      end
+    end
+    held_known = rst_n;
+    held_data = disp_data;
+    held_warp = disp_warp;
+    held_beat = disp_beat;
+    held_tag = disp_tag;
+    held_dest_valid = disp_dest_valid;
+    held_dest_class = disp_dest_class;
+    held_dest_reg = disp_dest_reg;
+    held_pred = disp_pred;
+    held_addr = disp_addr;
+    held_poison = disp_poison;
+  endtask
+
   // An instruction that its case marks must leave whole and without poison, so that no rollback
   // restarts after it while it is still waiting.
   task automatic check_kept_instructions();
@@ -1551,6 +1597,7 @@ module shader_rf_tb_slice
     silent_warps = 8'd0;
     hang = 1'b0;
     reported = 1'b0;
+    held_known = 1'b0;
     for (int window = 0; window < WINDOWS; window++) begin
       cycles_per_100[window] = 0;
       operand_reads_per_100[window] = 0;
@@ -1581,6 +1628,7 @@ module shader_rf_tb_slice
       cycles_in_reset = 0;
     end
     check_ready_rules();
+    check_dispatch_hold();
     if (rst_n && init_done && !wb_alu_ready && !wb_ld_ready) begin
       asleep_cycles++;
     end else begin
