@@ -1696,8 +1696,9 @@ bench's limit of 10 cycles in every slice of ``queue_order``.
 The second mutant lets a load predicate writeback that sits in the port
 register in the first cycle of the slice's reset write its lanes into the
 group, which the design clears instead.
-The ``reset_core`` run brings this case to every slice, and no output can
-show it, for these reasons.
+The ``reset_core`` run brings this case to the even slices, the same case on
+the ALU port to the odd ones, and an address write of warp 0 on the other
+port to every slice, and no output can show it, for these reasons.
 
 * The slice registers its reset from the top's registered ``rst_n``, which
   the Interface chapter holds low for at least 20 ns, so the slice's reset is
@@ -1716,6 +1717,15 @@ show it, for these reasons.
 Only a reset of a single cycle would keep the value, and no legal input
 gives one.
 Sign-off's proof allows any input, so it cannot replace the mutant.
+The same holds for a mutant that removes the reset from the ALU, load or
+restore write of any predicate group or address register, such as
+``abandon[0]`` stuck at 0 in ``alu_select`` of warp 0's address register.
+The fatal release that also clears them meets no ALU or load write of its
+warp, because the rollback waits until the warp has no write in flight and
+the warp's next instruction is accepted no earlier than the replay pulse,
+one cycle after the release.
+It meets a restore only when a log entry fails its tag parity, which no port
+can cause.
 
 The third mutant holds ``log_wake`` high in every cycle from the first
 clock edge, so each log branch stays open while its slice is idle, where
@@ -1733,3 +1743,11 @@ Because the enable that it changes is specified, the mutant is not
 equivalent, and it stays a survivor.
 Its cost is the clock power of the four log branches between kernels, which
 has not been measured.
+
+A mutant that loads the dispatch register's ``parity_event_warp`` in every
+cycle, not only with a beat, changes no output either.
+Every reader of the register qualifies it with ``parity_event_valid``, which
+is high only in the cycle after a beat, when both designs hold that beat's
+warp.
+Sign-off's proof does not finish on the top within its time limit, so such a
+mutant stays a survivor there.
