@@ -234,6 +234,19 @@ module shader_rf_tb_slice
   logic [19:0]  signal_value;
   logic         phase_seen;
 
+  // dispatch outputs of the cycle before
+  logic         held_known;
+  logic [767:0] held_data;
+  logic [2:0]   held_warp;
+  logic         held_beat;
+  logic [7:0]   held_tag;
+  logic         held_dest_valid;
+  logic [1:0]   held_dest_class;
+  logic [3:0]   held_dest_reg;
+  logic [31:0]  held_pred;
+  logic [31:0]  held_addr;
+  logic         held_poison;
+
   string        case_name;
   string        program_file;
   string        operand_file;
@@ -496,8 +509,9 @@ module shader_rf_tb_slice
       end
     end
 
-    // A core reset in mid-traffic first meets predicate writebacks of warp 4 on both ports, which
-    // it must lose. Their lanes that the next phase leaves alone are checked by its readback.
+    // A core reset in mid-traffic first meets an address writeback of warp 0 and a predicate
+    // writeback of warp 4, which it must lose. The next phase reads both registers before it
+    // writes them.
     reset_write_active = phase && !quiet_reset;
     reset_write_taken = 2'b00;
 
@@ -1360,13 +1374,16 @@ module shader_rf_tb_slice
   endtask
 
   // Ready falls in the third cycle of the reset, so the writebacks are offered in the two cycles
-  // before it and then withdrawn.
+  // before it and then withdrawn. The one taken in the second cycle sits in the slice's port
+  // register in the first cycle of the slice's own reset. Even slices take the address write on
+  // the alu port and odd slices on the load port.
   task automatic offer_reset_writes();
     logic [255:0] data;
+    logic         address_on_alu;
     if (rst_n || cycles_in_reset >= 3) begin
       reset_write_active = 1'b0;
       if (reset_write_taken != 2'b11) begin
-        fail($sformatf("slice %0d: the predicate writebacks offered in the first cycles of the core reset were not all taken (%b), so the reset of their groups was not exercised",
+        fail($sformatf("slice %0d: the writebacks offered in the first cycles of the core reset were not all taken (%b), so the reset of their registers was not exercised",
                        SLICE, reset_write_taken));
       end
       return;
@@ -1374,18 +1391,19 @@ module shader_rf_tb_slice
     for (int lane = 0; lane < 8; lane++) begin
       data[32*lane +: 32] = 32'hA5A5A5A0 | 32'(lane + 1);
     end
+    address_on_alu = SLICE % 2 == 0;
     wb_alu_valid <= 1'b1;
-    wb_alu_warp <= 3'd4;
+    wb_alu_warp <= address_on_alu ? 3'd0 : 3'd4;
     wb_alu_reg <= 4'd0;
-    wb_alu_beat <= 1'b1;
-    wb_alu_class <= CLASS_PREDICATE;
+    wb_alu_beat <= !address_on_alu;
+    wb_alu_class <= address_on_alu ? CLASS_ADDRESS : CLASS_PREDICATE;
     wb_alu_mask <= 8'hFF;
     wb_alu_data <= data;
     wb_ld_valid <= 1'b1;
-    wb_ld_warp <= 3'd4;
+    wb_ld_warp <= address_on_alu ? 3'd4 : 3'd0;
     wb_ld_reg <= 4'd0;
     wb_ld_beat <= 1'b0;
-    wb_ld_class <= CLASS_PREDICATE;
+    wb_ld_class <= address_on_alu ? CLASS_PREDICATE : CLASS_ADDRESS;
     wb_ld_mask <= 8'hFF;
     wb_ld_data <= ~data;
     if (wb_alu_ready) reset_write_taken[0] = 1'b1;
@@ -1464,6 +1482,39 @@ module shader_rf_tb_slice
     assert (issue_ready || instruction_quiet_cycles < 3)
     else fail($sformatf("slice %0d: issue_ready low with no instruction in flight for %0d cycles",
                         SLICE, instruction_quiet_cycles));
+  endtask
+
+  // Every dispatch output holds the last beat's value while disp_valid is low. A core reset may
+  // change them, so cycles with rst_n low and the first cycle after them are not compared.
+  task automatic check_dispatch_hold();
+    string changed;
+    changed = "";
+    if (held_known && rst_n && !disp_valid) begin
+      if (disp_data != held_data) changed = {changed, " disp_data"};
+      if (disp_warp != held_warp) changed = {changed, " disp_warp"};
+      if (disp_beat != held_beat) changed = {changed, " disp_beat"};
+      if (disp_tag != held_tag) changed = {changed, " disp_tag"};
+      if (disp_dest_valid != held_dest_valid) changed = {changed, " disp_dest_valid"};
+      if (disp_dest_class != held_dest_class) changed = {changed, " disp_dest_class"};
+      if (disp_dest_reg != held_dest_reg) changed = {changed, " disp_dest_reg"};
+      if (disp_pred != held_pred) changed = {changed, " disp_pred"};
+      if (disp_addr != held_addr) changed = {changed, " disp_addr"};
+      if (disp_poison != held_poison) changed = {changed, " disp_poison"};
+      if (changed != "") begin
+        fail($sformatf("slice %0d:%s changed while disp_valid was low", SLICE, changed));
+      end
+    end
+    held_known = rst_n;
+    held_data = disp_data;
+    held_warp = disp_warp;
+    held_beat = disp_beat;
+    held_tag = disp_tag;
+    held_dest_valid = disp_dest_valid;
+    held_dest_class = disp_dest_class;
+    held_dest_reg = disp_dest_reg;
+    held_pred = disp_pred;
+    held_addr = disp_addr;
+    held_poison = disp_poison;
   endtask
 
   // An instruction that its case marks must leave whole and without poison, so that no rollback
@@ -1546,6 +1597,7 @@ module shader_rf_tb_slice
     silent_warps = 8'd0;
     hang = 1'b0;
     reported = 1'b0;
+    held_known = 1'b0;
     for (int window = 0; window < WINDOWS; window++) begin
       cycles_per_100[window] = 0;
       operand_reads_per_100[window] = 0;
@@ -1576,6 +1628,7 @@ module shader_rf_tb_slice
       cycles_in_reset = 0;
     end
     check_ready_rules();
+    check_dispatch_hold();
     if (rst_n && init_done && !wb_alu_ready && !wb_ld_ready) begin
       asleep_cycles++;
     end else begin
