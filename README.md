@@ -108,9 +108,13 @@ Known weaknesses:
 
 - A double-bit fault in one predicate group or address register is not
   detected by its parity bit. The campaign counts it as silent.
-- Two mutants survive at the top. One is shown equivalent under every
-  legal reset in the specification. The other keeps the log branches open
-  during the core reset and changes no port.
+- Three mutants survive, and no legal input shows them at a port
+  (Specification, Mutants). At the top, `rtl/shader_rf.sv:267` keeps the
+  log branches open during the core reset, and `rtl/rf_dispatch.sv:168`
+  loads `parity_event_warp` in every cycle, which is read only in the cycle
+  after a beat. In the slice, `rtl/rf_pred_file.sv:179` lets an address
+  writeback land in the first cycle of a core reset, which the next reset
+  cycle clears before any output reads it.
 - The queue-order mutant is caught only by the further bench
   `queue_order`, which a release does not run.
 - The lane cut-back of a waiting correction cannot be reached by legal
