@@ -1,0 +1,101 @@
+Clean run of cf5b300
+====================
+
+A clean ``make signoff`` started from an empty ``build/`` at cf5b300, the
+first commit with the RTL of 0269682. That RTL mends three faults: the kind 7
+record takes each slice's armed fields, a fatal release clears the warp's
+predicates and address register, and checkpoint checks start round robin.
+The run went on at later commits whose changes to the finished stages'
+inputs were none (tests, documents), and the top's setup margin of 02d9deb
+reached it before the top's floorplan started. The host had 15 cores, and
+the stages ran at about the speed of the clean run of eeb97ae.
+
+Synthesis and floorplan
+-----------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - This run (RTL 0269682)
+     - Clean run of 0e04cf9 (slice RTL 867c61d, top 9416ab7)
+   * - slice standard cells, synthesized
+     - 43,239
+     - 44,148
+   * - slice SLVT share, synthesized
+     - 22.8%
+     -
+   * - top standard cells, synthesized
+     - 19,705
+     - 19,311
+   * - top SLVT share, synthesized
+     - 13.2%
+     - 13.7%
+   * - slice starting utilization
+     - 51.56%
+     - 51.86%
+   * - removed cells
+     - 0
+     - 0
+
+The top has 394 cells more, of which the copies of each slice's armed
+injection fields are 80 flip-flops and four more for their load enables.
+The slice has 909 fewer. Neither difference was looked into further. The synthesized slice passed every bench run at
+gate level from seeds 1, 2 and 3 and from all ones (``signoff run
+signoff/rf_slice.toml --only gatesim`` on ``1_2_yosys.v``, whose item for
+the final netlist failed because that netlist did not exist yet), after the
+bench fix of 8abfed2 and 2e28d66.
+
+That gate-level run first failed ``hazards`` from seeds 1 and 2, on the
+synthesized netlist and on the RTL alike::
+
+    BENCH CHECK FAILED at 5683 ns in run hazards: slice 3 warp 7 beat 0 tag 68 (program entry 9987): operands differ from the model (digest 8344bc8e, expected a33465d8); pred c1f40fed addr ff347391 ...
+
+The beat carried a predicate write of the instruction before it, which the
+bench had meant to send together with the beat's own write. The bench held
+such a pair only to its batch boundary, so the first write could go out
+alone three cycles before the second instruction's beat. A sweep of the
+batch phase found the same window on the RTL before 0269682, and the
+round-robin start only moved the timing into the phase that a random start
+gives. The bench now holds the first write for the second instruction, and
+its clocks start low.
+
+Slice layout
+------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Slice stage
+     - Wall time
+   * - synthesis
+     - 2 min 3 s
+   * - floorplan
+     - 1 min 43 s
+   * - placement
+     - 4 min 55 s
+   * - clock tree
+     - 3 min 39 s
+   * - global route
+     - 20 min 36 s
+   * - detailed route
+     - 1 h 16 min 0 s
+
+At global route the repair met setup (+0.1 ps at ``u_root_gate.u_icg/ENA``,
+global-route parasitics) and left hold at -58.1 ps after 151 hold buffers::
+
+    [WARNING RSZ-0064] Unable to repair all hold checks within margin.
+    [INFO RSZ-0032] Inserted 151 hold buffers.
+
+The detailed route (14 threads, beside two local CI runs for part of its
+time) ended with no violation, 513,778 um of wire and 699,960 vias, at a
+peak of 25.1 GB::
+
+    [INFO DRT-0199]   Number of violations = 27760.
+    [INFO DRT-0199]   Number of violations = 7371.
+    [INFO DRT-0199]   Number of violations = 6184.
+    [INFO DRT-0199]   Number of violations = 297.
+    [INFO DRT-0199]   Number of violations = 34.
+    [INFO DRT-0199]   Number of violations = 3.
+    [INFO DRT-0199]   Number of violations = 3.
+    [INFO DRT-0199]   Number of violations = 0.

@@ -49,7 +49,7 @@ typical-only macro views are estimates.
 
 | Target | Limit | Measured | Run, commit |
 | --- | --- | --- | --- |
-| Rate, two-source stream (the requirement's case) | at most 300 cycles per 100 instructions | 406 with results read after the next checkpoint, 308 with each instruction reading the two results before it (open; records Stream throughput, Late-read stream and checkpoint start order) | bench `stream`, local `.ci/run` of 6fd8545 (RTL 0269682, `runs/ci_6fd8545.txt`) |
+| Rate, two-source stream (the requirement's case) | at most 300 cycles per 100 instructions | 406 with results read after the next checkpoint, 308 with each instruction reading the two results before it (open; records Stream throughput, Late-read stream and checkpoint start order) | bench `stream`, local `.ci/run` of 744fbaa (RTL 0269682, `runs/ci_744fbaa.txt`) |
 | Slice rate, workload | at most 300 | 298 | bench `workload`, the same run |
 | Issue to first operand beat | at most 5 cycles | 5 (bench assertion in every run) | bench, the same run |
 | Setup, slice | slack 0 at SS | +11.1 ps (slice of RTL 867c61d; the present slice not yet routed) | slice `signoff run`, clean run of 0e04cf9 (SIGNOFF PASS, stage at 787278f) |
@@ -73,9 +73,9 @@ typical-only macro views are estimates.
 | Removed cells | 0 | 0 at both levels | the same runs |
 | Scan chains | 8 a slice, 4 + 1 at the top | slice 8 of 1,092 to 1,093; top 4 chains of 978 and 1 of 39, all 37 ports flush | `scripts/scan_flush.py`, routed slice of the clean run of 0e04cf9; routed top of fcde062 |
 | Reset, four-state | no control output unknown | none unknown | `scripts/reset_check.py`, clean run of 0e04cf9 (RTL 9416ab7) |
-| Error injection | corrected, or rolled back and correct; silent only in the known case; no hang | 47 injections, 4 silent of the known case (two flips in one parity group), 0 hang; by outcome 11 corrected, 19 rolled back, 12 masked and 1 not recoverable (warp past its log) | bench `inject_campaign`, local `.ci/run` of 6fd8545; outcome table of the specification, run of 6b7681a |
-| Coverage | 90% of lines and branches | top 100% of lines and 99.8% of branches, slice 100% and 100% | local `.ci/run` of 6fd8545 |
-| Mutants caught | 26 of 30, 14 of 20 | top 29 of 30 and 19 of 20, slice 30 of 30 and 19 of 20 (the sign-off command proved 1 or 2 more of each set equivalent) | the same run |
+| Error injection | corrected, or rolled back and correct; silent only in the known case; no hang | 47 injections, 4 silent of the known case (two flips in one parity group), 0 hang; by outcome 11 corrected, 19 rolled back, 12 masked and 1 not recoverable (warp past its log) | bench `inject_campaign`, local `.ci/run` of 744fbaa; outcome table of the specification, run of 6b7681a |
+| Coverage | 90% of lines and branches | top 100% of lines and 99.8% of branches, slice 100% and 100% | local `.ci/run` of 744fbaa |
+| Mutants caught | 26 of 30, 14 of 20 | top 29 of 30 and 20 of 20, slice 30 of 30 and 19 of 20 (the sign-off command proved 2 more of each set equivalent) | the same run |
 | Protocol and pipeline models | no error | no error; checkpoint protocol 5,560,380 states, the slice's pipeline as built 1,043,534 states | `make model` at 991e694 |
 
 ## Open
@@ -108,13 +108,15 @@ Known weaknesses:
 
 - A double-bit fault in one predicate group or address register is not
   detected by its parity bit. The campaign counts it as silent.
-- Three mutants survive, and no legal input shows them at a port
-  (Specification, Mutants). At the top, `rtl/shader_rf.sv:267` keeps the
-  log branches open during the core reset, and `rtl/rf_dispatch.sv:168`
-  loads `parity_event_warp` in every cycle, which is read only in the cycle
-  after a beat. In the slice, `rtl/rf_pred_file.sv:179` lets an address
-  writeback land in the first cycle of a core reset, which the next reset
-  cycle clears before any output reads it.
+- Two mutants survive in the local CI run of 744fbaa, and no legal input
+  shows them at a port (Specification, Mutants). At the top,
+  `rtl/shader_rf.sv:267` keeps the log branches open during the core
+  reset. In the slice, `rtl/rf_pred_file.sv:179` lets an address writeback
+  land in the first cycle of a core reset, which the next reset cycle
+  clears before any output reads it. A third, `rtl/rf_dispatch.sv:168`,
+  which loads `parity_event_warp` in every cycle, was proved equivalent in
+  that run and survived in the run of 6fd8545, where the proof did not
+  finish.
 - The queue-order mutant is caught only by the further bench
   `queue_order`, which a release does not run.
 - The lane cut-back of a waiting correction cannot be reached by legal
