@@ -187,19 +187,43 @@ if {$round == 1 || $misses > 0} {
 
   # A pin without an access point stops the router (DRT-1231), also on a net
   # that the repair did not touch. That net loses its wires too, and the
-  # route starts again.
-  while {[catch {detailed_route {*}$route_args} message]} {
-    if {$retries == 5 || ![regexp {Pin (\S+) does not have access point} $message -> pin_name]} {
+  # route starts again. The error names only its code, so the pin is read
+  # from the router's log.
+  while {1} {
+    utl::teeStringBegin
+    set failed [catch {detailed_route {*}$route_args} message]
+    set route_log [utl::teeStringEnd]
+    if {!$failed} {
+      break
+    }
+    if {$retries == 5 || ![regexp {Pin (\S+) does not have access point} $route_log -> pin_name]} {
       error $message
     }
     incr retries
-    set pin_name [string map {\\ {}} $pin_name]
+
+    # The log keeps the database's escapes in instance names.
     set slash [string last / $pin_name]
-    set inst [$block findInst [string range $pin_name 0 [expr {$slash - 1}]]]
-    if {$inst ne "NULL"} {
-      set net [[$inst findITerm [string range $pin_name [expr {$slash + 1}] end]] getNet]
+    set net NULL
+    if {$slash < 0} {
+      set bterm [$block findBTerm [string map {\\ {}} $pin_name]]
+      if {$bterm ne "NULL"} {
+        set net [$bterm getNet]
+      }
     } else {
-      set net [[$block findBTerm [string range $pin_name [expr {$slash + 1}] end]] getNet]
+      set inst_name [string range $pin_name 0 [expr {$slash - 1}]]
+      set inst [$block findInst $inst_name]
+      if {$inst eq "NULL"} {
+        set inst [$block findInst [string map {\\ {}} $inst_name]]
+      }
+      if {$inst ne "NULL"} {
+        set iterm [$inst findITerm [string range $pin_name [expr {$slash + 1}] end]]
+        if {$iterm ne "NULL"} {
+          set net [$iterm getNet]
+        }
+      }
+    }
+    if {$net eq "NULL"} {
+      utl::error FLW 976 "routed eco: no net found on $pin_name, which has no access point"
     }
     utl::info FLW 972 "routed eco: no access point on $pin_name, net [$net getName] is routed again"
     if {[$net getWire] ne "NULL"} {
