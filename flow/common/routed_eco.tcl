@@ -120,14 +120,20 @@ if {$round == 1 || $misses > 0} {
   }
 
   # Only new and resized cells move in legalisation. A change of threshold
-  # voltage keeps the cell's layout and place.
+  # voltage keeps the cell's layout and place. The moving cells keep a site
+  # clear on each side, because a new cell that abuts a routed one can take
+  # the access points of its pins, and the router then stops (DRT-1231).
   set locked {}
   foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $cells $name]
-        && [lindex [dict get $cells $name] 0] eq [footprint [$inst getMaster]]} {
+    if {[$inst getPlacementStatus] ne "PLACED"} {
+      continue
+    }
+    if {[dict exists $cells $name] && [lindex [dict get $cells $name] 0] eq [footprint [$inst getMaster]]} {
       $inst setPlacementStatus LOCKED
       lappend locked $inst
+    } else {
+      dpl::set_padding_inst $inst 1 1
     }
   }
   detailed_placement
