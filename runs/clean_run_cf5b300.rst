@@ -99,3 +99,23 @@ peak of 25.1 GB::
     [INFO DRT-0199]   Number of violations = 3.
     [INFO DRT-0199]   Number of violations = 3.
     [INFO DRT-0199]   Number of violations = 0.
+
+Routed ECO, first round
+-----------------------
+
+The first round repaired the routed slice (760 cells added, 51 resized or
+moved, 35 threshold-voltage changes, 1,558 nets to route again) and then
+stopped in its detailed route, at 20% of the first iteration::
+
+    [ERROR DRT-1231] Pin u_write_path.u_ld_queue.slot_data\[446\]$_DFF_P_/SE does not have access point
+    Error: routed_eco.tcl, 220 DRT-1231
+
+The script meant to route the pin's net again and retry, but the error that
+the router raises carries only its code, so the pin name was never read and
+the round failed. The name in the log also keeps the database's escapes,
+which the script removed before its look-up. The script now reads the pin
+from the router's log (``utl::teeStringBegin``) and looks the instance up
+under its escaped name (17699fd). Because the pin had access in the
+detailed route, the likely cause is a cell that the round's legalisation
+placed against the flop, so moved cells now keep a site clear on each side
+(7925468). The round ran again from its start with both changes.
