@@ -115,7 +115,18 @@ the router raises carries only its code, so the pin name was never read and
 the round failed. The name in the log also keeps the database's escapes,
 which the script removed before its look-up. The script now reads the pin
 from the router's log (``utl::teeStringBegin``) and looks the instance up
-under its escaped name (17699fd). Because the pin had access in the
-detailed route, the likely cause is a cell that the round's legalisation
-placed against the flop, so moved cells now keep a site clear on each side
-(7925468). The round ran again from its start with both changes.
+under its escaped name (17699fd). Moved cells also keep a site clear on
+each side (7925468), on the guess that a cell placed against the flop had
+taken the pin's access. The round ran again from its start with both
+changes. The same pin stopped the route again, so the guess did not hold:
+its neighbours in the row are the flops of the detailed route, with the one
+access point that the route stored. The retry then took the pin's net off
+and routed on::
+
+    [ERROR DRT-1231] Pin u_write_path.u_ld_queue.slot_data\[446\]$_DFF_P_/SE does not have access point
+    [INFO FLW-0972] routed eco: no access point on u_write_path.u_ld_queue.slot_data\[446\]$_DFF_P_/SE, net net9116 is routed again
+    [INFO DRT-0195] Start 0th optimization iteration.
+        Completing 30% with 3311 violations.
+
+Why the pin lost its access point with its net's wires in place was not
+found.
