@@ -1401,8 +1401,7 @@ Cells are only added or resized and never removed, and sequential cells
 (registers, latches and clock gates) keep their size, so that the clock tree
 stays as built.
 Only new and resized cells move in legalization, each with a site clear on
-either side, so that no routed pin loses its access points to a new
-neighbour.
+either side.
 The wires of every net that the repair touched are removed, and those nets
 are routed again incrementally, together with any net on a pin that the
 router finds without an access point (DRT-1231).
