@@ -472,6 +472,17 @@ until a run reaches the stage that measures them.
      - 0 router violations
      -
      -
+   * - clean run of cf5b300, slice through its detailed route
+     - ``rf_slice``
+     - detailed route (routed ECO running)
+     - 0269682
+     - +0.1 (global route, after repair)
+     -
+     - -58.1 (global route, after repair)
+     - 0
+     - 0 (router)
+     - 43,239 synthesized
+     -
 
 The records beside this table are Trial synthesis, Slice placement, Top
 placement, Workload throughput, Stream throughput, Late-read stream and
@@ -480,13 +491,14 @@ Routed pass, Routed top and the slice's threshold-voltage ECO, Registered
 log enables and the safety reset at power-up, Top port strip, power mesh and
 clock balance, Top trial v3 (present RTL and flow on the slice's clock tree
 views), Routed ECO in two rounds, Rollback gate enable, Routed ECO, third
-round, and Clean run of 0e04cf9.
+round, Clean run of 0e04cf9, and Clean run of cf5b300.
 The slice's sign-off summaries are in ``runs/rf_slice_signoff_clean.txt``
 (the first clean run, sign-off at ce95322) and
 ``runs/rf_slice_signoff_clean_0e04cf9.txt`` (clean run of 0e04cf9, SIGNOFF PASS).
 ``runs/rf_slice_record_clean_0e04cf9.txt`` holds the slack, clocks,
 electrical, power and IR items of the slice's run with ``--record`` in that
-clean run, ``runs/ci_0e81409.txt`` the sign-off lines of the local
-``.ci/run`` of 0e81409, and ``runs/top_gate_enables_grt_0e04cf9.txt`` the
+clean run, ``runs/ci_0e81409.txt``, ``runs/ci_6fd8545.txt`` and
+``runs/ci_744fbaa.txt`` the sign-off lines of the local ``.ci/run`` of
+those commits, and ``runs/top_gate_enables_grt_0e04cf9.txt`` the
 slacks at the top's gate enables on the global route of that clean run,
 read again with placement parasitics (design review R30).
