@@ -130,3 +130,31 @@ and routed on::
 
 Why the pin lost its access point with its net's wires in place was not
 found.
+
+With the retry the round finished in 56 min 9 s with no routing violation,
+and printed::
+
+    round 1
+                                             before        after
+    setup worst, slow (ps)                   -281.9       -156.9
+    setup total, slow (ps)                  -4290.8      -7498.6
+    hold worst, fast (ps)                     -70.7          5.5
+    setup endpoints failing                     110          229
+    hold endpoints failing                       52            0
+    slew violations                             241          223
+    capacitance violations                        0            2
+    cells added                                 760
+    nets routed again                          1558
+    router restarts (DRT-1231)                    1
+    routing violations                            0
+
+The routed slice starts far worse than that of the clean run of 0e04cf9,
+which had -25.4 ps and 139 slew violations before its first round and
+-105.9 ps and 11 after it. The worst ends are the bank macros' write data
+inputs (``u_bank_a.u_macro1/wdata_in[26]``), which the round's repair met
+on its estimates (+0.2 ps) and missed by 156.9 ps once routed and
+extracted. The flow's report after global route already gave a clock
+slack of -240.7 ps against +0.1 ps from the repair just before it, which
+was not read at the time. Why this run's slice differs was not found:
+its write path is unchanged in the RTL, and its synthesized netlist has
+909 cells fewer.
