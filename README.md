@@ -37,10 +37,16 @@ that went through sign-off is that of RTL 85b835a (flow fcde062, record
 Routed top and the slice's threshold-voltage ECO), which read `SIGNOFF
 FAIL`.
 
-A clean `make signoff` of cf5b300, the present RTL and flow, runs in a
-build folder kept outside the checkout (record Clean run of cf5b300). A
-full run takes longer than a working session, and goes on from its last
-finished stage only where its build folder is kept.
+A clean `make signoff` of cf5b300, continued at later commits with the
+present flow, runs in a build folder kept outside the checkout (record
+Clean run of cf5b300). Its slice is routed with no violation and through
+its first routed ECO round, which left setup at -156.9 ps on 229 endpoints
+at the bank macros' write data inputs and 223 slew violations, from
+-281.9 ps and 241 before it. The slice starts the routed ECO far worse than
+in the clean run of 0e04cf9 (-25.4 ps), for a reason not yet found. Its
+second round was running when this commit was made, and the top has not
+started its floorplan. A full run takes longer than a working session, and
+goes on from its last finished stage only where its build folder is kept.
 
 ## Targets and measured results
 
