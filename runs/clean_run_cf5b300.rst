@@ -155,6 +155,30 @@ inputs (``u_bank_a.u_macro1/wdata_in[26]``), which the round's repair met
 on its estimates (+0.2 ps) and missed by 156.9 ps once routed and
 extracted. The flow's report after global route already gave a clock
 slack of -240.7 ps against +0.1 ps from the repair just before it, which
-was not read at the time. Why this run's slice differs was not found:
-its write path is unchanged in the RTL, and its synthesized netlist has
-909 cells fewer.
+was not read at the time.
+
+The worst path after the round, read with ``report_checks`` on
+``5_2_route_eco_1.odb`` and its parasitics at SS, runs from
+``correction_valid[0]`` through the bank's write data select into
+``u_bank_a.u_macro1/wdata_in[5]``, and three hold buffers in a row
+(``hold19627``, ``hold17254``, ``hold19628``) take 318 ps of it on wires of
+20 to 24 fF::
+
+     1   23.5  146.9   66.8 1584.2 v hold19627/Y (BUFx2_ASAP7_75t_R)
+     1   20.9   99.6  119.2 1703.4 v hold17254/Y (BUFx2_ASAP7_75t_SL)
+     1   19.9  125.5  132.1 1835.5 v hold19628/Y (BUFx2_ASAP7_75t_R)
+                109.3   27.7 1863.2 v u_bank_a.u_macro1/wdata_in[5] (fakeregfile_128x64)
+                       525.4 1775.4   clock network delay (propagated)
+                            -156.9   slack (VIOLATED)
+
+The macros hold their inputs 50 ps after their clock, and the clock
+balance plans their clock pins 50 ps ahead of the registers for that
+reason. In this run the balance raised its register target from 483.9 ps
+to 519.6 ps for its latest branch, while the macro clock pins stayed at
+498.8 to 522.0 ps (``FLW-0944`` lines of ``4_1_cts.log``), which the
+balance can delay but not advance. So the macros kept about 10 ps of their
+planned lead, or none, the hold repair padded their data inputs, and the
+padding broke setup. This is the likely cause of the difference from the
+clean run of 0e04cf9, and it is not fixed: the balance has to keep the
+macro lead when it raises its target, by advancing the late branch or the
+macro clock pins.
