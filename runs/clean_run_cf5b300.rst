@@ -173,12 +173,16 @@ The worst path after the round, read with ``report_checks`` on
 
 The macros hold their inputs 50 ps after their clock, and the clock
 balance plans their clock pins 50 ps ahead of the registers for that
-reason. In this run the balance raised its register target from 483.9 ps
-to 519.6 ps for its latest branch, while the macro clock pins stayed at
-498.8 to 522.0 ps (``FLW-0944`` lines of ``4_1_cts.log``), which the
-balance can delay but not advance. So the macros kept about 10 ps of their
-planned lead, or none, the hold repair padded their data inputs, and the
-padding broke setup. This is the likely cause of the difference from the
-clean run of 0e04cf9, and it is not fixed: the balance has to keep the
-macro lead when it raises its target, by advancing the late branch or the
-macro clock pins.
+reason. At placement parasitics after the tree it had them there: its
+``FLW-0944`` lines, which count a macro pin's arrival plus the 50 ps lead,
+put the twenty macro clock pins at 498.8 to 522.0 ps against the register
+target of 519.6 ps. Routed and extracted (``5_2_route_eco_1.odb``, SS,
+``arrival_max_rise`` of each pin), the same pins arrive at 443.2 to
+596.5 ps, against about 513 ps at the launching flops. ``u_bank_a.u_macro1``
+has its ``rclk`` at 514.5 ps and its ``wclk`` at 596.5 ps, 74.5 ps later
+than the balance saw it. So most macros lost their lead once routed, the
+hold repair padded their data inputs, and the padding broke setup. This is
+the likely cause of the difference from the clean run of 0e04cf9, whose
+macro clock arrivals this record cannot compare, since that build folder
+was lost. It is not fixed: the balance has to see the macro clock wires as
+they will be routed, or those wires have to be kept short.
