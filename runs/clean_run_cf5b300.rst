@@ -179,7 +179,7 @@ put the twenty macro clock pins at 498.8 to 522.0 ps against the register
 target of 519.6 ps. Routed and extracted (``5_2_route_eco_1.odb``, SS,
 ``arrival_max_rise`` of each pin), the same pins arrive at 443.2 to
 596.5 ps, against about 513 ps at the launching flops. ``u_bank_a.u_macro1``
-has its ``rclk`` at 514.5 ps and its ``wclk`` at 596.5 ps, 74.5 ps later
+has its ``rclk`` at 514.5 ps and its ``wclk`` at 596.5 ps, 124.5 ps later
 than the balance saw it. So most macros lost their lead once routed, the
 hold repair padded their data inputs, and the padding broke setup. This is
 the likely cause of the difference from the clean run of 0e04cf9, whose
