@@ -43,9 +43,12 @@ Clean run of cf5b300). Its slice is routed with no violation and through
 its first routed ECO round, which left setup at -156.9 ps on 229 endpoints
 at the bank macros' write data inputs and 223 slew violations, from
 -281.9 ps and 241 before it. The slice starts the routed ECO far worse than
-in the clean run of 0e04cf9 (-25.4 ps), for a reason not yet found. Its
-second round was running when this commit was made, and the top has not
-started its floorplan. A full run takes longer than a working session, and
+in the clean run of 0e04cf9 (-25.4 ps). Routed, its macro clock pins
+arrive at 443 to 597 ps where the clock balance had placed them 50 ps ahead
+of a 519.6 ps register target, so the macros lost their hold lead and hold
+buffers on their data inputs broke setup; the balance does not yet see the
+macro clock wires as routed. The second round was running when this commit
+was made, and the top has not started its floorplan. A full run takes longer than a working session, and
 goes on from its last finished stage only where its build folder is kept.
 
 ## Targets and measured results
