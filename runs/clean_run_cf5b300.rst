@@ -180,7 +180,10 @@ target of 519.6 ps. Routed and extracted (``5_2_route_eco_1.odb``, SS,
 ``arrival_max_rise`` of each pin), the same pins arrive at 443.2 to
 596.5 ps, against about 513 ps at the launching flops. ``u_bank_a.u_macro1``
 has its ``rclk`` at 514.5 ps and its ``wclk`` at 596.5 ps, 124.5 ps later
-than the balance saw it. So most macros lost their lead once routed, the
+than the balance saw it. Every macro clock pin has its own ``BUFx12``
+within about 2 um (``clock_balance_234`` for that ``wclk``), so the added
+delay sits upstream of those buffers, in the tree nets that they hang on.
+So most macros lost their lead once routed, the
 hold repair padded their data inputs, and the padding broke setup. This is
 the likely cause of the difference from the clean run of 0e04cf9, whose
 macro clock arrivals this record cannot compare, since that build folder
