@@ -189,3 +189,38 @@ the likely cause of the difference from the clean run of 0e04cf9, whose
 macro clock arrivals this record cannot compare, since that build folder
 was lost. It is not fixed: the balance has to see the macro clock wires as
 they will be routed, or those wires have to be kept short.
+
+Routed ECO, second round
+------------------------
+
+The second round (45 min 41 s, again one DRT-1231 restart on the same
+scan enable pin) repaired 116 cells more and 303 nets::
+
+    round 2
+                                             before        after
+    setup worst, slow (ps)                   -156.9        -85.5
+    setup total, slow (ps)                  -7498.6      -5003.0
+    hold worst, fast (ps)                       5.5          7.4
+    setup endpoints failing                     229          156
+    slew violations                             223          159
+    capacitance violations                        2            0
+
+With 156 endpoints and 159 slews left, the third round, which adds driver
+buffers for the slews, is not expected to close the slice, and the cause
+above has to be fixed first.
+
+.. list-table:: Where the run stood when the work was committed
+   :header-rows: 1
+
+   * - Stage
+     - Result
+   * - slice routed ECO, rounds 1 and 2
+     - 56 min 9 s and 45 min 41 s, 0 routing violations, setup -85.5 ps
+       on 156 endpoints, hold +7.4 ps at FF, 159 slews
+   * - slice routed ECO, round 3
+     - running
+   * - slice finish, views, sign-off; every top stage after synthesis
+     - not started
+
+What went unchecked: the slice's timing before the first round was read
+only from the round's own report; no picture of this run's slice was made.

@@ -472,13 +472,13 @@ until a run reaches the stage that measures them.
      - 0 router violations
      -
      -
-   * - clean run of cf5b300, slice through its detailed route
+   * - clean run of cf5b300, slice through its second routed ECO round
      - ``rf_slice``
-     - detailed route (routed ECO running)
+     - routed ECO, second round (third running)
      - 0269682
-     - +0.1 (global route, after repair)
-     -
-     - -58.1 (global route, after repair)
+     - +0.1 at global route; -281.9 routed, -156.9 and -85.5 after rounds 1 and 2 (SS, extracted)
+     - -4,290.8; -7,498.6; -5,003.0
+     - -58.1 at global route; +5.5 and +7.4 (FF) after rounds 1 and 2
      - 0
      - 0 (router)
      - 43,239 synthesized

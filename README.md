@@ -47,8 +47,9 @@ in the clean run of 0e04cf9 (-25.4 ps). Routed, its macro clock pins
 arrive at 443 to 597 ps where the clock balance had placed them 50 ps ahead
 of a 519.6 ps register target, so the macros lost their hold lead and hold
 buffers on their data inputs broke setup; the balance does not yet see the
-macro clock wires as routed. The second round was running when this commit
-was made, and the top has not started its floorplan. A full run takes longer than a working session, and
+macro clock wires as routed. The second round left -85.5 ps on 156 endpoints and 159 slew violations,
+the third was running when this commit was made, and the top has not
+started its floorplan. A full run takes longer than a working session, and
 goes on from its last finished stage only where its build folder is kept.
 
 ## Targets and measured results
