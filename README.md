@@ -39,18 +39,18 @@ FAIL`.
 
 A clean `make signoff` of cf5b300, continued at later commits with the
 present flow, runs in a build folder kept outside the checkout (record
-Clean run of cf5b300). Its slice is routed with no violation and through
-its first routed ECO round, which left setup at -156.9 ps on 229 endpoints
-at the bank macros' write data inputs and 223 slew violations, from
--281.9 ps and 241 before it. The slice starts the routed ECO far worse than
-in the clean run of 0e04cf9 (-25.4 ps). Routed, its macro clock pins
-arrive at 443 to 597 ps where the clock balance had placed them 50 ps ahead
-of a 519.6 ps register target, so the macros lost their hold lead and hold
-buffers on their data inputs broke setup; the balance does not yet see the
-macro clock wires as routed. The second round left -85.5 ps on 156 endpoints and 159 slew violations,
-the third was running when this commit was made, and the top has not
-started its floorplan. A full run takes longer than a working session, and
-goes on from its last finished stage only where its build folder is kept.
+Clean run of cf5b300). Its slice is routed with no violation and went
+into the routed ECO at -281.9 ps of setup at SS, against -25.4 ps in the
+clean run of 0e04cf9. Its first two rounds left -85.5 ps on 156 endpoints,
+at the bank macros' write data inputs, and 159 slew violations. Routed, the
+macro clock pins arrive at 443 to 597 ps where the clock balance had placed
+them 50 ps ahead of a 519.6 ps register target, so the macros lost their
+hold lead, and hold buffers on their data inputs broke setup. The balance
+does not yet see the macro clock wires as routed, and that is the next
+fix. The third round was running when this commit was made, and the top
+has not started its floorplan. A full run takes longer than a working
+session, and goes on from its last finished stage only where its build
+folder is kept.
 
 ## Targets and measured results
 
