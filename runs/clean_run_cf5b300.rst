@@ -182,7 +182,12 @@ target of 519.6 ps. Routed and extracted (``5_2_route_eco_1.odb``, SS,
 has its ``rclk`` at 514.5 ps and its ``wclk`` at 596.5 ps, 124.5 ps later
 than the balance saw it. Every macro clock pin has its own ``BUFx12``
 within about 2 um (``clock_balance_234`` for that ``wclk``), so the added
-delay sits upstream of those buffers, in the tree nets that they hang on.
+delay sits upstream of those buffers. That ``wclk`` hangs on a chain of
+three balance buffers (``clock_balance_31``, ``clock_balance_204``,
+``clock_balance_234``) under the tree's delay buffer ``delaybuf_59_clk``,
+while its ``rclk`` hangs on a leaf buffer through one. The balance times
+such chains with placement parasitics, and the routed wires of the chains
+were not measured.
 So most macros lost their lead once routed, the
 hold repair padded their data inputs, and the padding broke setup. This is
 the likely cause of the difference from the clean run of 0e04cf9, whose
