@@ -31,7 +31,7 @@ foreach pin_name $over_pins {
   if {[dict exists $buffered_nets $net_name]} {
     continue
   }
-  set db_net [$eco_block findNet $net_name]
+  set db_net [sta::sta_to_db_net $net]
   set driver "NULL"
   foreach iterm [$db_net getITerms] {
     if {[$iterm isOutputSignal]} {
