@@ -214,6 +214,16 @@ With 156 endpoints and 159 slews left, the third round, which adds driver
 buffers for the slews, is not expected to close the slice, and the cause
 above has to be fixed first.
 
+The third round stopped in its driver-buffer step after seven buffers::
+
+    [INFO FLW-0982] driver buffers: wire19974/A over its slew limit, BUFx12f_ASAP7_75t_SL beside _56625_ at (42.42, 61.97) drives net _28333_
+    Error: routed_eco.tcl, 250 invalid command name "NULL"
+
+The step looked the net up in the database under the timer's name, which
+for a name with brackets lacks the database's escapes. It now takes the
+database net from the timer's net (39962d0), and the round ran again from
+its start.
+
 .. list-table:: Where the run stood when the work was committed
    :header-rows: 1
 
@@ -223,7 +233,7 @@ above has to be fixed first.
      - 56 min 9 s and 45 min 41 s, 0 routing violations, setup -85.5 ps
        on 156 endpoints, hold +7.4 ps at FF, 159 slews
    * - slice routed ECO, round 3
-     - running
+     - stopped once on a NULL net, running again
    * - slice finish, views, sign-off; every top stage after synthesis
      - not started
 
