@@ -222,7 +222,16 @@ The third round stopped in its driver-buffer step after seven buffers::
 The step looked the net up in the database under the timer's name, which
 for a name with brackets lacks the database's escapes. It now takes the
 database net from the timer's net (39962d0), and the round ran again from
-its start.
+its start. It buffered 59 nets at their drivers (159 pins over the slew
+limit), added 294 cells and routed 540 nets again, with one more DRT-1231
+restart on the same pin, down to no routing violation in 39 min 43 s. It
+then failed its own check::
+
+    [ERROR FLW-0974] routed eco: nets are left unrouted
+
+Which nets were left was not read before the work was committed, so the
+third round has no result and the slice stands at the second round's
+figures.
 
 .. list-table:: Where the run stood when the work was committed
    :header-rows: 1
@@ -233,7 +242,8 @@ its start.
      - 56 min 9 s and 45 min 41 s, 0 routing violations, setup -85.5 ps
        on 156 endpoints, hold +7.4 ps at FF, 159 slews
    * - slice routed ECO, round 3
-     - stopped once on a NULL net, running again
+     - stopped once on a NULL net, then routed clean and failed with nets
+       left unrouted (FLW-0974)
    * - slice finish, views, sign-off; every top stage after synthesis
      - not started
 

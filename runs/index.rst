@@ -474,7 +474,7 @@ until a run reaches the stage that measures them.
      -
    * - clean run of cf5b300, slice through its second routed ECO round
      - ``rf_slice``
-     - routed ECO, second round (third running)
+     - routed ECO, second round (third failed with unrouted nets)
      - 0269682
      - +0.1 at global route; -281.9 routed, -156.9 and -85.5 after rounds 1 and 2 (SS, extracted)
      - -4,290.8; -7,498.6; -5,003.0

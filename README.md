@@ -47,8 +47,8 @@ macro clock pins arrive at 443 to 597 ps where the clock balance had placed
 them 50 ps ahead of a 519.6 ps register target, so the macros lost their
 hold lead, and hold buffers on their data inputs broke setup. The balance
 does not yet see the macro clock wires as routed, and that is the next
-fix. The third round was running when this commit was made, and the top
-has not started its floorplan. A full run takes longer than a working
+fix. The third round routed with no violation but failed its check for
+unrouted nets, and the top has not started its floorplan. A full run takes longer than a working
 session, and goes on from its last finished stage only where its build
 folder is kept.
 
