@@ -603,3 +603,225 @@ dict for {name group} $::members {
     [group_mean $name] [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals] $target]
 }
 utl::info FLW 946 [format "clock balance: sinks from %.1f to %.1f ps, registers from %.1f to %.1f ps" $low $high $register_low $register_high]
+
+# 6. Macro clock pins on global-route wires
+# A placement estimate draws a clock wire straight over the macro column,
+# which blocks M1 to M4, so a wire from the far side routes round it. In
+# the slice of the clean run of cf5b300 such pins arrived up to 147 ps later
+# on global-route wires than the steps above saw them, and hold buffers on
+# the macros' write data then broke setup. The macro pins are therefore
+# brought onto their lead once more on global-route wires: a late pin loses
+# the balance's delay buffers in its own chain, nearest the pin first, and
+# then hangs higher in its gate's tree through a BUFx12 seated beside the
+# new driver, so that one strong buffer drives the long wire; an early pin
+# gets buffers in front of it. Each round routes the changed nets again.
+proc net_sinks {net} {
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} {
+      lappend sinks $iterm
+    }
+  }
+  return $sinks
+}
+
+proc output_pin_name {iterm} {
+  return [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+}
+
+proc net_arrival {net} {
+  set driver [driver_of $net]
+  return [get_property [get_pins [output_pin_name $driver]] arrival_max_rise]
+}
+
+# delay buffers that clock only this pin, nearest the pin first
+proc private_delay_buffers {iterm} {
+  set found {}
+  set net [$iterm getNet]
+  for {set depth 0} {$depth < 50} {incr depth} {
+    set driver [driver_of $net]
+    if {$driver eq "NULL" || [llength [net_sinks $net]] != 1 || [$net getBTerms] ne ""} {
+      break
+    }
+    set inst [$driver getInst]
+    set name [$inst getName]
+    if {[$inst findITerm A] eq "NULL" || [dict exists $::macro_hangers $name]
+        || !([string match clock_balance_* $name] || [string match delaybuf_* $name])} {
+      break
+    }
+    lappend found $name
+    set net [[$inst findITerm A] getNet]
+  }
+  return $found
+}
+
+# buffers left without a load after a pin moved away
+proc prune_unloaded {net} {
+  set block [ord::get_db_block]
+  for {set depth 0} {$depth < 50} {incr depth} {
+    if {[llength [net_sinks $net]] || [$net getBTerms] ne ""} {
+      return
+    }
+    set driver [driver_of $net]
+    if {$driver eq "NULL"} {
+      odb::dbNet_destroy $net
+      return
+    }
+    set inst [$driver getInst]
+    set input [$inst findITerm A]
+    if {$input eq "NULL"} {
+      return
+    }
+    set upper [$input getNet]
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $net
+    set net $upper
+  }
+}
+
+proc hang_pin {clock upper} {
+  set block [ord::get_db_block]
+  set old [$clock getNet]
+  set name clock_balance_$::inserted
+  incr ::inserted
+  set lower [odb::dbNet_create $block ${name}_net]
+  $lower setSigType CLOCK
+  set buffer [odb::dbInst_create $block $::large_master $name]
+  [$buffer findITerm A] connect $upper
+  [$buffer findITerm Y] connect $lower
+  [$buffer findITerm VDD] connect [$block findNet VDD]
+  [$buffer findITerm VSS] connect [$block findNet VSS]
+  $clock disconnect
+  $clock connect $lower
+  set box [[[driver_of $upper] getInst] getBBox]
+  $buffer setLocation [$box xMin] [$box yMin]
+  $buffer setPlacementStatus PLACED
+  dict set ::macro_hangers $name 1
+  prune_unloaded $old
+}
+
+proc route_target {} {
+  if {[llength $::slices] > 0} {
+    set total 0.0
+    foreach inst $::slices {
+      set total [expr {$total + [rise_arrival [$inst getName] clk] + $::insertion}]
+    }
+    return [expr {$total / [llength $::slices]}]
+  }
+  set total 0.0
+  set count 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {[$master isSequential] && ![string match ICG* [$master getName]] && [$inst findITerm CLK] ne "NULL"} {
+      set total [expr {$total + [rise_arrival [$inst getName] CLK]}]
+      incr count
+    }
+  }
+  return [expr {$total / $count}]
+}
+
+set ::macro_hangers [dict create]
+if {[dict size $::macro_branches] > 0} {
+  set ::slices $slices
+  if {![info exists insertion]} {
+    set insertion 0.0
+  }
+  set ::insertion $insertion
+  source [file join [file dirname [info script]] global_route.tcl]
+  detailed_placement
+  global_route -congestion_iterations 30 -allow_congestion
+  set lead $::env(RF_MACRO_CLOCK_LEAD)
+  for {set round 0} {$round < 6} {incr round} {
+    estimate_parasitics -global_routing
+    set route_target [route_target]
+    set changes {}
+    foreach key [dict keys $::macro_branches] {
+      set clock [entry_pin $key]
+      lassign [dict get $::entries $key] inst_name pin_name
+      set arrival [rise_arrival $inst_name $pin_name]
+      set late [expr {$arrival + $lead - $route_target}]
+      if {$late > 0.6 * $large_step} {
+        set cut {}
+        set left $late
+        foreach buffer [private_delay_buffers $clock] {
+          set step [expr {[rise_arrival $buffer Y] - [rise_arrival $buffer A]}]
+          if {$left < 0.6 * $step} {
+            break
+          }
+          lappend cut $buffer
+          set left [expr {$left - $step}]
+        }
+        if {[llength $cut]} {
+          lappend changes [list bypass $key $cut]
+          continue
+        }
+        # The new buffer and its long wire are expected to take the
+        # buffer's step and the wires now on the path.
+        set wanted [expr {$arrival - $late}]
+        set net [$clock getNet]
+        set wires [expr {$arrival - [net_arrival $net]}]
+        set chosen NULL
+        for {set depth 0} {$depth < 50} {incr depth} {
+          set driver [driver_of $net]
+          if {$driver eq "NULL"} {
+            break
+          }
+          set inst [$driver getInst]
+          if {$net ne [$clock getNet] && [net_arrival $net] + $large_step + $wires <= $wanted} {
+            set chosen $net
+            break
+          }
+          if {$net ne [$clock getNet]} {
+            set chosen $net
+          }
+          if {[string match ICG* [[$inst getMaster] getName]]} {
+            break
+          }
+          set input [$inst findITerm A]
+          if {$input eq "NULL"} {
+            break
+          }
+          set upper [$input getNet]
+          set wires [expr {$wires + [rise_arrival [$inst getName] A] - [net_arrival $upper]}]
+          set net $upper
+        }
+        if {$chosen ne "NULL"} {
+          lappend changes [list hang $key $chosen]
+        }
+      } elseif {$late < -0.5 * $large_step} {
+        lappend changes [list insert $key [expr {max(1, round(-$late / $large_step / 2))}]]
+      }
+    }
+    utl::info FLW 950 [format "clock balance: global-route round %d, macro target %.1f ps, %d changes" \
+      $round [expr {$route_target - $lead}] [llength $changes]]
+    if {![llength $changes]} {
+      break
+    }
+    global_route -start_incremental
+    foreach change $changes {
+      lassign $change kind key value
+      set clock [entry_pin $key]
+      if {$kind eq "bypass"} {
+        foreach buffer $value {
+          bypass $buffer
+        }
+      } elseif {$kind eq "hang"} {
+        hang_pin $clock $value
+      } else {
+        for {set n 0} {$n < $value} {incr n} {
+          buffer_pin $clock [$clock getNet] $::large_master
+        }
+      }
+    }
+    detailed_placement
+    global_route -end_incremental
+  }
+  estimate_parasitics -global_routing
+  set route_target [route_target]
+  foreach key [dict keys $::macro_branches] {
+    lassign [dict get $::entries $key] inst_name pin_name
+    utl::info FLW 951 [format "clock balance: %s at %.1f ps on global-route wires, target %.1f ps" \
+      $key [rise_arrival $inst_name $pin_name] [expr {$route_target - $lead}]]
+  }
+  estimate_parasitics -placement
+}
