@@ -4,4 +4,4 @@
 # quarter on top the slice's first global route overflowed by 24 gcells on
 # M4 to M6 over the bank columns.
 set_global_routing_layer_adjustment M2-M3 0.25
-set_global_routing_layer_adjustment M4-$::env(MAX_ROUTING_LAYER) 0.10
+set_global_routing_layer_adjustment M4-$::env(RF_MAX_ROUTING_LAYER) 0.10

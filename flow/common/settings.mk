@@ -69,6 +69,8 @@ export HOLD_SLACK_MARGIN ?= 10
 # The adjustments are set just before global routing, so that the placer
 # does not inflate cells for them.
 export PRE_GLOBAL_ROUTE_TCL = $(RF_COMMON_DIR)/global_route.tcl
+# The clock balance routes globally too, in a stage that has no MAX_ROUTING_LAYER.
+export RF_MAX_ROUTING_LAYER = $(MAX_ROUTING_LAYER)
 
 # threshold-voltage ECO on the routed database
 # After the fill step, cells on failing paths and drivers of slow edges step
