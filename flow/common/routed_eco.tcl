@@ -76,8 +76,12 @@ set retries 0
 set violations 0
 if {$round == 1 || $misses > 0} {
   # repair with the flow's layer adjustments, margins and cell list
+  # A hook that edits the netlist starts the incremental route itself,
+  # after its layer adjustments, so that its new nets get routes.
   source_step_tcl PRE GLOBAL_ROUTE
-  global_route -start_incremental
+  if {![info exists ::rf_eco_incremental]} {
+    global_route -start_incremental
+  }
   set_placement_padding -global \
     -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
     -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
@@ -242,7 +246,7 @@ if {$round == 1 || $misses > 0} {
   if {$violations > 0} {
     utl::error FLW 973 "routed eco: $violations routing violations remain, see 5_2_route_eco_drc_$round.rpt"
   }
-  if {![design_is_routed]} {
+  if {![design_is_routed -verbose]} {
     utl::error FLW 974 "routed eco: nets are left unrouted"
   }
 } else {

@@ -9,6 +9,12 @@
 # with the rest of its changes.
 source $::env(RF_ECO_FLOW_PRE_GLOBAL_ROUTE_TCL)
 
+# Netlist edits made before the incremental route starts get no route: in
+# the third round of the clean run of cf5b300 the router then left nets
+# unrouted (FLW-0974).
+global_route -start_incremental
+set ::rf_eco_incremental 1
+
 set buffer_cell $::env(RF_ECO_DRIVER_BUFFER)
 set eco_block [ord::get_db_block]
 set expected [sta::max_slew_violation_count]
