@@ -930,7 +930,7 @@ Both trees are built by the flow's tree builder, which balances clock gates
 against each other with chains of delay buffers and so brings the gates, not
 the registers behind them, to a common delay.
 A script then balances each gate's branch on the mean clock arrival of its
-own registers, in five steps, each of which reads the arrivals again after
+own registers, in six steps, each of which reads the arrivals again after
 every round of changes, since a bypass hangs the buffer's loads on the net
 above it and a buffer's step depends on its load:
 
@@ -951,6 +951,19 @@ above it and a buffer's step depends on its load:
    net's driver, and an early group on a net high in a gate's tree, beside
    the buffers below it, gets a buffer of its own that takes just its
    registers off the net.
+#. The macro clock pins are brought onto their lead once more on
+   global-route wires, in up to six rounds, each of which routes the
+   changed nets again. A late pin first loses the balance's delay buffers
+   that clock only it, nearest the pin first, and otherwise hangs higher in
+   its gate's tree through a ``BUFx12`` seated beside its new driver, so
+   that one strong buffer drives the long wire. An early pin gets
+   ``BUFx12`` buffers in front of it. The placement estimate draws a clock
+   wire straight over the macro column, which blocks M1 to M4, while the
+   router takes it round the column: in the slice of the clean run of
+   cf5b300, which had no such step, macro clock pins arrived up to 147 ps
+   later on global-route wires than the balance saw them, and the hold
+   buffers on the macros' write data then broke setup by 281.9 ps once
+   routed (record Macro clock pins on global-route wires).
 
 The groups are brought to within 25 ps of the latest group, or to the
 target if that is later.

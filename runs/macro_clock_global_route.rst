@@ -1,0 +1,106 @@
+Macro clock pins on global-route wires
+======================================
+
+The slice of the clean run of cf5b300 met setup at global route and failed
+it by 281.9 ps once routed, at the bank macros' write data (record Clean run
+of cf5b300). This record finds the cause in the macro clock wires and gives
+the first run with the balance step that answers it.
+
+Three estimates of one tree
+---------------------------
+
+The macro clock pins of that slice were read with ``arrival_max_rise`` at
+the slow corner, in OpenROAD sessions with the functional constraints and
+propagated clocks: on ``4_cts.odb`` with placement parasitics (clock wires
+on M5, as the balance reads them), on ``5_1_grt.odb`` with global-route
+parasitics, and on ``5_2_route.odb`` with its extracted SPEF. The mean
+register clock was 521.4, 545.9 and 524.6 ps in the three. The pins'
+arrivals, in ps, before the 50 ps lead is counted::
+
+    pin                       placement  global  routed
+    u_bank_a.u_macro0/rclk       459.5   517.4   508.5
+    u_bank_a.u_macro0/wclk       460.5   517.1   508.9
+    u_bank_a.u_macro1/rclk       460.3   523.0   514.9
+    u_bank_a.u_macro1/wclk       472.1   592.4   592.0
+    u_bank_a.u_macro2/rclk       450.0   597.6   580.4
+    u_bank_a.u_macro2/wclk       451.0   596.7   580.6
+    u_bank_a.u_macro3/rclk       460.2   500.5   485.4
+    u_bank_a.u_macro3/wclk       460.3   500.5   486.0
+    u_bank_a.u_macro4/rclk       460.1   486.8   477.0
+    u_bank_a.u_macro4/wclk       459.9   486.7   476.4
+    u_bank_b.u_macro0/rclk       469.8   516.9   504.5
+    u_bank_b.u_macro0/wclk       470.4   515.2   504.9
+    u_bank_b.u_macro1/rclk       467.7   489.2   476.2
+    u_bank_b.u_macro1/wclk       468.3   489.6   476.2
+    u_bank_b.u_macro2/rclk       473.9   480.6   465.8
+    u_bank_b.u_macro2/wclk       450.6   456.3   442.2
+    u_bank_b.u_macro3/rclk       471.2   562.1   547.6
+    u_bank_b.u_macro3/wclk       470.9   560.6   546.5
+    u_bank_b.u_macro4/rclk       464.4   472.6   460.5
+    u_bank_b.u_macro4/wclk       464.5   471.8   460.2
+
+Global-route parasitics follow the routed wires to within 17 ps on every
+pin (routed is the earlier), while placement parasitics missed by up to
+130 ps. ``u_bank_a.u_macro1/wclk`` hangs on the net of the tree's
+``delaybuf_59_clk`` at (62.4, 58.3) um, east of the macro column, through
+``clock_balance_31`` at (42.4, 73.4) um, west of it, where the pins are.
+The column (x 44.5 to 52.9 um) blocks M1 to M4 in the macros' LEF. The
+placement estimate draws the wire straight over it: 11.7 fF and 27.9 ps to
+``clock_balance_31``. Global route takes it round: 39.5 fF and 113.9 ps.
+The same holds, less strongly, for the tree builder's own leaves east of
+the column that drive pins on its west edge.
+
+The step
+--------
+
+The balance now ends with a sixth step (Specification, Clock tree): a
+global route of the whole slice, and up to six rounds that read the macro
+clock pins on global-route wires, bypass a late pin's own delay buffers or
+hang it higher through a ``BUFx12`` beside its new driver, put buffers in
+front of an early pin, and route the changed nets again
+(``flow/common/clock_balance.tcl``, commit b109475).
+
+Clean run of 0199bad, slice clock tree and global route
+--------------------------------------------------------
+
+In ``/work/clean`` at 0199bad (RTL 0269682), the slice's synthesis,
+floorplan and placement ran again (a new setting, same inputs), and the
+tree stage took 7 min 54 s (3 min 39 s before). The rounds changed 9, 5, 1,
+1, 1 and 1 pins against a macro target of 496.3 ps (the mean register clock
+on global-route wires less the lead)::
+
+    pin                       global route (ps)
+    u_bank_a.u_macro0/rclk       497.3
+    u_bank_a.u_macro0/wclk       496.9
+    u_bank_a.u_macro1/rclk       499.3
+    u_bank_a.u_macro1/wclk       489.3
+    u_bank_a.u_macro2/rclk       486.6
+    u_bank_a.u_macro2/wclk       510.0
+    u_bank_a.u_macro3/rclk       492.1
+    u_bank_a.u_macro3/wclk       492.0
+    u_bank_a.u_macro4/rclk       491.9
+    u_bank_a.u_macro4/wclk       491.1
+    u_bank_b.u_macro0/rclk       489.2
+    u_bank_b.u_macro0/wclk       489.1
+    u_bank_b.u_macro1/rclk       486.8
+    u_bank_b.u_macro1/wclk       486.4
+    u_bank_b.u_macro2/rclk       490.9
+    u_bank_b.u_macro2/wclk       490.1
+    u_bank_b.u_macro3/rclk       503.8
+    u_bank_b.u_macro3/wclk       502.9
+    u_bank_b.u_macro4/rclk       501.2
+    u_bank_b.u_macro4/wclk       500.8
+
+Nineteen pins lie from 486.4 to 503.8 ps. ``u_bank_a.u_macro2/wclk`` ended
+13.7 ps late, past the step's 12 ps threshold, after changes in the last
+rounds. After the tree's hold repair (7,788 buffers), the global-route
+stage took 11 min 0 s (20 min 36 s in the clean run of cf5b300)::
+
+                                   clean run of cf5b300   this run
+    setup before repair (ps)              -                -91.1
+    setup after repair (ps)             +0.1               +0.3
+    hold before repair (ps)               -                -95.4
+    hold after repair (ps)             -58.1              +10.0
+    hold buffers at global route          -                1,215
+    flow's clock slack, FLW-0009 (ps)  -240.7              +0.5
+
