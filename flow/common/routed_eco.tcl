@@ -183,6 +183,16 @@ if {$round == 1 || $misses > 0} {
   }
   utl::info FLW 971 "routed eco: round $round, $added cells added, $resized resized or moved, $swapped changed threshold voltage, [dict size $nets] nets to route again"
 
+  # The clock nets' non-default rules go, as their wires are already routed.
+  # With no netlist change at all, the router reworked the routed slice's
+  # rule nets at their pins and left 1,316 spacing violations to the rails
+  # on M1 and M2 that no later iteration fixed; without the rules, none.
+  foreach net [$block getNets] {
+    if {[$net getNonDefaultRule] ne "NULL"} {
+      $net setNonDefaultRule NULL
+    }
+  }
+
   global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_route_eco_$round.rpt
 
   set route_args [list -output_drc $::env(REPORTS_DIR)/5_2_route_eco_drc_$round.rpt -verbose 1]
