@@ -104,3 +104,37 @@ stage took 11 min 0 s (20 min 36 s in the clean run of cf5b300)::
     hold buffers at global route          -                1,215
     flow's clock slack, FLW-0009 (ps)  -240.7              +0.5
 
+Detailed route and the first routed ECO round
+---------------------------------------------
+
+The detailed route took 1 h 0 min 56 s (stage wall time) and ended with no
+violation. Read with the routed ECO's extracted parasitics, the slice went
+into its first round at -56.1 ps of setup on 69 endpoints (worst
+``u_log_queue.side[32]``) and -31.2 ps of hold on 230 endpoints (worst
+``u_bank_a.u_macro1/wdata_in[13]``), against -281.9 ps on 110 endpoints and
+-70.7 ps in the clean run of cf5b300. Read as above on ``5_2_route.odb``
+and its SPEF, the registers' mean clock is 519.6 ps and the macro clock
+pins arrive from 456.9 to 517.9 ps against a plan of 469.6 ps. Nineteen
+lie from 456.9 to 499.0 ps; ``u_bank_a.u_macro1/wclk`` arrives at 517.9 ps,
+28.6 ps later than on the tree stage's global-route wires, and its write
+data carry the worst hold end.
+
+The round's repair met both on its estimates (setup +0.3 ps after 4
+buffers and 10 resized cells, hold +10.0 ps after 169 hold buffers), added
+362 cells and routed 720 nets again. Its detailed route stopped once on a
+pin without access point (DRT-1231 at
+``g_collector[1].u_collector.back_data[298]$_DFF_P_/D``), ran again, and
+stayed at 1,590 violations from its fifth iteration to its last, which
+failed the round (FLW-0973). Of them, 1,315 were metal spacing on M1 and
+M2, mostly between clock nets (``clknet_0_*``, gate outputs,
+``delaynet_*``) and the power rails at clock cells' pins.
+
+A detailed route of ``5_2_route.odb`` with no netlist change at all (an
+OpenROAD session: incremental global route started and ended, then
+``detailed_route -droute_end_iter 1`` on 14 threads) gave 1,316 metal
+spacing violations, 698 on M1 and 617 on M2, so the repair did not cause
+them. ``check_drc`` on the same database in a fresh session found none of
+them in the area of the first five. The same pass with the non-default
+rule taken off the 398 nets that carry one (the clock tree's) gave no
+violation. The routed ECO now takes the rules off before its route (commit
+c60d047); the clock wires keep their routes.
