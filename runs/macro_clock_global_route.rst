@@ -125,7 +125,7 @@ buffers and 10 resized cells, hold +10.0 ps after 169 hold buffers), added
 pin without access point (DRT-1231 at
 ``g_collector[1].u_collector.back_data[298]$_DFF_P_/D``), ran again, and
 stayed at 1,590 violations from its fifth iteration to its last, which
-failed the round (FLW-0973). Of them, 1,315 were metal spacing on M1 and
+failed the round (FLW-0973). Of them, 1,314 were metal spacing on M1 and
 M2, mostly between clock nets (``clknet_0_*``, gate outputs,
 ``delaynet_*``) and the power rails at clock cells' pins.
 
