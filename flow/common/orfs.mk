@@ -122,6 +122,8 @@ stage-rf_slice-route: stage-rf_slice-grt
 # own first. The first command of each round only gives the stage's key the
 # ORFS settings of global and detailed routing, and runs nothing.
 rf_eco_run = NUM_CORES=$(RF_ROUTE_THREADS) RUN_SCRIPT=$(RF_ROOT)/flow/common/$(1).tcl RUN_LOG_NAME_STEM=5_2_$(2) run
+# A round that stops on a pin without access point runs again in a new session.
+rf_eco_attempts = $(RF_PYTHON) $(RF_ROOT)/flow/common/route_attempts.py $(1)/$(2).no_access
 rf_eco_1_results = $(1)/5_2_route_eco_1.odb $(1)/5_2_route_eco_1.spef $(2)/5_2_route_eco_1.rpt
 rf_eco_2_results = $(1)/5_3_fillcell.odb $(2)/5_2_route_eco.rpt
 rf_eco_round_1 = env RF_ECO_ROUND=1 RF_ECO_INPUT=5_2_route.odb RF_ECO_SPEF=5_2_route_eco_before.spef \
@@ -143,30 +145,30 @@ rf_eco_3_unfill = env RF_ECO_UNFILL_INPUT=5_3_fillcell.odb RF_ECO_UNFILL_OUTPUT=
 
 stage-rf_slice-route_eco: stage-rf_slice-route
 	@$(RF_STAGE) run $(RF_SLICE)/route_eco --orfs grt,route --after $(RF_SLICE)/grt $(RF_SLICE)/route \
-	  --inputs flow/common/routed_eco.tcl flow/common/routed_eco_extract.tcl \
+	  --inputs flow/common/routed_eco.tcl flow/common/route_attempts.py flow/common/routed_eco_extract.tcl \
 	  --results $(call rf_eco_1_results,$(RF_SLICE_RESULTS),$(RF_SLICE_REPORTS)) \
 	  -- $(RF_SLICE_ORFS) print-RCX_RULES \
 	  -- rm -f $(call rf_eco_1_results,$(RF_SLICE_RESULTS),$(RF_SLICE_REPORTS)) \
 	  -- $(RF_SLICE_ORFS) $(call rf_eco_run,routed_eco_extract,routed_eco_extract) \
-	  -- $(rf_eco_round_1) $(RF_SLICE_ORFS) $(call rf_eco_run,routed_eco,routed_eco_1)
+	  -- $(call rf_eco_attempts,$(RF_SLICE_RESULTS),5_2_route_eco_1.odb) $(rf_eco_round_1) $(RF_SLICE_ORFS) $(call rf_eco_run,routed_eco,routed_eco_1)
 
 stage-rf_slice-route_eco_2: stage-rf_slice-route_eco
 	@$(RF_STAGE) run $(RF_SLICE)/route_eco_2 --orfs grt,route --after $(RF_SLICE)/grt $(RF_SLICE)/route_eco \
-	  --inputs flow/common/routed_eco.tcl flow/common/routed_eco_unfill.tcl \
+	  --inputs flow/common/routed_eco.tcl flow/common/route_attempts.py flow/common/routed_eco_unfill.tcl \
 	  --results $(call rf_eco_2_results,$(RF_SLICE_RESULTS),$(RF_SLICE_REPORTS)) \
 	  -- $(RF_SLICE_ORFS) print-RCX_RULES \
 	  -- rm -f $(call rf_eco_2_results,$(RF_SLICE_RESULTS),$(RF_SLICE_REPORTS)) $(RF_SLICE_RESULTS)/5_2_route_eco_1_unfilled.odb \
 	  -- $(RF_SLICE_ORFS) $(call rf_eco_run,routed_eco_unfill,routed_eco_unfill) \
-	  -- $(rf_eco_round_2) $(RF_SLICE_ORFS) $(call rf_eco_run,routed_eco,routed_eco_2)
+	  -- $(call rf_eco_attempts,$(RF_SLICE_RESULTS),5_3_fillcell.odb) $(rf_eco_round_2) $(RF_SLICE_ORFS) $(call rf_eco_run,routed_eco,routed_eco_2)
 
 stage-rf_slice-route_eco_3: stage-rf_slice-route_eco_2
 	@$(RF_STAGE) run $(RF_SLICE)/route_eco_3 --orfs grt,route --after $(RF_SLICE)/grt $(RF_SLICE)/route_eco_2 \
-	  --inputs flow/common/routed_eco.tcl flow/common/routed_eco_unfill_round.tcl flow/common/routed_eco_driver_buffers.tcl \
+	  --inputs flow/common/routed_eco.tcl flow/common/route_attempts.py flow/common/routed_eco_unfill_round.tcl flow/common/routed_eco_driver_buffers.tcl \
 	  --results $(call rf_eco_3_results,$(RF_SLICE_RESULTS),$(RF_SLICE_REPORTS)) \
 	  -- $(RF_SLICE_ORFS) print-RCX_RULES \
 	  -- rm -f $(call rf_eco_3_results,$(RF_SLICE_RESULTS),$(RF_SLICE_REPORTS)) $(RF_SLICE_RESULTS)/5_3_fillcell_unfilled.odb \
 	  -- $(rf_eco_3_unfill) $(RF_SLICE_ORFS) $(call rf_eco_run,routed_eco_unfill_round,routed_eco_unfill_3) \
-	  -- $(rf_eco_round_3) $(RF_SLICE_ORFS) $(rf_eco_3_hook) $(call rf_eco_run,routed_eco,routed_eco_3)
+	  -- $(call rf_eco_attempts,$(RF_SLICE_RESULTS),5_route.odb) $(rf_eco_round_3) $(RF_SLICE_ORFS) $(rf_eco_3_hook) $(call rf_eco_run,routed_eco,routed_eco_3)
 
 # the threshold-voltage ECO, the final reports and the GDS
 stage-rf_slice-finish: stage-rf_slice-route_eco_3
@@ -255,32 +257,32 @@ stage-shader_rf-route: stage-shader_rf-grt
 stage-shader_rf-route_eco: stage-shader_rf-route
 	@$(RF_STAGE) run shader_rf/route_eco --orfs grt,route \
 	  --after shader_rf/grt shader_rf/route rf_slice/views_slow rf_slice/views_fast \
-	  --inputs flow/common/routed_eco.tcl flow/common/routed_eco_extract.tcl \
+	  --inputs flow/common/routed_eco.tcl flow/common/route_attempts.py flow/common/routed_eco_extract.tcl \
 	  --results $(call rf_eco_1_results,$(RF_TOP_RESULTS),$(RF_TOP_REPORTS)) \
 	  -- $(RF_TOP_ORFS) print-RCX_RULES \
 	  -- rm -f $(call rf_eco_1_results,$(RF_TOP_RESULTS),$(RF_TOP_REPORTS)) \
 	  -- $(RF_TOP_ORFS) $(call rf_eco_run,routed_eco_extract,routed_eco_extract) \
-	  -- $(rf_eco_round_1) $(RF_TOP_ORFS) $(call rf_eco_run,routed_eco,routed_eco_1)
+	  -- $(call rf_eco_attempts,$(RF_TOP_RESULTS),5_2_route_eco_1.odb) $(rf_eco_round_1) $(RF_TOP_ORFS) $(call rf_eco_run,routed_eco,routed_eco_1)
 
 stage-shader_rf-route_eco_2: stage-shader_rf-route_eco
 	@$(RF_STAGE) run shader_rf/route_eco_2 --orfs grt,route \
 	  --after shader_rf/grt shader_rf/route_eco rf_slice/views_slow rf_slice/views_fast \
-	  --inputs flow/common/routed_eco.tcl flow/common/routed_eco_unfill.tcl \
+	  --inputs flow/common/routed_eco.tcl flow/common/route_attempts.py flow/common/routed_eco_unfill.tcl \
 	  --results $(call rf_eco_2_results,$(RF_TOP_RESULTS),$(RF_TOP_REPORTS)) \
 	  -- $(RF_TOP_ORFS) print-RCX_RULES \
 	  -- rm -f $(call rf_eco_2_results,$(RF_TOP_RESULTS),$(RF_TOP_REPORTS)) $(RF_TOP_RESULTS)/5_2_route_eco_1_unfilled.odb \
 	  -- $(RF_TOP_ORFS) $(call rf_eco_run,routed_eco_unfill,routed_eco_unfill) \
-	  -- $(rf_eco_round_2) $(RF_TOP_ORFS) $(call rf_eco_run,routed_eco,routed_eco_2)
+	  -- $(call rf_eco_attempts,$(RF_TOP_RESULTS),5_3_fillcell.odb) $(rf_eco_round_2) $(RF_TOP_ORFS) $(call rf_eco_run,routed_eco,routed_eco_2)
 
 stage-shader_rf-route_eco_3: stage-shader_rf-route_eco_2
 	@$(RF_STAGE) run shader_rf/route_eco_3 --orfs grt,route \
 	  --after shader_rf/grt shader_rf/route_eco_2 rf_slice/views_slow rf_slice/views_fast \
-	  --inputs flow/common/routed_eco.tcl flow/common/routed_eco_unfill_round.tcl flow/common/routed_eco_driver_buffers.tcl \
+	  --inputs flow/common/routed_eco.tcl flow/common/route_attempts.py flow/common/routed_eco_unfill_round.tcl flow/common/routed_eco_driver_buffers.tcl \
 	  --results $(call rf_eco_3_results,$(RF_TOP_RESULTS),$(RF_TOP_REPORTS)) \
 	  -- $(RF_TOP_ORFS) print-RCX_RULES \
 	  -- rm -f $(call rf_eco_3_results,$(RF_TOP_RESULTS),$(RF_TOP_REPORTS)) $(RF_TOP_RESULTS)/5_3_fillcell_unfilled.odb \
 	  -- $(rf_eco_3_unfill) $(RF_TOP_ORFS) $(call rf_eco_run,routed_eco_unfill_round,routed_eco_unfill_3) \
-	  -- $(rf_eco_round_3) $(RF_TOP_ORFS) $(rf_eco_3_hook) $(call rf_eco_run,routed_eco,routed_eco_3)
+	  -- $(call rf_eco_attempts,$(RF_TOP_RESULTS),5_route.odb) $(rf_eco_round_3) $(RF_TOP_ORFS) $(rf_eco_3_hook) $(call rf_eco_run,routed_eco,routed_eco_3)
 
 stage-shader_rf-finish: stage-shader_rf-route_eco_3 stage-rf_slice-finish
 	@$(RF_STAGE) run shader_rf/finish --orfs route,final --after shader_rf/grt shader_rf/route_eco_3 rf_slice/finish \

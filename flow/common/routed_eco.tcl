@@ -48,6 +48,28 @@ proc net_pins {net} {
   return [lsort $pins]
 }
 
+# net of a pin named as in the router's log, which keeps the database's
+# escapes in instance names
+proc pin_net {pin_name} {
+  set block [ord::get_db_block]
+  set slash [string last / $pin_name]
+  if {$slash < 0} {
+    set bterm [$block findBTerm [string map {\\ {}} $pin_name]]
+    return [expr {$bterm eq "NULL" ? "NULL" : [$bterm getNet]}]
+  }
+  set inst_name [string range $pin_name 0 [expr {$slash - 1}]]
+  set inst [$block findInst $inst_name]
+  if {$inst eq "NULL"} {
+    set inst [$block findInst [string map {\\ {}} $inst_name]]
+  }
+  if {$inst eq "NULL"} {
+    return NULL
+  }
+  set iterm [$inst findITerm [string range $pin_name [expr {$slash + 1}] end]]
+  return [expr {$iterm eq "NULL" ? "NULL" : [$iterm getNet]}]
+}
+set no_access_file $::env(RESULTS_DIR)/$::env(RF_ECO_OUTPUT).no_access
+
 set before [eco_figures]
 set misses 0
 foreach name {"setup endpoints failing" "hold endpoints failing" "slew violations" "capacitance violations"} {
@@ -176,6 +198,20 @@ if {$round == 1 || $misses > 0} {
       dict set nets $name $net
     }
   }
+  # nets on pins that had no access point in an earlier attempt
+  if {[file exists $no_access_file]} {
+    set list [open $no_access_file]
+    foreach pin_name [split [string trim [read $list]] \n] {
+      set net [pin_net $pin_name]
+      if {$net eq "NULL"} {
+        utl::error FLW 976 "routed eco: no net found on $pin_name, which had no access point"
+      }
+      utl::info FLW 972 "routed eco: no access point on $pin_name before, net [$net getName] is routed again"
+      dict set nets [$net getName] $net
+      incr retries
+    }
+    close $list
+  }
   dict for {name net} $nets {
     if {[$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
@@ -206,49 +242,21 @@ if {$round == 1 || $misses > 0} {
   append_env_var route_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
 
   # A pin without an access point stops the router (DRT-1231), also on a net
-  # that the repair did not touch. That net loses its wires too, and the
-  # route starts again. The error names only its code, so the pin is read
-  # from the router's log.
-  while {1} {
-    utl::teeStringBegin
-    set failed [catch {detailed_route {*}$route_args} message]
-    set route_log [utl::teeStringEnd]
-    if {!$failed} {
-      break
+  # that the repair did not touch. The error names only its code, so the pin
+  # is read from the router's log and added to the round's list, and the
+  # round stops. flow/common/route_attempts.py then runs it again in a new
+  # session, which removes those nets' wires before its route.
+  utl::teeStringBegin
+  set failed [catch {detailed_route {*}$route_args} message]
+  set route_log [utl::teeStringEnd]
+  if {$failed} {
+    if {[regexp {Pin (\S+) does not have access point} $route_log -> pin_name]} {
+      set list [open $no_access_file a]
+      puts $list $pin_name
+      close $list
+      utl::error FLW 977 "routed eco: no access point on $pin_name, the round starts again without its net's wires"
     }
-    if {$retries == 5 || ![regexp {Pin (\S+) does not have access point} $route_log -> pin_name]} {
-      error $message
-    }
-    incr retries
-
-    # The log keeps the database's escapes in instance names.
-    set slash [string last / $pin_name]
-    set net NULL
-    if {$slash < 0} {
-      set bterm [$block findBTerm [string map {\\ {}} $pin_name]]
-      if {$bterm ne "NULL"} {
-        set net [$bterm getNet]
-      }
-    } else {
-      set inst_name [string range $pin_name 0 [expr {$slash - 1}]]
-      set inst [$block findInst $inst_name]
-      if {$inst eq "NULL"} {
-        set inst [$block findInst [string map {\\ {}} $inst_name]]
-      }
-      if {$inst ne "NULL"} {
-        set iterm [$inst findITerm [string range $pin_name [expr {$slash + 1}] end]]
-        if {$iterm ne "NULL"} {
-          set net [$iterm getNet]
-        }
-      }
-    }
-    if {$net eq "NULL"} {
-      utl::error FLW 976 "routed eco: no net found on $pin_name, which has no access point"
-    }
-    utl::info FLW 972 "routed eco: no access point on $pin_name, net [$net getName] is routed again"
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
+    error $message
   }
 
   # routed clean or no result

@@ -38,17 +38,23 @@ Routed top and the slice's threshold-voltage ECO), which read `SIGNOFF
 FAIL`.
 
 A clean `make signoff` of cf5b300, continued at later commits with the
-present flow, runs in a build folder kept outside the checkout (record
-Clean run of cf5b300). Its slice is routed with no violation and went
-into the routed ECO at -281.9 ps of setup at SS, against -25.4 ps in the
-clean run of 0e04cf9. Its first two rounds left -85.5 ps on 156 endpoints,
-at the bank macros' write data inputs, and 159 slew violations. Routed, the
-macro clock pins arrive at 443 to 597 ps where the clock balance had placed
-them 50 ps ahead of a 519.6 ps register target, so the macros lost their
-hold lead, and hold buffers on their data inputs broke setup. The balance
-does not yet see the macro clock wires as routed, and that is the next
-fix. The third round routed with no violation but failed its check for
-unrouted nets, and the top has not started its floorplan. A full run takes longer than a working
+present flow, runs in a build folder kept outside the checkout (records
+Clean run of cf5b300, Macro clock pins on global-route wires). In its first
+pass the slice went into the routed ECO at -281.9 ps of setup at SS,
+because the clock balance timed the macro clock pins on placement
+estimates, which draw their wires straight over the macro column while the
+router takes them round it: routed, the pins arrived up to 130 ps later
+than the balance saw them, and hold buffers on the macros' write data broke
+setup. The balance now brings the macro clock pins onto their lead once
+more on global-route wires (Specification, Clock tree). With it (flow
+0199bad) the slice met setup (+0.3 ps) and hold (+10.0 ps, was -58.1 ps)
+at global route, routed with no violation, and went into the routed ECO at
+-56.1 ps of setup on 69 endpoints and -31.2 ps of hold on 230. The first
+ECO round then stopped at 1,590 routing violations, which a detailed route
+of the unchanged database also makes at the clock nets' non-default rules.
+The ECO now takes those rules off before its route (c60d047), and the
+slice's ECO rounds run again. Its finish, views and sign-off, and every top
+stage after synthesis, have not run. A full run takes longer than a working
 session, and goes on from its last finished stage only where its build
 folder is kept.
 
