@@ -483,6 +483,17 @@ until a run reaches the stage that measures them.
      - 0 (router)
      - 43,239 synthesized
      -
+   * - clean run of cf5b300 continued at 0199bad to f0c8993, slice from its clock tree through the first routed ECO round
+     - ``rf_slice``
+     - routed ECO, first round (second running when recorded)
+     - 0269682
+     - +0.3 at global route; -56.1 routed, -30.5 after round 1 (SS, extracted)
+     - -1,169.7; -51.1
+     - +10.0 at global route; -7.1 routed, +2.5 after round 1 (FF)
+     - 0
+     - 0 (router)
+     - 43,239 synthesized
+     -
 
 The records beside this table are Trial synthesis, Slice placement, Top
 placement, Workload throughput, Stream throughput, Late-read stream and
@@ -491,14 +502,15 @@ Routed pass, Routed top and the slice's threshold-voltage ECO, Registered
 log enables and the safety reset at power-up, Top port strip, power mesh and
 clock balance, Top trial v3 (present RTL and flow on the slice's clock tree
 views), Routed ECO in two rounds, Rollback gate enable, Routed ECO, third
-round, Clean run of 0e04cf9, and Clean run of cf5b300.
+round, Clean run of 0e04cf9, Clean run of cf5b300, and Macro clock pins on
+global-route wires.
 The slice's sign-off summaries are in ``runs/rf_slice_signoff_clean.txt``
 (the first clean run, sign-off at ce95322) and
 ``runs/rf_slice_signoff_clean_0e04cf9.txt`` (clean run of 0e04cf9, SIGNOFF PASS).
 ``runs/rf_slice_record_clean_0e04cf9.txt`` holds the slack, clocks,
 electrical, power and IR items of the slice's run with ``--record`` in that
 clean run, ``runs/ci_0e81409.txt``, ``runs/ci_6fd8545.txt`` and
-``runs/ci_744fbaa.txt`` the sign-off lines of the local ``.ci/run`` of
+``runs/ci_744fbaa.txt``, ``runs/ci_c60d047.txt`` the sign-off lines of the local ``.ci/run`` of
 those commits, and ``runs/top_gate_enables_grt_0e04cf9.txt`` the
 slacks at the top's gate enables on the global route of that clean run,
 read again with placement parasitics (design review R30).

@@ -138,3 +138,30 @@ them in the area of the first five. The same pass with the non-default
 rule taken off the 398 nets that carry one (the clock tree's) gave no
 violation. The routed ECO now takes the rules off before its route (commit
 c60d047); the clock wires keep their routes.
+
+The first round then ran again with the rules taken off. Its router
+stopped on the same pin without access point (DRT-1231), after two
+iterations at 4,843 and 278 violations, and was started again in the same
+session, where it stayed at 252 violations (signal nets, scattered over the
+die) from its fourth iteration on. A router started again in the session
+where it stopped keeps violations that it does not fix, so a round that
+stops on such a pin now runs again in a new session, which removes the
+pin's net's wires before its route (``flow/common/route_attempts.py``,
+commit f0c8993). The second attempt, with the same repair, routed 721 nets
+from 4,843 violations through 281 and 151 to none, and no pin lacked
+access. Its report (``5_2_route_eco_1.rpt``)::
+
+                                         before        after
+    setup worst, slow (ps)                -56.1        -30.5
+    setup total, slow (ps)              -1169.7        -51.1
+    hold worst, slow (ps)                   2.0          9.5
+    hold worst, fast (ps)                  -7.1          2.5
+    hold total, fast (ps)                 -22.7          0.0
+    setup endpoints failing                  77            7
+    hold endpoints failing                    8            0
+    slew violations                         110           65
+    capacitance violations                    0            1
+    cells added                             362
+    nets routed again                       721
+    router restarts (DRT-1231)                1
+    routing violations                        0

@@ -52,9 +52,13 @@ at global route, routed with no violation, and went into the routed ECO at
 -56.1 ps of setup on 69 endpoints and -31.2 ps of hold on 230. The first
 ECO round then stopped at 1,590 routing violations, which a detailed route
 of the unchanged database also makes at the clock nets' non-default rules.
-The ECO now takes those rules off before its route (c60d047), and the
-slice's ECO rounds run again. Its finish, views and sign-off, and every top
-stage after synthesis, have not run. A full run takes longer than a working
+The ECO now takes those rules off before its route (c60d047), and a round
+whose router stops on a pin without access point runs again in a new
+session (f0c8993). So the first round routed clean and left -30.5 ps of
+setup on 7 endpoints, +2.5 ps of hold at FF, 65 slew violations and one
+capacitance violation (extracted, SS and FF). The slice's later rounds,
+finish, views and sign-off, and every top stage after synthesis, had not
+finished when these figures were written. A full run takes longer than a working
 session, and goes on from its last finished stage only where its build
 folder is kept.
 
@@ -68,8 +72,8 @@ typical-only macro views are estimates.
 | Rate, two-source stream (the requirement's case) | at most 300 cycles per 100 instructions | 406 with results read after the next checkpoint, 308 with each instruction reading the two results before it (open; records Stream throughput, Late-read stream and checkpoint start order) | bench `stream`, local `.ci/run` of 744fbaa (RTL 0269682, `runs/ci_744fbaa.txt`) |
 | Slice rate, workload | at most 300 | 298 | bench `workload`, the same run |
 | Issue to first operand beat | at most 5 cycles | 5 (bench assertion in every run) | bench, the same run |
-| Setup, slice | slack 0 at SS | present RTL -85.5 ps on 156 endpoints after two routed ECO rounds (extracted, open); slice of RTL 867c61d +11.1 ps | routed ECO report, clean run of cf5b300; slice `signoff run`, clean run of 0e04cf9 (SIGNOFF PASS, stage at 787278f) |
-| Hold, slice | slack 0 at SS and FF | present RTL +7.4 ps at FF after two routed ECO rounds; slice of RTL 867c61d +16.8 ps at SS, +7.6 ps at FF | the same runs |
+| Setup, slice | slack 0 at SS | present RTL -56.1 ps on 77 endpoints routed, -30.5 ps on 7 after the first routed ECO round (extracted, open); slice of RTL 867c61d +11.1 ps | routed ECO report, clean run of cf5b300 continued at f0c8993 (record Macro clock pins on global-route wires); slice `signoff run`, clean run of 0e04cf9 (SIGNOFF PASS, stage at 787278f) |
+| Hold, slice | slack 0 at SS and FF | present RTL -7.1 ps at FF routed, +2.5 ps at FF and +9.5 ps at SS after the first routed ECO round; slice of RTL 867c61d +16.8 ps at SS, +7.6 ps at FF | the same runs |
 | Setup, top | slack 0 at SS | RTL 9416ab7 +0.95 ps at global route (global-route parasitics), -71.0 ps after detailed route and -44.5 ps after the first routed ECO round (extracted); last signed-off top -174.3 ps (open) | clean run of 0e04cf9 (RTL 9416ab7); record Routed top and the slice's threshold-voltage ECO (fcde062) |
 | Hold, top | slack 0 at SS and FF | RTL 9416ab7 at the 10 ps repair margin at global route, -5.8 ps at FF after detailed route and +8.2 ps after the first routed ECO round; last signed-off top -19.7 ps at SS, -12.7 ps at FF (open) | the same runs |
 | Top port budgets | input delay issue 625 ps, writeback 560 ps; output delay dispatch 500 ps, safety reports 2.0 ns | last routed top: `issue_ready[0]` 50 ps over its output budget (open) | record Routed top and the slice's threshold-voltage ECO (fcde062) |
