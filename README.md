@@ -167,6 +167,14 @@ Known weaknesses:
 - The stream run's scheduler also sends a marker before its warp's region
   would pass 32 entries, since at the reset `CKPT_RESERVE` a warp that
   issues back to back fills its region before `ckpt_req` rises.
+- The clock balance's last step reads the macro clock pins on the tree
+  stage's own global route, before hold repair. In the slice built at 0199bad
+  one pin stayed 13.7 ps past its lead there, and routed, the pins lay from
+  12.7 ps ahead of their plan to 48.3 ps behind it (record Macro clock pins
+  on global-route wires).
+- Why a pin loses its access point in the routed ECO was not found; the
+  round runs again in a new session, which costs it a second repair.
+- The routed ECO's detailed route still walks the whole die.
 
 ## Tools
 
