@@ -483,13 +483,13 @@ until a run reaches the stage that measures them.
      - 0 (router)
      - 43,239 synthesized
      -
-   * - clean run of cf5b300 continued at 0199bad to f0c8993, slice from its clock tree through the first routed ECO round
+   * - clean run of cf5b300 continued at 0199bad to f0c8993, slice from its clock tree through three routed ECO rounds
      - ``rf_slice``
-     - routed ECO, first round (second running when recorded)
+     - routed ECO, third round
      - 0269682
-     - +0.3 at global route; -56.1 routed, -30.5 after round 1 (SS, extracted)
-     - -1,169.7; -51.1
-     - +10.0 at global route; -7.1 routed, +2.5 after round 1 (FF)
+     - +0.3 at global route; -56.1 routed, -30.5, -20.4 and +2.5 after rounds 1 to 3 (SS, extracted)
+     - -1,169.7; -51.1; -20.4; 0
+     - +10.0 at global route; -7.1 routed, +2.5, +10.0 and +7.4 after rounds 1 to 3 (FF)
      - 0
      - 0 (router)
      - 43,239 synthesized

@@ -165,3 +165,24 @@ access. Its report (``5_2_route_eco_1.rpt``)::
     nets routed again                       721
     router restarts (DRT-1231)                1
     routing violations                        0
+
+Second and third rounds
+-----------------------
+
+Both routed clean without a restart (reports ``5_2_route_eco.rpt`` and
+``5_2_route_eco_3.rpt``; stage wall times 14 min 10 s and 16 min 12 s)::
+
+                                   round 2 before  after   round 3 after
+    setup worst, slow (ps)                  -30.5  -20.4            +2.5
+    setup total, slow (ps)                  -51.1  -20.4             0.0
+    hold worst, slow (ps)                    +9.5  +10.0           +24.5
+    hold worst, fast (ps)                    +2.5  +10.0            +7.4
+    setup endpoints failing                     7      1               0
+    slew violations                            65     47               0
+    capacitance violations                      1      1               1
+    cells added                                       52              67
+    nets routed again                                123             101
+
+The third round's 67 cells include the driver buffers of the nets still
+over their slew limit, and its new nets were routed (the check for
+unrouted nets passed). One capacitance violation is left.
