@@ -183,6 +183,6 @@ Both routed clean without a restart (reports ``5_2_route_eco.rpt`` and
     cells added                                       52              67
     nets routed again                                123             101
 
-The third round's 67 cells include the driver buffers of the nets still
+The third round's 67 cells include 25 driver buffers on the nets still
 over their slew limit, and its new nets were routed (the check for
 unrouted nets passed). One capacitance violation is left.
