@@ -186,3 +186,13 @@ Both routed clean without a restart (reports ``5_2_route_eco.rpt`` and
 The third round's 67 cells include 25 driver buffers on the nets still
 over their slew limit, and its new nets were routed (the check for
 unrouted nets passed). One capacitance violation is left.
+
+Finish
+------
+
+The finish stage (7 min 0 s) ran the threshold-voltage ECO on the routed
+database, 77 cells changing flavour, to setup +5.3 ps and hold +5.4 ps with
+no slew violation (its ``FLW-0960`` lines), and wrote the GDS
+(``runs/rf_slice_clean_f0c8993.png``, fill included). ``scripts/vt_mix.py``
+on ``6_final.odb``: 55,713 standard cells, LVT 29.7%, RVT 56.5%, SLVT 13.8%,
+no removed cell (PASS).

@@ -84,12 +84,12 @@ typical-only macro views are estimates.
 | Port register skew, slice | 62.5 ps (sign-off limit) | 36.3 ps at SS, 32.5 ps at TT, 31.2 ps at FF | slice `signoff run` with `--record`, clean run of 0e04cf9 (787278f, `runs/rf_slice_record_clean_0e04cf9.txt`) |
 | Idle standard-cell power | at most 15% of full load | 3.0% (2.54 of 84.1 mW, typical corner) | `scripts/idle_power.py`, routed netlists of fcde062 |
 | Static IR drop | 2.5% a rail, shared 0.5% slice and 2.0% top | slice VDD 0.42%, VSS 0.37%, fed over all its M6 straps rather than at the via landings only (design review R26); top VDD 2.13% with each slice at 72.0 mW, 2.56% summed with the slice's (open) | slice `signoff run`, clean run of 0e04cf9 (SIGNOFF PASS, stage at 787278f); top `signoff run`, fcde062 |
-| Slice size | about 44,000 synthesized cells | 43,239 synthesized (RTL 0269682); 57,136 routed (RTL 867c61d) | clean runs of cf5b300 and 0e04cf9 |
+| Slice size | about 44,000 synthesized cells | 43,239 synthesized, 55,713 standard cells routed without fill, taps and decaps (RTL 0269682) | clean run of cf5b300 continued at f0c8993 |
 | Top size | about 19,400 synthesized cells | 19,705 synthesized (RTL 0269682) | clean run of cf5b300 |
 | Macros | 52 | 40 `fakeregfile_128x64`, 12 `fakeram_256x128` | RTL 0269682 |
 | Slice starting utilization | 52% | 51.56% (core 102.816 x 181.980 um) | `scripts/check_floorplan.py`, clean run of cf5b300 |
 | Top channels | at most 12 um | 8.82 um | top floorplan, d02ddda |
-| SLVT share | at most 35% | slice 11.5%; top 6.7% | `scripts/vt_mix.py`, routed slice of the clean run of 0e04cf9; routed top of fcde062 |
+| SLVT share | at most 35% | slice 13.8% (RTL 0269682); top 6.7% | `scripts/vt_mix.py`, finished slice of the clean run of cf5b300 continued at f0c8993; routed top of fcde062 |
 | Removed cells | 0 | 0 at both levels | the same runs |
 | Scan chains | 8 a slice, 4 + 1 at the top | slice 8 of 1,092 to 1,093; top 4 chains of 978 and 1 of 39, all 37 ports flush | `scripts/scan_flush.py`, routed slice of the clean run of 0e04cf9; routed top of fcde062 |
 | Reset, four-state | no control output unknown | none unknown | `scripts/reset_check.py`, clean run of cf5b300 (RTL 0269682) |
