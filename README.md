@@ -54,10 +54,17 @@ ECO round then stopped at 1,590 routing violations, which a detailed route
 of the unchanged database also makes at the clock nets' non-default rules.
 The ECO now takes those rules off before its route (c60d047), and a round
 whose router stops on a pin without access point runs again in a new
-session (f0c8993). So the first round routed clean and left -30.5 ps of
-setup on 7 endpoints, +2.5 ps of hold at FF, 65 slew violations and one
-capacitance violation (extracted, SS and FF). The slice's later rounds,
-finish, views and sign-off, and every top stage after synthesis, had not
+session (f0c8993). Three routed ECO rounds then routed clean and left setup
++2.5 ps, hold +7.4 ps at FF, no slew violation and one capacitance
+violation, and the finish stage's threshold-voltage ECO +5.3 ps and
++5.4 ps. The slice's sign-off of that run (stage at f0c8993,
+`runs/rf_slice_signoff_clean_f0c8993.txt`) read `SIGNOFF FAIL rf_slice: 26
+passed; failed: clocks, electrical, record`: slack passed at every corner
+(setup +5.0 ps at SS, hold +7.4 ps at FF), while three port registers lie
+up to 107.8 ps from the 484.0 ps mean at SS against 62.5 ps
+(`alu_port_mask[2]`), one pin drives 24.3 fF against 23.04 fF
+(`_63529_/Y`), and the record item fails because `runs/signoff.csv` keeps
+the figures of an earlier run. Every top stage after synthesis had not
 finished when these figures were written. A full run takes longer than a working
 session, and goes on from its last finished stage only where its build
 folder is kept.
@@ -103,9 +110,11 @@ typical-only macro views are estimates.
 Every miss that a check measures has its row in `signoff/pending`, with its
 best figure, its cause and the attempts made. In short:
 
-- Both levels: the present RTL (0269682) has to be laid out and signed off
-  again. Until then the slice's figures are of RTL 867c61d and the top's of
-  RTL 9416ab7 or of the top of fcde062.
+- Slice of the present RTL (0269682): sign-off fails on the port skew of
+  three registers (107.8 ps against 62.5 ps at SS), one capacitance
+  violation and the record (`signoff/pending`, rows `rf_slice:*`).
+- Top: the present RTL has to be laid out and signed off. Until then the
+  top's figures are of RTL 9416ab7 or of the top of fcde062.
 - Top: the top of RTL 9416ab7 missed setup by 44.5 ps on 16 endpoints after
   its first routed ECO round (clean run of 0e04cf9), with the slices'
   `ctl_wake` inputs among the worst ends (design review R23). Its slack,
