@@ -196,3 +196,15 @@ no slew violation (its ``FLW-0960`` lines), and wrote the GDS
 (``runs/rf_slice_clean_f0c8993.png``, fill included). ``scripts/vt_mix.py``
 on ``6_final.odb``: 55,713 standard cells, LVT 29.7%, RVT 56.5%, SLVT 13.8%,
 no removed cell (PASS).
+
+Sign-off
+--------
+
+``signoff run signoff/rf_slice.toml`` on the finished slice (stage at
+f0c8993, 34 min) read ``SIGNOFF FAIL rf_slice (not signed off): 26 passed;
+failed: clocks, electrical, record`` (``runs/rf_slice_signoff_clean_f0c8993.txt``).
+Slack passed at every corner: setup +5.0 ps at SS, hold +7.4 ps at FF.
+Port skew failed at every corner (107.8 ps at SS against 62.5 ps, 3 of
+3,421 port registers, worst ``alu_port_mask[2]``), one pin exceeds its
+capacitance limit (``_63529_/Y``, 24.3 fF against 23.04 fF), and the record
+holds an earlier slice's figures. Neither miss was diagnosed in this run.
