@@ -70,6 +70,101 @@ proc pin_net {pin_name} {
 }
 set no_access_file $::env(RESULTS_DIR)/$::env(RF_ECO_OUTPUT).no_access
 
+# capacitance that the repair leaves
+# repair_design can leave an output over its capacitance limit: in the slice
+# of RTL 0269682 the NAND2 _63529_ drove 24.3 fF against its 23.04 fF limit
+# after each of the three rounds and at sign-off. Such a driver takes the
+# next stronger cell of its function and threshold voltage, until its load
+# lies under the limit less the repair's capacitance margin.
+proc drive_strength {master_name} {
+  if {![regexp {^(.*?)x(p?)([0-9]+)(?:p([0-9]+))?([A-Za-z]*)_ASAP7_75t_([A-Z]+)$} $master_name \
+        -> base point whole fraction suffix flavour]} {
+    return {}
+  }
+  if {$point eq "p"} {
+    set strength [expr "0.$whole"]
+  } elseif {$fraction ne ""} {
+    set strength [expr "$whole.$fraction"]
+  } else {
+    set strength $whole
+  }
+  return [list "$base/$suffix/$flavour" $strength]
+}
+
+proc capacitance_violators {} {
+  with_output_to_variable report {report_check_types -max_capacitance -violators}
+  set violators [dict create]
+  foreach line [split $report \n] {
+    if {[regexp {^(\S+)\s+(\S+)\s+(\S+)\s+\S+\s+\(VIOLATED\)$} [string trim $line] -> pin_name limit load]} {
+      dict set violators $pin_name [list $limit $load]
+    }
+  }
+  if {[dict size $violators] == 0 && [sta::max_capacitance_violation_count] > 0} {
+    utl::error FLW 984 "routed eco: the timer counts [sta::max_capacitance_violation_count] capacitance violations, the report gives none"
+  }
+  return $violators
+}
+
+proc repair_capacitance_left {margin} {
+  set block [ord::get_db_block]
+  set masters [dict create]
+  foreach lib [[ord::get_db] getLibs] {
+    foreach master [$lib getMasters] {
+      set name [$master getName]
+      set strength [drive_strength $name]
+      if {$strength eq {} || [$master isSequential]} {
+        continue
+      }
+      set usable 1
+      foreach pattern $::env(DONT_USE_CELLS) {
+        if {[string match $pattern $name]} {
+          set usable 0
+        }
+      }
+      if {$usable} {
+        dict lappend masters [lindex $strength 0] [list [lindex $strength 1] $name]
+      }
+    }
+  }
+  # The platform's limits grow with drive strength, so the first choice is
+  # the weakest cell whose limit, so scaled, covers the load and the margin.
+  # The timer then judges the result.
+  set violators [capacitance_violators]
+  dict for {pin_name figures} $violators {
+    lassign $figures limit load
+    set slash [string last / $pin_name]
+    set inst_name [string range $pin_name 0 [expr {$slash - 1}]]
+    set cell [get_cells $inst_name]
+    set master_name [get_property [get_property $cell liberty_cell] name]
+    set strength [drive_strength $master_name]
+    set chosen ""
+    if {$strength ne {} && [dict exists $masters [lindex $strength 0]]} {
+      lassign $strength family current
+      set needed [expr {$load / (1.0 - $margin / 100.0)}]
+      foreach candidate [lsort -real -index 0 [dict get $masters $family]] {
+        lassign $candidate candidate_strength candidate_name
+        if {$candidate_strength <= $current} {
+          continue
+        }
+        set chosen $candidate_name
+        if {$limit * $candidate_strength / $current >= $needed} {
+          break
+        }
+      }
+    }
+    if {$chosen eq ""} {
+      utl::warn FLW 985 "routed eco: $pin_name stays over its capacitance limit ($load fF against $limit fF), no stronger cell of $master_name serves"
+      continue
+    }
+    replace_cell $cell [lindex [get_lib_cells */$chosen] 0]
+    utl::info FLW 986 "routed eco: $pin_name had $load fF against $limit fF, $master_name resized to $chosen"
+  }
+  if {[dict size $violators]} {
+    set left [sta::max_capacitance_violation_count]
+    utl::info FLW 987 "routed eco: [dict size $violators] outputs over their capacitance limit after the repair, $left after resizing"
+  }
+}
+
 set before [eco_figures]
 set misses 0
 foreach name {"setup endpoints failing" "hold endpoints failing" "slew violations" "capacitance violations"} {
@@ -96,6 +191,7 @@ set swapped 0
 set nets [dict create]
 set retries 0
 set violations 0
+set clock_changes {0 0}
 if {$round == 1 || $misses > 0} {
   # repair with the flow's layer adjustments, margins and cell list
   # A hook that edits the netlist starts the incremental route itself,
@@ -104,6 +200,21 @@ if {$round == 1 || $misses > 0} {
   if {![info exists ::rf_eco_incremental]} {
     global_route -start_incremental
   }
+  # Late clock subtrees of port registers hang higher in their gate's tree
+  # first, in the slice only (flow/common/routed_eco_clock.tcl), so that the
+  # repair times the clocks as they will be.
+  set hardened 0
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "rf_slice"} {
+      set hardened 1
+      break
+    }
+  }
+  if {!$hardened} {
+    source [file join [file dirname [info script]] routed_eco_clock.tcl]
+    set clock_changes [eco_clock_leaves_round $round]
+  }
+
   set_placement_padding -global \
     -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
     -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
@@ -134,6 +245,7 @@ if {$round == 1 || $misses > 0} {
   # neither swaps pins.
   repair_timing_helper -setup -skip_buffer_removal -skip_pin_swap
   repair_timing_helper -hold -skip_buffer_removal -skip_pin_swap
+  repair_capacitance_left $cap_margin
 
   set removed {}
   foreach name [dict keys $cells] {
@@ -307,6 +419,8 @@ dict for {name value} $before {
   puts $report [format "%-34s %12s %12s" $name $value $later]
 }
 puts $report ""
+puts $report [format "%-34s %12d" "clock subtrees hung higher" [lindex $clock_changes 0]]
+puts $report [format "%-34s %12d" "clock delay buffers added" [lindex $clock_changes 1]]
 puts $report [format "%-34s %12d" "cells added" $added]
 puts $report [format "%-34s %12d" "cells resized or moved" $resized]
 puts $report [format "%-34s %12d" "threshold-voltage changes" $swapped]
