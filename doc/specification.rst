@@ -1406,13 +1406,30 @@ stopped round leaves the earlier rounds' results in place.
 A round reads the routed database and its extracted parasitics for the slow
 and the fast corner, and reads the SDC again for the port budgets of the
 built tree.
-It repairs slew and capacitance first, then setup, then hold, all from the
-approved cell list.
+At the slice, a round first reads the clock tree on the routed parasitics
+(``flow/common/routed_eco_clock.tcl``).
+A subtree below a buffer whose every leaf, a net of registers beside the
+tree builder's dummy loads, is clocked more than 50 ps after the mean
+register clock, and which clocks a register on a port path, is hung higher
+in its gate's tree through a ``BUFx12`` seated beside the new driver, which
+drives the long wire alone; a hung subtree that a later round finds more
+than 10 ps early gets a chain of ``BUFx12`` in front of it.
+The tree builder seats some leaves on the far side of the macro column from
+the rest of their gate's tree, and the placement estimates by which the tree
+stage balances the registers draw that wire straight over the column: in the
+slice of RTL 0269682, three port registers on such a leaf were clocked
+122.8 ps after the mean register clock on global-route wires and 107.8 ps
+after the port registers' mean at sign-off, against the 62.5 ps window.
+Registers never leave their gate's tree.
+The round then repairs slew and capacitance, then setup, then hold, all from
+the approved cell list, and gives any output that the repair leaves over its
+capacitance limit the next stronger cell of its function and threshold
+voltage.
 The slew margin is 20% and the capacitance margin 10%, because the nets that
 the repair makes or changes are timed by placement estimates.
 Cells are only added or resized and never removed, and sequential cells
 (registers, latches and clock gates) keep their size, so that the clock tree
-stays as built.
+changes only where the first step hangs or delays a subtree.
 Only new and resized cells move in legalization, each with a site clear on
 either side.
 The wires of every net that the repair touched are removed, and those nets
@@ -1438,8 +1455,9 @@ from the timer's count.
 The third round writes ``5_route.odb``, from which the finish stage goes on,
 so the detailed route's own database stays as it is.
 Each round reports the worst and total setup and hold slack at each corner,
-the failing endpoints, the slew and capacitance violations, the cells added
-and resized and the nets routed again, before and after, in
+the failing endpoints, the slew and capacitance violations, the clock
+subtrees hung and delay buffers added, the cells added and resized and the
+nets routed again, before and after, in
 ``5_2_route_eco_1.rpt``, ``5_2_route_eco.rpt`` and ``5_2_route_eco_3.rpt``.
 
 In the clean run of 0e04cf9 the slice's three rounds read, each on its own
