@@ -92,6 +92,15 @@ foreach band [scan_bands $specs [scan_flops_by_domain $specs]] {
     if {$stretch eq {} || [lindex $stretch 1] - [lindex $stretch 0] < 1.0} {
       utl::error FLW 912 "no free west edge beside the band of scan chain $port"
     }
+    # The pin placer left scan_in[4] off its edge altogether when its
+    # interval was 1.9 um long (the safety chain's flops lie within 4 um of
+    # height), so an interval is at least 10 um, centred on its stretch.
+    if {[lindex $stretch 1] - [lindex $stretch 0] < 10.0} {
+      set centre [expr {([lindex $stretch 0] + [lindex $stretch 1]) / 2.0}]
+      set edge [expr {double([[$block getDieArea] yMax]) / $dbu}]
+      set window_low [expr {max(0.0, min($centre - 5.0, $edge - 10.0))}]
+      set stretch [free_stretch $window_low [expr {$window_low + 10.0}] $log_spans]
+    }
     set_io_pin_constraint -pin_names [list $name] -region [format "left:%.3f-%.3f" {*}$stretch]
     utl::info FLW 913 [format "%s on the west edge from %.1f to %.1f um" $name {*}$stretch]
     lappend banded $name
