@@ -213,6 +213,16 @@ if {$round == 1 || $misses > 0} {
   if {!$hardened} {
     source [file join [file dirname [info script]] routed_eco_clock.tcl]
     set clock_changes [eco_clock_leaves_round $round]
+    # New nets from odb stop the repair (EST-0104, inconsistent parasitics
+    # state), so the parasitics are set up again as above: the new nets get
+    # placement estimates, the others their extracted wires, where a moved
+    # pin's old branch stays on its net until that is routed again.
+    if {[lindex $clock_changes 0] + [lindex $clock_changes 1] > 0} {
+      estimate_parasitics -placement
+      foreach corner $::env(CORNERS) {
+        read_spef -corner $corner $::env(RESULTS_DIR)/$::env(RF_ECO_SPEF)
+      }
+    }
   }
 
   set_placement_padding -global \
