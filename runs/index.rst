@@ -494,6 +494,39 @@ until a run reaches the stage that measures them.
      - 0 (router)
      - 43,239 synthesized
      -
+   * - clean run of e6a6550 (routed ECO of 2056e0a), slice from synthesis through sign-off
+     - ``rf_slice``
+     - sign-off (clocks and electrical failed only on their stale pending rows)
+     - 0269682
+     - +0.3 at global route; -56.1 routed, -33.2, -21.8 and +2.3 after rounds 1 to 3; +7.6 at sign-off (SS)
+     - -1,169.7; -41.9; -21.8; 0
+     - +10.0 at global route; -7.1 routed, +3.5, +9.7 and +8.6 after rounds 1 to 3; +8.4 at sign-off (FF)
+     - 0
+     - 0 (router and sign-off)
+     - 43,239 synthesized, 55,861 routed
+     - 8,067.7 (cells)
+   * - top on the slice's tree-stage views, scratch folder
+     - ``shader_rf``
+     - global route
+     - 0269682
+     - +18.5 (global route, after repair to a 40 ps margin)
+     -
+     - -4.9 (global route)
+     - 0
+     -
+     -
+     -
+   * - clean run of e6a6550, top on the routed slice's views
+     - ``shader_rf``
+     - global route (detailed route started)
+     - 0269682
+     - -5.9 on 20 endpoints (global route, after repair to a 40 ps margin)
+     - -7.2
+     - +7.8 (global route)
+     - 0
+     -
+     - 19,705 synthesized
+     -
 
 The records beside this table are Trial synthesis, Slice placement, Top
 placement, Workload throughput, Stream throughput, Late-read stream and
@@ -502,15 +535,18 @@ Routed pass, Routed top and the slice's threshold-voltage ECO, Registered
 log enables and the safety reset at power-up, Top port strip, power mesh and
 clock balance, Top trial v3 (present RTL and flow on the slice's clock tree
 views), Routed ECO in two rounds, Rollback gate enable, Routed ECO, third
-round, Clean run of 0e04cf9, Clean run of cf5b300, and Macro clock pins on
-global-route wires.
+round, Clean run of 0e04cf9, Clean run of cf5b300, Macro clock pins on
+global-route wires, and Port registers on a far clock leaf.
 The slice's sign-off summaries are in ``runs/rf_slice_signoff_clean.txt``
 (the first clean run, sign-off at ce95322) and
-``runs/rf_slice_signoff_clean_0e04cf9.txt`` (clean run of 0e04cf9, SIGNOFF PASS).
+``runs/rf_slice_signoff_clean_0e04cf9.txt`` (clean run of 0e04cf9, SIGNOFF PASS),
+``runs/rf_slice_signoff_clean_f0c8993.txt`` and
+``runs/rf_slice_signoff_clean_2056e0a.txt`` (the slice of RTL 0269682
+before and after the routed clock step).
 ``runs/rf_slice_record_clean_0e04cf9.txt`` holds the slack, clocks,
 electrical, power and IR items of the slice's run with ``--record`` in that
 clean run, ``runs/ci_0e81409.txt``, ``runs/ci_6fd8545.txt`` and
-``runs/ci_744fbaa.txt``, ``runs/ci_c60d047.txt`` the sign-off lines of the local ``.ci/run`` of
+``runs/ci_744fbaa.txt``, ``runs/ci_c60d047.txt``, ``runs/ci_2056e0a.txt`` the sign-off lines of the local ``.ci/run`` of
 those commits, and ``runs/top_gate_enables_grt_0e04cf9.txt`` the
 slacks at the top's gate enables on the global route of that clean run,
 read again with placement parasitics (design review R30).

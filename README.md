@@ -23,51 +23,50 @@ The design is **not signed off**. The present RTL is 0269682. It mends
 three faults of the slice and the top: a kind 7 record took its fields from
 a later `INJECT` write, a warp slot stayed dead after a fatal rollback that
 left a parity error, and a pending checkpoint check could wait without
-bound. Neither level of this RTL has been laid out to the end, so neither
-is signed off.
+bound.
 
-The figures below that are not of the bench come from earlier RTL, and the
-table names it. The slice of RTL 867c61d was signed off in the clean run of
-0e04cf9 (`SIGNOFF PASS rf_slice: 29 passed`, stage `rf_slice/signoff` at
-787278f, verdict lines in `runs/rf_slice_signoff_clean_0e04cf9.txt`). The
-top of RTL 9416ab7 was routed in the same run with no violation, failed
-setup by 71.0 ps on 20 endpoints after the route and by 44.5 ps on 16 after
-the first routed ECO round, and did not reach its sign-off. The last top
-that went through sign-off is that of RTL 85b835a (flow fcde062, record
-Routed top and the slice's threshold-voltage ECO), which read `SIGNOFF
-FAIL`.
+The slice of this RTL passed every sign-off check in the clean run of
+e6a6550 (routed ECO of 2056e0a), and the top of this RTL has not been
+through its sign-off. The slice's sign-off run with `--record` read
+`SIGNOFF PASS rf_slice: 28 passed; not applicable: frozen, antenna,
+rebuilt, levels, faults, record` (run at 6aa8dc7, `runs/rf_slice_record_clean_2056e0a.txt`)
+and wrote `runs/signoff.csv`; the record item is not applicable in the run
+that writes the file, and the sign-off stage reads it again (see below).
 
-A clean `make signoff` of cf5b300, continued at later commits with the
-present flow, runs in a build folder kept outside the checkout (records
-Clean run of cf5b300, Macro clock pins on global-route wires). In its first
-pass the slice went into the routed ECO at -281.9 ps of setup at SS,
-because the clock balance timed the macro clock pins on placement
-estimates, which draw their wires straight over the macro column while the
-router takes them round it: routed, the pins arrived up to 130 ps later
-than the balance saw them, and hold buffers on the macros' write data broke
-setup. The balance now brings the macro clock pins onto their lead once
-more on global-route wires (Specification, Clock tree). With it (flow
-0199bad) the slice met setup (+0.3 ps) and hold (+10.0 ps, was -58.1 ps)
-at global route, routed with no violation, and went into the routed ECO at
--56.1 ps of setup on 69 endpoints and -31.2 ps of hold on 230. The first
-ECO round then stopped at 1,590 routing violations, which a detailed route
-of the unchanged database also makes at the clock nets' non-default rules.
-The ECO now takes those rules off before its route (c60d047), and a round
-whose router stops on a pin without access point runs again in a new
-session (f0c8993). Three routed ECO rounds then routed clean and left setup
-+2.5 ps, hold +7.4 ps at FF, no slew violation and one capacitance
-violation, and the finish stage's threshold-voltage ECO +5.3 ps and
-+5.4 ps. The slice's sign-off of that run (stage at f0c8993,
-`runs/rf_slice_signoff_clean_f0c8993.txt`) read `SIGNOFF FAIL rf_slice: 26
-passed; failed: clocks, electrical, record`: slack passed at every corner
-(setup +5.0 ps at SS, hold +7.4 ps at FF), while three port registers lie
-up to 107.8 ps from the 484.0 ps mean at SS against 62.5 ps
-(`alu_port_mask[2]`), one pin drives 24.3 fF against 23.04 fF
-(`_63529_/Y`), and the record item fails because `runs/signoff.csv` keeps
-the figures of an earlier run. Every top stage after synthesis had not
-finished when these figures were written. A full run takes longer than a working
-session, and goes on from its last finished stage only where its build
-folder is kept.
+That run started from an empty build folder on a new machine
+(`make signoff`, build folder outside the checkout, record Port registers
+on a far clock leaf). Its slice repeated the earlier run of f0c8993 up to
+the detailed route (59 min, no violation). That run's slice had failed
+sign-off on three port registers clocked up to 107.8 ps after the port
+registers' mean against 62.5 ps, and on one pin over its capacitance
+limit. The cause of the skew: the tree builder seated the registers' leaf
+buffer west of the bank macro column, on a long branch from the east whose
+routed wire the tree stage's placement estimates do not see (122.8 ps late
+on global-route wires, 298 ps slew at the leaf's input). Each routed ECO
+round of the slice now hangs such a late subtree of port registers higher
+in its gate's tree and delays it again if it comes early, and gives an
+output still over its capacitance limit a stronger cell (Specification,
+Routed ECO). In the run, the first round hung the subtree, the second and
+third added one delay buffer each and the second resized the capacitance
+pin; the rounds ended at setup +2.3 ps and hold +8.6 ps at FF with no slew
+or capacitance violation, and the finish stage's threshold-voltage ECO at
++7.8 ps and +5.5 ps. Sign-off then measured port skew 39.5 ps at SS and
+40.6 ps at FF, no electrical violation, setup +7.6 ps at SS and hold
++8.4 ps at FF (`runs/rf_slice_signoff_clean_2056e0a.txt`).
+
+The top of RTL 0269682 ran its floorplan to global route on the slice's
+tree-stage views in a scratch folder first, which found a pin placement
+stop (a scan port's 1.9 um interval, mended in 5e12cbf). In the clean run
+its floorplan, placement, tree and global route then ran on the routed
+slice's views: no overflow, 725,830 um of wire, setup repair to its 40 ps
+margin stopping at -5.9 ps on 20 endpoints (`u_slice2/wb_ld_valid`) and
+hold at +7.8 ps, on global-route parasitics. Its detailed route had started
+when these figures were written; no top figure of this RTL after global
+route exists. The top's
+figures below are of RTL 9416ab7 (clean run of 0e04cf9) or of the top of
+fcde062, as the table names them. A full run of both levels takes longer
+than a working session, and goes on from its last finished stage only where
+its build folder is kept.
 
 ## Targets and measured results
 
@@ -79,8 +78,8 @@ typical-only macro views are estimates.
 | Rate, two-source stream (the requirement's case) | at most 300 cycles per 100 instructions | 406 with results read after the next checkpoint, 308 with each instruction reading the two results before it (open; records Stream throughput, Late-read stream and checkpoint start order) | bench `stream`, local `.ci/run` of 744fbaa (RTL 0269682, `runs/ci_744fbaa.txt`) |
 | Slice rate, workload | at most 300 | 298 | bench `workload`, the same run |
 | Issue to first operand beat | at most 5 cycles | 5 (bench assertion in every run) | bench, the same run |
-| Setup, slice | slack 0 at SS | present RTL -56.1 ps on 77 endpoints routed, -30.5 ps on 7 after the first routed ECO round (extracted, open); slice of RTL 867c61d +11.1 ps | routed ECO report, clean run of cf5b300 continued at f0c8993 (record Macro clock pins on global-route wires); slice `signoff run`, clean run of 0e04cf9 (SIGNOFF PASS, stage at 787278f) |
-| Hold, slice | slack 0 at SS and FF | present RTL -7.1 ps at FF routed, +2.5 ps at FF and +9.5 ps at SS after the first routed ECO round; slice of RTL 867c61d +16.8 ps at SS, +7.6 ps at FF | the same runs |
+| Setup, slice | slack 0 at SS | +7.6 ps (RTL 0269682) | slice `signoff run`, clean run of e6a6550 (routed ECO of 2056e0a; record Port registers on a far clock leaf) |
+| Hold, slice | slack 0 at SS and FF | +23.6 ps at SS, +8.4 ps at FF | the same run |
 | Setup, top | slack 0 at SS | RTL 9416ab7 +0.95 ps at global route (global-route parasitics), -71.0 ps after detailed route and -44.5 ps after the first routed ECO round (extracted); last signed-off top -174.3 ps (open) | clean run of 0e04cf9 (RTL 9416ab7); record Routed top and the slice's threshold-voltage ECO (fcde062) |
 | Hold, top | slack 0 at SS and FF | RTL 9416ab7 at the 10 ps repair margin at global route, -5.8 ps at FF after detailed route and +8.2 ps after the first routed ECO round; last signed-off top -19.7 ps at SS, -12.7 ps at FF (open) | the same runs |
 | Top port budgets | input delay issue 625 ps, writeback 560 ps; output delay dispatch 500 ps, safety reports 2.0 ns | last routed top: `issue_ready[0]` 50 ps over its output budget (open) | record Routed top and the slice's threshold-voltage ECO (fcde062) |
@@ -88,17 +87,17 @@ typical-only macro views are estimates.
 | Flat setup across the hierarchy, SS | slack 0 | -193.7 ps, TNS -1.69 ns (open) | `scripts/flat_timing.py`, routed top and slices of fcde062 |
 | Flat hold, SS / FF | slack 0 | -18 ps / -20 ps (open) | the same run |
 | Core skew across the hierarchy | 100 ps | 186.8 ps at SS, 140.3 ps at FF (open) | the same run |
-| Port register skew, slice | 62.5 ps (sign-off limit) | 36.3 ps at SS, 32.5 ps at TT, 31.2 ps at FF | slice `signoff run` with `--record`, clean run of 0e04cf9 (787278f, `runs/rf_slice_record_clean_0e04cf9.txt`) |
+| Port register skew, slice | 62.5 ps (sign-off limit) | 39.5 ps at SS, 39.9 ps at TT, 40.6 ps at FF | the same run |
 | Idle standard-cell power | at most 15% of full load | 3.0% (2.54 of 84.1 mW, typical corner) | `scripts/idle_power.py`, routed netlists of fcde062 |
-| Static IR drop | 2.5% a rail, shared 0.5% slice and 2.0% top | slice VDD 0.42%, VSS 0.37%, fed over all its M6 straps rather than at the via landings only (design review R26); top VDD 2.13% with each slice at 72.0 mW, 2.56% summed with the slice's (open) | slice `signoff run`, clean run of 0e04cf9 (SIGNOFF PASS, stage at 787278f); top `signoff run`, fcde062 |
-| Slice size | about 44,000 synthesized cells | 43,239 synthesized, 55,713 standard cells routed without fill, taps and decaps (RTL 0269682) | clean run of cf5b300 continued at f0c8993 |
+| Static IR drop | 2.5% a rail, shared 0.5% slice and 2.0% top | slice VDD 0.31%, VSS 0.26%, fed over all its M6 straps rather than at the via landings only (design review R26); top VDD 2.13% with each slice at 72.0 mW, 2.56% summed with the slice's (open) | slice `signoff run --record`, clean run of e6a6550 (SIGNOFF PASS, 6aa8dc7); top `signoff run`, fcde062 |
+| Slice size | about 44,000 synthesized cells | 43,239 synthesized, 55,861 standard cells routed without fill, taps and decaps (RTL 0269682) | clean run of e6a6550 |
 | Top size | about 19,400 synthesized cells | 19,705 synthesized (RTL 0269682) | clean run of cf5b300 |
 | Macros | 52 | 40 `fakeregfile_128x64`, 12 `fakeram_256x128` | RTL 0269682 |
 | Slice starting utilization | 52% | 51.56% (core 102.816 x 181.980 um) | `scripts/check_floorplan.py`, clean run of cf5b300 |
 | Top channels | at most 12 um | 8.82 um | top floorplan, d02ddda |
-| SLVT share | at most 35% | slice 13.8% (RTL 0269682); top 6.7% | `scripts/vt_mix.py`, finished slice of the clean run of cf5b300 continued at f0c8993; routed top of fcde062 |
+| SLVT share | at most 35% | slice 13.7% (RTL 0269682); top 6.7% | `scripts/vt_mix.py`, finished slice of the clean run of e6a6550; routed top of fcde062 |
 | Removed cells | 0 | 0 at both levels | the same runs |
-| Scan chains | 8 a slice, 4 + 1 at the top | slice 8 of 1,092 to 1,093; top 4 chains of 978 and 1 of 39, all 37 ports flush | `scripts/scan_flush.py`, routed slice of the clean run of 0e04cf9; routed top of fcde062 |
+| Scan chains | 8 a slice, 4 + 1 at the top | slice 8 of 1,093 to 1,094, all flush; top 4 chains of 978 and 1 of 39, all 37 ports flush | `scripts/scan_flush.py`, finished slice of the clean run of e6a6550; routed top of fcde062 |
 | Reset, four-state | no control output unknown | none unknown | `scripts/reset_check.py`, clean run of cf5b300 (RTL 0269682) |
 | Error injection | corrected, or rolled back and correct; silent only in the known case; no hang | 47 injections, 4 silent of the known case (two flips in one parity group), 0 hang; by outcome 11 corrected, 19 rolled back, 12 masked and 1 not recoverable (warp past its log) | bench `inject_campaign`, local `.ci/run` of 744fbaa; outcome table of the specification, run of 6b7681a |
 | Coverage | 90% of lines and branches | top 100% of lines and 99.8% of branches, slice 100% and 100% | local `.ci/run` of 744fbaa |
@@ -110,9 +109,6 @@ typical-only macro views are estimates.
 Every miss that a check measures has its row in `signoff/pending`, with its
 best figure, its cause and the attempts made. In short:
 
-- Slice of the present RTL (0269682): sign-off fails on the port skew of
-  three registers (107.8 ps against 62.5 ps at SS), one capacitance
-  violation and the record (`signoff/pending`, rows `rf_slice:*`).
 - Top: the present RTL has to be laid out and signed off. Until then the
   top's figures are of RTL 9416ab7 or of the top of fcde062.
 - Top: the top of RTL 9416ab7 missed setup by 44.5 ps on 16 endpoints after
@@ -176,6 +172,12 @@ Known weaknesses:
 - The stream run's scheduler also sends a marker before its warp's region
   would pass 32 entries, since at the reset `CKPT_RESERVE` a warp that
   issues back to back fills its region before `ckpt_req` rises.
+- The routed ECO's clock step judges only subtrees that clock a port
+  register and are late by more than 50 ps; other registers stay where the
+  tree put them (up to 648.1 ps against a 519.6 ps mean in the routed
+  slice of the clean run of e6a6550). Its first hang overshot by 39 ps and
+  took two more rounds' delay buffers, so a slice whose later rounds find
+  no other miss would keep the overshoot.
 - The clock balance's last step reads the macro clock pins on the tree
   stage's own global route, before hold repair. In the slice built at 0199bad
   one pin stayed 13.7 ps past its lead there, and routed, the pins lay from
