@@ -496,7 +496,7 @@ until a run reaches the stage that measures them.
      -
    * - clean run of e6a6550 (routed ECO of 2056e0a), slice from synthesis through sign-off
      - ``rf_slice``
-     - sign-off (clocks and electrical failed only on their stale pending rows)
+     - sign-off: SIGNOFF PASS (stage at 22de8bd; the first stage run failed only on two stale pending rows)
      - 0269682
      - +0.3 at global route; -56.1 routed, -33.2, -21.8 and +2.3 after rounds 1 to 3; +7.6 at sign-off (SS)
      - -1,169.7; -41.9; -21.8; 0
@@ -542,7 +542,9 @@ The slice's sign-off summaries are in ``runs/rf_slice_signoff_clean.txt``
 ``runs/rf_slice_signoff_clean_0e04cf9.txt`` (clean run of 0e04cf9, SIGNOFF PASS),
 ``runs/rf_slice_signoff_clean_f0c8993.txt`` and
 ``runs/rf_slice_signoff_clean_2056e0a.txt`` (the slice of RTL 0269682
-before and after the routed clock step).
+before and after the routed clock step), ``runs/rf_slice_record_clean_2056e0a.txt``
+(its run with ``--record``) and ``runs/rf_slice_signoff_clean_22de8bd.txt``
+(its sign-off stage again, SIGNOFF PASS).
 ``runs/rf_slice_record_clean_0e04cf9.txt`` holds the slack, clocks,
 electrical, power and IR items of the slice's run with ``--record`` in that
 clean run, ``runs/ci_0e81409.txt``, ``runs/ci_6fd8545.txt`` and

@@ -189,5 +189,40 @@ enable), hold +8.4 ps at FF (``wb_alu_data[207]`` to its port register).
 The record item failed on the figures that moved since the slice of RTL
 867c61d (stream 406 against 309, synthesized cells 43,239 against 44,148,
 wire length 501,920 um against 491,290 um, the idle window) and on five
-figures the file lacks. The rows went from ``signoff/pending`` (6aa8dc7),
-and a run with ``--record`` followed.
+figures the file lacks. The rows went from ``signoff/pending`` (6aa8dc7).
+The run with ``--record`` at 6aa8dc7 (28 min, beside the top's detailed
+route; ``runs/rf_slice_record_clean_2056e0a.txt``) read ``SIGNOFF PASS
+rf_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels,
+faults, record`` and wrote ``runs/signoff.csv`` (IR drop 0.31% on VDD and
+0.26% on VSS, 72.2 mW on the workload at TT). The sign-off stage, run again
+at 22de8bd (28 min 43 s, ``runs/rf_slice_signoff_clean_22de8bd.txt``),
+read ``SIGNOFF PASS rf_slice: 29 passed; not applicable: frozen, antenna,
+rebuilt, levels, faults``, its record item with 34 of 34 figures within
+their bounds.
+
+The top on the routed slice
+---------------------------
+
+In the same clean run the top of RTL 0269682 ran on the routed slice's
+views (stage wall times: floorplan 1 min 51 s, placement 6 min 8 s, tree
+5 min 39 s, global route 6 min 37 s). Global route: no overflow, 725,830 um
+of wire; the repair to the 40 ps setup margin stopped at -5.9 ps on 20
+endpoints (``u_slice2/wb_ld_valid``), hold at +7.8 ps after 2 hold buffers,
+on global-route parasitics. Its detailed route (49 min 45 s, 14 threads,
+34.1 GB, beside the slice's sign-off) ended with no violation, 668,765 um
+of wire and 342,637 vias. The routed ECO's first round
+(``5_2_route_eco_1.rpt``) added 179 cells, resized or moved 193, routed 731
+nets again to no violation with no restart; the clock step does not run at
+the top::
+
+                                         before        after
+    setup worst, slow (ps)                -86.5        -46.8
+    setup total, slow (ps)               -560.5        -49.9
+    hold worst, fast (ps)                 -16.5         +3.5
+    setup endpoints failing                  36            2
+    hold endpoints failing                    2            0
+    slew violations                         146            3
+    capacitance violations                    0            0
+
+On the round's own estimates before its route, setup stopped at -11.3 ps
+at the port ``issue_ready[0]``.

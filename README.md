@@ -30,8 +30,10 @@ e6a6550 (routed ECO of 2056e0a), and the top of this RTL has not been
 through its sign-off. The slice's sign-off run with `--record` read
 `SIGNOFF PASS rf_slice: 28 passed; not applicable: frozen, antenna,
 rebuilt, levels, faults, record` (run at 6aa8dc7, `runs/rf_slice_record_clean_2056e0a.txt`)
-and wrote `runs/signoff.csv`; the record item is not applicable in the run
-that writes the file, and the sign-off stage reads it again (see below).
+and wrote `runs/signoff.csv`. The slice's sign-off stage of `make signoff`
+then read `SIGNOFF PASS rf_slice: 29 passed; not applicable: frozen,
+antenna, rebuilt, levels, faults`, the record item included (stage run at
+22de8bd, 28 min 43 s, `runs/rf_slice_signoff_clean_22de8bd.txt`).
 
 That run started from an empty build folder on a new machine
 (`make signoff`, build folder outside the checkout, record Port registers
@@ -52,7 +54,8 @@ pin; the rounds ended at setup +2.3 ps and hold +8.6 ps at FF with no slew
 or capacitance violation, and the finish stage's threshold-voltage ECO at
 +7.8 ps and +5.5 ps. Sign-off then measured port skew 39.5 ps at SS and
 40.6 ps at FF, no electrical violation, setup +7.6 ps at SS and hold
-+8.4 ps at FF (`runs/rf_slice_signoff_clean_2056e0a.txt`).
++8.4 ps at FF (`runs/rf_slice_signoff_clean_2056e0a.txt`, a first stage
+run that failed only on the two misses' stale pending rows).
 
 The top of RTL 0269682 ran its floorplan to global route on the slice's
 tree-stage views in a scratch folder first, which found a pin placement
@@ -78,7 +81,7 @@ typical-only macro views are estimates.
 | Rate, two-source stream (the requirement's case) | at most 300 cycles per 100 instructions | 406 with results read after the next checkpoint, 308 with each instruction reading the two results before it (open; records Stream throughput, Late-read stream and checkpoint start order) | bench `stream`, local `.ci/run` of 744fbaa (RTL 0269682, `runs/ci_744fbaa.txt`) |
 | Slice rate, workload | at most 300 | 298 | bench `workload`, the same run |
 | Issue to first operand beat | at most 5 cycles | 5 (bench assertion in every run) | bench, the same run |
-| Setup, slice | slack 0 at SS | +7.6 ps (RTL 0269682) | slice `signoff run`, clean run of e6a6550 (routed ECO of 2056e0a; record Port registers on a far clock leaf) |
+| Setup, slice | slack 0 at SS | +7.6 ps (RTL 0269682) | slice `signoff run`, clean run of e6a6550 (routed ECO of 2056e0a, SIGNOFF PASS, stage at 22de8bd; record Port registers on a far clock leaf) |
 | Hold, slice | slack 0 at SS and FF | +23.6 ps at SS, +8.4 ps at FF | the same run |
 | Setup, top | slack 0 at SS | RTL 9416ab7 +0.95 ps at global route (global-route parasitics), -71.0 ps after detailed route and -44.5 ps after the first routed ECO round (extracted); last signed-off top -174.3 ps (open) | clean run of 0e04cf9 (RTL 9416ab7); record Routed top and the slice's threshold-voltage ECO (fcde062) |
 | Hold, top | slack 0 at SS and FF | RTL 9416ab7 at the 10 ps repair margin at global route, -5.8 ps at FF after detailed route and +8.2 ps after the first routed ECO round; last signed-off top -19.7 ps at SS, -12.7 ps at FF (open) | the same runs |
