@@ -226,3 +226,23 @@ the top::
 
 On the round's own estimates before its route, setup stopped at -11.3 ps
 at the port ``issue_ready[0]``.
+
+Rounds 2 and 3 (``5_2_route_eco.rpt``, ``5_2_route_eco_3.rpt``; stage wall
+times of rounds 1 to 3: 28 min 37 s, about 14 min and 18 min 19 s) routed
+clean with no restart::
+
+                                   round 2 before  after   round 3 after
+    setup worst, slow (ps)                  -46.8  -33.5           -33.6
+    setup total, slow (ps)                  -49.9  -37.2           -33.6
+    hold worst, fast (ps)                    +3.5   +9.1           +10.0
+    setup endpoints failing                     2      4               1
+    slew violations                             3      1               0
+
+The one end left is the output port ``issue_ready[0]``, read on
+``5_route.odb`` with the third round's SPEF at the slow corner: the slice's
+``u_slice0/issue_ready`` leaves 692.9 ps after the slice's clock pin
+(1,054.8 ps), then six port-strip repeaters take 442.7 ps up the die to the
+issue ports on the north edge, and the AND and output buffer bring it to
+1,617.4 ps against 1,583.8 ps required. This is the output budget miss of
+``issue_ready[0]`` that the routed top of fcde062 had (50 ps over), on the
+same path from the southmost slice to the north edge.

@@ -41,10 +41,12 @@ proc vt_eco_split {master_name} {
   return {}
 }
 
-# cells on data paths: no clock gate, clock buffer, macro or physical cell
+# cells on data paths: no clock gate, clock buffer, macro or physical cell,
+# and none that the flow holds (the top's port buffers), whose master odb
+# will not change (ODB-0368)
 proc vt_eco_is_data_cell {inst} {
   set master [$inst getMaster]
-  if {[$master isBlock] || [$master getType] ne "CORE"} {
+  if {[$master isBlock] || [$master getType] ne "CORE" || [$inst isDoNotTouch]} {
     return 0
   }
   if {[string match ICG* [$master getName]]} {
