@@ -48,6 +48,10 @@ RF_TOP_REPORTS = $(RF_BUILD)/shader_rf/reports/asap7/shader_rf/base
 RF_SLICE_SYNTH_VIEW = $(RF_BUILD)/rf_slice/results/asap7/rf_slice/base/rf_slice_synth.lib
 RF_TOP_ORFS = $(RF_ORFS) DESIGN_CONFIG=$(RF_TOP_CONFIG) WORK_HOME=$(RF_BUILD)/shader_rf
 RF_TOP_SYNTH_ORFS = $(RF_TOP_ORFS) SLICE_LIB=$(RF_SLICE_SYNTH_VIEW) SLICE_FAST_LIB=$(RF_SLICE_SYNTH_VIEW) SLICE_LEF= SLICE_GDS=
+# The slice's GDS enters the top only at the finish stage's merge. The
+# layout stages before it run without it, so that a new GDS of the same
+# slice (whose header carries its date) does not run the top's layout again.
+RF_TOP_LAYOUT_ORFS = $(RF_TOP_ORFS) SLICE_GDS=
 
 .PHONY: cell-list synth-rf_slice synth-shader_rf final-rf_slice views-rf_slice final-shader_rf stage-table
 .PHONY: stage-cells stage-rf_slice-synth stage-rf_slice-synth_timing stage-rf_slice-floorplan stage-rf_slice-place
@@ -230,28 +234,28 @@ stage-shader_rf-synth_timing: stage-shader_rf-synth
 stage-shader_rf-floorplan: stage-shader_rf-synth stage-rf_slice-views-slow stage-rf_slice-views-fast
 	@$(RF_STAGE) run shader_rf/floorplan --orfs floorplan --after shader_rf/synth rf_slice/views_slow rf_slice/views_fast \
 	  --results $(RF_TOP_RESULTS)/2_floorplan.odb $(RF_TOP_RESULTS)/2_floorplan.sdc \
-	  -- $(RF_TOP_ORFS) do-1_synth do-floorplan
+	  -- $(RF_TOP_LAYOUT_ORFS) do-1_synth do-floorplan
 
 stage-shader_rf-place: stage-shader_rf-floorplan
 	@$(RF_STAGE) run shader_rf/place --orfs place --after shader_rf/floorplan \
 	  --results $(RF_TOP_RESULTS)/3_place.odb $(RF_TOP_RESULTS)/3_place.sdc \
-	  -- $(RF_TOP_ORFS) do-place
+	  -- $(RF_TOP_LAYOUT_ORFS) do-place
 
 stage-shader_rf-cts: stage-shader_rf-place
 	@$(RF_STAGE) run shader_rf/cts --orfs cts --after shader_rf/place \
 	  --results $(RF_TOP_RESULTS)/4_cts.odb $(RF_TOP_RESULTS)/4_cts.sdc \
-	  -- $(RF_TOP_ORFS) do-cts
+	  -- $(RF_TOP_LAYOUT_ORFS) do-cts
 
 stage-shader_rf-grt: stage-shader_rf-cts
 	@$(RF_STAGE) run shader_rf/grt --orfs grt --after shader_rf/cts \
 	  --results $(RF_TOP_RESULTS)/5_1_grt.odb $(RF_TOP_RESULTS)/5_1_grt.sdc \
-	  -- $(RF_TOP_ORFS) do-5_1_grt
+	  -- $(RF_TOP_LAYOUT_ORFS) do-5_1_grt
 
 # The top's detailed route took 2 h and 29 GB at eight threads.
 stage-shader_rf-route: stage-shader_rf-grt
 	@$(RF_STAGE) run shader_rf/route --orfs route --after shader_rf/grt \
 	  --results $(RF_TOP_RESULTS)/5_2_route.odb \
-	  -- $(RF_TOP_ORFS) NUM_CORES=$(RF_ROUTE_THREADS) do-5_2_route
+	  -- $(RF_TOP_LAYOUT_ORFS) NUM_CORES=$(RF_ROUTE_THREADS) do-5_2_route
 
 # The top's ECO times the slices by their routed views, as its layout stages do.
 stage-shader_rf-route_eco: stage-shader_rf-route
@@ -259,30 +263,30 @@ stage-shader_rf-route_eco: stage-shader_rf-route
 	  --after shader_rf/grt shader_rf/route rf_slice/views_slow rf_slice/views_fast \
 	  --inputs flow/common/routed_eco.tcl flow/common/route_attempts.py flow/common/routed_eco_extract.tcl \
 	  --results $(call rf_eco_1_results,$(RF_TOP_RESULTS),$(RF_TOP_REPORTS)) \
-	  -- $(RF_TOP_ORFS) print-RCX_RULES \
+	  -- $(RF_TOP_LAYOUT_ORFS) print-RCX_RULES \
 	  -- rm -f $(call rf_eco_1_results,$(RF_TOP_RESULTS),$(RF_TOP_REPORTS)) \
-	  -- $(RF_TOP_ORFS) $(call rf_eco_run,routed_eco_extract,routed_eco_extract) \
-	  -- $(call rf_eco_attempts,$(RF_TOP_RESULTS),5_2_route_eco_1.odb) $(rf_eco_round_1) $(RF_TOP_ORFS) $(call rf_eco_run,routed_eco,routed_eco_1)
+	  -- $(RF_TOP_LAYOUT_ORFS) $(call rf_eco_run,routed_eco_extract,routed_eco_extract) \
+	  -- $(call rf_eco_attempts,$(RF_TOP_RESULTS),5_2_route_eco_1.odb) $(rf_eco_round_1) $(RF_TOP_LAYOUT_ORFS) $(call rf_eco_run,routed_eco,routed_eco_1)
 
 stage-shader_rf-route_eco_2: stage-shader_rf-route_eco
 	@$(RF_STAGE) run shader_rf/route_eco_2 --orfs grt,route \
 	  --after shader_rf/grt shader_rf/route_eco rf_slice/views_slow rf_slice/views_fast \
 	  --inputs flow/common/routed_eco.tcl flow/common/route_attempts.py flow/common/routed_eco_unfill.tcl \
 	  --results $(call rf_eco_2_results,$(RF_TOP_RESULTS),$(RF_TOP_REPORTS)) \
-	  -- $(RF_TOP_ORFS) print-RCX_RULES \
+	  -- $(RF_TOP_LAYOUT_ORFS) print-RCX_RULES \
 	  -- rm -f $(call rf_eco_2_results,$(RF_TOP_RESULTS),$(RF_TOP_REPORTS)) $(RF_TOP_RESULTS)/5_2_route_eco_1_unfilled.odb \
-	  -- $(RF_TOP_ORFS) $(call rf_eco_run,routed_eco_unfill,routed_eco_unfill) \
-	  -- $(call rf_eco_attempts,$(RF_TOP_RESULTS),5_3_fillcell.odb) $(rf_eco_round_2) $(RF_TOP_ORFS) $(call rf_eco_run,routed_eco,routed_eco_2)
+	  -- $(RF_TOP_LAYOUT_ORFS) $(call rf_eco_run,routed_eco_unfill,routed_eco_unfill) \
+	  -- $(call rf_eco_attempts,$(RF_TOP_RESULTS),5_3_fillcell.odb) $(rf_eco_round_2) $(RF_TOP_LAYOUT_ORFS) $(call rf_eco_run,routed_eco,routed_eco_2)
 
 stage-shader_rf-route_eco_3: stage-shader_rf-route_eco_2
 	@$(RF_STAGE) run shader_rf/route_eco_3 --orfs grt,route \
 	  --after shader_rf/grt shader_rf/route_eco_2 rf_slice/views_slow rf_slice/views_fast \
 	  --inputs flow/common/routed_eco.tcl flow/common/route_attempts.py flow/common/routed_eco_unfill_round.tcl flow/common/routed_eco_driver_buffers.tcl \
 	  --results $(call rf_eco_3_results,$(RF_TOP_RESULTS),$(RF_TOP_REPORTS)) \
-	  -- $(RF_TOP_ORFS) print-RCX_RULES \
+	  -- $(RF_TOP_LAYOUT_ORFS) print-RCX_RULES \
 	  -- rm -f $(call rf_eco_3_results,$(RF_TOP_RESULTS),$(RF_TOP_REPORTS)) $(RF_TOP_RESULTS)/5_3_fillcell_unfilled.odb \
-	  -- $(rf_eco_3_unfill) $(RF_TOP_ORFS) $(call rf_eco_run,routed_eco_unfill_round,routed_eco_unfill_3) \
-	  -- $(call rf_eco_attempts,$(RF_TOP_RESULTS),5_route.odb) $(rf_eco_round_3) $(RF_TOP_ORFS) $(rf_eco_3_hook) $(call rf_eco_run,routed_eco,routed_eco_3)
+	  -- $(rf_eco_3_unfill) $(RF_TOP_LAYOUT_ORFS) $(call rf_eco_run,routed_eco_unfill_round,routed_eco_unfill_3) \
+	  -- $(call rf_eco_attempts,$(RF_TOP_RESULTS),5_route.odb) $(rf_eco_round_3) $(RF_TOP_LAYOUT_ORFS) $(rf_eco_3_hook) $(call rf_eco_run,routed_eco,routed_eco_3)
 
 stage-shader_rf-finish: stage-shader_rf-route_eco_3 stage-rf_slice-finish
 	@$(RF_STAGE) run shader_rf/finish --orfs route,final --after shader_rf/grt shader_rf/route_eco_3 rf_slice/finish \
