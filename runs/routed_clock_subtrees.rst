@@ -246,3 +246,18 @@ issue ports on the north edge, and the AND and output buffer bring it to
 1,617.4 ps against 1,583.8 ps required. This is the output budget miss of
 ``issue_ready[0]`` that the routed top of fcde062 had (50 ps over), on the
 same path from the southmost slice to the north edge.
+
+The top's finish stage then stopped in the threshold-voltage ECO's written
+copy (ODB-0368: the master of ``port_buffer_wb_alu_warp_9``, one of the
+5,620 port buffers that the flow holds with dont_touch, cannot change). The
+ECO now leaves such cells alone (ec6a659); the routed slice has none. That
+change is an input of the slice's finish stage too, which ran again: its
+database, netlist and DEF came out byte for byte as before, and its SPEF and
+GDS differed only in their dates (checked first in a scratch folder). The
+slice's views then repeated, but the new GDS, which the top's ORFS settings
+name (``ADDITIONAL_GDS``), ran the top's floorplan and placement again, and
+the new ``3_place.odb`` differed from the one the top's tree stage had been
+built on. The top's layout was therefore laid out again from its
+floorplan, now with its layout stages run without the slice's GDS, which
+only the finish stage merges (374e590). That run had not ended when this
+record was written. The slice's sign-off stage ran again on the new GDS.

@@ -60,12 +60,22 @@ run that failed only on the two misses' stale pending rows).
 The top of RTL 0269682 ran its floorplan to global route on the slice's
 tree-stage views in a scratch folder first, which found a pin placement
 stop (a scan port's 1.9 um interval, mended in 5e12cbf). In the clean run
-its floorplan, placement, tree and global route then ran on the routed
-slice's views: no overflow, 725,830 um of wire, setup repair to its 40 ps
-margin stopping at -5.9 ps on 20 endpoints (`u_slice2/wb_ld_valid`) and
-hold at +7.8 ps, on global-route parasitics. Its detailed route had started
-when these figures were written; no top figure of this RTL after global
-route exists. The top's
+it then ran on the routed slice's views through global route (no overflow,
+setup repair to its 40 ps margin stopping at -5.9 ps on 20 endpoints),
+detailed route (49 min 45 s, no violation) and three routed ECO rounds,
+which left setup at -33.6 ps on one end, the output `issue_ready[0]` (the
+output budget miss of the southmost slice's `issue_ready` that the top of
+fcde062 had too), and hold at +10.0 ps at FF with no slew violation. Its
+finish stage then stopped in the threshold-voltage ECO on a port buffer
+that the flow holds (ODB-0368, mended in ec6a659). That mend ran the
+slice's finish stage again (same database, netlist and views, new dates in
+the GDS and SPEF headers), and the new GDS ran the top's layout again from
+its floorplan, whose placement did not repeat byte for byte. The top's
+layout stages now run without the slice's GDS (374e590), and the top was
+running again from its floorplan when these figures were written. No top
+figure of this RTL after its routed ECO exists, and the top's sign-off,
+flat timing and checks have not run on it (record Port registers on a far
+clock leaf, section The top on the routed slice). The top's
 figures below are of RTL 9416ab7 (clean run of 0e04cf9) or of the top of
 fcde062, as the table names them. A full run of both levels takes longer
 than a working session, and goes on from its last finished stage only where
@@ -112,8 +122,11 @@ typical-only macro views are estimates.
 Every miss that a check measures has its row in `signoff/pending`, with its
 best figure, its cause and the attempts made. In short:
 
-- Top: the present RTL has to be laid out and signed off. Until then the
-  top's figures are of RTL 9416ab7 or of the top of fcde062.
+- Top: the present RTL has to be laid out and signed off. Its first layout
+  (clean run of e6a6550) reached the end of its routed ECO at -33.6 ps of
+  setup at `issue_ready[0]` and was laid out again from its floorplan after
+  two flow mends; the other top figures are of RTL 9416ab7 or of the top of
+  fcde062.
 - Top: the top of RTL 9416ab7 missed setup by 44.5 ps on 16 endpoints after
   its first routed ECO round (clean run of 0e04cf9), with the slices'
   `ctl_wake` inputs among the worst ends (design review R23). Its slack,
