@@ -544,7 +544,8 @@ The slice's sign-off summaries are in ``runs/rf_slice_signoff_clean.txt``
 ``runs/rf_slice_signoff_clean_2056e0a.txt`` (the slice of RTL 0269682
 before and after the routed clock step), ``runs/rf_slice_record_clean_2056e0a.txt``
 (its run with ``--record``) and ``runs/rf_slice_signoff_clean_22de8bd.txt``
-(its sign-off stage again, SIGNOFF PASS).
+(its sign-off stage again, SIGNOFF PASS), ``runs/rf_slice_signoff_clean_ec6a659.txt``
+(the same on the finish stage's GDS of ec6a659, SIGNOFF PASS).
 ``runs/rf_slice_record_clean_0e04cf9.txt`` holds the slack, clocks,
 electrical, power and IR items of the slice's run with ``--record`` in that
 clean run, ``runs/ci_0e81409.txt``, ``runs/ci_6fd8545.txt`` and

@@ -33,7 +33,10 @@ rebuilt, levels, faults, record` (run at 6aa8dc7, `runs/rf_slice_record_clean_20
 and wrote `runs/signoff.csv`. The slice's sign-off stage of `make signoff`
 then read `SIGNOFF PASS rf_slice: 29 passed; not applicable: frozen,
 antenna, rebuilt, levels, faults`, the record item included (stage run at
-22de8bd, 28 min 43 s, `runs/rf_slice_signoff_clean_22de8bd.txt`).
+22de8bd, 28 min 43 s, `runs/rf_slice_signoff_clean_22de8bd.txt`), and
+again on the finish stage's GDS of ec6a659, whose content differs only in
+its date (`runs/rf_slice_signoff_clean_ec6a659.txt`, SIGNOFF PASS, 29
+passed).
 
 That run started from an empty build folder on a new machine
 (`make signoff`, build folder outside the checkout, record Port registers
