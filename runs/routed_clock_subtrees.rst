@@ -259,8 +259,10 @@ name (``ADDITIONAL_GDS``), ran the top's floorplan and placement again, and
 the new ``3_place.odb`` differed from the one the top's tree stage had been
 built on. The top's layout was therefore laid out again from its
 floorplan, now with its layout stages run without the slice's GDS, which
-only the finish stage merges (374e590). That run had not ended when this
-record was written. The slice's sign-off stage ran again on the new GDS
+only the finish stage merges (374e590). Laid out again, its global route
+met setup (+2.8 ps after the repair to its 40 ps margin, at
+``u_slice0/wb_ld_valid``) and hold (+10.0 ps) with 727,857 um of wire; its
+detailed route had started when this record was written. The slice's sign-off stage ran again on the new GDS
 (at ec6a659, 28 min 21 s, ``runs/rf_slice_signoff_clean_ec6a659.txt``):
 ``SIGNOFF PASS rf_slice: 29 passed; not applicable: frozen, antenna,
 rebuilt, levels, faults``.

@@ -74,8 +74,10 @@ that the flow holds (ODB-0368, mended in ec6a659). That mend ran the
 slice's finish stage again (same database, netlist and views, new dates in
 the GDS and SPEF headers), and the new GDS ran the top's layout again from
 its floorplan, whose placement did not repeat byte for byte. The top's
-layout stages now run without the slice's GDS (374e590), and the top was
-running again from its floorplan when these figures were written. No top
+layout stages now run without the slice's GDS (374e590). Laid out again,
+the top met setup at global route (+2.8 ps after repair to its 40 ps
+margin, hold +10.0 ps, 727,857 um) and was in its detailed route when these
+figures were written. No top
 figure of this RTL after its routed ECO exists, and the top's sign-off,
 flat timing and checks have not run on it (record Port registers on a far
 clock leaf, section The top on the routed slice). The top's
