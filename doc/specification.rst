@@ -1208,6 +1208,12 @@ The north edge carries 312 pins, the east edge 4 × 1,405 and the west edge
 third track.
 The top routes on M1 to M7 and uses only M7 over the slices.
 M8 and M9 carry power.
+Global routing at the top weighs each layer's resistance in its layer
+assignment, and the repeater chain of each slice's ``issue_ready`` from the
+slice's west pin up the logic strip (about 710 µm from ``u_slice0``) routes
+with twice the spacing from M2 and twice the width from M3 up
+(``flow/scripts/top_global_route.tcl``), since that output has no register
+at the top and its wires take nearly half of the chain's delay.
 
 Power grid and IR drop
 ~~~~~~~~~~~~~~~~~~~~~~

@@ -85,3 +85,12 @@ export MAX_ROUTING_LAYER = M7
 
 # final report
 export PRE_FINAL_REPORT_TCL = $(scripts_dir)/top_layer_rc.tcl
+
+# global routing
+# The common layer adjustments, then the issue_ready wires' rule
+# (top_global_route.tcl). Layer assignment weighs each layer's resistance,
+# which put part of the issue_ready chain on M7 and gained 24 ps on that
+# output at global route of a trial on the slice's tree-stage views.
+export PRE_GLOBAL_ROUTE_TCL = $(scripts_dir)/top_global_route.tcl
+export RF_LAYER_ADJUSTMENT_TCL = $(RF_COMMON_DIR)/global_route.tcl
+export ENABLE_RESISTANCE_AWARE = 1
