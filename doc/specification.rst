@@ -1211,9 +1211,10 @@ M8 and M9 carry power.
 Global routing at the top weighs each layer's resistance in its layer
 assignment, and the repeater chain of each slice's ``issue_ready`` from the
 slice's west pin up the logic strip (about 710 µm from ``u_slice0``) routes
-with twice the spacing from M2 and twice the width from M3 up
-(``flow/scripts/top_global_route.tcl``), since that output has no register
-at the top and its wires take nearly half of the chain's delay.
+with twice the spacing on M2 to M7 (``flow/scripts/top_global_route.tcl``),
+since that output has no register at the top and its wires take nearly half
+of the chain's delay. The chain keeps the least width, since at twice the
+width its vias broke the kit's rule of rectangular shapes.
 
 Power grid and IR drop
 ~~~~~~~~~~~~~~~~~~~~~~

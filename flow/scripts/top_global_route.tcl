@@ -1,5 +1,5 @@
 # The top's hook before global routing: the layer adjustments of every level,
-# then a wide rule on each slice's issue_ready wire to the north strip.
+# then a wide-spacing rule on each slice's issue_ready wire to the north strip.
 source $::env(RF_LAYER_ADJUSTMENT_TCL)
 
 # issue_ready leaves a register of each slice on the slice's west edge and
@@ -8,17 +8,19 @@ source $::env(RF_LAYER_ADJUSTMENT_TCL)
 # budget and no register at the top. On M3 and M5 at the least width, the
 # chain's wires take nearly half of its delay, and the routed top missed the
 # southmost slice's budget by 33.6 ps where its global route showed none.
-# The chain's nets take twice the spacing from M2 and twice the width from
-# M3 up, which halves their wires' resistance and lowers their coupling to
-# the strip's other wires; M1 and M2 keep their width at the cells' pins.
+# The chain's nets take twice the spacing from M2 to M7, which lowers their
+# coupling to the strip's other wires. They keep the least width: every
+# routing layer of the kit takes rectangles only, and at twice the width the
+# detailed router left 20 such violations at the chain's vias on M4 and M5
+# that its later iterations did not remove.
 # The routed ECO reads this hook again on the routed database, which holds
 # the rule already; it takes every rule off before its own route
 # (routed_eco.tcl), so the chain is left as routed.
 set block [ord::get_db_block]
-if {[$block findNonDefaultRule issue_ready_2w2s] ne "NULL"} {
+if {[$block findNonDefaultRule issue_ready_2s] ne "NULL"} {
   return
 }
-create_ndr -name issue_ready_2w2s -spacing {M2:M7 *2} -width {M1:M2 *1 M3:M7 *2 M8:Pad *1}
+create_ndr -name issue_ready_2s -spacing {M2:M7 *2} -width {M1:Pad *1}
 
 proc issue_ready_chain {iterm} {
   set nets {}
@@ -56,7 +58,7 @@ foreach inst [$block getInsts] {
     utl::error FLW 994 "no issue_ready net at [$inst getName]"
   }
   foreach net [issue_ready_chain $iterm] {
-    assign_ndr -ndr issue_ready_2w2s -net [$net getName]
+    assign_ndr -ndr issue_ready_2s -net [$net getName]
     incr chain_nets
   }
   incr chain_slices
@@ -64,4 +66,4 @@ foreach inst [$block getInsts] {
 if {$chain_slices != 4} {
   utl::error FLW 995 "issue_ready rule: $chain_slices slices found, 4 expected"
 }
-utl::info FLW 996 "issue_ready rule issue_ready_2w2s on $chain_nets nets of $chain_slices slices"
+utl::info FLW 996 "issue_ready rule issue_ready_2s on $chain_nets nets of $chain_slices slices"

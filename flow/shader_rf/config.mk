@@ -87,7 +87,7 @@ export MAX_ROUTING_LAYER = M7
 export PRE_FINAL_REPORT_TCL = $(scripts_dir)/top_layer_rc.tcl
 
 # global routing
-# The common layer adjustments, then the issue_ready wires' rule
+# The common layer adjustments, then the issue_ready wires' spacing rule
 # (top_global_route.tcl). Layer assignment weighs each layer's resistance,
 # which put part of the issue_ready chain on M7 and gained 24 ps on that
 # output at global route of a trial on the slice's tree-stage views.
