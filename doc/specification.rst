@@ -1209,12 +1209,9 @@ third track.
 The top routes on M1 to M7 and uses only M7 over the slices.
 M8 and M9 carry power.
 Global routing at the top weighs each layer's resistance in its layer
-assignment, and the repeater chain of each slice's ``issue_ready`` from the
-slice's west pin up the logic strip (about 710 µm from ``u_slice0``) routes
-with twice the spacing on M2 to M7 (``flow/scripts/top_global_route.tcl``),
-since that output has no register at the top and its wires take nearly half
-of the chain's delay. The chain keeps the least width, since at twice the
-width its vias broke the kit's rule of rectangular shapes.
+assignment, so that long wires such as each slice's ``issue_ready`` chain up
+the logic strip (about 710 µm from ``u_slice0``, an output with no register
+at the top) take M7 where it is free.
 
 Power grid and IR drop
 ~~~~~~~~~~~~~~~~~~~~~~

@@ -87,10 +87,8 @@ export MAX_ROUTING_LAYER = M7
 export PRE_FINAL_REPORT_TCL = $(scripts_dir)/top_layer_rc.tcl
 
 # global routing
-# The common layer adjustments, then the issue_ready wires' spacing rule
-# (top_global_route.tcl). Layer assignment weighs each layer's resistance,
-# which put part of the issue_ready chain on M7 and gained 24 ps on that
-# output at global route of a trial on the slice's tree-stage views.
-export PRE_GLOBAL_ROUTE_TCL = $(scripts_dir)/top_global_route.tcl
-export RF_LAYER_ADJUSTMENT_TCL = $(RF_COMMON_DIR)/global_route.tcl
+# Layer assignment weighs each layer's resistance. In a trial on the slice's
+# tree-stage views it put two of the six nets of slice 0's issue_ready
+# chain on M7 and gained 24 ps on that output and 10 ps of worst setup at
+# global route (record Issue-ready wires of the top).
 export ENABLE_RESISTANCE_AWARE = 1
