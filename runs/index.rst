@@ -527,6 +527,61 @@ until a run reaches the stage that measures them.
      -
      - 19,705 synthesized
      -
+   * - issue-ready wire trials A to G, top on the slice's tree-stage views, scratch folder, global route only
+     - ``shader_rf``
+     - global route
+     - 0269682
+     - ``issue_ready[0]`` +99.8 stock, +124.1 resistance-aware, +171.4 with the wide rule; worst +26.1 / +36.0 / +36.7 after repair
+     -
+     - -38.9 / -5.1 / -5.5 (tree-stage views)
+     - 0
+     -
+     -
+     -
+   * - clean run of 7ea572a (started at a6ef471), slice from synthesis through sign-off
+     - ``rf_slice``
+     - sign-off: SIGNOFF PASS, 29 passed
+     - 0269682
+     - as the clean run of e6a6550, figure for figure: +2.3 after round 3, +7.6 at sign-off (SS)
+     - 0
+     - +8.6 after round 3, +8.4 at sign-off (FF)
+     - 0
+     - 0 (router and sign-off)
+     - 43,239 synthesized, 55,861 routed
+     - 8,067.7 (cells)
+   * - clean run of 7ea572a, top with the wide rule on the issue_ready chains
+     - ``shader_rf``
+     - detailed route, stopped at 20 violations
+     - 0269682
+     - -15.3 on 17 endpoints (global route, after repair to a 40 ps margin); ``issue_ready[0]`` +156.1
+     - -28.3
+     - +10.0 (global route)
+     - 0
+     - 20 (rectangles-only, chain nets, at the tenth iteration)
+     -
+     -
+   * - the same at 3d06afa, spacing rule only
+     - ``shader_rf``
+     - global route
+     - 0269682
+     - -15.3 on 17 endpoints; ``issue_ready[0]`` +49.9
+     - -28.3
+     - +10.0 (global route)
+     - 0
+     -
+     -
+     -
+   * - clean run of 7ea572a, top laid out again at ea0b6ad (resistance-aware layer assignment only)
+     - ``shader_rf``
+     - detailed route (routed ECO started)
+     - 0269682
+     - -18.4 on 17 endpoints (global route, after repair to a 40 ps margin); -26.8 extracted after detailed route; ``issue_ready[0]`` +134.0 and +63.1
+     - -43.1 (global route)
+     - +10.0 (global route); -9.1 at FF extracted
+     - 0
+     - 0 (router)
+     -
+     -
 
 The records beside this table are Trial synthesis, Slice placement, Top
 placement, Workload throughput, Stream throughput, Late-read stream and
@@ -536,7 +591,8 @@ log enables and the safety reset at power-up, Top port strip, power mesh and
 clock balance, Top trial v3 (present RTL and flow on the slice's clock tree
 views), Routed ECO in two rounds, Rollback gate enable, Routed ECO, third
 round, Clean run of 0e04cf9, Clean run of cf5b300, Macro clock pins on
-global-route wires, and Port registers on a far clock leaf.
+global-route wires, Port registers on a far clock leaf, and Issue-ready
+wires of the top.
 The slice's sign-off summaries are in ``runs/rf_slice_signoff_clean.txt``
 (the first clean run, sign-off at ce95322) and
 ``runs/rf_slice_signoff_clean_0e04cf9.txt`` (clean run of 0e04cf9, SIGNOFF PASS),
@@ -545,11 +601,13 @@ The slice's sign-off summaries are in ``runs/rf_slice_signoff_clean.txt``
 before and after the routed clock step), ``runs/rf_slice_record_clean_2056e0a.txt``
 (its run with ``--record``) and ``runs/rf_slice_signoff_clean_22de8bd.txt``
 (its sign-off stage again, SIGNOFF PASS), ``runs/rf_slice_signoff_clean_ec6a659.txt``
-(the same on the finish stage's GDS of ec6a659, SIGNOFF PASS).
+(the same on the finish stage's GDS of ec6a659, SIGNOFF PASS),
+``runs/rf_slice_signoff_clean_7ea572a.txt`` (the clean run of 7ea572a,
+SIGNOFF PASS).
 ``runs/rf_slice_record_clean_0e04cf9.txt`` holds the slack, clocks,
 electrical, power and IR items of the slice's run with ``--record`` in that
 clean run, ``runs/ci_0e81409.txt``, ``runs/ci_6fd8545.txt`` and
-``runs/ci_744fbaa.txt``, ``runs/ci_c60d047.txt``, ``runs/ci_2056e0a.txt``, ``runs/ci_374e590.txt`` the sign-off lines of the local ``.ci/run`` of
+``runs/ci_744fbaa.txt``, ``runs/ci_c60d047.txt``, ``runs/ci_2056e0a.txt``, ``runs/ci_374e590.txt``, ``runs/ci_7ea572a.txt``, ``runs/ci_ea0b6ad.txt`` the sign-off lines of the local ``.ci/run`` of
 those commits, and ``runs/top_gate_enables_grt_0e04cf9.txt`` the
 slacks at the top's gate enables on the global route of that clean run,
 read again with placement parasitics (design review R30).

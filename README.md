@@ -25,66 +25,53 @@ a later `INJECT` write, a warp slot stayed dead after a fatal rollback that
 left a parity error, and a pending checkpoint check could wait without
 bound.
 
-The slice of this RTL passed every sign-off check in the clean run of
-e6a6550 (routed ECO of 2056e0a), and the top of this RTL has not been
-through its sign-off. The slice's sign-off run with `--record` read
-`SIGNOFF PASS rf_slice: 28 passed; not applicable: frozen, antenna,
-rebuilt, levels, faults, record` (run at 6aa8dc7, `runs/rf_slice_record_clean_2056e0a.txt`)
-and wrote `runs/signoff.csv`. The slice's sign-off stage of `make signoff`
-then read `SIGNOFF PASS rf_slice: 29 passed; not applicable: frozen,
-antenna, rebuilt, levels, faults`, the record item included (stage run at
-22de8bd, 28 min 43 s, `runs/rf_slice_signoff_clean_22de8bd.txt`), and
-again on the finish stage's GDS of ec6a659, whose content differs only in
-its date (`runs/rf_slice_signoff_clean_ec6a659.txt`, SIGNOFF PASS, 29
-passed).
+**Slice: signed off.** The slice of this RTL passed every sign-off check in
+two clean runs from an empty build folder: that of e6a6550 (routed ECO of
+2056e0a; its run with `--record` at 6aa8dc7 wrote `runs/signoff.csv`,
+`runs/rf_slice_record_clean_2056e0a.txt`) and that of 7ea572a, which
+started at a6ef471 on a new machine and repeated the first figure for
+figure (detailed route 499,072 um with no violation, routed ECO rounds to
+setup +2.3 ps and hold +8.6 ps at FF). Its sign-off stage read `SIGNOFF
+PASS rf_slice: 29 passed; not applicable: frozen, antenna, rebuilt,
+levels, faults` (29 min 26 s, `runs/rf_slice_signoff_clean_7ea572a.txt`):
+setup +7.6 ps at SS, hold +8.4 ps at FF, port skew 39.5 ps at SS against
+62.5 ps, IR drop 0.31% on VDD, 72.2 mW; vt_mix PASS (SLVT 13.7%) and scan
+flush PASS.
 
-That run started from an empty build folder on a new machine
-(`make signoff`, build folder outside the checkout, record Port registers
-on a far clock leaf). Its slice repeated the earlier run of f0c8993 up to
-the detailed route (59 min, no violation). That run's slice had failed
-sign-off on three port registers clocked up to 107.8 ps after the port
-registers' mean against 62.5 ps, and on one pin over its capacitance
-limit. The cause of the skew: the tree builder seated the registers' leaf
-buffer west of the bank macro column, on a long branch from the east whose
-routed wire the tree stage's placement estimates do not see (122.8 ps late
-on global-route wires, 298 ps slew at the leaf's input). Each routed ECO
-round of the slice now hangs such a late subtree of port registers higher
-in its gate's tree and delays it again if it comes early, and gives an
-output still over its capacitance limit a stronger cell (Specification,
-Routed ECO). In the run, the first round hung the subtree, the second and
-third added one delay buffer each and the second resized the capacitance
-pin; the rounds ended at setup +2.3 ps and hold +8.6 ps at FF with no slew
-or capacitance violation, and the finish stage's threshold-voltage ECO at
-+7.8 ps and +5.5 ps. Sign-off then measured port skew 39.5 ps at SS and
-40.6 ps at FF, no electrical violation, setup +7.6 ps at SS and hold
-+8.4 ps at FF (`runs/rf_slice_signoff_clean_2056e0a.txt`, a first stage
-run that failed only on the two misses' stale pending rows).
+**Top: not signed off.** No top of this RTL has reached its sign-off. The
+first layout in the clean run of e6a6550 ended its routed ECO with one
+setup miss, the output `issue_ready[0]` (-33.6 ps): `u_slice0`'s
+`issue_ready` runs about 710 um up the logic strip to its north port, an
+output with a 500 ps budget and no register at the top, and routed it came
+out slower than its global route had estimated. This session's work on it
+(record Issue-ready wires of the top):
 
-The top of RTL 0269682 ran its floorplan to global route on the slice's
-tree-stage views in a scratch folder first, which found a pin placement
-stop (a scan port's 1.9 um interval, mended in 5e12cbf). In the clean run
-it then ran on the routed slice's views through global route (no overflow,
-setup repair to its 40 ps margin stopping at -5.9 ps on 20 endpoints),
-detailed route (49 min 45 s, no violation) and three routed ECO rounds,
-which left setup at -33.6 ps on one end, the output `issue_ready[0]` (the
-output budget miss of the southmost slice's `issue_ready` that the top of
-fcde062 had too), and hold at +10.0 ps at FF with no slew violation. Its
-finish stage then stopped in the threshold-voltage ECO on a port buffer
-that the flow holds (ODB-0368, mended in ec6a659). That mend ran the
-slice's finish stage again (same database, netlist and views, new dates in
-the GDS and SPEF headers), and the new GDS ran the top's layout again from
-its floorplan, whose placement did not repeat byte for byte. The top's
-layout stages now run without the slice's GDS (374e590). Laid out again,
-the top met setup at global route (+2.8 ps after repair to its 40 ps
-margin, hold +10.0 ps, 727,857 um) and was in its detailed route when these
-figures were written. No top
-figure of this RTL after its routed ECO exists, and the top's sign-off,
-flat timing and checks have not run on it (record Port registers on a far
-clock leaf, section The top on the routed slice). The top's
-figures below are of RTL 9416ab7 (clean run of 0e04cf9) or of the top of
-fcde062, as the table names them. A full run of both levels takes longer
-than a working session, and goes on from its last finished stage only where
-its build folder is kept.
+- Trials on one tree-stage database of the top, global route only:
+  resistance-aware layer assignment put two of the chain's six nets on M7
+  and gained 24 ps on that output and 10 ps of worst setup; a rule of twice
+  the width and spacing on the chain gained 72 ps.
+- With the wide rule (7ea572a) the top's detailed route did not converge:
+  20 violations of the kit's rectangles-only rule at the chain's vias on M4
+  and M5 remained after ten iterations, and the route was stopped. With
+  twice the spacing alone (3d06afa) global routing put the whole chain on
+  M3 at the least width and the repair left its buffers small
+  (`issue_ready[0]` +49.9 ps at global route, against +156.1 ps with the
+  wide rule); stopped two minutes into the route.
+- The top now keeps only the resistance-aware layer assignment (ea0b6ad).
+  Laid out with it in the clean run of 7ea572a (stages at ea0b6ad): global route no overflow, 731,099 um, repair stopped at -18.4 ps on 17 endpoints (TNS -43.1 ps), hold +10.0 ps, `issue_ready[0]` +134.0 ps; detailed route 52 min 24 s, no violation, 672,657 um. Extracted after the detailed route (probe on the routed ECO's own SPEF, before its first round): `issue_ready[0]` +63.1 ps and the other three +34.4 ps to +130.1 ps, so the output budget miss is gone at this stage; the worst setup end is `u_gate_config.u_icg/ENA` at -26.8 ps (15 of the 30 worst ends fail, among them `u_slice0/wb_ld_valid` -22.5 ps and the `ckpt_req` and `ckpt_pending` registers), and hold is -9.1 ps at FF. The routed ECO's first round was running when these figures were written; the rounds, the finish stage and the top's sign-off did not run in this session.
+
+All three top layouts met hold at global route (+10.0 ps) and stopped
+their setup repair at -15.3 ps to -18.4 ps on 17 endpoints, slice inputs from east
+ports (worst `u_slice0/wb_ld_valid`, whose data path is only the held port
+buffer): the slack there is set by the top's clock at the slices' clock
+pins against the mean register clock from which the port budgets count.
+
+The top's figures in the table below are of RTL 9416ab7 (clean run of
+0e04cf9) or of the top of fcde062, as the table names them. A full run of
+both levels from an empty build folder takes about 2 h 45 min for the
+slice, about 2 h for the top's layout and about 1 h 45 min for the top's
+sign-off, longer than a working session leaves when the build folder is
+lost.
 
 ## Targets and measured results
 
@@ -96,11 +83,11 @@ typical-only macro views are estimates.
 | Rate, two-source stream (the requirement's case) | at most 300 cycles per 100 instructions | 406 with results read after the next checkpoint, 308 with each instruction reading the two results before it (open; records Stream throughput, Late-read stream and checkpoint start order) | bench `stream`, local `.ci/run` of 744fbaa (RTL 0269682, `runs/ci_744fbaa.txt`) |
 | Slice rate, workload | at most 300 | 298 | bench `workload`, the same run |
 | Issue to first operand beat | at most 5 cycles | 5 (bench assertion in every run) | bench, the same run |
-| Setup, slice | slack 0 at SS | +7.6 ps (RTL 0269682) | slice `signoff run`, clean run of e6a6550 (routed ECO of 2056e0a, SIGNOFF PASS, stage at 22de8bd; record Port registers on a far clock leaf) |
+| Setup, slice | slack 0 at SS | +7.6 ps (RTL 0269682) | slice `signoff run`, clean runs of e6a6550 (routed ECO of 2056e0a, SIGNOFF PASS, stage at 22de8bd; record Port registers on a far clock leaf) and of 7ea572a (SIGNOFF PASS, the same figures) |
 | Hold, slice | slack 0 at SS and FF | +23.6 ps at SS, +8.4 ps at FF | the same run |
 | Setup, top | slack 0 at SS | RTL 9416ab7 +0.95 ps at global route (global-route parasitics), -71.0 ps after detailed route and -44.5 ps after the first routed ECO round (extracted); last signed-off top -174.3 ps (open) | clean run of 0e04cf9 (RTL 9416ab7); record Routed top and the slice's threshold-voltage ECO (fcde062) |
 | Hold, top | slack 0 at SS and FF | RTL 9416ab7 at the 10 ps repair margin at global route, -5.8 ps at FF after detailed route and +8.2 ps after the first routed ECO round; last signed-off top -19.7 ps at SS, -12.7 ps at FF (open) | the same runs |
-| Top port budgets | input delay issue 625 ps, writeback 560 ps; output delay dispatch 500 ps, safety reports 2.0 ns | last routed top: `issue_ready[0]` 50 ps over its output budget (open) | record Routed top and the slice's threshold-voltage ECO (fcde062) |
+| Top port budgets | input delay issue 625 ps, writeback 560 ps; output delay dispatch 500 ps, safety reports 2.0 ns | top of RTL 0269682 after its routed ECO: `issue_ready[0]` 33.6 ps over its output budget (open) | clean run of e6a6550, routed ECO's third round (record Port registers on a far clock leaf) |
 | Slew and clock slew, top | 0.32 ns, 60 ps at TT | last routed top: 36 pins over, worst 0.435 ns; clock slew 64.1 ps (open) | the same run |
 | Flat setup across the hierarchy, SS | slack 0 | -193.7 ps, TNS -1.69 ns (open) | `scripts/flat_timing.py`, routed top and slices of fcde062 |
 | Flat hold, SS / FF | slack 0 | -18 ps / -20 ps (open) | the same run |
@@ -129,9 +116,10 @@ best figure, its cause and the attempts made. In short:
 
 - Top: the present RTL has to be laid out and signed off. Its first layout
   (clean run of e6a6550) reached the end of its routed ECO at -33.6 ps of
-  setup at `issue_ready[0]` and was laid out again from its floorplan after
-  two flow mends; the other top figures are of RTL 9416ab7 or of the top of
-  fcde062.
+  setup at `issue_ready[0]`. Its layout of ea0b6ad (clean run of 7ea572a)
+  met that output by 63.1 ps after its detailed route, with setup at -26.8 ps
+  and hold at -9.1 ps before its routed ECO, which did not finish in this
+  session; its sign-off, flat timing and checks have not run.
 - Top: the top of RTL 9416ab7 missed setup by 44.5 ps on 16 endpoints after
   its first routed ECO round (clean run of 0e04cf9), with the slices'
   `ctl_wake` inputs among the worst ends (design review R23). Its slack,
