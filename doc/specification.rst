@@ -1640,6 +1640,11 @@ Its runs are:
        the requirement's throughput figure ``stream_cycles_per_100_instr``,
        and then by the next two instructions, which gives
        ``stream_recent_cycles_per_100_instr`` (see `Throughput`_).
+       In a third section warp 0 writes eight registers and sends a marker
+       while the other warps read three sources in every instruction and
+       write nothing, so operand reads ask for both banks in every cycle for
+       about 2,100 cycles and the check reads of warp 0 are granted only
+       after three cycles of waiting (see `Read pipeline`_).
        Every warp's ``ckpt_req`` must fall within 1,200 cycles of its rise
    * - ``inject_campaign``
      - directed injections and a campaign of injections chosen by seed, each

@@ -1903,6 +1903,24 @@ def stream_block(program, count, distance, window, latencies):
         op.argument8 = window
 
 
+def check_wait_block(program):
+    """Warps 1 to 7 read three sources in every instruction and write nothing, so their operand
+    reads ask for both banks in every cycle for about 2,100 cycles. Meanwhile warp 0 writes eight
+    registers and sends a marker, and its check finds their 16 rows unread. A check read that has
+    waited three cycles goes ahead of the operand reads, so the check ends within tens of cycles.
+    A check that waited for a cycle without operand reads would keep ckpt_req of warp 0 high until
+    the operand reads end, past the bound of a bounded warp."""
+    if program.warp == 0:
+        program.delay(24)
+        for register in range(8):
+            program.instruction([], model.CLASS_GENERAL, register, PORT_ALU, 2)
+        program.marker()
+        return
+    for index in range(100):
+        first = (3 * index + program.warp) % 16
+        program.instruction([first, (first + 5) % 16, (first + 10) % 16])
+
+
 def stream_case():
     """Sustained two-source traffic with writeback on every warp, checkpointed when ckpt_req asks.
 
@@ -1914,6 +1932,9 @@ def stream_case():
     last one unread. A marker and a barrier separate the sections. The scheduler also sends a
     marker before an instruction that would overflow the region, since ckpt_req follows the log
     too late for a warp that issues back to back.
+
+    In the third section warp 0 checks its rows while the other warps keep both banks busy with
+    operand reads (see check_wait_block).
     """
     case = Case("stream", 131)
     case.range_mode = RANGE_EXACT
@@ -1926,9 +1947,11 @@ def stream_case():
         program.marker()
         program.sync()
         stream_block(program, 160, 1, WINDOW_SECOND, (2, 4))
-        readback_start = len(program.ops)
+        third_start = len(program.ops)
+        program.sync()
+        check_wait_block(program)
         program.readback()
-        outside_windows(program.ops[readback_start:])
+        outside_windows(program.ops[third_start:])
     return case
 
 
