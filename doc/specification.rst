@@ -1792,3 +1792,10 @@ is high only in the cycle after a beat, when both designs hold that beat's
 warp.
 Sign-off's proof does not finish on the top within its time limit, so such a
 mutant stays a survivor there.
+
+A mutant that lets the wait count of a checkpoint check advance only while
+the check is already urgent (``rf_checkpoint.sv``, the increment of
+``wait_count``) leaves every check read behind every operand read.
+The third section of ``stream`` fails with it, since ``ckpt_req`` of warp 0
+stays high for 2,098 cycles in every slice against the bench's limit of
+1,200 (record Check reads under operand reads on both banks).
