@@ -142,15 +142,15 @@ Known weaknesses:
 
 - A double-bit fault in one predicate group or address register is not
   detected by its parity bit. The campaign counts it as silent.
-- Two mutants survive in the local CI run of 744fbaa, and no legal input
-  shows them at a port (Specification, Mutants). At the top,
-  `rtl/shader_rf.sv:267` keeps the log branches open during the core
-  reset. In the slice, `rtl/rf_pred_file.sv:179` lets an address writeback
-  land in the first cycle of a core reset, which the next reset cycle
-  clears before any output reads it. A third, `rtl/rf_dispatch.sv:168`,
-  which loads `parity_event_warp` in every cycle, was proved equivalent in
-  that run and survived in the run of 6fd8545, where the proof did not
-  finish.
+- Three mutants survive in the local CI run of 4df213c
+  (`runs/ci_4df213c.txt`), and no legal input shows them at a port
+  (Specification, Mutants). At the top, `rtl/shader_rf.sv:267` keeps the
+  log branches open during the core reset, and `rtl/rf_dispatch.sv:168`
+  loads `parity_event_warp` in every cycle, where the proof did not finish
+  (it was proved equivalent in the run of 744fbaa). In the slice,
+  `rtl/rf_pred_file.sv:179` lets an address writeback land in the first
+  cycle of a core reset, which the next reset cycle clears before any
+  output reads it.
 - The queue-order mutant is caught only by the further bench
   `queue_order`, which a release does not run.
 - The lane cut-back of a waiting correction cannot be reached by legal
