@@ -151,6 +151,9 @@ Known weaknesses:
   `rtl/rf_pred_file.sv:179` lets an address writeback land in the first
   cycle of a core reset, which the next reset cycle clears before any
   output reads it.
+- The bench holds the turn of a waiting check read only through its bound
+  of 1,200 cycles on `ckpt_req`, not cycle by cycle, so a fault that
+  delays check reads by a few cycles in each row would pass.
 - The queue-order mutant is caught only by the further bench
   `queue_order`, which a release does not run.
 - The lane cut-back of a waiting correction cannot be reached by legal
