@@ -901,10 +901,9 @@ analysis in both modes, so no path from it is timed.
      - 73.5 ps
      - 31.1 ps
 
-No figures by interface exist for the signed-off slice.
-Over all its paths its sign-off gives setup +11.1 ps at SS, on the path from
-``ctl_walk`` to ``u_bank_b.u_macro1/raddr_in[0]``, and hold +16.8 ps at SS
-and +7.6 ps at FF (record Clean run of 0e04cf9).
+No figures by interface exist for the signed-off slice of RTL 0269682.
+Over all its paths its sign-off gives setup +7.6 ps at SS and hold +23.6 ps
+at SS and +8.4 ps at FF (clean run of 7ea572a).
 In ``shift`` mode every port has 2.0 ns at the top and 2.5 ns at the slice.
 Ports are driven by a ``BUFx4`` cell and loaded with 4 fF.
 The top's hold misses at the ``issue_*``, writeback and scan inputs, and the
@@ -916,8 +915,8 @@ Open items
 ----------
 
 The block is not signed off.
-The slice is, by its sign-off run in the clean run of 0e04cf9 (record Clean
-run of 0e04cf9), and the top is open.
+The slice of RTL 0269682 is, by its sign-off runs in the clean runs of
+e6a6550 and 7ea572a, and no top of that RTL has finished its layout.
 Every open miss, with its figure and cause, stands in the pending list of
 the sign-off configuration (``signoff/pending``), and the README summarises
 them.
@@ -930,12 +929,11 @@ The ones that concern an integrator are listed below.
    * - Item
      - State
    * - Top timing
-     - The routed top of flow fcde062 missed setup (−174.3 ps at the log
-       gates' enables, −50.0 ps at ``issue_ready[0]``) and hold (−19.7 ps at
-       SS, −12.7 ps at FF). In the clean run of 0e04cf9 the top of RTL
-       9416ab7 reached global route with setup +0.95 ps at SS and hold at
-       its 10 ps margin, and its detailed route has not yet completed
-       (record Clean run of 0e04cf9).
+     - The top of RTL 0269682, laid out at ea0b6ad, routed with no
+       violation and, extracted before its routed ECO, missed setup by
+       26.8 ps at SS and hold by 9.1 ps at FF (clean run of 7ea572a).
+       Its routed ECO, finish stage and sign-off have not run, so no GDS,
+       netlist or timing view of the top carries the present RTL.
    * - Port derate (design review R28)
      - Every top port budget loses about 82 ps to the 5% clock derates, as
        estimated on trial top v4.
@@ -945,17 +943,19 @@ The ones that concern an integrator are listed below.
        keeps 150 ps. No top has been timed against the 550 ps on any of
        them.
    * - Flat timing and core skew
-     - Routed top and slices of fcde062: setup −193.7 ps at SS and hold
-       −20 ps at FF across the hierarchy, core skew 186.8 ps at SS against
-       100 ps (record Routed top and the slice's threshold-voltage ECO).
+     - Routed top and slices of fcde062, an earlier RTL: setup −193.7 ps at
+       SS and hold −20 ps at FF across the hierarchy, core skew 186.8 ps at
+       SS against 100 ps (record Routed top and the slice's
+       threshold-voltage ECO).
    * - Top clock slew and slews
      - 64.1 ps at TT on one clock pin and 36 data pins over 0.32 ns on the
-       routed top of fcde062.
+       routed top of fcde062, an earlier RTL.
    * - Top IR drop
      - ``VDD`` 2.13% against the top's 2.0% share on the routed top of
-       fcde062.
+       fcde062, an earlier RTL, before the M8 and M9 straps were made twice
+       as dense.
    * - Top gate-level simulation
-     - No routed netlist of the present RTL exists.
+     - No routed netlist of the top of RTL 0269682 exists.
    * - Stream rate
      - 406 cycles per 100 two-source instructions against 300 when the
        results are read after the next checkpoint, and 308 when each

@@ -582,6 +582,28 @@ until a run reaches the stage that measures them.
      - 0 (router)
      -
      -
+   * - clean run of e1c83f8, slice from synthesis through sign-off
+     - ``rf_slice``
+     - sign-off: SIGNOFF PASS, 29 passed
+     - 0269682
+     - as the clean run of e6a6550, figure for figure: +2.3 after round 3, +7.6 at sign-off (SS)
+     - 0
+     - +8.6 after round 3, +8.4 at sign-off (FF)
+     - 0
+     - 0 (router and sign-off)
+     - 43,239 synthesized, 55,861 routed
+     - 8,067.7 (cells)
+   * - clean run of e1c83f8, top at the flow of ea0b6ad
+     - ``shader_rf``
+     - global route (detailed route stopped unfinished)
+     - 0269682
+     - -11.1 at ``u_slice0/wb_ld_valid`` (global route, after repair to a 40 ps margin)
+     - -41.8 (global route)
+     - +10.0 (global route)
+     - 0
+     -
+     -
+     -
 
 The records beside this table are Trial synthesis, Slice placement, Top
 placement, Workload throughput, Stream throughput, Late-read stream and
@@ -591,8 +613,8 @@ log enables and the safety reset at power-up, Top port strip, power mesh and
 clock balance, Top trial v3 (present RTL and flow on the slice's clock tree
 views), Routed ECO in two rounds, Rollback gate enable, Routed ECO, third
 round, Clean run of 0e04cf9, Clean run of cf5b300, Macro clock pins on
-global-route wires, Port registers on a far clock leaf, and Issue-ready
-wires of the top.
+global-route wires, Port registers on a far clock leaf, Issue-ready
+wires of the top, and Clean run of e1c83f8.
 The slice's sign-off summaries are in ``runs/rf_slice_signoff_clean.txt``
 (the first clean run, sign-off at ce95322) and
 ``runs/rf_slice_signoff_clean_0e04cf9.txt`` (clean run of 0e04cf9, SIGNOFF PASS),
@@ -603,11 +625,12 @@ before and after the routed clock step), ``runs/rf_slice_record_clean_2056e0a.tx
 (its sign-off stage again, SIGNOFF PASS), ``runs/rf_slice_signoff_clean_ec6a659.txt``
 (the same on the finish stage's GDS of ec6a659, SIGNOFF PASS),
 ``runs/rf_slice_signoff_clean_7ea572a.txt`` (the clean run of 7ea572a,
-SIGNOFF PASS).
+SIGNOFF PASS) and ``runs/rf_slice_signoff_clean_e1c83f8.txt`` (the clean
+run of e1c83f8, SIGNOFF PASS).
 ``runs/rf_slice_record_clean_0e04cf9.txt`` holds the slack, clocks,
 electrical, power and IR items of the slice's run with ``--record`` in that
 clean run, ``runs/ci_0e81409.txt``, ``runs/ci_6fd8545.txt`` and
-``runs/ci_744fbaa.txt``, ``runs/ci_c60d047.txt``, ``runs/ci_2056e0a.txt``, ``runs/ci_374e590.txt``, ``runs/ci_7ea572a.txt``, ``runs/ci_ea0b6ad.txt`` the sign-off lines of the local ``.ci/run`` of
+``runs/ci_744fbaa.txt``, ``runs/ci_c60d047.txt``, ``runs/ci_2056e0a.txt``, ``runs/ci_374e590.txt``, ``runs/ci_7ea572a.txt``, ``runs/ci_ea0b6ad.txt``, ``runs/ci_4df213c.txt`` the sign-off lines of the local ``.ci/run`` of
 those commits, and ``runs/top_gate_enables_grt_0e04cf9.txt`` the
 slacks at the top's gate enables on the global route of that clean run,
 read again with placement parasitics (design review R30).

@@ -26,52 +26,38 @@ left a parity error, and a pending checkpoint check could wait without
 bound.
 
 **Slice: signed off.** The slice of this RTL passed every sign-off check in
-two clean runs from an empty build folder: that of e6a6550 (routed ECO of
-2056e0a; its run with `--record` at 6aa8dc7 wrote `runs/signoff.csv`,
-`runs/rf_slice_record_clean_2056e0a.txt`) and that of 7ea572a, which
-started at a6ef471 on a new machine and repeated the first figure for
-figure (detailed route 499,072 um with no violation, routed ECO rounds to
-setup +2.3 ps and hold +8.6 ps at FF). Its sign-off stage read `SIGNOFF
-PASS rf_slice: 29 passed; not applicable: frozen, antenna, rebuilt,
-levels, faults` (29 min 26 s, `runs/rf_slice_signoff_clean_7ea572a.txt`):
+three clean runs from an empty build folder, those of e6a6550, 7ea572a and
+e1c83f8, each figure for figure like the first. Its sign-off stage read
+`SIGNOFF PASS rf_slice: 29 passed; not applicable: frozen, antenna,
+rebuilt, levels, faults` (`runs/rf_slice_signoff_clean_e1c83f8.txt`), with
 setup +7.6 ps at SS, hold +8.4 ps at FF, port skew 39.5 ps at SS against
-62.5 ps, IR drop 0.31% on VDD, 72.2 mW; vt_mix PASS (SLVT 13.7%) and scan
-flush PASS.
+62.5 ps, IR drop 0.31% on VDD and 72.2 mW. Its gate-level simulation passed
+all twelve runs on the final netlist, the longer stream run of 4df213c
+among them. vt_mix passed (SLVT 13.7%, no removed cell), and so did the
+scan flush.
 
-**Top: not signed off.** No top of this RTL has reached its sign-off. The
-first layout in the clean run of e6a6550 ended its routed ECO with one
-setup miss, the output `issue_ready[0]` (-33.6 ps): `u_slice0`'s
-`issue_ready` runs about 710 um up the logic strip to its north port, an
-output with a 500 ps budget and no register at the top, and routed it came
-out slower than its global route had estimated. This session's work on it
-(record Issue-ready wires of the top):
+**Top: not signed off.** No top of RTL 0269682 has finished its layout, so
+no GDS, netlist or view of the top carries the three mends yet, and the
+top's equivalence and gate-level simulation have not run on a routed
+netlist of this RTL. Its best layout is that of ea0b6ad (clean run of
+7ea572a, record Issue-ready wires of the top). It had no overflow at global
+route and no violation after the detailed route (672,657 um). Extracted
+before its routed ECO, it missed setup by 26.8 ps at SS
+(`u_gate_config.u_icg/ENA`, with east-port slice inputs such as
+`u_slice0/wb_ld_valid` at -22.5 ps) and hold by 9.1 ps at FF. Its routed
+ECO, finish stage and sign-off have not run.
 
-- Trials on one tree-stage database of the top, global route only:
-  resistance-aware layer assignment put two of the chain's six nets on M7
-  and gained 24 ps on that output and 10 ps of worst setup; a rule of twice
-  the width and spacing on the chain gained 72 ps.
-- With the wide rule (7ea572a) the top's detailed route did not converge:
-  20 violations of the kit's rectangles-only rule at the chain's vias on M4
-  and M5 remained after ten iterations, and the route was stopped. With
-  twice the spacing alone (3d06afa) global routing put the whole chain on
-  M3 at the least width and the repair left its buffers small
-  (`issue_ready[0]` +49.9 ps at global route, against +156.1 ps with the
-  wide rule); stopped two minutes into the route.
-- The top now keeps only the resistance-aware layer assignment (ea0b6ad).
-  Laid out with it in the clean run of 7ea572a (stages at ea0b6ad): global route no overflow, 731,099 um, repair stopped at -18.4 ps on 17 endpoints (TNS -43.1 ps), hold +10.0 ps, `issue_ready[0]` +134.0 ps; detailed route 52 min 24 s, no violation, 672,657 um. Extracted after the detailed route (probe on the routed ECO's own SPEF, before its first round): `issue_ready[0]` +63.1 ps and the other three +34.4 ps to +130.1 ps, so the output budget miss is gone at this stage; the worst setup end is `u_gate_config.u_icg/ENA` at -26.8 ps (15 of the 30 worst ends fail, among them `u_slice0/wb_ld_valid` -22.5 ps and the `ckpt_req` and `ckpt_pending` registers), and hold is -9.1 ps at FF. The routed ECO's first round was running when these figures were written; the rounds, the finish stage and the top's sign-off did not run in this session.
+In the clean run of e1c83f8 the top was laid out again on that run's slice.
+Its global route had no overflow (727,266 um), its setup repair stopped at
+-11.1 ps at `u_slice0/wb_ld_valid`, and hold met +10.0 ps. Its detailed
+route was stopped unfinished (record Clean run of e1c83f8).
 
-All three top layouts met hold at global route (+10.0 ps) and stopped
-their setup repair at -15.3 ps to -18.4 ps on 17 endpoints, slice inputs from east
-ports (worst `u_slice0/wb_ld_valid`, whose data path is only the held port
-buffer): the slack there is set by the top's clock at the slices' clock
-pins against the mean register clock from which the port budgets count.
-
-The top's figures in the table below are of RTL 9416ab7 (clean run of
-0e04cf9) or of the top of fcde062, as the table names them. A full run of
-both levels from an empty build folder takes about 2 h 45 min for the
-slice, about 2 h for the top's layout and about 1 h 45 min for the top's
-sign-off, longer than a working session leaves when the build folder is
-lost.
+A full run from an empty build folder took about 2 h 45 min for the slice,
+2 h for the top's layout and 1 h 45 min for the top's sign-off on the host
+of the clean run of 7ea572a. On the 15-core 2.0 GHz host of the clean run
+of e1c83f8 the detailed routes take about twice as long. A stopped `make
+signoff` goes on from its last finished stage where the build folder is
+kept.
 
 ## Targets and measured results
 
@@ -80,33 +66,33 @@ typical-only macro views are estimates.
 
 | Target | Limit | Measured | Run, commit |
 | --- | --- | --- | --- |
-| Rate, two-source stream (the requirement's case) | at most 300 cycles per 100 instructions | 406 with results read after the next checkpoint, 308 with each instruction reading the two results before it (open; records Stream throughput, Late-read stream and checkpoint start order) | bench `stream`, local `.ci/run` of 744fbaa (RTL 0269682, `runs/ci_744fbaa.txt`) |
+| Rate, two-source stream (the requirement's case) | at most 300 cycles per 100 instructions | 406 with results read after the next checkpoint, 308 with each instruction reading the two results before it (open; records Stream throughput, Late-read stream and checkpoint start order) | bench `stream`, local `.ci/run` of 4df213c (RTL 0269682, `runs/ci_4df213c.txt`) |
 | Slice rate, workload | at most 300 | 298 | bench `workload`, the same run |
-| Issue to first operand beat | at most 5 cycles | 5 (bench assertion in every run) | bench, the same run |
-| Setup, slice | slack 0 at SS | +7.6 ps (RTL 0269682) | slice `signoff run`, clean runs of e6a6550 (routed ECO of 2056e0a, SIGNOFF PASS, stage at 22de8bd; record Port registers on a far clock leaf) and of 7ea572a (SIGNOFF PASS, the same figures) |
+| Issue to first operand beat | at most 5 cycles | 5 (bench assertion in every run) | bench, local `.ci/run` of 4df213c |
+| Setup, slice | slack 0 at SS | +7.6 ps (RTL 0269682) | slice `signoff run`, clean runs of e6a6550 (routed ECO of 2056e0a, SIGNOFF PASS, stage at 22de8bd; record Port registers on a far clock leaf) and of 7ea572a and e1c83f8 (SIGNOFF PASS, the same figures) |
 | Hold, slice | slack 0 at SS and FF | +23.6 ps at SS, +8.4 ps at FF | the same run |
-| Setup, top | slack 0 at SS | RTL 9416ab7 +0.95 ps at global route (global-route parasitics), -71.0 ps after detailed route and -44.5 ps after the first routed ECO round (extracted); last signed-off top -174.3 ps (open) | clean run of 0e04cf9 (RTL 9416ab7); record Routed top and the slice's threshold-voltage ECO (fcde062) |
-| Hold, top | slack 0 at SS and FF | RTL 9416ab7 at the 10 ps repair margin at global route, -5.8 ps at FF after detailed route and +8.2 ps after the first routed ECO round; last signed-off top -19.7 ps at SS, -12.7 ps at FF (open) | the same runs |
-| Top port budgets | input delay issue 625 ps, writeback 560 ps; output delay dispatch 500 ps, safety reports 2.0 ns | top of RTL 0269682 after its routed ECO: `issue_ready[0]` 33.6 ps over its output budget (open) | clean run of e6a6550, routed ECO's third round (record Port registers on a far clock leaf) |
-| Slew and clock slew, top | 0.32 ns, 60 ps at TT | last routed top: 36 pins over, worst 0.435 ns; clock slew 64.1 ps (open) | the same run |
-| Flat setup across the hierarchy, SS | slack 0 | -193.7 ps, TNS -1.69 ns (open) | `scripts/flat_timing.py`, routed top and slices of fcde062 |
+| Setup, top | slack 0 at SS | RTL 0269682: -18.4 ps at global route after repair, -26.8 ps extracted after the detailed route, before the routed ECO; no top of this RTL through sign-off (open) | top of ea0b6ad in the clean run of 7ea572a (record Issue-ready wires of the top) |
+| Hold, top | slack 0 at SS and FF | RTL 0269682: +10.0 ps at global route, -9.1 ps at FF extracted after the detailed route (open) | the same run |
+| Top port budgets | input delay issue 625 ps, writeback 560 ps; output delay dispatch 500 ps, safety reports 2.0 ns | RTL 0269682 extracted after the detailed route: `issue_ready[0]` +63.1 ps and the other `issue_ready` outputs +34.4 to +130.1 ps; the east-port slice inputs are the setup misses above; not judged by sign-off (open) | the same run |
+| Slew and clock slew, top | 0.32 ns, 60 ps at TT | routed top of fcde062 (an earlier RTL): 36 pins over, worst 0.435 ns; clock slew 64.1 ps; no top of RTL 0269682 judged (open) | top `signoff run`, fcde062 |
+| Flat setup across the hierarchy, SS | slack 0 | routed top and slices of fcde062 (an earlier RTL): -193.7 ps, TNS -1.69 ns (open) | `scripts/flat_timing.py`, fcde062 |
 | Flat hold, SS / FF | slack 0 | -18 ps / -20 ps (open) | the same run |
 | Core skew across the hierarchy | 100 ps | 186.8 ps at SS, 140.3 ps at FF (open) | the same run |
-| Port register skew, slice | 62.5 ps (sign-off limit) | 39.5 ps at SS, 39.9 ps at TT, 40.6 ps at FF | the same run |
-| Idle standard-cell power | at most 15% of full load | 3.0% (2.54 of 84.1 mW, typical corner) | `scripts/idle_power.py`, routed netlists of fcde062 |
-| Static IR drop | 2.5% a rail, shared 0.5% slice and 2.0% top | slice VDD 0.31%, VSS 0.26%, fed over all its M6 straps rather than at the via landings only (design review R26); top VDD 2.13% with each slice at 72.0 mW, 2.56% summed with the slice's (open) | slice `signoff run --record`, clean run of e6a6550 (SIGNOFF PASS, 6aa8dc7); top `signoff run`, fcde062 |
+| Port register skew, slice | 62.5 ps (sign-off limit) | 39.5 ps at SS, 39.9 ps at TT, 40.6 ps at FF | slice `signoff run`, clean run of 7ea572a |
+| Idle standard-cell power | at most 15% of full load | 3.0% (2.54 of 84.1 mW, typical corner), routed netlists of fcde062 (an earlier RTL) | `scripts/idle_power.py`, fcde062 |
+| Static IR drop | 2.5% a rail, shared 0.5% slice and 2.0% top | slice VDD 0.31%, VSS 0.26%, fed over all its M6 straps rather than at the via landings only (design review R26); top of fcde062 (an earlier RTL, before the denser M8 and M9 straps) VDD 2.13% with each slice at 72.0 mW, 2.56% summed with the slice's (open) | slice `signoff run --record`, clean run of e6a6550 (SIGNOFF PASS, 6aa8dc7); top `signoff run`, fcde062 |
 | Slice size | about 44,000 synthesized cells | 43,239 synthesized, 55,861 standard cells routed without fill, taps and decaps (RTL 0269682) | clean run of e6a6550 |
 | Top size | about 19,400 synthesized cells | 19,705 synthesized (RTL 0269682) | clean run of cf5b300 |
 | Macros | 52 | 40 `fakeregfile_128x64`, 12 `fakeram_256x128` | RTL 0269682 |
 | Slice starting utilization | 52% | 51.56% (core 102.816 x 181.980 um) | `scripts/check_floorplan.py`, clean run of cf5b300 |
 | Top channels | at most 12 um | 8.82 um | top floorplan, d02ddda |
-| SLVT share | at most 35% | slice 13.7% (RTL 0269682); top 6.7% | `scripts/vt_mix.py`, finished slice of the clean run of e6a6550; routed top of fcde062 |
+| SLVT share | at most 35% | slice 13.7% (RTL 0269682); top 6.7% (fcde062, an earlier RTL) | `scripts/vt_mix.py`, finished slice of the clean run of e6a6550; routed top of fcde062 |
 | Removed cells | 0 | 0 at both levels | the same runs |
-| Scan chains | 8 a slice, 4 + 1 at the top | slice 8 of 1,093 to 1,094, all flush; top 4 chains of 978 and 1 of 39, all 37 ports flush | `scripts/scan_flush.py`, finished slice of the clean run of e6a6550; routed top of fcde062 |
+| Scan chains | 8 a slice, 4 + 1 at the top | slice 8 of 1,093 to 1,094, all flush; top of fcde062 (an earlier RTL) 4 chains of 978 and 1 of 39, all 37 ports flush | `scripts/scan_flush.py`, finished slice of the clean run of e6a6550; routed top of fcde062 |
 | Reset, four-state | no control output unknown | none unknown | `scripts/reset_check.py`, clean run of cf5b300 (RTL 0269682) |
 | Error injection | corrected, or rolled back and correct; silent only in the known case; no hang | 47 injections, 4 silent of the known case (two flips in one parity group), 0 hang; by outcome 11 corrected, 19 rolled back, 12 masked and 1 not recoverable (warp past its log) | bench `inject_campaign`, local `.ci/run` of 744fbaa; outcome table of the specification, run of 6b7681a |
 | Coverage | 90% of lines and branches | top 100% of lines and 99.8% of branches, slice 100% and 100% | local `.ci/run` of 744fbaa |
-| Mutants caught | 26 of 30, 14 of 20 | top 29 of 30 and 20 of 20, slice 30 of 30 and 19 of 20 (the sign-off command proved 2 more of each set equivalent) | the same run |
+| Mutants caught | 26 of 30, 14 of 20 | top 29 of 30 and 19 of 20, slice 30 of 30 and 19 of 20 | local `.ci/run` of 4df213c |
 | Protocol and pipeline models | no error | no error; checkpoint protocol 5,560,380 states, the slice's pipeline as built 1,043,534 states | `make model` at 991e694 |
 
 ## Open
@@ -114,19 +100,16 @@ typical-only macro views are estimates.
 Every miss that a check measures has its row in `signoff/pending`, with its
 best figure, its cause and the attempts made. In short:
 
-- Top: the present RTL has to be laid out and signed off. Its first layout
-  (clean run of e6a6550) reached the end of its routed ECO at -33.6 ps of
-  setup at `issue_ready[0]`. Its layout of ea0b6ad (clean run of 7ea572a)
-  met that output by 63.1 ps after its detailed route, with setup at -26.8 ps
-  and hold at -9.1 ps before its routed ECO, which did not finish in this
-  session; its sign-off, flat timing and checks have not run.
-- Top: the top of RTL 9416ab7 missed setup by 44.5 ps on 16 endpoints after
-  its first routed ECO round (clean run of 0e04cf9), with the slices'
-  `ctl_wake` inputs among the worst ends (design review R23). Its slack,
-  clocks, electrical, IR drop, gate-level simulation, levels and record rows
-  stand on that run, on the top of fcde062 or on no run at all.
-- Flat timing and core skew across the hierarchy (table above), which need
-  a routed top.
+- Top: the top of RTL 0269682 has to finish its layout (routed ECO,
+  finish stage, GDS) and pass its sign-off, equivalence and gate-level
+  simulation of its routed netlist included. Its layout of ea0b6ad had
+  setup -26.8 ps at SS and hold -9.1 ps at FF before its routed ECO (clean
+  run of 7ea572a). The clean run of e1c83f8 has the top
+  through its global route (-11.1 ps of setup after repair, hold +10.0 ps).
+- Top: clock slew, slews, IR drop, flat timing and core skew across the
+  hierarchy, Vt mix, scan flush, bump map and the floorplan check need a
+  routed top of this RTL. Their last figures are those of fcde062 (table
+  above).
 - The two-source stream needs 406 cycles per 100 instructions against 300
   when its results are read after the next checkpoint, because each check
   then reads every result again, and 308 when each instruction reads the two
@@ -228,7 +211,7 @@ Build results go to `build/`, which should be a link to a folder outside the
 checkout. The stages run up to three at a time (`RF_JOBS`) with twelve
 threads each, and the detailed routes and routed ECOs with fourteen
 (`RF_ROUTE_THREADS`), so no other large job should run beside them. A
-detailed route needs up to 32 GB of memory.
+detailed route needs up to 35 GB of memory.
 
 ## Repository
 
