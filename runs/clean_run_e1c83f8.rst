@@ -49,8 +49,10 @@ byte). Its setup repair stopped at the same kind of end as before::
 
 so the worst end is again the east-port slice input ``u_slice0/wb_ld_valid``
 (-11.1 ps, against -18.4 ps at ea0b6ad), and hold met its 10 ps margin with
-358 buffers. The detailed route started at 05:52 and was stopped unfinished
-when the working session ended. The routed ECO, finish stage and the top's
+358 buffers. The detailed route was stopped unfinished.
+``runs/shader_rf_grt_e1c83f8.png`` shows the top after its global route
+(slices and log macros in blue, placed cells in orange, clock cells in
+red), written by ``flow/scripts/placement_picture.py``. The routed ECO, finish stage and the top's
 sign-off, flat timing and checks did not run.
 
 Stage times
