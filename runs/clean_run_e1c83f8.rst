@@ -52,8 +52,8 @@ so the worst end is again the east-port slice input ``u_slice0/wb_ld_valid``
 358 buffers. The detailed route was stopped unfinished.
 ``runs/shader_rf_grt_e1c83f8.png`` shows the top after its global route
 (slices and log macros in blue, placed cells in orange, clock cells in
-red), written by ``flow/scripts/placement_picture.py``. The routed ECO, finish stage and the top's
-sign-off, flat timing and checks did not run.
+red), written by ``flow/scripts/placement_picture.py``. The routed ECO,
+finish stage and the top's sign-off, flat timing and checks did not run.
 
 Stage times
 -----------
