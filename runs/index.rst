@@ -630,7 +630,7 @@ run of e1c83f8, SIGNOFF PASS).
 ``runs/rf_slice_record_clean_0e04cf9.txt`` holds the slack, clocks,
 electrical, power and IR items of the slice's run with ``--record`` in that
 clean run, ``runs/ci_0e81409.txt``, ``runs/ci_6fd8545.txt`` and
-``runs/ci_744fbaa.txt``, ``runs/ci_c60d047.txt``, ``runs/ci_2056e0a.txt``, ``runs/ci_374e590.txt``, ``runs/ci_7ea572a.txt``, ``runs/ci_ea0b6ad.txt``, ``runs/ci_4df213c.txt`` the sign-off lines of the local ``.ci/run`` of
+``runs/ci_744fbaa.txt``, ``runs/ci_c60d047.txt``, ``runs/ci_2056e0a.txt``, ``runs/ci_374e590.txt``, ``runs/ci_7ea572a.txt``, ``runs/ci_ea0b6ad.txt``, ``runs/ci_4df213c.txt``, ``runs/ci_140f6ef.txt`` the sign-off lines of the local ``.ci/run`` of
 those commits, and ``runs/top_gate_enables_grt_0e04cf9.txt`` the
 slacks at the top's gate enables on the global route of that clean run,
 read again with placement parasitics (design review R30).
